@@ -1,0 +1,826 @@
+==========================
+Bardejov-ACQ Specification
+==========================
+
+Bardejov-ACQ is the snapshot acquisition engine of a high-dynamics GNSS receiver for
+launchers and sounding rockets. After signal loss it captures a 16 ms snapshot of 2-bit I and Q
+samples, then searches it for one satellite over a window of code-Doppler hypotheses that the
+tracker supplies. Each hypothesis integrates up to 15 code periods of 1 ms coherently, with the
+20-chip secondary code removed, and ends in a peak search whose result goes back to the channel
+manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, with about 31,000
+cells and 16 SRAM macros. Its ports, commands, results and registers are specified in
+*Bardejov-ACQ Interface*.
+
+Units
+=====
+
+A search runs the units below in sequence for every period of every hypothesis. Resampler, FFT
+engine, aligner and detector each have their own clock gate (``acq_clock_gate``), enabled by
+``busy | start``. SRAMs, clock gates and synchronizers stand behind wrapper modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``acq_capture``
+     - ``fe_clk``, ``clk``
+     - Registers the samples, packs 16 into a word, numbers the words and hands them to the main
+       domain, which writes them into the circular snapshot until it is frozen.
+   * - ``acq_snapshot``
+     - ``clk``
+     - Eight 512x64 banks in four read pairs with registered 2:1 read muxes.
+   * - ``acq_resampler``
+     - ``clk``
+     - Maps one code period onto 2,048 points with a 16-phase polyphase filter of ``TAPS`` taps,
+       and removes the carrier with a 16-step NCO.
+   * - ``acq_fft``
+     - ``clk``
+     - One radix-2 butterfly on four two-port banks. Forward transform, multiply by the conjugate
+       code spectrum, inverse transform.
+   * - ``acq_aligner``
+     - ``clk``
+     - Shifts each period's correlogram by the accumulated code drift, applies the secondary-code
+       sign and sums into two accumulator banks.
+   * - ``acq_detector``
+     - ``clk``
+     - Finds the peak bin and compares the peak with the mean through base-2 logarithms.
+   * - ``acq_sequencer``
+     - ``clk``
+     - Steps the hypotheses and periods and drives every unit's start and parameters.
+   * - ``acq_cm_port``
+     - ``clk``
+     - Command decode, response queue and the channel-manager port registers.
+   * - ``acq_ring``
+     - ``ring_clk``, ``clk``
+     - Ring node, frame decoder and counters on ``ring_clk``. Settings and memory writes on
+       ``clk``.
+
+Arithmetic conventions
+======================
+
+Values are two's complement unless marked unsigned. ``sat16(x)`` clamps ``x`` to
+[-32768, 32767]. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
+``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n`` for ``n >= 1`` (round half up) and ``x`` for ``n = 0``.
+Complex points are 32-bit words ``{Q[31:16], I[15:0]}`` of two 16-bit components. Applied to a
+complex value, ``rnd``, ``sat16`` and shifts act on each component. Every rule below is exact,
+and the reference model computes the same values.
+
+Capture and snapshot
+====================
+
+Each word from the front end carries 16 samples, sample ``k`` (``k = 0`` first in time) in bits
+``[4k+3:4k]`` as ``{q[1:0], i[1:0]}``, with its 28-bit word number ``W``. The sample coding and
+the word numbering are given in *Bardejov-ACQ Interface*, section Front-end port. The word and its
+number cross to ``clk`` together (92 bits). When the crossing is not ready as a word completes,
+the word is dropped and its number is not reused, so the main side sees a gap.
+
+The main side keeps the capture state below. It is reset by ``rst_logic_n`` and while the capture
+crossing is blocked, which a reset of either ``clk`` or ``fe_clk`` causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - State
+     - After reset
+     - Rule
+   * - ``capturing``
+     - 1
+     - Set by CAPTURE, cleared by FREEZE.
+   * - ``frozen``
+     - 0
+     - Set by FREEZE, cleared by CAPTURE.
+   * - ``count``
+     - 0
+     - Words written since the capture started, saturating at 4,096. ``full`` is
+       ``count == 4096``.
+   * - ``last_word``
+     - 0
+     - Number of the last word written.
+
+A word arriving while ``capturing`` is 1 and no search runs is written to bank ``W mod 8`` at
+address ``(W div 8) mod 512``, so its physical index is ``P = W mod 4096`` with bank ``P[2:0]``
+and address ``P[11:3]``. In the same cycle ``count`` is incremented and ``last_word`` is set to ``W``. FREEZE
+takes effect in the cycle it is executed, and a word arriving in that cycle is not written.
+CAPTURE also takes effect at once, and a word arriving in its cycle is written as the first word
+of the new capture. At FREEZE the unit computes::
+
+   first_word   = (last_word - 4095) mod 2^28
+   first_sample = (16 * first_word) mod 2^32
+   base         = (last_word + 1) mod 4096
+
+``base`` is the physical index of logical word 0, the oldest. Logical sample ``s`` (0 to 65,535)
+is nibble ``s mod 16`` of physical word ``(base + (s >> 4)) mod 4096``.
+
+The resampler reads the snapshot only while it is frozen. Banks ``b`` and ``b+4`` form pair
+``p = b mod 4`` with one address bus and a 2:1 read mux. Each cycle the resampler asks for the
+physical words ``P`` and ``P+1`` (mod 4096). Pair ``P mod 4`` serves ``P`` and pair
+``(P+1) mod 4`` serves ``P+1``, each with address ``word[11:3]`` and bank select ``word[2]``, so
+the two never meet in one pair. Each pair's muxed output is registered, and the 4:1 selection of
+the two words is made in the resampler.
+
+Resampler
+=========
+
+For each period the sequencer supplies ``pos_start`` (40 bits), ``step`` (40 bits), ``carrier``
+(32 bits, signed) and ``nco_clear``. The position accumulator ``pos`` is Q16.24 and wraps at
+2^40. Output ``n`` (0 to 2,047) uses ``pos_n = pos_start + n * step``, formed by reloading
+``pos_start`` and adding ``step`` once per output. The sample index is ``i = pos_n[39:24]`` and
+the filter phase ``ph = pos_n[23:20]``.
+
+With ``o = (TAPS - 1) >> 1`` the window holds the samples ``x[(i - o + k) mod 65536]`` for
+``k = 0`` to ``TAPS - 1``. They lie in logical word ``((i - o) mod 65536) >> 4`` and the word
+after it, because ``TAPS`` is at most 8. The filter outputs are::
+
+   fi = sum over k of h[ph][k] * xi[k]
+   fq = sum over k of h[ph][k] * xq[k]
+
+The coefficients ``h[ph][k]`` are signed 10-bit integers from the generated package
+``acq_filter_pkg`` (function ``filter_coeff``), whose generator is ``model/filter.py``. The taps
+of every phase sum to exactly 256. They come from a windowed-sinc lowpass with a cutoff of 0.25
+cycles per input sample and a Hann window spanning ``TAPS + 1`` sample spacings, evaluated at
+``t = k - o - ph/16``, scaled to a sum of 256 and rounded half up. The tap nearest the output
+point (``k = o`` for phases 0 to 8, ``k = o + 1`` for phases 9 to 15) takes the rounding
+residue.
+
+The NCO phase ``theta`` is 32 bits. At the start of a period it is set to 0 when ``nco_clear`` is
+1 and otherwise runs on from the previous period. Output ``n`` uses the value ``theta_n`` before
+``carrier`` is added, and the table index is ``idx = theta_n[31:28]``.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - idx
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - COS
+     - 24
+     - 22
+     - 17
+     - 9
+     - 0
+     - -9
+     - -17
+     - -22
+     - -24
+     - -22
+     - -17
+     - -9
+     - 0
+     - 9
+     - 17
+     - 22
+   * - SIN
+     - 0
+     - 9
+     - 17
+     - 22
+     - 24
+     - 22
+     - 17
+     - 9
+     - 0
+     - -9
+     - -17
+     - -22
+     - -24
+     - -22
+     - -17
+     - -9
+
+The wipe-off multiplies by ``exp(-j*theta)``::
+
+   out_i = sat16(fi * COS[idx] + fq * SIN[idx])
+   out_q = sat16(fq * COS[idx] - fi * SIN[idx])
+
+Output ``n`` is written to FFT point position ``n`` (natural order) as ``{out_q, out_i}``. After
+the pipeline fills, one output leaves per cycle, 2,048 a period.
+
+The code-phase accumulator updates every cycle. A reload mux stands before a single
+parallel-prefix adder, and the window address is decoded from the registered position one cycle
+later.
+
+FFT engine
+==========
+
+The transform has ``N = 2048`` points. Point position ``x`` (11 bits) is stored in bank
+``2 * x[10] + parity`` at address ``x[9:1]``, where ``parity`` is the XOR of all 11 bits. Two
+positions that differ in exactly one bit are in different banks, so both points of every
+butterfly of every pass, and every even pair ``(2m, 2m+1)``, can be read in one cycle. The banks
+are four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, read on port A and written on port B.
+
+The twiddle memory holds a quarter wave, word ``k`` (0 to 511) being ``(wr, wi)`` for the angle
+``-2*pi*k/2048``. The code-spectrum word ``w`` holds the points ``C[4w]`` to ``C[4w+3]``. Both
+word formats are given in *Bardejov-ACQ Interface*, section Register ring. For ``e`` from 0 to
+1,023 the twiddle ``tw(e)`` is taken from word ``k = e mod 512``. For ``e >= 512`` the pair
+``(r, i)`` becomes ``(i, -r)``, and the inverse transform uses ``i = -i``. Both negations wrap at
+16 bits.
+
+A period runs a forward transform (decimation in frequency, 11 passes), the code multiply (one
+pass) and an inverse transform (decimation in time, 11 passes). Sums and differences are 17 bits
+per component and products are carried in at least 34 bits, so nothing wraps before the final
+``sat16``.
+
+Forward pass ``s`` (0 to 10) has ``h = 1024 >> s``. For every ``a`` whose bit ``10 - s`` is 0,
+with ``b = a + h``, ``j = a mod h`` and ``W = tw(j << s)``::
+
+   sum  = A + B
+   diff = A - B
+   pr   = diff_r * wr - diff_i * wi
+   pi   = diff_r * wi + diff_i * wr
+   A'   = sat16(rnd(sum, hf))
+   B'   = sat16(rnd(p, 15 + hf))        hf = 1 for s <= 6, else 0
+
+After the forward transform position ``x`` holds frequency ``k = bitrev11(x)``. The code multiply
+visits every position ``x`` once, one point per cycle, reading and writing the same position.
+With ``(ci, cq) = C[bitrev11(x)]``::
+
+   yr = xr * ci + xi * cq
+   yi = xi * ci - xr * cq
+   Y  = (sat16(rnd(yr, 6)), sat16(rnd(yi, 6)))
+
+Inverse pass ``s`` (0 to 10) has ``h = 1 << s``. For every ``a`` whose bit ``s`` is 0, with
+``b = a + h``, ``j = a mod h`` and ``W = conj(tw(j << (10 - s)))``::
+
+   tr = br * wr - bi * wi
+   ti = br * wi + bi * wr
+   A' = sat16(rnd((A << 15) + t, 15 + hi))
+   B' = sat16(rnd((A << 15) - t, 15 + hi))    hi = 1 for s <= 9, else 0
+
+After the inverse transform position ``j`` holds correlogram bin ``j`` in natural order.
+
+The scaling is fixed. The forward transform halves in passes 0 to 6, the product is shifted right
+by 6 and the inverse transform halves in passes 0 to 9, with saturation at every step. With an
+input noise of 8,192 rms per component this leaves an estimated 40 to 90 LSB of noise at the
+aligner, so a weak signal survives the aligner's 4-bit shift. Halving in every pass would leave
+about 1.3 LSB and round real signals to zero.
+
+Butterflies are issued one per cycle in increasing order within a pass. A pass starts reading in
+the cycle after the previous pass issued its last write, and the latency from a butterfly's read
+request to its write request at the bank wrappers is at most 9 cycles (asserted in the RTL). The
+budget is bank read through the wrapper (3), read swap mux (1), complex multiply (3), add and
+subtract (1), scaling and write swap mux (1). Each butterfly reads only its own two points, so
+the results do not depend on the order.
+
+Aligner
+=======
+
+For period ``p`` of a hypothesis the sequencer supplies the shift ``s_p`` (11 bits), ``sign_lo``,
+``sign_hi`` (1 negates) and ``first`` (``p == 0``). The accumulators are two
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks of 1,024 words in all. Word ``m`` holds bin ``2m`` in
+bits ``[31:0]`` and bin ``2m+1`` in bits ``[63:32]``, each as ``{Q, I}``, in bank ``m[0]`` at
+address ``m[9:1]``. For every accumulator bin ``k``, with I and Q treated alike::
+
+   j      = (k + s_p) mod 2048
+   r      = rnd(c[j], 4)                      c is correlogram bin j
+   r      = -r    if (j < 1024 ? sign_lo : sign_hi)
+   acc[k] = first ? r : sat16(acc[k] + r)
+
+The 4-bit shift lets 15 full-scale periods add within 16 bits, and the saturating add keeps a
+larger sum, or one at -32,768, from wrapping to the other sign.
+
+The aligner handles one accumulator word, two bins, per cycle. Read-modify-write alternates the
+accumulator banks, so the write-back latency must be odd to keep one bank reading and the other
+writing in every cycle. Each cycle it reads one even pair of FFT positions ``(2n, 2n+1)``, which
+are always in different banks. For an even shift the two bins of word ``m`` come from one pair.
+For an odd shift they come from the odd point of one pair and the even point of the next, so the
+aligner holds one point for a cycle and reads 1,025 pairs in a period. Positions ``j`` and
+``j+1`` with ``j`` odd can share a bank (for example 1 and 2 both lie in bank 1), so they are
+never read together.
+
+A correlogram bin ``j`` collects the code period that starts at output ``j`` of the window and
+the tail of the period before it, which carries the previous secondary-code chip. Below bin 1,024
+the current chip covers most of the window, so ``sign_lo`` is the current chip. From bin 1,024 up
+the previous chip covers most of it, so ``sign_hi`` is the previous chip. A sign change still
+cancels the peak for a code start near bin 1,024, and the channel manager therefore searches each
+window from two starts half a period apart (see *Bardejov-ACQ Interface*, section SEARCH).
+
+Detector
+========
+
+Over accumulator bins ``k = 0`` to 2,047, with ``a = |I|`` and ``b = |Q|`` as 17-bit unsigned
+values::
+
+   mag      = max(a, b) + (min(a, b) >> 1)
+   peak     = max over k of mag
+   peak_bin = lowest k with mag == peak
+   sum      = sum over k of mag               (28 bits, unsigned)
+   ratio    = L(peak) - L(sum) + (11 << 16)   (22 bits, signed, Q5.16)
+   detected = ratio >= threshold              (threshold signed, 22 bits)
+
+``L`` is the eight-segment shift-and-add base-2 logarithm of "A Logarithmic Arithmetic Unit Design
+for Mobile 3D Graphics System", Section 3.2, with the coefficients of its Table 3.3. ``L(0) = 0``.
+For ``x >= 1``, ``k`` is the position of the leading one and ``f`` the 16 bits below it, left
+aligned (``f = ((x << 16) >> k) mod 2^16``, truncated for ``k > 16``). With ``seg = f[15:13]``::
+
+   L(x) = (k << 16) + ((ALPHA[seg] * f) >> 7) + (BETA[seg] << 6)     (unsigned, Q5.16)
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - seg
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ALPHA (x 1/128)
+     - 175
+     - 155
+     - 142
+     - 129
+     - 119
+     - 110
+     - 102
+     - 95
+   * - BETA (x 1/1024)
+     - 0
+     - 20
+     - 46
+     - 84
+     - 123
+     - 167
+     - 215
+     - 264
+
+``ratio`` is the base-2 logarithm of the peak over the mean of the 2,048 magnitudes, so it
+reaches 11.0 when all the magnitude lies in one bin. ``L`` is not strictly monotonic at some
+segment boundaries, so a ratio can exceed 11.0 by less than 0.001. An accumulator that is zero
+everywhere gives ``peak = sum = 0`` and a ratio of exactly 11.0. The detector reads one
+accumulator word per cycle, 1,024 cycles plus a short pipeline. It takes ``threshold`` from the
+setting when it starts.
+
+Sequencer
+=========
+
+A SEARCH gives ``P`` periods, ``H`` hypotheses, ``sec_phase``, ``start``, ``code_step``,
+``code_step_inc``, ``carrier`` and ``carrier_inc`` (field widths in *Bardejov-ACQ Interface*,
+section SEARCH). Every product below is formed by accumulation and wraps at the stated width.
+
+For hypothesis ``h`` (0 to ``H - 1``)::
+
+   step_h    = code_step + h * code_step_inc            (40 bits)
+   carrier_h = carrier + h * carrier_inc                (32 bits)
+   drift_d   = (step_h << 10) - (2046 << 24)            (52 bits, signed)
+
+For period ``p`` (0 to ``P - 1``) of that hypothesis::
+
+   pos_start = (start << 24) + p * (4092 << 24)         (40 bits)
+   nco_clear = (p == 0)
+   acc_drift = p * drift_d                              (52 bits, signed)
+   s_p       = ((acc_drift + 2^23) >>> 24) mod 2048
+   sign_lo   = sec_code[(sec_phase + p) mod 20]
+   sign_hi   = sec_code[(sec_phase + p + 19) mod 20]
+   first     = (p == 0)
+
+The period runs the resampler with ``step_h`` and ``carrier_h``, then the FFT engine, then the
+aligner. After the last period the detector runs and one HYPOTHESIS result is emitted, with
+``last = (h == H - 1)``. A result waits for room in the response queue, so none is lost or
+repeated. ``drift_d`` is the code drift of one period in correlogram bins (Q.24), taking a bin as
+two input samples, and is 0 at the nominal step of 4,092 samples over 2,048 outputs.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Snapshot
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 4,096 words of 16 samples, word-interleaved by ``W mod 8``
+   * - FFT data
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - 2,048 points by the parity mapping, port A reads, port B writes
+   * - Twiddles
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - A quarter wave, 512 words, the rest by symmetry
+   * - Code spectrum
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 1
+     - 2,048 points of 8-bit I and Q, four a word
+   * - Accumulators
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 2,048 bins of 16-bit I and Q, two a word, banked by ``m[0]``
+
+Every macro sits behind a wrapper (``acq_sram_1p_512x64``, ``acq_sram_1p_512x32``,
+``acq_sram_2p_512x32``) that registers its enables, address and write data on the ungated
+``clk`` and registers its read data (``rdata_q``) with nothing before it. A request presented in
+cycle ``t`` gives read data in cycle ``t + 3``. A single-port request with both read and write
+writes, and its read data is undefined. Address and data pin registers have no reset. Enable pin
+registers are cleared by ``rst_mem_n``. The byte masks are tied to ones, ``*_DLY`` to 1, and the
+BIST inputs to 0. The pin registers stay on the ungated clock because other units drive them
+while the owning unit's clock gate is closed. The SRAM clocks are not gated, since the memory
+enable already stops a macro.
+
+The internal read ports add one register after their select, so the snapshot pair data, the FFT
+read pair and the accumulator read data are valid four cycles after the request. Ring writes to
+the twiddle and code-spectrum memories reach the FFT engine's load port only while no search
+runs.
+
+Throughput
+==========
+
+The schedule is sequential and the same for every period. ``d`` is the butterfly latency, at most
+9 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Phase
+     - Cycles
+     - At d = 9
+   * - Resample
+     - 2,048 + fill
+     - 2,048 + fill
+   * - Forward transform
+     - 11 x (1,024 + d)
+     - 11,363
+   * - Code multiply
+     - 2,048 + d
+     - 2,057
+   * - Inverse transform
+     - 11 x (1,024 + d)
+     - 11,363
+   * - Align
+     - 1,024 (1,025 for an odd shift) + fill
+     - 1,025 + fill
+   * - Period
+     -
+     - 27,856 + fills
+
+The specification's limit is 30,000 cycles a period, which leaves 2,144 cycles for the fills and
+the hand-overs between units. A hypothesis of 15 periods takes 15 periods, a detector run of
+1,024 cycles plus its pipeline, and the result hand-over, about 419,600 cycles against the
+specification's limit of 455,000. Any period within its limit keeps the hypothesis within its
+limit as long as the detector and result take fewer than 5,000 cycles. ``TAPS`` changes only the
+resampler's fill, never the rate. The testbench's workload run measures both figures
+(``period_cycles`` and ``hypothesis_cycles``), which are not measured yet.
+
+Clocks and resets
+=================
+
+The three clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Period
+     - Reset
+     - Logic
+   * - ``clk``
+     - 8.333 ns
+     - ``rst_n``
+     - Every unit's main side, memories and the channel-manager port
+   * - ``ring_clk``
+     - 40 ns
+     - ``ring_rst_n``
+     - Ring node, frame decoder and ring counters
+   * - ``fe_clk``
+     - 244.379 ns
+     - ``fe_rst_n``
+     - Sample registers, packing and word numbering
+
+Every reset is active low and asserted asynchronously at its port. Each domain synchronizes its
+own reset with ``acq_reset_sync``, two flops clocked by the domain's clock and not cleared by the
+raw reset, so assertion and release are both taken on a clock edge. The synchronized reset
+asserts after the second edge that samples the port low and releases after the second edge that
+samples it high. Every register of the domain therefore clears in the same cycle, and static
+timing checks the reset as recovery and removal. In ``test_mode`` each synchronizer passes its
+reset port straight through. Partner resets reach another domain only through the crossings.
+
+Main reset
+----------
+
+``acq_main_reset`` makes two resets from the synchronized ``rst_n``. ``rst_mem_n`` clears the
+memory and write enable pin registers in the SRAM wrappers, and ``rst_logic_n``, one flop later,
+clears all other main-domain logic. Counting edge 1 as the first ``clk`` edge that samples the
+port in its new state, ``rst_mem_n`` changes after edge 2 and ``rst_logic_n`` after edge 3. On
+assertion the enables are therefore cleared one cycle before the logic that feeds the pin
+registers. A write that the logic presents in the last cycles is either completed at the address
+it was presented with or not made at all, and never lands at a mixed address. On release the
+enables are free one cycle before the logic starts at edge 4, and the logic's registers are idle
+by then. The clear of the enable pin registers changes a macro input just after a clock edge, so
+it is timed into the macro like any other SRAM input and needs the same hold margin. In
+``test_mode`` both outputs follow ``rst_n``.
+
+Crossings
+---------
+
+Two crossings exist, ``fe_clk`` to ``clk`` (92 bits, a snapshot word and its number) and
+``ring_clk`` to ``clk`` (99 bits, target, address, data and the three ring counters). Both use
+``acq_handshake``. The source loads a holding register, which has no reset, and flips its request
+toggle. The destination synchronizes the toggle with a two-flop ``acq_sync``, raises
+``dst_valid`` for one cycle when the synchronized toggle differs from its last-seen register
+``last_q``, and then updates ``last_q``. The data is taken straight from the holding register in
+that cycle, so the path from the holding register is bounded by one ``clk`` period. ``last_q``
+returns to the source as the acknowledge toggle through another synchronizer, and the source is
+ready when the acknowledge equals its request.
+
+A four-phase reset bridge keeps a reset of one side from creating or repeating a transfer.
+
+1. A source reset sets ``src_reset_q``. The destination sees it through a synchronizer and sets
+   ``dst_blocked_q``, which a destination reset also sets. While blocked, the destination clears
+   its toggle synchronizer and ``last_q`` synchronously and raises no ``dst_valid``.
+2. The source sees the block (``src_cleared_q``, the synchronized ``dst_blocked_q``) and clears
+   its request toggle and acknowledge synchronizer synchronously. ``src_reset_q`` clears once the
+   source reset is released and the block has been seen.
+3. The destination unblocks when its own reset is released, the synchronized ``src_reset_q`` is 0
+   and the synchronized ``src_cleared_q`` is 1.
+4. The source sees the unblock, ``src_cleared_q`` falls, and the source is ready again.
+
+The source is ready when ``src_reset_q`` and ``src_cleared_q`` are both 0 and the acknowledge
+equals the request. A toggle can therefore change only after the destination has blocked, and
+the destination unblocks only after the source toggle is back at 0. The bridge flops are reset
+asynchronously by their own domain's synchronized reset, the flag and blocked flops to 1. A
+transfer already in flight when the destination blocks is lost, and one flipped in the same
+source cycle as a source reset may be delivered or lost. Nothing is repeated or invented.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - Command port and response queue, sequencer (a search stops without further results),
+       capture state, settings (to their defaults), main-side counters, the main side's copy of
+       the ring counters, both crossings' destination sides.
+     - All SRAM contents, the ring and front-end domains. Words completing while the capture
+       crossing is blocked are dropped and their numbers skipped. Ring writes meanwhile are
+       dropped and counted by the ring side.
+   * - ``ring_rst_n``
+     - Frame decoder, ring counters, the ring side of the crossing, and on the main side the copy
+       of the ring counters.
+     - The forwarding register, which has no reset and goes on forwarding. Settings, memories and
+       every main-domain state.
+   * - ``fe_rst_n``
+     - Sample packing and the word number, which restarts at 0. On the main side the capture
+       state, through the blocked crossing.
+     - Snapshot contents and every other main-domain state. A running search goes on, because no
+       word is written while a search runs.
+
+The port-visible timing of each release is given in *Bardejov-ACQ Interface*, section Resets.
+
+Floorplan
+=========
+
+Data flows from west to east, from the front-end and ring pins to the channel-manager pins. The
+macros form three columns of 785 um width, separated by logic bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - West strip
+     - 80
+     - Front-end and ring pins and their logic (``acq_capture`` sample side, ``acq_ring``)
+   * - Snapshot column
+     - 785
+     - Eight snapshot banks in four facing pairs (banks ``b`` and ``b+4``)
+   * - Resampler band
+     - 280
+     - Window select and filter, fed by the four pin channels
+   * - FFT column
+     - 785
+     - FFT banks in two facing pairs, twiddles facing the code spectrum as a third pair, logic
+       in the remaining height
+   * - Butterfly band
+     - 265
+     - Butterfly, swap muxes, address generation, aligner
+   * - East column
+     - 785
+     - Accumulator pair at the south end, detector above it, sequencer and ``acq_cm_port`` at
+       the north-east corner
+
+The widths shown are those of a 2,980 um core. The columns keep their width, and the west strip
+and the two bands share what is left in the ratio 80 to 280 to 265.
+
+In a facing pair the two macros turn their pin edges towards a common pin channel of 60 um, and
+neighbouring pairs stand with their back edges 10 um apart. Macros are placed at R0 or MX by a
+script that finds them by name. The snapshot column is 8 x 191.34 + 4 x 60 + 3 x 10 + 2 x 15 =
+1,831 um high, with 15 um at each end, and the FFT column about 1,492 um. Placement blockages keep
+cells out of the back-edge gaps. A pin channel holds only the bank pin registers, the pair read
+mux and its output register, the address and data drivers and the hold delay cells. Pairing
+halves the eight 64-bit read buses to four, and each crosses the resampler band in its own
+registered cycle before the 4:1 select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - West
+     - ``fe_*`` and ``ring_*``, clocks and resets included
+   * - East
+     - ``cm_*``, within 400 um of the north-east corner
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, near the middle
+   * - North
+     - None in the base revision
+
+The outline follows the synthesized area. Utilization counts cells and macros over the core, and
+the macros take 2.333 mm2. With 52% utilization and an aspect ratio of 1.6 to 1::
+
+   core area   = (2.333 mm2 + cell area) / 0.52
+   core width  = sqrt(1.6 * core area)
+   core height = core width / 1.6
+
+At the planned 0.6 mm2 of cells this gives 5.64 mm2 and about 3,004 x 1,878 um. At 0.553 mm2
+the core is 2,980 um wide, the width of the table above, and below it the bands are narrower.
+The snapshot column needs 1,831 um of core height, reached at about 0.455 mm2 of cells, and
+below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the floorplan's core
+margin on each side. The final outline, utilization and column fit are set after the first
+synthesis.
+
+Clock tree
+==========
+
+The ``clk`` tree runs from its pin at the middle of the south edge through a planned trunk to
+about 6,000 registers and 20 macro clock pins (two on each two-port bank). Insertion delay is at
+most 3.0 ns at every corner, and skew at most 0.6 ns over all ``clk`` sinks, registers and macro
+pins alike. Each pin channel has its own subtree, and every SRAM clock pin takes its clock from
+the leaf level of its channel's subtree, balanced with the registers and at most 0.15 ns early.
+The long common path lets common-path pessimism removal cancel most of the 5% derating. About
+0.1 ns of the skew limit is kept for the late change, which moves the port registers while their
+leaf buffers stay. ``ring_clk`` and ``fe_clk`` have small trees from their west pins. The tree
+figures are not measured yet.
+
+Power grid
+==========
+
+Metal1 rails follow the cell rows, horizontal Metal5 straps cross the core, and vertical
+TopMetal1 straps are the block's supply pins. Over every macro the Metal5 straps cross the
+SRAM's Metal4 supply stripes and connect to them. Signals use Metal1 to Metal5. TopMetal2 belongs
+to the chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
+the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
+the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
+set in the power grid script. The drop is not measured yet.
+
+Scan
+====
+
+Every flip-flop is a scan flop. Chains never mix clocks. There are ten, stitched by location after
+global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``fe_clk``
+     - ``scan_in[9]``, ``scan_out[9]``
+
+``scan_en`` drives the test enable (``SCE``) of every clock gate, and ``test_mode`` bypasses the
+reset synchronizers. No chain ends on the first stage of a synchronizer. Shift runs at 25 MHz on
+every clock. In RTL ``scan_out`` is tied to 0 and the chains exist only in the layout. Chain
+lengths are set at stitching and are not measured yet.
+
+Sizes and margins
+=================
+
+Cells
+-----
+
+The design is planned at about 31,000 cells, including 1,100 to 2,200 hold delay cells. The specification's
+limit is 62,000. ``TAPS`` (4 to 8, 6 until decided) sets the resampler's size and not its rate.
+It is set after the first synthesis to the value whose cell count comes nearest 31,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``TAPS``
+     - Cells
+     - Cell area (mm2)
+   * - 4
+     - not measured yet
+     - not measured yet
+   * - 5
+     - not measured yet
+     - not measured yet
+   * - 6
+     - not measured yet
+     - not measured yet
+   * - 7
+     - not measured yet
+     - not measured yet
+   * - 8
+     - not measured yet
+     - not measured yet
+
+**To be completed from the first synthesis:** the measured counts above, and the value of
+``TAPS`` chosen from them.
+
+SRAM read path
+--------------
+
+In the macros' slow-corner timing views the read data appears 6.4 to 6.9 ns after the clock, the
+two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75 ns left of the
+8.333 ns period after 0.25 ns of uncertainty, the setup of the read data register and the
+derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
+register, which is why that register stands in the pin channel with no logic before it and why
+the SRAM clocks are balanced with the registers. The slack is not measured yet.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. Inputs are driven by
+``sg13g2_buf_4`` and outputs drive 20 fF. Uncertainty is 0.25 ns for setup and 0.05 ns for hold
+on every clock, and sign-off adds 5% derating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Ports
+     - Outside the block
+     - Inside, base
+     - Inside, late change
+   * - ``cm_*``
+     - 40%, 3.33 ns
+     - 4.75 ns
+     - 3.58 ns (outside 4.5 ns, 54%)
+   * - ``fe_*``
+     - 45%, 109.97 ns
+     - 134.16 ns
+     -
+   * - ``ring_*``
+     - 50%, 20.0 ns
+     - 19.75 ns
+     -
+   * - Scan and test
+     - 40% of the chain's clock
+     - 60% less 0.25 ns
+     -
+
+Every ``cm_*`` output comes straight from a flop and every data input goes straight into one.
+The one input that drives logic is ``cm_rsp_ready``, the load enable of the response output
+register and its skid register. Its internal path is 8.333 - 3.333 - 0.25 = 4.75 ns, and
+8.333 - 4.5 - 0.25 = 3.58 ns after the late change. ``cm_cmd_ready`` is registered, with a
+two-entry skid buffer behind it.
+
+Hold at the SRAM inputs
+-----------------------
+
+At the slow corner the macros ask for 0.85 to 0.92 ns of hold on address, about 0.9 ns on the
+enables and about 1.0 ns on data, up to 1.38 ns at the largest slews, and about 0.4 ns at the
+fast corner. Hold is
+therefore worst at the slow corner, unlike the cells. A pin register's clock-to-output is about
+0.3 ns at slow, so each input needs about 0.75 ns more (up to 1.1 ns), one or two
+``sg13g2_dlygate4sd3_1`` cells at 0.54 to 1.0 ns each. The driven SRAM inputs number 1,096
+(76 on each 512x64 macro, 44 on the 512x32 and 54 on each two-port bank), so 1,100 to 2,200 delay
+cells, about 0.02 to 0.04 mm2, are placed in the pin channels and counted in the cell and area
+budgets. The write path into a macro keeps its margin with two delay cells, because register,
+cells and setup take under 4 ns of the 8.08 ns available. The hold slack after the tree is not
+measured yet.
