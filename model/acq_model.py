@@ -9,7 +9,7 @@ import filter as acq_filter
 N = 2048
 SNAPSHOT_WORDS = 4096
 SNAPSHOT_SAMPLES = SNAPSHOT_WORDS * 16
-DEFAULT_TAPS = 6
+DEFAULT_TAPS = 8
 NODE_ADDRESS = 0x41
 DEFAULT_THRESHOLD = 0x30000
 
@@ -127,8 +127,8 @@ class Capture:
         self.frozen = False
         self.count = 0
 
-    def word(self, number, data):
-        if not self.capturing:
+    def word(self, number, data, searching=False):
+        if not self.capturing or searching:
             return
         self.physical[number % SNAPSHOT_WORDS] = data
         self.last_word = number & 0xFFFFFFF
@@ -335,7 +335,7 @@ def detect(acc_i, acc_q, threshold):
     assert total < (1 << 28)
     ratio = log2_convert(peak) - log2_convert(total) + (11 << 16)
     assert -(1 << 21) <= ratio < (1 << 21)
-    return dict(peak_bin=peak_bin, peak=peak, ratio=ratio, detected=ratio >= signed(threshold, 22),
+    return dict(peak_bin=peak_bin, peak=peak, ratio=ratio, detected=peak != 0 and ratio >= signed(threshold, 22),
                 total=total)
 
 
