@@ -1,0 +1,145 @@
+FLOW_BUILD := build/flow
+SIGNOFF_CONFIG ?= signoff/acq_engine.toml
+TAPS ?=
+
+include tools/flow.mk
+
+.PHONY: synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+	cts route finish gds layout power-sources check-clock-tree check-clock-tree-bad signoff-timing signoff-layout
+
+synth: $(FLOW_BUILD)/synth.v
+
+# one synthesis for each value of TAPS, two at a time
+taps:
+	$(MAKE) -j2 $(FLOW_BUILD)/taps/TAPS.log
+
+# floorplan, macros, pins and power grid
+floorplan: $(FLOW_BUILD)/power.odb
+
+# scan flops, global placement, chains, detailed placement and timing
+place: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/reports/timing_summary.txt
+
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/acq_engine.func.sdc
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,floorplan)
+
+$(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb flow/macros.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,macros)
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,pins)
+
+$(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/pins.odb flow/power.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,power)
+
+$(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,scan_swap)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,global_place)
+
+$(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,scan_stitch)
+
+$(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,detail_place)
+
+$(FLOW_BUILD)/reports/timing_summary.txt: $(FLOW_BUILD)/detail_place.odb flow/timing.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,timing)
+	cat $@
+
+equivalence: $(FLOW_BUILD)/eq/passed
+
+# clock trees and timing repair
+cts: $(FLOW_BUILD)/cts.odb
+
+# global and detailed routing, then the repair of what extraction shows
+route: $(FLOW_BUILD)/eco.odb
+
+# fill and the final views
+finish: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v
+
+gds: $(FLOW_BUILD)/final.gds
+
+# from synthesis to the merged layout and its picture
+layout: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png $(FLOW_BUILD)/power_sources.toml
+
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/stage_settings.tcl flow/corners.tcl flow/timing_after_tree.tcl \
+	flow/memory_inputs.tcl flow/stage_report.tcl
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS)
+	$(call layout_stage,cts)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(ROUTE_SETTINGS)
+	$(call layout_stage,global_route,$(ROUTING))
+
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS)
+	$(call layout_stage,detail_route,$(ROUTING))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS)
+	$(call layout_stage,eco,$(ROUTING))
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
+	$(call layout_stage,finish)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py flow/settings.tcl
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
+
+# supply feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+power-sources: $(FLOW_BUILD)/power_sources.toml
+
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/final.odb flow/power_sources.tcl flow/settings.tcl
+	$(call layout_stage,power_sources)
+
+# insertion, skew, utilization and pin sides of the routed design
+check-clock-tree: $(FLOW_BUILD)/final.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	$(LAYOUT) scripts/check_clock_tree.tcl
+
+# the check must fail on a skew limit that the tree does not meet
+check-clock-tree-bad: $(FLOW_BUILD)/final.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	if CHECK_MAX_SKEW=0.05 $(LAYOUT) scripts/check_clock_tree.tcl; then \
+		echo "check-clock-tree passed a skew limit of 0.05 ns"; exit 1; fi
+
+# sign-off pieces on the routed layout
+signoff-timing: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics --out build/signoff_timing
+
+signoff-layout: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna --out build/signoff_layout
+
+# constraints and placement against the specification's limits
+early: $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
+
+check-layout: $(FLOW_BUILD)/placed.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
+
+# the check must refuse a rotated macro and a moved port
+check-layout-bad: $(FLOW_BUILD)/placed.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def --self-test
+
+picture: $(FLOW_BUILD)/placed.def
+	mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-layout
+	$(MAKE) check-layout-bad
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

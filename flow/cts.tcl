@@ -1,0 +1,120 @@
+source flow/settings.tcl
+source flow/stage_settings.tcl
+source flow/corners.tcl
+read_db $build_dir/detail_place.odb
+read_sdc flow/acq_engine.func.sdc
+source $wire_rc
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+stage_hook repair
+
+# memory clock pins leave the net while the tree is built, so that the tree builder
+# balances them with the registers and not on a macro tree of their own
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clocks [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+puts "memory clock pins set aside: [llength $macro_clocks]"
+
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+report_cts
+
+# each memory clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf
+# buffer of the ungated tree and driven by the same net, so that it arrives with the registers
+proc ungated_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend leaves {*}[ungated_leaves $output] }
+        } elseif {[$master isSequential] && ![string match *slgcp* [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver ne ""} { lappend leaves [$driver getInst] }
+    }
+    return $leaves
+}
+
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    list $x $y
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaves [ungated_leaves $clock_net]
+puts "ungated leaf buffers of clk: [llength $leaves]"
+set fanout_limit 8
+set offset [expr {round(4.0 * $dbu)}]
+set count 0
+foreach entry $macro_clocks {
+    lassign $entry inst pin
+    set iterm [$inst findITerm $pin]
+    lassign [iterm_xy $iterm] x y
+    set ranked {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf]
+    }
+    set twin ""
+    foreach candidate [lsort -real -index 0 $ranked] {
+        lassign $candidate distance leaf
+        set parent [[$leaf findITerm A] getNet]
+        if {[load_count $parent] >= $fanout_limit} continue
+        set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_memory_$count"]
+        set net [odb::dbNet_create $block "clknet_memory_$count"]
+        incr count
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $parent
+        [$twin findITerm X] connect $net
+        $iterm connect $net
+        # into the pin channel: pins face up at MX and down at R0
+        set height [[$leaf getMaster] getHeight]
+        set ty [expr {[$inst getOrient] eq "MX" ? $y + $offset : $y - $offset - $height}]
+        $twin setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] $ty
+        $twin setPlacementStatus PLACED
+        puts [format "memory clock %s/%s beside %s, %.0f um away, parent fanout %d" \
+            [$inst getName] $pin [$leaf getName] [expr {$distance / $dbu}] [load_count $parent]]
+        break
+    }
+    if {$twin eq ""} { error "no leaf buffer with a parent that has room for [$inst getName]/$pin" }
+}
+detailed_placement
+
+source flow/timing_after_tree.tcl
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# hold cells of the memory inputs stay in the pin channels
+source flow/memory_inputs.tcl
+lassign [memory_hold_cells 1] pins cells moved
+puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
+detailed_placement
+check_placement -verbose
+lassign [memory_hold_cells 0] pins cells outside
+puts "memory inputs with hold cells: $pins, cells: $cells, outside their channel: $outside"
+
+source flow/stage_report.tcl
+stage_report cts
+
+global_connect
+write_db $build_dir/cts.odb

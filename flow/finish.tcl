@@ -1,0 +1,24 @@
+source flow/settings.tcl
+source flow/stage_settings.tcl
+source flow/corners.tcl
+read_db $build_dir/eco.odb
+source $wire_rc
+source flow/timing_after_tree.tcl
+
+# fill cells only: the kit's decoupling cells break rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set reports $build_dir/reports
+file mkdir $reports
+drt::check_drc -output_file $reports/final_drc.rpt
+report_design_area
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# timing of the final layout, after the views are written since extraction drops the router's patches
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/stage_report.tcl
+stage_report final

@@ -1,0 +1,69 @@
+set build_dir build/flow
+
+# views: cells as the flow platform has them, memories from the PDK, whose
+# 512x64 view gives the read-data pins their load limit in the right unit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $sram_cells {
+    lappend macro_lefs $pdk_ref/sg13g2_sram/lef/$macro.lef
+    lappend macro_libs $pdk_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.6
+set core_margin 10.0
+set site CoreSite
+
+# macro columns
+set column_width 785.0
+set pin_channel 60.0
+set back_gap 10.0
+set column_end 15.0
+# west strip, resampler band and butterfly band share the width left by the three columns
+set band_shares {80 280 265}
+
+# macro names, by level of the hierarchy
+set snapshot_pattern {*snapshot*}
+set fft_pattern {*fft*}
+set twiddle_pattern {*twiddle*}
+set code_pattern {*code*}
+set accumulator_pattern {*aligner*}
+
+# pins
+set cm_reach 400.0
+set south_span 600.0
+set west_span 800.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.2
+set strap_pitch 75.6
+set supply_layer TopMetal1
+set supply_width 5.0
+set supply_pitch 75.6
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_chains {clk 8 ring_clk 1 fe_clk 1}
+set scan_cells {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set synchronizer_first_stage {*stage1_q*}
+
+# sizing and repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set wire_rc $platform_dir/setRC.tcl

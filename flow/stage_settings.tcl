@@ -1,0 +1,26 @@
+# corners after placement, as the kit's Liberty files end; the memories' fast view is at -55 C
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.35
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.05
+# the memories ask for the most hold at the slow corner, so their inputs keep more in hand
+set sram_hold_margin 0.10
+
+# routing
+set route_signal_layers Metal1-Metal5
+# Metal1 keeps to pin access beside the rails, Metal2 and Metal3 leave room for it
+set layer_adjustments {Metal1 0.85 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# settings of a stage that only the flow's own layout tool has, kept beside its make include
+proc stage_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}

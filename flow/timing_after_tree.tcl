@@ -1,0 +1,22 @@
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc flow/acq_engine.func.sdc
+set_propagated_clock [all_clocks]
+
+# scan shift paths get hold repair too: the enable is free here, and each mode of sign-off holds
+# it constant, so its own paths are left untimed
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# more hold in hand at the memory inputs, as a margin of the repairs only
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^[AB]_CLK$} $pin] && [$iterm getNet] ne "NULL"} {
+            lappend memory_clock_pins [get_pins "[$inst getName]/$pin"]
+        }
+    }
+}
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $memory_clock_pins

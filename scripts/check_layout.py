@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SIGNAL_TOP = "Metal5"
+UTILIZATION_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.02
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+CLOCK_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_slgcp_", "sg13g2_lgcp_")
+INVERTING = "sg13g2_inv_"
+REPORTED = 20
+CM_PORTS = "cm_*"
+WEST_PORTS = ("fe_*", "ring_*")
+SOUTH_PORTS = ("clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise Unreadable(f"settings have no {name}")
+    return settings[name]
+
+
+def tcl_list(text):
+    return text.strip("{}").split()
+
+
+def read_lef(paths):
+    """Sizes and pin directions of every macro of the LEF files."""
+    masters = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    if not masters:
+        raise Unreadable("no macros in the LEF files")
+    return masters
+
+
+def lef_files(settings):
+    """Cell and memory LEF files, as the flow settings choose them."""
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    files = [os.path.join(platform, "sg13g2_stdcell.lef")]
+    files += [os.path.join(ref, f"{cell}.lef") for cell in tcl_list(setting(settings, "sram_cells"))]
+    return files
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+\s*;(.*?)^END\s+\1", text, re.S | re.M):
+        found[match.group(1)] = [s.split() for s in match.group(2).split(";") if s.strip()]
+    return found
+
+
+def read_def(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise Unreadable("DEF has no units or die area")
+    scale = float(units.group(1))
+    design = {"die": [int(v) / scale for v in die.groups()], "rows": [], "components": {},
+              "pins": {}, "blockages": [], "nets": {}}
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+
+    parts = sections(text)
+    for needed in ("COMPONENTS", "PINS", "NETS"):
+        if needed not in parts:
+            raise Unreadable(f"DEF has no {needed} section")
+    for words in parts["COMPONENTS"]:
+        if words[0] != "-":
+            raise Unreadable(f"unparsed component: {' '.join(words[:6])}")
+        place = next((i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM", "COVER")), None)
+        if place is None:
+            design["components"][words[1]] = {"master": words[2], "at": None, "orient": None}
+            continue
+        design["components"][words[1]] = {"master": words[2],
+                                           "at": (int(words[place + 2]) / scale, int(words[place + 3]) / scale),
+                                           "orient": words[place + 5]}
+    for words in parts["PINS"]:
+        if words[0] != "-":
+            raise Unreadable(f"unparsed pin: {' '.join(words[:6])}")
+        entry = {"layer": None, "at": None}
+        for i, word in enumerate(words):
+            if word == "LAYER":
+                entry["layer"] = words[i + 1]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                entry["at"] = (int(words[i + 2]) / scale, int(words[i + 3]) / scale)
+            elif word == "DIRECTION":
+                entry["direction"] = words[i + 1]
+        design["pins"][words[1]] = entry
+    for words in parts.get("BLOCKAGES", []):
+        if words[:2] == ["-", "PLACEMENT"]:
+            numbers = [int(w) / scale for w in words if re.fullmatch(r"-?\d+", w)]
+            if len(numbers) != 4:
+                raise Unreadable(f"unparsed blockage: {' '.join(words)}")
+            design["blockages"].append(numbers)
+    for words in parts["NETS"]:
+        if words[0] != "-":
+            raise Unreadable(f"unparsed net: {' '.join(words[:6])}")
+        terminals = []
+        i = 2
+        while i < len(words) and words[i] == "(":
+            terminals.append((words[i + 1], words[i + 2]))
+            i += 4
+        design["nets"][words[1]] = terminals
+    return design
+
+
+def area(master, masters):
+    if master not in masters or not masters[master]["size"]:
+        raise Unreadable(f"no LEF size for {master}")
+    width, height = masters[master]["size"]
+    return width * height
+
+
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return [x, y, x + width, y + height]
+
+
+def core_box(design):
+    if not design["rows"]:
+        raise Unreadable("DEF has no rows")
+    return [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"])]
+
+
+def check_outline(floorplan, settings, masters, fail):
+    core = core_box(floorplan)
+    row_height = min(r[1] for r in floorplan["rows"] if r[1] > core[1]) - core[1]
+    core[3] += row_height
+    width, height = core[2] - core[0], core[3] - core[1]
+    used = sum(area(c["master"], masters) for c in floorplan["components"].values())
+    utilization = used / (width * height)
+    target = float(setting(settings, "core_utilization"))
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {utilization:.3f}, target {target}")
+    aspect = width / height
+    target = float(setting(settings, "core_aspect"))
+    if abs(aspect - target) > ASPECT_TOLERANCE:
+        fail(f"core aspect {aspect:.3f}, target {target}")
+    return core, utilization, aspect
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covered(gap, blockages):
+    """True if the blockages cover the gap rectangle, tested on a grid of points."""
+    steps = 20
+    for i in range(steps):
+        for j in range(steps):
+            x = gap[0] + (gap[2] - gap[0]) * (i + 0.5) / steps
+            y = gap[1] + (gap[3] - gap[1]) * (j + 0.5) / steps
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blockages):
+                return False
+    return True
+
+
+def check_macros(placed, core, settings, masters, fail):
+    cells = set(tcl_list(setting(settings, "sram_cells")))
+    channel = float(setting(settings, "pin_channel"))
+    back_gap = float(setting(settings, "back_gap"))
+    macros = {name: c for name, c in placed["components"].items() if c["master"] in cells}
+    if len(macros) != 16:
+        fail(f"{len(macros)} memories placed, 16 expected")
+    boxes = {}
+    for name, macro in macros.items():
+        if macro["at"] is None:
+            fail(f"{name} is not placed")
+            continue
+        if macro["orient"] not in ("N", "FS"):
+            fail(f"{name} is oriented {macro['orient']}, only R0 (N) and MX (FS) face a channel")
+        boxes[name] = box(macro, masters)
+        if not (core[0] <= boxes[name][0] and boxes[name][2] <= core[2] and core[1] <= boxes[name][1] and boxes[name][3] <= core[3]):
+            fail(f"{name} lies outside the core")
+
+    # pins are on the bottom edge at R0 and on the top edge at MX
+    for name, outline in boxes.items():
+        if macros[name]["orient"] == "N":
+            front = [outline[0], outline[1] - 0.9 * channel, outline[2], outline[1]]
+        else:
+            front = [outline[0], outline[3], outline[2], outline[3] + 0.9 * channel]
+        blocked = [other for other, b in boxes.items() if other != name and overlaps(front, b)]
+        if blocked:
+            fail(f"pin edge of {name} faces {blocked[0]} across less than a channel")
+
+    # back-to-back edges with a keep-out between them
+    gaps = 0
+    for lower, low_box in boxes.items():
+        for upper, up_box in boxes.items():
+            if lower == upper or macros[lower]["orient"] != "N" or macros[upper]["orient"] != "FS":
+                continue
+            space = up_box[1] - low_box[3]
+            left, right = max(low_box[0], up_box[0]), min(low_box[2], up_box[2])
+            if 0 <= space <= 2 * back_gap and right > left:
+                gaps += 1
+                if not covered([left, low_box[3], right, up_box[1]], placed["blockages"]):
+                    fail(f"no keep-out between the back edges of {lower} and {upper}")
+    if not placed["blockages"]:
+        fail("no placement blockages")
+    return gaps
+
+
+def check_pins(placed, settings, fail):
+    die = placed["die"]
+    reach = float(setting(settings, "cm_reach"))
+    span = float(setting(settings, "south_span"))
+    middle = (die[0] + die[2]) / 2
+    low, high = LAYERS.index("Metal1"), LAYERS.index(SIGNAL_TOP)
+    matched = 0
+    for name, pin in placed["pins"].items():
+        if pin["direction"] not in ("INPUT", "OUTPUT"):
+            continue
+        if pin["at"] is None or pin["layer"] is None:
+            fail(f"port {name} is not placed")
+            continue
+        if pin["layer"] not in LAYERS or not low <= LAYERS.index(pin["layer"]) <= high:
+            fail(f"port {name} is on {pin['layer']}, above {SIGNAL_TOP}")
+        x, y = pin["at"]
+        base = name.split("[")[0]
+        if fnmatch.fnmatch(base, CM_PORTS):
+            matched += 1
+            if abs(x - die[2]) > 1.0 or y < die[3] - reach:
+                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the east edge within {reach:.0f} um of the north-east corner")
+        elif any(fnmatch.fnmatch(base, p) for p in WEST_PORTS):
+            matched += 1
+            if abs(x - die[0]) > 1.0:
+                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the west edge")
+        elif any(fnmatch.fnmatch(base, p) for p in SOUTH_PORTS):
+            matched += 1
+            if abs(y - die[1]) > 1.0 or abs(x - middle) > span / 2:
+                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the south edge within {span / 2:.0f} um of its middle")
+        else:
+            fail(f"port {name} has no side")
+    if matched == 0:
+        fail("no ports found")
+    return matched
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.pin_net = {}
+        self.driver = {}
+        self.loads = {}
+        for net, terminals in design["nets"].items():
+            for inst, pin in terminals:
+                self.pin_net[(inst, pin)] = net
+                if inst == "PIN":
+                    output = design["pins"].get(pin, {}).get("direction") == "INPUT"
+                else:
+                    master = design["components"].get(inst, {}).get("master")
+                    if master not in masters:
+                        raise Unreadable(f"no LEF for {inst} ({master})")
+                    output = masters[master]["pins"].get(pin) == "OUTPUT"
+                if output:
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def sinks(self, net):
+        """Loads of a net and their inversion, looking through buffers, inverters and delay cells."""
+        found, stack, seen = [], [(net, 0)], set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads.get(net, []):
+                if inst != "PIN" and self.master(inst).startswith(PASS_THROUGH):
+                    master = self.master(inst)
+                    out = self.pin_net.get((inst, "Y" if master.startswith(INVERTING) else "X"))
+                    if out:
+                        stack.append((out, inverted ^ master.startswith(INVERTING)))
+                else:
+                    found.append((inst, pin, inverted))
+        return found
+
+    def source(self, net, through):
+        """The port that drives a net, looking back through the given cells; None if it is inverted."""
+        inverted = False
+        for _ in range(200):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                return None if inverted else pin
+            master = self.master(inst)
+            if not master.startswith(through):
+                return None
+            inverted ^= master.startswith(INVERTING)
+            source_pin = "CLK" if "gcp" in master else "A"
+            net = self.pin_net.get((inst, source_pin))
+        return None
+
+
+def check_chains(placed, settings, masters, fail):
+    netlist = Netlist(placed, masters)
+    plan = tcl_list(setting(settings, "scan_chains"))
+    clocks = []
+    for clock, count in zip(plan[0::2], plan[1::2]):
+        clocks += [clock] * int(count)
+    first_stage = setting(settings, "synchronizer_first_stage").strip("{}")
+    flops = {name for name, c in placed["components"].items() if "SCD" in masters.get(c["master"], {}).get("pins", {})}
+    if not flops:
+        fail("no scan flops")
+    stitched = set()
+    lengths = []
+    for chain, clock in enumerate(clocks):
+        net = netlist.pin_net.get(("PIN", f"scan_in[{chain}]"))
+        if net is None:
+            fail(f"scan_in[{chain}] is not connected")
+            continue
+        length, last = 0, None
+        while True:
+            sinks = [s for s in netlist.sinks(net) if s[1] == "SCD" or (s[0] == "PIN" and s[1].startswith("scan_out"))]
+            if len(sinks) != 1:
+                fail(f"chain {chain} forks or breaks after {last or 'scan_in'} ({len(sinks)} scan loads)")
+                break
+            inst, pin, inverted = sinks[0]
+            if inverted:
+                fail(f"chain {chain} inverts before {inst}")
+            if inst == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    fail(f"chain {chain} ends at {pin}")
+                break
+            if inst in stitched:
+                fail(f"chain {chain} passes {inst} twice")
+                break
+            stitched.add(inst)
+            length += 1
+            last = inst
+            source = netlist.source(netlist.pin_net.get((inst, "CLK")), CLOCK_THROUGH)
+            if source != clock:
+                fail(f"chain {chain} on {clock} holds {inst}, clocked by {source}")
+            enable = netlist.source(netlist.pin_net.get((inst, "SCE")), PASS_THROUGH)
+            if enable != "scan_en":
+                fail(f"{inst} takes its scan enable from {enable}")
+            net = netlist.pin_net.get((inst, "Q"))
+            if net is None:
+                fail(f"{inst} has no output net")
+                break
+        if last and fnmatch.fnmatch(last, first_stage):
+            fail(f"chain {chain} ends on the synchronizer stage {last}")
+        lengths.append(length)
+    missing = flops - stitched
+    if missing:
+        fail(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    return lengths
+
+
+def check_layers(settings, fail):
+    for name in ("signal_layers", "clock_layers"):
+        value = setting(settings, name)
+        match = re.fullmatch(r"(\w+)-(\w+)", value)
+        if not match or match.group(1) not in LAYERS or match.group(2) not in LAYERS:
+            raise Unreadable(f"{name} is not a layer range: {value}")
+        if LAYERS.index(match.group(1)) > LAYERS.index(match.group(2)):
+            fail(f"{name} {value} runs downwards")
+        if match.group(2) != SIGNAL_TOP:
+            fail(f"{name} {value} does not end at {SIGNAL_TOP}")
+
+
+def check(floorplan_text, placed_text, settings, masters):
+    failures = []
+    fail = failures.append
+    floorplan = read_def(floorplan_text)
+    placed = read_def(placed_text)
+    if floorplan["die"] != placed["die"]:
+        fail("the placed die differs from the floorplan's")
+    core, utilization, aspect = check_outline(floorplan, settings, masters, fail)
+    gaps = check_macros(placed, core, settings, masters, fail)
+    ports = check_pins(placed, settings, fail)
+    lengths = check_chains(placed, settings, masters, fail)
+    check_layers(settings, fail)
+    summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f}, "
+               f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}")
+    return failures, summary
+
+
+def rotate_macro(text, settings):
+    cells = tcl_list(setting(settings, "sram_cells"))
+    pattern = re.compile(r"^(\s*-\s+\S+\s+(?:%s)\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(N|FS)(\s*;)" % "|".join(cells), re.M)
+    mutated, count = pattern.subn(r"\1E\3", text, count=1)
+    if count != 1:
+        raise Unreadable("self-test found no memory to rotate")
+    return mutated
+
+
+def move_port(text, settings):
+    pattern = re.compile(r"^(\s*-\s+cm_rsp_valid\s.*?PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M | re.S)
+    mutated, count = pattern.subn(r"\g<1>0\3", text, count=1)
+    if count != 1:
+        raise Unreadable("self-test found no cm_rsp_valid port to move")
+    return mutated
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--self-test", action="store_true",
+                        help="check copies with a rotated memory and a moved port, which must fail")
+    args = parser.parse_args()
+    try:
+        settings = read_settings(args.settings)
+        masters = read_lef(lef_files(settings))
+        floorplan_text = open(args.floorplan).read()
+        placed_text = open(args.placed).read()
+        if args.self_test:
+            missed = 0
+            for name, mutate in (("rotated memory", rotate_macro), ("moved port", move_port)):
+                failures, _ = check(floorplan_text, mutate(placed_text, settings), settings, masters)
+                for line in failures[:REPORTED]:
+                    print(f"{name}: FAIL {line}")
+                if not failures:
+                    print(f"{name}: passed, but must fail")
+                    missed += 1
+            print("self-test: " + ("every bad input refused" if not missed else f"{missed} bad inputs passed"))
+            return 1 if missed else 0
+        failures, summary = check(floorplan_text, placed_text, settings, masters)
+    except (Unreadable, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"check_layout: cannot check: {error}")
+        return 2
+    print(summary)
+    for line in failures[:REPORTED]:
+        print(f"FAIL {line}")
+    if len(failures) > REPORTED:
+        print(f"FAIL ... and {len(failures) - REPORTED} more")
+    print("check_layout: " + ("PASS" if not failures else f"{len(failures)} failures"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
