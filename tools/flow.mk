@@ -1,0 +1,54 @@
+# synthesis, layout and equivalence tools of the flow
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -threads 4 -no_splash -exit
+ROUTING := laypnr -threads 8 -no_splash -exit
+LAYOUT_HOOKS := tools/hooks
+EQUIVALENCE := eqcheck
+
+# views as the flow settings choose them
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_CELLS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+macro_lib = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAM_CELLS),$(call macro_lib,$(m)))
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# one layout stage: $(call layout_stage,NAME), or $(call layout_stage,NAME,$(ROUTING)) with eight threads
+layout_stage = mkdir -p $(FLOW_BUILD)/logs && \
+	FLOW_HOOKS=$(LAYOUT_HOOKS) $(or $(2),$(LAYOUT)) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+	{ tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+
+$(FLOW_BUILD)/synth.v: tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc $(RTL_FILES)
+	mkdir -p $(FLOW_BUILD)/logs
+	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(TAPS) > $(FLOW_BUILD)/logs/synth.log 2>&1 || \
+		{ tail -30 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	grep 'FLOW-040' $(FLOW_BUILD)/logs/synth.log
+
+# cell count for each value of TAPS
+TAPS_VALUES := 4 5 6 7 8
+$(FLOW_BUILD)/taps/%/synth.v: tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc $(RTL_FILES)
+	mkdir -p $(@D)
+	$(SYNTHESIS) tools/synth.tcl $(@D) $* > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(FLOW_BUILD)/taps/TAPS.log: $(foreach t,$(TAPS_VALUES),$(FLOW_BUILD)/taps/$(t)/synth.v) tools/cell_count.sh
+	tools/cell_count.sh $(foreach t,$(TAPS_VALUES),$(FLOW_BUILD)/taps/$(t)) > $@
+	cat $@
+
+# equivalence of the placed netlist with the RTL; the checker refuses paths through links
+EQ_DIR = $(realpath $(FLOW_BUILD))/eq
+$(FLOW_BUILD)/eq/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTHESIS) ref --top acq_engine $(foreach l,$(SLOW_LIBS),--lib $(l)) $(if $(TAPS),-G TAPS=$(TAPS)) \
+		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) \
+		> $(FLOW_BUILD)/logs/eq_ref.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eq_ref.log; exit 1; }
+	python3 tools/drop_port.py acq_engine scan_out $(FLOW_BUILD)/placed.v $(EQ_DIR)/in/placed.v
+	cp -r $(FLOW_BUILD)/stages $(EQ_DIR)/in/stages
+	cp $(firstword $(SLOW_LIBS)) $(EQ_DIR)/in/cells.lib
+	$(foreach m,$(SRAM_CELLS),cp $(call macro_lib,$(m)) $(EQ_DIR)/in/$(m).lib &&) true
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	# an x that the reference holds may take any value only where its findings name one
+	if grep -q '^x' $(EQ_DIR)/in/ref.findings; then \
+		grep '^x\|^warning' $(EQ_DIR)/in/ref.findings; \
+		sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQ_DIR)/job.yaml; fi
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -15 eqcheck.log; echo "equivalence exit $$status"; test $$status -eq 0
+	touch $@
