@@ -243,6 +243,6 @@ module acq_aligner #(
     acc_rd_en |-> !(start || issue_q || (|pipe_q)));
 
   a_bank_apart : assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_request && write_request && (read_word_q[0] == write_word_q[0])));
+    (read_request && write_request) |-> (read_word_q[0] != write_word_q[0]));
 
 endmodule
