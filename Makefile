@@ -4,7 +4,7 @@ TAPS ?=
 
 include tools/flow.mk
 
-.PHONY: synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+.PHONY: sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources check-clock-tree check-clock-tree-bad signoff-timing signoff-layout
 
 synth: $(FLOW_BUILD)/synth.v
@@ -143,3 +143,7 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# every bench run in the team's simulator
+sim: $(foreach r,$(BENCH_RUNS),build/sim/$(r).log)
+	@echo "simulator: $(words $^) runs passed"
