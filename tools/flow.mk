@@ -52,3 +52,16 @@ $(FLOW_BUILD)/eq/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth.v tools/eqch
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -15 eqcheck.log; echo "equivalence exit $$status"; test $$status -eq 0
 	touch $@
+
+# bench runs in the simulator, with the kit's memory models
+SIMULATOR := poppy sim --threads 1
+SRAM_MODELS := $(foreach m,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(m).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_SOURCES := +define+FUNCTIONAL $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.v $(RTL_FILES) tb/acq_engine_tb.sv
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+build/sim/%.log: $(RTL_FILES) tb/acq_engine_tb.sv $(wildcard tests/cases/*.hex)
+	mkdir -p $(@D)
+	$(SIMULATOR) $(SIM_SOURCES) --top acq_engine_tb +test=$* +period_ns=8.333 > $@ 2>&1 || { tail -20 $@; exit 1; }
+	grep -q '^BENCH PASS' $@ && ! grep -q 'BENCH FAIL' $@ || { tail -20 $@; exit 1; }
