@@ -65,3 +65,17 @@ build/sim/%.log: $(RTL_FILES) tb/acq_engine_tb.sv $(wildcard tests/cases/*.hex)
 	mkdir -p $(@D)
 	$(SIMULATOR) $(SIM_SOURCES) --top acq_engine_tb +test=$* +period_ns=8.333 > $@ 2>&1 || { tail -20 $@; exit 1; }
 	grep -q '^BENCH PASS' $@ && ! grep -q 'BENCH FAIL' $@ || { tail -20 $@; exit 1; }
+
+# gate-level runs from an unknown start, with the kit's cell models and no timing
+STDCELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+GATE_SIMULATOR := timeout 900 $(SIMULATOR) -nospecify --timescale 1ns/10ps +define+FUNCTIONAL \
+	$(STDCELL_MODELS) $(SRAM_MODELS)
+
+# $(call scan_shift,NETLIST,CHAINS,LOG)
+scan_shift = $(GATE_SIMULATOR) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb +chains=$(2) > $(3) 2>&1
+
+# $(call reset_xprop,NETLIST,LOG), and the same on the RTL
+reset_xprop = $(GATE_SIMULATOR) $(1) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(2) 2>&1
+reset_xprop_rtl = timeout 900 $(SIMULATOR) --timescale 1ns/10ps +define+FUNCTIONAL $(SRAM_MODELS) \
+	tests/models/sg13g2_slgcp_1.v $(RTL_FILES) tests/xprop/reset_xprop_tb.sv --top reset_xprop_tb > $(1) 2>&1
