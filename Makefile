@@ -4,7 +4,7 @@ TAPS ?=
 
 include tools/flow.mk
 
-.PHONY: sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+.PHONY: ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources check-clock-tree check-clock-tree-bad signoff-timing signoff-layout
 
 synth: $(FLOW_BUILD)/synth.v
@@ -147,3 +147,65 @@ clean-flow:
 # every bench run in the team's simulator
 sim: $(foreach r,$(BENCH_RUNS),build/sim/$(r).log)
 	@echo "simulator: $(words $^) runs passed"
+
+# continuous integration: bench and mutants, generated cases, flow through placement
+ci: ci-function cases-check ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+
+# the committed cases must be what the generator writes
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/cases.py --out build/cases > build/cases.log
+	diff -r -x README.md tests/cases build/cases
+
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad
+
+# gate-level netlist and chain list of the scan and reset simulations
+NETLIST ?= $(FLOW_BUILD)/placed.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+
+# the simulations take the netlist as it is, and never start the layout flow to renew it
+netlist_present = test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+chains_present = test -f $(SCAN_CHAINS) || { echo "no chain list $(SCAN_CHAINS)"; exit 1; }
+
+# a pattern shifted through every chain must come out after exactly the chain's length
+scan-sim:
+	$(netlist_present)
+	$(chains_present)
+	mkdir -p build/scan
+	$(call scan_shift,$(NETLIST),$(SCAN_CHAINS),build/scan/shift.log) || { tail -20 build/scan/shift.log; exit 1; }
+	grep '^chain' build/scan/shift.log
+	grep '^SCAN PASS' build/scan/shift.log
+
+# the shift simulation must fail on chain 5 alone, one flop short
+scan-sim-bad:
+	$(netlist_present)
+	$(chains_present)
+	mkdir -p build/scan/bad
+	python3 scripts/netlist_mutant.py $(NETLIST) build/scan/bad/netlist.v skip-flop --chain 5 --position 365
+	if $(call scan_shift,build/scan/bad/netlist.v,$(SCAN_CHAINS),build/scan/bad/shift.log); then \
+		echo "scan-sim passed a chain one flop short"; exit 1; fi
+	grep '^chain\|FAIL' build/scan/bad/shift.log
+	awk '/^chain [0-9]+ [a-z_]+ length/ { rows++; wrong += ($$2 == 5) != ($$NF == "FAIL"); if ($$2 == 5) short = ($$7 == $$5 - 1) } \
+		END { exit !(rows == 10 && wrong == 0 && short) }' build/scan/bad/shift.log
+
+# no control output unknown after the three resets, from an unknown start
+xprop-sim:
+	$(netlist_present)
+	mkdir -p build/xprop
+	$(call reset_xprop,$(NETLIST),build/xprop/netlist.log) || { tail -20 build/xprop/netlist.log; exit 1; }
+	grep '^XPROP PASS' build/xprop/netlist.log
+	$(call reset_xprop_rtl,build/xprop/rtl.log) || { tail -20 build/xprop/rtl.log; exit 1; }
+	grep '^XPROP PASS' build/xprop/rtl.log
+
+# the reset simulation must fail when the command buffer's count keeps no reset
+xprop-sim-bad:
+	$(netlist_present)
+	mkdir -p build/xprop/bad
+	python3 scripts/netlist_mutant.py $(NETLIST) build/xprop/bad/netlist.v tie-reset --instance 'u_cm_port.u_input.count_q[[]0]*'
+	if $(call reset_xprop,build/xprop/bad/netlist.v,build/xprop/bad/netlist.log); then \
+		echo "xprop-sim passed a control register without reset"; exit 1; fi
+	grep 'is x\|FAIL' build/xprop/bad/netlist.log
+	grep -q 'cm_cmd_ready is x' build/xprop/bad/netlist.log
