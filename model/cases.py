@@ -16,7 +16,7 @@ FRAME_MISC = 1536
 WEAK_THRESHOLD = 0x24000
 MAX_THRESHOLD = 0x1FFFFF
 LOW_THRESHOLD = 0
-BUSY_STEP_OFFSET = (1 << 18) + (1 << 14)
+BUSY_STEP_OFFSET = (1 << 18) + 0x3600
 
 
 def misc_frames():
@@ -146,6 +146,7 @@ class Cases:
         self.streams["weak"] = (0, weak_stream(7, 1250.0, 1234.5, 3))
         self.streams["strong"] = (1, strong_stream(5))
         self.streams["weak2"] = (2, weak_stream(21, -2300.0, 600.25, 11))
+        self.streams["weak3"] = (3, weak_stream(31, 1800.0, 3456.75, 5))
         for name, (_, words) in self.streams.items():
             self.write(f"stream_{name}.hex", [f"{w:016x}" for w in words])
 
@@ -170,9 +171,10 @@ class Cases:
         four = model.SearchParams(1, 4, 3, 0, step + 40, -27, carrier + 90000, -61000)
         self.search("weak H=4 P=1", "weak", 0, self.code_prn, nh20, WEAK_THRESHOLD, four)
 
-        # ring writes during a search, code step far off so the aligner shifts
-        busy = model.SearchParams(2, 1, 3, 0, step + BUSY_STEP_OFFSET, 0, carrier, 0)
-        results = self.search("weak P=2 drift", "weak", 0, self.code_prn, nh20, LOW_THRESHOLD, busy)
+        # ring writes during a search, code step far off so the aligner shifts, and the drift sum of the
+        # last period lies within 1/16 bin above a rounding step, so its low bits count
+        busy = model.SearchParams(4, 1, 3, 0, step + BUSY_STEP_OFFSET, 0, carrier, 0)
+        results = self.search("weak P=4 drift", "weak", 0, self.code_prn, nh20, LOW_THRESHOLD, busy)
         shift = model.period_schedule(busy, busy.code_step, 1)[1]
         self.notes.append(f"  period 1 shift {shift}")
         assert shift % 2 == 1 and results[0]["detected"]
@@ -213,6 +215,18 @@ class Cases:
 
         # rotated snapshots for runs whose capture restarts late
         self.search("weak P=1 rotated 64", "weak", 64, self.code_prn, nh20, WEAK_THRESHOLD, one)
+
+        # code period starting in the upper half of the window, where the aligner takes the previous
+        # chip's sign, with the secondary code changing sign between the two chips in most periods
+        step3, carrier3 = model.search_steps(1800.0)
+        upper = model.SearchParams(10, 1, 5, 0, step3, 0, carrier3, 0)
+        upper_bin = round(3456.75 * model.N / 4092)
+        assert upper_bin > 1024
+        self.search("weak3 P=10 upper bins", "weak3", 0, self.code_prn, nh20, WEAK_THRESHOLD, upper,
+                    detected_at(upper_bin))
+        changes = sum(lo != hi for lo, hi in (period["signs"] for period in self.engine.trace))
+        self.notes.append(f"  sign change between the two chips in {changes} of {upper.periods} periods")
+        assert changes >= upper.periods // 2
 
         # frames
         frames = [model.ring_frame(model.TARGET_TWIDDLE, a, w) for a, w in enumerate(self.engine.twiddles)]

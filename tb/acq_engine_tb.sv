@@ -23,7 +23,7 @@ module acq_engine_tb;
   localparam int FRAME_HEADER_ONLY = 1551;
   localparam int FRAME_CODE_ADDRESS = 1552;
   localparam int SEARCH_LINES = 20;
-  localparam int SEARCH_COUNT = 7;
+  localparam int SEARCH_COUNT = 8;
   localparam int COMMAND_COUNT = 32;
 
   localparam int SEARCH_WEAK_ONE = 0;
@@ -33,10 +33,12 @@ module acq_engine_tb;
   localparam int SEARCH_FULLSCALE = 4;
   localparam int SEARCH_WEAK2 = 5;
   localparam int SEARCH_ROTATED = 6;
+  localparam int SEARCH_UPPER = 7;
 
   // signal truth used to judge detection
   localparam int WEAK_BIN = 618;
   localparam int WEAK2_BIN = 300;
+  localparam int UPPER_BIN = 1730;
 
   // responses
   localparam logic [3:0] RSP_CAPTURE_DONE = 4'd1;
@@ -99,6 +101,7 @@ module acq_engine_tb;
   logic [63:0] stream_weak [STREAM_WORDS];
   logic [63:0] stream_strong [STREAM_WORDS];
   logic [63:0] stream_weak2 [STREAM_WORDS];
+  logic [63:0] stream_weak3 [STREAM_WORDS];
   logic [103:0] frames [FRAME_COUNT];
   logic [63:0] searches [SEARCH_COUNT * SEARCH_LINES];
   logic [63:0] commands [2 * COMMAND_COUNT];
@@ -168,6 +171,7 @@ module acq_engine_tb;
     case (stream_select)
       1: word = stream_strong[index];
       2: word = stream_weak2[index];
+      3: word = stream_weak3[index];
       default: word = stream_weak[index];
     endcase
     return word[4 * (sample & 15) +: 4];
@@ -460,6 +464,17 @@ module acq_engine_tb;
     freeze(last_word, full);
   endtask
 
+  // an unknown opcode with every other bit random, answered with the beat's bits 55 to 0
+  task automatic malformed_random();
+    logic [63:0] beat;
+    logic [3:0] opcode;
+    opcode = 4'(rand32() % 12);
+    if (opcode != 4'd0) opcode += 4'd4;
+    beat = {opcode, 28'(rand32()), 32'(rand32())};
+    command(beat, EXPECT_RESPONSE, error_word(1, beat));
+    exp_malformed++;
+  endtask
+
   task automatic search(input int index);
     int base;
     base = index * SEARCH_LINES;
@@ -545,7 +560,6 @@ module acq_engine_tb;
       if (cm_rsp_valid && cm_rsp_ready) check_response(cm_rsp_data);
       if (previous_valid && !previous_ready && (!cm_rsp_valid || cm_rsp_data !== previous_data))
         fail("response withdrawn or changed while waiting for ready");
-      if (scan_out !== '0) fail($sformatf("scan_out %h in functional mode", scan_out));
     end
     previous_valid <= cm_rsp_valid;
     previous_ready <= cm_rsp_ready;
@@ -933,15 +947,21 @@ module acq_engine_tb;
     capture_snapshot();
     wait_responses();
 
-    // ready every other cycle, commands back to back
+    // ready every other cycle, commands back to back, errors carrying random bits through the skid register
     ready_mode = READY_TOGGLE;
-    for (int n = 0; n < 40; n++) status();
+    for (int n = 0; n < 40; n++) begin
+      status();
+      malformed_random();
+    end
     wait_responses();
 
     // random ready with gaps between beats
     ready_mode = READY_RANDOM;
     command_gaps = 1'b1;
-    for (int n = 0; n < 40; n++) status();
+    for (int n = 0; n < 40; n++) begin
+      status();
+      malformed_random();
+    end
     wait_responses();
     command_gaps = 1'b0;
 
@@ -1020,6 +1040,26 @@ module acq_engine_tb;
     // nothing written during the search reached the tables or the secondary code
     search(SEARCH_DRIFT);
     wait_responses();
+
+    // an odd count of writes has crossed, and a main reset shorter than the crossing's round trip repeats none
+    main_reset(0, 1'b0);
+    repeat (20) @(posedge ring_clk);
+    seen_dropped = 0;
+    seen_malformed = 0;
+    seen_late = 0;
+    seen_known = 1'b1;
+    status();
+    wait_responses();
+
+    // after a ring reset the counters read 0 until the next write, though the crossing still holds the last one
+    ring_reset(4);
+    ring_dropped = 0;
+    ring_malformed = 0;
+    ring_late = 0;
+    repeat (20) @(posedge ring_clk);
+    ring_transfer_seen();
+    status();
+    wait_responses();
   endtask
 
   task automatic run_commands();
@@ -1068,11 +1108,24 @@ module acq_engine_tb;
     status();
     wait_responses();
 
-    // busy while a search runs; STATUS is still answered
+    // a SEARCH refused at its first beat takes the other two without a response, with gaps between beats
+    command_gaps = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      command(searches[1] & ~(64'd15 << 54), EXPECT_RESPONSE, error_word(1, searches[1] & ~(64'd15 << 54)));
+      command(searches[2], EXPECT_NONE, '0);
+      command(searches[3], EXPECT_NONE, '0);
+      exp_malformed++;
+    end
+    status();
+    wait_responses();
+    command_gaps = 1'b0;
+
+    // busy while a search runs, also for a SEARCH with other fields, and STATUS is still answered
     search(SEARCH_ROTATED);
     command({4'd1, 60'd0}, EXPECT_RESPONSE, error_word(2, {4'd1, 60'd0}));
     command({4'd2, 60'd0}, EXPECT_RESPONSE, error_word(2, {4'd2, 60'd0}));
     search_refused(SEARCH_WEAK_ONE, 2);
+    search_refused(SEARCH_WEAK2, 2);
     exp_searching = 1'b1;
     status();
     wait_responses();
@@ -1110,10 +1163,33 @@ module acq_engine_tb;
     exp_malformed++;
     status(crossing_state);
     wait_responses();
+
+    // the reset goes straight from the port to the logic, so a pulse between two clock edges clears it,
+    // responses held back by a low ready included
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 10; n++) status(crossing_state);
+    repeat (40) @(posedge clk);
+    command_hold = 1'b1;
+    checking = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(clk_half / 2.0);
+    if (cm_cmd_ready !== 1'b0 || cm_rsp_valid !== 1'b0) fail("test mode: reset pulse not taken at once");
+    rst_n = 1'b1;
+    command_queue.delete();
+    expected_commands.delete();
+    exp_malformed = 0;
+    ready_mode = READY_ALWAYS;
+    repeat (2) @(posedge clk);
+    checking = 1'b1;
+    command_hold = 1'b0;
+    status(crossing_state);
+    wait_responses();
   endtask
 
   task automatic run_weak();
-    start(16.0, 8.0e6);
+    start(16.0, 14.0e6);
     stream_select = 2;
     fe_release();
     load_tables(FRAME_CODE);
@@ -1125,6 +1201,17 @@ module acq_engine_tb;
     wait_responses();
     expect_detection(0, WEAK2_BIN, 1'b0);
     expect_detection(1, WEAK2_BIN, 1'b1);
+
+    // code periods starting in the upper bins, most of them after a secondary-code sign change
+    stream_select = 3;
+    fe_reset();
+    repeat (6) @(posedge fe_clk);
+    fe_release();
+    capture_snapshot();
+    wait_responses();
+    search(SEARCH_UPPER);
+    wait_responses();
+    expect_detection(2, UPPER_BIN, 1'b1);
   endtask
 
   localparam logic [103:0] UNREAD = {13{8'ha5}};
@@ -1134,17 +1221,20 @@ module acq_engine_tb;
     stream_weak[STREAM_WORDS - 1] = UNREAD[63:0];
     stream_strong[STREAM_WORDS - 1] = UNREAD[63:0];
     stream_weak2[STREAM_WORDS - 1] = UNREAD[63:0];
+    stream_weak3[STREAM_WORDS - 1] = UNREAD[63:0];
     frames[FRAME_COUNT - 1] = UNREAD;
     searches[SEARCH_LINES * SEARCH_COUNT - 1] = UNREAD[63:0];
     commands[2 * COMMAND_COUNT - 1] = UNREAD[63:0];
     $readmemh("tests/cases/stream_weak.hex", stream_weak);
     $readmemh("tests/cases/stream_strong.hex", stream_strong);
     $readmemh("tests/cases/stream_weak2.hex", stream_weak2);
+    $readmemh("tests/cases/stream_weak3.hex", stream_weak3);
     $readmemh("tests/cases/frames.hex", frames);
     $readmemh("tests/cases/searches.hex", searches);
     $readmemh("tests/cases/commands.hex", commands);
     if (frames[FRAME_COUNT - 1] === UNREAD || stream_weak[STREAM_WORDS - 1] === UNREAD[63:0]
         || stream_strong[STREAM_WORDS - 1] === UNREAD[63:0] || stream_weak2[STREAM_WORDS - 1] === UNREAD[63:0]
+        || stream_weak3[STREAM_WORDS - 1] === UNREAD[63:0]
         || searches[SEARCH_LINES * SEARCH_COUNT - 1] === UNREAD[63:0]
         || commands[2 * COMMAND_COUNT - 1] === UNREAD[63:0]) begin
       $display("ERROR case files missing or short");

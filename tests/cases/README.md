@@ -8,6 +8,7 @@ generated file repeats the command.
 | --- | --- |
 | stream_weak.hex | snapshot of 4,096 words (16 samples each, sample k at bits 4k+3..4k), a 40 dB-Hz signal at 1,250 Hz Doppler, code delay 1,234.5 samples, in two-bit noise |
 | stream_weak2.hex | the same kind of snapshot at -2,300 Hz Doppler and code delay 600.25 samples |
+| stream_weak3.hex | the same kind of snapshot at 1,800 Hz Doppler and code delay 3,456.75 samples (bin 1,730), with a secondary-code sign change at the start of 8 of the 10 code periods searched |
 | stream_strong.hex | a noiseless full-scale chirp repeated every 4,092 samples and signed by the secondary code |
 | frames.hex | register ring frames, one a line: bits 103..96 hold the length in bytes, byte 0 is in bits 7..0 |
 | searches.hex | searches of 20 lines each: a header (H in bits 7..0, snapshot rotation in words in bits 23..8, stream in bits 31..24), the three SEARCH beats and the expected HYPOTHESIS responses |
