@@ -1,0 +1,64 @@
+Mutants and the bench
+=====================
+
+The sign-off command's mutant check was run on the RTL with the default draw and with
+``--seed 2``. Each survivor was traced to the behaviour at the ports that the specification
+defines, and a check was added to the bench where one exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - default, first bench
+     - 26 of 30
+     - 14 of 20
+     - pass
+   * - default, after the new checks
+     - 28 of 30
+     - 16 of 20
+     - pass
+   * - seed 2, first run
+     - 25 of 30
+     - 17 of 20
+     - fail
+   * - seed 2, after the new checks
+     - 28 of 30
+     - 18 of 20
+     - pass
+
+Survivors now caught, each confirmed by running that mutant again:
+
+- ring malformed counter updated without a transfer: STATUS after a ring reset shows 8 where
+  0 is expected;
+- a stuck bit in the result skid register: error responses with random payloads taken while
+  ready toggles;
+- an inverted start condition of the sequencer's hypothesis count: a refused SEARCH during a
+  search changes the running one;
+- the test-mode bypass of the main reset: a reset pulse between two clock edges in test mode
+  must clear the command port at once;
+- a repeated ring write after a short main reset, a refused SEARCH run anyway when its beats
+  have gaps, the low bits of the drift sum (a four-period search with shifts 0, 17, 34 and 51),
+  and a response that survives a test-mode reset pulse.
+
+Weaknesses that remain, because the mutant changes nothing that the ports can show or needs a
+run far longer than the bench:
+
+- ``acq_aligner`` ``issue_word_q[6]`` inverted: the counter still reaches 1,023 after 1,024
+  words (an equivalent mutant, checked exhaustively);
+- ``acq_fft`` ``pass`` bit 3 stuck at 1 in the forward branch: it moves only the address pins of
+  disabled banks during the multiply pass;
+- ``acq_aligner`` ``bank_me[1]`` stuck at 1 and ``acq_snapshot`` pair read hit stuck at 1: they
+  add reads whose data is never used;
+- ``acq_ring_main`` memory-write registers loaded on every transfer: the holding register is
+  stable a cycle before the synchronized request, so the values are already right;
+- ``acq_resampler`` ``ld_valid_q`` and ``acq_capture`` ``write_q`` without reset: at most one
+  extra write while the enables are held in reset, and every period (or capture) rewrites the
+  whole memory before it is read;
+- capture word-number bit 20 stuck: it needs about a million words (268 ms of samples at the
+  bench's fast sample clock);
+- ``acq_aligner`` ``sign_lo_q`` loaded every cycle: the sequencer changes the sign only while the
+  aligner is idle;
+- ``acq_aligner`` ``read_word_q`` bit 0 forced to 0 while holding: the counter holds only at 0.
