@@ -3,8 +3,10 @@ Bardejov-ACQ Design Review
 ==========================
 
 The plan was checked by working concrete cases through it, and each case that failed is listed
-below with its fix as now specified. Runs named ``+test=NAME`` are testbench runs. The others are
-flow stages and checks.
+below with its fix as now specified. The top-level testbench has eleven runs (``workload``,
+``reset_main``, ``reset_fe``, ``reset_ring``, ``reset_load``, ``backpressure``, ``fullscale``,
+``ring_busy``, ``commands``, ``weak`` and ``test_mode``). The last column names the runs and the
+flow stages and checks that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ flow stages and checks.
      - serious
      - ``cm_rsp_ready`` is the load enable of the response register and its skid register, with
        4.75 ns inside the block (3.58 ns after the late change). ``cm_cmd_ready`` stays
-       registered, with a two-entry command buffer.
+       registered, with a two-entry skid buffer.
      - ``backpressure``, and port timing in both revisions
    * - R3
      - A peak of 4,000 a period wraps a 16-bit sum after 9 periods (36,000 reads as -29,536), and
@@ -38,7 +40,7 @@ flow stages and checks.
      - serious
      - Each period's value is rounded and shifted right by 4, then added with saturation, in RTL
        and model alike.
-     - ``full_scale``
+     - ``fullscale``
    * - R4
      - A frame that starts in the first ring cycle after release loses its first bytes and the
        rest is forwarded as a frame, so the next node reads a data byte as its address. A reset in
@@ -46,7 +48,7 @@ flow stages and checks.
      - serious
      - The forwarding register has no reset. The decoder starts a frame only on a rise seen out of
        reset and counts a frame it joined late.
-     - ``ring_reset_frame``
+     - ``reset_ring``, with frames that join late and a reset in mid-frame
    * - R5
      - SRAM clock pins 0.5 ns early leave 0.1 ns of the 0.6 ns skew for the registers, and 5%
        derating on the branches not in common adds 0.175 ns. The read path does not need the early
@@ -70,14 +72,14 @@ flow stages and checks.
      - minor
      - The main side takes every write at once. A write to a memory or setting in use is dropped
        and counted, and THRESHOLD is applied at once.
-     - ``ring_during_search``
+     - ``ring_busy``
    * - R8
      - ``rst_n`` falls 0.2 ns before the edge that presents a ring write to the twiddle macro,
        inside the enable setup window, so the write can land at a mixed address.
      - minor
      - SRAM address and data registers have no reset, and the enables are cleared by a reset
        whose assertion is synchronized to ``clk`` (see S4).
-     - ``reset_during_load``
+     - ``reset_load``
    * - R9
      - The resampler writes its 2,048 points through the FFT banks' registers while the FFT's
        clock gate is closed, so the transform runs on stale data.
@@ -106,7 +108,8 @@ flow stages and checks.
      - The SEARCH start is set within the snapshot's spare period. The aligner applies the
        previous chip's sign from bin 1,024 up, and the channel manager searches from two starts
        2,046 samples apart.
-     - ``weak_signal``, with the code start above bin 1,024 and sign changes, judged by detection
+     - ``weak`` and ``workload``, judged by detection. ``weak`` contains a search whose code
+       period starts near bin 1,730, with secondary-code sign changes in 8 of its 10 periods.
    * - S2
      - The FFT scaling was undefined, and halving in every pass leaves 1.3 LSB of noise at the
        aligner for an input noise of 8,192 rms per component, so real signals round to zero.
@@ -114,7 +117,7 @@ flow stages and checks.
      - Fixed schedule. The forward transform halves in passes 0 to 6, the product is shifted by
        6, the inverse halves in passes 0 to 9, with saturation throughout. Noise at the aligner
        is then estimated at 40 to 90 LSB.
-     - ``weak_signal``, judged by detection as well as against the model
+     - ``weak`` and ``workload``, judged by detection as well as against the model
    * - S3
      - The frozen snapshot had no sample time, so the code phase was ambiguous by 16 samples
        (4 chips).
@@ -129,8 +132,8 @@ flow stages and checks.
      - minor
      - Assertion of ``rst_n`` is synchronized for all logic feeding the SRAM pin registers, and
        the memory and write enables clear one ``clk`` cycle before that logic.
-     - ``reset_during_load`` at several phases, then a checked hypothesis, and recovery and
-       removal timing at sign-off
+     - ``reset_load``, with main resets in mid-frame, at a frame end and between frames, then a
+       checked hypothesis, and recovery and removal timing at sign-off
    * - S5
      - A ring reset alone creates a false write in the main domain. The partner reset clears the
        synchronized toggle and the last-seen register at different times, or the toggle's fall
@@ -138,5 +141,6 @@ flow stages and checks.
      - serious
      - Four-phase reset bridge. A partner reset blocks the taking of transfers before any toggle,
        synchronizer or last-seen register clears, and holds until the other domain has seen it.
-     - ``reset_ring``, ``reset_main``, ``reset_fe``, each in mid-traffic after odd and even
-       transfer counts, with short pulses
+     - ``reset_ring``, ``reset_main`` and ``reset_fe``, each in mid-traffic after odd and even
+       transfer counts, and ``ring_busy`` with a main reset shorter than the crossing's round
+       trip

@@ -127,8 +127,8 @@ Ports
      - chain's clock
      - As ``scan_in``
 
-The parameter ``TAPS`` sets the resampler's filter length. It changes results (through the filter
-coefficients) but no port timing.
+The parameter ``TAPS`` (4 to 8, default 8) sets the resampler's filter length. It changes results
+(through the filter coefficients) but no port timing.
 
 Channel-manager port
 ====================
@@ -137,9 +137,16 @@ A beat is transferred on a rising edge of ``clk`` at which valid and ready are b
 ``cm_rsp_valid`` is 1 it stays 1, with ``cm_rsp_data`` unchanged, until the response is taken,
 and the next response can follow in the next cycle. Every output comes from a flop, and every
 input goes into one, except ``cm_rsp_ready``, which is the load enable of the response register.
-``cm_cmd_ready`` falls when the two-entry command buffer is full, which happens only while the
-response queue has no room for the responses of the buffered commands. Commands are executed in
-the order they are accepted.
+Commands are executed in the order they are accepted, and none is lost.
+
+A beat taken at the port passes to the decoder in the next cycle, or waits in a two-entry skid
+buffer while the decoder is paused. The decoder pauses for one cycle after each CAPTURE or
+SEARCH and for two after each FREEZE, so that the next command is decoded with the units
+already in their new state. It also pauses while its last response waits for room in the
+response queue. ``cm_cmd_ready`` is registered. It is 1 while the skid buffer is empty, 0 while
+both entries are held, and 1 in every other cycle while one entry is held. When beats follow
+each other closely, it therefore falls for one cycle after a CAPTURE or SEARCH and for two after
+a FREEZE, and it stays 0 while responses back up.
 
 Commands
 --------
@@ -234,16 +241,26 @@ the snapshot, which holds one spare period for this purpose. A secondary-code ch
 middle of a window can cancel the peak, so each window is searched from two starts 2,046 samples
 apart (for example ``start`` and ``start + 2046`` with ``start`` at most 2,107).
 
-A search runs from the cycle after its last beat is accepted until its last HYPOTHESIS result
-has entered the response queue.
+A search runs while ``searching`` (STATUS bit ``[59]``) is 1. The bit rises about three cycles
+after the SEARCH's last beat is taken at the port, later if the beat waited in the skid buffer,
+and always before the next command is decoded. It falls once the last HYPOTHESIS result has
+entered the response queue.
 
 Command checks
 --------------
 
 A command that fails a check gets one ERROR response and changes nothing. The first matching row
-decides the code. A SEARCH is checked once its three beats are in. Its ERROR carries bits
-``[55:0]`` of the first faulty beat, or of beat 0 for codes 2 and 3. Every other ERROR carries
-bits ``[55:0]`` of the offending beat.
+below decides the code.
+
+SEARCH beat 0 is checked when it is taken. If it fails, it is answered at once with ERROR 1, and
+beats 1 and 2 that follow with opcode 3 and the right beat index are then taken without a
+response or a count, so the SEARCH gets one ERROR. Any other beat in their place is decoded as a
+new command. A beat 1 or 2 that fails a check ends the SEARCH. The partial SEARCH is discarded
+without a response of its own, and the bad beat is answered with ERROR 1 and not executed. Codes
+2 and 3 are checked once all three beats are in.
+
+The ERROR of a busy or not-ready SEARCH carries bits ``[55:0]`` of beat 0. Every other ERROR
+carries bits ``[55:0]`` of the beat it answers.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +275,10 @@ bits ``[55:0]`` of the offending beat.
    * - Nonzero beat index on a first beat
      - 1
      - +1
-   * - Wrong opcode or beat index where SEARCH beat 1 or 2 is due. The partial SEARCH is discarded
-       without a response of its own, and the offending beat is answered and not executed.
+   * - Wrong opcode or beat index where SEARCH beat 1 or 2 is due
      - 1
      - +1
-   * - ``P = 0``, ``sec_phase > 19``, or a reserved bit set
+   * - ``P = 0``, ``sec_phase > 19``, or a reserved bit set, in any beat
      - 1
      - +1
    * - CAPTURE, FREEZE or SEARCH while a search runs
@@ -316,7 +332,7 @@ after the release of ``fe_rst_n`` and wrapping at 2^32. It is meaningful only wh
      - 1 on the result of hypothesis ``H - 1``
    * - ``[58]``
      - detected
-     - ``ratio >= THRESHOLD``
+     - ``peak`` nonzero and ``ratio >= THRESHOLD``
    * - ``[57:50]``
      - h
      - Hypothesis index, 0 to ``H - 1``
@@ -400,8 +416,9 @@ the engine included. The forwarding register has no reset, so ``ring_out`` and `
 equal ``ring_in`` and ``ring_in_frame`` of the previous cycle at all times, through any reset.
 
 A frame is a run of cycles with ``ring_in_frame`` at 1, one byte a cycle. The decoder starts a
-frame only where the flag rises from a 0 that it sampled out of reset. A frame already in progress
-when ``ring_rst_n`` releases is ignored and counted as joined late.
+frame only where the flag rises from a 0 sampled since the release of ``ring_rst_n``. A frame
+already in progress at the release is ignored and counted as joined late (see Resets for the
+edges).
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +540,11 @@ both clocks run.
        (capturing, count 0), and the first word written is the first to complete after the
        capture crossing reopens. A ring frame ending after the ring crossing reopens is applied.
    * - ``ring_rst_n``
-     - The decoder runs from edge 3. A frame is decoded if ``ring_in_frame`` is 0 at edge 3 and
-       the frame's first byte is sampled at edge 4 or later. A frame whose flag is 1 at edge 3 is
-       counted as joined late. The crossing reopens before the shortest decodable frame can end,
-       so the first decoded frame is written. Forwarding never stops.
+     - The decoder's input is delayed by two cycles to match the reset synchronizer, so the
+       decoder reads the ring from edge 1. A frame is decoded if ``ring_in_frame`` is 0 at
+       edge 1 and the frame's first byte is sampled at edge 2 or later. A frame whose flag is 1
+       at edge 1 is counted as joined late. The crossing reopens before the shortest decodable
+       frame can end, so the first decoded frame is written. Forwarding never stops.
    * - ``fe_rst_n``
      - Sample 0 is sampled at edge 3 and word 0 completes at edge 18. The crossing has reopened
        by then, so word 0 is written if the main side is capturing.
@@ -549,7 +567,7 @@ Meeting requests
    * - STATUS while a search runs
      - Answered at once with searching 1. It may fall between HYPOTHESIS results.
    * - Commands while the response queue is full
-     - They wait in the command buffer. ``cm_cmd_ready`` falls when it is full.
+     - They wait in the skid buffer. ``cm_cmd_ready`` is 0 while both entries are held.
    * - Results under backpressure
      - Held in order, none lost or repeated. The shown response stays until taken.
    * - FREEZE and a word arriving in the same cycle

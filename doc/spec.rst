@@ -212,7 +212,9 @@ The wipe-off multiplies by ``exp(-j*theta)``::
    out_q = sat16(fq * COS[idx] - fi * SIN[idx])
 
 Output ``n`` is written to FFT point position ``n`` (natural order) as ``{out_q, out_i}``. After
-the pipeline fills, one output leaves per cycle, 2,048 a period.
+the pipeline fills, one output leaves per cycle, 2,048 a period. The first point is written 10
+cycles after ``start``, and ``done`` comes 2,058 cycles after ``start`` for every value of
+``TAPS``.
 
 The code-phase accumulator updates every cycle. A reload mux stands before a single
 parallel-prefix adder, and the window address is decoded from the registered position one cycle
@@ -274,11 +276,17 @@ aligner, so a weak signal survives the aligner's 4-bit shift. Halving in every p
 about 1.3 LSB and round real signals to zero.
 
 Butterflies are issued one per cycle in increasing order within a pass. A pass starts reading in
-the cycle after the previous pass issued its last write, and the latency from a butterfly's read
-request to its write request at the bank wrappers is at most 9 cycles (asserted in the RTL). The
-budget is bank read through the wrapper (3), read swap mux (1), complex multiply (3), add and
-subtract (1), scaling and write swap mux (1). Each butterfly reads only its own two points, so
-the results do not depend on the order.
+the cycle after the previous pass issued its last write. The latency from a butterfly's read
+request to its write request at the bank wrappers is 7 cycles, and assertions in the RTL check
+it. Three cycles are the bank read through the wrapper and one is the read swap, which also
+forms the sum and difference and applies the twiddle symmetry. The other three are multiply
+stages, and the third of them also forms the butterfly sums, the rounding and the saturation.
+The write swap and the load mux stand before the wrapper's pin registers and take no cycle of
+their own. Each butterfly reads only its own two points, so the results do not depend on the
+order.
+
+A pass takes 1,031 cycles (1,024 + 7), the code multiply 2,055 (2,048 + 7), and the transform
+24,738 cycles from ``start`` to ``done`` (1 + 11 x 1,031 + 2,055 + 11 x 1,031).
 
 Aligner
 =======
@@ -299,12 +307,16 @@ larger sum, or one at -32,768, from wrapping to the other sign.
 
 The aligner handles one accumulator word, two bins, per cycle. Read-modify-write alternates the
 accumulator banks, so the write-back latency must be odd to keep one bank reading and the other
-writing in every cycle. Each cycle it reads one even pair of FFT positions ``(2n, 2n+1)``, which
-are always in different banks. For an even shift the two bins of word ``m`` come from one pair.
-For an odd shift they come from the odd point of one pair and the even point of the next, so the
-aligner holds one point for a cycle and reads 1,025 pairs in a period. Positions ``j`` and
-``j+1`` with ``j`` odd can share a bank (for example 1 and 2 both lie in bank 1), so they are
-never read together.
+writing in every cycle. Each accumulator word is written 5 cycles after it is read.
+
+The FFT engine's bin read port takes a request for any bin ``j`` and returns bins ``j`` and
+``j+1`` (mod 2048) together 5 cycles later. For an even ``j`` the two bins lie in different banks
+and are read in one cycle. Positions ``j`` and ``j+1`` with ``j`` odd can share a bank (1 and 2
+both lie in bank 1), so an odd request reads bin ``j`` at once and bin ``j+1`` in the next cycle,
+together with bin ``j+2`` of the next request. Back-to-back requests must therefore keep the same
+parity, and odd ones must step by 2 (mod 2048). Assertions in the FFT engine check both rules.
+The aligner requests bins ``s_p``, ``s_p + 2``, ``s_p + 4`` and so on, 1,024 requests a period
+for any shift, and takes 1,032 cycles from ``start`` to ``done`` (1,024 + 5 + 3).
 
 A correlogram bin ``j`` collects the code period that starts at output ``j`` of the window and
 the tail of the period before it, which carries the previous secondary-code chip. Below bin 1,024
@@ -322,9 +334,9 @@ values::
    mag      = max(a, b) + (min(a, b) >> 1)
    peak     = max over k of mag
    peak_bin = lowest k with mag == peak
-   sum      = sum over k of mag               (28 bits, unsigned)
-   ratio    = L(peak) - L(sum) + (11 << 16)   (22 bits, signed, Q5.16)
-   detected = ratio >= threshold              (threshold signed, 22 bits)
+   sum      = sum over k of mag                  (28 bits, unsigned)
+   ratio    = L(peak) - L(sum) + (11 << 16)      (22 bits, signed, Q5.16)
+   detected = peak != 0 and ratio >= threshold   (threshold signed, 22 bits)
 
 ``L`` is the eight-segment shift-and-add base-2 logarithm of "A Logarithmic Arithmetic Unit Design
 for Mobile 3D Graphics System", Section 3.2, with the coefficients of its Table 3.3. ``L(0) = 0``.
@@ -368,9 +380,9 @@ aligned (``f = ((x << 16) >> k) mod 2^16``, truncated for ``k > 16``). With ``se
 ``ratio`` is the base-2 logarithm of the peak over the mean of the 2,048 magnitudes, so it
 reaches 11.0 when all the magnitude lies in one bin. ``L`` is not strictly monotonic at some
 segment boundaries, so a ratio can exceed 11.0 by less than 0.001. An accumulator that is zero
-everywhere gives ``peak = sum = 0`` and a ratio of exactly 11.0. The detector reads one
-accumulator word per cycle, 1,024 cycles plus a short pipeline. It takes ``threshold`` from the
-setting when it starts.
+everywhere gives ``peak = sum = 0`` and a ratio of exactly 11.0, and is never detected. The
+detector reads one accumulator word per cycle and takes 1,041 cycles from ``start`` to ``done``
+(1,024 words and 17 cycles of pipeline). It takes ``threshold`` from the setting when it starts.
 
 Sequencer
 =========
@@ -443,50 +455,55 @@ BIST inputs to 0. The pin registers stay on the ungated clock because other unit
 while the owning unit's clock gate is closed. The SRAM clocks are not gated, since the memory
 enable already stops a macro.
 
-The internal read ports add one register after their select, so the snapshot pair data, the FFT
-read pair and the accumulator read data are valid four cycles after the request. Ring writes to
-the twiddle and code-spectrum memories reach the FFT engine's load port only while no search
-runs.
+The internal read ports add one register after their select, so the snapshot pair data and the
+accumulator read data are valid four cycles after the request. The FFT bin read port returns its
+two bins five cycles after the request (see Aligner). Ring writes to the twiddle and
+code-spectrum memories reach the FFT engine's load port only while no search runs.
 
 Throughput
 ==========
 
-The schedule is sequential and the same for every period. ``d`` is the butterfly latency, at most
-9 cycles.
+The schedule is sequential and the same for every period. Each unit's time from ``start`` to
+``done`` is fixed, as derived in the unit's section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - Phase
      - Cycles
-     - At d = 9
    * - Resample
-     - 2,048 + fill
-     - 2,048 + fill
-   * - Forward transform
-     - 11 x (1,024 + d)
-     - 11,363
-   * - Code multiply
-     - 2,048 + d
-     - 2,057
-   * - Inverse transform
-     - 11 x (1,024 + d)
-     - 11,363
+     - 2,058
+   * - Forward transform, code multiply, inverse transform
+     - 24,738
    * - Align
-     - 1,024 (1,025 for an odd shift) + fill
-     - 1,025 + fill
-   * - Period
-     -
-     - 27,856 + fills
+     - 1,032
+   * - Sum of the units
+     - 27,828
 
-The specification's limit is 30,000 cycles a period, which leaves 2,144 cycles for the fills and
-the hand-overs between units. A hypothesis of 15 periods takes 15 periods, a detector run of
-1,024 cycles plus its pipeline, and the result hand-over, about 419,600 cycles against the
-specification's limit of 455,000. Any period within its limit keeps the hypothesis within its
-limit as long as the detector and result take fewer than 5,000 cycles. ``TAPS`` changes only the
-resampler's fill, never the rate. The testbench's workload run measures both figures
-(``period_cycles`` and ``hypothesis_cycles``), which are not measured yet.
+The sequencer's hand-overs between the units add 4 cycles to the measured period. The figures
+below are measured at the ports by the bench's workload run on the RTL. ``T1`` and ``T15`` are
+the cycles from the acceptance of the last SEARCH beat to the first HYPOTHESIS result for
+``P = 1`` and ``P = 15`` on the same snapshot. ``period_cycles`` is ``(T15 - T1) / 14`` and
+``hypothesis_cycles`` is ``T15``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Specification's limit
+     - Bench's workload run on the RTL
+   * - ``period_cycles``
+     - 30,000
+     - 27,832
+   * - ``hypothesis_cycles``
+     - 455,000
+     - 418,529
+
+A hypothesis of 15 periods takes 15 periods, a detector run of 1,041 cycles and the result
+hand-over. Any period within its limit keeps the hypothesis within its limit as long as the
+detector and result take fewer than 5,000 cycles.
 
 Clocks and resets
 =================
@@ -690,10 +707,12 @@ figures are not measured yet.
 Power grid
 ==========
 
-Metal1 rails follow the cell rows, horizontal Metal5 straps cross the core, and vertical
-TopMetal1 straps are the block's supply pins. Over every macro the Metal5 straps cross the
-SRAM's Metal4 supply stripes and connect to them. Signals use Metal1 to Metal5. TopMetal2 belongs
-to the chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
+Metal1 rails follow the cell rows and are joined to the vertical TopMetal1 straps, the block's
+supply pins, at every crossing. Horizontal Metal5 straps run only over the memories, where they
+cross the SRAMs' Metal4 supply stripes and are joined to them and to the TopMetal1 straps.
+Metal5 straps are kept off the logic because they would run parallel to the Metal1 rails, and
+the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 belongs to the
+chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
 set in the power grid script. The drop is not measured yet.
@@ -732,35 +751,34 @@ Sizes and margins
 Cells
 -----
 
-The design is planned at about 31,000 cells, including 1,100 to 2,200 hold delay cells. The specification's
-limit is 62,000. ``TAPS`` (4 to 8, 6 until decided) sets the resampler's size and not its rate.
-It is set after the first synthesis to the value whose cell count comes nearest 31,000.
+The design is planned at about 31,000 cells, including 1,100 to 2,200 hold delay cells. The
+specification's limit is 62,000. ``TAPS`` (4 to 8) sets the resampler's size and no cycle count.
+The first synthesis gave the counts below at the slow corner. Logic cells are all cells less
+buffers and ties, and the memories are not counted. ``TAPS`` = 8 comes nearest 31,000 and is
+the default.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - ``TAPS``
-     - Cells
-     - Cell area (mm2)
+     - Logic cells
+     - All cells
    * - 4
-     - not measured yet
-     - not measured yet
+     - 26,922
+     - 28,378
    * - 5
-     - not measured yet
-     - not measured yet
+     - 26,914
+     - 28,471
    * - 6
-     - not measured yet
-     - not measured yet
+     - 27,201
+     - 28,635
    * - 7
-     - not measured yet
-     - not measured yet
+     - 27,316
+     - 28,891
    * - 8
-     - not measured yet
-     - not measured yet
-
-**To be completed from the first synthesis:** the measured counts above, and the value of
-``TAPS`` chosen from them.
+     - 27,724
+     - 29,158
 
 SRAM read path
 --------------
