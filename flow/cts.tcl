@@ -9,9 +9,82 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_hook repair
 
+# where a rail's via stack ends under a memory strap's via array on TopMetal1, its own top cut
+# stands too close to the array's cuts; the rail keeps its way up through the strap and the array
+set block [ord::get_db_block]
+set removed 0
+foreach net_name {VDD VSS} {
+    set arrays {}
+    set singles {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            if {[[$via getTopLayer] getName] ne $supply_layer || [[$via getBottomLayer] getName] ne $strap_layer} continue
+            set cuts [expr {[[$via getViaParams] getNumCutRows] * [[$via getViaParams] getNumCutCols]}]
+            lappend [expr {$cuts > 1 ? "arrays" : "singles"}] $box
+        }
+    }
+    foreach single $singles {
+        foreach array $arrays {
+            if {[$single xMax] > [$array xMin] && [$single xMin] < [$array xMax] && [$single yMax] > [$array yMin] && [$single yMin] < [$array yMax]} {
+                odb::dbSBox_destroy $single
+                incr removed
+                break
+            }
+        }
+    }
+}
+puts "rail cuts under memory strap arrays removed: $removed"
+
+# neighbouring memory inputs tied to the same level share one tie cell, so that the router
+# can join them at the pins; two tie nets on pins 0.51 um apart left markers there
+set dbu [$block getDbUnitsPerMicron]
+set shared 0
+set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $memories {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set cell [[[$other getInst] getMaster] getName]
+            if {[$other isOutputSignal] && $cell in {sg13g2_tielo sg13g2_tiehi}} {
+                lassign [$iterm getAvgXY] found x y
+                lappend tied [list $x $cell $iterm [$other getInst]]
+            }
+        }
+    }
+    set previous {}
+    foreach entry [lsort -integer -index 0 $tied] {
+        lassign $entry x cell iterm tie
+        if {$previous ne ""} {
+            lassign $previous last_x last_cell last_iterm
+            if {$cell eq $last_cell && $x - $last_x < round($tie_share_reach * $dbu)} {
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect [$last_iterm getNet]
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                # repairs would give each pin its own tie cell again
+                [$last_iterm getNet] setDoNotTouch 1
+                incr shared
+                set previous {}
+                continue
+            }
+        }
+        set previous $entry
+    }
+}
+puts "memory inputs that share a neighbour's tie cell: $shared"
+
+# a buffer at every port that switches, which sign-off asks for; the clocks get their tree
+# and the test inputs under case analysis are left out
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+detailed_placement
+
 # memory clock pins leave the net while the tree is built, so that the tree builder
 # balances them with the registers and not on a macro tree of their own
-set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
@@ -22,7 +95,9 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "memory clock pins set aside: [llength $macro_clocks]"
 
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+set clock_tree_options {}
+stage_hook clock_tree
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 report_cts
 
 # each memory clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf

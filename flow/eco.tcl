@@ -14,15 +14,17 @@ source flow/memory_inputs.tcl
 set reports $build_dir/reports
 file mkdir $reports
 lassign [split $route_signal_layers -] bottom_layer top_layer
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
 stage_report routed
 
-# what the extracted wires leave: timing, limits and antennas, repaired and routed again
-proc violations {} {
-    global cell_corners
-    set count [check_antennas]
+# hold keeps its margin here too, since sign-off's extraction reads hold a little shorter
+proc timing_misses {} {
+    global cell_corners hold_margin
+    set count 0
     foreach corner [dict keys $cell_corners] {
-        if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} { incr count }
+        if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < $hold_margin} { incr count }
     }
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
@@ -30,23 +32,44 @@ proc violations {} {
     return $count
 }
 
-set round 0
-while {[violations] > 0 && $round < 2} {
-    incr round
-    puts "eco round $round"
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-    lassign [memory_hold_cells 1] pins cells moved
-    puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
-    detailed_placement
-    global_route -end_incremental
-    repair_antennas $antenna_cell
+proc route_markers {file} {
+    if {![file exists $file]} { return 0 }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# what the extracted wires, the antenna rules and the router's checker leave, repaired and routed again
+set markers [route_markers $reports/route_drc.rpt]
+for {set round 1} {$round <= 3} {incr round} {
+    set misses [timing_misses]
+    set antennas [check_antennas]
+    puts "eco round $round: timing and limit misses $misses, antenna nets $antennas, route markers $markers"
+    if {$misses == 0 && $antennas == 0 && $markers == 0} break
+
+    if {$misses > 0} {
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup
+        repair_timing -hold -hold_margin $hold_margin
+        lassign [memory_hold_cells 1] pins cells moved
+        puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
+        detailed_placement
+        global_route -end_incremental
+    }
+    if {$antennas > 0} {
+        repair_antennas $antenna_cell -ratio_margin 10
+        check_placement -verbose
+    }
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    set markers [route_markers $reports/eco_drc.rpt]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/eco.spef
+    read_spef $build_dir/eco.spef
     stage_report eco_$round
 }
+
 check_placement -verbose
 check_antennas -report_file $reports/antenna_eco.rpt
 lassign [memory_hold_cells 0] pins cells outside

@@ -19,6 +19,8 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # timing of the final layout, after the views are written since extraction drops the router's patches
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 source flow/stage_report.tcl
 stage_report final

@@ -32,19 +32,22 @@ drawn = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
 drawn += [os.path.join(sram, "gds", f"{macro}.gds") for macro in macros]
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+drawn_names = set()
 for path in drawn:
+    library = db.Layout()
+    library.read(path)
+    drawn_names.update(cell.name for cell in library.each_cell())
     layout.read(path, merge)
     print(f"merged {path}")
 
-# every placed cell must now have a drawing; the memories' bit-cell kit cells are empty by design
-allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
-empty = []
-for index in top.each_child_cell():
-    child = layout.cell(index)
-    if child.is_empty() and not allowed_empty.fullmatch(child.name):
-        empty.append(child.name)
-if empty:
-    sys.exit(f"cells without a drawing: {' '.join(sorted(empty))}")
+# every placed cell but the vias of the routing must now have its drawing
+missing = sorted(
+    layout.cell(index).name
+    for index in top.each_child_cell()
+    if not layout.cell(index).name.startswith("VIA_") and layout.cell(index).name not in drawn_names
+)
+if missing:
+    sys.exit(f"cells without a drawing: {' '.join(missing)}")
 
 if layout.top_cells() != [top]:
     extra = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]

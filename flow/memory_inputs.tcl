@@ -21,7 +21,9 @@ proc is_hold_cell {inst} {
 proc memory_hold_cells {move} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {round(1.0 * $dbu)}]
+    # moved cells go well inside, since the ends of a channel fill first
+    set inset_x [expr {round(10.0 * $dbu)}]
+    set inset_y [expr {round(1.0 * $dbu)}]
     set driven 0
     set seen {}
     set moved 0
@@ -52,8 +54,8 @@ proc memory_hold_cells {move} {
                                 [expr {double($low) / $dbu}] [expr {double($right) / $dbu}] [expr {double($high) / $dbu}]]
                         }
                         if {$move} {
-                            set x [expr {min(max($x, $left + $margin), $right - $width - $margin)}]
-                            set y [expr {min(max($y, $low + $margin), $high - $height - $margin)}]
+                            set x [expr {min(max($x, $left + $inset_x), $right - $width - $inset_x)}]
+                            set y [expr {min(max($y, $low + $inset_y), $high - $height - $inset_y)}]
                             $driver setLocation $x $y
                             $driver setPlacementStatus PLACED
                         }

@@ -16,4 +16,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $picture_width [file normalize $picture_png]
+# names, supply pins and fill would hide the cells and wires too
+set display {}
+foreach control {Misc/Instances/Names Misc/Scale\ bar Layers/TopMetal1 Shape\ Types/Pins Instances/Physical/Fill\ cell} {
+    lappend display -display_option [list $control false]
+}
+save_image -width $picture_width {*}$display [file normalize $picture_png]

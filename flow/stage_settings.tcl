@@ -7,13 +7,16 @@ set clock_cluster_size 8
 set clock_max_skew 0.35
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
+# memory pins closer than this share a tie cell
+set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand
 set sram_hold_margin 0.10
 
 # routing
 set route_signal_layers Metal1-Metal5
-# Metal1 keeps to pin access beside the rails, Metal2 and Metal3 leave room for it
-set layer_adjustments {Metal1 0.85 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal1 keeps to pin access beside the rails; Metal3 and Metal5 carry the buses along the
+# memory channels, whose mouths overflowed with 0.5 and 0.15 on them
+set layer_adjustments {Metal1 0.85 Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules

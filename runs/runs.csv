@@ -1,3 +1,10 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 first_placement_platform_view,detailed placement,0.205,0.000,-0.729,,,662151,first_placement.rst
 first_placement,detailed placement,-0.086,-0.111,-0.734,,,656691,first_placement.rst
+clock_tree,clock tree,0.733,0.000,0.053,,,709866,clock_tree.rst
+route_grid_cuts,eco,0.611,0.000,0.067,150,2,719542,routing.rst
+route_keepout,detailed route,,,,250,2,717760,routing.rst
+route_shared_ties,detailed route,,,,165,2,717835,routing.rst
+route_shared_ties_kept,finish,0.611,0.000,0.068,169,0,718076,routing.rst
+final_layout,finish,0.607,0.000,0.076,289,0,705205,final_layout.rst
+ir_drop,sign-off pieces,0.567,0.000,0.079,289,0,705205,ir_drop.rst

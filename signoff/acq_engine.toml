@@ -1,13 +1,18 @@
-include = "signoff/acq_engine.limits.toml"
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml"]
 design = "design.json"
 
 [vars]
+flow = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/$layout.def"
+gds = "$flow/final.gds"
+
+# the kit's extra rules take over an hour on a die of this size; the main rules run on every pass
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

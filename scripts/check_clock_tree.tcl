@@ -1,0 +1,168 @@
+source flow/settings.tcl
+source flow/stage_settings.tcl
+
+proc option {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set routed_db [option CHECK_DB $build_dir/final.odb]
+set start_def [option CHECK_START_DEF $build_dir/floorplan.def]
+set corners [option CHECK_CORNERS [dict keys $cell_corners]]
+set max_insertion [option CHECK_MAX_INSERTION 3.0]
+set max_skew [option CHECK_MAX_SKEW 0.6]
+set max_early [option CHECK_MAX_EARLY 0.15]
+set start_utilization [option CHECK_START_UTILIZATION 52.0]
+set utilization_tolerance 1.0
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL $text"
+}
+
+# the libraries of each corner, which must all be there
+define_corners {*}$corners
+foreach corner $corners {
+    if {![dict exists $cell_corners $corner]} { error "no libraries for corner $corner" }
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    foreach macro $sram_cells {
+        read_liberty -corner $corner $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+    }
+}
+read_db $routed_db
+set ::clock_tree_built 1
+read_sdc flow/acq_engine.func.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/check_clock_tree.spef
+read_spef $build_dir/check_clock_tree.spef
+
+# sinks of clk: registers, also behind the clock gates, and the memory clock pins
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^[AB]_CLK$} $pin]} {
+            if {[$iterm getNet] eq "NULL"} { fail "[$inst getName]/$pin has no clock" }
+            lappend memory_pins [get_full_name [get_pins "[$inst getName]/$pin"]]
+        }
+    }
+}
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name in $memory_pins} continue
+    lappend registers $name
+}
+puts [format "clk sinks: %d registers, %d memory clock pins" [llength $registers] [llength $memory_pins]]
+if {[llength $registers] < 1000 || [llength $memory_pins] != 20} { fail "sinks of clk are not the design's" }
+
+# late arrival of the rising edge at a pin
+proc arrival {pin corner} {
+    set text [with_output_to_variable report {report_arrival -scene $corner -digits 4 [get_pins $pin]}]
+    set text $report
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk at $pin at the $corner corner: $text"
+    }
+    return $late
+}
+
+puts [format "%-6s %10s %10s %10s %10s %12s %12s" corner registers earliest latest skew memory_early memory_late]
+foreach corner $corners {
+    set times {}
+    foreach pin $registers { lappend times [arrival $pin $corner] }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set memory_offsets {}
+    foreach pin $memory_pins {
+        set time [arrival $pin $corner]
+        lappend times $time
+        lappend memory_offsets [expr {$time - $mean}]
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set skew [expr {$latest - $earliest}]
+    set memory_first [tcl::mathfunc::min {*}$memory_offsets]
+    set memory_last [tcl::mathfunc::max {*}$memory_offsets]
+    puts [format "%-6s %10.3f %10.3f %10.3f %10.3f %12.3f %12.3f" $corner $mean $earliest $latest $skew $memory_first $memory_last]
+    if {$latest > $max_insertion} { fail [format "%s: insertion %.3f ns over %.3f" $corner $latest $max_insertion] }
+    if {$skew > $max_skew} { fail [format "%s: skew %.3f ns over %.3f" $corner $skew $max_skew] }
+    if {-$memory_first > $max_early} {
+        fail [format "%s: a memory clock %.3f ns ahead of the register mean, over %.3f" $corner [expr {-$memory_first}] $max_early]
+    }
+}
+
+# utilization: cells and macros over the core, as the floorplan had them and in the routed design
+# without fill; the core is the same in both
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no cell $name in the libraries" }
+    expr {double([$master getWidth]) * [$master getHeight]}
+}
+set area 0.0
+set stream [open $start_def]
+set inside 0
+set components 0
+while {[gets $stream line] >= 0} {
+    if {[regexp {^COMPONENTS} $line]} { set inside 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+        set area [expr {$area + [master_area $master]}]
+        incr components
+    }
+}
+close $stream
+if {$components == 0} { error "no components in $start_def" }
+set start [expr {100.0 * $area / $core_area}]
+set area 0.0
+set placed 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    set area [expr {$area + [master_area [[$inst getMaster] getName]]}]
+    incr placed
+}
+set final [expr {100.0 * $area / $core_area}]
+puts [format "utilization: starting %.1f%% (%d cells and macros), final %.1f%% (%d)" $start $components $final $placed]
+if {abs($start - $start_utilization) > $utilization_tolerance} {
+    fail [format "starting utilization %.1f%% is not %.1f%%" $start $start_utilization]
+}
+
+# pin sides of the routed design
+set die [$block getDieArea]
+proc side {bterm die} {
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+set expected {cm_* east fe_* west ring_* west clk south rst_n south scan_en south test_mode south scan_in* south scan_out* south}
+set counts {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set found [side $bterm $die]
+    dict incr counts $found
+    set wanted ""
+    foreach {pattern edge} $expected {
+        if {[string match $pattern $name]} { set wanted $edge; break }
+    }
+    if {$wanted eq ""} { fail "port $name has no planned edge" } elseif {$found ne $wanted} { fail "port $name on the $found edge, not $wanted" }
+}
+puts "pins by edge: $counts"
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[string match cm_* [$bterm getName]] && [$die yMax] - [[$bterm getBBox] yMin] > $cm_reach * $dbu} {
+        fail "[$bterm getName] is over $cm_reach um from the north-east corner"
+    }
+}
+
+if {[llength $failures]} {
+    puts "clock tree check: [llength $failures] failures"
+    exit 1
+}
+puts "clock tree check: passed"
