@@ -155,11 +155,11 @@ clean-flow:
 sim: $(foreach r,$(BENCH_RUNS),build/sim/$(r).log)
 	@echo "simulator: $(words $^) runs passed"
 
-# continuous integration: bench and mutants, generated cases, flow through placement
+# continuous integration: bench, mutants and coverage, generated cases, flow through placement
 ci: ci-function cases-check ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 
 # the committed cases must be what the generator writes
 cases-check:
