@@ -1,3 +1,9 @@
+# installed locations, where the environment does not give them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PDK_ROOT FLOW_HOME PYTHON_EXE
+
 # synthesis, layout and equivalence tools of the flow
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -threads 4 -no_splash -exit
