@@ -148,5 +148,7 @@ foreach box $keepouts {
 }
 puts "keep-outs: [llength $keepouts]"
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# rows stop 4 um short of every memory, because the kit's well rules (NW.b1, NBL.c, NBL.d) need
+# up to 3.2 um of p-well between a cell's n-well and the memories' own wells
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 write_db $build_dir/macros.odb

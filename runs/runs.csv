@@ -9,3 +9,4 @@ route_shared_ties_kept,finish,0.611,0.000,0.068,169,0,718076,routing.rst
 final_layout,finish,0.607,0.000,0.076,289,0,705205,final_layout.rst
 ir_drop,sign-off pieces,0.567,0.000,0.079,289,0,705205,ir_drop.rst
 placement_taps8,detailed placement,0.592,0.000,-0.718,,,,placement_taps8.rst
+signoff_run1,sign-off,0.567,0.000,0.079,,1224,705205,signoff_run1.rst
