@@ -81,6 +81,21 @@ puts "memory inputs that share a neighbour's tie cell: $shared"
 # a buffer at every port that switches, which sign-off asks for; the clocks get their tree
 # and the test inputs under case analysis are left out
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# the port buffers are held, because a later timing repair removed one of them
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers held: $port_buffers"
 detailed_placement
 
 # memory clock pins leave the net while the tree is built, so that the tree builder

@@ -46,11 +46,13 @@ for {set round 1} {$round <= 3} {incr round} {
     set misses [timing_misses]
     set antennas [check_antennas]
     puts "eco round $round: timing and limit misses $misses, antenna nets $antennas, route markers $markers"
-    if {$misses == 0 && $antennas == 0 && $markers == 0} break
+    if {$round > 1 && $misses == 0 && $antennas == 0 && $markers == 0} break
 
-    if {$misses > 0} {
+    # the first round always repairs slew and load with a margin, because sign-off extracts the
+    # slow corner with 12% more capacitance than the flow's nominal rules
+    if {$misses > 0 || $round == 1} {
         global_route -start_incremental
-        repair_design
+        repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup
         repair_timing -hold -hold_margin $hold_margin
         lassign [memory_hold_cells 1] pins cells moved
