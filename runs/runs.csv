@@ -10,3 +10,5 @@ final_layout,finish,0.607,0.000,0.076,289,0,705205,final_layout.rst
 ir_drop,sign-off pieces,0.567,0.000,0.079,289,0,705205,ir_drop.rst
 placement_taps8,detailed placement,0.592,0.000,-0.718,,,,placement_taps8.rst
 signoff_run1,sign-off,0.567,0.000,0.079,,1224,705205,signoff_run1.rst
+signoff_run2,sign-off (stopped),,,,,,,signoff_run2.rst
+route_port_buffers_held,finish,0.596,0.000,0.082,,0,,signoff_run2.rst
