@@ -16,15 +16,18 @@ file mkdir $reports
 lassign [split $route_signal_layers -] bottom_layer top_layer
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+read_corner_parasitics $build_dir/eco.spef
 stage_report routed
+
+# setup keeps 0.1 ns in hand, since sign-off's slack has read up to 0.04 ns below the flow's
+set setup_margin 0.1
 
 # hold keeps its margin here too, since sign-off's extraction reads hold a little shorter
 proc timing_misses {} {
-    global cell_corners hold_margin
+    global cell_corners hold_margin setup_margin
     set count 0
     foreach corner [dict keys $cell_corners] {
-        if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < $hold_margin} { incr count }
+        if {[worst_slack -max -scene $corner] < $setup_margin || [worst_slack -min -scene $corner] < $hold_margin} { incr count }
     }
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
@@ -53,7 +56,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$misses > 0 || $round == 1} {
         global_route -start_incremental
         repair_design -slew_margin 15 -cap_margin 15
-        repair_timing -setup
+        repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
         lassign [memory_hold_cells 1] pins cells moved
         puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
@@ -68,7 +71,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set markers [route_markers $reports/eco_drc.rpt]
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/eco.spef
-    read_spef $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
     stage_report eco_$round
 }
 

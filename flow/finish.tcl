@@ -21,6 +21,6 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # timing of the final layout, after the views are written since extraction drops the router's patches
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_corner_parasitics $build_dir/final.spef
 source flow/stage_report.tcl
 stage_report final

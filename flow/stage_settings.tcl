@@ -27,3 +27,17 @@ proc stage_hook {name} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
     }
 }
+
+# the kit's extraction rules are nominal, so the slow and fast corners read the capacitance
+# 12% up and down, as sign-off extracts them
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_corner_parasitics {spef {corners {}}} {
+    global corner_cap_scale
+    if {![llength $corners]} { set corners [dict keys $corner_cap_scale] }
+    foreach corner $corners {
+        set factor [dict get $corner_cap_scale $corner]
+        set scaled [file rootname $spef]_$corner.spef
+        exec python3 flow/scale_spef.py $factor $spef $scaled
+        read_spef -corner $corner $scaled
+    }
+}
