@@ -19,9 +19,9 @@ in *Bardejov-ACQ Specification*, section Floorplan. The planned core is about 3,
    * - Figure
      - Value
    * - Die width and height
-     - Set after the first placement
-   * - Pin layers and positions
-     - Set after the first placement, from the LEF view
+     - 2,975.04 x 1,871.10 um (core 2,954.88 x 1,848.42 um)
+   * - Pins
+     - 182 signal pins: 132 on the east edge, 26 on the west edge, 24 on the south edge
    * - Routing layers used by the block
      - Metal1 to Metal5 for signals, Metal5 and TopMetal1 for the grid
    * - Layers free over the block
@@ -75,13 +75,14 @@ Clocks
    * - ``clk``
      - 8.333 ns
      - Insertion delay at most 3.0 ns at every corner, skew at most 0.6 ns over all sinks.
-       Measured insertion not measured yet (from the timing view).
+       Measured on the routed layout: latest arrival 2.12, 1.33 and 0.88 ns and skew 0.28,
+       0.18 and 0.11 ns at the slow, typical and fast corners.
    * - ``ring_clk``
      - 40 ns
-     - Small tree, insertion not measured yet
+     - Small tree, mean insertion 1.22 ns at the slow corner
    * - ``fe_clk``
      - 244.379 ns
-     - Small tree, insertion not measured yet
+     - Small tree, mean insertion 1.45 ns at the slow corner
 
 The three clocks are asynchronous to each other, and every crossing between them is inside the
 block. The chip balances its ``clk`` tree to the block's insertion delay as given in the timing
@@ -118,13 +119,13 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. Scan shift r
      - Length
    * - 0 to 7
      - ``clk``
-     - Not measured yet, set at stitching
+     - 699 or 700 flops each (5,596 in all)
    * - 8
      - ``ring_clk``
-     - Not measured yet
+     - 241 flops
    * - 9
      - ``fe_clk``
-     - Not measured yet
+     - 198 flops
 
 Port budgets
 ============

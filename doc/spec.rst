@@ -688,8 +688,10 @@ At the planned 0.6 mm2 of cells this gives 5.64 mm2 and about 3,004 x 1,878 um. 
 the core is 2,980 um wide, the width of the table above, and below it the bands are narrower.
 The snapshot column needs 1,831 um of core height, reached at about 0.455 mm2 of cells, and
 below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the floorplan's core
-margin on each side. The final outline, utilization and column fit are set after the first
-synthesis.
+margin on each side. At ``TAPS`` = 8 synthesis gave 0.52 mm2 of cells, and the floorplan
+script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x 1,871.10 um at 52.0% starting
+utilization. The snapshot column (1,830.72 um) fits the core height with 17.7 um to spare. After
+the clock tree, repair and hold cells the utilization is 55.6%.
 
 Clock tree
 ==========
@@ -701,8 +703,10 @@ pins alike. Each pin channel has its own subtree, and every SRAM clock pin takes
 the leaf level of its channel's subtree, balanced with the registers and at most 0.15 ns early.
 The long common path lets common-path pessimism removal cancel most of the 5% derating. About
 0.1 ns of the skew limit is kept for the late change, which moves the port registers while their
-leaf buffers stay. ``ring_clk`` and ``fe_clk`` have small trees from their west pins. The tree
-figures are not measured yet.
+leaf buffers stay. ``ring_clk`` and ``fe_clk`` have small trees from their west pins. On the
+routed layout the latest ``clk`` arrival is 2.12, 1.33 and 0.88 ns at the slow, typical and fast
+corners, the skew over all 5,616 sinks 0.28, 0.18 and 0.11 ns, and no SRAM clock pin is more
+than 0.043 ns early (the project's clock-tree check).
 
 Power grid
 ==========
@@ -715,7 +719,8 @@ the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 
 chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
-set in the power grid script. The drop is not measured yet.
+set in the power grid script. The whole sign-off run measured 0.065% (0.78 mV) on the worse rail
+at the workload's 29.5 mW, with 741 VDD and 702 VSS feed points.
 
 Scan
 ====
@@ -743,7 +748,8 @@ global placement.
 ``scan_en`` drives the test enable (``SCE``) of every clock gate, and ``test_mode`` bypasses the
 reset synchronizers. No chain ends on the first stage of a synchronizer. Shift runs at 25 MHz on
 every clock. In RTL ``scan_out`` is tied to 0 and the chains exist only in the layout. Chain
-lengths are set at stitching and are not measured yet.
+lengths on the routed layout are 699 or 700 flops on the eight ``clk`` chains, 241 on the
+``ring_clk`` chain and 198 on the ``fe_clk`` chain.
 
 Sizes and margins
 =================
@@ -788,7 +794,8 @@ two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75
 8.333 ns period after 0.25 ns of uncertainty, the setup of the read data register and the
 derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
 register, which is why that register stands in the pin channel with no logic before it and why
-the SRAM clocks are balanced with the registers. The slack is not measured yet.
+the SRAM clocks are balanced with the registers. On the routed layout the worst setup slack of
+the design at the slow corner is +0.577 ns (the whole sign-off run).
 
 Port budgets
 ------------

@@ -12,3 +12,6 @@ placement_taps8,detailed placement,0.592,0.000,-0.718,,,,placement_taps8.rst
 signoff_run1,sign-off,0.567,0.000,0.079,,1224,705205,signoff_run1.rst
 signoff_run2,sign-off (stopped),,,,,,,signoff_run2.rst
 route_port_buffers_held,finish,0.596,0.000,0.082,,0,,signoff_run2.rst
+signoff_run3,sign-off,-0.037,-0.048,0.078,,0,703850,signoff_run3.rst
+route_corner_capacitance,finish,0.547,0.000,0.073,,0,,signoff_run3.rst
+signoff_run4,sign-off,0.577,0.000,0.078,,0,704111,signoff_run4.rst
