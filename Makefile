@@ -4,7 +4,7 @@ TAPS ?=
 
 include tools/flow.mk
 
-.PHONY: signoff power-table readme-picture ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+.PHONY: signoff power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout
 
 synth: $(FLOW_BUILD)/synth.v
@@ -239,3 +239,12 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	mkdir -p $(FLOW_BUILD)/logs
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/readme_picture.log 2>&1
+
+# hand-off views: GDS, LEF, netlist, constraints, parasitics and a timing view for each corner
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl
+	$(call layout_stage,handoff)
+	for corner in slow typ fast; do \
+		HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 || \
+			{ tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	ls -l build/handoff
