@@ -88,8 +88,11 @@ memory and a moved port).
 the project's own checks. Other targets are `make sim` (every bench run in the team's simulator),
 `make layout` (synthesis to GDS), `make scan-sim` and `make xprop-sim` (the scan shift simulation
 through every chain and the four-state reset check on a gate-level netlist, with `-bad` targets
-that show each failing on a broken netlist), and `make check-clock-tree` (insertion, skew,
-utilization and pin sides, with `check-clock-tree-bad`).
+that show each failing on a broken netlist), `make check-clock-tree` (insertion, skew,
+utilization and pin sides, with `check-clock-tree-bad`) and `make handoff`, which writes the
+hand-off views to `build/handoff`: GDS, LEF, netlist, the constraints of both modes, parasitics
+and a timing view for each corner (each written in a session of its own, without the ports'
+driving cell).
 
 The project needs the `signoff` command, which is the project's sign-off, the kit IHP SG13G2 in
 `$PDK_ROOT`, the open tools OpenROAD, KLayout and Verilator, and the team's synthesis, layout,
