@@ -61,3 +61,7 @@ corners, memory clock pins at most 0.043 ns early, utilization 52.0% at the star
 end, pins on their edges), ``make scan-sim`` and ``make xprop-sim`` on the routed netlist, and
 ``make check-layout``, all passing. What the run left out: the kit's extra DRC rules and the
 density rules.
+
+``make layout`` in a fresh clone of the repository at the commit that added the hand-off views
+rebuilt, from synthesis, a final DEF byte for byte equal to the one this run judged, in 5.4
+minutes.
