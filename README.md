@@ -67,12 +67,11 @@ Open and known weaknesses:
 - Two of the 2,605 hold cells on memory inputs stand just outside their pin channel (finding R6).
 - Six mutants of the default draw survive; each is explained in `runs/mutants.rst` as changing no
   behaviour at the ports or needing a far longer run.
-- The sign-off `rtl` check rests 132 of 22,708 compare points (in the butterfly's multipliers) on
-  20,000 random cycles, as it notes in run4. The project's own equivalence job lets an `x` of the reference
-  (unreachable case defaults) take any value.
-- Global routing of the run4 layout left 288 gcell edges over the derated capacity, none short
-  of physical tracks; the
-  detailed router and sign-off's routing check found no violation.
+- The sign-off `rtl` check rests 132 of 22,708 compare points (in the butterfly's multipliers)
+  on 20,000 random cycles, as it notes in run4. The project's own equivalence job lets an `x` of
+  the reference (unreachable case defaults) take any value.
+- Global routing of the run4 layout left 288 gcell edges over the derated capacity, none short of
+  physical tracks; the detailed router and sign-off's routing check found no violation.
 - IR drop assumes the chip's TopMetal2 straps every 100 um per rail, at the phase stated in
   `doc/integration.rst`.
 
