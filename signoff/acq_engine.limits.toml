@@ -69,3 +69,8 @@ max = 30000
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 455000
+
+# outline, fixed at RTL freeze: 2,975.04 x 1,871.10 um die, 52% starting utilization, 1.59:1
+[[goal]]
+figure = "die_area_um2"
+max = 5567000
