@@ -25,6 +25,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# transition limits, derived at the slow corner in the specification
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
