@@ -196,9 +196,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # hold cells of the memory inputs stay in the pin channels
 source flow/memory_inputs.tcl
-lassign [memory_hold_cells 1] pins cells moved
-puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
-detailed_placement
+place_memory_hold_cells
 check_placement -verbose
 lassign [memory_hold_cells 0] pins cells outside
 puts "memory inputs with hold cells: $pins, cells: $cells, outside their channel: $outside"

@@ -58,9 +58,7 @@ for {set round 1} {$round <= 3} {incr round} {
         repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
-        lassign [memory_hold_cells 1] pins cells moved
-        puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
-        detailed_placement
+        place_memory_hold_cells
         global_route -end_incremental
     }
     if {$antennas > 0} {

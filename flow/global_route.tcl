@@ -27,9 +27,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 source flow/memory_inputs.tcl
-lassign [memory_hold_cells 1] pins cells moved
-puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $moved"
-detailed_placement
+place_memory_hold_cells
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # antenna diodes where the global routes break the ratio, then route what changed

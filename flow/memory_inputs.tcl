@@ -17,13 +17,29 @@ proc is_hold_cell {inst} {
     expr {$cell in $hold_cells || [string match hold* [$inst getName]]}
 }
 
-# returns {driven_pins cells moved}
-proc memory_hold_cells {move} {
+# a moved cell goes to whole rows and sites inside the channel, since the legalizer snaps a cell
+# to the nearest row and a channel edge falls inside one
+proc channel_spot {x y width height left low right high inset inset_rows} {
+    set row [lindex [[ord::get_db_block] getRows] 0]
+    set row_y [lindex [$row getOrigin] 1]
+    set row_x [lindex [$row getOrigin] 0]
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
+    set first [expr {int(ceil(double($low - $row_y) / $row_height)) + $inset_rows}]
+    set last [expr {int(floor(double($high - $height - $row_y) / $row_height)) - $inset_rows}]
+    set wanted [expr {int(round(double($y - $row_y) / $row_height))}]
+    set y [expr {$row_y + min(max($wanted, $first), $last) * $row_height}]
+    set x [expr {min(max($x, $left + $inset), $right - $width - $inset)}]
+    set x [expr {$row_x + int(round(double($x - $row_x) / $site_width)) * $site_width}]
+    list $x $y
+}
+
+# returns {driven_pins cells moved}; moved cells go well inside, since the ends of a channel
+# fill first
+proc memory_hold_cells {move {inset_um 10.0} {inset_rows 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    # moved cells go well inside, since the ends of a channel fill first
-    set inset_x [expr {round(10.0 * $dbu)}]
-    set inset_y [expr {round(1.0 * $dbu)}]
+    set inset [expr {round($inset_um * $dbu)}]
     set driven 0
     set seen {}
     set moved 0
@@ -54,8 +70,7 @@ proc memory_hold_cells {move} {
                                 [expr {double($low) / $dbu}] [expr {double($right) / $dbu}] [expr {double($high) / $dbu}]]
                         }
                         if {$move} {
-                            set x [expr {min(max($x, $left + $inset_x), $right - $width - $inset_x)}]
-                            set y [expr {min(max($y, $low + $inset_y), $high - $height - $inset_y)}]
+                            lassign [channel_spot $x $y $width $height $left $low $right $high $inset $inset_rows] x y
                             $driver setLocation $x $y
                             $driver setPlacementStatus PLACED
                         }
@@ -67,4 +82,19 @@ proc memory_hold_cells {move} {
         }
     }
     list $driven [dict size $seen] $moved
+}
+
+# move, legalize and look again: the legalizer takes a cell to the nearest free site, which
+# beside a crowded stretch of channel lies outside it, so each round goes further in
+proc place_memory_hold_cells {} {
+    set total 0
+    foreach inset_um {10.0 40.0 120.0} inset_rows {0 2 5} {
+        lassign [memory_hold_cells 1 $inset_um $inset_rows] pins cells moved
+        incr total $moved
+        detailed_placement
+        lassign [memory_hold_cells 0] pins cells outside
+        if {$outside == 0} break
+    }
+    puts "memory inputs with hold cells: $pins, cells: $cells, moved into their channel: $total, outside: $outside"
+    list $pins $cells $outside
 }
