@@ -144,3 +144,114 @@ flow stages and checks that cover each case.
      - ``reset_ring``, ``reset_main`` and ``reset_fe``, each in mid-traffic after odd and even
        transfer counts, and ``ring_busy`` with a main reset shorter than the crossing's round
        trip
+
+Base layout
+-----------
+
+Reading the sign-off runs run3 and run4 and the flow found the following faults in the routed
+base. Each is fixed at its cause, and the run that covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Data nets had no transition limit below the cells' 2.5 ns. Run3's failing path ran
+       through an ``sg13g2_inv_1`` driving 184 fF and an ``sg13g2_buf_1`` driving 194 fF with
+       1.2 to 1.3 ns transitions, and the run4 layout had 827 data nets over 0.75 ns at the slow
+       corner, the worst at 2.0 ns.
+     - serious
+     - Transition limits of 0.75 ns on data and 0.25 ns on clock nets, derived in the
+       specification, set in both constraint files and repaired to.
+     - Transition report before and after, and sign-off's electrical check on the rebuilt base
+   * - L2
+     - Two hold cells of the memory inputs stood outside their pin channel (R6, R10). The
+       legalizer snaps a moved cell to the nearest free row, a channel's edge falls inside a row,
+       and beside a crowded stretch the nearest free site lies outside the channel.
+     - minor
+     - Moved cells go to whole rows and sites inside the channel, and move and legalization
+       repeat, further in each round, until none is outside.
+     - Clock tree, global route and repair stages of the rebuilt base: none outside
+   * - L3
+     - The kit's extra DRC rules had never run on the layout.
+     - minor
+     - One run of the main and extra rules on the final base layout, outside CI.
+     - Extra-rule DRC run on the final base
+   * - L4
+     - The bench could not reach bit 20 of the capture word number, so a stuck bit there
+       survived the mutant check.
+     - minor
+     - A long capture run of more than 2^20 words, outside the bench's time budget.
+     - ``long_capture`` on the RTL and on the mutant
+   * - L5
+     - The sign-off ``rtl`` check rests 132 compare points in the butterfly's multipliers on
+       random cycles.
+     - minor
+     - The project's own equivalence check proves the placed and the routed netlists of both
+       revisions equal to the RTL.
+     - Equivalence of the placed netlist in CI, of both routed netlists at sign-off
+
+Late-change revision
+--------------------
+
+The plan of the late-change revision was checked the same way, with concrete cases on the routed
+base. Pin pitch, tracks and the region under the pins, setup at the slow corner with 4.5 ns
+outside, hold at the fast corner and port skew passed. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The frozen placement check fails on every outcome of the plan, because the plan moves the
+       132 port buffers on purpose.
+     - serious
+     - The revision's configuration lists the port buffers, named ``input`` and ``output``, as
+       exceptions with the reason. Every other cell, the SRAMs included, stays frozen.
+     - Sign-off's frozen check of the revision
+   * - E2
+     - On a base built before the transition limit the script repaired the whole base. Round 1
+       found 3,317 pins over 0.75 ns, none on a ``cm_*`` net, and three rounds added 596 cells,
+       resized 439 and moved 348, and still left 35 misses without stopping.
+     - serious
+     - The base is rebuilt with the limit. The script first times the base under the revision's
+       constraints and stops on any miss, and it stops if misses remain after its last round.
+     - Revision's change log and the whole sign-off run of the revision
+   * - E3
+     - Removing and placing all fill again renamed fill wherever a gap changed: 354 removed and
+       355 added for the buffer moves alone, and 8,799 and 7,318 in the run of E2.
+     - minor
+     - The base fill stays. Only the fill under a moved buffer is removed, new fill goes only into
+       empty sites, and fill is counted apart from the change.
+     - Revision's change counts
+   * - E4
+     - The plan gave routes of up to 400 um and 0.3 ns from pin to register. The routes measure
+       259 to 619 um, and on ``cm_rsp_data[10]`` the register's clock-to-output rises from 0.47
+       to 0.83 ns at 115 fF, with a 0.73 ns transition, about 0.6 ns in all.
+     - minor
+     - Figures corrected in the specification. The path still keeps about 2.2 ns.
+     - Port paths of the revision at the slow corner
+   * - E5
+     - The rule that moved a port register next to its buffer cannot work. Each input has a hold
+       cell between buffer and register, and for ``cm_cmd_ready`` it would stack three flops on
+       one site. It never triggered, since the worst port kept 0.82 ns.
+     - minor
+     - Rule dropped. Port registers stay on their leaf clock nets.
+     - Revision's change counts: no register moved
+   * - E6
+     - The script repaired transitions with no margin where the base flow keeps 15%, and after
+       its repair pins sat at 0.75 to 0.77 ns, within the difference between the flow's
+       extraction and sign-off's.
+     - minor
+     - The revision's repair keeps the base's 15% margins on transition and load.
+     - Sign-off's electrical check of the revision

@@ -835,6 +835,25 @@ register and its skid register. Its internal path is 8.333 - 3.333 - 0.25 = 4.75
 8.333 - 4.5 - 0.25 = 3.58 ns after the late change. ``cm_cmd_ready`` is registered, with a
 two-entry skid buffer behind it.
 
+Transition limits
+-----------------
+
+The constraints limit transitions to 0.75 ns on data nets and 0.25 ns on clock nets, and the
+flow repairs to these limits at every corner. Both are set for the slow corner, where
+transitions are longest.
+
+The data limit is 9% of the 8.333 ns period. It lies below the SRAMs' own input limit of
+1.0 ns with room for the 5% derating and for the difference between the flow's extraction and
+sign-off's. It lies between the 0.64 ns and 1.26 ns points of the cells' timing tables, where a
+gate's delay grows by about a sixth of its input transition, and it keeps size-1 drivers off long
+wires. Without a limit of its own the layout kept such drivers on long wires. The failing path of
+the sign-off run run3 had 1.2 to 1.3 ns transitions, and the run4 layout had 827 data nets over
+0.75 ns, the worst at 2.0 ns (both at the slow corner, with run4's extraction).
+
+The clock limit follows from sign-off's 150 ps at the clock pins at the typical corner. Cell
+delays at the slow corner are about 1.6 times the typical ones, which gives 0.24 ns, rounded to
+0.25 ns. On the run4 layout the clock transition was at most 0.12 ns at the slow corner.
+
 Hold at the SRAM inputs
 -----------------------
 
@@ -849,3 +868,74 @@ cells, about 0.02 to 0.04 mm2, are placed in the pin channels and counted in the
 budgets. The write path into a macro keeps its margin with two delay cells, because register,
 cells and setup take under 4 ns of the 8.08 ns available. The hold slack after the tree is not
 measured yet.
+
+Late-change revision
+====================
+
+The revision ``acq_engine_eco`` serves a top level that places the channel manager north of the
+engine. Its ``cm_*`` port moves to the north edge and its port budgets tighten to 4.5 ns outside
+the block. The RTL, the clock tree (cells, places and sinks) and the SRAM placement are those of
+the base revision. The change is made by a script on the routed base database and touches at most
+2,000 instances, counted as added plus moved.
+
+Pin order
+---------
+
+The channel-manager logic stands in the north-east corner of the east column, and in the base
+the command port registers lie east of the response output registers, next to the east edge.
+The pins therefore stay in that corner, with the command group at the east end above its
+registers and the response group west of it. The four handshake pins meet in the middle of the
+port, above the output queue's and the command skid buffer's control logic, and the data bits
+of both buses rise from west to east, so that the neighbour's buses leave in bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Order
+     - Pins
+     - Centre from the die's west edge (um)
+   * - 1 to 64
+     - ``cm_rsp_data[0]`` to ``cm_rsp_data[63]``
+     - 2,626.08 + 2.4 x bit
+   * - 65, 66
+     - ``cm_rsp_valid``, ``cm_rsp_ready``
+     - 2,779.68, 2,782.08
+   * - 67, 68
+     - ``cm_cmd_ready``, ``cm_cmd_valid``
+     - 2,789.28, 2,791.68
+   * - 69 to 132
+     - ``cm_cmd_data[0]`` to ``cm_cmd_data[63]``
+     - 2,794.08 + 2.4 x bit
+
+Pins are Metal2 shapes of 0.2 x 0.72 um on the edge, on the Metal2 tracks (0.48 um pitch), every
+fifth track. The groups are 7.2 um apart, and the last pin's centre is 30 um from the north-east
+corner. The port spans 319.2 um of the 2,975 um edge, 666 of its 6,197 tracks, and leaves four
+free tracks between neighbouring pins for the router.
+
+Budgets
+-------
+
+Every ``cm_*`` input and output has 4.5 ns (54%) outside the block in functional mode, counted
+from the mean clock arrival at the port registers. Inside the block this leaves
+8.333 - 4.5 - 0.25 = 3.58 ns for setup, before derating. An input path is the port buffer, the
+wire to the port register and the register's setup. An output path is the register's
+clock-to-output, the wire and the port buffer. ``cm_rsp_ready`` also drives the load enables
+of the 66 response output and skid registers. Hold keeps the base's budget of 0 ns outside, so
+at the fast corner an input path must be longer than the register's clock lateness over the
+mean plus 0.05 ns of uncertainty. The scan shift budgets are unchanged.
+
+Changed instances
+-----------------
+
+The 132 port buffers, each placed beside its pin in the base, move to the top row under their
+new pins, and only the fill under them is removed. The port registers stay where they are, on
+their leaf clock nets, so that the clock tree keeps its sinks and its skew. The routes from the
+new pins to the port registers are 259 to 619 um long. On the longest output, ``cm_rsp_data[10]``,
+the register's clock-to-output grows from 0.47 to 0.83 ns at 115 fF with a 0.73 ns transition,
+about 0.6 ns in all, and the path still keeps about 2.2 ns. The moved buffers are legalized with
+every other cell held in place. The script first times the base under the revision's
+constraints and stops on any miss, so that repair works on the change alone. Timing and
+transition repair then work on the extracted layout, with the base's 15% margins, and only the
+nets of changed cells are routed again. Fill goes back into the gaps that the change left. The
+expected count is 132 moved instances and none added, well under 2,000.
