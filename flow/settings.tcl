@@ -1,4 +1,5 @@
 set build_dir build/flow
+set func_sdc flow/acq_engine.func.sdc
 
 # views: cells as the flow platform has them, memories from the PDK, whose
 # 512x64 view gives the read-data pins their load limit in the right unit
@@ -36,7 +37,8 @@ set twiddle_pattern {*twiddle*}
 set code_pattern {*code*}
 set accumulator_pattern {*aligner*}
 
-# pins
+# pins, and the edge of each port group as the layout check reads them
+set pin_sides {cm_* east fe_* west ring_* west clk south rst_n south scan_en south test_mode south scan_in* south scan_out* south}
 set cm_reach 400.0
 set south_span 600.0
 set west_span 800.0

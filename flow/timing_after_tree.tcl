@@ -1,6 +1,6 @@
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc flow/acq_engine.func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # scan shift paths get hold repair too: the enable is free here, and each mode of sign-off holds

@@ -33,8 +33,9 @@ set ::clock_tree_built 1
 read_sdc flow/acq_engine.func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/check_clock_tree.spef
-read_corner_parasitics $build_dir/check_clock_tree.spef $corners
+set spef [option CHECK_SPEF $build_dir/check_clock_tree.spef]
+write_spef $spef
+read_corner_parasitics $spef $corners
 
 # sinks of clk: registers, also behind the clock gates, and the memory clock pins
 set block [ord::get_db_block]

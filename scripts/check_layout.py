@@ -15,20 +15,21 @@ CLOCK_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_slgcp_", "sg13g2_lgcp_")
 INVERTING = "sg13g2_inv_"
 REPORTED = 20
 CM_PORTS = "cm_*"
-WEST_PORTS = ("fe_*", "ring_*")
-SOUTH_PORTS = ("clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*")
+EDGE_TOLERANCE = 1.0
 
 
 class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Flow settings; a later file overrides an earlier one, as a revision's settings do."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -241,13 +242,38 @@ def check_macros(placed, core, settings, masters, fail):
     return gaps
 
 
+def pin_sides(settings):
+    words = tcl_list(setting(settings, "pin_sides"))
+    if len(words) % 2 or not words:
+        raise Unreadable("pin_sides is not a list of pattern and edge pairs")
+    pairs = list(zip(words[0::2], words[1::2]))
+    for pattern, side in pairs:
+        if side not in ("north", "south", "east", "west"):
+            raise Unreadable(f"pin_sides gives {pattern} the edge {side}")
+    return pairs
+
+
+def expand_order(text):
+    """Pin names in order, with bus ranges such as cm_cmd_data[0:63] written out and gaps dropped."""
+    names = []
+    for item in tcl_list(text):
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+        if match:
+            names += [f"{match.group(1)}[{bit}]" for bit in range(int(match.group(2)), int(match.group(3)) + 1)]
+        elif item != "-":
+            names.append(item)
+    return names
+
+
 def check_pins(placed, settings, fail):
     die = placed["die"]
+    sides = pin_sides(settings)
     reach = float(setting(settings, "cm_reach"))
     span = float(setting(settings, "south_span"))
     middle = (die[0] + die[2]) / 2
     low, high = LAYERS.index("Metal1"), LAYERS.index(SIGNAL_TOP)
     matched = 0
+    cm_pins = []
     for name, pin in placed["pins"].items():
         if pin["direction"] not in ("INPUT", "OUTPUT"):
             continue
@@ -258,22 +284,40 @@ def check_pins(placed, settings, fail):
             fail(f"port {name} is on {pin['layer']}, above {SIGNAL_TOP}")
         x, y = pin["at"]
         base = name.split("[")[0]
-        if fnmatch.fnmatch(base, CM_PORTS):
-            matched += 1
-            if abs(x - die[2]) > 1.0 or y < die[3] - reach:
-                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the east edge within {reach:.0f} um of the north-east corner")
-        elif any(fnmatch.fnmatch(base, p) for p in WEST_PORTS):
-            matched += 1
-            if abs(x - die[0]) > 1.0:
-                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the west edge")
-        elif any(fnmatch.fnmatch(base, p) for p in SOUTH_PORTS):
-            matched += 1
-            if abs(y - die[1]) > 1.0 or abs(x - middle) > span / 2:
-                fail(f"port {name} at ({x:.1f}, {y:.1f}) is not on the south edge within {span / 2:.0f} um of its middle")
-        else:
+        side = next((edge for pattern, edge in sides if fnmatch.fnmatch(base, pattern)), None)
+        if side is None:
             fail(f"port {name} has no side")
+            continue
+        matched += 1
+        where = f"port {name} at ({x:.1f}, {y:.1f})"
+        if side == "east" and abs(x - die[2]) > EDGE_TOLERANCE:
+            fail(f"{where} is not on the east edge")
+        elif side == "west" and abs(x - die[0]) > EDGE_TOLERANCE:
+            fail(f"{where} is not on the west edge")
+        elif side == "north" and abs(y - die[3]) > EDGE_TOLERANCE:
+            fail(f"{where} is not on the north edge")
+        elif side == "south" and abs(y - die[1]) > EDGE_TOLERANCE:
+            fail(f"{where} is not on the south edge")
+        elif side == "south" and abs(x - middle) > span / 2:
+            fail(f"{where} is not within {span / 2:.0f} um of the south edge's middle")
+        if fnmatch.fnmatch(base, CM_PORTS):
+            cm_pins.append((x, y, name))
+            if side == "east" and y < die[3] - reach:
+                fail(f"{where} is not within {reach:.0f} um of the north-east corner")
     if matched == 0:
         fail("no ports found")
+
+    # a written pin order holds along the edge, west to east
+    if "cm_pin_order" in settings:
+        order = expand_order(settings["cm_pin_order"])
+        found = [name for _, _, name in sorted(cm_pins)]
+        if sorted(order) != sorted(found):
+            fail(f"the pin order names {len(order)} channel-manager ports, the layout has {len(found)}")
+        else:
+            for position, (wanted, seen) in enumerate(zip(order, found)):
+                if wanted != seen:
+                    fail(f"channel-manager pin {position + 1} from the west is {seen}, the order gives {wanted}")
+                    break
     return matched
 
 
@@ -433,7 +477,7 @@ def rotate_macro(text, settings):
 
 
 def move_port(text, settings):
-    pattern = re.compile(r"^(\s*-\s+cm_rsp_valid\s.*?PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M | re.S)
+    pattern = re.compile(r"^(\s*-\s+cm_rsp_valid\s.*?(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M | re.S)
     mutated, count = pattern.subn(r"\g<1>0\3", text, count=1)
     if count != 1:
         raise Unreadable("self-test found no cm_rsp_valid port to move")
@@ -442,7 +486,8 @@ def move_port(text, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; a revision's settings follow the base's")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--self-test", action="store_true",

@@ -1,0 +1,292 @@
+source flow/settings.tcl
+source flow/stage_settings.tcl
+source flow/corners.tcl
+source eco/settings.tcl
+read_db $base_dir/final.odb
+source $wire_rc
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+stage_hook repair
+source flow/timing_after_tree.tcl
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+source flow/stage_report.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+lassign [split $route_signal_layers -] bottom_layer top_layer
+
+proc timing_misses {} {
+    global cell_corners hold_margin setup_margin
+    set count 0
+    foreach corner [dict keys $cell_corners] {
+        if {[worst_slack -max -scene $corner] < $setup_margin || [worst_slack -min -scene $corner] < $hold_margin} { incr count }
+    }
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+    incr count [sta::max_fanout_violation_count]
+    return $count
+}
+
+# the base must meet the revision's constraints before the change, so that repair later works
+# on the change alone
+set setup_margin 0.1
+read_corner_parasitics $base_dir/final.spef
+stage_report base
+set misses [timing_misses]
+if {$misses > 0} { error "the base misses $misses timing or limit checks under the revision's constraints" }
+
+# the base as it was routed, fill included, is the yardstick of every count below; the global
+# router follows every edit from here on
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+puts "base cells with fill: [dict size $base_cells]"
+global_route -start_incremental
+
+# clock nets and their cells stay as built
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend clock_cells [$iterm getInst] }
+    }
+}
+foreach inst [lsort -unique $clock_cells] {
+    $inst setDoNotTouch 1
+}
+puts "clock tree cells held: [llength [lsort -unique $clock_cells]]"
+
+# pin order: ranges expanded, a dash marks the gap between two groups
+proc expand_order {order} {
+    set names {}
+    foreach item $order {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> bus first last]} {
+            for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$bus\[$bit\]" }
+        } else {
+            lappend names $item
+        }
+    }
+    return $names
+}
+set order [expand_order $cm_pin_order]
+
+# channel-manager pins on the north edge, on Metal2 tracks, from the east end westwards
+set die [$block getDieArea]
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $cm_pin_layer]]
+set track_origin [expr {double([lindex [$track_grid getGridX] 0]) / $dbu}]
+set track_pitch [expr {double([lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]) / $dbu}]
+set die_east [expr {double([$die xMax]) / $dbu}]
+set die_north [expr {double([$die yMax]) / $dbu}]
+set x [expr {$track_origin + round(($die_east - $cm_east_offset - $track_origin) / $track_pitch) * $track_pitch}]
+set step 0.0
+set pin_x [dict create]
+foreach name [lreverse $order] {
+    if {$name eq "-"} {
+        set step $cm_group_gap
+        continue
+    }
+    set x [expr {$x - $step}]
+    dict set pin_x $name $x
+    set step $cm_pin_pitch
+}
+set placed 0
+foreach port [get_ports cm_*] {
+    set name [get_full_name $port]
+    if {![dict exists $pin_x $name]} { error "port $name has no place in the north-edge pin order" }
+}
+dict for {name x} $pin_x {
+    place_pin -pin_name $name -layer $cm_pin_layer -location [list $x [expr {$die_north - [lindex $cm_pin_size 1] / 2}]] -pin_size $cm_pin_size -force_to_die_boundary
+    incr placed
+}
+if {$placed != [llength [get_ports cm_*]]} { error "placed $placed pins of [llength [get_ports cm_*]] channel-manager ports" }
+set pin_span [lsort -real [dict values $pin_x]]
+puts "channel-manager pins on the north edge: $placed, x [format %.2f [lindex $pin_span 0]] to [format %.2f [lindex $pin_span end]]"
+
+# port buffers beside their new pins, in the top row, where the fill under them goes
+set rows [$block getRows]
+set top_row_y 0
+foreach row $rows {
+    set top_row_y [expr {max($top_row_y, [lindex [$row getOrigin] 1])}]
+}
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set moved_cells {}
+proc port_buffer {port_name} {
+    set net [[ord::get_db_block] findNet $port_name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $inst }
+    }
+    error "port $port_name has no buffer"
+}
+proc remove_fill_under {boxes} {
+    global fill_cells
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $fill_cells} continue
+        set fill [$inst getBBox]
+        foreach box $boxes {
+            lassign $box left low right high
+            if {[$fill xMin] < $right && $left < [$fill xMax] && [$fill yMin] < $high && $low < [$fill yMax]} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
+set buffer_boxes {}
+dict for {name x} $pin_x {
+    set buffer [port_buffer $name]
+    set width [[$buffer getMaster] getWidth]
+    set left [expr {((round($x * $dbu) - $width / 2) / $site_width) * $site_width}]
+    $buffer setLocation $left $top_row_y
+    lappend moved_cells [$buffer getName]
+    lappend buffer_boxes [list $left $top_row_y [expr {$left + $width}] [expr {$top_row_y + [[$buffer getMaster] getHeight]}]]
+}
+puts "port buffers moved to their pins: [llength $moved_cells], fill cells taken from under them: [remove_fill_under $buffer_boxes]"
+
+# legalize: every base cell that the change does not name stays where it is
+proc legalize_changed {base_cells moved_cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base_cells $name] || $name in $moved_cells} continue
+        if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize_changed $base_cells $moved_cells
+
+# nets of every changed cell lose their wires, and the router takes them again
+proc changed_nets {base_cells} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+    }
+    return [dict values $nets]
+}
+proc reroute {nets} {
+    global bottom_layer top_layer reports
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+set touched [changed_nets $base_cells]
+foreach port [get_ports cm_*] {
+    lappend touched [$block findNet [get_full_name $port]]
+}
+set touched [lsort -unique $touched]
+puts "nets routed again: [llength $touched]"
+reroute $touched
+
+# the change's own counts, against the base, with fill counted apart
+proc change_counts {base_cells} {
+    global fill_cells
+    set counts [dict create added 0 moved 0 resized 0 removed 0 fill_added 0 fill_removed 0]
+    set present [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set base [expr {[dict exists $base_cells $name] ? [dict get $base_cells $name] : ""}]
+        set now [list $master {*}[$inst getLocation] [$inst getOrient]]
+        if {$master in $fill_cells} {
+            if {$base ne $now} { dict incr counts fill_added }
+            if {$base eq $now} { dict set present $name 1 }
+            continue
+        }
+        dict set present $name 1
+        if {$base eq ""} {
+            dict incr counts added
+            continue
+        }
+        lassign $base base_master x y orient
+        if {$master ne $base_master} { dict incr counts resized }
+        if {[list $x $y] ne [$inst getLocation]} { dict incr counts moved }
+    }
+    dict for {name entry} $base_cells {
+        if {[dict exists $present $name]} continue
+        dict incr counts [expr {[lindex $entry 0] in $fill_cells ? "fill_removed" : "removed"}]
+    }
+    return $counts
+}
+
+proc route_markers {file} {
+    if {![file exists $file]} { return 0 }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# repair what the extracted wires show, on the changed paths, and route again; a repair needs
+# room, so the fill comes out for it and goes back with the rest
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
+    stage_report eco_$round
+    set misses [timing_misses]
+    set antennas [check_antennas]
+    set markers [route_markers $reports/eco_drc.rpt]
+    puts "eco round $round: timing and limit misses $misses, antenna nets $antennas, route markers $markers"
+    if {$misses == 0 && $antennas == 0 && $markers == 0} break
+    if {$round == 3} { error "after three rounds: $misses timing or limit misses, $antennas antenna nets, $markers route markers" }
+
+    global_route -start_incremental
+    remove_fillers
+    if {$misses > 0} {
+        repair_design -slew_margin 15 -cap_margin 15
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    if {$antennas > 0} {
+        repair_antennas $antenna_cell -ratio_margin 10
+    }
+    legalize_changed $base_cells $moved_cells
+    reroute [changed_nets $base_cells]
+}
+
+check_placement -verbose
+check_antennas -report_file $reports/antenna_eco.rpt
+
+# fill where the change left gaps, and the final views
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set counts [change_counts $base_cells]
+set stream [open $reports/change_counts.txt w]
+puts $stream $counts
+close $stream
+dict with counts {
+    puts "eco instances: added $added, moved $moved, resized $resized, removed $removed; added and moved [expr {$added + $moved}] of $eco_instance_limit; fill cells removed $fill_removed, added $fill_added"
+    if {$added + $moved > $eco_instance_limit} { error "the change adds and moves [expr {$added + $moved}] instances, over $eco_instance_limit" }
+}
+
+drt::check_drc -output_file $reports/final_drc.rpt
+report_design_area
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_corner_parasitics $build_dir/final.spef
+stage_report final

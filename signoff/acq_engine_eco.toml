@@ -1,0 +1,44 @@
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
+name = "acq_engine_eco"
+design = "design.json"
+
+[vars]
+base = "build/flow"
+flow = "build/eco"
+
+[files]
+synth = "$base/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# the kit's extra rules take over an hour on a die of this size; the main rules run on every pass
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["flow/acq_engine_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/acq_engine.shift.sdc"]
+
+# the channel manager's port, 54% outside the block once it moves north
+[[timing.port]]
+name = ["cm_*"]
+modes = ["func"]
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+# the change starts from the routed base
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "outline"]
+except = ["input*", "output*"]
+reason = "the late change moves the channel-manager pins to the north edge, and the port buffers beside them (named input and output) follow; the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
+
+# at most 2,000 instances added or moved
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 2000
