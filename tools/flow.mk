@@ -39,24 +39,36 @@ $(FLOW_BUILD)/taps/TAPS.log: $(foreach t,$(TAPS_VALUES),$(FLOW_BUILD)/taps/$(t)/
 	tools/cell_count.sh $(foreach t,$(TAPS_VALUES),$(FLOW_BUILD)/taps/$(t)) > $@
 	cat $@
 
-# equivalence of the placed netlist with the RTL; the checker refuses paths through links
-EQ_DIR = $(realpath $(FLOW_BUILD))/eq
-$(FLOW_BUILD)/eq/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+# equivalence of a layout netlist with the RTL, in its own folder; the checker refuses paths
+# through links: $(call equivalence_job,NETLIST,FOLDER)
+define equivalence_job
+	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTHESIS) ref --top acq_engine $(foreach l,$(SLOW_LIBS),--lib $(l)) $(if $(TAPS),-G TAPS=$(TAPS)) \
-		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) \
-		> $(FLOW_BUILD)/logs/eq_ref.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eq_ref.log; exit 1; }
-	python3 tools/drop_port.py acq_engine scan_out $(FLOW_BUILD)/placed.v $(EQ_DIR)/in/placed.v
-	cp -r $(FLOW_BUILD)/stages $(EQ_DIR)/in/stages
-	cp $(firstword $(SLOW_LIBS)) $(EQ_DIR)/in/cells.lib
-	$(foreach m,$(SRAM_CELLS),cp $(call macro_lib,$(m)) $(EQ_DIR)/in/$(m).lib &&) true
-	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+		--remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL_FILES) \
+		> $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	python3 tools/drop_port.py acq_engine scan_out $(1) $(2)/in/netlist.v
+	cp -r $(FLOW_BUILD)/stages $(2)/in/stages
+	cp $(firstword $(SLOW_LIBS)) $(2)/in/cells.lib
+	$(foreach m,$(SRAM_CELLS),cp $(call macro_lib,$(m)) $(2)/in/$(m).lib &&) true
+	cp tools/eqcheck.yaml $(2)/job.yaml
 	# an x that the reference holds may take any value only where its findings name one
-	if grep -q '^x' $(EQ_DIR)/in/ref.findings; then \
-		grep '^x\|^warning' $(EQ_DIR)/in/ref.findings; \
-		sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQ_DIR)/job.yaml; fi
-	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-		status=$$?; tail -15 eqcheck.log; echo "equivalence exit $$status"; test $$status -eq 0
+	if grep -q '^x' $(2)/in/ref.findings; then \
+		grep '^x\|^warning' $(2)/in/ref.findings; \
+		sed -i 's/^golden_x: free/golden_x: dont_care/' $(2)/job.yaml; fi
+	cd "$$$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$$$?; tail -15 eqcheck.log; echo "equivalence exit $$$$status"; test $$$$status -eq 0
+endef
+
+$(FLOW_BUILD)/eq/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
+	$(call equivalence_job,$(FLOW_BUILD)/placed.v,$(FLOW_BUILD)/eq)
+	touch $@
+
+$(FLOW_BUILD)/eq_final/passed: $(FLOW_BUILD)/final.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
+	$(call equivalence_job,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/eq_final)
+	touch $@
+
+$(ECO_BUILD)/eq/passed: $(ECO_BUILD)/final.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
+	$(call equivalence_job,$(ECO_BUILD)/final.v,$(ECO_BUILD)/eq)
 	touch $@
 
 # bench runs in the simulator, with the kit's memory models
