@@ -43,8 +43,21 @@ Survivors now caught, each confirmed by running that mutant again:
   have gaps, the low bits of the drift sum (a four-period search with shifts 0, 17, 34 and 51),
   and a response that survives a test-mode reset pulse.
 
-Weaknesses that remain, because the mutant changes nothing that the ports can show or needs a
-run far longer than the bench:
+The stuck-at-0 bit 20 of the capture word number (``hold_q[84]`` of the capture crossing) is
+first seen after 2^20 words, far beyond the bench's time budget, so a run of its own catches it.
+``long_capture`` lets the idle engine capture with a 16 ns sample clock, freezes twice at word
+1,048,592 (2^20 + 16), restarts the capture and freezes again at word 1,052,735, whose snapshot
+has base 64 and is then searched. It captures 1,053,677 words (270 ms of samples) in 17 s of wall
+time in the simulator and 170 s in Verilator, and ``make sim-long`` runs it on the RTL. ``make
+sim-long-mutant`` applies the mutant to a copy of the RTL and passes only when the run fails on a
+FROZEN response. With the mutant the first FREEZE gives::
+
+   268441236081 ERROR response 20000001ffff0110, expected 2000000100ff0110 mask ffffffffffffffff
+
+The sign-off mutant check still counts this mutant as surviving, because the run is not one of
+the bench runs.
+
+Weaknesses that remain, because the mutant changes nothing that the ports can show:
 
 - ``acq_aligner`` ``issue_word_q[6]`` inverted: the counter still reaches 1,023 after 1,024
   words (an equivalent mutant, checked exhaustively);
@@ -57,8 +70,6 @@ run far longer than the bench:
 - ``acq_resampler`` ``ld_valid_q`` and ``acq_capture`` ``write_q`` without reset: at most one
   extra write while the enables are held in reset, and every period (or capture) rewrites the
   whole memory before it is read;
-- capture word-number bit 20 stuck: it needs about a million words (268 ms of samples at the
-  bench's fast sample clock);
 - ``acq_aligner`` ``sign_lo_q`` loaded every cycle: the sequencer changes the sign only while the
   aligner is idle;
 - ``acq_aligner`` ``read_word_q`` bit 0 forced to 0 while holding: the counter holds only at 0.

@@ -1214,6 +1214,44 @@ module acq_engine_tb;
     expect_detection(2, UPPER_BIN, 1'b1);
   endtask
 
+  // bit 20 of the word number is first 1 at word 2^20, about 268 ms of samples at 16 ns
+  localparam int LONG_WORD = 1 << 20;
+
+  task automatic run_long_capture();
+    start(16.0, 300.0e6);
+    fe_release();
+    load_tables(FRAME_CODE);
+    load_settings(FRAME_THRESHOLD_WEAK, FRAME_SECONDARY_NH20);
+    ring_wait_idle();
+    ring_transfer_seen();
+
+    // a million words with the engine idle, the count saturated
+    wait_after_word(LONG_WORD - 2);
+    exp_full = 1'b1;
+    status();
+    wait_responses();
+
+    // a snapshot across word 2^20, frozen twice, then a restart
+    freeze_after(LONG_WORD + 16, 1'b1);
+    freeze(LONG_WORD + 16, 1'b1);
+    exp_frozen = 1'b1;
+    status();
+    capture();
+    exp_frozen = 1'b0;
+    exp_full = 1'b0;
+    status();
+    wait_responses();
+
+    // a snapshot from word 2^20 + 64 on, so its base is 64 as in the rotated case
+    capture_snapshot(LONG_WORD + 4095 + 64);
+    wait_responses();
+    status();
+    search(SEARCH_ROTATED);
+    wait_responses();
+    status();
+    $display("%s: %0d words captured", test_name, fe_next / 16);
+  endtask
+
   localparam logic [103:0] UNREAD = {13{8'ha5}};
 
   initial begin
@@ -1254,6 +1292,7 @@ module acq_engine_tb;
       "commands": run_commands();
       "weak": run_weak();
       "test_mode": run_test_mode();
+      "long_capture": run_long_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
