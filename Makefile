@@ -1,11 +1,15 @@
 FLOW_BUILD := build/flow
+ECO_BUILD := build/eco
 SIGNOFF_CONFIG ?= signoff/acq_engine.toml
+ECO_CONFIG := signoff/acq_engine_eco.toml
 TAPS ?=
 
 include tools/flow.mk
+include tools/sim_long.mk
 
-.PHONY: signoff power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
-	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout
+.PHONY: signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
+	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -67,6 +71,29 @@ layout: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png $(FLOW_BUILD)/power_sour
 
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/stage_settings.tcl flow/corners.tcl flow/timing_after_tree.tcl \
 	flow/memory_inputs.tcl flow/stage_report.tcl
+ECO_INPUTS := eco/north_pins.tcl eco/settings.tcl flow/acq_engine_eco.func.sdc $(ROUTE_SETTINGS)
+
+# the late-change revision: its script on the routed base, then its merged layout and picture
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+
+# the late-change script on the routed base, with eight threads for its routing
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_BUILD)/final.odb $(ECO_INPUTS)
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_BUILD=$(ECO_BUILD) FLOW_HOOKS=$(LAYOUT_HOOKS) $(ROUTING) eco/north_pins.tcl > $(ECO_BUILD)/logs/north_pins.log 2>&1 || \
+		{ tail -30 $(ECO_BUILD)/logs/north_pins.log; exit 1; }
+	grep '^eco instances' $(ECO_BUILD)/logs/north_pins.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py flow/settings.tcl
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -30 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1
+
+# equivalence of the routed netlists of both revisions with the RTL
+equivalence-final: $(FLOW_BUILD)/eq_final/passed
+equivalence-eco: $(ECO_BUILD)/eq/passed
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,cts)
@@ -107,6 +134,32 @@ check-clock-tree: $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	$(LAYOUT) scripts/check_clock_tree.tcl
 
+check-clock-tree-eco: $(ECO_BUILD)/final.odb
+	mkdir -p $(ECO_BUILD)/logs
+	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/check_clock_tree.spef $(LAYOUT) scripts/check_clock_tree.tcl
+
+BASE ?= $(FLOW_BUILD)/final.odb
+REVISION ?= $(ECO_BUILD)/final.odb
+COMPARE_BUILD := build/compare_clock
+
+# clock cells and sinks of a revision against its base, and the insertion and skew of clk in both
+compare-clock-trees:
+	mkdir -p $(COMPARE_BUILD)
+	COMPARE_BASE=$(BASE) COMPARE_REVISION=$(REVISION) COMPARE_DIR=$(COMPARE_BUILD) \
+		$(LAYOUT) scripts/compare_clock_trees.tcl | tee $(COMPARE_BUILD)/compare.log
+	grep -q '^CLOCK TREE COMPARE PASS' $(COMPARE_BUILD)/compare.log
+
+# the comparison must fail on a copy of the revision with one clock buffer moved, and name that buffer
+compare-clock-trees-bad:
+	mkdir -p $(COMPARE_BUILD)/bad
+	MOVE_DATABASE=$(REVISION) MOVE_OUTPUT=$(COMPARE_BUILD)/bad/moved.odb $(LAYOUT) scripts/move_clock_buffer.tcl
+	if COMPARE_BASE=$(BASE) COMPARE_REVISION=$(COMPARE_BUILD)/bad/moved.odb COMPARE_DIR=$(COMPARE_BUILD)/bad \
+		$(LAYOUT) scripts/compare_clock_trees.tcl > $(COMPARE_BUILD)/bad/compare.log 2>&1; then \
+		cat $(COMPARE_BUILD)/bad/compare.log; echo "compare-clock-trees passed a moved clock buffer"; exit 1; fi
+	cat $(COMPARE_BUILD)/bad/compare.log
+	grep -F "cell $$(cat $(COMPARE_BUILD)/bad/moved.name) (" $(COMPARE_BUILD)/bad/compare.log
+	grep '^CLOCK TREE COMPARE FAIL' $(COMPARE_BUILD)/bad/compare.log | grep -qF "$$(cat $(COMPARE_BUILD)/bad/moved.name)"
+
 # the check must fail on a skew limit that the tree does not meet, and on a corner without libraries
 check-clock-tree-bad: $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/logs
@@ -129,6 +182,11 @@ early: $(FLOW_BUILD)/placed.def
 check-layout: $(FLOW_BUILD)/placed.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
+
+# the revision's routed layout, with its own pin sides and order
+check-layout-eco: $(ECO_BUILD)/final.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
 # the check must refuse a rotated macro and a moved port
 check-layout-bad: $(FLOW_BUILD)/placed.def
@@ -160,6 +218,7 @@ ci: ci-function cases-check ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
+	signoff run $(ECO_CONFIG) --only lock --out build/signoff/ci_eco_lock
 
 # the committed cases must be what the generator writes
 cases-check:
@@ -217,15 +276,35 @@ xprop-sim-bad:
 	grep 'is x\|FAIL' build/xprop/bad/netlist.log
 	grep -q 'cm_cmd_ready is x' build/xprop/bad/netlist.log
 
-# rebuild the level to GDS and judge it: the sign-off command, then the project's own checks
-SIGNOFF_OUT := build/signoff/acq_engine
-signoff: layout power-table
+# rebuild both revisions to GDS and judge them: the sign-off command on each, side by side, then
+# the project's own checks; RELEASE=1 applies the release bars
+SIGNOFF_RUN = signoff run $(1) -j 8 --record $(if $(RELEASE),--release) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+signoff: layout eco power-table
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) check-layout || status=1; \
-	$(MAKE) check-clock-tree || status=1; \
-	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) xprop-sim NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),acq_engine) & base=$$!; \
+	sleep 60; \
+	$(call SIGNOFF_RUN,$(ECO_CONFIG),acq_engine_eco) & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -3 build/signoff/acq_engine.log build/signoff/acq_engine_eco.log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+release:
+	$(MAKE) signoff RELEASE=1
+
+# the project's own checks on both routed revisions
+own-checks:
+	status=0; \
+	for target in check-layout check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
+		equivalence-final equivalence-eco; do \
+		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
+		$(MAKE) scan-sim NETLIST=$$netlist || { echo "scan-sim on $$netlist failed"; status=1; }; \
+		$(MAKE) xprop-sim NETLIST=$$netlist || { echo "xprop-sim on $$netlist failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # the sign-off configuration's feed points, from the routed layout
