@@ -55,8 +55,8 @@ define equivalence_job
 	if grep -q '^x' $(2)/in/ref.findings; then \
 		grep '^x\|^warning' $(2)/in/ref.findings; \
 		sed -i 's/^golden_x: free/golden_x: dont_care/' $(2)/job.yaml; fi
-	cd "$$$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-		status=$$$$?; tail -15 eqcheck.log; echo "equivalence exit $$$$status"; test $$$$status -eq 0
+	cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -15 eqcheck.log; echo "equivalence exit $$status"; test $$status -eq 0
 endef
 
 $(FLOW_BUILD)/eq/passed: $(FLOW_BUILD)/placed.v $(FLOW_BUILD)/synth.v tools/eqcheck.yaml tools/drop_port.py
