@@ -278,7 +278,7 @@ xprop-sim-bad:
 
 # rebuild both revisions to GDS and judge them: the sign-off command on each, side by side, then
 # the project's own checks; RELEASE=1 applies the release bars
-SIGNOFF_RUN = signoff run $(1) -j 8 --record $(if $(RELEASE),--release) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+SIGNOFF_RUN = signoff run $(1) -j 6 --record $(if $(RELEASE),--release) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
 signoff: layout eco power-table
 	mkdir -p build/signoff
 	status=0; \
@@ -319,11 +319,16 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/readme_picture.log 2>&1
 
-# hand-off views: GDS, LEF, netlist, constraints, parasitics and a timing view for each corner
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl
-	$(call layout_stage,handoff)
-	for corner in slow typ fast; do \
-		HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$$corner.log 2>&1 || \
-			{ tail -20 $(FLOW_BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+# hand-off views of both revisions: GDS, LEF, netlist, constraints, parasitics and a timing view
+# for each corner, each corner's view in a session of its own
+HANDOFF_REVISIONS := acq_engine acq_engine_eco
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl
+	mkdir -p $(FLOW_BUILD)/logs
+	for revision in $(HANDOFF_REVISIONS); do \
+		for corner in "" slow typ fast; do \
+			log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${corner:-views}.log; \
+			HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || \
+				{ tail -20 $$log; exit 1; }; \
+		done; \
 	done
-	ls -l build/handoff
+	ls -l $(foreach r,$(HANDOFF_REVISIONS),build/handoff/$(r))

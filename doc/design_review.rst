@@ -195,6 +195,15 @@ base. Each is fixed at its cause, and the run that covers it is named.
      - The project's own equivalence check proves the placed and the routed netlists of both
        revisions equal to the RTL.
      - Equivalence of the placed netlist in CI, of both routed netlists at sign-off
+   * - L6
+     - Global placement left 2,119 buffers and inverters on constant nets, trees that carry a tie
+       cell's value to the reset pins of flops without reset. The flow's timer gives a constant
+       no transition, so nothing repaired them, and sign-off read up to 1.5 ns at 214 pins
+       against the 0.75 ns limit.
+     - serious
+     - Before the ties are placed beside their loads, every buffer and inverter that carries a
+       constant is removed and its loads join the tie net of that constant.
+     - Sign-off's electrical check on the rebuilt base and revision
 
 Late-change revision
 --------------------

@@ -1,7 +1,14 @@
 source flow/settings.tcl
 source flow/stage_settings.tcl
 
-set handoff_dir build/handoff
+# base, or the late-change revision with its own layout and port budgets
+set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVISION) : "acq_engine"}]
+set constraints [list flow/acq_engine.func.sdc]
+if {$revision eq "acq_engine_eco"} {
+    source eco/settings.tcl
+    lappend constraints $func_sdc
+}
+set handoff_dir build/handoff/$revision
 file mkdir $handoff_dir
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 
@@ -15,11 +22,26 @@ if {$corner ne ""} {
 }
 read_db $build_dir/final.odb
 
+# the functional constraints in one file: the base's, then the revision's own lines
+proc write_constraints {constraints target_path keep_driver} {
+    set target [open $target_path w]
+    foreach path $constraints {
+        set source [open $path]
+        foreach line [split [read $source] "\n"] {
+            if {[string match "source *acq_engine.func.sdc*" $line]} continue
+            if {!$keep_driver && [string match "set_driving_cell*" $line]} continue
+            puts $target $line
+        }
+        close $source
+    }
+    close $target
+}
+
 if {$corner eq ""} {
     write_abstract_lef $handoff_dir/acq_engine.lef
     write_verilog -remove_cells $fill_cells $handoff_dir/acq_engine.v
     file copy -force $build_dir/final.gds $handoff_dir/acq_engine.gds
-    file copy -force flow/acq_engine.func.sdc $handoff_dir/acq_engine.func.sdc
+    write_constraints $constraints $handoff_dir/acq_engine.func.sdc 1
     file copy -force flow/acq_engine.shift.sdc $handoff_dir/acq_engine.shift.sdc
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $handoff_dir/acq_engine_typ.spef
@@ -30,14 +52,7 @@ if {$corner eq ""} {
 }
 
 # the timing view is written without the ports' driving cell, which would count in every arc
-set source [open flow/acq_engine.func.sdc]
-set target [open $handoff_dir/view_$corner.sdc w]
-foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" $line]} { puts $target $line }
-}
-close $source
-close $target
-
+write_constraints $constraints $handoff_dir/view_$corner.sdc 0
 set ::clock_tree_built 1
 read_sdc $handoff_dir/view_$corner.sdc
 read_spef $handoff_dir/acq_engine_$corner.spef

@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# test_mode is left free as well, because the timer gives a net under case analysis no
+# transition, and sign-off reads the transitions on its long nets in every mode
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 # more hold in hand at the memory inputs, as a margin of the repairs only
 set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
