@@ -2,26 +2,50 @@
 Bardejov-ACQ Integration Notes
 ===============================
 
-The engine is delivered as one hard block, ``acq_engine``, with GDS, LEF, Liberty timing views,
-netlist, SPEF and SDC. A second revision, ``acq_engine_eco``, carries the late change described
-at the end. Both revisions have the same outline, supply pins and clock figures.
+The engine is delivered as one hard block, ``acq_engine``, in two revisions. The base revision
+has the channel-manager port on the east edge. The late-change revision, ``acq_engine_eco``, has
+it on the north edge with a tighter budget, for a top level that places the channel manager
+north of the engine. Both have the same outline, supply pins, clock tree and RTL, and the same
+top module name, ``acq_engine``. ``make handoff`` writes the views of each revision to
+``build/handoff/acq_engine`` and ``build/handoff/acq_engine_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files in each revision's folder
+   * - Layout
+     - ``acq_engine.gds`` (cells and SRAMs merged), ``acq_engine.lef`` (abstract)
+   * - Netlist
+     - ``acq_engine.v``, routed, with scan chains and without fill
+   * - Constraints
+     - ``acq_engine.func.sdc`` (the revision's functional constraints in one file) and
+       ``acq_engine.shift.sdc``
+   * - Parasitics
+     - ``acq_engine_slow.spef``, ``acq_engine_typ.spef``, ``acq_engine_fast.spef``
+   * - Timing views
+     - ``acq_engine_slow_1p08V_125C.lib``, ``acq_engine_typ_1p20V_25C.lib``,
+       ``acq_engine_fast_1p32V_m40C.lib``
+
+Each timing view is written in a session of its own, with only that corner's libraries loaded,
+and from constraints without the ports' driving cell, which would otherwise count in every arc.
+The parasitics are the layout tool's extraction at the typical corner, scaled by 1.12 and 0.88
+in capacitance for the slow and fast corners as the sign-off extraction reads them.
 
 Outline and pins
 ================
-
-The outline is a rectangle of aspect ratio 1.6 to 1, derived from the synthesized area as given
-in *Bardejov-ACQ Specification*, section Floorplan. The planned core is about 3,000 x 1,875 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Value
+     - Value, both revisions
    * - Die width and height
      - 2,975.04 x 1,871.10 um (core 2,954.88 x 1,848.42 um)
-   * - Pins
-     - 182 signal pins: 132 on the east edge, 26 on the west edge, 24 on the south edge
+   * - Signal pins
+     - 182, on Metal2 and Metal3
    * - Routing layers used by the block
      - Metal1 to Metal5 for signals, Metal5 and TopMetal1 for the grid
    * - Layers free over the block
@@ -29,41 +53,97 @@ in *Bardejov-ACQ Specification*, section Floorplan. The planned core is about 3,
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 14 14 14 58
 
-   * - Edge
-     - Pins
-     - Ports
-   * - East
-     - 132
-     - ``cm_*``, within 400 um of the north-east corner
-   * - West
-     - 26
+   * - Ports
+     - Base
+     - Late change
+     - Place
+   * - ``cm_*``
+     - East, Metal3
+     - North, Metal2
+     - Base: within 400 um of the north-east corner. Late change: the order below.
+   * - ``fe_*``, ``ring_*``
+     - West
+     - West
      - ``fe_clk``, ``fe_rst_n``, ``fe_i``, ``fe_q``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
-       ``ring_in_frame``, ``ring_out``, ``ring_out_frame``
-   * - South
-     - 24
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, near the middle
-   * - North
-     - 0
-     - None in the base revision
+       ``ring_in_frame``, ``ring_out``, ``ring_out_frame``, 26 pins on Metal3 near the middle
+   * - Clock, reset and test
+     - South
+     - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 24 pins on
+       Metal2 near the middle
 
-Power
-=====
+In the late-change revision the 132 ``cm_*`` pins stand on the north edge in this order from
+west to east. Each pin is a Metal2 shape of 0.2 x 0.72 um against the die's north edge
+(y = 1,870.38 to 1,871.10 um), and the offset is the pin's centre from the die's west edge.
 
-The supply pins are the vertical TopMetal1 straps of the block's grid, VDD and VSS alternating
-across the whole width. The chip is assumed to run horizontal TopMetal2 straps over the block,
-one VDD and one VSS strap every 100 um, the two rails offset by 50 um, and to connect them to
-every TopMetal1 strap they cross. The block's static IR-drop analysis places its supply sources
-at these crossings.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
 
-The drops of the block and the chip add. The block holds its own drop to at most 3% on each rail,
-VDD and VSS separately, measured from the crossing points. The chip grid must keep the crossing
-points within the chip's own share of the total budget. A chip that feeds the block more
-sparsely than assumed must rerun the block's analysis with its own pitch.
+   * - Order
+     - Pins
+     - Offset (um)
+   * - 1 to 64
+     - ``cm_rsp_data[0]`` to ``cm_rsp_data[63]``
+     - 2,626.08 + 2.4 x bit
+   * - 65
+     - ``cm_rsp_valid``
+     - 2,779.68
+   * - 66
+     - ``cm_rsp_ready``
+     - 2,782.08
+   * - 67
+     - ``cm_cmd_ready``
+     - 2,789.28
+   * - 68
+     - ``cm_cmd_valid``
+     - 2,791.68
+   * - 69 to 132
+     - ``cm_cmd_data[0]`` to ``cm_cmd_data[63]``
+     - 2,794.08 + 2.4 x bit
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's port registers. The chip side of each
+path has the share below, and the block has the rest of the period less 0.25 ns of setup
+uncertainty. Hold uncertainty is 0.05 ns, the minimum delay outside is 0, and 5% derating applies
+on both sides. Inputs are characterized with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Ports
+     - Clock
+     - Chip share, base
+     - Chip share, late change
+   * - ``cm_*``
+     - ``clk``
+     - 3.33 ns (40%), block 4.75 ns
+     - 4.5 ns (54%), block 3.58 ns
+   * - ``fe_*``
+     - ``fe_clk``
+     - 109.97 ns (45%)
+     - the same
+   * - ``ring_*``
+     - ``ring_clk``
+     - 20.0 ns (50%)
+     - the same
+   * - ``scan_*``, ``test_mode``
+     - chain's clock
+     - 40%
+     - the same
 
 Clocks
 ======
+
+The clock tree is the same in both revisions, cell for cell and sink for sink, and so are its
+figures. The chip balances its ``clk`` tree to the block's insertion delay, which the timing
+views carry.
 
 .. list-table::
    :header-rows: 1
@@ -74,21 +154,37 @@ Clocks
      - Figures at the block pin
    * - ``clk``
      - 8.333 ns
-     - Insertion delay at most 3.0 ns at every corner, skew at most 0.6 ns over all sinks.
-       Measured on the routed layout: latest arrival 2.12, 1.33 and 0.88 ns and skew 0.28,
-       0.18 and 0.11 ns at the slow, typical and fast corners.
+     - Latest arrival at the 5,616 sinks 2.12, 1.32 and 0.86 ns, and skew 0.25, 0.17 and 0.10 ns,
+       at the slow, typical and fast corners. The limits are 3.0 and 0.6 ns.
    * - ``ring_clk``
      - 40 ns
-     - Small tree, mean insertion 1.22 ns at the slow corner
+     - Small tree to 241 flops
    * - ``fe_clk``
      - 244.379 ns
-     - Small tree, mean insertion 1.45 ns at the slow corner
+     - Small tree to 198 flops
 
 The three clocks are asynchronous to each other, and every crossing between them is inside the
-block. The chip balances its ``clk`` tree to the block's insertion delay as given in the timing
-view. The ring and sample ports are timed to ``ring_clk`` and ``fe_clk`` as they arrive at the
-block's own pins. If the chip makes either clock by division, the neighbours on that port must be
-clocked by the same divided clock, or a phase of it, and not by the undivided source.
+block. The ring and sample ports are timed to ``ring_clk`` and ``fe_clk`` as they arrive at the
+block's own pins. If the chip makes either clock by division, the neighbours on that port must
+be clocked by the same divided clock, or a phase of it, and not by the undivided source.
+
+Power and fill
+==============
+
+The supply pins are the vertical TopMetal1 straps of the block's grid, VDD and VSS alternating
+across the whole width. The block's IR-drop figure assumes that the chip runs horizontal
+TopMetal2 straps over the block, one VDD and one VSS strap every 100 um with the two rails
+offset by 50 um, and joins them to every TopMetal1 strap they cross. The analysis places its
+supply sources at these crossings (``signoff/acq_engine.power.toml``, generated from the routed
+layout), and the same points serve both revisions, whose grids are the same.
+
+The drops of the block and the chip add. The block holds its own drop to at most 3% on each
+rail, VDD and VSS separately, measured from the crossing points. The chip grid must keep the
+crossing points within the chip's own share of the total budget. A chip that feeds the block
+more sparsely than assumed must rerun the block's analysis with its own pitch.
+
+The block's rows are filled with the kit's plain fill cells, without decoupling cells. Metal and
+active density fill is left to the chip, so the kit's density rules were not run on the block.
 
 Resets
 ======
@@ -127,47 +223,11 @@ In functional mode ``scan_en`` and ``test_mode`` must be held at 0. Scan shift r
      - ``fe_clk``
      - 198 flops
 
-Port budgets
-============
+What was not checked
+====================
 
-Budgets count from the mean clock arrival at the block's port registers. The chip side of each
-path has the share below, the block has the rest of the period less 0.25 ns of setup
-uncertainty. Hold uncertainty is 0.05 ns, and 5% derating applies on both sides. Inputs are
-characterized with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Ports
-     - Clock
-     - Chip share, input and output
-     - Block share
-   * - ``cm_*``
-     - ``clk``
-     - 3.33 ns (40%)
-     - 4.75 ns
-   * - ``fe_*``
-     - ``fe_clk``
-     - 109.97 ns (45%)
-     - 134.16 ns
-   * - ``ring_*``
-     - ``ring_clk``
-     - 20.0 ns (50%)
-     - 19.75 ns
-   * - ``scan_*``, ``test_mode``
-     - Chain's clock
-     - 40%
-     - 60% less 0.25 ns
-
-Late change
-===========
-
-The top level may move the channel manager north of the engine, pending that neighbour's
-approval, so both revisions are delivered. In ``acq_engine_eco`` the ``cm_*`` pins move to the
-north edge near the north-east corner, in the pin order written in the project, and their budget
-becomes 4.5 ns (54%) outside the block, which leaves 3.58 ns inside for the ``cm_rsp_ready``
-path. The RTL, the clock buffers and the SRAM placement are those of the base revision, and at
-most 2,000 instances are added or moved. The revision's netlist is to be proved equivalent to
-the frozen RTL, which has not been run yet. Its instance count and clock-tree comparison with the
-base are not measured yet.
+- The kit's density rules, since fill is the chip's.
+- Crosstalk, for which no limit is given.
+- The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
+  router's ran on both revisions.
+- Timing of the block inside the chip, and the chip grid's own drop.

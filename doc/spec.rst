@@ -701,12 +701,12 @@ about 6,000 registers and 20 macro clock pins (two on each two-port bank). Inser
 most 3.0 ns at every corner, and skew at most 0.6 ns over all ``clk`` sinks, registers and macro
 pins alike. Each pin channel has its own subtree, and every SRAM clock pin takes its clock from
 the leaf level of its channel's subtree, balanced with the registers and at most 0.15 ns early.
-The long common path lets common-path pessimism removal cancel most of the 5% derating. About
-0.1 ns of the skew limit is kept for the late change, which moves the port registers while their
-leaf buffers stay. ``ring_clk`` and ``fe_clk`` have small trees from their west pins. On the
-routed layout the latest ``clk`` arrival is 2.12, 1.33 and 0.88 ns at the slow, typical and fast
-corners, the skew over all 5,616 sinks 0.28, 0.18 and 0.11 ns, and no SRAM clock pin is more
-than 0.043 ns early (the project's clock-tree check).
+The long common path lets common-path pessimism removal cancel most of the 5% derating.
+``ring_clk`` and ``fe_clk`` have small trees from their west pins. The late change moves no
+register, so its tree is the base's, cell for cell and sink for sink. On the routed layout of
+the release the latest ``clk`` arrival is 2.12, 1.32 and 0.86 ns at the slow, typical and fast
+corners and the skew over all 5,616 sinks 0.25, 0.17 and 0.10 ns, in both revisions (the
+project's clock-tree comparison).
 
 Power grid
 ==========
