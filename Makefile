@@ -136,7 +136,8 @@ check-clock-tree: $(FLOW_BUILD)/final.odb
 
 check-clock-tree-eco: $(ECO_BUILD)/final.odb
 	mkdir -p $(ECO_BUILD)/logs
-	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/check_clock_tree.spef $(LAYOUT) scripts/check_clock_tree.tcl
+	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/check_clock_tree.spef CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def \
+		CHECK_SETTINGS=eco/settings.tcl $(LAYOUT) scripts/check_clock_tree.tcl
 
 BASE ?= $(FLOW_BUILD)/final.odb
 REVISION ?= $(ECO_BUILD)/final.odb
