@@ -278,8 +278,9 @@ xprop-sim-bad:
 	grep -q 'cm_cmd_ready is x' build/xprop/bad/netlist.log
 
 # rebuild both revisions to GDS and judge them: the sign-off command on each, side by side, then
-# the project's own checks; RELEASE=1 applies the release bars
-SIGNOFF_RUN = signoff run $(1) -j 6 --record $(if $(RELEASE),--release) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+# the project's own checks; a run records its figures, and RELEASE=1 applies the release bars
+# and compares the figures with the record instead
+SIGNOFF_RUN = signoff run $(1) -j 6 $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
 signoff: layout eco power-table
 	mkdir -p build/signoff
 	status=0; \
