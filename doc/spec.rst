@@ -7,7 +7,7 @@ launchers and sounding rockets. After signal loss it captures a 16 ms snapshot o
 samples, then searches it for one satellite over a window of code-Doppler hypotheses that the
 tracker supplies. Each hypothesis integrates up to 15 code periods of 1 ms coherently, with the
 20-chip secondary code removed, and ends in a peak search whose result goes back to the channel
-manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, with about 31,000
+manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, with 27,320 logic
 cells and 16 SRAM macros. Its ports, commands, results and registers are specified in
 *Bardejov-ACQ Interface*.
 
@@ -691,7 +691,7 @@ below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the flo
 margin on each side. At ``TAPS`` = 8 synthesis gave 0.52 mm2 of cells, and the floorplan
 script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x 1,871.10 um at 52.0% starting
 utilization. The snapshot column (1,830.72 um) fits the core height with 17.7 um to spare. After
-the clock tree, repair and hold cells the utilization is 55.6%.
+the clock tree, repair, tie and hold cells the utilization is 56.5% (release run).
 
 Clock tree
 ==========
@@ -719,8 +719,8 @@ the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 
 chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
-set in the power grid script. The whole sign-off run measured 0.065% (0.78 mV) on the worse rail
-at the workload's 29.5 mW, with 741 VDD and 702 VSS feed points.
+set in the power grid script. The release run measured 0.068% (0.82 mV) on the worse rail at the
+workload's 27.6 mW, with 741 VDD and 702 VSS feed points.
 
 Scan
 ====
@@ -757,8 +757,10 @@ Sizes and margins
 Cells
 -----
 
-The design is planned at about 31,000 cells, including 1,100 to 2,200 hold delay cells. The
-specification's limit is 62,000. ``TAPS`` (4 to 8) sets the resampler's size and no cycle count.
+The plan estimated about 31,000 cells. The design has 27,320 logic cells and 6,035 registers at
+``TAPS`` = 8 (sign-off's size figures in the release run), 12% under that estimate, and 46,904
+placed cells in all with the tie, buffer, clock and 2,615 hold delay cells. The specification's
+limit is 62,000, twice the planned count. ``TAPS`` (4 to 8) sets the resampler's size and no cycle count.
 The first synthesis gave the counts below at the slow corner. Logic cells are all cells less
 buffers and ties, and the memories are not counted. ``TAPS`` = 8 comes nearest 31,000 and is
 the default.
@@ -795,7 +797,7 @@ two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75
 derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
 register, which is why that register stands in the pin channel with no logic before it and why
 the SRAM clocks are balanced with the registers. On the routed layout the worst setup slack of
-the design at the slow corner is +0.577 ns (the whole sign-off run).
+the design at the slow corner is +0.392 ns (release run).
 
 Port budgets
 ------------

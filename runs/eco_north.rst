@@ -106,10 +106,11 @@ Other checks of the revision
 ----------------------------
 
 The project's equivalence job proved the revision's routed netlist equal to the RTL (exit 0).
-Sign-off's frozen check passed with the port buffers as the listed exception::
+In the release run sign-off's frozen check passed with the port buffers as the listed
+exception, and counted the same change as the script::
 
-  PASS  frozen       6 of 6 items passed, 206 s
+  PASS  frozen       6 of 6 items passed, 592 s
           note: placement: frozen.except allows 132 changes
+  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 132, nets_rerouted 264, eco_instances 132
 
-The whole sign-off runs of the release give the revision's remaining figures (see the record of
-those runs).
+The release run (``runs/signoff_release.rst``) gives the revision's remaining figures.

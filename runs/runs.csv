@@ -15,3 +15,13 @@ route_port_buffers_held,finish,0.596,0.000,0.082,,0,,signoff_run2.rst
 signoff_run3,sign-off,-0.037,-0.048,0.078,,0,703850,signoff_run3.rst
 route_corner_capacitance,finish,0.547,0.000,0.073,,0,,signoff_run3.rst
 signoff_run4,sign-off,0.577,0.000,0.078,,0,704111,signoff_run4.rst
+transition_rebuild1,sign-off pieces,0.569,0.000,0.068,,,,transition_limits.rst
+eco_on_run4_base,eco,,,,,0,,eco_north.rst
+transition_rebuild2,sign-off pieces,0.615,0.000,0.082,,,,transition_limits.rst
+transition_rebuild3,sign-off pieces,0.392,0.000,0.086,,,,transition_limits.rst
+eco_north,eco,0.452,0.000,0.073,110,0,,eco_north.rst
+hold_channel_rebuild3,finish,0.452,0.000,0.073,,0,,hold_channel.rst
+signoff_checkout1,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+signoff_checkout1_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+signoff_release,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+signoff_release_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst

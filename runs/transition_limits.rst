@@ -51,7 +51,7 @@ paths stay untimed in the flow. The third rebuild passed the electrical check in
    * - first rebuild
      - 214 pins (sign-off)
      - 1.496 ns
-     - +0.615 ns
+     - +0.569 ns
    * - second rebuild
      - 5 pins (sign-off)
      - 0.832 ns

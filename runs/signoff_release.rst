@@ -1,0 +1,117 @@
+Release runs of both revisions
+==============================
+
+Each run below starts from a clean checkout, in a folder of its own with an empty build folder,
+and runs ``make signoff`` or ``make release``: synthesis to GDS of the base, the late-change
+script on the routed base and its GDS, the sign-off command on both revisions side by side, then
+the project's own checks on both (``make own-checks``).
+
+First run from a clean checkout
+-------------------------------
+
+Commit 0bf3b9f, ``make signoff`` (with ``--record``), in a folder without the locked limits
+beside it, so the lock check had nothing to compare::
+
+  SIGNOFF PASS acq_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS acq_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Both layouts were the same, byte for byte in their DEF, as the ones built in the working tree,
+and the record took both revisions' figures (``runs/signoff.csv``). One own check failed: the
+clock-tree check held every ``cm_*`` pin to the east edge, so it refused the revision::
+
+  FAIL port cm_cmd_data[0] on the north edge, not east
+
+The check now reads each revision's pin sides from its settings (commit d4b5855). The other own
+checks passed on both revisions: layout check with the pin order, clock-tree comparison,
+equivalence of both routed netlists (EQUIVALENT, exit 0), scan shift through ten chains
+(1,424 shift edges) and the four-state reset check on both netlists and the RTL.
+
+Second run
+----------
+
+Commit d4b5855, ``make release``. The sign-off command refused to start::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares the figures with ``runs/signoff.csv`` and may not write it, so
+``make release`` no longer passes ``--record``, and the record of the first run was committed
+(commit 1141c82).
+
+Release run
+-----------
+
+Commit 1141c82, ``make release`` in a clean checkout beside the locked limits, 61 minutes on
+15 cores. Both revisions pass with the release bars and an empty pending list::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       6 of 6 items passed, 592 s
+          note: placement: frozen.except allows 132 changes
+  PASS  drc          3 of 3 items passed, 2831 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  record       18 of 18 items passed, 0 s
+
+The record check compared every main figure with the first run's and found them within its
+bounds, as the layouts are the same. The own checks passed on both revisions::
+
+  check_layout: PASS                     (base, placed design; revision, routed, north pins in order)
+  clock tree check: passed               (both; pins by edge: south 24 north 132 west 26 in the revision)
+  CLOCK TREE COMPARE PASS                (0 cell, net or sink differences)
+  equivalence exit 0                     (both routed netlists, EQUIVALENT)
+  SCAN PASS: 10 chains, 1424 shift edges (both routed netlists)
+  XPROP PASS: 1553 clk cycles, no control output unknown (both routed netlists and the RTL)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Late change
+   * - Setup slack, slow, typical, fast (ns)
+     - +0.392, +2.977, +3.619
+     - +0.392, +1.989, +2.535
+   * - Hold slack, slow, typical, fast (ns)
+     - +0.303, +0.191, +0.086
+     - +0.325, +0.191, +0.086
+   * - Shift mode, setup and hold (ns)
+     - +15.108, +0.086
+     - +15.108, +0.086
+   * - ``clk`` latest arrival and skew, slow (ns, own check)
+     - 2.123 and 0.249
+     - 2.123 and 0.249
+   * - SRAM clock pins early, at most (ns, own check)
+     - 0.056
+     - 0.057
+   * - Port skew, clock slew (sign-off)
+     - 0.111 ns, 106 ps
+     - 0.111 ns, 106 ps
+   * - Worst data transition, slow (ns)
+     - 0.599
+     - 0.635
+   * - IR drop, worse rail
+     - 0.068% (0.82 mV)
+     - 0.068% (0.82 mV)
+   * - Power of the workload (mW)
+     - 27.6
+     - 27.7
+   * - Die area (um2), utilization
+     - 5,566,597, 56.5%
+     - 5,566,597, 56.5%
+   * - Logic cells, registers, placed cells
+     - 27,320, 6,035, 46,904
+     - the same
+   * - Cells added, moved, resized, removed; nets routed again
+     -
+     - 0, 132, 0, 0; 264
+   * - Wire length (m), vias
+     - 2.707, 292,935
+     - 2.759, 293,545
+   * - Coverage of lines and branches, mutants all and control
+     - 99.7%, 99.0%, 93%, 80%
+     - the same
+
+Not run in these runs: the kit's extra DRC rules, which a release of this size leaves out (run
+once on the base's layout, see ``runs/drc_extra.rst``), and the density rules.
