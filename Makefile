@@ -219,7 +219,8 @@ ci: ci-function cases-check ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
-	signoff run $(ECO_CONFIG) --only lock --out build/signoff/ci_eco_lock
+	signoff validate $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) --only lock,design --out build/signoff/ci_eco_lock
 
 # the committed cases must be what the generator writes
 cases-check:

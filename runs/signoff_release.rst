@@ -115,3 +115,8 @@ bounds, as the layouts are the same. The own checks passed on both revisions::
 
 Not run in these runs: the kit's extra DRC rules, which a release of this size leaves out (run
 once on the base's layout, see ``runs/drc_extra.rst``), and the density rules.
+
+``make handoff`` wrote both revisions' views from the working tree's build, whose DEF files are
+the same as the release run's: GDS, LEF, netlist, both modes' constraints, parasitics and a
+timing view for each corner, each corner's view in a session of its own. The late change's
+constraints file carries the 4.5 ns budgets, and no view's constraints name a driving cell.
