@@ -227,6 +227,9 @@ What was not checked
 ====================
 
 - The kit's density rules, since fill is the chip's.
+- The well and latch-up parts of the kit's extra DRC rules, which had not finished on the base
+  layout after 180 minutes. The main rules (both revisions) and the other parts of the extra
+  rules (base) found no marker.
 - Crosstalk, for which no limit is given.
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
   router's ran on both revisions.

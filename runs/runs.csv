@@ -25,3 +25,4 @@ signoff_checkout1,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_checkout1_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_release,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_release_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+drc_extra_run5,extra DRC rules,,,,,0,,drc_extra.rst

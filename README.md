@@ -68,9 +68,11 @@ lets an `x` of the reference (unreachable case defaults) take any value.
 
 Open and known weaknesses:
 
-- The kit's extra DRC rules ran once on the base layout of the release, outside CI, as
-  recorded in `runs/drc_extra.rst`. The density rules were not run, since fill is left to the
-  chip.
+- The kit's extra DRC rules ran once on the base layout of the release, outside CI
+  (`runs/drc_extra.rst`). The main rules and four of the six parts of the extra rules finished
+  with no marker, but the well and latch-up parts had not finished after 180 minutes, so that
+  check failed on its time-out and those rules are not judged. The density rules were not run,
+  since fill is left to the chip.
 - Six mutants of the default draw survive, each explained in `runs/mutants.rst` as changing
   nothing that the ports show. The capture word-number mutant of the draw with seed 2 is caught
   only by the long run (`long_capture`, about 3 minutes in the sign-off command's simulator),
