@@ -7,7 +7,7 @@ TAPS ?=
 include tools/flow.mk
 include tools/sim_long.mk
 
-.PHONY: signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+.PHONY: eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
 	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
@@ -74,7 +74,12 @@ ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/stage_settings.tcl flow/corners.tcl flow
 ECO_INPUTS := eco/north_pins.tcl eco/settings.tcl flow/acq_engine_eco.func.sdc $(ROUTE_SETTINGS)
 
 # the late-change revision: its script on the routed base, then its merged layout and picture
-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png eco-moved-list
+
+# the committed list of moved instances, which the revision's frozen check reads, must be the change's own
+eco-moved-list: $(ECO_BUILD)/final.def
+	diff signoff/acq_engine_eco.frozen.toml $(ECO_BUILD)/frozen_except.toml || \
+		{ echo "the change moves other instances than signoff/acq_engine_eco.frozen.toml lists"; exit 1; }
 
 # the late-change script on the routed base, with eight threads for its routing
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_BUILD)/final.odb $(ECO_INPUTS)

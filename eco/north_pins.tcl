@@ -199,8 +199,10 @@ puts "nets routed again: [llength $touched]"
 reroute $touched
 
 # the change's own counts, against the base, with fill counted apart
-proc change_counts {base_cells} {
+proc change_counts {base_cells {moved_var ""}} {
     global fill_cells
+    if {$moved_var ne ""} { upvar $moved_var moved_names }
+    set moved_names {}
     set counts [dict create added 0 moved 0 resized 0 removed 0 fill_added 0 fill_removed 0]
     set present [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -220,7 +222,10 @@ proc change_counts {base_cells} {
         }
         lassign $base base_master x y orient
         if {$master ne $base_master} { dict incr counts resized }
-        if {[list $x $y] ne [$inst getLocation]} { dict incr counts moved }
+        if {[list $x $y] ne [$inst getLocation]} {
+            dict incr counts moved
+            lappend moved_names $name
+        }
     }
     dict for {name entry} $base_cells {
         if {[dict exists $present $name]} continue
@@ -272,9 +277,18 @@ check_antennas -report_file $reports/antenna_eco.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set counts [change_counts $base_cells]
+set counts [change_counts $base_cells moved_names]
 set stream [open $reports/change_counts.txt w]
 puts $stream $counts
+close $stream
+
+# the moved instances, which the revision's frozen check lets differ from the base
+set stream [open $build_dir/frozen_except.toml w]
+puts $stream "# written by eco/north_pins.tcl: the instances that the late change moves"
+puts $stream "\[frozen\]"
+puts $stream "except = \["
+foreach name [lsort -dictionary $moved_names] { puts $stream "    \"$name\"," }
+puts $stream "\]"
 close $stream
 dict with counts {
     puts "eco instances: added $added, moved $moved, resized $resized, removed $removed; added and moved [expr {$added + $moved}] of $eco_instance_limit; fill cells removed $fill_removed, added $fill_added"

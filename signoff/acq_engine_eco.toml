@@ -1,4 +1,4 @@
-include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml", "signoff/acq_engine_eco.frozen.toml"]
 name = "acq_engine_eco"
 design = "design.json"
 
@@ -34,8 +34,7 @@ output_pct = [0.0, 54.0]
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-except = ["input*", "output*"]
-reason = "the late change moves the channel-manager pins to the north edge, and the port buffers beside them (named input and output) follow; the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
+reason = "the late change moves the channel-manager pins to the north edge, and the 132 port buffers beside them follow (listed by name in signoff/acq_engine_eco.frozen.toml, which the change script writes); the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
 
 # at most 2,000 instances added or moved
 [[goal]]
