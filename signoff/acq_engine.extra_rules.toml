@@ -1,8 +1,8 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
 name = "acq_engine"
 design = "design.json"
-# the latch-up and well rules run flat on one core and had not ended after three hours
-patience = 8
+# the latch-up and well rules run flat on one core and had not ended after three hours; four hours ends the run inside a working session
+patience = 4
 
 [vars]
 flow = "build/flow"

@@ -1,0 +1,45 @@
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml", "signoff/acq_engine_eco.frozen.toml"]
+name = "acq_engine_eco"
+design = "design.json"
+# the latch-up and well rules run flat on one core and had not ended after three hours on the base; four hours ends the run inside a working session
+patience = 4
+
+[vars]
+base = "build/flow"
+flow = "build/eco"
+
+[files]
+synth = "$base/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# the main and the kit's extra rules, run outside CI (several hours)
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["flow/acq_engine_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/acq_engine.shift.sdc"]
+
+# the channel manager's port, 54% outside the block once it moves north
+[[timing.port]]
+name = ["cm_*"]
+modes = ["func"]
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+# the change starts from the routed base
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "outline"]
+reason = "the late change moves the channel-manager pins to the north edge, and the 132 port buffers beside them follow (listed by name in signoff/acq_engine_eco.frozen.toml, which the change script writes); the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
+
+# at most 2,000 instances added or moved
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 2000
