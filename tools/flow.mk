@@ -8,6 +8,7 @@ export PDK_ROOT FLOW_HOME PYTHON_EXE
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -threads 4 -no_splash -exit
 ROUTING := laypnr -threads 8 -no_splash -exit
+TIMING := laypnr -threads 2 -no_splash -exit
 LAYOUT_HOOKS := tools/hooks
 EQUIVALENCE := eqcheck
 
