@@ -306,7 +306,7 @@ release:
 own-checks:
 	status=0; \
 	for target in check-layout check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
-		equivalence-final equivalence-eco; do \
+		equivalence-final equivalence-eco handoff handoff-constraints; do \
 		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
@@ -327,16 +327,106 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/readme_picture.log 2>&1
 
-# hand-off views of both revisions: GDS, LEF, netlist, constraints, parasitics and a timing view
-# for each corner, each corner's view in a session of its own
+# hand-off views of both revisions: GDS, LEF, netlist and parasitics, then for each corner in
+# sessions of their own the constraints of each mode, with the reference pins of the port budgets
+# at that corner, and a timing view
 HANDOFF_REVISIONS := acq_engine acq_engine_eco
+HANDOFF_CORNERS := slow typ fast
 handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl
 	mkdir -p $(FLOW_BUILD)/logs
 	for revision in $(HANDOFF_REVISIONS); do \
-		for corner in "" slow typ fast; do \
-			log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${corner:-views}.log; \
-			HANDOFF_REVISION=$$revision HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || \
-				{ tail -20 $$log; exit 1; }; \
+		log=$(FLOW_BUILD)/logs/handoff_$${revision}_views.log; \
+		HANDOFF_REVISION=$$revision HANDOFF_STEP=views ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || \
+			{ tail -20 $$log; exit 1; }; \
+		for corner in $(HANDOFF_CORNERS); do \
+			for step in func shift timing; do \
+				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
+				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
+					$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			done; \
+			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
+				$(FLOW_BUILD)/logs/handoff_$${revision}_shift_$${corner}.log; \
 		done; \
 	done
 	ls -l $(foreach r,$(HANDOFF_REVISIONS),build/handoff/$(r))
+
+.PHONY: handoff-constraints handoff-constraints-bad
+
+# the hand-off constraints, read with the hand-off files alone, against the flow's own constraints on
+# the routed database, one corner a session; the checks take the hand-off as it is, and never start
+# the flow to renew it
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_FROM ?= build/handoff
+HANDOFF_MODES := func shift
+handoff_sessions = $(foreach r,$(1),$(foreach m,$(2),$(foreach c,$(4),$(HANDOFF_CHECK)/$(3)/$(r)/$(m)/flow_$(c).figures \
+	$(HANDOFF_CHECK)/$(3)/$(r)/$(m)/handoff_$(c).figures)))
+handoff_compare = python3 scripts/compare_handoff.py compare --runs $(HANDOFF_CHECK)/$(1) --handoff $(2) \
+	--revisions $(3) --modes $(4) --corners $(5) --csv $(HANDOFF_CHECK)/$(1)/port_slacks.csv
+
+# one session, RUN/REVISION/MODE/flow_CORNER or RUN/REVISION/MODE/handoff_CORNER, two threads each
+session_part = $(word $(1),$(subst /, ,$*))
+$(HANDOFF_CHECK)/%.figures:
+	mkdir -p $(@D)
+	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \
+		TIMING_REVISION=$(call session_part,2) TIMING_MODE=$(call session_part,3) \
+		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_FIGURES=$@ \
+		$(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
+
+# every port's worst setup and hold slack must agree within 1 ps, for each revision, mode and corner
+handoff-constraints:
+	python3 scripts/compare_handoff.py scan $(foreach r,$(HANDOFF_REVISIONS),$(HANDOFF_FROM)/$(r))
+	rm -rf $(HANDOFF_CHECK)/good
+	$(MAKE) -j2 $(call handoff_sessions,$(HANDOFF_REVISIONS),$(HANDOFF_MODES),good,$(HANDOFF_CORNERS))
+	$(call handoff_compare,good,$(HANDOFF_FROM),$(HANDOFF_REVISIONS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
+		> $(HANDOFF_CHECK)/good/summary.txt; status=$$?; cat $(HANDOFF_CHECK)/good/summary.txt; exit $$status
+
+# the check must refuse the flow's own constraints, a stray file, corners that differ in more than their
+# pins, a budget 5 ps off, a port name that matches nothing and a warning
+BAD_HANDOFF = $(HANDOFF_CHECK)/$(1)/handoff/acq_engine
+bad_handoff_folder = rm -rf $(HANDOFF_CHECK)/$(1) && mkdir -p $(call BAD_HANDOFF,$(1)) && \
+	for file in acq_engine.v acq_engine_slow.spef; do ln -s $(abspath $(HANDOFF_FROM))/acq_engine/$$file $(call BAD_HANDOFF,$(1))/$$file; done
+handoff-constraints-bad:
+	$(call bad_handoff_folder,bad_helper)
+	cp flow/acq_engine.func.sdc $(call BAD_HANDOFF,bad_helper)/acq_engine.func_slow.sdc
+	if python3 scripts/compare_handoff.py scan $(call BAD_HANDOFF,bad_helper) --modes func --corners slow \
+		> $(HANDOFF_CHECK)/bad_helper/scan.log; then \
+		cat $(HANDOFF_CHECK)/bad_helper/scan.log; echo "the scan passed the flow's own constraints"; exit 1; fi
+	grep 'acq_engine.func_slow.sdc:.*not portable: source' $(HANDOFF_CHECK)/bad_helper/scan.log
+	grep 'acq_engine.func_slow.sdc:.*not portable: set clk_outside \[at_mean_arrival clk\]' $(HANDOFF_CHECK)/bad_helper/scan.log
+	$(call bad_handoff_folder,bad_files)
+	cp $(foreach f,acq_engine.func_slow.sdc view_slow.sdc view_typ.sdc,$(HANDOFF_FROM)/acq_engine/$(f)) $(call BAD_HANDOFF,bad_files)
+	cp $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(call BAD_HANDOFF,bad_files)/acq_engine.func.sdc
+	python3 scripts/sdc_mutant.py $(HANDOFF_FROM)/acq_engine/acq_engine.func_typ.sdc $(call BAD_HANDOFF,bad_files)/acq_engine.func_typ.sdc \
+		'-max [expr {0.40 * $$clk_period}] $$cm_inputs' '-max [expr {0.40 * $$clk_period + 0.005}] $$cm_inputs'
+	if python3 scripts/compare_handoff.py scan $(call BAD_HANDOFF,bad_files) --modes func --corners slow typ \
+		> $(HANDOFF_CHECK)/bad_files/scan.log; then \
+		cat $(HANDOFF_CHECK)/bad_files/scan.log; echo "the scan passed a stray file and corners that differ"; exit 1; fi
+	grep 'HANDOFF SDC SCAN FAIL: 3 problems' $(HANDOFF_CHECK)/bad_files/scan.log
+	grep 'the func constraints of the typ corner differ from the slow corner.s in more than the reference pins' \
+		$(HANDOFF_CHECK)/bad_files/scan.log
+	grep 'view_typ.sdc: not the typ corner.s functional constraints without the driving cell' $(HANDOFF_CHECK)/bad_files/scan.log
+	grep 'acq_engine.func.sdc: a constraint file of no mode and corner' $(HANDOFF_CHECK)/bad_files/scan.log
+	$(call bad_handoff_folder,bad_budget)
+	python3 scripts/sdc_mutant.py $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(call BAD_HANDOFF,bad_budget)/acq_engine.func_slow.sdc \
+		'-max [expr {0.40 * $$clk_period}] $$cm_inputs' '-max [expr {0.40 * $$clk_period + 0.005}] $$cm_inputs'
+	$(MAKE) -j2 HANDOFF_FROM=$(HANDOFF_CHECK)/bad_budget/handoff $(call handoff_sessions,acq_engine,func,bad_budget,slow)
+	if $(call handoff_compare,bad_budget,$(HANDOFF_CHECK)/bad_budget/handoff,acq_engine,func,slow) \
+		> $(HANDOFF_CHECK)/bad_budget/summary.txt; then \
+		cat $(HANDOFF_CHECK)/bad_budget/summary.txt; echo "the comparison passed a budget 5 ps off"; exit 1; fi
+	grep 'HANDOFF CONSTRAINTS FAIL: 66 problems' $(HANDOFF_CHECK)/bad_budget/summary.txt
+	test "$$(grep -c 'acq_engine func slow: cm_\(cmd_data\[[0-9]*\]\|cmd_valid\|rsp_ready\) input setup: .* 5.000 ps apart' \
+		$(HANDOFF_CHECK)/bad_budget/summary.txt)" = 66
+	$(call bad_handoff_folder,bad_unmatched)
+	python3 scripts/sdc_mutant.py $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(call BAD_HANDOFF,bad_unmatched)/acq_engine.func_slow.sdc \
+		'cm_rsp_ready}' 'cm_rsp_ack}'
+	if $(MAKE) HANDOFF_FROM=$(HANDOFF_CHECK)/bad_unmatched/handoff $(HANDOFF_CHECK)/bad_unmatched/acq_engine/func/handoff_slow.figures; then \
+		echo "the hand-off session passed a port name that matches nothing"; exit 1; fi
+	grep 'get_ports: cm_rsp_ack matches nothing' $(HANDOFF_CHECK)/bad_unmatched/acq_engine/func/handoff_slow.log
+	$(call bad_handoff_folder,bad_warning)
+	python3 scripts/sdc_mutant.py $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(call BAD_HANDOFF,bad_warning)/acq_engine.func_slow.sdc \
+		'set_load 0.020 [all_outputs]' 'set_load 0.020 [all_outputs]; set_input_transition 0.1 [all_outputs]'
+	$(MAKE) -j2 HANDOFF_FROM=$(HANDOFF_CHECK)/bad_warning/handoff $(call handoff_sessions,acq_engine,func,bad_warning,slow)
+	if $(call handoff_compare,bad_warning,$(HANDOFF_CHECK)/bad_warning/handoff,acq_engine,func,slow) \
+		> $(HANDOFF_CHECK)/bad_warning/summary.txt; then \
+		cat $(HANDOFF_CHECK)/bad_warning/summary.txt; echo "the comparison passed a warning of the hand-off session"; exit 1; fi
+	grep 'handoff_slow.log:[0-9]*: .WARNING.*set_input_transition' $(HANDOFF_CHECK)/bad_warning/summary.txt
