@@ -306,7 +306,7 @@ release:
 own-checks:
 	status=0; \
 	for target in check-layout check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
-		equivalence-final equivalence-eco handoff handoff-constraints; do \
+		equivalence-final equivalence-eco handoff handoff-constraints check-views; do \
 		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
@@ -430,3 +430,67 @@ handoff-constraints-bad:
 		> $(HANDOFF_CHECK)/bad_warning/summary.txt; then \
 		cat $(HANDOFF_CHECK)/bad_warning/summary.txt; echo "the comparison passed a warning of the hand-off session"; exit 1; fi
 	grep 'handoff_slow.log:[0-9]*: .WARNING.*set_input_transition' $(HANDOFF_CHECK)/bad_warning/summary.txt
+
+# timing views of both revisions against flat timing of the hand-off netlist and parasitics,
+# first at the constraints' own slews, then at the slews of the functional constraints' driver
+.PHONY: check-views check-views-driven check-views-bad
+VIEWS_BUILD := build/views
+VIEWS_FROM := build/handoff
+VIEWS_LAYOUT := $(TIMING)
+VIEWS_CORNERS := slow typ fast
+views_suffix = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+views_lib = $(VIEWS_FROM)/$(1)/acq_engine_$(call views_suffix,$(2)).lib
+views_flat = $(VIEWS_BUILD)/$(1)/flat_$(2)_constraints.txt
+views_flat_driven = $(VIEWS_BUILD)/$(1)/flat_$(2)_constraints.txt $(VIEWS_BUILD)/$(1)/flat_$(2)_driver.txt
+views_compare = python3 scripts/compare_views.py --csv $(1) $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(VIEWS_CORNERS), \
+	--view $(r)/$(c) $(call views_lib,$(r),$(c)) $(call $(2),$(r),$(c))))
+
+# $(call views_session,REVISION,CORNER,CONDITION)
+define views_session
+$(VIEWS_BUILD)/$(1)/flat_$(2)_$(3).txt: scripts/compare_views.tcl $(VIEWS_FROM)/$(1)/acq_engine.v \
+		$(VIEWS_FROM)/$(1)/acq_engine_$(2).spef $(VIEWS_FROM)/$(1)/view_$(2).sdc flow/acq_engine.func.sdc \
+		$(if $(filter driver,$(3)),$(VIEWS_BUILD)/$(1)/flat_$(2)_constraints.txt)
+	mkdir -p $$(@D)
+	VIEWS_HANDOFF=$(VIEWS_FROM)/$(1) VIEWS_CORNER=$(2) VIEWS_CONDITION=$(3) VIEWS_OUTPUT=$$@ \
+		timeout 1200 $(VIEWS_LAYOUT) scripts/compare_views.tcl > $$(@D)/flat_$(2)_$(3).log 2>&1 || \
+		{ tail -20 $$(@D)/flat_$(2)_$(3).log; exit 1; }
+endef
+$(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(VIEWS_CORNERS),$(foreach m,constraints driver, \
+	$(eval $(call views_session,$(r),$(c),$(m))))))
+
+# two sessions side by side, then every arc of every view at the constraints' own slews
+check-views:
+	$(MAKE) -j2 $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(VIEWS_CORNERS),$(call views_flat,$(r),$(c))))
+	$(call views_compare,$(VIEWS_BUILD)/views.csv,views_flat) | tee $(VIEWS_BUILD)/compare.log
+	grep -q '^VIEWS COMPARE PASS' $(VIEWS_BUILD)/compare.log
+
+# the same, and again with each input driven as the functional constraints drive it; this fails on
+# the setup of ten inputs with long nets behind their pins, and stays as an open miss
+check-views-driven:
+	$(MAKE) -j2 $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(VIEWS_CORNERS),$(call views_flat_driven,$(r),$(c))))
+	$(call views_compare,$(VIEWS_BUILD)/views_driven.csv,views_flat_driven) | tee $(VIEWS_BUILD)/compare_driven.log
+	grep -q '^VIEWS COMPARE PASS' $(VIEWS_BUILD)/compare_driven.log
+
+# the comparison must fail on the slow view named as the fast one, in every kind of arc, on a
+# line it cannot read and on a port the view lacks
+VIEWS_BAD := $(VIEWS_BUILD)/bad
+views_bad = python3 scripts/compare_views.py --csv $(VIEWS_BAD)/$(1).csv --view acq_engine/fast $(2) \
+	$(call views_flat,acq_engine,fast) > $(VIEWS_BAD)/$(1).log
+check-views-bad: $(call views_flat,acq_engine,fast)
+	mkdir -p $(VIEWS_BAD)
+	if $(call views_bad,swapped,$(call views_lib,acq_engine,slow)); then \
+		cat $(VIEWS_BAD)/swapped.log; echo "check-views passed the slow view as the fast one"; exit 1; fi
+	for arc in setup_rising hold_rising rising_edge_late rising_edge_early rising_edge_late_transition \
+		min_clock_tree_path max_clock_tree_path minimum_period; do \
+		grep -q "^FAIL acq_engine/fast: constraints [^ ]* $$arc " $(VIEWS_BAD)/swapped.log || \
+			{ echo "no $$arc failure on the swapped view"; exit 1; }; \
+	done
+	grep '^VIEWS COMPARE FAIL' $(VIEWS_BAD)/swapped.log
+	sed '/^  cell ("acq_engine") {$$/a\    timing_model_type extracted;' $(call views_lib,acq_engine,fast) > $(VIEWS_BAD)/unreadable.lib
+	if $(call views_bad,unreadable,$(VIEWS_BAD)/unreadable.lib); then \
+		echo "check-views passed a view with a line it cannot read"; exit 1; fi
+	grep "^FAIL acq_engine/fast: .*unreadable.lib:[0-9]*: cannot read the statement timing_model_type" $(VIEWS_BAD)/unreadable.log
+	sed 's/^    pin("cm_cmd_valid") {$$/    pin("cm_cmd_valid_n") {/' $(call views_lib,acq_engine,fast) > $(VIEWS_BAD)/renamed.lib
+	if $(call views_bad,renamed,$(VIEWS_BAD)/renamed.lib); then \
+		echo "check-views passed a view without cm_cmd_valid"; exit 1; fi
+	grep "^FAIL acq_engine/fast: port cm_cmd_valid is in the netlist but not in the view" $(VIEWS_BAD)/renamed.log
