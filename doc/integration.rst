@@ -20,8 +20,9 @@ top module name, ``acq_engine``. ``make handoff`` writes the views of each revis
    * - Netlist
      - ``acq_engine.v``, routed, with scan chains and without fill
    * - Constraints
-     - ``acq_engine.func.sdc`` (the revision's functional constraints in one file) and
-       ``acq_engine.shift.sdc``
+     - ``acq_engine.MODE_CORNER.sdc`` for the ``func`` and ``shift`` modes at the ``slow``,
+       ``typ`` and ``fast`` corners (six files), and ``view_CORNER.sdc``, from which each timing
+       view was written
    * - Parasitics
      - ``acq_engine_slow.spef``, ``acq_engine_typ.spef``, ``acq_engine_fast.spef``
    * - Timing views
@@ -32,6 +33,81 @@ Each timing view is written in a session of its own, with only that corner's lib
 and from constraints without the ports' driving cell, which would otherwise count in every arc.
 The parasitics are the layout tool's extraction at the typical corner, scaled by 1.12 and 0.88
 in capacitance for the slow and fast corners as the sign-off extraction reads them.
+
+Constraints
+===========
+
+Each constraint file is plain SDC for one mode and one corner, and reads no other file. The
+port budgets count from the mean clock arrival at the block's registers. The flow measures that
+arrival on the built trees while it reads its constraints, and sign-off does so in a session of
+its own for each mode and corner, where the budget of each clock counts from the register clock
+pin nearest the mean arrival at that corner. The hand-off files carry the result: each names
+those pins by ``-reference_pin`` and propagates the clocks. The pin differs between corners,
+hence one file for each mode and corner. A timer that holds several corners must read each
+corner's file in a scenario of its own, with that corner's libraries and parasitics. The files
+keep the flow's Tcl variables and ``expr``. ``view_CORNER.sdc`` is the functional file of that
+corner without the driving cell.
+
+``make handoff-constraints`` reads every file with the hand-off folder and the kit's libraries
+alone, without a warning or a name that matches nothing, and compares every port's worst setup
+and hold slack with the flow's own constraints on the routed layout. All 12 revision, mode and
+corner sessions agree to 0.000 ps (run record Hand-off constraints). The pins are resolved on
+the hand-off parasitics, which come from the flow's extraction. Sign-off extracts its own, and
+its pins differ at most corners, by up to 16 ps in arrival. The hand-off's port slacks were not
+compared with sign-off's.
+
+Every timing figure of the block, the views and the constraint check read the flow platform's
+copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
+Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of the base with it
+differs from the views by up to 104 ps in setup, 57 ps in hold and 46 ps in clock to output,
+measured once outside the make targets. The views hold only with revision 0.1.3.
+
+Timing views
+============
+
+Each view's setup and hold arcs include the block's 5% derating but neither clock uncertainty nor
+input delays, so the chip adds its own uncertainty. The clock-to-output and clock-tree arcs are
+not derated, and the chip derates them as any cell arc. The tables are read at the transition at
+the block's pin and at the total capacitance on the output net, the pin's own included. Each
+input pin's capacitance includes the wire behind it.
+
+``make check-views`` compares every arc of both revisions' views, 1,060 for each corner, with
+flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` (run record Timing views
+against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat figure, whichever
+is larger. That covers the interpolation between table points and lies two orders below the
+0.25 ns setup uncertainty. Every arc agrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Largest difference, both revisions
+     - Arc
+   * - slow
+     - +2.45 ps (0.14%)
+     - ``ring_out[3]`` clock to output, fall
+   * - typ
+     - +1.83 ps (0.10%)
+     - ``scan_out[9]`` clock to output, fall
+   * - fast
+     - +1.45 ps (0.13%)
+     - ``scan_out[9]`` clock to output, fall
+
+Three limits of the views must be kept in mind:
+
+- At the transition that an ``sg13g2_buf_4`` driver gives, the views ask for up to 10.8, 9.7 and
+  8.2 ps too little setup (slow, typical, fast) at ``scan_in[0]``, ``scan_in[3]`` to
+  ``scan_in[9]``, ``fe_i[0]`` and ``fe_i[1]``, whose pins have 54 to 108 fF of wire behind them.
+  The view applies the driver's ramp at the pin, while in flat timing the driver sees the
+  resistance of that wire. These ports have nanoseconds of slack. ``make check-views-driven``
+  fails on these arcs and is open.
+- The reset ports' bound of one period, which ignores clock latency, is not in the views. They
+  are timed as setup checks against their clocks, which allows 0.38 to 1.72 ns more. The chip
+  must bound each reset path, from its source through the pin, by one period of the clock with
+  clock latency ignored, as the block's constraints do.
+- The ``min_pulse_width`` arcs were not compared. For ``clk`` at the typical corner the view's
+  high pulse width is 0.402 ns, the flat figure without clock reconvergence pessimism removal.
 
 Outline and pins
 ================
