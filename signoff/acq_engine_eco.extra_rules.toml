@@ -1,8 +1,9 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml", "signoff/acq_engine_eco.frozen.toml"]
 name = "acq_engine_eco"
 design = "design.json"
-# the latch-up and well rules run flat on one core and had not ended after three hours on the base; four hours ends the run inside a working session
-patience = 4
+# parts run flat on one core: part 0 took 3 h 38 min, and part 4 had not ended after 4 h 6 min, so
+# a next run takes 5 h, the most that ends inside a working session
+patience = 5
 
 [vars]
 base = "build/flow"
