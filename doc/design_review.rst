@@ -191,8 +191,9 @@ base. Each is fixed at its cause, and the run that covers it is named.
      - A long capture run of more than 2^20 words, outside the bench's time budget.
      - ``long_capture`` on the RTL and on the mutant
    * - L5
-     - The sign-off ``rtl`` check rests 132 compare points in the butterfly's multipliers on
-       random cycles.
+     - The sign-off ``rtl`` check rests some compare points on random cycles, and their number
+       changes from run to run: 132 in run4 (the butterfly's partial products) and 154 in the
+       release 1.0 run (the detector's logarithm among them).
      - minor
      - The project's own equivalence check proves the placed and the routed netlists of both
        revisions equal to the RTL.
@@ -266,3 +267,55 @@ outside, hold at the fast corner and port skew passed. The faults found are belo
      - minor
      - The revision's repair keeps the base's 15% margins on transition and load.
      - Sign-off's electrical check of the revision
+
+Release 1.1
+-----------
+
+Reading release 1.0 for the hand-off to chip integration found the following. Each is fixed or
+left open as stated, with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The hand-off constraints sourced the sign-off command's helper from its install folder,
+       so no timer without that command could read them.
+     - serious
+     - Constraints for each mode and corner that name the helper's reference pins, resolved as
+       sign-off resolves them, one corner a session.
+     - ``make handoff-constraints``: every port within 1 ps of the flow's constraints
+   * - H2
+     - The timing views had never been compared with the routed layout's own timing.
+     - serious
+     - A comparison of every arc with flat timing of the hand-off netlist and parasitics.
+     - ``make check-views``
+   * - H3
+     - At the transition of a real driver the views ask for up to 10.8 ps too little setup at ten
+       inputs whose pins have 54 to 108 fF of wire behind them. The reset ports' one-period bound
+       is not in the views at all.
+     - minor
+     - Open. Both are stated in the integration notes, and the first would need input buffers at
+       the pins.
+     - ``make check-views-driven`` (fails)
+   * - H4
+     - The revision's frozen exception named every port buffer by pattern, not the 132 that the
+       change moves.
+     - minor
+     - The change script writes the moved instances' names, and the frozen check reads that
+       committed list. ``make eco`` fails when the two differ.
+     - Frozen check of the revision: 132 changes allowed
+   * - H5
+     - The well and latch-up parts of the kit's extra DRC rules had never finished, and their
+       logs did not show how far they had got, since the deck's output stays in the
+       interpreter's buffer until the part ends.
+     - serious
+     - Runs on both revisions with a probe of the running parts. Every part but one finished
+       with no marker, the well rules among them. The latch-up part 4 stayed in one statement of
+       its set-up until it was stopped after 4 hours 6 minutes, and remains open.
+     - Extra-rule DRC runs of both revisions

@@ -303,9 +303,12 @@ What was not checked
 ====================
 
 - The kit's density rules, since fill is the chip's.
-- The well and latch-up parts of the kit's extra DRC rules, which had not finished on the base
-  layout after 180 minutes. The main rules (both revisions) and the other parts of the extra
-  rules (base) found no marker.
+- The latch-up rules LU.c and LU.c1 of the kit's extra DRC rules (part 4). On both revisions
+  the part was still in one statement of its set-up, which selects n+ active areas that touch
+  abutted substrate ties, when it was stopped after 4 hours 6 minutes. It needs more than that,
+  by an amount that could not be measured. The main rules and every other part of the extra
+  rules, the well rules among them, finished on both revisions with no marker (run record Extra
+  DRC rules on both revisions).
 - Crosstalk, for which no limit is given.
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
   router's ran on both revisions.

@@ -26,3 +26,7 @@ signoff_checkout1_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_release,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_release_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 drc_extra_run5,extra DRC rules,,,,,0,,drc_extra.rst
+drc_extra_1p1_base,extra DRC rules (part 4 stopped),,,,,0,,drc_extra.rst
+drc_extra_1p1_eco,extra DRC rules (part 4 stopped),,,,,0,,drc_extra.rst
+handoff_constraints,hand-off constraints against the flow,,,,,,,handoff_constraints.rst
+handoff_views,timing views against flat timing,,,,,,,handoff_views.rst
