@@ -182,7 +182,7 @@ base. Each is fixed at its cause, and the run that covers it is named.
      - minor
      - One run of the main and extra rules on the final base layout, outside CI. It found no
        marker, but its well and latch-up parts did not finish within 180 minutes, so those
-       rules remain unjudged.
+       rules remain unjudged (see H5).
      - Extra-rule DRC run on the release's base layout
    * - L4
      - The bench could not reach bit 20 of the capture word number, so a stuck bit there

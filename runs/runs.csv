@@ -30,3 +30,5 @@ drc_extra_1p1_base,extra DRC rules (part 4 stopped),,,,,0,,drc_extra.rst
 drc_extra_1p1_eco,extra DRC rules (part 4 stopped),,,,,0,,drc_extra.rst
 handoff_constraints,hand-off constraints against the flow,,,,,,,handoff_constraints.rst
 handoff_views,timing views against flat timing,,,,,,,handoff_views.rst
+signoff_release_1p1,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+signoff_release_1p1_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst

@@ -114,9 +114,23 @@ bounds, as the layouts are the same. The own checks passed on both revisions::
      - the same
 
 Not run in these runs: the kit's extra DRC rules, which a release of this size leaves out (run
-once on the base's layout, see ``runs/drc_extra.rst``), and the density rules.
+outside these runs on both revisions, see ``runs/drc_extra.rst``), and the density rules.
 
 ``make handoff`` wrote both revisions' views from the working tree's build, whose DEF files are
 the same as the release run's: GDS, LEF, netlist, both modes' constraints, parasitics and a
 timing view for each corner, each corner's view in a session of its own. The late change's
 constraints file carries the 4.5 ns budgets, and no view's constraints name a driving cell.
+
+Release 1.1 run
+---------------
+
+Commit 5eebce0, ``make release`` in a clean checkout beside the locked limits, with an empty
+build folder, 85 minutes in all (exit 0)::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both layouts are the same, byte for byte in their DEF, as release 1.0's, so every figure of the
+table above stands. The ``rtl`` check again left 154 of 22,708 compare points to random cycles,
+in both revisions. The own checks passed on both revisions, now with the hand-off
+(``make handoff``), its constraint check and its timing-view check.

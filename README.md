@@ -17,9 +17,10 @@ release.
 
 ## Targets and results
 
-Release 1.0 is commit 1141c82. Every figure below comes from the release run on that commit
-(`make release`, a clean checkout, both revisions; `runs/signoff_release.rst`), from the sign-off
-command's report unless the source names one of the project's own checks of the same run.
+Release 1.1 is commit 5eebce0, and release 1.0 was commit 1141c82. Every figure below comes
+from the release run on commit 5eebce0 (`make release`, a clean checkout, both revisions;
+`runs/signoff_release.rst`), from the sign-off command's report unless the source names one of
+the project's own checks of the same run. The layout is the same as in release 1.0, DEF for DEF.
 
 | Target | Specification | Base `acq_engine` | Late change `acq_engine_eco` | Source |
 |---|---|---|---|---|
@@ -45,41 +46,64 @@ command's report unless the source names one of the project's own checks of the 
 | Equivalence with the RTL | proved | `equiv`, `rtl` pass; own check EQUIVALENT | the same | sign-off, `make equivalence-final`, `-eco` |
 | Power of the workload | | 27.6 mW | 27.7 mW | `power` |
 | DRC (main rules) and LVS | clean | 0 markers, clean | 0 markers, clean | `drc`, `lvs` |
+| Kit's extra DRC rules | no marker | 0 markers in every part but one; LU.c and LU.c1 not judged | the same | `runs/drc_extra.rst` |
+| Hand-off constraints against the flow's | every port within 1 ps | 0.000 ps | 0.000 ps | `make handoff-constraints` |
+| Timing views against flat timing | 3 ps or 0.5% | 2.45, 1.83, 1.45 ps (slow, typical, fast) | the same | `make check-views` |
 
 ## State
 
-Both revisions end in SIGNOFF PASS in the release run with the release bars (`--release`) and an
-empty `signoff/pending`, and the project's own checks pass on both routed layouts: the layout
-check with each revision's pin sides and pin order, the clock-tree check, the clock-tree
+Both revisions end in SIGNOFF PASS in the release 1.1 run with the release bars (`--release`)
+and an empty `signoff/pending`, and the project's own checks pass on both routed layouts: the
+layout check with each revision's pin sides and pin order, the clock-tree check, the clock-tree
 comparison, the equivalence job on both routed netlists, the scan shift simulation through all
-ten chains and the four-state reset check (`make own-checks`). The RTL is frozen at commit
-79a0333. `runs/signoff_release.rst` records the run.
+ten chains, the four-state reset check, and the hand-off with its constraint and timing-view
+checks (`make own-checks`). The RTL is frozen at commit 79a0333. `runs/signoff_release.rst`
+records the runs.
 
-Closed in this release: transition limits of 0.75 ns on data and 0.25 ns on clock nets
-(`runs/transition_limits.rst`), no hold cell outside its pin channel (`runs/hold_channel.rst`),
-the capture word-number mutant caught by a long run (`make sim-long`, `runs/mutants.rst`), the
-die-area goal, and the late-change revision with its hand-off views (`runs/eco_north.rst`).
+Changed since release 1.0, without a change to the RTL or the layout:
 
-Equivalence: the sign-off `rtl` check rests 132 of 22,708 compare points, in the butterfly's
-multipliers, on random cycles, as it notes. The project's own equivalence job proves every point,
-those included, with a checked certificate (exit 0, EQUIVALENT) on the placed netlist in CI and
-on both routed netlists at sign-off. It holds `scan_en` at 0, does not look for glitches, and
-lets an `x` of the reference (unreachable case defaults) take any value.
+- The hand-off constraints stand alone. Each revision has one file for each mode and corner that
+  names the reference pins of its port budgets, as sign-off resolves them at that corner, and
+  reads no other file. Read with the hand-off folder and the kit's libraries alone, they give
+  every port the same slack as the flow's constraints, to 0.000 ps (`runs/handoff_constraints.rst`).
+- The timing views are compared arc by arc with flat timing of the hand-off netlist and
+  parasitics, within 3 ps or 0.5% (`runs/handoff_views.rst`). The integration notes give the
+  views' form, accuracy and limits.
+- The kit's extra DRC rules ran on both revisions (`runs/drc_extra.rst`). Every part but the
+  latch-up part 4 finished with no marker, the well rules among them.
+- The late-change revision's frozen exception lists exactly the 132 instances that the change
+  moves, written by the change script and held to it by `make eco`.
+
+Equivalence: the sign-off `rtl` check leaves some compare points to 20,000 random cycles, as it
+notes, and their number changes from run to run: 132 of 22,708 in run4 (the butterfly's partial
+products), 154 in the release 1.0 run (the detector's logarithm among them) and 154 again in the
+release 1.1 run. The project's own equivalence job proves every point, those included, with a
+checked certificate (exit 0, EQUIVALENT) on the placed netlist in CI and on both routed netlists
+at sign-off. It holds `scan_en` at 0, does not look for glitches, and lets an `x` of the
+reference (unreachable case defaults) take any value.
 
 Open and known weaknesses:
 
-- The kit's extra DRC rules ran once on the base layout of the release, outside CI
-  (`runs/drc_extra.rst`). The main rules and four of the six parts of the extra rules finished
-  with no marker, but the well and latch-up parts had not finished after 180 minutes, so that
-  check failed on its time-out and those rules are not judged. The density rules were not run,
-  since fill is left to the chip.
+- The kit's latch-up rules LU.c and LU.c1 (extra part 4) are not judged on either revision. The
+  part stayed in one statement of its set-up for the whole run and was stopped after 4 hours 6
+  minutes, and it needs more than that, by an amount the runs could not measure. The next run's
+  configurations allow 5 hours, the most a working session holds. The density rules were not
+  run, since fill is left to the chip.
+- `make check-views-driven` fails: at the transition of an `sg13g2_buf_4` driver the views ask
+  for up to 10.8 ps too little setup at ten inputs with long nets behind their pins, which no
+  view of this form can carry. The reset ports' one-period bound is not in the views either.
+  Both are stated in `doc/integration.rst`.
+- The hand-off constraints' reference pins come from the flow's extraction and differ from
+  sign-off's at most corners (by up to 16 ps in arrival). The hand-off's port slacks were not
+  compared with sign-off's, and no timer other than the flow's own has read the files.
+- Every timing figure and view holds for the flow platform's copy of the cell Liberty (revision
+  0.1.3), which sign-off also reads. The kit's own Liberty (0.1.4) times the base up to 104 ps
+  differently in setup, measured once outside the make targets.
 - Six mutants of the default draw survive, each explained in `runs/mutants.rst` as changing
   nothing that the ports show. The capture word-number mutant of the draw with seed 2 is caught
   only by the long run (`long_capture`, about 3 minutes in the sign-off command's simulator),
   which is outside the bench's 40-second budget, so a sign-off mutant run of that draw still
   counts it as surviving.
-- The hand-off constraints take the mean clock arrival from the sign-off command's helper
-  (`/opt/signoff/sdc.tcl`), which the chip's timing flow needs too.
 - IR drop assumes the chip's TopMetal2 straps every 100 um per rail, at the phase stated in
   `doc/integration.rst`.
 - The block has no hardened partition, so flat timing across a hierarchy does not apply.
@@ -101,8 +125,10 @@ the release bars. Other targets are `make sim` (every bench run), `make sim-long
 mutant), `make scan-sim` and `make xprop-sim` on any netlist (with `-bad` targets),
 `make check-clock-tree` and `make compare-clock-trees` (with `-bad` targets), and
 `make handoff`, which writes both revisions' views to `build/handoff/REVISION`: GDS, LEF,
-netlist, constraints of both modes, parasitics and a timing view for each corner, each corner's
-view in a session of its own and without the ports' driving cell.
+netlist, constraints for each mode and corner, parasitics and a timing view for each corner, each
+in a session of its own. `make handoff-constraints` and `make check-views` check the hand-off
+(with `-bad` targets, and `check-views-driven`, which fails, above), and
+`scripts/drc_progress.sh` shows how far a running DRC part has got.
 
 The project needs the `signoff` command, which is the project's sign-off, the kit IHP SG13G2 in
 `$PDK_ROOT`, the open tools OpenROAD, KLayout and Verilator, and the team's synthesis, layout,
@@ -119,7 +145,7 @@ simulation and equivalence tools, which `tools/README.rst` names with their vers
 | `flow/` | constraints by mode and revision, and the layout stages |
 | `eco/` | the late-change script and its settings (no RTL or test patch was needed) |
 | `tools/` | tool-specific make includes, synthesis and equivalence scripts, hooks |
-| `scripts/` | the project's own layout and clock checks |
+| `scripts/` | the project's own layout, clock, hand-off and DRC-progress scripts |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records of the runs that decided something |
