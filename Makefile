@@ -7,7 +7,7 @@ TAPS ?=
 include tools/flow.mk
 include tools/sim_long.mk
 
-.PHONY: eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-bad picture ci-flow clean-flow \
+.PHONY: eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
 	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
@@ -40,7 +40,10 @@ $(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/pins.odb flow/power.tcl $(FLOW_SETTINGS)
 $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,scan_swap)
 
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/scan_swap.odb flow/global_place.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/port_cells.odb: $(FLOW_BUILD)/scan_swap.odb flow/port_cells.tcl flow/pin_sites.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,port_cells)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/port_cells.odb flow/global_place.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,global_place)
 
 $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
@@ -186,17 +189,22 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
 
 check-layout: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --no-clock-tree \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
+
+# the routed layout, where the clock pins meet their trees' root buffers
+check-layout-final: $(FLOW_BUILD)/final.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/final.def
 
 # the revision's routed layout, with its own pin sides and order
 check-layout-eco: $(ECO_BUILD)/final.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
-# the check must refuse a rotated macro and a moved port
+# the check must refuse a rotated macro, a moved port and a port cell moved away from its pin
 check-layout-bad: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --no-clock-tree \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def --self-test
 
 picture: $(FLOW_BUILD)/placed.def
@@ -305,8 +313,8 @@ release:
 # the project's own checks on both routed revisions
 own-checks:
 	status=0; \
-	for target in check-layout check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
-		equivalence-final equivalence-eco handoff handoff-constraints check-views; do \
+	for target in check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
+		equivalence-final equivalence-eco handoff handoff-constraints check-views-driven; do \
 		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
@@ -464,8 +472,8 @@ check-views:
 	$(call views_compare,$(VIEWS_BUILD)/views.csv,views_flat) | tee $(VIEWS_BUILD)/compare.log
 	grep -q '^VIEWS COMPARE PASS' $(VIEWS_BUILD)/compare.log
 
-# the same, and again with each input driven as the functional constraints drive it; this fails on
-# the setup of ten inputs with long nets behind their pins, and stays as an open miss
+# the same, and again with each input driven as the functional constraints drive it, which holds
+# only while every pin meets its cell within the floorplan's reach
 check-views-driven:
 	$(MAKE) -j2 $(foreach r,$(HANDOFF_REVISIONS),$(foreach c,$(VIEWS_CORNERS),$(call views_flat_driven,$(r),$(c))))
 	$(call views_compare,$(VIEWS_BUILD)/views_driven.csv,views_flat_driven) | tee $(VIEWS_BUILD)/compare_driven.log

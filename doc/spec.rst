@@ -677,6 +677,22 @@ registered cycle before the 4:1 select.
    * - North
      - None in the base revision
 
+Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers an input or drives an
+output. The cell is found from the port, fixed on the free sites nearest the pin before global
+placement and kept there by every repair, and no other cell joins the net at the pin. A clock pin
+meets the root buffer of its tree, which is fixed beside the pin once the tree is built, so the
+trunk of ``clk`` and the small trees of ``ring_clk`` and ``fe_clk`` all start at the pin.
+
+A chip-level timer drives a pin through the timing view's lumped pin capacitance, while in flat
+timing the driver also sees the resistance of the wire behind the pin. The view's setup therefore
+falls short by about k L\ :sup:`2` for a wire of length L. On the layout of release 1.1, whose ten
+longest input nets carried 534 to 1,100 um of wire, k was at most 16.6 ps/mm\ :sup:`2` at an
+``sg13g2_buf_4`` driver (``fe_i[1]`` at the slow corner, in the driven comparison of the timing
+views with flat timing). Within the views' tolerance of 3 ps this allows sqrt(3 / 16.6) mm, or
+425 um. Every port is held to 400 um, both as the distance from the pin to its cell and as the
+routed wire between them (layout check). The flow places the cells 10.6 to 14.5 um from their
+pins, since the core starts 10 um inside the die.
+
 The outline follows the synthesized area. Utilization counts cells and macros over the core, and
 the macros take 2.333 mm2. With 52% utilization and an aspect ratio of 1.6 to 1::
 

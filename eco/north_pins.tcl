@@ -143,6 +143,7 @@ dict for {name x} $pin_x {
     set buffer [port_buffer $name]
     set width [[$buffer getMaster] getWidth]
     set left [expr {((round($x * $dbu) - $width / 2) / $site_width) * $site_width}]
+    $buffer setPlacementStatus PLACED
     $buffer setLocation $left $top_row_y
     lappend moved_cells [$buffer getName]
     lappend buffer_boxes [list $left $top_row_y [expr {$left + $width}] [expr {$top_row_y + [[$buffer getMaster] getHeight]}]]

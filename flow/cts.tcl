@@ -78,24 +78,6 @@ foreach inst $memories {
 }
 puts "memory inputs that share a neighbour's tie cell: $shared"
 
-# a buffer at every port that switches, which sign-off asks for; the clocks get their tree
-# and the test inputs under case analysis are left out
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-
-# the port buffers are held, because a later timing repair removed one of them
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] eq "CORE" && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
-            set_dont_touch [get_cells [$inst getName]]
-            incr port_buffers
-        }
-    }
-}
-puts "port buffers held: $port_buffers"
 detailed_placement
 
 # memory clock pins leave the net while the tree is built, so that the tree builder
@@ -154,6 +136,7 @@ puts "ungated leaf buffers of clk: [llength $leaves]"
 set fanout_limit 8
 set offset [expr {round(4.0 * $dbu)}]
 set count 0
+set parents [dict create]
 foreach entry $macro_clocks {
     lassign $entry inst pin
     set iterm [$inst findITerm $pin]
@@ -175,6 +158,7 @@ foreach entry $macro_clocks {
         [$twin findITerm A] connect $parent
         [$twin findITerm X] connect $net
         $iterm connect $net
+        dict set parents [$parent getName] $parent
         # into the pin channel: pins face up at MX and down at R0
         set height [[$leaf getMaster] getHeight]
         set ty [expr {[$inst getOrient] eq "MX" ? $y + $offset : $y - $offset - $height}]
@@ -185,6 +169,35 @@ foreach entry $macro_clocks {
         break
     }
     if {$twin eq ""} { error "no leaf buffer with a parent that has room for [$inst getName]/$pin" }
+}
+
+# a twin loads its parent beyond what the tree builder sized the parent's driver for, and three
+# twins behind an sg13g2_buf_1 broke the clock transition limit
+set upsized 0
+foreach parent [dict values $parents] {
+    foreach iterm [$parent getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_1"} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+            incr upsized
+        }
+    }
+}
+puts "drivers of memory clock twins' parents upsized: $upsized"
+
+# each tree's root buffer beside its clock pin, fixed there as the port cells are
+source flow/pin_sites.tcl
+set sites [pin_sites_init]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} { error "clock port [$bterm getName] drives [llength $loads] pins, not one root buffer" }
+        set root [[lindex $loads 0] getInst]
+        set distance [pin_sites_place sites $root $bterm]
+        $root setPlacementStatus FIRM
+        puts [format "clock root %s of %s, %.1f um from the pin" [$root getName] [$bterm getName] $distance]
+    }
 }
 detailed_placement
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/scan_swap.odb
+read_db $build_dir/port_cells.odb
 read_sdc flow/acq_engine.func.sdc
 source $wire_rc
 set_dont_use $dont_use_cells

@@ -71,6 +71,13 @@ proc net_of {iterm name} {
     return $net
 }
 
+# the cell that the port cell stage put at a scan port's pin
+proc port_cell {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} { error "[$bterm getName] has no port cell" }
+    return [[lindex [$net getITerms] 0] getInst]
+}
+
 # removes buffers and ties left without loads
 proc sweep {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -116,21 +123,21 @@ foreach {clock count} $scan_chains {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "no scan ports for chain $chain" }
-        set net [$scan_in getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $scan_in connect $net
-        }
+        set net [[[port_cell $scan_in] findITerm X] getNet]
         foreach inst $members {
             set data [$inst findITerm SCD]
             $data disconnect
             $data connect $net
             set net [net_of [$inst findITerm Q] "[$inst getName]_scan"]
         }
-        set tied [$scan_out getNet]
-        $scan_out disconnect
+        set cell [port_cell $scan_out]
+        set input [$cell findITerm A]
+        set tied [$input getNet]
+        $cell setDoNotTouch 0
+        $input disconnect
         sweep $tied
-        $scan_out connect $net
+        $input connect $net
+        $cell setDoNotTouch 1
 
         lappend report [format "%d %s %d %s %s" $chain $clock [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -45,6 +45,11 @@ set west_span 800.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# port cells: one cell beside each pin, fixed before placement; a timing view stays within its
+# 3 ps tolerance with up to this much wire (um) between a pin and its cell
+set port_cell sg13g2_buf_2
+set port_cell_reach 400.0
+
 # power grid
 set rail_width 0.44
 set strap_layer Metal5

@@ -13,6 +13,7 @@ ASPECT_TOLERANCE = 0.02
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 CLOCK_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_slgcp_", "sg13g2_lgcp_")
 INVERTING = "sg13g2_inv_"
+ANTENNA = "sg13g2_antenna"
 REPORTED = 20
 CM_PORTS = "cm_*"
 EDGE_TOLERANCE = 1.0
@@ -93,7 +94,7 @@ def read_def(text):
         raise Unreadable("DEF has no units or die area")
     scale = float(units.group(1))
     design = {"die": [int(v) / scale for v in die.groups()], "rows": [], "components": {},
-              "pins": {}, "blockages": [], "nets": {}}
+              "pins": {}, "blockages": [], "nets": {}, "wire": {}}
     for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
         design["rows"].append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
@@ -139,7 +140,44 @@ def read_def(text):
             terminals.append((words[i + 1], words[i + 2]))
             i += 4
         design["nets"][words[1]] = terminals
+        design["wire"][words[1]] = routed_length(words[i:], scale, words[1])
     return design
+
+
+def routed_length(words, scale, net):
+    """Length of a net's routed wires in um, from the points of each ROUTED or NEW segment."""
+    length = 0.0
+    point = None
+    i = 0
+    while i < len(words):
+        word = words[i]
+        if word in ("+", "ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+            point = None
+            i += 1
+        elif word == "(":
+            close = words.index(")", i)
+            values = words[i + 1:close]
+            if len(values) not in (2, 3):
+                raise Unreadable(f"unparsed point of net {net}: {' '.join(words[i:close + 1])}")
+            x = point[0] if values[0] == "*" and point else values[0]
+            y = point[1] if values[1] == "*" and point else values[1]
+            if x == "*" or y == "*":
+                raise Unreadable(f"net {net} repeats a coordinate before its first point")
+            if point is not None:
+                length += (abs(int(x) - int(point[0])) + abs(int(y) - int(point[1]))) / scale
+            point = (x, y)
+            i = close + 1
+        elif word == "RECT" and i + 1 < len(words) and words[i + 1] == "(":
+            i = words.index(")", i) + 1
+        elif word == "VIRTUAL" and i + 1 < len(words) and words[i + 1] == "(":
+            close = words.index(")", i)
+            values = words[i + 2:close]
+            point = (point[0] if values[0] == "*" and point else values[0],
+                     point[1] if values[1] == "*" and point else values[1])
+            i = close + 1
+        else:
+            i += 1
+    return length
 
 
 def area(master, masters):
@@ -438,6 +476,42 @@ def check_chains(placed, settings, masters, fail):
     return lengths
 
 
+def check_port_cells(placed, settings, masters, fail, clock_tree):
+    """Every port's first cell (inputs) or driving cell (outputs) stands within reach of its pin."""
+    netlist = Netlist(placed, masters)
+    reach = float(setting(settings, "port_cell_reach"))
+    clocks = tcl_list(setting(settings, "scan_chains"))[0::2]
+    farthest = 0.0
+    for name, pin in placed["pins"].items():
+        if pin["direction"] not in ("INPUT", "OUTPUT") or pin["at"] is None:
+            continue
+        if name in clocks and not clock_tree:
+            continue
+        net = netlist.pin_net.get(("PIN", name))
+        if net is None:
+            fail(f"port {name} has no net")
+            continue
+        cells = [inst for inst, _ in netlist.loads.get(net, []) + [netlist.driver.get(net, ("PIN", ""))]
+                 if inst != "PIN" and not placed["components"][inst]["master"].startswith(ANTENNA)]
+        if len(cells) != 1:
+            fail(f"port {name} meets {len(cells)} cells at its pin, not one")
+            continue
+        component = placed["components"][cells[0]]
+        if component["at"] is None:
+            fail(f"port {name}: {cells[0]} is not placed")
+            continue
+        left, low, right, high = box(component, masters)
+        x, y = pin["at"]
+        distance = max(0.0, left - x, x - right) + max(0.0, low - y, y - high)
+        wire = placed["wire"].get(net, 0.0)
+        farthest = max(farthest, distance, wire)
+        if distance > reach:
+            fail(f"port {name}: {cells[0]} stands {distance:.1f} um from the pin, over {reach:.0f} um")
+        if wire > reach:
+            fail(f"port {name}: {wire:.1f} um of wire between the pin and {cells[0]}, over {reach:.0f} um")
+    return farthest
+
+
 def check_layers(settings, fail):
     for name in ("signal_layers", "clock_layers"):
         value = setting(settings, name)
@@ -450,7 +524,7 @@ def check_layers(settings, fail):
             fail(f"{name} {value} does not end at {SIGNAL_TOP}")
 
 
-def check(floorplan_text, placed_text, settings, masters):
+def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
     failures = []
     fail = failures.append
     floorplan = read_def(floorplan_text)
@@ -461,9 +535,11 @@ def check(floorplan_text, placed_text, settings, masters):
     gaps = check_macros(placed, core, settings, masters, fail)
     ports = check_pins(placed, settings, fail)
     lengths = check_chains(placed, settings, masters, fail)
+    farthest = check_port_cells(placed, settings, masters, fail, clock_tree)
     check_layers(settings, fail)
     summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f}, "
-               f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}")
+               f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}, "
+               f"port cells at most {farthest:.1f} um from their pins")
     return failures, summary
 
 
@@ -484,14 +560,34 @@ def move_port(text, settings):
     return mutated
 
 
+def move_port_cell(text, settings):
+    """Moves the cell at fe_i[0]'s pin to the middle of the die."""
+    design = read_def(text)
+    net = next((n for n, terminals in design["nets"].items() if ("PIN", "fe_i[0]") in terminals), None)
+    cells = [inst for inst, _ in design["nets"].get(net, []) if inst != "PIN"]
+    if not cells:
+        raise Unreadable("self-test found no cell at fe_i[0]")
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = design["die"]
+    middle = (int((die[0] + die[2]) / 2 * scale), int((die[1] + die[3]) / 2 * scale))
+    pattern = re.compile(r"^(\s*-\s+%s\s+\S+\s+.*?(?:PLACED|FIXED)\s+\(\s*)-?\d+\s+-?\d+(\s*\))" % re.escape(cells[0]), re.M)
+    mutated, count = pattern.subn(r"\g<1>%d %d\2" % middle, text, count=1)
+    if count != 1:
+        raise Unreadable(f"self-test could not move {cells[0]}")
+    return mutated
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True, action="append",
                         help="flow settings; a revision's settings follow the base's")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--no-clock-tree", action="store_true",
+                        help="a layout before the clock tree, whose clock pins have no root buffer yet")
     parser.add_argument("--self-test", action="store_true",
-                        help="check copies with a rotated memory and a moved port, which must fail")
+                        help="check copies with a rotated memory, a moved port and a moved port cell, "
+                             "which must fail")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
@@ -500,8 +596,10 @@ def main():
         placed_text = open(args.placed).read()
         if args.self_test:
             missed = 0
-            for name, mutate in (("rotated memory", rotate_macro), ("moved port", move_port)):
-                failures, _ = check(floorplan_text, mutate(placed_text, settings), settings, masters)
+            for name, mutate in (("rotated memory", rotate_macro), ("moved port", move_port),
+                                 ("moved port cell", move_port_cell)):
+                failures, _ = check(floorplan_text, mutate(placed_text, settings), settings, masters,
+                                    not args.no_clock_tree)
                 for line in failures[:REPORTED]:
                     print(f"{name}: FAIL {line}")
                 if not failures:
@@ -509,7 +607,7 @@ def main():
                     missed += 1
             print("self-test: " + ("every bad input refused" if not missed else f"{missed} bad inputs passed"))
             return 1 if missed else 0
-        failures, summary = check(floorplan_text, placed_text, settings, masters)
+        failures, summary = check(floorplan_text, placed_text, settings, masters, not args.no_clock_tree)
     except (Unreadable, OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_layout: cannot check: {error}")
         return 2

@@ -1,136 +1,136 @@
 # written by eco/north_pins.tcl: the instances that the late change moves
 [frozen]
 except = [
-    "input19662",
-    "input19663",
-    "input19664",
-    "input19665",
-    "input19666",
-    "input19667",
-    "input19668",
-    "input19669",
-    "input19670",
-    "input19671",
-    "input19672",
-    "input19673",
-    "input19674",
-    "input19675",
-    "input19676",
-    "input19677",
-    "input19678",
-    "input19679",
-    "input19680",
-    "input19681",
-    "input19682",
-    "input19683",
-    "input19684",
-    "input19685",
-    "input19686",
-    "input19687",
-    "input19688",
-    "input19689",
-    "input19690",
-    "input19691",
-    "input19692",
-    "input19693",
-    "input19694",
-    "input19695",
-    "input19696",
-    "input19697",
-    "input19698",
-    "input19699",
-    "input19700",
-    "input19701",
-    "input19702",
-    "input19703",
-    "input19704",
-    "input19705",
-    "input19706",
-    "input19707",
-    "input19708",
-    "input19709",
-    "input19710",
-    "input19711",
-    "input19712",
-    "input19713",
-    "input19714",
-    "input19715",
-    "input19716",
-    "input19717",
-    "input19718",
-    "input19719",
-    "input19720",
-    "input19721",
-    "input19722",
-    "input19723",
-    "input19724",
-    "input19725",
-    "input19726",
-    "input19727",
-    "output19741",
-    "output19742",
-    "output19743",
-    "output19744",
-    "output19745",
-    "output19746",
-    "output19747",
-    "output19748",
-    "output19749",
-    "output19750",
-    "output19751",
-    "output19752",
-    "output19753",
-    "output19754",
-    "output19755",
-    "output19756",
-    "output19757",
-    "output19758",
-    "output19759",
-    "output19760",
-    "output19761",
-    "output19762",
-    "output19763",
-    "output19764",
-    "output19765",
-    "output19766",
-    "output19767",
-    "output19768",
-    "output19769",
-    "output19770",
-    "output19771",
-    "output19772",
-    "output19773",
-    "output19774",
-    "output19775",
-    "output19776",
-    "output19777",
-    "output19778",
-    "output19779",
-    "output19780",
-    "output19781",
-    "output19782",
-    "output19783",
-    "output19784",
-    "output19785",
-    "output19786",
-    "output19787",
-    "output19788",
-    "output19789",
-    "output19790",
-    "output19791",
-    "output19792",
-    "output19793",
-    "output19794",
-    "output19795",
-    "output19796",
-    "output19797",
-    "output19798",
-    "output19799",
-    "output19800",
-    "output19801",
-    "output19802",
-    "output19803",
-    "output19804",
-    "output19805",
-    "output19806",
+    "port_0",
+    "port_1",
+    "port_2",
+    "port_3",
+    "port_4",
+    "port_5",
+    "port_6",
+    "port_7",
+    "port_8",
+    "port_9",
+    "port_10",
+    "port_11",
+    "port_12",
+    "port_13",
+    "port_14",
+    "port_15",
+    "port_16",
+    "port_17",
+    "port_18",
+    "port_19",
+    "port_20",
+    "port_21",
+    "port_22",
+    "port_23",
+    "port_24",
+    "port_25",
+    "port_26",
+    "port_27",
+    "port_28",
+    "port_29",
+    "port_30",
+    "port_31",
+    "port_32",
+    "port_33",
+    "port_34",
+    "port_35",
+    "port_36",
+    "port_37",
+    "port_38",
+    "port_39",
+    "port_40",
+    "port_41",
+    "port_42",
+    "port_43",
+    "port_44",
+    "port_45",
+    "port_46",
+    "port_47",
+    "port_48",
+    "port_49",
+    "port_50",
+    "port_51",
+    "port_52",
+    "port_53",
+    "port_54",
+    "port_55",
+    "port_56",
+    "port_57",
+    "port_58",
+    "port_59",
+    "port_60",
+    "port_61",
+    "port_62",
+    "port_63",
+    "port_64",
+    "port_65",
+    "port_66",
+    "port_67",
+    "port_68",
+    "port_69",
+    "port_70",
+    "port_71",
+    "port_72",
+    "port_73",
+    "port_74",
+    "port_75",
+    "port_76",
+    "port_77",
+    "port_78",
+    "port_79",
+    "port_80",
+    "port_81",
+    "port_82",
+    "port_83",
+    "port_84",
+    "port_85",
+    "port_86",
+    "port_87",
+    "port_88",
+    "port_89",
+    "port_90",
+    "port_91",
+    "port_92",
+    "port_93",
+    "port_94",
+    "port_95",
+    "port_96",
+    "port_97",
+    "port_98",
+    "port_99",
+    "port_100",
+    "port_101",
+    "port_102",
+    "port_103",
+    "port_104",
+    "port_105",
+    "port_106",
+    "port_107",
+    "port_108",
+    "port_109",
+    "port_110",
+    "port_111",
+    "port_112",
+    "port_113",
+    "port_114",
+    "port_115",
+    "port_116",
+    "port_117",
+    "port_118",
+    "port_119",
+    "port_120",
+    "port_121",
+    "port_122",
+    "port_123",
+    "port_124",
+    "port_125",
+    "port_126",
+    "port_127",
+    "port_128",
+    "port_129",
+    "port_130",
+    "port_131",
 ]
