@@ -18,7 +18,9 @@ set route_signal_layers Metal1-Metal5
 # memory channels, whose mouths overflowed with 0.5 and 0.15 on them
 set layer_adjustments {Metal1 0.85 Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+# the widest fill first: each fill cell adds a notch to the row-long substrate-tie strip and an
+# abutting n+ active, and the kit's latch-up set-up slows with both
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # settings of a stage that only the flow's own layout tool has, kept beside its make include
