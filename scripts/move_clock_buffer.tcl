@@ -16,9 +16,10 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 if {![llength $candidates]} { error "no buffer on the net of clk" }
 set inst [$block findInst [lindex [lsort $candidates] 0]]
 
-# 4 um along its row, wires left as they are
+# 4 um along its row, wires left as they are; the root buffers are fixed beside their pins
 set offset 4.0
 lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + round($offset * $dbu)}] $y
 puts [format "moved %s (%s) by %.1f um from (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
     $offset [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
