@@ -294,7 +294,8 @@ xprop-sim-bad:
 # rebuild both revisions to GDS and judge them: the sign-off command on each, side by side, then
 # the project's own checks; a run records its figures, and RELEASE=1 applies the release bars
 # and compares the figures with the record instead
-SIGNOFF_RUN = signoff run $(1) -j 6 $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
 signoff: layout eco power-table
 	mkdir -p build/signoff
 	status=0; \
@@ -314,7 +315,7 @@ release:
 own-checks:
 	status=0; \
 	for target in check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
-		equivalence-final equivalence-eco handoff handoff-constraints check-views-driven; do \
+		equivalence-final equivalence-eco handoff handoff-constraints handoff-signoff check-views-driven; do \
 		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
@@ -335,22 +336,26 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/readme_picture.log 2>&1
 
-# hand-off views of both revisions: GDS, LEF, netlist and parasitics, then for each corner in
-# sessions of their own the constraints of each mode, with the reference pins of the port budgets
-# at that corner, and a timing view
+# hand-off views of both revisions: GDS, LEF, netlist and the parasitics of a finished sign-off run
+# on the same layouts, so 'make signoff' must have run first; then for each corner in sessions of
+# their own the constraints of each mode, with the reference pins that sign-off chose for that mode
+# and corner, and a timing view
 HANDOFF_REVISIONS := acq_engine acq_engine_eco
 HANDOFF_CORNERS := slow typ fast
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl
+SIGNOFF_FROM ?= build/signoff
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl flow/signoff_pins.tcl \
+		scripts/signoff_parasitics.py $(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
 	mkdir -p $(FLOW_BUILD)/logs
 	for revision in $(HANDOFF_REVISIONS); do \
 		log=$(FLOW_BUILD)/logs/handoff_$${revision}_views.log; \
-		HANDOFF_REVISION=$$revision HANDOFF_STEP=views ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/handoff.tcl > $$log 2>&1 || \
-			{ tail -20 $$log; exit 1; }; \
+		HANDOFF_REVISION=$$revision HANDOFF_STEP=views HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision ECO_BUILD=$(ECO_BUILD) \
+			$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep '^SIGNOFF PARASITICS' $$log; \
 		for corner in $(HANDOFF_CORNERS); do \
 			for step in func shift timing; do \
 				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
 				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
-					$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(TIMING) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			done; \
 			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
 				$(FLOW_BUILD)/logs/handoff_$${revision}_shift_$${corner}.log; \
@@ -361,8 +366,8 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb 
 .PHONY: handoff-constraints handoff-constraints-bad
 
 # the hand-off constraints, read with the hand-off files alone, against the flow's own constraints on
-# the routed database, one corner a session; the checks take the hand-off as it is, and never start
-# the flow to renew it
+# the routed database with the reference pins that sign-off chose, one corner a session; the checks
+# take the hand-off as it is, and never start the flow to renew it
 HANDOFF_CHECK := build/handoff_check
 HANDOFF_FROM ?= build/handoff
 HANDOFF_MODES := func shift
@@ -377,7 +382,7 @@ $(HANDOFF_CHECK)/%.figures:
 	mkdir -p $(@D)
 	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \
 		TIMING_REVISION=$(call session_part,2) TIMING_MODE=$(call session_part,3) \
-		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_FIGURES=$@ \
+		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) TIMING_FIGURES=$@ \
 		$(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
 
 # every port's worst setup and hold slack must agree within 1 ps, for each revision, mode and corner
@@ -438,6 +443,101 @@ handoff-constraints-bad:
 		> $(HANDOFF_CHECK)/bad_warning/summary.txt; then \
 		cat $(HANDOFF_CHECK)/bad_warning/summary.txt; echo "the comparison passed a warning of the hand-off session"; exit 1; fi
 	grep 'handoff_slow.log:[0-9]*: .WARNING.*set_input_transition' $(HANDOFF_CHECK)/bad_warning/summary.txt
+
+.PHONY: handoff-signoff handoff-signoff-bad
+
+# every port's slack of the hand-off against the sign-off run's, for each revision, mode and corner:
+# the hand-off files as handoff-constraints times them, and sign-off's exported layout, parasitics
+# and effective constraints in the same timer, which must also agree with the slacks that sign-off
+# printed, except for the outputs, which may only lie below them; both are taken as they are
+SIGNOFF_CHECK := build/handoff_signoff
+signoff_sessions = $(foreach r,$(1),$(foreach m,$(2),$(foreach c,$(4),$(SIGNOFF_CHECK)/$(3)/$(r)/$(m)/handoff_$(c).figures \
+	$(SIGNOFF_CHECK)/$(3)/$(r)/$(m)/signoff_$(c).figures)))
+signoff_compare = python3 scripts/compare_handoff.py signoff --runs $(SIGNOFF_CHECK)/$(1) --handoff $(2) --signoff $(SIGNOFF_FROM) \
+	--revisions $(3) --modes $(4) --corners $(5) --csv $(SIGNOFF_CHECK)/$(1)/port_slacks.csv
+
+# one session, RUN/REVISION/MODE/handoff_CORNER or RUN/REVISION/MODE/signoff_CORNER, two threads each
+$(SIGNOFF_CHECK)/%.figures:
+	mkdir -p $(@D)
+	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \
+		TIMING_REVISION=$(call session_part,2) TIMING_MODE=$(call session_part,3) \
+		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) \
+		TIMING_FIGURES=$@ $(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
+
+handoff-signoff:
+	rm -rf $(SIGNOFF_CHECK)/good
+	$(MAKE) -j2 $(call signoff_sessions,$(HANDOFF_REVISIONS),$(HANDOFF_MODES),good,$(HANDOFF_CORNERS))
+	$(call signoff_compare,good,$(HANDOFF_FROM),$(HANDOFF_REVISIONS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
+		> $(SIGNOFF_CHECK)/good/summary.txt; status=$$?; cat $(SIGNOFF_CHECK)/good/summary.txt; exit $$status
+
+# the check must refuse an input budget 5 ps off, and an output budget 300 ps short, which puts the
+# outputs above the slacks that sign-off printed; the parasitics check of the hand-off, which passes
+# on the names of the last hand-off's database, must refuse a renamed net and instance, and a
+# sign-off run of another layout
+SIGNOFF_BAD = $(SIGNOFF_CHECK)/bad_budget/handoff/acq_engine
+handoff-signoff-bad:
+	rm -rf $(SIGNOFF_CHECK)/bad_budget && mkdir -p $(SIGNOFF_BAD)
+	for file in acq_engine.v acq_engine_slow.spef; do ln -s $(abspath $(HANDOFF_FROM))/acq_engine/$$file $(SIGNOFF_BAD)/$$file; done
+	python3 scripts/sdc_mutant.py $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(SIGNOFF_BAD)/acq_engine.func_slow.sdc \
+		'-max [expr {0.40 * $$clk_period}] $$cm_inputs' '-max [expr {0.40 * $$clk_period + 0.005}] $$cm_inputs'
+	python3 scripts/sdc_mutant.py $(SIGNOFF_BAD)/acq_engine.func_slow.sdc $(SIGNOFF_BAD)/acq_engine.func_slow.sdc \
+		'-max [expr {0.40 * $$clk_period}] $$cm_outputs' '-max [expr {0.40 * $$clk_period - 0.3}] $$cm_outputs'
+	$(MAKE) -j2 HANDOFF_FROM=$(SIGNOFF_CHECK)/bad_budget/handoff $(call signoff_sessions,acq_engine,func,bad_budget,slow)
+	if $(call signoff_compare,bad_budget,$(SIGNOFF_CHECK)/bad_budget/handoff,acq_engine,func,slow) \
+		> $(SIGNOFF_CHECK)/bad_budget/summary.txt; then \
+		cat $(SIGNOFF_CHECK)/bad_budget/summary.txt; echo "the comparison passed budgets 5 ps and 300 ps off"; exit 1; fi
+	grep 'HANDOFF SIGNOFF FAIL' $(SIGNOFF_CHECK)/bad_budget/summary.txt
+	test "$$(grep -c 'acq_engine func slow: cm_\(cmd_data\[[0-9]*\]\|cmd_valid\|rsp_ready\) input setup: .* [45]\.[0-9]* ps apart' \
+		$(SIGNOFF_CHECK)/bad_budget/summary.txt)" = 66
+	test "$$(grep -c 'acq_engine func slow: cm_\(rsp_data\[[0-9]*\]\|rsp_valid\|cmd_ready\) output setup: .* \(299\|300\)\.[0-9]* ps apart' \
+		$(SIGNOFF_CHECK)/bad_budget/summary.txt)" = 66
+	test "$$(grep -c 'acq_engine func slow: cm_\(rsp_data\[[0-9]*\]\|rsp_valid\|cmd_ready\) output setup: hand-off .* ps above the .* that sign-off printed' \
+		$(SIGNOFF_CHECK)/bad_budget/summary.txt)" = 66
+	rm -rf $(SIGNOFF_CHECK)/bad_names && mkdir -p $(SIGNOFF_CHECK)/bad_names
+	python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine \
+		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/unchanged.log || \
+		{ tail -5 $(SIGNOFF_CHECK)/bad_names/unchanged.log; echo "the last hand-off is not of this sign-off run's layout"; exit 1; }
+	sed 's/^\(\*[0-9]* \)cm_rsp_ready$$/\1cm_rsp_ack/; s/^\(\*[0-9]* u_main_reset\\\.logic_q\)/\1_renamed/' \
+		$(SIGNOFF_FROM)/acq_engine/parasitics/slow_1p08V_125C.spef > $(SIGNOFF_CHECK)/bad_names/renamed.spef
+	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine \
+		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --spef $(SIGNOFF_CHECK)/bad_names/renamed.spef \
+		> $(SIGNOFF_CHECK)/bad_names/check.log; then \
+		cat $(SIGNOFF_CHECK)/bad_names/check.log; echo "the parasitics check passed renamed names"; exit 1; fi
+	cat $(SIGNOFF_CHECK)/bad_names/check.log
+	grep -q 'net cm_rsp_ack is not in the database' $(SIGNOFF_CHECK)/bad_names/check.log
+	grep -q 'routed net cm_rsp_ready has no parasitics' $(SIGNOFF_CHECK)/bad_names/check.log
+	grep -q "connects \[('I', 'u_main_reset.logic_q_renamed\$$_DFF_P_'" $(SIGNOFF_CHECK)/bad_names/check.log
+	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine --layout $(ECO_BUILD)/final.def \
+		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/layout.log; then \
+		cat $(SIGNOFF_CHECK)/bad_names/layout.log; echo "the parasitics check passed a run of another layout"; exit 1; fi
+	grep 'the run did not read $(ECO_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/layout.log
+
+.PHONY: kit-liberty-timing
+
+# flat timing of both routed revisions, as a finished sign-off run exported them, on its parasitics
+# with the kit's installed cell Liberty, or with the flow platform's copy that sign-off reads
+# (KIT_CELLS=platform), each mode and corner in a session of its own; the failing paths follow
+# the worst slacks in each report
+KIT_BUILD := build/kit_liberty
+KIT_CELLS ?= kit
+kit_reports = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(KIT_BUILD)/$(1)/$(r)/$(m)/$(c).txt)))
+
+# one session, CELLS/REVISION/MODE/CORNER, two threads
+$(KIT_BUILD)/%.txt:
+	mkdir -p $(@D)
+	KIT_CELLS=$(call session_part,1) KIT_REVISION=$(call session_part,2) KIT_MODE=$(call session_part,3) \
+		KIT_CORNER=$(call session_part,4) KIT_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) KIT_REPORT=$@ \
+		$(TIMING) scripts/kit_liberty_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+kit-liberty-timing:
+	rm -rf $(KIT_BUILD)/$(KIT_CELLS)
+	$(MAKE) -j2 $(call kit_reports,$(KIT_CELLS))
+	for report in $(call kit_reports,$(KIT_CELLS)); do \
+		echo "$$(sed -n 's/^session //p' $$report) $$(sed -n 's/^cells .* revision //p' $$report):" \
+			$$(sed -n 's/^worst //p' $$report | paste -sd ' '); \
+	done | tee $(KIT_BUILD)/$(KIT_CELLS)/summary.txt
+	test "$$(grep -c 'setup .* ns, [0-9]* failing endpoints hold .* ns, [0-9]* failing endpoints$$' \
+		$(KIT_BUILD)/$(KIT_CELLS)/summary.txt)" = $(words $(call kit_reports,$(KIT_CELLS)))
 
 # timing views of both revisions against flat timing of the hand-off netlist and parasitics,
 # first at the constraints' own slews, then at the slews of the functional constraints' driver

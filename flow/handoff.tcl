@@ -22,19 +22,37 @@ proc publish {path text} {
 
 # layout, netlist and parasitics
 if {$step eq "views"} {
+    read_db $build_dir/final.odb
+
+    # parasitics as sign-off extracted them, from a finished run on this layout, whose
+    # names must be this database's
+    set names_path build/flow/logs/handoff_${revision}_names.tsv
+    set names [open $names_path.part w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        puts $names "net\t[$net getName]\t[expr {[$net getWire] ne "NULL"}]"
+        foreach pin [$net getITerms] {
+            puts $names "pin\t[$net getName]\t[[$pin getInst] getName]\t[[$pin getMTerm] getName]"
+        }
+        foreach port [$net getBTerms] {
+            puts $names "port\t[$net getName]\t[$port getName]"
+        }
+    }
+    close $names
+    set signoff_dir $::env(HANDOFF_SIGNOFF)
+    exec python3 scripts/signoff_parasitics.py --run $signoff_dir --layout $build_dir/final.def --names $names_path.part >@ stdout
+    file rename -force $names_path.part $names_path
+
     # every constraint file is written again by the steps of each corner, so none from an
     # earlier naming is left behind for a reader to take
     foreach path [glob -nocomplain $handoff_dir/*.sdc] {
         file delete $path
     }
-    read_db $build_dir/final.odb
     write_abstract_lef $handoff_dir/acq_engine.lef.part
     write_verilog -remove_cells $fill_cells $handoff_dir/acq_engine.v.part
     file copy -force $build_dir/final.gds $handoff_dir/acq_engine.gds.part
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $handoff_dir/acq_engine_typ.spef.part
-    foreach {name factor} {slow 1.12 fast 0.88} {
-        exec python3 flow/scale_spef.py $factor $handoff_dir/acq_engine_typ.spef.part $handoff_dir/acq_engine_$name.spef.part
+    foreach corner {slow typ fast} {
+        file copy -force $signoff_dir/parasitics/[dict get $cell_corners $corner].spef $handoff_dir/acq_engine_$corner.spef.part
     }
     foreach name {acq_engine.lef acq_engine.v acq_engine.gds acq_engine_typ.spef acq_engine_slow.spef acq_engine_fast.spef} {
         file rename -force $handoff_dir/$name.part $handoff_dir/$name
@@ -51,13 +69,15 @@ foreach macro $sram_cells {
     read_liberty $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
 }
 read_db $build_dir/final.odb
-read_spef $handoff_dir/acq_engine_$corner.spef
 
-# constraints of one mode and corner, with the reference pins that the flow's budgets choose
-# on this layout at this corner
+# constraints of one mode and corner, with the reference pins that sign-off chose in its run of
+# this layout, mode and corner; the registers nearest the mean arrival are near ties, within
+# 0.19 ps, and this timer and sign-off's pick different ones, while the hand-off must be timed
+# as it was signed off
 if {$step in [dict keys $constraints]} {
-    set ::clock_tree_built 1
-    read_sdc [lindex [dict get $constraints $step] end]
+    source flow/signoff_pins.tcl
+    set signoff_sdc $::env(HANDOFF_SIGNOFF)/timing/$step/$suffix/effective.sdc
+    set signoff_pins [signoff_reference_pins $signoff_sdc]
 
     set text ""
     foreach path [dict get $constraints $step] {
@@ -68,16 +88,19 @@ if {$step in [dict keys $constraints]} {
             if {[regexp {^source .*acq_engine\.func\.sdc} $line]} continue
             if {[regexp {^source \S*signoff/sdc\.tcl$} $line]} {
                 # the helper propagated the clocks when it measured them
-                append text "# register clock pins nearest the mean arrival at the $corner corner, trees built\n"
+                append text "# register clock pins nearest the mean arrival at the $corner corner, as sign-off chose them\n"
                 append text "set_propagated_clock \[all_clocks\]\n"
                 continue
             }
             if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
-                set words [set ::$name]
-                if {[llength $words] != 4 || [lindex $words 0] ne "-clock" || [lindex $words 2] ne "-reference_pin"} {
-                    error "$path: $name is '$words', with no reference pin; the clock tree must be built"
+                if {![dict exists $signoff_pins $clock]} {
+                    error "$signoff_sdc: no reference pin of $clock"
                 }
-                set pin [get_full_name [lindex $words 3]]
+                set pin [dict get $signoff_pins $clock]
+                set found [get_pins -quiet $pin]
+                if {[llength $found] != 1 || [get_full_name $found] ne $pin} {
+                    error "$signoff_sdc: the reference pin $pin of $clock is not in $build_dir/final.odb"
+                }
                 puts "reference pin of $clock in $step mode at the $corner corner: $pin"
                 append text "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]\n"
                 continue
@@ -97,6 +120,7 @@ if {$step in [dict keys $constraints]} {
 if {$step ne "timing"} {
     error "HANDOFF_STEP is views, timing or one of [dict keys $constraints], not $step"
 }
+read_spef $handoff_dir/acq_engine_$corner.spef
 
 # the timing view is written without the ports' driving cell, which would count in every arc
 set source [open $handoff_dir/acq_engine.func_$corner.sdc]

@@ -1,12 +1,25 @@
 #!/usr/bin/env python3
-"""Hold the hand-off constraints to the flow's: portable files, and the same port slacks."""
+"""Hold the hand-off constraints to the flow's and to sign-off's: portable files, and the same port slacks."""
 import argparse
 import csv
+import filecmp
 import os
 import re
 import sys
 
 TOLERANCE_NS = 0.001
+# sign-off's own timer and the flow's agree within this on every path that starts or ends inside
+PRINTED_TOLERANCE_NS = 0.002
+# an output budget that counts from a reference pin differs between the two timers by design
+OUTPUT_NOTE = (
+    "Every output budget counts from a reference pin. Sign-off's timer takes that pin's clock arrival "
+    "on the data's side, late for setup and early for hold, and gives no clock reconvergence pessimism "
+    "credit. The flow's timer, which times the hand-off, takes it on the capture side, early for setup "
+    "and late for hold, with the credit for the clock path that the pin shares with the launch. Each "
+    "output's slack in the hand-off is therefore below the one sign-off printed by the arrival spread "
+    "at the pin that the credit does not cover, and may not lie above it by more than "
+    f"{PRINTED_TOLERANCE_NS * 1000:.0f} ps.")
+SIDES = {"max": "setup", "min": "hold"}
 CORNER_SUFFIXES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_SUFFIXES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 SRAM_CELLS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")
@@ -163,9 +176,21 @@ def netlist_ports(path, problems):
     return ports
 
 
-def compare(arguments, problems):
+def check_handoff_log(folder, handoff_dir, mode, corner, problems):
+    """The hand-off session read its own files and the kit's, and nothing else."""
     pdk_ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref") + "/"
     cell_libraries = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib") + "/"
+    expected = [os.path.join(handoff_dir, f) for f in
+                ("acq_engine.v", f"acq_engine.{mode}_{corner}.sdc", f"acq_engine_{corner}.spef")]
+    expected.append(f"{cell_libraries}sg13g2_stdcell_{CORNER_SUFFIXES[corner]}.lib")
+    expected += [f"{pdk_ref}sg13g2_sram/lib/{macro}_{SRAM_SUFFIXES[corner]}.lib" for macro in SRAM_CELLS]
+    expected += [f"{pdk_ref}sg13g2_stdcell/lef/{name}.lef" for name in ("sg13g2_tech", "sg13g2_stdcell")]
+    expected += [f"{pdk_ref}sg13g2_sram/lef/{macro}.lef" for macro in SRAM_CELLS]
+    allowed = [handoff_dir + "/", pdk_ref, f"{cell_libraries}sg13g2_stdcell_"]
+    check_log(os.path.join(folder, f"handoff_{corner}.log"), allowed, expected, problems)
+
+
+def compare(arguments, problems):
     rows, summary = [], []
     for revision in arguments.revisions:
         handoff_dir = os.path.join(arguments.handoff, revision)
@@ -176,14 +201,7 @@ def compare(arguments, problems):
                 check_log(os.path.join(folder, f"flow_{corner}.log"), None, [], problems)
                 flow = read_figures(os.path.join(folder, f"flow_{corner}.figures"), "flow", revision, mode, corner,
                                     problems)
-                expected = [os.path.join(handoff_dir, f) for f in
-                            ("acq_engine.v", f"acq_engine.{mode}_{corner}.sdc", f"acq_engine_{corner}.spef")]
-                expected.append(f"{cell_libraries}sg13g2_stdcell_{CORNER_SUFFIXES[corner]}.lib")
-                expected += [f"{pdk_ref}sg13g2_sram/lib/{macro}_{SRAM_SUFFIXES[corner]}.lib" for macro in SRAM_CELLS]
-                expected += [f"{pdk_ref}sg13g2_stdcell/lef/{name}.lef" for name in ("sg13g2_tech", "sg13g2_stdcell")]
-                expected += [f"{pdk_ref}sg13g2_sram/lef/{macro}.lef" for macro in SRAM_CELLS]
-                allowed = [handoff_dir + "/", pdk_ref, f"{cell_libraries}sg13g2_stdcell_"]
-                check_log(os.path.join(folder, f"handoff_{corner}.log"), allowed, expected, problems)
+                check_handoff_log(folder, handoff_dir, mode, corner, problems)
                 handoff = read_figures(os.path.join(folder, f"handoff_{corner}.figures"), "handoff", revision, mode,
                                        corner, problems)
                 if flow is None or handoff is None:
@@ -194,21 +212,138 @@ def compare(arguments, problems):
     return rows, summary
 
 
-def compare_corner(revision, mode, corner, handoff, flow, netlist, rows, problems):
+def read_printed(path, problems):
+    """What sign-off printed for one mode and corner: its worst slacks, the slack of each port that
+    ends paths, the least slack of the endpoints whose worst path starts at each input, and the
+    reference pin of each clock."""
+    if not os.path.isfile(path):
+        problems.add(f"{path}: missing")
+        return None
+    worst, ends, starts, references, ended = {}, {}, {}, {}, False
+    for number, line in enumerate(open(path, errors="replace"), 1):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "worst" and len(words) == 3 and words[1] in SIDES:
+            worst[SIDES[words[1]]] = float(words[2])
+        elif words[0] == "slack" and len(words) == 7 and words[1] in SIDES:
+            side, top_level, slack, pin, start = words[1], words[3], float(words[4]), words[5], words[6]
+            if top_level == "1":
+                ends[pin, SIDES[side]] = min(slack, ends.get((pin, SIDES[side]), slack))
+            starts[start, SIDES[side]] = min(slack, starts.get((start, SIDES[side]), slack))
+        elif words[0] == "reference" and len(words) == 4:
+            references[words[1]] = words[2]
+        elif words[0] == "end" and len(words) == 1:
+            ended = True
+        elif words[0] in ("worst", "slack", "reference", "end"):
+            problems.add(f"{path}:{number}: unparsed line: {line.strip()}")
+    if not ended or set(worst) != {"setup", "hold"} or not ends:
+        problems.add(f"{path}: no end line, worst slacks or port slacks")
+        return None
+    return worst, ends, starts, references
+
+
+def check_printed(label, retimed, printed, problems):
+    """The sign-off run timed again against what it printed: the design's worst slacks and the inputs'
+    bounds within the tolerance; the outputs, which the two timers count apart, are held to what
+    sign-off printed in the hand-off's comparison. Returns {key: (printed figure, how it was printed)}."""
+    figures, references, _ = retimed
+    worst, ends, starts, printed_references = printed
+    found = {}
+    pins = {clock: pin for clock, pin in references.values()}
+    if pins != printed_references:
+        problems.add(f"{label}: reference pins {sorted(pins.items())} timed again, "
+                     f"{sorted(printed_references.items())} printed")
+    for key, value in sorted(figures.items()):
+        kind, port, direction, _, check = key
+        if kind == "design":
+            found[key] = (worst[check], "worst")
+        elif direction == "output" and (port, check) in ends:
+            found[key] = (ends[port, check], "endpoint")
+        elif direction == "input" and (port, check) in starts:
+            found[key] = (starts[port, check], "bound")
+        elif value is not None and direction == "output":
+            problems.add(f"{label}: {port} output {check}: no slack printed")
+            continue
+        else:
+            continue
+        if value is None:
+            problems.add(f"{label}: {port or 'design'} {direction} {check}: no path timed again, {found[key][0]:.6f} ns printed")
+            continue
+        difference = value - found[key][0]
+        # an endpoint's printed path from the input is one of the input's paths
+        if direction == "input" and difference > PRINTED_TOLERANCE_NS:
+            problems.add(f"{label}: {port} input {check}: {value:.6f} ns timed again, above the "
+                         f"{found[key][0]:.6f} ns printed for a path from it")
+        if kind == "design" and abs(difference) > PRINTED_TOLERANCE_NS:
+            problems.add(f"{label}: design {check}: {value:.6f} ns timed again, {found[key][0]:.6f} ns printed")
+    return found
+
+
+def compare_signoff(arguments, problems):
+    rows, summary = [], []
+    for revision in arguments.revisions:
+        handoff_dir = os.path.join(arguments.handoff, revision)
+        ports = netlist_ports(os.path.join(handoff_dir, "acq_engine.v"), problems)
+        for mode in arguments.modes:
+            folder = os.path.join(arguments.runs, revision, mode)
+            for corner in arguments.corners:
+                label = f"{revision} {mode} {corner}"
+                signoff_dir = os.path.join(arguments.signoff, revision)
+                suffix = CORNER_SUFFIXES[corner]
+                expected = [os.path.join(signoff_dir, "layout", "final.def"),
+                            os.path.join(signoff_dir, "parasitics", f"{suffix}.spef"),
+                            os.path.join(signoff_dir, "timing", mode, suffix, "effective.sdc")]
+                check_log(os.path.join(folder, f"signoff_{corner}.log"), None, expected, problems)
+                spef = os.path.join(handoff_dir, f"acq_engine_{corner}.spef")
+                if not (os.path.isfile(spef) and os.path.isfile(expected[1]) and filecmp.cmp(spef, expected[1], shallow=False)):
+                    problems.add(f"{spef}: not a copy of {expected[1]}")
+                retimed = read_figures(os.path.join(folder, f"signoff_{corner}.figures"), "signoff", revision, mode,
+                                       corner, problems)
+                printed = read_printed(os.path.join(signoff_dir, "timing", mode, suffix, "sta.tsv"), problems)
+                check_handoff_log(folder, handoff_dir, mode, corner, problems)
+                handoff = read_figures(os.path.join(folder, f"handoff_{corner}.figures"), "handoff", revision, mode,
+                                       corner, problems)
+                if retimed is None or printed is None or handoff is None:
+                    summary.append((revision, mode, corner, None))
+                    continue
+                found = check_printed(label, retimed, printed, problems)
+                start = len(rows)
+                result = compare_corner(revision, mode, corner, handoff, retimed, ports, rows, problems, "sign-off")
+                result["printed"] = {}
+                result["printed_ps"] = 0.0
+                for row in rows[start:]:
+                    key = (row[3], row[4], row[5], corner, row[6])
+                    figure, kind = found.get(key, (None, ""))
+                    apart = ""
+                    if figure is not None and row[7] != "none":
+                        apart = (float(row[7]) - figure) * 1000
+                        group = f"design {row[6]}" if kind == "worst" else f"{row[5]} {row[6]}"
+                        result["printed"].setdefault(group, []).append(apart)
+                        if kind == "endpoint" and abs(apart) > abs(result["printed_ps"]):
+                            result["printed_ps"], result["printed_at"] = apart, key
+                        if kind == "endpoint" and apart > PRINTED_TOLERANCE_NS * 1000:
+                            problems.add(f"{label}: {row[4]} output {row[6]}: hand-off {row[7]} ns, "
+                                         f"{apart:.3f} ps above the {figure:.6f} ns that sign-off printed")
+                        apart = f"{apart:.3f}"
+                    row += ["" if figure is None else f"{figure:.6f}", kind, apart]
+                summary.append((revision, mode, corner, result))
+    return rows, summary
+
+
+def compare_corner(revision, mode, corner, handoff, flow, netlist, rows, problems, other="flow"):
     label = f"{revision} {mode} {corner}"
     handoff_figures, handoff_references, handoff_clocks = handoff
     flow_figures, flow_references, flow_clocks = flow
     if handoff_references != flow_references or len(flow_references) != 3:
         problems.add(f"{label}: reference pins {sorted(handoff_references.items())} in the hand-off, "
-                     f"{sorted(flow_references.items())} in the flow")
+                     f"{sorted(flow_references.items())} in the {other}")
     if handoff_clocks != flow_clocks or not flow_clocks:
-        problems.add(f"{label}: clock ports {sorted(handoff_clocks)} in the hand-off, {sorted(flow_clocks)} in the flow")
+        problems.add(f"{label}: clock ports {sorted(handoff_clocks)} in the hand-off, {sorted(flow_clocks)} in the {other}")
     flow_here = {key: value for key, value in flow_figures.items() if key[3] == corner}
-    for side, figures in (("hand-off", handoff_figures), ("flow", flow_figures)):
+    for side, figures in (("hand-off", handoff_figures), (other, flow_figures)):
         if any(key[3] != corner for key in figures):
             problems.add(f"{label}: the {side} session reports another corner")
     for key in sorted(set(flow_here) ^ set(handoff_figures)):
-        side = "hand-off" if key in flow_here else "flow"
+        side = "hand-off" if key in flow_here else other
         problems.add(f"{label}: {key[0]} {key[1]} {key[2]} {key[4]} missing in the {side} session")
     ports = {key[1:3] for key in flow_here if key[0] == "port"}
     for port in sorted(ports):
@@ -221,19 +356,20 @@ def compare_corner(revision, mode, corner, handoff, flow, netlist, rows, problem
     if covered != netlist:
         missing = sorted(set(netlist.items()) ^ set(covered.items()))
         problems.add(f"{label}: ports and directions differ from the netlist's: {missing[:10]}")
-    largest, worst = 0.0, {"setup": None, "hold": None}
+    largest, largest_at, worst = 0.0, None, {"setup": None, "hold": None}
     timed = 0
     for key in sorted(set(flow_here) & set(handoff_figures)):
         ours, theirs = handoff_figures[key], flow_here[key]
         difference = None
         if (ours is None) != (theirs is None):
-            problems.add(f"{label}: {key[1] or 'design'} {key[2]} {key[4]}: hand-off {ours}, flow {theirs}")
+            problems.add(f"{label}: {key[1] or 'design'} {key[2]} {key[4]}: hand-off {ours}, {other} {theirs}")
         elif ours is not None:
             difference = abs(ours - theirs)
-            largest = max(largest, difference)
+            if largest_at is None or difference > largest:
+                largest, largest_at = difference, key
             if difference > TOLERANCE_NS:
                 problems.add(f"{label}: {key[1] or 'design'} {key[2]} {key[4]}: hand-off {ours:.6f} ns, "
-                             f"flow {theirs:.6f} ns, {difference * 1000:.3f} ps apart")
+                             f"{other} {theirs:.6f} ns, {difference * 1000:.3f} ps apart")
             if key[0] == "port":
                 timed += 1
                 if worst[key[4]] is None or ours < worst[key[4]][0]:
@@ -241,8 +377,8 @@ def compare_corner(revision, mode, corner, handoff, flow, netlist, rows, problem
         rows.append([revision, mode, corner, key[0], key[1], key[2], key[4],
                      "none" if ours is None else f"{ours:.6f}", "none" if theirs is None else f"{theirs:.6f}",
                      "" if difference is None else f"{difference * 1000:.3f}"])
-    return {"ports": len(ports), "timed": timed, "largest_ps": largest * 1000, "worst": worst,
-            "references": handoff_references,
+    return {"ports": len(ports), "timed": timed, "largest_ps": largest * 1000, "largest_at": largest_at,
+            "worst": worst, "references": handoff_references, "other_references": flow_references,
             "design": (handoff_figures.get(("design", "", "", corner, "setup")),
                        handoff_figures.get(("design", "", "", corner, "hold")))}
 
@@ -279,6 +415,71 @@ def write_summary(summary):
     print_table(pins)
 
 
+def where(key):
+    kind, port, direction, corner, check = key
+    return f"design {check}" if kind == "design" else f"{port} {direction} {check}"
+
+
+def span(values):
+    if not values:
+        return "-"
+    return f"{min(values):.3f}" if len(values) == 1 else f"{min(values):.3f} to {max(values):.3f}"
+
+
+def write_signoff_summary(summary):
+    figures = [["Revision", "Mode", "Corner", "Port figures", "Largest difference (ps)",
+                "Worst port setup (ns)", "Worst port hold (ns)"]]
+    printed_table = [["Revision", "Mode", "Corner", "Output setup (ps)", "Output hold (ps)",
+                      "Input setup over bound (ps)", "Input hold over bound (ps)", "Design setup (ps)",
+                      "Design hold (ps)"]]
+    pins = [["Revision", "Mode", "Corner", "Clock", "Hand-off", "Sign-off"]]
+    largest, printed = None, None
+    for revision, mode, corner, result in summary:
+        if result is None:
+            figures.append([revision, mode, corner, "-", "not compared", "-", "-"])
+            printed_table.append([revision, mode, corner, "not compared", "-", "-", "-", "-", "-"])
+            continue
+        figures.append([revision, mode, corner, str(result["timed"]), f"{result['largest_ps']:.3f}",
+                        format_worst(result["worst"]["setup"]), format_worst(result["worst"]["hold"])])
+        groups = result["printed"]
+        printed_table.append([revision, mode, corner, span(groups.get("output setup", [])),
+                              span(groups.get("output hold", []))]
+                             + [f"{max(groups[group]):.3f}" if groups.get(group) else "-"
+                                for group in ("input setup", "input hold")]
+                             + [span(groups.get(group, [])) for group in ("design setup", "design hold")])
+        ours = {clock: pin for clock, pin in result["references"].values()}
+        theirs = {clock: pin for clock, pin in result["other_references"].values()}
+        for clock in sorted(set(ours) | set(theirs)):
+            if ours.get(clock) != theirs.get(clock):
+                pins.append([revision, mode, corner, clock, ours.get(clock, "-"), theirs.get(clock, "-")])
+        label = f"{revision} {mode} {corner}"
+        if result["largest_at"] and (largest is None or result["largest_ps"] > largest[0]):
+            largest = (result["largest_ps"], label, result["largest_at"])
+        if result.get("printed_at") and (printed is None or abs(result["printed_ps"]) > abs(printed[0])):
+            printed = (result["printed_ps"], label, result["printed_at"])
+    print("Hand-off against sign-off's files timed again, within 1 ps:")
+    print_table(figures)
+    print()
+    if len(pins) > 1:
+        print("Reference pins that differ:")
+        print_table(pins)
+    else:
+        print("The reference pins are sign-off's in every mode and corner.")
+    print()
+    print("Hand-off less the slacks that sign-off printed; an input's printed figure is the least slack of the")
+    print("endpoints whose worst path starts there, a bound that the hand-off may pass by the tolerance only:")
+    print_table(printed_table)
+    print()
+    print(OUTPUT_NOTE)
+    print()
+    if largest:
+        print(f"largest difference, hand-off against sign-off's files timed again: {largest[0]:.3f} ps, "
+              f"{largest[1]} {where(largest[2])}")
+    if printed:
+        print(f"largest difference, hand-off against the output slacks that sign-off printed: {printed[0]:+.3f} ps, "
+              f"{printed[1]} {where(printed[2])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -293,12 +494,30 @@ def main():
     comparing.add_argument("--modes", nargs="+", required=True)
     comparing.add_argument("--corners", nargs="+", required=True)
     comparing.add_argument("--csv", required=True)
+    signing = commands.add_parser("signoff", help="the hand-off's port slacks against a sign-off run's")
+    signing.add_argument("--runs", required=True, help="folder of the session figures and logs")
+    signing.add_argument("--handoff", required=True, help="folder of the revisions' hand-off folders")
+    signing.add_argument("--signoff", required=True, help="folder of the revisions' sign-off runs")
+    signing.add_argument("--revisions", nargs="+", required=True)
+    signing.add_argument("--modes", nargs="+", required=True)
+    signing.add_argument("--corners", nargs="+", required=True)
+    signing.add_argument("--csv", required=True)
     arguments = parser.parse_args()
 
     problems = Problems()
     if arguments.command == "scan":
         scan(arguments.folders, arguments.modes, arguments.corners, problems)
         verdict = "HANDOFF SDC SCAN"
+    elif arguments.command == "signoff":
+        rows, summary = compare_signoff(arguments, problems)
+        with open(arguments.csv, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["revision", "mode", "corner", "kind", "port", "direction", "check",
+                             "handoff_ns", "signoff_ns", "difference_ps", "printed_ns", "printed_as",
+                             "printed_difference_ps"])
+            writer.writerows(rows)
+        write_signoff_summary(summary)
+        verdict = "HANDOFF SIGNOFF"
     else:
         rows, summary = compare(arguments, problems)
         with open(arguments.csv, "w", newline="") as stream:

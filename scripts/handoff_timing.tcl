@@ -58,7 +58,8 @@ if {$session eq "handoff"} {
     }
 } elseif {$session eq "flow"} {
     # the routed database with the flow's constraints, which measure the clock arrival at this
-    # corner themselves once the parasitics are in
+    # corner themselves once the parasitics are in; each budget then counts from the pin that
+    # sign-off chose, as the hand-off's do
     if {$revision eq "acq_engine_eco"} {
         source eco/settings.tcl
     }
@@ -68,11 +69,55 @@ if {$session eq "handoff"} {
     }
     read_db $build_dir/final.odb
     read_spef $handoff_dir/acq_engine_$corner.spef
+
+    source flow/signoff_pins.tcl
+    set signoff_sdc [option TIMING_SIGNOFF build/signoff/$revision]/timing/$mode/[dict get $cell_corners $corner]/effective.sdc
+    proc take_signoff_pin {pins name - -} {
+        upvar #0 $name words
+        lassign $words - clock - pin
+        if {![dict exists $pins $clock]} { error "sign-off chose no reference pin of $clock" }
+        puts "reference pin of $clock: [get_full_name $pin] by this timer, [dict get $pins $clock] by sign-off"
+        set words [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
+    }
+    foreach name {clk_outside ring_outside fe_outside} {
+        trace add variable ::$name write [list take_signoff_pin [signoff_reference_pins $signoff_sdc]]
+    }
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    puts "input $signoff_sdc"
+} elseif {$session eq "signoff"} {
+    # sign-off's own run of this mode and corner: the layout it exported, its parasitics and the
+    # constraints as its session held them; the layout comes from the DEF, since the timer does
+    # not read the older schema of sign-off's database
+    set signoff_dir [option TIMING_SIGNOFF build/signoff/$revision]
+    set suffix [dict get $cell_corners $corner]
+    set def $signoff_dir/layout/final.def
+    set spef $signoff_dir/parasitics/$suffix.spef
+    set sdc $signoff_dir/timing/$mode/$suffix/effective.sdc
+    foreach path [list $tech_lef $cell_lef {*}$macro_lefs] {
+        read_lef $path
+    }
+    foreach path $libraries {
+        read_liberty $path
+    }
+    read_def $def
+    read_spef $spef
+    # sign-off wrote its constraints with capacitance in fF
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+    read_sdc $sdc
+    foreach path [list $tech_lef $cell_lef {*}$macro_lefs {*}$libraries $def $spef $sdc] {
+        puts "input $path"
+    }
+
+    # the reference pin of each clock's budgets, one for all of its ports
+    source flow/signoff_pins.tcl
+    dict for {clock pin} [signoff_reference_pins $sdc] {
+        set name [dict get {clk clk_outside ring_clk ring_outside fe_clk fe_outside} $clock]
+        set ::$name [list -clock $clock -reference_pin [get_pins $pin]]
+    }
 } else {
-    error "TIMING_SESSION is handoff or flow, not $session"
+    error "TIMING_SESSION is handoff, flow or signoff, not $session"
 }
 
 # worst slack of the paths, in ns, or none
