@@ -37,6 +37,10 @@ stage_report base
 set misses [timing_misses]
 if {$misses > 0} { error "the base misses $misses timing or limit checks under the revision's constraints" }
 
+# the change's paths are repaired to 0.3 ns, since the kit's installed cell Liberty (0.1.4) times
+# the north port's paths up to 0.19 ns slower than the platform's copy (0.1.3) that sign-off reads
+set setup_margin 0.3
+
 # the base as it was routed, fill included, is the yardstick of every count below; the global
 # router follows every edit from here on
 set base_cells [dict create]

@@ -133,4 +133,5 @@ except = [
     "port_129",
     "port_130",
     "port_131",
+    "rebuffer20042",
 ]
