@@ -32,7 +32,7 @@ foreach macro $sram_cells {
 
 # the routed revision as sign-off exported it, with the parasitics that it extracted from that
 # layout, so the two stay together while the flow builds the next layout; then the flow's
-# constraints, which measure the clock arrival for the port budgets themselves
+# constraints, with each port budget counted from the pin that sign-off chose, as in the hand-off
 if {$revision eq "acq_engine_eco"} {
     source eco/settings.tcl
 } elseif {$revision ne "acq_engine"} {
@@ -46,12 +46,24 @@ foreach path [list $tech_lef $cell_lef {*}$macro_lefs] {
 }
 read_def $def
 read_spef $spef
+
+source flow/signoff_pins.tcl
+set signoff_sdc $signoff_dir/timing/$mode/$suffix/effective.sdc
+proc take_signoff_pin {pins name - -} {
+    upvar #0 $name words
+    lassign $words - clock - pin
+    if {![dict exists $pins $clock]} { error "sign-off chose no reference pin of $clock" }
+    set words [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
+}
+foreach name {clk_outside ring_outside fe_outside} {
+    trace add variable ::$name write [list take_signoff_pin [signoff_reference_pins $signoff_sdc]]
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 set lines [list "session $revision $mode $corner $cells" "cells $cell_library revision $library_revision" \
-    "layout $def" "parasitics $spef" "constraints $sdc"]
+    "layout $def" "parasitics $spef" "constraints $sdc" "reference pins $signoff_sdc"]
 set failing {}
 foreach check {setup hold} delay {max min} {
     set worst ""
