@@ -32,3 +32,14 @@ handoff_constraints,hand-off constraints against the flow,,,,,,,handoff_constrai
 handoff_views,timing views against flat timing,,,,,,,handoff_views.rst
 signoff_release_1p1,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
 signoff_release_1p1_eco,sign-off,0.392,0.000,0.086,,0,750695,signoff_release.rst
+port_cells_base,finish,0.433,0.000,0.085,,0,,port_cells.rst
+signoff_1p2_first,sign-off,0.420,0.000,0.091,,0,747634,signoff_release.rst
+signoff_1p2_first_eco,sign-off,0.121,0.000,0.091,,0,747634,kit_liberty.rst
+kit_liberty_1p2_first_eco,kit Liberty 0.1.4 timing,-0.064,,0.073,,,,kit_liberty.rst
+eco_repair_0p3,eco,0.405,0.000,0.085,,0,,kit_liberty.rst
+drc_extra_1p2_base,extra DRC rules,,,,,0,,drc_extra.rst
+drc_extra_1p2_first_eco,extra DRC rules,,,,,0,,drc_extra.rst
+signoff_1p2,sign-off,0.420,0.000,0.091,,0,747634,signoff_release.rst
+signoff_1p2_eco,sign-off,0.383,0.000,0.091,,0,747939,signoff_release.rst
+handoff_signoff_1p2,hand-off against sign-off,,,,,,,handoff_signoff.rst
+kit_liberty_1p2,kit Liberty 0.1.4 timing,0.221,0.000,0.073,,,,kit_liberty.rst

@@ -134,3 +134,59 @@ Both layouts are the same, byte for byte in their DEF, as release 1.0's, so ever
 table above stands. The ``rtl`` check again left 154 of 22,708 compare points to random cycles,
 in both revisions. The own checks passed on both revisions, now with the hand-off
 (``make handoff``), its constraint check and its timing-view check.
+
+Release 1.2: make signoff in the working tree
+---------------------------------------------
+
+The layouts move in release 1.2 (port cells, widest fill first, and the late change's repair to
+0.3 ns), so ``make signoff`` ran first, in the working tree with ``SIGNOFF_JOBS=4`` beside the
+extra-rule DRC runs, and recorded the figures in ``runs/signoff.csv``. It took 44 minutes, the
+layouts being built already::
+
+  SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS acq_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check passed, ``make handoff-signoff`` and ``check-views-driven`` among them. An earlier
+pair of sign-off runs of the same base passed with the same figures, and of the first late change,
+before its repair to 0.3 ns, with +0.121 ns of setup (run record Kit Liberty 0.1.4 timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Late change
+   * - Setup slack, slow, typical, fast (ns)
+     - +0.420, +2.619, +3.382
+     - +0.383, +1.583, +2.296
+   * - Hold slack, slow, typical, fast (ns)
+     - +0.306, +0.181, +0.091
+     - +0.306, +0.181, +0.091
+   * - Shift mode setup and hold (ns)
+     - +14.062, +0.091
+     - +14.062, +0.091
+   * - Worst data transition, slow (ns)
+     - 0.633
+     - 0.633
+   * - Clock skew, port skew (ns)
+     - 0.243, 0.111
+     - 0.240, 0.111
+   * - Static IR drop
+     - 0.072% (0.87 mV)
+     - 0.067% (0.81 mV)
+   * - Power of the workload (mW)
+     - 27.3
+     - 27.5
+   * - Die area (um2), utilization
+     - 5,566,597, 56.4%
+     - 5,566,597, 56.4%
+   * - Logic cells, placed cells
+     - 27,320, 46,526
+     - 27,320, 46,567
+   * - Cells added, moved, resized, removed
+     -
+     - 41, 133, 5, 0
+   * - Wire length (m)
+     - 2.702
+     - 2.742
