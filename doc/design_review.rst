@@ -300,9 +300,9 @@ left open as stated, with the run that covers it.
        inputs whose pins have 54 to 108 fF of wire behind them. The reset ports' one-period bound
        is not in the views at all.
      - minor
-     - Open. Both are stated in the integration notes, and the first would need input buffers at
-       the pins.
-     - ``make check-views-driven`` (fails)
+     - Release 1.1 left both open. Release 1.2 places a cell beside every pin (H6). The reset
+       bound is stated in the integration notes.
+     - ``make check-views-driven``
    * - H4
      - The revision's frozen exception named every port buffer by pattern, not the 132 that the
        change moves.
@@ -317,5 +317,54 @@ left open as stated, with the run that covers it.
      - serious
      - Runs on both revisions with a probe of the running parts. Every part but one finished
        with no marker, the well rules among them. The latch-up part 4 stayed in one statement of
-       its set-up until it was stopped after 4 hours 6 minutes, and remains open.
+       its set-up until it was stopped after 4 hours 6 minutes. Release 1.2 judges it (H7).
      - Extra-rule DRC runs of both revisions
+
+Release 1.2
+-----------
+
+Reading release 1.1 as a chip team would before tapeout found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H6
+     - Ten inputs had 534 to 1,100 um of wire between the pin and the first cell. At an
+       ``sg13g2_buf_4`` driver the views then asked for up to 10.8 ps too little setup, and the
+       chip's antenna and crosstalk exposure ran deep into the block.
+     - serious
+     - A stage before global placement fixes an ``sg13g2_buf_2`` on the free sites nearest each
+       data pin, and the clock trees' root buffers are fixed beside the clock pins. The layout
+       check holds every port to 400 um, derived in the specification's floorplan section.
+     - ``make check-layout-final``, ``check-layout-eco``, ``check-layout-bad`` (moved cell),
+       ``make check-views-driven`` on both revisions
+   * - H7
+     - The kit's latch-up part 4 (LU.c, LU.c1) had not finished after 4 hours 6 minutes. Every
+       fill cell adds a notch to the row-long substrate-tie polygon and an n+ active beside it,
+       and the narrow fill gave 593,465 ``fill_2`` cells in the base.
+     - serious
+     - Fill with the widest fill cells first, which leaves 140,864 ``fill_8`` and 32,766 narrower
+       cells in the base.
+     - Extra-rule DRC runs of both revisions: part 4 in 37 minutes, no marker
+   * - H8
+     - The hand-off's parasitics were the flow's extraction and its reference pins the flow's
+       timer's choice, up to 16 ps from sign-off's arrival, and its port slacks had never been
+       set against sign-off's.
+     - serious
+     - The hand-off copies sign-off's parasitics of each corner, after a check that their names
+       are the database's, and names the reference pins that sign-off's run chose.
+     - ``make handoff-signoff``, ``handoff-signoff-bad``
+   * - H9
+     - Flat timing with the kit's installed cell Liberty (0.1.4) gave -0.064 ns of setup at the
+       slow corner in the late change, on ``cm_rsp_ready`` through a chain of seven
+       ``sg13g2_buf_1`` repair buffers to the response-register enables.
+     - serious
+     - The change script repairs its paths to 0.3 ns at every corner, which covers the 0.19 ns
+       that revision 0.1.4 costs there.
+     - ``make kit-liberty-timing``

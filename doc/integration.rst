@@ -31,8 +31,11 @@ top module name, ``acq_engine``. ``make handoff`` writes the views of each revis
 
 Each timing view is written in a session of its own, with only that corner's libraries loaded,
 and from constraints without the ports' driving cell, which would otherwise count in every arc.
-The parasitics are the layout tool's extraction at the typical corner, scaled by 1.12 and 0.88
-in capacitance for the slow and fast corners as the sign-off extraction reads them.
+The parasitics are the sign-off run's own, one file for each corner, copied from the run of the
+same layout. Before they are copied, every net of each file is checked against the routed
+database, with its instance pins and ports, and the run must have read the same ``final.def``.
+``make handoff`` therefore needs a finished sign-off run (``make signoff``), which it takes from
+``build/signoff`` unless ``SIGNOFF_FROM`` names another folder.
 
 Constraints
 ===========
@@ -41,8 +44,11 @@ Each constraint file is plain SDC for one mode and one corner, and reads no othe
 port budgets count from the mean clock arrival at the block's registers. The flow measures that
 arrival on the built trees while it reads its constraints, and sign-off does so in a session of
 its own for each mode and corner, where the budget of each clock counts from the register clock
-pin nearest the mean arrival at that corner. The hand-off files carry the result: each names
-those pins by ``-reference_pin`` and propagates the clocks. The pin differs between corners,
+pin nearest the mean arrival at that corner. The registers nearest the mean are near ties, within
+0.2 ps, and the flow's timer and sign-off's pick different ones, which moved one port's slack by
+11.8 ps in release 1.1. The hand-off files therefore name the pins that the sign-off run chose,
+read from the constraints as its session held them, by ``-reference_pin``, and propagate the
+clocks. The pin differs between corners,
 hence one file for each mode and corner. A timer that holds several corners must read each
 corner's file in a scenario of its own, with that corner's libraries and parasitics. The files
 keep the flow's Tcl variables and ``expr``. ``view_CORNER.sdc`` is the functional file of that
@@ -50,17 +56,24 @@ corner without the driving cell.
 
 ``make handoff-constraints`` reads every file with the hand-off folder and the kit's libraries
 alone, without a warning or a name that matches nothing, and compares every port's worst setup
-and hold slack with the flow's own constraints on the routed layout. All 12 revision, mode and
-corner sessions agree to 0.000 ps (run record Hand-off constraints). The pins are resolved on
-the hand-off parasitics, which come from the flow's extraction. Sign-off extracts its own, and
-its pins differ at most corners, by up to 16 ps in arrival. The hand-off's port slacks were not
-compared with sign-off's.
+and hold slack with the flow's own constraints on the routed layout, with the same reference
+pins (run record Hand-off constraints). ``make handoff-signoff`` sets every port's setup and hold
+slack of the hand-off against the sign-off run's, timed again from the layout, parasitics and
+constraints that the run wrote, for each revision, mode and corner (run record Hand-off against
+sign-off). Every port figure agrees within
+0.032 ps, and the reference pins are sign-off's in every mode and corner. The hand-off's outputs
+lie up to 120 ps below the slacks that sign-off printed, because the two timers count an output
+delay's reference pin differently: sign-off takes the pin's late arrival without reconvergence
+credit, the flow's timer its early arrival with the credit. A chip timer that works like the
+flow's will see the hand-off's figures.
 
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
-Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of the base with it
-differs from the views by up to 104 ps in setup, 57 ps in hold and 46 ps in clock to output,
-measured once outside the make targets. The views hold only with revision 0.1.3.
+Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of both revisions with it (``make kit-liberty-timing``,
+run record Kit Liberty 0.1.4 timing) shows no negative slack. The worst setup slack at the slow
+corner is +0.240 ns in the base and +0.221 ns in the late change, 179 and 162 ps below revision
+0.1.3, and the least hold slack +73 ps at the fast corner, 18 ps below. The views hold only with
+revision 0.1.3.
 
 Timing views
 ============
@@ -75,7 +88,9 @@ input pin's capacitance includes the wire behind it.
 flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` (run record Timing views
 against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat figure, whichever
 is larger. That covers the interpolation between table points and lies two orders below the
-0.25 ns setup uncertainty. Every arc agrees.
+0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven`` compares the same arcs
+at the transition of an ``sg13g2_buf_4`` driver as well, and every arc agrees there too, within
+1.28 ps, since every pin meets one cell within 23 um of wire (run record Cells beside the pins).
 
 .. list-table::
    :header-rows: 1
@@ -85,23 +100,17 @@ is larger. That covers the interpolation between table points and lies two order
      - Largest difference, both revisions
      - Arc
    * - slow
-     - +2.45 ps (0.14%)
-     - ``ring_out[3]`` clock to output, fall
+     - +1.28 ps
+     - ``cm_rsp_data[57]`` clock-to-output transition, rise
    * - typ
-     - +1.83 ps (0.10%)
-     - ``scan_out[9]`` clock to output, fall
+     - +1.07 ps (0.07%)
+     - ``cm_cmd_ready`` clock to output, fall (late change)
    * - fast
-     - +1.45 ps (0.13%)
-     - ``scan_out[9]`` clock to output, fall
+     - +0.78 ps (0.08%)
+     - ``cm_rsp_data[37]`` clock to output, fall (late change)
 
-Three limits of the views must be kept in mind:
+Two limits of the views must be kept in mind:
 
-- At the transition that an ``sg13g2_buf_4`` driver gives, the views ask for up to 10.8, 9.7 and
-  8.2 ps too little setup (slow, typical, fast) at ``scan_in[0]``, ``scan_in[3]`` to
-  ``scan_in[9]``, ``fe_i[0]`` and ``fe_i[1]``, whose pins have 54 to 108 fF of wire behind them.
-  The view applies the driver's ramp at the pin, while in flat timing the driver sees the
-  resistance of that wire. These ports have nanoseconds of slack. ``make check-views-driven``
-  fails on these arcs and is open.
 - The reset ports' bound of one period, which ignores clock latency, is not in the views. They
   are timed as setup checks against their clocks, which allows 0.38 to 1.72 ns more. The chip
   must bound each reset path, from its source through the pin, by one period of the clock with
@@ -149,6 +158,12 @@ Outline and pins
      - South
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 24 pins on
        Metal2 near the middle
+
+Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers the input or drives the
+output, placed 9.7 to 14.5 um from the pin, and each clock pin meets the root buffer of its tree,
+10.1 to 13.4 um away. No pin has more than 22.7 um of wire before its cell, so the chip's driver
+sees little more than the pin's capacitance, and the chip's antenna and crosstalk exposure ends at
+the block's edge.
 
 In the late-change revision the 132 ``cm_*`` pins stand on the north edge in this order from
 west to east. Each pin is a Metal2 shape of 0.2 x 0.72 um against the die's north edge
@@ -259,8 +274,12 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The block's rows are filled with the kit's plain fill cells, without decoupling cells. Metal and
-active density fill is left to the chip, so the kit's density rules were not run on the block.
+The block's rows are filled with the kit's plain fill cells, widest first, without decoupling
+cells. Metal and active density fill is left to the chip, so the kit's density rules were not run
+on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
+found no marker on either revision (run record Extra DRC rules on both revisions). Narrow fill
+cells slow the latch-up rules' set-up, since each adds a notch to the rows' merged substrate-tie
+polygons, so fill that the chip adds in the block's rows should be wide too.
 
 Resets
 ======
@@ -303,12 +322,6 @@ What was not checked
 ====================
 
 - The kit's density rules, since fill is the chip's.
-- The latch-up rules LU.c and LU.c1 of the kit's extra DRC rules (part 4). On both revisions
-  the part was still in one statement of its set-up, which selects n+ active areas that touch
-  abutted substrate ties, when it was stopped after 4 hours 6 minutes. It needs more than that,
-  by an amount that could not be measured. The main rules and every other part of the extra
-  rules, the well rules among them, finished on both revisions with no marker (run record Extra
-  DRC rules on both revisions).
 - Crosstalk, for which no limit is given.
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
   router's ran on both revisions.

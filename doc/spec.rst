@@ -953,7 +953,11 @@ new pins to the port registers are 259 to 619 um long. On the longest output, ``
 the register's clock-to-output grows from 0.47 to 0.83 ns at 115 fF with a 0.73 ns transition,
 about 0.6 ns in all, and the path still keeps about 2.2 ns. The moved buffers are legalized with
 every other cell held in place. The script first times the base under the revision's
-constraints and stops on any miss, so that repair works on the change alone. Timing and
-transition repair then work on the extracted layout, with the base's 15% margins, and only the
-nets of changed cells are routed again. Fill goes back into the gaps that the change left. The
-expected count is 132 moved instances and none added, well under 2,000.
+constraints and stops on any miss below 0.1 ns of setup slack, so that repair works on the
+change alone. Timing and transition repair then work on the extracted layout, with the base's
+15% transition margins and 0.3 ns of setup slack at every corner, and only the nets of changed
+cells are routed again. The 0.3 ns cover the 0.19 ns by which the kit's installed cell Liberty
+(revision 0.1.4) times the north port's paths slower than the platform's copy that sign-off
+reads. Fill goes back into the gaps that the change left. The count is 132 moved port buffers
+and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready`` fan-out, well
+under 2,000.
