@@ -1,8 +1,8 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
 name = "acq_engine"
 design = "design.json"
-# parts run flat on one core: part 0 took 3 h 38 min, and part 4 had not ended after 4 h 6 min, so
-# a next run takes 5 h, the most that ends inside a working session
+# parts run flat on one core; with the widest fill first the longest, part 0, takes 50 minutes and
+# part 4 37, while with narrow fill part 4 had not ended after 4 h 6 min
 patience = 5
 
 [vars]
