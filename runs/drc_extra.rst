@@ -102,28 +102,158 @@ deck lines at 03:01 until it was stopped it stayed in one statement::
 That statement selects every n+ active area that touches an abutted substrate tie. The
 statement before it, the same selection of p+ active against abutted n-well ties, had ended
 within the first 20 minutes. The sign-off command did not stop part 4 when its four hours were
-up at 06:41 (the process was still running at 06:47, with 4 hours of processor time), so both
-runs' part 4 was stopped by hand at 06:47, to keep the release run inside the session. The drc
-check then ended in an error on it, as it would have on the time-out::
+up at 06:41 (the process was still running at 06:47, with 4 hours of processor time). At 06:47
+part 4 of both runs was stopped by a kill signal (SIGKILL) sent to its KLayout process from the
+project's shell, to keep the release run inside the session. The drc check then ended in an
+error on it, as it would have on the time-out::
 
   ERROR drc          2 of 3 items passed, 15631 s
           error run: klayout exited with -9: ...; see .../drc/extra4.log
 
 No marker was found in any finished part, so no fix was needed.
 
-Estimate
---------
+Estimate after release 1.1
+--------------------------
 
-Part 0 needs about 3 hours 40 minutes on this layout, of which Act.c takes 2.5 hours. It
-finished within the four hours of this run.
+Part 0 then needed about 3 hours 40 minutes, of which Act.c took 2.5 hours. Part 4 needed more
+than 4 hours 6 minutes, by an amount that could not be told, since one statement of its set-up
+had run at least 3 hours 46 minutes when it was stopped. The extra-rule configurations were set
+to ``patience = 5`` for the next run.
 
-Part 4 needs more than 4 hours 6 minutes, and how much more cannot be told: one statement of its
-set-up had run at least 3 hours 46 minutes when it was stopped, and the probe shows no progress
-inside a statement. After it, two selections of contacts and the two rules remain. LU.c and
-LU.c1 enlarge contacts in 29 steps through active, as LU.d and LU.d1 do, which took 21 to 25
-minutes each, so about an hour follows the statement. The extra-rule configurations now set
-``patience = 5``, the most that ends 45 minutes before the landing of a session. Such a run
-judges part 4 only if the statement ends within about 4 hours 15 minutes of the start. A longer
-run needs a slot of more than one working session, which this project has not had.
+The cause in the layout
+-----------------------
+
+The project's GDS (``flow/gds.py``) reads the routed DEF with the kit's LEF and merges the kit's
+drawn cells over the abstracts. Every standard cell, fill cell and memory stays a cell instance:
+the base holds 570,521 instances of 77 cells under its top cell, and the top cell itself draws
+nothing on Activ, pSD or NWell. The sign-off command does not read that hierarchy, though. It
+writes its own ``drc/checked.gds`` (155.7 MB against the project's 60.8 MB), with the memories as
+black boxes, and runs each extra part flat on one core (``run_mode=flat``, ``threads=1``, part 4's
+log: ``flat mode is enabled``). Streaming the project's GDS another way would therefore not change
+what the deck works on.
+
+What the deck works on is the rows. Each cell has its substrate tie under the ground rail and its
+n-well tie under the supply rail, and the ties of abutting cells merge into one polygon along the
+whole row between two memories. The statement at deck line 1475 selects every n+ active that
+touches such an abutted substrate tie. Each cell that brings n+ active to the rail adds a notch to
+the row's tie polygon and one more n+ active shape beside it. Every fill cell does: the kit's
+``sg13g2_fill_2`` draws an n+ active of 0.56 x 0.88 um on its tie, 0.2 um in from each side, and
+``sg13g2_fill_8`` one of 3.44 x 0.88 um, so four ``fill_2`` make four shapes and eight notches
+where one ``fill_8`` makes one and two. Release
+1.1 filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, which gave 593,465 ``fill_2`` cells
+in the base. Commit 1360f4a fills with ``sg13g2_fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``,
+widest first. ``scripts/tie_strips.py`` measured the new base's GDS and sign-off's copy of it::
+
+  instances in the top cell: 570521, of 77 cells; fill {'sg13g2_fill_8': 140864, 'sg13g2_fill_4': 9841, 'sg13g2_fill_2': 11194, 'sg13g2_fill_1': 11731}
+  flat shapes: Activ 773536, pSD 446152, NWell 220184                 (drc/checked.gds)
+  n+ active 266582 polygons, 188501 of them touch an abutted substrate tie
+  abutted substrate ties: 637 merged polygons, 756552 vertices in all
+    4640 vertices, 2089.9 x 0.36 um at (875.0, 479.88)
+
+The largest tie polygons run the 2,090 um of rows east of the memories. With the narrow fill the
+largest had 17,420 vertices, a figure from the probe of cut strips that preceded commit 1360f4a,
+whose script was not kept. The port cells of release 1.2 add 179 buffers at the die's edge and do
+not change this picture.
+
+Release 1.2 runs on both revisions
+----------------------------------
+
+Both runs started at 09:42 on the final GDS of the base and of the first late change of this
+release, with ``patience = 5``, three parts side by side for each run, in the first ten minutes
+of the session. Two sign-off runs of both
+revisions (four checks at a time each) ran beside them from 09:56 until 10:41, and the late-change
+script and other short jobs after that. Every part got a core of its own: the machine has 15, and
+part 4's processor time equalled its elapsed time. Times are KLayout's own, in minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part
+     - Base
+     - First late change
+     - Markers
+   * - Main rules: wells, front end, back end
+     - 9, 9, 10
+     - 9, 9, 10
+     - 0
+   * - Extra part 1 (LU.a)
+     - 13
+     - 13
+     - 0
+   * - Extra part 2 (LU.d), part 3 (LU.d1)
+     - 18, 18
+     - 18, 18
+     - 0
+   * - Extra part 5 (93 metal and slot rules)
+     - 13
+     - 13
+     - 0
+   * - Extra part 0 (194 rules)
+     - 50
+     - 50
+     - 0
+   * - Extra part 4 (LU.c, LU.c1)
+     - 37
+     - 37
+     - 0
+
+Part 4 finished on both revisions, so LU.c and LU.c1 are judged, with no marker. Its log on the
+base::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+  2026-12-21 10:28:12 +0000: Memory Usage (1920520K) : KLayout DRC run for maximum ruleSet completed in 2204.99 seconds
+
+The probe (``build/drcx/progress_base.log``) found part 4 at deck line 1465 at 09:53, in the
+statement at line 1475 at 10:03 and 10:13, and at LU.c (line 1533) at 10:24. The statement thus
+ran between 20 and 31 minutes, where it had run at least 3 hours 46 minutes in release 1.1. Every other part ran 2 to 4
+times faster than in release 1.1 as well, with the same sign-off version (1.6d). The drc check
+ran 862 rules and passed on both, after 77 and 78 minutes::
+
+  PASS  drc          3 of 3 items passed, 4634 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+Final late change
+~~~~~~~~~~~~~~~~~
+
+The late change was then repaired to 0.3 ns of setup slack (run record Kit Liberty 0.1.4
+timing), which added 41 buffers and resized 5, so its final GDS differs from the one above. Its
+extra rules ran again from 10:52, with ``patience = 5``, beside ``make signoff`` and, from 11:43,
+the release run. The GDS matched the database (0 shapes missing, 0 cells differ), and every part
+finished with no marker, 862 rules in all. Times in minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Final late change
+     - Markers
+   * - Main rules: wells, front end, back end
+     - 8, 9, 9
+     - 0
+   * - Extra parts 1, 2, 3, 5
+     - 12, 14, 15, 11
+     - 0
+   * - Extra part 0
+     - 41
+     - 0
+   * - Extra part 4 (LU.c, LU.c1)
+     - 30
+     - 0
+
+::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  PASS  drc          3 of 3 items passed, 4084 s
+
+LU.c and LU.c1 are therefore judged on both revisions' final layouts by the kit's own deck, and
+no ``tool:`` row or own deck was needed for them. The probe's logs of these runs are
+``build/drcx/progress_base.log``, ``progress_eco.log`` and ``progress_eco2.log``; the copies of
+the GDS that they ran on are under ``build/drcx``.
 
 The density rules were not run, since fill is left to the chip.
