@@ -44,3 +44,5 @@ signoff_1p2_eco,sign-off,0.383,0.000,0.091,,0,747939,signoff_release.rst
 handoff_signoff_1p2,hand-off against sign-off,,,,,,,handoff_signoff.rst
 kit_liberty_1p2,kit Liberty 0.1.4 timing,0.221,0.000,0.073,,,,kit_liberty.rst
 drc_extra_1p2_eco,extra DRC rules,,,,,0,,drc_extra.rst
+signoff_release_1p2,sign-off,0.420,0.000,0.091,,0,747634,signoff_release.rst
+signoff_release_1p2_eco,sign-off,0.383,0.000,0.091,,0,747939,signoff_release.rst

@@ -190,3 +190,20 @@ before its repair to 0.3 ns, with +0.121 ns of setup (run record Kit Liberty 0.1
    * - Wire length (m)
      - 2.702
      - 2.742
+
+Release 1.2 run
+---------------
+
+Commit 774e7ed, ``make release`` in a clean checkout beside the locked limits, with an empty
+build folder, 49 minutes in all, with the late change's extra-rule DRC run beside it::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both layouts are the same, byte for byte in their DEF, as the ones of the ``make signoff`` run
+above, and every figure of its table stands. The ``record`` check compared the figures with
+``runs/signoff.csv`` and passed. The ``rtl`` check left 133 of 22,708 compare points to random
+cycles in the base and 154 in the late change. Every own check passed on both revisions, among
+them the layout check with the port cells, the hand-off against sign-off (0.032 ps at most) and
+the driven timing views (1.28 ps at most). The checkout's ``signoff/acq_engine.power.toml``,
+which the run writes again, came out unchanged.

@@ -17,95 +17,99 @@ release.
 
 ## Targets and results
 
-Release 1.1 is commit 5eebce0, and release 1.0 was commit 1141c82. Every figure below comes
-from the release run on commit 5eebce0 (`make release`, a clean checkout, both revisions;
-`runs/signoff_release.rst`), from the sign-off command's report unless the source names one of
-the project's own checks of the same run. The layout is the same as in release 1.0, DEF for DEF.
+Release 1.2 is commit 774e7ed. Releases 1.1 and 1.0 were commits 5eebce0 and 1141c82. Every
+figure below comes from the release run on commit 774e7ed (`make release`, a clean checkout,
+both revisions; `runs/signoff_release.rst`), from the sign-off command's report unless the source
+names one of the project's own checks of the same run or another run record.
 
 | Target | Specification | Base `acq_engine` | Late change `acq_engine_eco` | Source |
 |---|---|---|---|---|
-| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.392 ns (typical +2.977, fast +3.619) | +0.392 ns (typical +1.989, fast +2.535) | `slack` |
-| Hold, every corner | slack >= 0 | +0.086 (fast), +0.191 (typical), +0.303 ns (slow) | +0.086, +0.191, +0.325 ns | `slack` |
-| Shift mode, 25 MHz | slack >= 0 | setup +15.108, hold +0.086 ns | the same | `slack` |
+| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.420 ns (typical +2.619, fast +3.382) | +0.383 ns (typical +1.583, fast +2.296) | `slack` |
+| Hold, every corner | slack >= 0 | +0.091 (fast), +0.181 (typical), +0.306 ns (slow) | +0.091, +0.181, +0.306 ns | `slack` |
+| Shift mode, 25 MHz | slack >= 0 | setup +14.062, hold +0.091 ns | the same | `slack` |
 | Channel-manager port | 40% outside (base), 54% (late change) | met | met | `sdc`, `slack`, `clocks` |
 | Sample and ring ports | 45% and 50% outside | met | met | `sdc`, `slack` |
-| `clk` insertion, every corner | <= 3.0 ns | 2.12, 1.32, 0.86 ns (slow, typical, fast) | the same | `make check-clock-tree`, `-eco` |
-| `clk` skew over all 5,616 sinks | <= 0.6 ns | 0.25, 0.17, 0.10 ns | the same | `make check-clock-tree`, `-eco` |
-| SRAM clock pins early | <= 0.15 ns | 0.056 ns at most | 0.057 ns at most | `make check-clock-tree`, `-eco` |
+| `clk` insertion, every corner | <= 3.0 ns | 1.86, 1.13, 0.75 ns (slow, typical, fast) | the same | `make check-clock-tree`, `-eco` |
+| `clk` skew over all 5,616 sinks | <= 0.6 ns | 0.28, 0.14, 0.10 ns | 0.27, 0.14, 0.10 ns | `make check-clock-tree`, `-eco` |
+| SRAM clock pins early | <= 0.15 ns | 0.104 ns at most | 0.104 ns at most | `make check-clock-tree`, `-eco` |
 | Clock tree against the base | cells, places, sinks unchanged | | 0 differences | `make compare-clock-trees` |
-| Data transitions, slow corner | <= 0.75 ns | 0.599 ns at most | 0.635 ns at most | `electrical` |
-| Static IR drop per rail | <= 3% | 0.068% (0.82 mV) | 0.068% (0.82 mV) | `ir` |
+| Wire from a pin to its first cell | <= 400 um (specification's floorplan section) | 22.7 um at most | 22.7 um at most | `make check-layout-final`, `-eco` |
+| Data transitions, slow corner | <= 0.75 ns | 0.633 ns at most | 0.633 ns at most | `electrical` |
+| Static IR drop per rail | <= 3% | 0.072% (0.87 mV) | 0.067% (0.81 mV) | `ir` |
 | Outline | 1.6:1, die area <= 5,567,000 um2 | 2,975.04 x 1,871.10 um, 5,566,597 um2 | the same | `placement`, `goals` |
-| Starting and final utilization | 52% at the start | 52.0% and 56.5% | 52.0% and 56.5% | `make check-layout`, `placement` |
-| Instances added or moved | <= 2,000 | | 132 moved, 0 added | `frozen`, `goals` |
+| Starting and final utilization | 52% at the start | 52.0% and 56.4% | 52.0% and 56.4% | `make check-layout`, `placement` |
+| Instances added or moved | <= 2,000 | | 174 (41 added, 133 moved; 5 resized) | `frozen`, `goals` |
 | Cells (planned about 31,000) | <= 62,000 | 27,320 logic cells, 6,035 registers (TAPS = 8) | the same | `size` |
 | One code period | <= 30,000 cycles | 27,832 | the same | bench `workload`, `goals` |
 | Hypothesis of 15 periods with peak search | <= 455,000 cycles | 418,529 | the same | bench `workload`, `goals` |
 | Coverage of lines and branches | | 99.7% and 99.0% | the same | `coverage` |
 | Mutants caught, all and control | | 93% (28 of 30) and 80% (16 of 20) | the same | `mutants` |
 | Equivalence with the RTL | proved | `equiv`, `rtl` pass; own check EQUIVALENT | the same | sign-off, `make equivalence-final`, `-eco` |
-| Power of the workload | | 27.6 mW | 27.7 mW | `power` |
+| Power of the workload | | 27.3 mW | 27.5 mW | `power` |
 | DRC (main rules) and LVS | clean | 0 markers, clean | 0 markers, clean | `drc`, `lvs` |
-| Kit's extra DRC rules | no marker | 0 markers in every part but one; LU.c and LU.c1 not judged | the same | `runs/drc_extra.rst` |
+| Kit's extra DRC rules, LU.c and LU.c1 included | no marker | 0 markers in every part | 0 markers in every part | `runs/drc_extra.rst` |
 | Hand-off constraints against the flow's | every port within 1 ps | 0.000 ps | 0.000 ps | `make handoff-constraints` |
-| Timing views against flat timing | 3 ps or 0.5% | 2.45, 1.83, 1.45 ps (slow, typical, fast) | the same | `make check-views` |
+| Hand-off port slacks against sign-off's | every port within 1 ps | 0.032 ps | 0.032 ps | `make handoff-signoff` |
+| Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | 1.28, 0.87, 0.64 ps (slow, typical, fast) | 1.27, 1.07, 0.78 ps | `make check-views-driven` |
+| Flat timing with the kit's cell Liberty 0.1.4 | | setup +0.240 ns (slow), hold +0.073 ns (fast) | setup +0.221, hold +0.073 ns | `make kit-liberty-timing` |
 
 ## State
 
-Both revisions end in SIGNOFF PASS in the release 1.1 run with the release bars (`--release`)
+Both revisions end in SIGNOFF PASS in the release 1.2 run with the release bars (`--release`)
 and an empty `signoff/pending`, and the project's own checks pass on both routed layouts: the
-layout check with each revision's pin sides and pin order, the clock-tree check, the clock-tree
-comparison, the equivalence job on both routed netlists, the scan shift simulation through all
-ten chains, the four-state reset check, and the hand-off with its constraint and timing-view
-checks (`make own-checks`). The RTL is frozen at commit 79a0333. `runs/signoff_release.rst`
-records the runs.
+layout check with each revision's pin sides, pin order and port cells, the clock-tree check, the
+clock-tree comparison, the equivalence job on both routed netlists, the scan shift simulation
+through all ten chains, the four-state reset check, and the hand-off with its constraint,
+sign-off and timing-view checks (`make own-checks`). The RTL is frozen at commit 79a0333.
+`runs/signoff_release.rst` records the runs.
 
-Changed since release 1.0, without a change to the RTL or the layout:
+Changed since release 1.1:
 
-- The hand-off constraints stand alone. Each revision has one file for each mode and corner that
-  names the reference pins of its port budgets, as sign-off resolves them at that corner, and
-  reads no other file. Read with the hand-off folder and the kit's libraries alone, they give
-  every port the same slack as the flow's constraints, to 0.000 ps (`runs/handoff_constraints.rst`).
-- The timing views are compared arc by arc with flat timing of the hand-off netlist and
-  parasitics, within 3 ps or 0.5% (`runs/handoff_views.rst`). The integration notes give the
-  views' form, accuracy and limits.
-- The kit's extra DRC rules ran on both revisions (`runs/drc_extra.rst`). Every part but the
-  latch-up part 4 finished with no marker, the well rules among them.
-- The late-change revision's frozen exception lists exactly the 132 instances that the change
-  moves, written by the change script and held to it by `make eco`.
+- Every data pin meets one cell, an `sg13g2_buf_2` fixed on the free sites nearest the pin before
+  global placement, and every clock pin the root buffer of its tree. No pin has more than 22.7 um
+  of wire before its cell, against 1,100 um before, so `make check-views-driven` now passes on
+  both revisions at every corner and is one of the own checks (`runs/port_cells.rst`). The layout
+  check holds every port to 400 um, derived in the specification's floorplan section.
+- The rows are filled with the widest fill cells first. With the narrow fill the kit's latch-up
+  part 4 (LU.c, LU.c1) had not finished after 4 hours; now it takes 37 minutes, and every part
+  of the kit's extra rules finished with no marker on both revisions (`runs/drc_extra.rst`).
+- The hand-off's parasitics are the sign-off run's, checked name by name against the routed
+  database, and its constraints name the reference pins that sign-off chose. Every port's setup
+  and hold slack of the hand-off is set against the sign-off run's for each revision, mode and
+  corner (`make handoff-signoff`, `runs/handoff_signoff.rst`). `make handoff` therefore needs a
+  finished sign-off run.
+- Flat timing with the kit's installed cell Liberty (0.1.4) is a make target. On the first late
+  change of this release it found -0.064 ns of setup on `cm_rsp_ready`, and the late-change
+  script now repairs its paths to 0.3 ns, which added 41 buffers and resized 5
+  (`runs/kit_liberty.rst`).
 
 Equivalence: the sign-off `rtl` check leaves some compare points to 20,000 random cycles, as it
 notes, and their number changes from run to run: 132 of 22,708 in run4 (the butterfly's partial
-products), 154 in the release 1.0 run (the detector's logarithm among them) and 154 again in the
-release 1.1 run. The project's own equivalence job proves every point, those included, with a
-checked certificate (exit 0, EQUIVALENT) on the placed netlist in CI and on both routed netlists
-at sign-off. It holds `scan_en` at 0, does not look for glitches, and lets an `x` of the
-reference (unreachable case defaults) take any value.
+products), 154 in the release 1.0 and 1.1 runs (the detector's logarithm among them), and 133
+in the base and 154 in the late change in the release 1.2 run. The
+project's own equivalence job proves every point, those included, with a checked certificate
+(exit 0, EQUIVALENT) on the placed netlist in CI and on both routed netlists at sign-off. It
+holds `scan_en` at 0, does not look for glitches, and lets an `x` of the reference (unreachable
+case defaults) take any value.
 
 Open and known weaknesses:
 
-- The kit's latch-up rules LU.c and LU.c1 (extra part 4) are not judged on either revision. The
-  part stayed in one statement of its set-up for the whole run and was stopped after 4 hours 6
-  minutes, and it needs more than that, by an amount the runs could not measure. The next run's
-  configurations allow 5 hours, the most a working session holds. The density rules were not
-  run, since fill is left to the chip.
-- `make check-views-driven` fails: at the transition of an `sg13g2_buf_4` driver the views ask
-  for up to 10.8 ps too little setup at ten inputs with long nets behind their pins, which no
-  view of this form can carry. The reset ports' one-period bound is not in the views either.
-  Both are stated in `doc/integration.rst`.
-- The hand-off constraints' reference pins come from the flow's extraction and differ from
-  sign-off's at most corners (by up to 16 ps in arrival). The hand-off's port slacks were not
-  compared with sign-off's, and no timer other than the flow's own has read the files.
-- Every timing figure and view holds for the flow platform's copy of the cell Liberty (revision
-  0.1.3), which sign-off also reads. The kit's own Liberty (0.1.4) times the base up to 104 ps
-  differently in setup, measured once outside the make targets.
+- The hand-off's output slacks lie up to 120 ps below the ones that sign-off printed, because the
+  two timers count an output delay's reference pin differently. The hand-off is the more
+  pessimistic, and its inputs agree with sign-off within 1.77 ps of the printed bound. No timer
+  other than the flow's own has read the hand-off files.
+- The reset ports' one-period bound is not in the timing views, and `min_pulse_width` arcs were
+  not compared. Both are stated in `doc/integration.rst`.
+- Every sign-off figure and view holds for the flow platform's copy of the cell Liberty (revision
+  0.1.3). With the kit's 0.1.4 both revisions meet timing, with up to 179 ps less setup and
+  31 ps less hold slack; port budgets, slews and clock skew were not checked with it.
 - Six mutants of the default draw survive, each explained in `runs/mutants.rst` as changing
   nothing that the ports show. The capture word-number mutant of the draw with seed 2 is caught
   only by the long run (`long_capture`, about 3 minutes in the sign-off command's simulator),
   which is outside the bench's 40-second budget, so a sign-off mutant run of that draw still
   counts it as surviving.
 - IR drop assumes the chip's TopMetal2 straps every 100 um per rail, at the phase stated in
-  `doc/integration.rst`.
+  `doc/integration.rst`. The density rules were not run, since fill is left to the chip.
 - The block has no hardened partition, so flat timing across a hierarchy does not apply.
 
 ## Use
@@ -115,7 +119,7 @@ command's lock, design, bench, mutant and coverage checks and reads the late-cha
 configuration, holds the committed test cases to their generator, and runs the flow from
 synthesis through detailed placement with the equivalence job on the placed netlist, the
 sign-off command's early check and the project's layout check (also shown failing on a rotated
-memory and a moved port).
+memory, a moved port and a moved port cell).
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (`make layout`, then
 `make eco`, the late-change script on the routed base), runs the sign-off command on both side
@@ -124,11 +128,16 @@ the release bars. Other targets are `make sim` (every bench run), `make sim-long
 `make sim-long-mutant` (the long capture run, and the same run failing on the word-number
 mutant), `make scan-sim` and `make xprop-sim` on any netlist (with `-bad` targets),
 `make check-clock-tree` and `make compare-clock-trees` (with `-bad` targets), and
-`make handoff`, which writes both revisions' views to `build/handoff/REVISION`: GDS, LEF,
-netlist, constraints for each mode and corner, parasitics and a timing view for each corner, each
-in a session of its own. `make handoff-constraints` and `make check-views` check the hand-off
-(with `-bad` targets, and `check-views-driven`, which fails, above), and
-`scripts/drc_progress.sh` shows how far a running DRC part has got.
+`make handoff`, which writes both revisions' views to `build/handoff/REVISION` from the finished
+sign-off runs in `build/signoff`: GDS, LEF, netlist, constraints for each mode and corner,
+sign-off's parasitics and a timing view for each corner, each in a session of its own.
+`make handoff-constraints`, `make handoff-signoff`, `make check-views` and
+`make check-views-driven` check the hand-off (with `-bad` targets), and `make kit-liberty-timing`
+times both revisions with the kit's installed cell Liberty (`KIT_CELLS=platform` for the
+platform's copy). `scripts/drc_progress.sh` shows how far a running DRC part has got, and
+`scripts/tie_strips.py` counts a GDS's abutted substrate-tie polygons. The kit's extra DRC rules
+run outside these targets, with `signoff/acq_engine.extra_rules.toml` and
+`signoff/acq_engine_eco.extra_rules.toml` (`runs/drc_extra.rst`).
 
 The project needs the `signoff` command, which is the project's sign-off, the kit IHP SG13G2 in
 `$PDK_ROOT`, the open tools OpenROAD, KLayout and Verilator, and the team's synthesis, layout,
