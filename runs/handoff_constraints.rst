@@ -167,9 +167,10 @@ acq_engine_eco fast    -7.1                +2.9                     +3.3
 What was not checked
 --------------------
 
-- The hand-off's port slacks were not compared with sign-off's. A port budget counted from
-  sign-off's pin would move by up to the figures above, and more on single ports where the clock
-  reconvergence pessimism credit depends on where the pin sits in the tree.
+- In release 1.1 the hand-off's port slacks were not compared with sign-off's, and its pins were
+  the flow timer's. Since release 1.2 the files name sign-off's pins, and ``make
+  handoff-signoff`` compares every port with sign-off's run (run record Hand-off against
+  sign-off).
 - No timer other than the flow's own has read the hand-off files. They keep the flow's Tcl
   variables, ``expr`` and ``{*}``, so a reader of flat SDC alone will not take them.
 - The reference pins are written as the netlist names them, with brackets and ``$`` unescaped

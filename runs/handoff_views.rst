@@ -181,3 +181,11 @@ What was not compared
 - ``scan_en`` and ``test_mode``, which have no arc on either side because the functional
   constraints hold them at 0, and the hold of the reset ports, which the constraints set false.
 - Shift mode, for which no timing view is written.
+
+Release 1.2
+-----------
+
+With a cell beside every pin, no input has more than 22.7 um of wire before its first cell, and
+``make check-views-driven`` passes on both revisions at every corner, within 1.28 ps (run record
+Cells beside the pins). It is one of the own checks in place of ``make check-views``, whose
+comparison it contains.
