@@ -51,7 +51,8 @@ names one of the project's own checks of the same run or another run record.
 | Hand-off constraints against the flow's | every port within 1 ps | 0.000 ps | 0.000 ps | `make handoff-constraints` |
 | Hand-off port slacks against sign-off's | every port within 1 ps | 0.032 ps | 0.032 ps | `make handoff-signoff` |
 | Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | 1.28, 0.87, 0.64 ps (slow, typical, fast) | 1.27, 1.07, 0.78 ps | `make check-views-driven` |
-| Flat timing with the kit's cell Liberty 0.1.4 | | setup +0.240 ns (slow), hold +0.073 ns (fast) | setup +0.221, hold +0.073 ns | `make kit-liberty-timing` |
+| Flat timing with the kit's cell Liberty 0.1.4, functional mode | | setup +0.240, +2.480, +3.268 ns, hold +0.274, +0.156, +0.073 ns (slow, typical, fast) | setup +0.221, +1.456, +2.192 ns, hold +0.274, +0.156, +0.073 ns | `runs/kit_liberty.rst` |
+| The same, shift mode | | setup +14.023, +16.337, +17.672 ns, hold as above | the same | `runs/kit_liberty.rst` |
 
 ## State
 
