@@ -7,7 +7,7 @@ TAPS ?=
 include tools/flow.mk
 include tools/sim_long.mk
 
-.PHONY: eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
+.PHONY: decap-capacitance eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
 	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/port_cells.odb flow/global_place.t
 $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,scan_stitch)
 
-$(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,detail_place)
 
 $(FLOW_BUILD)/reports/timing_summary.txt: $(FLOW_BUILD)/detail_place.odb flow/timing.tcl $(FLOW_SETTINGS)
@@ -106,7 +106,7 @@ equivalence-eco: $(ECO_BUILD)/eq/passed
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,cts)
 
-$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(ROUTE_SETTINGS)
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/decaps.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,global_route,$(ROUTING))
 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl $(ROUTE_SETTINGS)
@@ -125,6 +125,13 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py flow/settings.tcl
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
+
+# capacitance of the decoupling cells, from the kit's models, for the specification's derivation
+decap-capacitance:
+	rm -rf build/decap && mkdir -p build/decap
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit scripts/decap_capacitance.cir build/decap/
+	cd build/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.cir > decap.log 2>&1; status=$$?; \
+		grep -E '^decap_[48]_ff' decap.log; test $$status -eq 0 && grep -q '^decap_8_ff' decap.log
 
 # supply feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 power-sources: $(FLOW_BUILD)/power_sources.toml
@@ -189,22 +196,22 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
 
 check-layout: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --no-clock-tree \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-clock-tree \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
 
 # the routed layout, where the clock pins meet their trees' root buffers
 check-layout-final: $(FLOW_BUILD)/final.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/final.def
 
 # the revision's routed layout, with its own pin sides and order
 check-layout-eco: $(ECO_BUILD)/final.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl --settings eco/layout_targets.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
 # the check must refuse a rotated macro, a moved port and a port cell moved away from its pin
 check-layout-bad: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --no-clock-tree \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-clock-tree \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def --self-test
 
 picture: $(FLOW_BUILD)/placed.def

@@ -5,7 +5,8 @@ read_db $build_dir/eco.odb
 source $wire_rc
 source flow/timing_after_tree.tcl
 
-# fill cells only: the kit's decoupling cells break rule M1.b
+# fill takes the sites that the decoupling cells left, which were placed before detailed routing
+# because placed after it the kit's cells break rule M1.b
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

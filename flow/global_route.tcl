@@ -40,6 +40,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 stage_report global_route
 check_antennas -report_file $reports/antenna_global_route.rpt
+
+# decoupling cells before the first detailed route, since placed later the kit's cells break M1.b
+source flow/decaps.tcl
+insert_decaps [decap_keepouts]
+check_placement -verbose
 write_guides $build_dir/global_route.guide
 global_connect
 write_db $build_dir/global_route.odb

@@ -71,6 +71,23 @@ set scan_chains {clk 8 ring_clk 1 fe_clk 1}
 set scan_cells {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set synchronizer_first_stage {*stage1_q*}
 
+# spare cells: a cluster at each point of a square grid (um) over the rows; every kind drives a net
+# one pitch long within the transition limit at the slow corner
+set spare_pitch 150.0
+set spare_cluster {sg13g2_inv_2 1 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_nand3_1 1 sg13g2_nor3_2 1 sg13g2_nand4_1 1 sg13g2_nor4_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_2 1 sg13g2_xnor2_1 1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
+# decoupling cells: capacitance (fF) at the typical corner, target (pF), and the greatest share of
+# any free span that they take
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_target 2060.0
+set decap_max_share 0.5
+# the late change puts its north pins from x 2,626 to 2,945 um, and its port cells and repairs
+# in the rows below them
+set decap_north_keepout {2560.0 2975.04 40.0}
+
 # sizing and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set wire_rc $platform_dir/setRC.tcl

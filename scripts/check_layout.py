@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+"""Hold the placed design and the flow settings to the floorplan, scan, spare-cell and decap targets."""
 import argparse
 import fnmatch
 import os
@@ -17,6 +17,9 @@ ANTENNA = "sg13g2_antenna"
 REPORTED = 20
 CM_PORTS = "cm_*"
 EDGE_TOLERANCE = 1.0
+SPARE_NAME = re.compile(r"spare_(.+?)_(?:(tie)_)?(\d+)")
+REGISTER = "sg13g2_*df*"
+AREA_TOLERANCE = 0.01
 
 
 class Unreadable(Exception):
@@ -28,6 +31,11 @@ def read_settings(paths):
     settings = {}
     for path in paths:
         for line in open(path):
+            # a targets file that starts from another one sources it, as Tcl would
+            source = re.match(r"\s*source\s+([\w./-]+)\s*$", line)
+            if source:
+                settings.update(read_settings([source.group(1)]))
+                continue
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -108,11 +116,11 @@ def read_def(text):
             raise Unreadable(f"unparsed component: {' '.join(words[:6])}")
         place = next((i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM", "COVER")), None)
         if place is None:
-            design["components"][words[1]] = {"master": words[2], "at": None, "orient": None}
+            design["components"][words[1]] = {"master": words[2], "at": None, "orient": None, "status": None}
             continue
         design["components"][words[1]] = {"master": words[2],
                                            "at": (int(words[place + 2]) / scale, int(words[place + 3]) / scale),
-                                           "orient": words[place + 5]}
+                                           "orient": words[place + 5], "status": words[place]}
     for words in parts["PINS"]:
         if words[0] != "-":
             raise Unreadable(f"unparsed pin: {' '.join(words[:6])}")
@@ -192,7 +200,8 @@ def box(component, masters):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     x, y = component["at"]
-    return [x, y, x + width, y + height]
+    # rounded, so that abutting cells do not overlap by a floating-point remainder
+    return [round(x, 4), round(y, 4), round(x + width, 4), round(y + height, 4)]
 
 
 def core_box(design):
@@ -524,6 +533,212 @@ def check_layers(settings, fail):
             fail(f"{name} {value} does not end at {SIGNAL_TOP}")
 
 
+def pins_of(master, masters, direction):
+    return [pin for pin, way in masters[master]["pins"].items() if way == direction]
+
+
+def spare_clusters(design):
+    """Spare gates and their tie cells, by cluster, as the instance names give them."""
+    clusters = {}
+    for name in design["components"]:
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            cluster = clusters.setdefault(match.group(1), {"gates": [], "ties": []})
+            cluster["ties" if match.group(2) else "gates"].append(name)
+    return clusters
+
+
+def grid_point(centre, core, pitch):
+    """The nearest point of the spare grid, whose points stand half a pitch in from the core's lower left corner."""
+    point = []
+    for axis in (0, 1):
+        origin = core[axis] + pitch / 2
+        last = int((core[axis + 2] - origin) // pitch)
+        index = min(max(round((centre[axis] - origin) / pitch), 0), last)
+        point.append((index, origin + index * pitch))
+    return point
+
+
+def check_spares(design, core, settings, masters, fail):
+    pitch = float(setting(settings, "spare_pitch"))
+    plan = tcl_list(setting(settings, "spare_cluster"))
+    tie = setting(settings, "spare_tie")
+    fanout = int(setting(settings, "spare_tie_fanout"))
+    wanted = int(setting(settings, "spare_clusters"))
+    reach = float(setting(settings, "spare_register_reach"))
+    if len(plan) % 2 or not plan:
+        raise Unreadable("spare_cluster is not a list of master and count pairs")
+    kinds = {master: int(count) for master, count in zip(plan[0::2], plan[1::2])}
+    for master in list(kinds) + [tie]:
+        if master not in masters:
+            raise Unreadable(f"no LEF for the spare cell {master}")
+    tie_pins = pins_of(tie, masters, "OUTPUT")
+    if len(tie_pins) != 1:
+        raise Unreadable(f"{tie} has {len(tie_pins)} outputs")
+    inputs = sum(count * len(pins_of(master, masters, "INPUT")) for master, count in kinds.items())
+    ties_wanted = -(-inputs // fanout)
+
+    clusters = spare_clusters(design)
+    if len(clusters) != wanted:
+        fail(f"{len(clusters)} spare clusters, {wanted} expected")
+    netlist = Netlist(design, masters)
+    spare_pins = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if inst in design["components"] and SPARE_NAME.fullmatch(inst):
+                spare_pins.setdefault(inst, []).append((pin, net))
+
+    centres = {}
+    boxes = {}
+    taken = {}
+    cells = ties = 0
+    for cluster, members in sorted(clusters.items()):
+        label = f"spare cluster {cluster}"
+        gates, tie_cells = members["gates"], members["ties"]
+        cells += len(gates) + len(tie_cells)
+        ties += len(tie_cells)
+
+        # contents
+        held = {}
+        for gate in gates:
+            master = design["components"][gate]["master"]
+            held[master] = held.get(master, 0) + 1
+        if held != kinds:
+            extra = sorted(f"{m} {n - kinds.get(m, 0):+d}" for m, n in held.items() if n != kinds.get(m, 0))
+            extra += sorted(f"{m} -{n}" for m, n in kinds.items() if m not in held)
+            fail(f"{label} differs from the plan: {', '.join(extra)}")
+        strangers = [t for t in tie_cells if design["components"][t]["master"] != tie]
+        if strangers:
+            fail(f"{label}: {strangers[0]} is a {design['components'][strangers[0]]['master']}, not a {tie}")
+        if len(tie_cells) != ties_wanted:
+            fail(f"{label} has {len(tie_cells)} tie cells, {ties_wanted} expected")
+
+        # tie nets
+        own = set()
+        for cell in tie_cells:
+            net = netlist.pin_net.get((cell, tie_pins[0]))
+            if net is None:
+                fail(f"tie {cell} drives no net")
+                continue
+            own.add(net)
+            if net != cell:
+                fail(f"tie {cell} drives the net {net}, not one named after it")
+            loads = netlist.loads.get(net, [])
+            if not 1 <= len(loads) <= fanout:
+                fail(f"tie {cell} drives {len(loads)} pins, 1 to {fanout} allowed")
+            for inst, pin in loads:
+                if inst not in gates or masters[design["components"][inst]["master"]]["pins"].get(pin) != "INPUT":
+                    fail(f"tie {cell} drives {inst} {pin}, not an input of its own cluster's spares")
+                    break
+        for gate in gates:
+            for pin in pins_of(design["components"][gate]["master"], masters, "INPUT"):
+                if netlist.pin_net.get((gate, pin)) not in own:
+                    fail(f"spare input {gate} {pin} is not on a tie net of {label}")
+
+        # a gate's inputs and a tie's output on the cluster's own tie nets, and no other pin on any net
+        for cell in gates + tie_cells:
+            master = design["components"][cell]["master"]
+            for pin, net in spare_pins.get(cell, []):
+                if cell in tie_cells:
+                    allowed = pin == tie_pins[0] and netlist.driver.get(net) == (cell, pin)
+                else:
+                    allowed = masters[master]["pins"].get(pin) == "INPUT" and net in own
+                if not allowed:
+                    fail(f"spare {cell} {pin} is on the net {net}")
+            if fnmatch.fnmatch(master, REGISTER) or "CLK" in masters[master]["pins"]:
+                fail(f"spare {cell} is a register ({master})")
+
+        # placement
+        placed = [cell for cell in gates + tie_cells if design["components"][cell]["at"] is not None]
+        for cell in gates + tie_cells:
+            status = design["components"][cell]["status"]
+            if status != "FIXED":
+                fail(f"spare {cell} is {status or 'not placed'}, not FIXED")
+        if not placed:
+            continue
+        outlines = [box(design["components"][cell], masters) for cell in placed]
+        boxes[cluster] = [min(b[0] for b in outlines), min(b[1] for b in outlines),
+                          max(b[2] for b in outlines), max(b[3] for b in outlines)]
+        centre = ((boxes[cluster][0] + boxes[cluster][2]) / 2, (boxes[cluster][1] + boxes[cluster][3]) / 2)
+        centres[cluster] = centre
+        (column, x), (row, y) = grid_point(centre, core, pitch)
+        if abs(centre[0] - x) > pitch / 2 or abs(centre[1] - y) > pitch / 2:
+            fail(f"{label} centre ({centre[0]:.1f}, {centre[1]:.1f}) is over half a pitch from the grid point ({x:.1f}, {y:.1f})")
+        elif (column, row) in taken:
+            fail(f"spare clusters {taken[(column, row)]} and {cluster} share the grid point ({x:.1f}, {y:.1f})")
+        else:
+            taken[(column, row)] = cluster
+
+    # register reach
+    farthest, register = 0.0, None
+    for name, component in design["components"].items():
+        master = component["master"]
+        if not fnmatch.fnmatch(master, REGISTER) or "CLK" not in masters.get(master, {}).get("pins", {}):
+            continue
+        if component["at"] is None or not centres:
+            continue
+        outline = box(component, masters)
+        x, y = (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+        if distance > farthest:
+            farthest, register = distance, name
+    if not centres:
+        fail("no placed spare cluster, so no register reach")
+    elif register is None:
+        fail("no placed registers")
+    elif farthest > reach:
+        fail(f"register {register} is {farthest:.1f} um from the nearest spare cluster, over {reach:.0f} um")
+    summary = f"{len(clusters)} spare clusters, {cells} spare cells with {ties} ties, "
+    summary += f"registers at most {farthest:.1f} um from a cluster ({register})" if register else "no register reach"
+    return boxes, summary
+
+
+def check_decaps(design, settings, masters, fail, spare_boxes, clock_tree):
+    cells = tcl_list(setting(settings, "decap_cells"))
+    decaps = {name: c for name, c in design["components"].items() if c["master"] in cells}
+    if not decaps and not clock_tree:
+        return "no decaps before global routing, decap targets not checked"
+    plan = tcl_list(setting(settings, "decap_count"))
+    if len(plan) % 2 or not plan:
+        raise Unreadable("decap_count is not a list of master and count pairs")
+    wanted = {master: int(count) for master, count in zip(plan[0::2], plan[1::2])}
+    wanted_area = float(setting(settings, "decap_area"))
+    keepout = [float(v) for v in tcl_list(setting(settings, "decap_north_keepout"))]
+    if len(keepout) != 3:
+        raise Unreadable("decap_north_keepout is not xmin xmax depth")
+
+    # counts and area
+    counts = {master: 0 for master in list(cells) + list(wanted)}
+    for component in decaps.values():
+        counts[component["master"]] += 1
+    for master, count in counts.items():
+        if count != wanted.get(master, 0):
+            fail(f"{count} {master}, {wanted.get(master, 0)} expected")
+    total = sum(count * area(master, masters) for master, count in counts.items() if count)
+    if abs(total - wanted_area) > AREA_TOLERANCE:
+        fail(f"decap area {total:.2f} um2, {wanted_area:.2f} expected")
+
+    # placement, clear of the spares and of the north keep-out
+    top = design["die"][3]
+    north = [keepout[0], top - keepout[2], keepout[1], top]
+    spare_outlines = sorted(spare_boxes.items(), key=lambda item: item[1][0])
+    for name, component in sorted(decaps.items()):
+        if component["status"] != "FIXED":
+            fail(f"decap {name} is {component['status'] or 'not placed'}, not FIXED")
+        if component["at"] is None:
+            continue
+        outline = box(component, masters)
+        if overlaps(outline, north):
+            fail(f"decap {name} lies in the north keep-out")
+        for cluster, spare in spare_outlines:
+            if spare[0] >= outline[2]:
+                break
+            if overlaps(outline, spare):
+                fail(f"decap {name} overlaps spare cluster {cluster}")
+    listed = ", ".join(f"{counts[m]} {m}" for m in counts)
+    return f"decaps {listed}, {total:.2f} um2"
+
+
 def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
     failures = []
     fail = failures.append
@@ -537,9 +752,11 @@ def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
     lengths = check_chains(placed, settings, masters, fail)
     farthest = check_port_cells(placed, settings, masters, fail, clock_tree)
     check_layers(settings, fail)
+    spare_boxes, spares = check_spares(placed, core, settings, masters, fail)
+    decaps = check_decaps(placed, settings, masters, fail, spare_boxes, clock_tree)
     summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f}, "
                f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}, "
-               f"port cells at most {farthest:.1f} um from their pins")
+               f"port cells at most {farthest:.1f} um from their pins\n{spares}\n{decaps}")
     return failures, summary
 
 
@@ -577,6 +794,32 @@ def move_port_cell(text, settings):
     return mutated
 
 
+def remove_cluster(text, settings):
+    """Drops the first spare cluster, its gates, ties and tie nets, from the DEF text."""
+    design = read_def(text)
+    clusters = spare_clusters(design)
+    if not clusters:
+        raise Unreadable("self-test found no spare cluster to remove")
+    members = clusters[sorted(clusters)[0]]
+    cells = set(members["gates"] + members["ties"])
+    nets = {net for net, terminals in design["nets"].items() if any(inst in cells for inst, _ in terminals)}
+    for section, names in (("COMPONENTS", cells), ("NETS", nets)):
+        match = re.search(r"^%s\s+(\d+)\s*;(.*?)^END\s+%s" % (section, section), text, re.S | re.M)
+        removed = []
+
+        def drop(statement):
+            if statement.group(1) in names:
+                removed.append(statement.group(1))
+                return ""
+            return statement.group(0)
+
+        body = re.sub(r"^[ \t]*-\s+(\S+)\s[^;]*;[ \t]*\n", drop, match.group(2), flags=re.M)
+        if len(removed) != len(names):
+            raise Unreadable(f"self-test removed {len(removed)} of {len(names)} {section.lower()} of the cluster")
+        text = f"{text[:match.start()]}{section} {int(match.group(1)) - len(removed)} ;{body}{text[match.end(2):]}"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True, action="append",
@@ -586,8 +829,8 @@ def main():
     parser.add_argument("--no-clock-tree", action="store_true",
                         help="a layout before the clock tree, whose clock pins have no root buffer yet")
     parser.add_argument("--self-test", action="store_true",
-                        help="check copies with a rotated memory, a moved port and a moved port cell, "
-                             "which must fail")
+                        help="check copies with a rotated memory, a moved port, a moved port cell and "
+                             "a missing spare cluster, which must fail")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
@@ -596,14 +839,18 @@ def main():
         placed_text = open(args.placed).read()
         if args.self_test:
             missed = 0
-            for name, mutate in (("rotated memory", rotate_macro), ("moved port", move_port),
-                                 ("moved port cell", move_port_cell)):
+            for name, mutate, expected in (("rotated memory", rotate_macro, None), ("moved port", move_port, None),
+                                           ("moved port cell", move_port_cell, None),
+                                           ("missing spare cluster", remove_cluster, "spare clusters,")):
                 failures, _ = check(floorplan_text, mutate(placed_text, settings), settings, masters,
                                     not args.no_clock_tree)
                 for line in failures[:REPORTED]:
                     print(f"{name}: FAIL {line}")
                 if not failures:
                     print(f"{name}: passed, but must fail")
+                    missed += 1
+                elif expected and not any(expected in line for line in failures):
+                    print(f"{name}: refused, but not for its cluster count")
                     missed += 1
             print("self-test: " + ("every bad input refused" if not missed else f"{missed} bad inputs passed"))
             return 1 if missed else 0
