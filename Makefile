@@ -209,7 +209,8 @@ check-layout-eco: $(ECO_BUILD)/final.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl --settings eco/layout_targets.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
-# the check must refuse a rotated macro, a moved port and a port cell moved away from its pin
+# the check must refuse a rotated macro, a moved port, a port cell moved away from its pin and a
+# layout with one spare cluster removed
 check-layout-bad: $(FLOW_BUILD)/placed.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-clock-tree \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def --self-test

@@ -29,9 +29,10 @@ proc timing_misses {} {
     return $count
 }
 
-# the base must meet the revision's constraints before the change, so that repair later works
-# on the change alone
-set setup_margin 0.1
+# the base must meet the revision's constraints before the change, with no negative slack and no
+# broken limit, so that the change's repair never has to mend the base; that repair then takes
+# every path below its own margin
+set setup_margin 0.0
 read_corner_parasitics $base_dir/final.spef
 stage_report base
 set misses [timing_misses]
@@ -125,17 +126,25 @@ proc port_buffer {port_name} {
     }
     error "port $port_name has no buffer"
 }
-proc remove_fill_under {boxes} {
-    global fill_cells
-    set removed 0
+# fill and decoupling cells under the given boxes go, and are counted apart
+set removed_decaps {}
+proc remove_spacers_under {boxes} {
+    global fill_cells decap_cells removed_decaps
+    set removed [dict create fill 0 decap 0]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $fill_cells} continue
-        set fill [$inst getBBox]
+        set master [[$inst getMaster] getName]
+        if {$master ni $fill_cells && $master ni $decap_cells} continue
+        set spacer [$inst getBBox]
         foreach box $boxes {
             lassign $box left low right high
-            if {[$fill xMin] < $right && $left < [$fill xMax] && [$fill yMin] < $high && $low < [$fill yMax]} {
+            if {[$spacer xMin] < $right && $left < [$spacer xMax] && [$spacer yMin] < $high && $low < [$spacer yMax]} {
+                if {$master in $decap_cells} {
+                    lappend removed_decaps [$inst getName]
+                    dict incr removed decap
+                } else {
+                    dict incr removed fill
+                }
                 odb::dbInst_destroy $inst
-                incr removed
                 break
             }
         }
@@ -152,7 +161,8 @@ dict for {name x} $pin_x {
     lappend moved_cells [$buffer getName]
     lappend buffer_boxes [list $left $top_row_y [expr {$left + $width}] [expr {$top_row_y + [[$buffer getMaster] getHeight]}]]
 }
-puts "port buffers moved to their pins: [llength $moved_cells], fill cells taken from under them: [remove_fill_under $buffer_boxes]"
+set removed [remove_spacers_under $buffer_boxes]
+puts "port buffers moved to their pins: [llength $moved_cells], fill cells taken from under them: [dict get $removed fill], decoupling cells: [dict get $removed decap]"
 
 # legalize: every base cell that the change does not name stays where it is
 proc legalize_changed {base_cells moved_cells} {
@@ -205,28 +215,33 @@ reroute $touched
 
 # the change's own counts, against the base, with fill counted apart
 proc change_counts {base_cells {moved_var ""}} {
-    global fill_cells
+    global fill_cells decap_cells resized_names
     if {$moved_var ne ""} { upvar $moved_var moved_names }
     set moved_names {}
-    set counts [dict create added 0 moved 0 resized 0 removed 0 fill_added 0 fill_removed 0]
+    set resized_names {}
+    set counts [dict create added 0 moved 0 resized 0 removed 0 fill_added 0 fill_removed 0 decap_added 0 decap_removed 0]
     set present [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         set base [expr {[dict exists $base_cells $name] ? [dict get $base_cells $name] : ""}]
         set now [list $master {*}[$inst getLocation] [$inst getOrient]]
-        if {$master in $fill_cells} {
-            if {$base ne $now} { dict incr counts fill_added }
+        foreach {spacers kind} [list $fill_cells fill $decap_cells decap] {
+            if {$master ni $spacers} continue
+            if {$base ne $now} { dict incr counts ${kind}_added }
             if {$base eq $now} { dict set present $name 1 }
-            continue
         }
+        if {$master in $fill_cells || $master in $decap_cells} continue
         dict set present $name 1
         if {$base eq ""} {
             dict incr counts added
             continue
         }
         lassign $base base_master x y orient
-        if {$master ne $base_master} { dict incr counts resized }
+        if {$master ne $base_master} {
+            dict incr counts resized
+            lappend resized_names [list $name $base_master $master]
+        }
         if {[list $x $y] ne [$inst getLocation]} {
             dict incr counts moved
             lappend moved_names $name
@@ -234,7 +249,8 @@ proc change_counts {base_cells {moved_var ""}} {
     }
     dict for {name entry} $base_cells {
         if {[dict exists $present $name]} continue
-        dict incr counts [expr {[lindex $entry 0] in $fill_cells ? "fill_removed" : "removed"}]
+        set master [lindex $entry 0]
+        dict incr counts [expr {$master in $fill_cells ? "fill_removed" : $master in $decap_cells ? "decap_removed" : "removed"}]
     }
     return $counts
 }
@@ -248,7 +264,17 @@ proc route_markers {file} {
 }
 
 # repair what the extracted wires show, on the changed paths, and route again; a repair needs
-# room, so the fill comes out for it and goes back with the rest
+# room, so the plain fill comes out for it, while the decoupling cells stay fixed where they are
+proc remove_fill {} {
+    global fill_cells
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $fill_cells} continue
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    return $removed
+}
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/eco.spef
@@ -262,7 +288,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$round == 3} { error "after three rounds: $misses timing or limit misses, $antennas antenna nets, $markers route markers" }
 
     global_route -start_incremental
-    remove_fillers
+    puts "fill cells taken out for the repair: [remove_fill]"
     if {$misses > 0} {
         repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup -setup_margin $setup_margin
@@ -278,14 +304,69 @@ for {set round 1} {$round <= 3} {incr round} {
 check_placement -verbose
 check_antennas -report_file $reports/antenna_eco.rpt
 
-# fill where the change left gaps, and the final views
-filler_placement $fill_cells
+# the base's fill goes back wherever no changed cell stands, and new fill takes the gaps that
+# the change left
+proc restore_base_fill {base_cells} {
+    global fill_cells
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {20 * $dbu}]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] in $fill_cells} continue
+        if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend changed "$bx,$by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set restored 0
+    set left_out 0
+    dict for {name entry} $base_cells {
+        lassign $entry master x y orient
+        if {$master ni $fill_cells || [$block findInst $name] ne "NULL"} continue
+        set cell [$db findMaster $master]
+        set right [expr {$x + [$cell getWidth]}]
+        set high [expr {$y + [$cell getHeight]}]
+        set clear 1
+        for {set bx [expr {$x / $bin}]} {$bx <= $right / $bin && $clear} {incr bx} {
+            for {set by [expr {$y / $bin}]} {$by <= $high / $bin && $clear} {incr by} {
+                if {![dict exists $changed "$bx,$by"]} continue
+                foreach box [dict get $changed "$bx,$by"] {
+                    lassign $box bl bb br bt
+                    if {$x < $br && $bl < $right && $y < $bt && $bb < $high} {
+                        set clear 0
+                        break
+                    }
+                }
+            }
+        }
+        if {!$clear} {
+            incr left_out
+            continue
+        }
+        set inst [odb::dbInst_create $block $cell $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    puts "base fill cells put back: $restored, left out under changed cells: $left_out"
+}
+restore_base_fill $base_cells
+filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
 set counts [change_counts $base_cells moved_names]
 set stream [open $reports/change_counts.txt w]
 puts $stream $counts
+foreach entry [lsort -dictionary -index 0 $resized_names] { puts $stream "resized [join $entry { }]" }
 close $stream
+foreach entry [lsort -dictionary -index 0 $resized_names] { puts "resized instance [join $entry { }]" }
 
 # the moved instances, which the revision's frozen check lets differ from the base
 set stream [open $build_dir/frozen_except.toml w]
@@ -293,10 +374,14 @@ puts $stream "# written by eco/north_pins.tcl: the instances that the late chang
 puts $stream "\[frozen\]"
 puts $stream "except = \["
 foreach name [lsort -dictionary $moved_names] { puts $stream "    \"$name\"," }
+if {[llength $removed_decaps]} {
+    puts $stream "    # decoupling cells removed under the moved port buffers"
+    foreach name [lsort -dictionary $removed_decaps] { puts $stream "    \"$name\"," }
+}
 puts $stream "\]"
 close $stream
 dict with counts {
-    puts "eco instances: added $added, moved $moved, resized $resized, removed $removed; added and moved [expr {$added + $moved}] of $eco_instance_limit; fill cells removed $fill_removed, added $fill_added"
+    puts "eco instances: added $added, moved $moved, resized $resized, removed $removed; added and moved [expr {$added + $moved}] of $eco_instance_limit; fill cells removed $fill_removed, added $fill_added; decoupling cells removed $decap_removed, added $decap_added"
     if {$added + $moved > $eco_instance_limit} { error "the change adds and moves [expr {$added + $moved}] instances, over $eco_instance_limit" }
 }
 

@@ -133,5 +133,7 @@ except = [
     "port_129",
     "port_130",
     "port_131",
-    "rebuffer20042",
+    "rebuffer4266",
+    "rebuffer20061",
+    "rebuffer20065",
 ]
