@@ -29,6 +29,15 @@ proc timing_misses {} {
     return $count
 }
 
+proc hold_misses {} {
+    global cell_corners hold_margin
+    set count 0
+    foreach corner [dict keys $cell_corners] {
+        if {[worst_slack -min -scene $corner] < $hold_margin} { incr count }
+    }
+    return $count
+}
+
 # the base must meet the revision's constraints before the change, with no negative slack and no
 # broken limit, so that the change's repair never has to mend the base; that repair then takes
 # every path below its own margin
@@ -292,7 +301,9 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$misses > 0} {
         repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        # hold only where it misses, since the repair otherwise pads memory inputs far from the
+        # change whose hold is merely narrow
+        if {[hold_misses]} { repair_timing -hold -hold_margin $hold_margin }
     }
     if {$antennas > 0} {
         repair_antennas $antenna_cell -ratio_margin 10
