@@ -180,7 +180,8 @@ proc place_spare_cluster {cluster split_rows x y} {
             if {[$master getType] eq "CORE_TIELOW" || [string match *tie* [$master getName]]} {
                 set name "spare_${cluster}_tie_$tie"
                 set inst [odb::dbInst_create $block $master $name]
-                set net [odb::dbNet_create $block $name]
+                # a net may not share its name with an instance in the netlist
+                set net [odb::dbNet_create $block ${name}_net]
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isOutputSignal]} { $iterm connect $net }
                 }

@@ -621,8 +621,8 @@ def check_spares(design, core, settings, masters, fail):
                 fail(f"tie {cell} drives no net")
                 continue
             own.add(net)
-            if net != cell:
-                fail(f"tie {cell} drives the net {net}, not one named after it")
+            if net != f"{cell}_net":
+                fail(f"tie {cell} drives the net {net}, not {cell}_net")
             loads = netlist.loads.get(net, [])
             if not 1 <= len(loads) <= fanout:
                 fail(f"tie {cell} drives {len(loads)} pins, 1 to {fanout} allowed")
