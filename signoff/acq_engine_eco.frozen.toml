@@ -133,7 +133,6 @@ except = [
     "port_129",
     "port_130",
     "port_131",
-    "rebuffer4266",
     "rebuffer20061",
     "rebuffer20065",
 ]
