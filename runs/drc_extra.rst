@@ -12,7 +12,14 @@ differs from the revision's only in ``[decks] extra_rules = true`` and its ``pat
 The extra rules come in six parts, each a KLayout run on one core over the flat layout. Parts 1,
 2 and 3 hold one latch-up rule each (LU.a, LU.d, LU.d1), part 4 the latch-up rules LU.c and
 LU.c1, part 5 the metal and slot rules (88 in all), and part 0 the 179 front-end and device rules,
-the well rules (NW.*) first.
+the well rules (NW.*) first. The counts are those of each part's deck and report database, which
+holds one category for each rule. Sign-off prints only the total of all parts (``ran 862 KLayout
+rules``), of which 590 are the main rules' and 272 the extra parts'.
+
+Each part's log prints a line for each result that the deck writes (``Rule M1.c: 0 error(s)``).
+Fifteen rules of part 0 (Gat.c and the Seal.* rules among them) and five of part 5 (Slt.h1 and
+Slt.h2.M2 to Slt.h2.M5) make two checks each and write a result for each under the rule's name,
+so the logs print 194 rule lines for part 0 and 93 for part 5.
 
 Release 1.0 run on the base
 ---------------------------
@@ -53,7 +60,9 @@ Release 1.1 runs on both revisions
 
 Both runs started at 02:27 on the final GDS of each revision, with ``patience = 4`` and three
 parts side by side, and nothing else heavy beside them. The GDS matched each database (0 shapes
-missing, 0 cells differ). Times are KLayout's own, in minutes.
+missing, 0 cells differ). Times are KLayout's own, in minutes. The logs and reports of these runs
+are no longer in the build folder, so neither the times nor the rule counts of this table can be
+checked against a log.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +168,11 @@ Release 1.2 runs on both revisions
 ----------------------------------
 
 Both runs started at 09:42 on the final GDS of the base and of the first late change of this
-release, with ``patience = 5``, three parts side by side for each run, in the first ten minutes
-of the session. Two sign-off runs of both
-revisions (four checks at a time each) ran beside them from 09:56 until 10:41, and the late-change
-script and other short jobs after that. Every part got a core of its own: the machine has 15, and
-part 4's processor time equalled its elapsed time. Times are KLayout's own, in minutes.
+release, with ``patience = 5``, three parts side by side for each run, in the first ten minutes of
+the session. Their output folders are ``build/signoff/drcx_base`` and ``drcx_eco``. Two sign-off
+runs of both revisions (four checks at a time each) ran beside them from 09:56 until 10:41, and the
+late-change script and other short jobs after that. Every part got a core of its own: the machine
+has 15, and part 4's processor time equalled its elapsed time. Times are KLayout's own, in minutes.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +194,11 @@ part 4's processor time equalled its elapsed time. Times are KLayout's own, in m
      - 18, 18
      - 18, 18
      - 0
-   * - Extra part 5 (93 metal and slot rules)
+   * - Extra part 5 (88 metal and slot rules)
      - 13
      - 13
      - 0
-   * - Extra part 0 (194 rules)
+   * - Extra part 0 (179 rules)
      - 50
      - 50
      - 0
@@ -208,13 +217,68 @@ base::
 
 The probe (``build/drcx/progress_base.log``) found part 4 at deck line 1465 at 09:53, in the
 statement at line 1475 at 10:03 and 10:13, and at LU.c (line 1533) at 10:24. The statement thus
-ran between 20 and 31 minutes, where it had run at least 3 hours 46 minutes in release 1.1. Every other part ran 2 to 4
-times faster than in release 1.1 as well, with the same sign-off version (1.6d). The drc check
-ran 862 rules and passed on both, after 77 and 78 minutes::
+ran between 20 and 31 minutes, where it had run at least 3 hours 46 minutes in release 1.1. The
+drc check ran 862 rules and passed on both, after 77 and 78 minutes::
 
   PASS  drc          3 of 3 items passed, 4634 s
           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
           note: density was not checked
+
+Times against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's times of the two releases, in KLayout's minutes from the tables above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+     - Ratio
+   * - Main rules: wells, front end, back end
+     - 21, 16, 13
+     - 9, 9, 10
+     - 2.3, 1.8, 1.3
+   * - Extra part 1
+     - 41
+     - 13
+     - 3.2
+   * - Extra parts 2, 3
+     - 25, 21
+     - 18, 18
+     - 1.4, 1.2
+   * - Extra part 5
+     - 10
+     - 13
+     - 0.8
+   * - Extra part 0
+     - 218
+     - 50
+     - 4.4
+   * - Extra part 4
+     - stopped after 246
+     - 37
+     - over 6.6
+
+The late change's ratios are the same to within 0.1. The gain is therefore not uniform. Part 5
+ran slower and parts 2 and 3 hardly changed. Part 4 gained in the statement at deck line 1475,
+which works on the abutted substrate ties (the largest of them 4,640 vertices in this base against
+17,420 with the narrow fill). Part 0 gained in Act.c, which the progress probe found at 10:03,
+10:13 and 10:23 and had passed by 10:34, so it ran between 20 and 41 minutes against about 150.
+
+Why the parts got faster is not known. Each part reads the whole flat layout, and fewer fill cells
+may give each part fewer shapes, but no shape count of a release 1.1 layout was kept. The figures
+of ``scripts/tie_strips.py`` above are of release 1.2 only. Run again on ``build/flow/final.gds``
+(byte for byte the copy in ``build/drcx/base`` that the base run read) and on that run's
+``build/signoff/drcx_base/drc/checked.gds``, it gave the same figures. Machine load does not
+explain the gain, since the release 1.1 runs had nothing heavy beside them and these shared the
+machine with two sign-off runs until 10:41. The reports of these runs name sign-off 1.6d. The
+sign-off version and the machine of the release 1.1 runs cannot be checked against a report. The
+probe on the release 1.1 base, rebuilt from commit 5eebce0, would give the shape counts to compare,
+and one part run on both GDS files in turn on an idle machine would show how much of the gain the
+layout explains.
 
 Final late change
 ~~~~~~~~~~~~~~~~~
@@ -222,8 +286,9 @@ Final late change
 The late change was then repaired to 0.3 ns of setup slack (run record Kit Liberty 0.1.4
 timing), which added 41 buffers and resized 5, so its final GDS differs from the one above. Its
 extra rules ran again from 10:52, with ``patience = 5``, beside ``make signoff`` and, from 11:43,
-the release run. The GDS matched the database (0 shapes missing, 0 cells differ), and every part
-finished with no marker, 862 rules in all. Times in minutes:
+the release run. Its output folder is ``build/signoff/drcx_eco2``. The GDS matched the database
+(0 shapes missing, 0 cells differ), and every part finished with no marker, 862 rules in all.
+Times in minutes:
 
 .. list-table::
    :header-rows: 1

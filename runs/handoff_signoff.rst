@@ -28,11 +28,12 @@ needed because the timer reads a SPEF file with unknown names without a word. Tw
 of the name map drew no message, and the net of the renamed port was not even reported as
 unannotated.
 
-The names match for both revisions at all three corners, with 47,863 nets and 147,367
-connections in each file::
+The check read the release 1.1 run's sign-off folders, ``build/signoff/acq_engine`` and
+``build/signoff/acq_engine_eco`` of its clean checkout. The names match for both revisions at all
+three corners, with 47,863 nets and 147,367 connections in each file::
 
-  sign-off run /var/cache/acq_rel11/signoff/acq_engine: verdict PASS, parasitics pass
-  /var/cache/acq_rel11/signoff/acq_engine/parasitics/slow_1p08V_125C.spef: 47863 nets, 147367 connections, 0 problems
+  sign-off run .../signoff/acq_engine: verdict PASS, parasitics pass
+  .../signoff/acq_engine/parasitics/slow_1p08V_125C.spef: 47863 nets, 147367 connections, 0 problems
   SIGNOFF PARASITICS PASS
 
 They match because sign-off builds its database from the flow's ``final.def``, which its own
@@ -43,10 +44,10 @@ either layout holds a slash. The 128 nets of the database without parasitics are
 the same 47,863 loaded nets.
 
 While this record was written, the base layout was rebuilt. The views step of the rebuilt base
-against the release run stopped before it touched the hand-off folder, with this as its first
-problem and 90,583 name problems in all::
+against the release 1.1 run (the clean checkout's ``build/signoff/acq_engine``) stopped before it
+touched the hand-off folder, with this as its first problem and 90,583 name problems in all::
 
-  problem: /var/cache/acq_rel11/signoff/acq_engine/report.json: the run read another build/flow/final.def than the one there now
+  problem: .../signoff/acq_engine/report.json: the run read another build/flow/final.def than the one there now
 
 Sign-off's figures per port
 ---------------------------

@@ -1,8 +1,9 @@
 include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
 name = "acq_engine"
 design = "design.json"
-# parts run flat on one core; with the widest fill first the longest, part 0, takes 50 minutes and
-# part 4 37, while with narrow fill part 4 had not ended after 4 h 6 min
+# parts run flat on one core; with the widest fill first the longest, part 0, took 50 minutes and
+# part 4 37, while with narrow fill part 4 had not ended after 4 h 6 min; the decoupling cells
+# lengthen part 0, which took 62.7 minutes with 60,320 of them
 patience = 5
 
 [vars]
