@@ -464,13 +464,16 @@ signoff_sessions = $(foreach r,$(1),$(foreach m,$(2),$(foreach c,$(4),$(SIGNOFF_
 signoff_compare = python3 scripts/compare_handoff.py signoff --runs $(SIGNOFF_CHECK)/$(1) --handoff $(2) --signoff $(SIGNOFF_FROM) \
 	--revisions $(3) --modes $(4) --corners $(5) --csv $(SIGNOFF_CHECK)/$(1)/port_slacks.csv
 
-# one session, RUN/REVISION/MODE/handoff_CORNER or RUN/REVISION/MODE/signoff_CORNER, two threads each
+# one session, RUN/REVISION/MODE/handoff_CORNER or RUN/REVISION/MODE/signoff_CORNER, two threads
+# each, in OpenROAD's timer, the one that sign-off runs: the flow's own timer read 12.6 ps less on
+# the base's worst path, where an sg13g2_buf_1 drives 47.5 fF of wire behind a memory output
+SIGNOFF_TIMING := openroad -no_splash -threads 2 -exit
 $(SIGNOFF_CHECK)/%.figures:
 	mkdir -p $(@D)
 	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \
 		TIMING_REVISION=$(call session_part,2) TIMING_MODE=$(call session_part,3) \
 		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) \
-		TIMING_FIGURES=$@ $(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
+		TIMING_FIGURES=$@ $(SIGNOFF_TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
 
 handoff-signoff:
 	rm -rf $(SIGNOFF_CHECK)/good

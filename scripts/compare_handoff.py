@@ -14,11 +14,10 @@ PRINTED_TOLERANCE_NS = 0.002
 OUTPUT_NOTE = (
     "Every output budget counts from a reference pin. Sign-off's timer takes that pin's clock arrival "
     "on the data's side, late for setup and early for hold, and gives no clock reconvergence pessimism "
-    "credit. The flow's timer, which times the hand-off, takes it on the capture side, early for setup "
-    "and late for hold, with the credit for the clock path that the pin shares with the launch. Each "
-    "output's slack in the hand-off is therefore below the one sign-off printed by the arrival spread "
-    "at the pin that the credit does not cover, and may not lie above it by more than "
-    f"{PRINTED_TOLERANCE_NS * 1000:.0f} ps.")
+    "credit. The sessions run in that timer. The flow's own timer takes the arrival on the capture "
+    "side, with the credit for the clock path that the pin shares with the launch, and so reads an "
+    "output's slack lower. An output's slack may therefore lie below the one sign-off printed, and "
+    f"may not lie above it by more than {PRINTED_TOLERANCE_NS * 1000:.0f} ps.")
 SIDES = {"max": "setup", "min": "hold"}
 CORNER_SUFFIXES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_SUFFIXES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
