@@ -368,3 +368,82 @@ Reading release 1.1 as a chip team would before tapeout found the following.
      - The change script repairs its paths to 0.3 ns at every corner, which covers the 0.19 ns
        that revision 0.1.4 costs there.
      - ``make kit-liberty-timing``
+
+Release 1.3
+-----------
+
+Adding spare and decoupling cells to both revisions was checked the same way, on the rebuilt base
+and the late change made from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The rows of release 1.2 hold no spare cell, so no function can change once the base layers
+       are made.
+     - serious
+     - 180 clusters of 13 spare gates and 5 tie cells on a 150 um grid, fixed and kept from repair,
+       every register within 150 um of one (specification, section Spare cells).
+     - ``make check-layout``, ``check-layout-final``, ``check-layout-eco``, and
+       ``check-layout-bad``, which removes one cluster
+   * - S2
+     - Each tie net had its tie cell's name, which a netlist cannot hold, and sign-off's reader
+       refused ``final.v`` in the power, drop and gate-level checks.
+     - serious
+     - The nets are named ``spare_C_tie_N_net``, and the layout check holds the name.
+     - Sign-off's power and ir checks of both revisions
+   * - S3
+     - The late change removed every fill cell for its repair, and the kit makes the decoupling
+       cells CORE SPACER as it does fill, so they would have been removed over the whole die and
+       replaced by fill.
+     - serious
+     - The change removes fill and decoupling cells only under the port buffers it moves, takes
+       only the plain fill out for its repair, puts the base's fill back where no changed cell
+       stands, and counts both kinds apart.
+     - Change counts: 0 decoupling cells removed; ``make check-layout-eco`` compares their count
+       and area
+   * - S4
+     - On the new base the change's first check stopped at +0.093 ns on ``cm_rsp_ready`` under
+       the revision's budgets, because it used the repair's 0.1 ns margin where E2 asks only for
+       no miss.
+     - minor
+     - The check stops on negative slack or a broken limit.
+     - Change log, base timing
+   * - S5
+     - With hold repaired in every round, the change padded 71 memory inputs far from the change
+       with hold buffers, although no hold check missed.
+     - minor
+     - Hold is repaired only where a hold check misses. The change adds no instance.
+     - Change counts: 0 added, 134 moved, 4 resized
+   * - S6
+     - The block held no decoupling cells, against a derived need of 2,060 pF for 7% of local
+       droop.
+     - serious
+     - Decoupling cells before the first detailed route, none under the north pins or in a spare
+       cluster (specification, section Decoupling cells). With all 2,060 pF, 55,773
+       ``sg13g2_decap_8`` and 4,547 ``sg13g2_decap_4``, every rule was clean.
+     - Extra-rule DRC of that base; sign-off's drc (M1.b) of both revisions
+   * - S7
+     - With all 2,060 pF the kit's extra DRC part 0 ran 62.7 minutes, past the sign-off
+       command's 60-minute time-out at ``patience = 1``.
+     - serious
+     - A quarter of the target, 516 pF in 13,854 ``sg13g2_decap_8`` and 1,346 ``sg13g2_decap_4``.
+       The remaining need is left open and stated in the integration notes.
+     - Extra-rule DRC runs of both final revisions; ``make check-layout-final``,
+       ``check-layout-eco``
+   * - S8
+     - On the new base ``make handoff-signoff`` failed. The flow's timer, in which its sessions
+       ran, read the worst path 12.6 ps below sign-off's figure, where an ``sg13g2_buf_1``
+       drives 47.5 fF behind a memory output, and two shift-mode inputs 2.8 ps above their
+       bound.
+     - serious
+     - The check's sessions run in OpenROAD's timer, which sign-off runs. Every port, outputs
+       included, then equals sign-off's printed slack to 0.000 ps, so the output gap of up to
+       148 ps was the flow's timer's.
+     - ``make handoff-signoff``, ``handoff-signoff-bad``

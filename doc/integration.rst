@@ -161,7 +161,7 @@ Outline and pins
 
 Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers the input or drives the
 output, placed 9.7 to 14.5 um from the pin, and each clock pin meets the root buffer of its tree,
-10.1 to 13.4 um away. No pin has more than 22.7 um of wire before its cell, so the chip's driver
+10.1 to 13.4 um away. No pin has more than 29.8 um of wire before its cell in release 1.3, so the chip's driver
 sees little more than the pin's capacitance, and the chip's antenna and crosstalk exposure ends at
 the block's edge.
 
@@ -194,6 +194,12 @@ west to east. Each pin is a Metal2 shape of 0.2 x 0.72 um against the die's nort
    * - 69 to 132
      - ``cm_cmd_data[0]`` to ``cm_cmd_data[63]``
      - 2,794.08 + 2.4 x bit
+
+The late change of release 1.3 adds no instance. It moves 134, the 132 port buffers to the top
+row under their pins and two buffers of the ``cm_rsp_ready`` fan-out (``rebuffer20061`` and
+``rebuffer20065``), and resizes four buffers from ``sg13g2_buf_1`` to
+``sg13g2_buf_2`` (``rebuffer4266``, ``rebuffer20061``, ``rebuffer20064``, ``rebuffer20065``).
+Every register, spare cell and decoupling cell stays where the base has it.
 
 Port budgets
 ============
@@ -274,12 +280,52 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The block's rows are filled with the kit's plain fill cells, widest first, without decoupling
-cells. Metal and active density fill is left to the chip, so the kit's density rules were not run
+The rows of both revisions hold 13,854 ``sg13g2_decap_8`` and 1,346 ``sg13g2_decap_4`` cells,
+516 pF at the typical corner, placed before detailed routing. That is a quarter of the 2,060 pF
+that *Bardejov-ACQ Specification*, section Decoupling cells, derives for 7% of local droop,
+because with all of it the kit's extra DRC rules ran past the sign-off command's time-out. The
+block's local droop is therefore open, and the chip's supply network and its own decoupling next
+to the block should not count on more than these cells and the block's intrinsic capacitance. The netlists carry the decoupling cells,
+which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
+fill cells, widest first. Metal and active density fill is left to the chip, so the kit's density rules were not run
 on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
 found no marker on either revision (run record Extra DRC rules on both revisions). Narrow fill
 cells slow the latch-up rules' set-up, since each adds a notch to the rows' merged substrate-tie
 polygons, so fill that the chip adds in the block's rows should be wide too.
+
+Spare cells
+===========
+
+Both revisions hold 180 clusters of spare gates on a 150 um grid over the rows, for a change of
+the metal layers alone. Each cluster holds one each of the cells below, with every input tied
+low and every output open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Cells
+   * - Inverter, buffer
+     - ``sg13g2_inv_2``, ``sg13g2_buf_4``
+   * - NAND, NOR
+     - ``sg13g2_nand2_2``, ``sg13g2_nand3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor2_2``,
+       ``sg13g2_nor3_2``, ``sg13g2_nor4_2``
+   * - AOI, OAI
+     - ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+   * - Mux, XNOR
+     - ``sg13g2_mux2_2``, ``sg13g2_xnor2_1``
+   * - Ties
+     - five ``sg13g2_tielo``, at most eight inputs on each
+
+The gates are named ``spare_C_N`` and the ties ``spare_C_tie_N`` for cluster ``C``, and each tie
+drives the net ``spare_C_tie_N_net``. Every register lies within 150 um (Manhattan distance) of the centre of a
+cluster, and every gate drives a 150 um net with two loads within the 0.75 ns transition limit at
+the slow corner (*Bardejov-ACQ Specification*, section Spare cells). A change takes a spare's
+inputs off its tie net and joins them and its output to the nets of the change, on the metal
+layers only; a tie left without loads may stay. The spares are fixed and dont_touch in the
+database, and the netlists carry them as gates with open outputs. There are no spare
+flip-flops, so a change that needs new state needs new base layers.
 
 Resets
 ======

@@ -709,6 +709,64 @@ script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x 1,871.10 um 
 utilization. The snapshot column (1,830.72 um) fits the core height with 17.7 um to spare. After
 the clock tree, repair, tie and hold cells the utilization is 56.5% (release run).
 
+Spare cells
+-----------
+
+A cluster of spare gates stands at each point of a square grid of 150 um pitch over the rows,
+so that a metal-only change finds every kind of gate within reach. The grid starts half a pitch
+inside the lower-left corner of the rows. A point that falls on a memory, a keep-out or the rows
+under the late change's north pins takes the nearest free place within half a pitch in x and in
+y, or gets no cluster. The base holds 180 clusters, and 60 points have none. Each cluster is two
+rows high and 34 um wide, with the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Cell
+     - Count
+     - Output transition at the slow corner, 150 um net with two loads (ns)
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 0.17, 0.09
+   * - ``sg13g2_nand2_2``, ``sg13g2_nand3_1``, ``sg13g2_nand4_1``
+     - 1 each
+     - 0.23, 0.52, 0.67
+   * - ``sg13g2_nor2_2``, ``sg13g2_nor3_2``, ``sg13g2_nor4_2``
+     - 1 each
+     - 0.28, 0.41, 0.55
+   * - ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 0.29, 0.51, 0.58
+   * - ``sg13g2_mux2_2``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 0.14, 0.50
+   * - ``sg13g2_tielo``
+     - 5
+     - Ties for the 35 inputs, at most eight on each
+
+The kinds cover the changes that the engine's control and datapath logic would need: an
+inversion, a gate added to an enable or a condition, a select and a sign or parity term. Each is
+sized so that it drives a net one pitch long within the 0.75 ns transition limit. A 150 um net
+carries 29 fF at the slow corner with sign-off's 12% extra capacitance, and two inputs add 5 fF;
+the figures above are read from the slow Liberty at an input transition of 0.3 ns. The NAND4 and
+the single-drive complex gates exist only at drive 1, and they set the pitch.
+
+Every input is tied low through a tie cell of its own cluster, at most eight inputs to a tie cell
+as the Liberty's fanout limit allows, and every output is left open. The gates are named
+``spare_C_N`` and the ties ``spare_C_tie_N`` for cluster ``C``, and a tie drives the net
+``spare_C_tie_N_net``, since a netlist cannot give a net and an instance one name. The clusters are
+placed after global placement and before legalization, fixed, and set dont_touch with their tie
+nets, so that no repair sizes, buffers or removes them. There are no spare flip-flops. A spare
+register would be a register that the RTL lacks, outside the scan chains and the equivalence
+checks, so a change that needs new state needs new base layers. The spares therefore stand outside
+the scan chains and the clock trees.
+
+No register is more than 150 um from the centre of a cluster, counted as Manhattan distance. The
+greatest distance is 148.3 um, at ``u_cm_port.u_output.entry_q[1][13]`` in the north-east
+corner, whose own grid point lies in the late change's pin rows. The layout check holds the
+count of clusters, their contents and ties, their grid and this distance on both revisions.
+
 Clock tree
 ==========
 
@@ -737,6 +795,62 @@ the workload's activity and feeds the grid at the crossings with the chip's TopM
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
 set in the power grid script. The release run measured 0.068% (0.82 mV) on the worse rail at the
 workload's 27.6 mW, with 741 VDD and 702 VSS feed points.
+
+Decoupling cells
+----------------
+
+The standard cells draw 26.8 mW of dynamic power in the workload (sign-off's power analysis of
+release 1.2, typical corner at 1.2 V). The memories' 0.55 mW is left out, since their arrays are
+decoupled inside the macros. At 120 MHz this is a switched capacitance of::
+
+   C_sw = P / (V^2 f) = 26.8 mW / (1.44 V^2 * 120 MHz) = 155 pF per cycle
+
+The slow corner's libraries are characterized at 1.08 V, 10% below the nominal supply, and the
+static IR limit takes 3% of that, which leaves 7% (84 mV) of local droop for a clock edge. If
+the switching of one cycle takes its charge from the local capacitance before the grid restores
+it, the droop is ``C_sw / (C_sw + C_d)``, so::
+
+   C_d >= C_sw * (1 / 0.07 - 1) = 2,060 pF
+
+The intrinsic capacitance of idle logic and of the n-well junctions is not counted, which makes
+the target conservative. ``sg13g2_decap_8`` has 35.5 fF and ``sg13g2_decap_4`` 17.9 fF (``make
+decap-capacitance``, an AC analysis at 1 MHz and 1.2 V with the kit's typical models).
+
+The kit's extra DRC rules bound how many cells the rows can take. With the whole target, 55,773
+``sg13g2_decap_8`` and 4,547 ``sg13g2_decap_4``, extra part 0 of the rules ran 62.7 minutes on the
+base, past the sign-off command's time-out of 60 minutes at ``patience = 1``, where it had run 50
+minutes with plain fill in release 1.2 (run record Spare and decoupling cells). The flow therefore
+inserts a quarter of the target, 515 pF, with which part 0 took 48.4 minutes. The remaining 1,545
+pF is not in the block, and with the decoupling cells alone the charge-sharing estimate gives a
+droop of 23% of the supply. The intrinsic capacitance would lower that figure, but it was not
+measured, so the block's local droop is open.
+
+The cells are placed after global routing and before the first detailed route, because placed
+after routing the kit's cells break rule M1.b. They are fixed, and every free span of every row
+gives them the same share of its sites from its west end. The share is the least that reaches
+the flow's target, with a limit of 50%. It came to 10.5%, so at least 89% of the free sites of
+every span, and thus of every region, stay free for the repair after routing. None goes into a
+spare cluster's outline or into the rows within 40 um of the north edge from x = 2,560 um to the
+east edge, where the late change puts its pins, port cells and repairs. Fill takes the rest,
+widest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Base and late change
+   * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
+     - 13,854 and 1,346
+   * - Capacitance
+     - 516 pF
+   * - Area
+     - 185,725.61 um2
+   * - Share of each free span
+     - 10.5%, and 8.8% of all free sites
+
+The late change removes no decoupling cell. The layout check compares each revision's count of
+each cell and their area with the table.
 
 Scan
 ====
@@ -953,11 +1067,13 @@ new pins to the port registers are 259 to 619 um long. On the longest output, ``
 the register's clock-to-output grows from 0.47 to 0.83 ns at 115 fF with a 0.73 ns transition,
 about 0.6 ns in all, and the path still keeps about 2.2 ns. The moved buffers are legalized with
 every other cell held in place. The script first times the base under the revision's
-constraints and stops on any miss below 0.1 ns of setup slack, so that repair works on the
-change alone. Timing and transition repair then work on the extracted layout, with the base's
+constraints and stops on any negative slack or broken limit, so that the change's repair never
+has to mend the base. Timing and transition repair then work on the extracted layout, with the base's
 15% transition margins and 0.3 ns of setup slack at every corner, and only the nets of changed
 cells are routed again. The 0.3 ns cover the 0.19 ns by which the kit's installed cell Liberty
 (revision 0.1.4) times the north port's paths slower than the platform's copy that sign-off
-reads. Fill goes back into the gaps that the change left. The count is 132 moved port buffers
-and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready`` fan-out, well
-under 2,000.
+reads. Hold is repaired only where a hold check misses. The repair takes only the plain fill out
+and leaves the decoupling cells and spare clusters fixed, and afterwards the base's fill goes
+back wherever no changed cell stands, new fill taking the rest. The count is 132 moved port
+buffers and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready``
+fan-out, well under 2,000.

@@ -192,3 +192,30 @@ What was not checked
   Sign-off's own timer gives only a bound for them, which every input meets within 1.77 ps.
 - The hold side of the output difference was not read in a path report, only its figures.
 - No timer other than the flow's own has read the hand-off files.
+
+Release 1.3: the sessions in sign-off's timer
+---------------------------------------------
+
+On the layouts of release 1.3 the check failed with its sessions in the flow's own timer::
+
+  problem: acq_engine func slow: design setup: 0.452210 ns timed again, 0.464740 ns printed
+  problem: acq_engine shift slow: ring_rst_n input setup: 14.938195 ns timed again, above the 14.935377 ns printed for a path from it
+  HANDOFF SIGNOFF FAIL: 8 problems
+
+The worst path reads the twiddle memory, whose output drives an ``sg13g2_buf_1`` with 47.5 fF of
+wire and pins. Sign-off gives that buffer 0.3238 ns and the flow's timer 0.3360 ns, and the two
+also differ on the memory output's transition (0.0972 against 0.1265 ns), since the memories'
+Liberty measures transitions between 30% and 70% with a derate of 0.5 and the cells' between 20%
+and 80%. In the release 1.2 layout the same buffer was an ``sg13g2_buf_8`` and the difference
+1.75 ps. OpenROAD's timer, which sign-off runs, read sign-off's files at 0.4647 ns, as printed,
+so the check's sessions now run in it. With that, every port of both revisions in both modes and
+at every corner equals sign-off's printed slack to 0.000 ps, the outputs too, and the hand-off
+files and sign-off's agree to 0.000 ps::
+
+  largest difference, hand-off against sign-off's files timed again: 0.000 ps, acq_engine func slow design hold
+  HANDOFF SIGNOFF PASS
+
+The outputs' gap of up to 120 ps in release 1.2, and 148 ps on these layouts, was therefore the
+flow's timer's. The hand-off files have now been read by a second timer, OpenROAD's. ``make
+handoff-signoff-bad`` still fails on its budgets 5 ps and 300 ps off and on the renamed net,
+instance and layout.

@@ -46,3 +46,9 @@ kit_liberty_1p2,kit Liberty 0.1.4 timing,0.221,0.000,0.073,,,,kit_liberty.rst
 drc_extra_1p2_eco,extra DRC rules,,,,,0,,drc_extra.rst
 signoff_release_1p2,sign-off,0.420,0.000,0.091,,0,747634,signoff_release.rst
 signoff_release_1p2_eco,sign-off,0.383,0.000,0.091,,0,747939,signoff_release.rst
+drc_extra_1p3_whole_target,extra DRC rules,,,,,0,,spares_decaps.rst
+drc_extra_1p3_quarter,extra DRC rules,,,,,0,,spares_decaps.rst
+eco_north_1p3,late change,0.378,0.000,0.078,,0,,eco_north.rst
+handoff_signoff_1p3,hand-off against sign-off,,,,,,,signoff_release.rst
+signoff_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
+signoff_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
