@@ -372,3 +372,9 @@ What was not checked
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
   router's ran on both revisions.
 - Timing of the block inside the chip, and the chip grid's own drop.
+- The timing views come from the flow's own timer, which reads the base's worst internal path
+  12.6 ps below sign-off's timer and the outputs' slack up to 148 ps below it. The hand-off
+  files themselves give sign-off's slacks exactly in OpenROAD's timer (``make handoff-signoff``),
+  but the views were compared with flat timing only in the flow's timer.
+- The block's local supply droop, since it holds only a quarter of the derived decoupling
+  capacitance and its intrinsic capacitance was not measured.

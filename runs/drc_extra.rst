@@ -322,3 +322,12 @@ no ``tool:`` row or own deck was needed for them. The probe's logs of these runs
 the GDS that they ran on are under ``build/drcx``.
 
 The density rules were not run, since fill is left to the chip.
+
+Release 1.3
+-----------
+
+The runs on the layouts with spare and decoupling cells, the one that decided how many
+decoupling cells the rows hold and those on both final revisions, are in run record Spare and
+decoupling cells. Every part found no marker on both final revisions, and the longest, part 0,
+took 48.4 minutes on the base and 45.1 on the late change.
+

@@ -80,6 +80,35 @@ The report of a failing path was seen once outside the target in release 1.1, in
 session script that added 0.2 ns to the setup uncertainty of ``clk``, and in this release on the
 first late-change layout above, whose report holds the eight failing paths in full.
 
+Release 1.3
+-----------
+
+From the release 1.3 layouts and their ``make signoff`` runs. Again no slack is negative with
+revision 0.1.4. The control now lies 12.5 ps below sign-off at the slow corner in the functional
+mode, on the memory read path through an ``sg13g2_buf_1`` that the flow's timer reads slower than
+sign-off's (run record Hand-off against sign-off, release 1.3), and within 3 ps everywhere else.
+
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+Revision       Mode  Corner Setup      Setup      Setup    Change Hold       Hold       Hold     Change
+                            0.1.4 (ns) 0.1.3 (ns) sign-off (ps)   0.1.4 (ns) 0.1.3 (ns) sign-off (ps)
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+acq_engine     func  slow   0.381      0.452      0.465    -71    0.258      0.303      0.303    -46
+acq_engine     func  typ    2.501      2.635      2.635    -134   0.139      0.172      0.172    -33
+acq_engine     func  fast   3.271      3.385      3.385    -114   0.059      0.087      0.087    -29
+acq_engine     shift slow   14.903     14.938     14.935   -35    0.258      0.303      0.303    -46
+acq_engine     shift typ    16.909     16.933     16.932   -24    0.139      0.172      0.172    -33
+acq_engine     shift fast   18.038     18.059     18.059   -21    0.058      0.087      0.087    -29
+acq_engine_eco func  slow   0.294      0.452      0.464    -158   0.286      0.336      0.337    -50
+acq_engine_eco func  typ    1.500      1.622      1.622    -122   0.151      0.179      0.179    -28
+acq_engine_eco func  fast   2.213      2.315      2.315    -101   0.059      0.087      0.087    -29
+acq_engine_eco shift slow   14.903     14.938     14.935   -35    0.286      0.336      0.337    -50
+acq_engine_eco shift typ    16.909     16.933     16.932   -24    0.151      0.179      0.179    -28
+acq_engine_eco shift fast   18.038     18.059     18.059   -21    0.058      0.087      0.087    -29
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+
+The late change keeps +0.294 ns at the slow corner with 0.1.4, on ``cm_rsp_ready`` as before,
+within its repair margin of 0.3 ns. The least hold slack with 0.1.4 is 58 ps, at the fast corner.
+
 What was not checked
 --------------------
 
@@ -87,4 +116,5 @@ What was not checked
   limits, pulse widths and clock skew with revision 0.1.4 were not.
 - The timing views and the hand-off constraints still read revision 0.1.3, as sign-off does.
 - The memories' Liberty is the kit's in both runs. No other revision of it was tried.
-- The figures are the flow's timer on sign-off's layout and parasitics, not sign-off's own run.
+- The figures are the flow's timer on sign-off's layout and parasitics, not sign-off's own run,
+  and that timer reads the release 1.3 base's worst path 12.5 ps below sign-off.

@@ -128,6 +128,51 @@ On the same flat copy the probe counted 798,743 Activ shapes, 269,287 n+ active 
 which 173,167 touch an abutted substrate tie, and 695,216 tie vertices, the largest polygon
 4,344.
 
+Both final revisions
+--------------------
+
+The base of the release is the one measured above, its DEF byte for byte the same. The late
+change's final GDS ran from 16:18 (``signoff run signoff/acq_engine_eco.extra_rules.toml --only drc
+-j 7``, output ``build/signoff/drcx13_eco``), beside the release run. Every part found no marker, and the longest, part 0, took 45.1 minutes::
+
+  PASS  drc          3 of 3 items passed, 3238 s
+
+Times in minutes, against release 1.2's final late change (run record Extra DRC rules on both
+revisions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.2, late change
+     - Release 1.3, base
+     - Release 1.3, late change
+   * - Main rules: wells, front end, back end
+     - 8, 9, 9
+     - 7.8, 9.5, 9.9
+     - 8.3, 9.1, 9.3
+   * - Extra part 1 (LU.a)
+     - 12
+     - 16.5
+     - 11.8
+   * - Extra parts 2 (LU.d), 3 (LU.d1)
+     - 14, 15
+     - 20.0, 15.9
+     - 16.1, 17.6
+   * - Extra part 5 (metal and slot rules)
+     - 11
+     - 11.3
+     - 12.5
+   * - Extra part 0 (front-end and device rules)
+     - 41
+     - 48.4
+     - 45.1
+   * - Extra part 4 (LU.c, LU.c1)
+     - 30
+     - 34.5
+     - 30.4
+
 Not checked
 -----------
 
