@@ -52,3 +52,5 @@ eco_north_1p3,late change,0.378,0.000,0.078,,0,,eco_north.rst
 handoff_signoff_1p3,hand-off against sign-off,,,,,,,signoff_release.rst
 signoff_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
 signoff_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
+signoff_release_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
+signoff_release_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst

@@ -272,3 +272,20 @@ from 1.86 to 2.20 ns (``make check-clock-tree``). The spare clusters stand fixed
 registers when the tree is built, but whether they cause the rise was not looked into. The
 limits of 3.0 ns of insertion and 0.6 ns of skew hold.
 
+
+Release 1.3 run
+---------------
+
+Commit f28b729, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits, with
+an empty build folder, 64 minutes in all, with the late change's extra-rule DRC run beside it::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both layouts are the same, byte for byte in their DEF, as the ones of the ``make signoff`` run
+above, and every figure of its table stands. The ``record`` check compared the figures with
+``runs/signoff.csv`` and passed. The ``rtl`` check left 154 of 22,708 compare points to random
+cycles in each revision. Every own check passed on both revisions, among them the layout check
+with the spare clusters and decoupling cells, the hand-off against sign-off (0.000 ps at most)
+and the driven timing views (1.30 ps at most). The checkout's ``signoff/acq_engine.power.toml``,
+which the run writes again, came out unchanged.
