@@ -6,7 +6,9 @@ The plan was checked by working concrete cases through it, and each case that fa
 below with its fix as now specified. The top-level testbench has eleven runs (``workload``,
 ``reset_main``, ``reset_fe``, ``reset_ring``, ``reset_load``, ``backpressure``, ``fullscale``,
 ``ring_busy``, ``commands``, ``weak`` and ``test_mode``). The last column names the runs and the
-flow stages and checks that cover each case.
+flow stages and checks that cover each case. Each row has an identifier of its own: R and S for
+the plan, L for the base layout, E for the late-change revision, H for releases 1.1 and 1.2, and D
+for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +386,7 @@ and the late change made from it.
      - Severity
      - Fix
      - Test or run
-   * - S1
+   * - D1
      - The rows of release 1.2 hold no spare cell, so no function can change once the base layers
        are made.
      - serious
@@ -392,13 +394,13 @@ and the late change made from it.
        every register within 150 um of one (specification, section Spare cells).
      - ``make check-layout``, ``check-layout-final``, ``check-layout-eco``, and
        ``check-layout-bad``, which removes one cluster
-   * - S2
+   * - D2
      - Each tie net had its tie cell's name, which a netlist cannot hold, and sign-off's reader
        refused ``final.v`` in the power, drop and gate-level checks.
      - serious
      - The nets are named ``spare_C_tie_N_net``, and the layout check holds the name.
      - Sign-off's power and ir checks of both revisions
-   * - S3
+   * - D3
      - The late change removed every fill cell for its repair, and the kit makes the decoupling
        cells CORE SPACER as it does fill, so they would have been removed over the whole die and
        replaced by fill.
@@ -408,20 +410,20 @@ and the late change made from it.
        stands, and counts both kinds apart.
      - Change counts: 0 decoupling cells removed; ``make check-layout-eco`` compares their count
        and area
-   * - S4
+   * - D4
      - On the new base the change's first check stopped at +0.093 ns on ``cm_rsp_ready`` under
        the revision's budgets, because it used the repair's 0.1 ns margin where E2 asks only for
        no miss.
      - minor
      - The check stops on negative slack or a broken limit.
      - Change log, base timing
-   * - S5
+   * - D5
      - With hold repaired in every round, the change padded 71 memory inputs far from the change
        with hold buffers, although no hold check missed.
      - minor
      - Hold is repaired only where a hold check misses. The change adds no instance.
      - Change counts: 0 added, 134 moved, 4 resized
-   * - S6
+   * - D6
      - The block held no decoupling cells, against a derived need of 2,060 pF for 7% of local
        droop.
      - serious
@@ -429,7 +431,7 @@ and the late change made from it.
        cluster (specification, section Decoupling cells). With all 2,060 pF, 55,773
        ``sg13g2_decap_8`` and 4,547 ``sg13g2_decap_4``, every rule was clean.
      - Extra-rule DRC of that base; sign-off's drc (M1.b) of both revisions
-   * - S7
+   * - D7
      - With all 2,060 pF the kit's extra DRC part 0 ran 62.7 minutes, past the sign-off
        command's 60-minute time-out at ``patience = 1``.
      - serious
@@ -437,7 +439,7 @@ and the late change made from it.
        The remaining need is left open and stated in the integration notes.
      - Extra-rule DRC runs of both final revisions; ``make check-layout-final``,
        ``check-layout-eco``
-   * - S8
+   * - D8
      - On the new base ``make handoff-signoff`` failed. The flow's timer, in which its sessions
        ran, read the worst path 12.6 ps below sign-off's figure, where an ``sg13g2_buf_1``
        drives 47.5 fF behind a memory output, and two shift-mode inputs 2.8 ps above their
