@@ -96,8 +96,9 @@ foreach corner $corners {
     }
 }
 
-# utilization: cells and macros over the core, as the floorplan had them and in the routed design
-# without fill; the core is the same in both
+# utilization over the core area, macros inside it: at the start the synthesized cells and the
+# macros of the floorplan; at the end every instance of the routed design but fill, spare and
+# decoupling cells included (the specification's utilization leaves the decoupling cells out)
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -129,7 +130,7 @@ foreach inst [$block getInsts] {
     incr placed
 }
 set final [expr {100.0 * $area / $core_area}]
-puts [format "utilization: starting %.1f%% (%d cells and macros), final %.1f%% (%d)" $start $components $final $placed]
+puts [format "utilization over the core: starting %.1f%% (%d synthesized cells and macros), final %.1f%% (%d cells, decoupling cells and macros, no fill)" $start $components $final $placed]
 if {abs($start - $start_utilization) > $utilization_tolerance} {
     fail [format "starting utilization %.1f%% is not %.1f%%" $start $start_utilization]
 }

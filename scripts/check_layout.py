@@ -754,7 +754,8 @@ def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
     check_layers(settings, fail)
     spare_boxes, spares = check_spares(placed, core, settings, masters, fail)
     decaps = check_decaps(placed, settings, masters, fail, spare_boxes, clock_tree)
-    summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f}, "
+    summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f} "
+               f"(synthesized cells and macros over the core), "
                f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}, "
                f"port cells at most {farthest:.1f} um from their pins\n{spares}\n{decaps}")
     return failures, summary
