@@ -693,8 +693,11 @@ views with flat timing). Within the views' tolerance of 3 ps this allows sqrt(3 
 routed wire between them (layout check). The flow places the cells 10.6 to 14.5 um from their
 pins, since the core starts 10 um inside the die.
 
-The outline follows the synthesized area. Utilization counts cells and macros over the core, and
-the macros take 2.333 mm2. With 52% utilization and an aspect ratio of 1.6 to 1::
+The outline follows the synthesized area. Utilization is the area of the standard cells,
+spare cells included but decoupling and fill cells not, plus the area of the macros, over the
+core area, which is the rows' bounding box with the macros inside it. At the start the cells are
+those of the synthesized netlist, and the macros take 2.333 mm2. With 52% utilization and an
+aspect ratio of 1.6 to 1::
 
    core area   = (2.333 mm2 + cell area) / 0.52
    core width  = sqrt(1.6 * core area)
@@ -704,10 +707,19 @@ At the planned 0.6 mm2 of cells this gives 5.64 mm2 and about 3,004 x 1,878 um. 
 the core is 2,980 um wide, the width of the table above, and below it the bands are narrower.
 The snapshot column needs 1,831 um of core height, reached at about 0.455 mm2 of cells, and
 below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the floorplan's core
-margin on each side. At ``TAPS`` = 8 synthesis gave 0.52 mm2 of cells, and the floorplan
-script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x 1,871.10 um at 52.0% starting
-utilization. The snapshot column (1,830.72 um) fits the core height with 17.7 um to spare. After
-the clock tree, repair, tie and hold cells the utilization is 56.5% (release run).
+margin on each side. At ``TAPS`` = 8 synthesis gave 0.504 mm2 of cells in the release 1.3
+run, and the floorplan script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x
+1,871.10 um at 52.0% starting utilization (the layout check, ``make check-layout``). The snapshot
+column (1,830.72 um) fits the core height with 17.7 um to spare.
+
+The layout stages add clock-tree, port, repair, hold and tie cells and the spare clusters. In the
+release 1.3 run, sign-off's placement check gives 0.789 mm2 of cells and 2.333 mm2 of macros over
+the 5.462 mm2 core, a final utilization of 57.2% in both revisions, of which the spare cells take
+0.7%. The decoupling cells take a further 0.186 mm2, or 3.4% of the core, so cells, decoupling
+cells and macros together take 60.6% (``make check-clock-tree`` and ``check-clock-tree-eco`` on
+the release 1.3 layouts), and fill covers 35.7% (run record Utilization by cell class). The
+decoupling cells are left out of the utilization because, like fill, they take only sites that
+the cells leave free, and the kit's LEF gives both the class CORE SPACER.
 
 Spare cells
 -----------

@@ -39,7 +39,7 @@ unless the source names one of the project's own checks of the same run or anoth
 | Data transitions, slow corner | <= 0.75 ns | 0.625 ns at most | 0.625 ns at most | `electrical` |
 | Static IR drop per rail | <= 3% | 0.054% (0.64 mV) | 0.048% (0.58 mV) | `ir` |
 | Outline | 1.6:1, die area <= 5,567,000 um2 | 2,975.04 x 1,871.10 um, 5,566,597 um2 | the same | `placement`, `goals` |
-| Starting and final utilization | 52% at the start | 52.0% and 57.2% | 52.0% and 57.2% | `make check-layout`, `placement` |
+| Utilization: standard cells, spare cells included, and macros over the core area, without decoupling cells or fill (specification's floorplan section) | 52% at the start | 52.0% at the start, 57.2% final; 60.6% with the decoupling cells | 52.0% at the start, 57.2% final; 60.6% with the decoupling cells | `make check-layout`, `placement`; `make check-clock-tree`, `-eco` for 60.6% |
 | Instances added or moved | <= 2,000 | | 134 (0 added, 134 moved; 4 resized) | `frozen`, `goals` |
 | Cells (planned about 31,000) | <= 62,000 | 27,320 logic cells, 6,035 registers (TAPS = 8) | the same | `size` |
 | One code period | <= 30,000 cycles | 27,832 | the same | bench `workload`, `goals` |
