@@ -140,9 +140,10 @@ sign-off's parasitics and a timing view for each corner, each in a session of it
 `make handoff-constraints`, `make handoff-signoff`, `make check-views` and
 `make check-views-driven` check the hand-off (with `-bad` targets), and `make kit-liberty-timing`
 times both revisions with the kit's installed cell Liberty (`KIT_CELLS=platform` for the
-platform's copy). `scripts/drc_progress.sh` shows how far a running DRC part has got, and
-`scripts/tie_strips.py` counts a GDS's abutted substrate-tie polygons. The kit's extra DRC rules
-run outside these targets, with `signoff/acq_engine.extra_rules.toml` and
+platform's copy). `scripts/drc_progress.sh` shows how far a running DRC part has got,
+`scripts/tie_strips.py` counts a GDS's abutted substrate-tie polygons, and `scripts/utilization.py`
+counts a routed DEF's cell area by class and prints each utilization figure over the core. The
+kit's extra DRC rules run outside these targets, with `signoff/acq_engine.extra_rules.toml` and
 `signoff/acq_engine_eco.extra_rules.toml` (`runs/drc_extra.rst`).
 
 The project needs the `signoff` command, which is the project's sign-off, the kit IHP SG13G2 in
