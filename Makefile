@@ -7,7 +7,7 @@ TAPS ?=
 include tools/flow.mk
 include tools/sim_long.mk
 
-.PHONY: decap-capacitance eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
+.PHONY: decap-capacitance eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow clock-tree-stage \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
 	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/port_cells.odb flow/global_place.t
 $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,scan_stitch)
 
-$(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v &: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,detail_place)
 
 $(FLOW_BUILD)/reports/timing_summary.txt: $(FLOW_BUILD)/detail_place.odb flow/timing.tcl $(FLOW_SETTINGS)
@@ -103,7 +103,7 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
 equivalence-final: $(FLOW_BUILD)/eq_final/passed
 equivalence-eco: $(ECO_BUILD)/eq/passed
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(ROUTE_SETTINGS)
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def &: $(FLOW_BUILD)/detail_place.odb flow/cts.tcl flow/spares.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,cts)
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/decaps.tcl $(ROUTE_SETTINGS)
@@ -154,6 +154,15 @@ check-clock-tree-eco: $(ECO_BUILD)/final.odb
 	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/check_clock_tree.spef CHECK_START_DEF=$(FLOW_BUILD)/floorplan.def \
 		CHECK_SETTINGS=eco/settings.tcl $(LAYOUT) scripts/check_clock_tree.tcl
 
+# the clk tree at the clock-tree stage: cells by level and size, wire, and the path to the latest
+# register with each cell's distance to the nearest spare cluster (STAGE_DB names another database)
+STAGE_DB ?= $(FLOW_BUILD)/cts.odb
+clock-tree-stage: $(STAGE_DB)
+	mkdir -p build/clock_tree_stage
+	STAGE_DB=$(STAGE_DB) STAGE_REPORT=build/clock_tree_stage/tree.txt $(LAYOUT) scripts/clock_tree_stage.tcl \
+		> build/clock_tree_stage/tree.log 2>&1 || { tail -20 build/clock_tree_stage/tree.log; exit 1; }
+	cat build/clock_tree_stage/tree.txt
+
 BASE ?= $(FLOW_BUILD)/final.odb
 REVISION ?= $(ECO_BUILD)/final.odb
 COMPARE_BUILD := build/compare_clock
@@ -195,9 +204,10 @@ signoff-layout: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
 
-check-layout: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-clock-tree \
-		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def
+# the placed design once its clock trees and spare clusters stand, before the decoupling cells
+check-layout: $(FLOW_BUILD)/cts.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-decaps \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/cts.def
 
 # the routed layout, where the clock pins meet their trees' root buffers
 check-layout-final: $(FLOW_BUILD)/final.def
@@ -211,9 +221,9 @@ check-layout-eco: $(ECO_BUILD)/final.def
 
 # the check must refuse a rotated macro, a moved port, a port cell moved away from its pin and a
 # layout with one spare cluster removed
-check-layout-bad: $(FLOW_BUILD)/placed.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-clock-tree \
-		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/placed.def --self-test
+check-layout-bad: $(FLOW_BUILD)/cts.def
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-decaps \
+		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/cts.def --self-test
 
 picture: $(FLOW_BUILD)/placed.def
 	mkdir -p $(FLOW_BUILD)/logs
@@ -225,6 +235,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) cts
 	$(MAKE) check-layout
 	$(MAKE) check-layout-bad
 

@@ -92,7 +92,12 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "memory clock pins set aside: [llength $macro_clocks]"
 
-set clock_tree_options {}
+# the tree takes the whole buffer family, sg13g2_buf_1 to sg13g2_buf_16: at the slow corner's
+# 5% OCV the derate grows with each path's latency below the point it shares, so the list with
+# the least insertion wins. On this placement the builder's own choice and the named family give
+# the same tree (latest register 1.775 ns at this stage); without sg13g2_buf_1 the latest came
+# 0.201 ns later (1.976 ns). Each list met the builder's 167 ps slew aim at the registers.
+set clock_tree_options {-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 stage_hook clock_tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 report_cts
@@ -201,6 +206,11 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# spare clusters once the tree stands, ahead of its repair: placed ahead of the tree, their
+# legalization had moved 856 registers, and the tree had 271 more buffers and a level more
+source flow/spares.tcl
+place_spares_beside_tree
+
 source flow/timing_after_tree.tcl
 estimate_parasitics -placement
 repair_design
@@ -219,3 +229,5 @@ stage_report cts
 
 global_connect
 write_db $build_dir/cts.odb
+# for the layout check of the placed design with its clock trees and spare clusters
+write_def $build_dir/cts.def

@@ -108,10 +108,6 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design
 
-# spare clusters after global placement, ahead of legalization
-source flow/spares.tcl
-place_spare_clusters
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,9 +1,14 @@
 # spare cell clusters on a square grid over the rows, each cluster two rows high, fixed, with its
-# inputs on tie cells of its own and its outputs left open
+# inputs on tie cells of its own and its outputs left open; they are placed once the clock tree
+# stands, and their legalization moves only logic cells, never a register or a cell of a tree
 
-# free spans of each row as {y {left right} ...}, with what is fixed so far taken out
+# free spans of each row as {y {left right} ...}, with what is fixed so far, blockages and the
+# keep-outs taken out
 proc spare_row_spans {keepouts} {
     set block [ord::get_db_block]
+    set rows [$block getRows]
+    set row_height [[[lindex $rows 0] getSite] getHeight]
+    set row_low [lindex [lsort -integer [lmap row $rows { [$row getBBox] yMin }]] 0]
     set taken $keepouts
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
@@ -14,26 +19,30 @@ proc spare_row_spans {keepouts} {
         set box [$blockage getBBox]
         lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set spans [dict create]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set free [list [list [$box xMin] [$box xMax]]]
-        foreach cut $taken {
-            lassign $cut left low right high
-            if {$high <= [$box yMin] || $low >= [$box yMax]} continue
-            set next {}
-            foreach span $free {
-                lassign $span from to
-                if {$right <= $from || $left >= $to} {
-                    lappend next $span
-                    continue
-                }
-                if {$left > $from} { lappend next [list $from $left] }
-                if {$right < $to} { lappend next [list $right $to] }
-            }
-            set free $next
+    # each box into the rows that it covers
+    set cuts [dict create]
+    foreach cut $taken {
+        lassign $cut left low right high
+        set first [expr {max(0, ($low - $row_low) / $row_height)}]
+        set last [expr {($high - $row_low + $row_height - 1) / $row_height - 1}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend cuts $index [list $left $right]
         }
-        dict lappend spans [$box yMin] {*}$free
+    }
+    set spans [dict create]
+    foreach row $rows {
+        set box [$row getBBox]
+        set index [expr {([$box yMin] - $row_low) / $row_height}]
+        set free {}
+        set from [$box xMin]
+        set row_cuts [expr {[dict exists $cuts $index] ? [dict get $cuts $index] : {}}]
+        foreach cut [lsort -integer -index 0 $row_cuts] {
+            lassign $cut left right
+            if {$left > $from} { lappend free [list $from [expr {min($left, [$box xMax])}]] }
+            set from [expr {max($from, $right)}]
+        }
+        if {$from < [$box xMax]} { lappend free [list $from [$box xMax]] }
+        dict lappend spans [$box yMin] {*}[lmap span $free { expr {[lindex $span 1] > [lindex $span 0] ? $span : [continue]} }]
     }
     return $spans
 }
@@ -51,8 +60,11 @@ proc spare_common_spans {lower upper} {
     return $common
 }
 
-proc place_spare_clusters {} {
+# clusters at every grid point, or at the points named as {x y} in database units; returns the
+# points left without room
+proc place_spare_clusters {{only {}}} {
     global spare_pitch spare_cluster spare_tie spare_tie_fanout decap_north_keepout
+    if {![info exists ::spare_next_cluster]} { set ::spare_next_cluster 0 }
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -115,11 +127,12 @@ proc place_spare_clusters {} {
     set reach [expr {$pitch / 2}]
 
     # each grid point takes the free place nearest it within half a pitch, or no cluster
-    set cluster 0
-    set dropped 0
+    set placed 0
+    set dropped {}
     set taken {}
     for {set gy [expr {$core_low + $pitch / 2}]} {$gy < $core_high} {incr gy $pitch} {
         for {set gx [expr {$core_left + $pitch / 2}]} {$gx < $core_right} {incr gx $pitch} {
+            if {[llength $only] && [list $gx $gy] ni $only} continue
             set best {}
             set best_distance [expr {2 * $reach + 1}]
             foreach y $row_ys {
@@ -129,8 +142,8 @@ proc place_spare_clusters {} {
                     lassign $span left right
                     set ideal [expr {$gx - $cluster_width / 2}]
                     set x [expr {min(max($ideal, $left), $right - $cluster_width)}]
-                    set x [expr {$left + (($x - $left + $site_width - 1) / $site_width) * $site_width}]
-                    if {$x + $cluster_width > $right} continue
+                    set x [expr {$core_left + (($x - $core_left + $site_width - 1) / $site_width) * $site_width}]
+                    if {$x < $left || $x + $cluster_width > $right} continue
                     set clear 1
                     foreach box $taken {
                         lassign $box bl bb br bt
@@ -147,17 +160,19 @@ proc place_spare_clusters {} {
                 }
             }
             if {$best eq ""} {
-                incr dropped
+                lappend dropped [list $gx $gy]
                 continue
             }
             lassign $best x y
             lappend taken [list $x $y [expr {$x + $cluster_width}] [expr {$y + 2 * $row_height}]]
-            place_spare_cluster $cluster $split_rows $x $y
-            incr cluster
+            place_spare_cluster $::spare_next_cluster $split_rows $x $y
+            incr ::spare_next_cluster
+            incr placed
         }
     }
     puts [format "spare clusters: %d, grid points without room: %d, cells a cluster: %d gates and %d ties for %d inputs" \
-        $cluster $dropped [llength $gates] $ties $inputs]
+        $placed [llength $dropped] [llength $gates] $ties $inputs]
+    return $dropped
 }
 
 proc place_spare_cluster {cluster split_rows x y} {
@@ -213,4 +228,73 @@ proc place_spare_cluster {cluster split_rows x y} {
     # kept from every repair
     foreach inst $cluster_insts { $inst setDoNotTouch 1 }
     foreach net $tie_nets { $net setDoNotTouch 1 }
+}
+
+# cells of the clock networks: everything between a clock's source port and the registers
+proc spare_clock_cells {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set frontier {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend frontier [$bterm getNet] }
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [dict exists $cells [$inst getName]]} continue
+                if {[$master isSequential] && ![string match *lgcp* [$master getName]]} continue
+                dict set cells [$inst getName] $inst
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $cells]
+}
+
+# the clusters once the tree is built. The trees' cells are locked while the legalizer makes
+# room, and so are the registers, except around the grid points that find no room without
+# moving a register
+proc place_spares_beside_tree {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_cells [spare_clock_cells]
+    set registers [lmap inst [$block getInsts] { expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set held {}
+    foreach inst [concat $clock_cells $registers] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        lappend held [list $inst $x $y]
+        $inst setPlacementStatus LOCKED
+    }
+    set dropped [place_spare_clusters]
+    foreach inst $registers {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $clock_cells $inst] < 0} { $inst setPlacementStatus PLACED }
+    }
+    place_spare_clusters $dropped
+    detailed_placement
+    set moved_clock 0
+    set moved_registers 0
+    set farthest 0.0
+    foreach entry $held {
+        lassign $entry inst x y
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] nx ny
+        if {$nx == $x && $ny == $y} continue
+        if {[lsearch -exact $clock_cells $inst] >= 0} { incr moved_clock; continue }
+        incr moved_registers
+        set farthest [expr {max($farthest, (abs($nx - $x) + abs($ny - $y)) / double($dbu))}]
+    }
+    puts [format "spare clusters: %d; cells of the clock trees moved: %d; registers moved: %d, at most %.1f um" \
+        $::spare_next_cluster $moved_clock $moved_registers $farthest]
+    if {$moved_clock} { error "$moved_clock cells of the clock trees moved while the spare clusters were legalized" }
 }

@@ -693,10 +693,10 @@ def check_spares(design, core, settings, masters, fail):
     return boxes, summary
 
 
-def check_decaps(design, settings, masters, fail, spare_boxes, clock_tree):
+def check_decaps(design, settings, masters, fail, spare_boxes, routed):
     cells = tcl_list(setting(settings, "decap_cells"))
     decaps = {name: c for name, c in design["components"].items() if c["master"] in cells}
-    if not decaps and not clock_tree:
+    if not decaps and not routed:
         return "no decaps before global routing, decap targets not checked"
     plan = tcl_list(setting(settings, "decap_count"))
     if len(plan) % 2 or not plan:
@@ -739,7 +739,7 @@ def check_decaps(design, settings, masters, fail, spare_boxes, clock_tree):
     return f"decaps {listed}, {total:.2f} um2"
 
 
-def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
+def check(floorplan_text, placed_text, settings, masters, clock_tree=True, routed=True):
     failures = []
     fail = failures.append
     floorplan = read_def(floorplan_text)
@@ -753,7 +753,7 @@ def check(floorplan_text, placed_text, settings, masters, clock_tree=True):
     farthest = check_port_cells(placed, settings, masters, fail, clock_tree)
     check_layers(settings, fail)
     spare_boxes, spares = check_spares(placed, core, settings, masters, fail)
-    decaps = check_decaps(placed, settings, masters, fail, spare_boxes, clock_tree)
+    decaps = check_decaps(placed, settings, masters, fail, spare_boxes, clock_tree and routed)
     summary = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, starting utilization {utilization:.3f} "
                f"(synthesized cells and macros over the core), "
                f"aspect {aspect:.3f}, {gaps} back-edge gaps, {ports} ports, chains {lengths}, "
@@ -829,6 +829,8 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--no-clock-tree", action="store_true",
                         help="a layout before the clock tree, whose clock pins have no root buffer yet")
+    parser.add_argument("--no-decaps", action="store_true",
+                        help="a layout before global routing, which has no decoupling cells yet")
     parser.add_argument("--self-test", action="store_true",
                         help="check copies with a rotated memory, a moved port, a moved port cell and "
                              "a missing spare cluster, which must fail")
@@ -844,7 +846,7 @@ def main():
                                            ("moved port cell", move_port_cell, None),
                                            ("missing spare cluster", remove_cluster, "spare clusters,")):
                 failures, _ = check(floorplan_text, mutate(placed_text, settings), settings, masters,
-                                    not args.no_clock_tree)
+                                    not args.no_clock_tree, not args.no_decaps)
                 for line in failures[:REPORTED]:
                     print(f"{name}: FAIL {line}")
                 if not failures:
@@ -855,7 +857,8 @@ def main():
                     missed += 1
             print("self-test: " + ("every bad input refused" if not missed else f"{missed} bad inputs passed"))
             return 1 if missed else 0
-        failures, summary = check(floorplan_text, placed_text, settings, masters, not args.no_clock_tree)
+        failures, summary = check(floorplan_text, placed_text, settings, masters, not args.no_clock_tree,
+                                  not args.no_decaps)
     except (Unreadable, OSError, KeyError, ValueError, IndexError) as error:
         print(f"check_layout: cannot check: {error}")
         return 2
