@@ -7,7 +7,7 @@ TAPS ?=
 include tools/flow.mk
 include tools/sim_long.mk
 
-.PHONY: decap-capacitance eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
+.PHONY: decap-capacitance intrinsic-capacitance intrinsic-capacitance-bad eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
 	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
 
@@ -132,6 +132,34 @@ decap-capacitance:
 	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit scripts/decap_capacitance.cir build/decap/
 	cd build/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.cir > decap.log 2>&1; status=$$?; \
 		grep -E '^decap_[48]_ff' decap.log; test $$status -eq 0 && grep -q '^decap_8_ff' decap.log
+
+# intrinsic supply capacitance of a routed layout: the cells' VDD-to-VSS capacitance in static
+# states (kit netlists, typical models, 1.2 V, 27 C, 1 MHz) and the capacitance of the nets that
+# hold their level in a cycle at the workload's activity; INTRINSIC_LAYOUT=eco takes the late change
+INTRINSIC_LAYOUT ?= base
+INTRINSIC_DEF = $(if $(filter eco,$(INTRINSIC_LAYOUT)),$(ECO_BUILD),$(FLOW_BUILD))/final.def
+INTRINSIC_RUN = build/signoff/$(if $(filter eco,$(INTRINSIC_LAYOUT)),acq_engine_eco,acq_engine)
+INTRINSIC_OUT = build/intrinsic$(if $(filter eco,$(INTRINSIC_LAYOUT)),_eco)
+INTRINSIC_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+INTRINSIC_SPEF = $(INTRINSIC_RUN)/parasitics/typ_1p20V_25C.spef
+INTRINSIC_ACTIVITY = $(INTRINSIC_RUN)/activity/activity.tcl
+
+intrinsic-capacitance:
+	@case "$(INTRINSIC_LAYOUT)" in base|eco) ;; *) echo "INTRINSIC_LAYOUT must be base or eco"; exit 1;; esac
+	rm -rf $(INTRINSIC_OUT) && mkdir -p $(INTRINSIC_OUT)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(INTRINSIC_CELLS)/spice/sg13g2_stdcell.spice $(INTRINSIC_OUT)/
+	python3 scripts/intrinsic_capacitance.py deck --def $(INTRINSIC_DEF) --netlist $(INTRINSIC_OUT)/sg13g2_stdcell.spice \
+		--lef $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef --out $(INTRINSIC_OUT)
+	cd $(INTRINSIC_OUT) && xargs -P 4 -I{} sh -c 'PDK=ihp-sg13g2 ngspice -b {} > $$(basename {} .cir).log 2>&1 || { echo "ngspice failed on {}"; exit 1; }' < decks.txt
+	python3 scripts/intrinsic_capacitance.py sum --cells $(INTRINSIC_OUT)/cells.json --spef $(INTRINSIC_SPEF) \
+		--activity $(INTRINSIC_ACTIVITY) --out $(INTRINSIC_OUT) > $(INTRINSIC_OUT)/report.txt; status=$$?; \
+		cat $(INTRINSIC_OUT)/report.txt; exit $$status
+
+# the same steps refuse a master without a netlist, a net without activity and an unparsed
+# ngspice line; needs a finished make intrinsic-capacitance on the base
+intrinsic-capacitance-bad:
+	sh scripts/intrinsic_capacitance_bad.sh build/intrinsic build/intrinsic_bad $(FLOW_BUILD)/final.def \
+		build/signoff/acq_engine $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef
 
 # supply feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 power-sources: $(FLOW_BUILD)/power_sources.toml
