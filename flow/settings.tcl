@@ -77,13 +77,16 @@ set spare_pitch 150.0
 set spare_cluster {sg13g2_inv_2 1 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_nand3_1 1 sg13g2_nor3_2 1 sg13g2_nand4_1 1 sg13g2_nor4_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_2 1 sg13g2_xnor2_1 1}
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
+# a cluster placed without moving a register stands within this distance (um) of its grid point
+set spare_free_reach 10.0
 
 # decoupling cells: capacitance (fF) at the typical corner, target (pF), and the greatest share of
-# any free span that they take; the target is a quarter of the derived 2,060 pF, since with all of
-# it the kit's extra DRC part 0 ran past the sign-off command's 60 minute time-out
+# any free span that they take; the specification derives 2,060 pF of supply capacitance for 7% of
+# local droop, the block's own cells and nets give 497 pF (make intrinsic-capacitance on the
+# release 1.3 base), and the cells make up the 1,563 pF that is left, rounded up
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
-set decap_target 515.0
+set decap_target 1600.0
 set decap_max_share 0.5
 # the late change puts its north pins from x 2,626 to 2,945 um, and its port cells and repairs
 # in the rows below them

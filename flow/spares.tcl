@@ -60,9 +60,9 @@ proc spare_common_spans {lower upper} {
     return $common
 }
 
-# clusters at every grid point, or at the points named as {x y} in database units; returns the
-# points left without room
-proc place_spare_clusters {{only {}}} {
+# clusters at every grid point, or at the points named as {x y} in database units, each within
+# reach (um) of its point, by default half a pitch; returns the points left without room
+proc place_spare_clusters {{only {}} {reach_um ""}} {
     global spare_pitch spare_cluster spare_tie spare_tie_fanout decap_north_keepout
     if {![info exists ::spare_next_cluster]} { set ::spare_next_cluster 0 }
     set db [ord::get_db]
@@ -124,7 +124,7 @@ proc place_spare_clusters {{only {}}} {
     set core_low [lindex $row_ys 0]
     set core_high [expr {[lindex $row_ys end] + $row_height}]
     set pitch [expr {round($spare_pitch * $dbu)}]
-    set reach [expr {$pitch / 2}]
+    set reach [expr {$reach_um eq "" ? $pitch / 2 : round($reach_um * $dbu)}]
 
     # each grid point takes the free place nearest it within half a pitch, or no cluster
     set placed 0
@@ -262,8 +262,8 @@ proc spare_clock_cells {} {
 }
 
 # the clusters once the tree is built. The trees' cells are locked while the legalizer makes
-# room, and so are the registers, except around the grid points that find no room without
-# moving a register
+# room, and so are the registers, except around the grid points that find no room near them
+# without moving a register: those take the nearest room within half a pitch, as before the tree
 proc place_spares_beside_tree {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -276,7 +276,7 @@ proc place_spares_beside_tree {} {
         lappend held [list $inst $x $y]
         $inst setPlacementStatus LOCKED
     }
-    set dropped [place_spare_clusters]
+    set dropped [place_spare_clusters {} $::spare_free_reach]
     foreach inst $registers {
         if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $clock_cells $inst] < 0} { $inst setPlacementStatus PLACED }
     }

@@ -133,6 +133,4 @@ except = [
     "port_129",
     "port_130",
     "port_131",
-    "rebuffer20061",
-    "rebuffer20065",
 ]
