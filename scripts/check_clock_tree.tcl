@@ -7,9 +7,9 @@ proc option {name default} {
 set routed_db [option CHECK_DB $build_dir/final.odb]
 set start_def [option CHECK_START_DEF $build_dir/floorplan.def]
 set corners [option CHECK_CORNERS [dict keys $cell_corners]]
-set max_insertion [option CHECK_MAX_INSERTION 3.0]
-set max_skew [option CHECK_MAX_SKEW 0.6]
-set max_early [option CHECK_MAX_EARLY 0.15]
+# clk's sinks, arrivals and limits, shared with the kit Liberty timing
+source scripts/clock_tree_figures.tcl
+set limits [clock_tree_limits]
 set start_utilization [option CHECK_START_UTILIZATION 52.0]
 # a revision's settings add its own pin sides
 set revision_settings [option CHECK_SETTINGS ""]
@@ -42,58 +42,17 @@ read_corner_parasitics $spef $corners
 
 # sinks of clk: registers, also behind the clock gates, and the memory clock pins
 set block [ord::get_db_block]
-set memory_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[regexp {^[AB]_CLK$} $pin]} {
-            if {[$iterm getNet] eq "NULL"} { fail "[$inst getName]/$pin has no clock" }
-            lappend memory_pins [get_full_name [get_pins "[$inst getName]/$pin"]]
-        }
-    }
-}
-set registers {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {$name in $memory_pins} continue
-    lappend registers $name
-}
+lassign [clock_tree_sinks] registers memory_pins problems
+foreach problem $problems { fail $problem }
 puts [format "clk sinks: %d registers, %d memory clock pins" [llength $registers] [llength $memory_pins]]
-if {[llength $registers] < 1000 || [llength $memory_pins] != 20} { fail "sinks of clk are not the design's" }
-
-# late arrival of the rising edge at a pin
-proc arrival {pin corner} {
-    set text [with_output_to_variable report {report_arrival -scene $corner -digits 4 [get_pins $pin]}]
-    set text $report
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no arrival of clk at $pin at the $corner corner: $text"
-    }
-    return $late
-}
 
 puts [format "%-6s %10s %10s %10s %10s %12s %12s" corner registers earliest latest skew memory_early memory_late]
 foreach corner $corners {
-    set times {}
-    foreach pin $registers { lappend times [arrival $pin $corner] }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set memory_offsets {}
-    foreach pin $memory_pins {
-        set time [arrival $pin $corner]
-        lappend times $time
-        lappend memory_offsets [expr {$time - $mean}]
-    }
-    set earliest [tcl::mathfunc::min {*}$times]
-    set latest [tcl::mathfunc::max {*}$times]
-    set skew [expr {$latest - $earliest}]
-    set memory_first [tcl::mathfunc::min {*}$memory_offsets]
-    set memory_last [tcl::mathfunc::max {*}$memory_offsets]
-    puts [format "%-6s %10.3f %10.3f %10.3f %10.3f %12.3f %12.3f" $corner $mean $earliest $latest $skew $memory_first $memory_last]
-    if {$latest > $max_insertion} { fail [format "%s: insertion %.3f ns over %.3f" $corner $latest $max_insertion] }
-    if {$skew > $max_skew} { fail [format "%s: skew %.3f ns over %.3f" $corner $skew $max_skew] }
-    if {-$memory_first > $max_early} {
-        fail [format "%s: a memory clock %.3f ns ahead of the register mean, over %.3f" $corner [expr {-$memory_first}] $max_early]
-    }
+    set figures [clock_tree_figures $registers $memory_pins $corner]
+    puts [format "%-6s %10.3f %10.3f %10.3f %10.3f %12.3f %12.3f" $corner {*}[lmap name {mean earliest latest skew memory_first memory_last} {
+        dict get $figures $name
+    }]]
+    foreach failure [clock_tree_failures $corner $figures $limits] { fail $failure }
 }
 
 # utilization: cells and macros over the core, as the floorplan had them and in the routed design
