@@ -523,32 +523,95 @@ handoff-signoff-bad:
 		cat $(SIGNOFF_CHECK)/bad_names/layout.log; echo "the parasitics check passed a run of another layout"; exit 1; fi
 	grep 'the run did not read $(ECO_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/layout.log
 
-.PHONY: kit-liberty-timing
+.PHONY: kit-liberty-timing kit-liberty-timing-bad
 
 # flat timing of both routed revisions, as a finished sign-off run exported them, on its parasitics
 # with the kit's installed cell Liberty, or with the flow platform's copy that sign-off reads
-# (KIT_CELLS=platform), each mode and corner in a session of its own; the failing paths follow
-# the worst slacks in each report
+# (KIT_CELLS=platform), each mode and corner in a session of its own in OpenROAD's timer, which
+# sign-off runs; the flow's own timer read the base's worst path 12.5 ps below sign-off. Each report
+# holds the worst setup and hold slack, those of the paths from each input port group and to each
+# output port group, the worst data and clock transitions against the constraints' limits, the
+# timer's slew, capacitance and fanout checks with the Liberty's own limits, and clk's latest
+# arrival, skew and SRAM clock pins as the clock-tree check measures them, then the failing paths.
+# The target fails on a failing check, a figure it cannot compute or read, and in the control on a
+# design or output slack more than 1 ps from the one that sign-off printed
 KIT_BUILD := build/kit_liberty
 KIT_CELLS ?= kit
 kit_reports = $(foreach r,$(HANDOFF_REVISIONS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(KIT_BUILD)/$(1)/$(r)/$(m)/$(c).txt)))
+# $(call kit_session,CELLS,REVISION,MODE,CORNER,REPORT), two threads
+kit_session = KIT_CELLS=$(1) KIT_REVISION=$(2) KIT_MODE=$(3) KIT_CORNER=$(4) KIT_SIGNOFF=$(SIGNOFF_FROM)/$(2) KIT_REPORT=$(5) \
+	$(SIGNOFF_TIMING) scripts/kit_liberty_timing.tcl > $(5:.txt=.log) 2>&1
+# $(call kit_summary,CSV,REPORTS)
+kit_summary = python3 scripts/kit_liberty_summary.py --signoff $(SIGNOFF_FROM) --csv $(1) $(2)
 
-# one session, CELLS/REVISION/MODE/CORNER, two threads
+# one session, CELLS/REVISION/MODE/CORNER
 $(KIT_BUILD)/%.txt:
 	mkdir -p $(@D)
-	KIT_CELLS=$(call session_part,1) KIT_REVISION=$(call session_part,2) KIT_MODE=$(call session_part,3) \
-		KIT_CORNER=$(call session_part,4) KIT_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) KIT_REPORT=$@ \
-		$(TIMING) scripts/kit_liberty_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	$(call kit_session,$(call session_part,1),$(call session_part,2),$(call session_part,3),$(call session_part,4),$@) || \
+		{ tail -20 $(@:.txt=.log); exit 1; }
 
 kit-liberty-timing:
 	rm -rf $(KIT_BUILD)/$(KIT_CELLS)
 	$(MAKE) -j2 $(call kit_reports,$(KIT_CELLS))
-	for report in $(call kit_reports,$(KIT_CELLS)); do \
-		echo "$$(sed -n 's/^session //p' $$report) $$(sed -n 's/^cells .* revision //p' $$report):" \
-			$$(sed -n 's/^worst //p' $$report | paste -sd ' '); \
-	done | tee $(KIT_BUILD)/$(KIT_CELLS)/summary.txt
-	test "$$(grep -c 'setup .* ns, [0-9]* failing endpoints hold .* ns, [0-9]* failing endpoints$$' \
-		$(KIT_BUILD)/$(KIT_CELLS)/summary.txt)" = $(words $(call kit_reports,$(KIT_CELLS)))
+	$(call kit_summary,$(KIT_BUILD)/$(KIT_CELLS)/figures.csv,$(call kit_reports,$(KIT_CELLS))) > $(KIT_BUILD)/$(KIT_CELLS)/summary.txt; \
+		status=$$?; cat $(KIT_BUILD)/$(KIT_CELLS)/summary.txt; exit $$status
+
+# the checks must fail on the base's slow functional session with the cm_* inputs' budget 5 ns
+# larger, no timed path from the ring inputs, transition limits of 0.5 and 0.15 ns, a capacitance
+# limit of 20 fF and clock-tree limits of 1.0 ns insertion, 0.05 ns skew and 0.01 ns early; the
+# session must stop on constraints without a clock transition limit; and the summary, which passes
+# a good report, must refuse it without a port group, a clock-tree line or a capacitance check,
+# with a figure it cannot read, and as a control, whose slacks are not the ones sign-off printed
+KIT_BAD := $(KIT_BUILD)/bad
+KIT_GOOD := $(KIT_BUILD)/kit/acq_engine/func/fast.txt
+kit_bad_report = $(KIT_BAD)/$(1)/$(or $(2),kit)/acq_engine/func/$(or $(3),fast).txt
+kit-liberty-timing-bad: $(KIT_GOOD)
+	rm -rf $(KIT_BAD) && mkdir -p $(KIT_BAD)/limits/kit/acq_engine/func $(KIT_BAD)/no_limit/kit/acq_engine/func
+	python3 scripts/sdc_mutant.py flow/acq_engine.func.sdc $(KIT_BAD)/limits/func.sdc \
+		'-max [expr {0.40 * $$clk_period}] $$cm_inputs' '-max [expr {0.40 * $$clk_period + 5.0}] $$cm_inputs'
+	python3 scripts/sdc_mutant.py $(KIT_BAD)/limits/func.sdc $(KIT_BAD)/limits/func.sdc \
+		'set_max_transition 0.75 [current_design]' 'set_max_transition 0.5 [current_design]; set_max_capacitance 0.020 [current_design]'
+	python3 scripts/sdc_mutant.py $(KIT_BAD)/limits/func.sdc $(KIT_BAD)/limits/func.sdc \
+		'set_max_transition -clock_path 0.25' 'set_max_transition -clock_path 0.15'
+	echo 'set_false_path -from $$ring_inputs' >> $(KIT_BAD)/limits/func.sdc
+	KIT_SDC=$(KIT_BAD)/limits/func.sdc CHECK_MAX_INSERTION=1.0 CHECK_MAX_SKEW=0.05 CHECK_MAX_EARLY=0.01 \
+		$(call kit_session,kit,acq_engine,func,slow,$(call kit_bad_report,limits,,slow)) || \
+		{ tail -20 $(KIT_BAD)/limits/kit/acq_engine/func/slow.log; exit 1; }
+	if $(call kit_summary,$(KIT_BAD)/limits.csv,$(call kit_bad_report,limits,,slow)) > $(KIT_BAD)/limits.log; then \
+		cat $(KIT_BAD)/limits.log; echo "the summary passed tightened limits"; exit 1; fi
+	cat $(KIT_BAD)/limits.log
+	for failure in 'design setup -[0-9.]* ns, [1-9][0-9]* failing endpoints' 'port cm_inputs setup -[0-9.]* ns at cm_' \
+		'port ring_inputs setup: no path' 'port ring_inputs hold: no path' 'slew data [0-9.]* ns at .* over 0.5000' \
+		'slew clock [0-9.]* ns at .* over 0.1500' 'limit max_slew VIOLATED' 'limit max_capacitance VIOLATED' \
+		'limit violators: [1-9][0-9]* listed' 'clock slow: insertion [0-9.]* ns over 1.000' 'clock slow: skew [0-9.]* ns over 0.050' \
+		'clock slow: a memory clock [0-9.]* ns ahead of the register mean, over 0.010'; do \
+		grep -q "^problem: acq_engine func slow kit: $$failure" $(KIT_BAD)/limits.log || { echo "no failure '$$failure'"; exit 1; }; \
+	done
+	sed '/^set_max_transition -clock_path/d' flow/acq_engine.func.sdc > $(KIT_BAD)/no_limit/func.sdc
+	if KIT_SDC=$(KIT_BAD)/no_limit/func.sdc $(call kit_session,kit,acq_engine,func,slow,$(call kit_bad_report,no_limit,,slow)); then \
+		echo "the session passed constraints without a clock transition limit"; exit 1; fi
+	grep 'sets no clock transition limit' $(KIT_BAD)/no_limit/kit/acq_engine/func/slow.log
+	for case in good no_port no_tree no_capacitance unread control; do \
+		mkdir -p $$(dirname $(call kit_bad_report,$$case)) $$(dirname $(call kit_bad_report,$$case,platform)); done
+	cp $(KIT_GOOD) $(call kit_bad_report,good)
+	$(call kit_summary,$(KIT_BAD)/good.csv,$(call kit_bad_report,good)) > $(KIT_BAD)/good.log || \
+		{ cat $(KIT_BAD)/good.log; echo "the summary refused a good report"; exit 1; }
+	sed '/^port ring_inputs /d' $(KIT_GOOD) > $(call kit_bad_report,no_port)
+	sed '/^clock tree /d' $(KIT_GOOD) > $(call kit_bad_report,no_tree)
+	sed '/^limit max_capacitance /d' $(KIT_GOOD) > $(call kit_bad_report,no_capacitance)
+	sed 's/^\(slew data [0-9.]*\) ns/\1 mV/' $(KIT_GOOD) > $(call kit_bad_report,unread)
+	sed 's/^\(session .*\) kit$$/\1 platform/' $(KIT_GOOD) > $(call kit_bad_report,control,platform)
+	if $(call kit_summary,$(KIT_BAD)/sections.csv,$(foreach c,no_port no_tree no_capacitance unread,$(call kit_bad_report,$(c))) \
+		$(call kit_bad_report,control,platform)) > $(KIT_BAD)/sections.log; then \
+		cat $(KIT_BAD)/sections.log; echo "the summary passed reports with missing or unread lines"; exit 1; fi
+	cat $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/no_port/.*: 8 port group lines and 9 member lines, not 9' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/no_tree/.*: no tree line' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/no_capacitance/.*: no limit capacitance line' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/unread/.*:[0-9]*: unread line: slew data [0-9.]* mV' $(KIT_BAD)/sections.log
+	grep -q 'problem: acq_engine func fast platform: design setup [0-9.]* ns, sign-off printed [0-9.]* ns, -[0-9.]* ps apart' \
+		$(KIT_BAD)/sections.log
+	grep -q 'KIT LIBERTY FAIL: ' $(KIT_BAD)/sections.log
 
 # timing views of both revisions against flat timing of the hand-off netlist and parasitics,
 # first at the constraints' own slews, then at the slews of the functional constraints' driver
