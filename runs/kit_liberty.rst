@@ -17,6 +17,11 @@ header states it, the worst setup and hold slack, the number of failing endpoint
 path's ends and the full report of every failing path, 20 per path group at most. The reports are
 in ``build/kit_liberty/CELLS/REVISION/MODE/CORNER.txt``.
 
+Up to the release 1.3 table below, the sessions ran in the flow's own timer and the reports held
+only the worst slacks. Since the section "Release 1.3: port budgets, transitions and clock tree"
+they run in OpenROAD's timer, which sign-off runs, and also hold the port groups, the transitions
+and limit checks and the ``clk`` tree, and the target fails on any of them.
+
 The session reads the run's exported layout, not the flow's database, so that layout and
 parasitics always belong together. In an earlier version a session that read a rebuilt database
 with older parasitics gave -2.584 ns of setup, for nets that the parasitics no longer described.
@@ -109,12 +114,231 @@ acq_engine_eco shift fast   18.038     18.059     18.059   -21    0.058      0.0
 The late change keeps +0.294 ns at the slow corner with 0.1.4, on ``cm_rsp_ready`` as before,
 within its repair margin of 0.3 ns. The least hold slack with 0.1.4 is 58 ps, at the fast corner.
 
+Release 1.3: port budgets, transitions and clock tree
+-----------------------------------------------------
+
+``make kit-liberty-timing`` now checks the port budgets, the transitions and the ``clk`` tree in
+every session as well as the worst slacks, and runs its sessions in OpenROAD's timer. The run below
+is on the release 1.3 layouts (commit f28b729) and their finished ``make signoff`` runs in
+``build/signoff``, with the target of commit 14d366c: ``make kit-liberty-timing KIT_CELLS=platform``
+(306 s), then ``make kit-liberty-timing`` (319 s), 12 sessions each, two at a time with two threads
+each. Both ended in ``KIT LIBERTY PASS: 12 sessions``. The figures are in
+``build/kit_liberty/CELLS/summary.txt`` and ``figures.csv``. On new layouts the same two commands
+run after ``make signoff``.
+
+Each session adds to its report:
+
+- Port groups. The worst setup and hold slack of the paths from each input group and to each
+  output group, and the port where each lies. The groups follow the specification's Port budgets
+  table: the ``cm_*`` inputs and outputs (66 each, 40% outside in the base, 54% in the late
+  change), the ``fe_*`` inputs (4, 45%), the ``ring_*`` inputs and outputs (9 each, 50%),
+  ``scan_in[*]`` and ``scan_out[*]`` (10 each, 40% of the chain's clock), the test inputs
+  ``scan_en`` and ``test_mode``, and the reset inputs ``rst_n``, ``ring_rst_n`` and ``fe_rst_n``.
+  The session stops unless each of the 179 signal ports lies in exactly one group. Case analysis
+  holds both test inputs in both modes, so they have no path. The reset inputs are bounded by one
+  period of their clock and have no hold check. Any other group without a path fails, and so does
+  a negative slack.
+- Transitions. The worst slew on data pins and on clock pins, over all 156,655 instance pins and
+  the 182 ports (148,169 data and 8,668 clock), against the limits that the constraints set with
+  ``set_max_transition``, the specification's 0.75 and 0.25 ns. A pin is a clock pin where a clock
+  arrives as a clock, and a port where it is a clock's source. Then the timer's own checks,
+  ``report_check_types -max_slew -max_capacitance -max_fanout``, whose limit at each pin is the
+  tighter of the constraints' and the Liberty's, with the worst pin of each, and every violator,
+  listed and counted.
+- Clock tree. The ``clk`` tree as ``make check-clock-tree`` measures it, with the same procedures
+  and limits, now in ``scripts/clock_tree_figures.tcl``, which that check also sources. The sinks
+  are the 5,596 register clock pins and the 20 SRAM clock pins. The session gives the latest
+  arrival of the rising edge (at most 3.0 ns), the skew over all 5,616 sinks (at most 0.6 ns) and
+  how far the earliest SRAM clock pin lies before the registers' mean arrival (at most 0.15 ns).
+  The arrivals are read on sign-off's parasitics of the session's corner, where ``make
+  check-clock-tree`` reads the flow's own extraction in the flow's timer.
+
+``scripts/kit_liberty_summary.py`` then reads every report. It fails on a FAIL line, on a report
+that lacks a line or holds one it cannot read, and on a report of another session than its path
+names. For the control it also compares the design's worst setup and hold and each output group's
+worst with the slacks that sign-off printed in ``timing/MODE/CORNER/sta.tsv``, within 1 ps.
+
+The control in sign-off's timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the platform's revision 0.1.3, every design worst setup and hold lies within 0.044 ps of the
+one that sign-off printed, and every output group's worst within 0.050 ps of the least printed for
+its ports, in both revisions, modes and corners. That is the reports' rounding to 0.1 ps. In the
+flow's own timer the base's control lay 12.5 ps below sign-off at the slow corner in the
+functional mode (section Release 1.3 above). The control's worst data slew at the slow corner,
+0.625 ns at ``_29808_/A2``, its worst capacitance, 53.8 fF against 64 fF at
+``u_snapshot.pair[2].bank[1].u_sram.u_macro/A_DOUT[50]``, and its least slew-check slack at the
+typical corner, 0.2649 ns against 0.476 ns at ``u_aligner.g_bank[1].u_bank.u_macro/A_ADDR[6]``, are
+also the figures of sign-off's ``electrical`` check.
+
+Slacks
+~~~~~~
+
+The change is 0.1.4 less sign-off's printed slack. The control equals sign-off's figure to the
+digits shown.
+
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+Revision       Mode  Corner Setup      Setup      Setup    Change Hold       Hold       Hold     Change
+                            0.1.4 (ns) 0.1.3 (ns) sign-off (ps)   0.1.4 (ns) 0.1.3 (ns) sign-off (ps)
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+acq_engine     func  slow   0.390      0.465      0.465    -75    0.257      0.303      0.303    -46
+acq_engine     func  typ    2.501      2.635      2.635    -134   0.139      0.172      0.172    -33
+acq_engine     func  fast   3.271      3.385      3.385    -114   0.059      0.087      0.087    -29
+acq_engine     shift slow   14.901     14.935     14.935   -34    0.257      0.303      0.303    -46
+acq_engine     shift typ    16.907     16.932     16.932   -25    0.139      0.172      0.172    -33
+acq_engine     shift fast   18.038     18.059     18.059   -21    0.059      0.087      0.087    -29
+acq_engine_eco func  slow   0.295      0.464      0.464    -169   0.287      0.337      0.337    -50
+acq_engine_eco func  typ    1.501      1.622      1.622    -122   0.151      0.179      0.179    -28
+acq_engine_eco func  fast   2.213      2.315      2.315    -101   0.059      0.087      0.087    -29
+acq_engine_eco shift slow   14.901     14.935     14.935   -34    0.287      0.337      0.337    -50
+acq_engine_eco shift typ    16.907     16.932     16.932   -25    0.151      0.179      0.179    -28
+acq_engine_eco shift fast   18.038     18.059     18.059   -21    0.059      0.087      0.087    -29
+============== ===== ====== ========== ========== ======== ====== ========== ========== ======== ======
+
+In OpenROAD's timer the base keeps +0.390 ns with 0.1.4 at the slow corner in the functional mode,
+where the flow's timer gave +0.381 ns, and the late change +0.295 ns on ``cm_rsp_ready``, where it
+gave +0.294 ns. The least hold slack with 0.1.4 is 58.5 ps, in the shift mode at the fast corner.
+
+Port groups
+~~~~~~~~~~~
+
+Worst setup slack of the paths from each input group and to each output group with revision 0.1.4
+(ns):
+
+============== ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+Revision       Mode  Corner ``cm``   ``cm``   ``fe``   ``ring`` ``ring`` Scan     Scan     Reset
+                            inputs   outputs  inputs   inputs   outputs  inputs   outputs  inputs
+============== ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+acq_engine     func  slow   1.215    3.974    132.155  18.873   19.092   2.784    2.696    1.851
+acq_engine     func  typ    2.501    4.284    132.997  19.210   19.336   3.558    3.514    2.990
+acq_engine     func  fast   3.271    4.463    133.446  19.409   19.471   3.982    3.972    3.635
+acq_engine     shift slow   20.215   22.974   19.747   18.873   19.092   21.541   21.697   14.901
+acq_engine     shift typ    21.501   23.284   20.589   19.210   19.336   22.451   22.514   16.907
+acq_engine     shift fast   22.271   23.463   21.038   19.409   19.471   22.966   22.972   18.038
+acq_engine_eco func  slow   0.295    2.465    132.155  18.873   19.092   2.774    2.708    1.839
+acq_engine_eco func  typ    1.501    2.921    132.997  19.210   19.336   3.556    3.518    2.986
+acq_engine_eco func  fast   2.213    3.184    133.446  19.409   19.471   3.981    3.974    3.634
+acq_engine_eco shift slow   20.462   22.632   19.747   18.873   19.092   21.541   21.709   14.901
+acq_engine_eco shift typ    21.667   23.087   20.589   19.210   19.336   22.451   22.518   16.907
+acq_engine_eco shift fast   22.380   23.350   21.038   19.409   19.471   22.966   22.974   18.038
+============== ===== ====== ======== ======== ======== ======== ======== ======== ======== ========
+
+Worst hold slack (ns); the reset inputs have no hold path:
+
+============== ===== ====== ======== ======== ======== ======== ======== ======== ========
+Revision       Mode  Corner ``cm``   ``cm``   ``fe``   ``ring`` ``ring`` Scan     Scan
+                            inputs   outputs  inputs   inputs   outputs  inputs   outputs
+============== ===== ====== ======== ======== ======== ======== ======== ======== ========
+acq_engine     func  slow   0.257    0.479    0.708    0.315    0.398    0.316    0.875
+acq_engine     func  typ    0.139    0.266    0.384    0.173    0.235    0.166    0.506
+acq_engine     func  fast   0.068    0.156    0.215    0.079    0.149    0.077    0.299
+acq_engine     shift slow   0.257    0.479    0.708    0.315    0.399    0.316    0.875
+acq_engine     shift typ    0.139    0.266    0.384    0.173    0.235    0.166    0.506
+acq_engine     shift fast   0.068    0.156    0.215    0.079    0.149    0.077    0.299
+acq_engine_eco func  slow   0.319    0.581    0.708    0.315    0.398    0.304    0.887
+acq_engine_eco func  typ    0.180    0.316    0.384    0.173    0.235    0.163    0.510
+acq_engine_eco func  fast   0.087    0.178    0.215    0.079    0.149    0.077    0.299
+acq_engine_eco shift slow   0.319    0.581    0.708    0.315    0.399    0.304    0.887
+acq_engine_eco shift typ    0.180    0.316    0.384    0.173    0.235    0.163    0.510
+acq_engine_eco shift fast   0.087    0.178    0.215    0.079    0.149    0.077    0.299
+============== ===== ====== ======== ======== ======== ======== ======== ======== ========
+
+No group is negative, and the test inputs have no path in either mode. The worst setup lies at
+``cm_rsp_ready``, ``fe_i[1]``, ``ring_in[5]``, ``scan_in[7]`` (``scan_in[8]`` in the shift mode),
+``scan_out[7]`` and ``rst_n`` (``ring_rst_n`` in the shift mode). The late change's ``cm_*``
+inputs, 54% outside, keep +0.295 ns at the slow corner on ``cm_rsp_ready``, which is also the
+design's worst path. The least port hold is 68 ps, at ``cm_cmd_data[44]`` of the base at the fast
+corner.
+
+Transitions and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift mode gives the same figures as the functional mode to the last digit, so one row stands
+for both modes. The slew and capacitance checks give the least slack of the timer's limit checks.
+
+============== ====== ===== ====== ====== ====== ====== ======= ====== ======
+Revision       Corner Cells Data   Clock  Slew   Capac. ``clk`` Skew   SRAM
+                            slew   slew   check  check  latest  (ns)   early
+                            (ns)   (ns)   (ns)   (fF)   (ns)           (ns)
+============== ====== ===== ====== ====== ====== ====== ======= ====== ======
+acq_engine     slow   0.1.4 0.627  0.204  0.123  10.0   2.262   0.260  0.087
+acq_engine     slow   0.1.3 0.625  0.203  0.125  10.2   2.245   0.267  0.082
+acq_engine     typ    0.1.4 0.391  0.169  0.211  15.2   1.433   0.148  0.064
+acq_engine     typ    0.1.3 0.390  0.167  0.211  15.5   1.417   0.151  0.062
+acq_engine     fast   0.1.4 0.264  0.144  0.226  20.5   0.988   0.128  0.053
+acq_engine     fast   0.1.3 0.261  0.142  0.226  20.8   0.971   0.124  0.050
+acq_engine_eco slow   0.1.4 0.627  0.204  0.123  10.0   2.262   0.260  0.087
+acq_engine_eco slow   0.1.3 0.625  0.203  0.125  10.2   2.245   0.267  0.083
+acq_engine_eco typ    0.1.4 0.391  0.169  0.211  15.2   1.433   0.148  0.065
+acq_engine_eco typ    0.1.3 0.390  0.167  0.211  15.5   1.417   0.151  0.062
+acq_engine_eco fast   0.1.4 0.264  0.144  0.226  20.5   0.988   0.128  0.053
+acq_engine_eco fast   0.1.3 0.261  0.142  0.226  20.8   0.971   0.124  0.050
+============== ====== ===== ====== ====== ====== ====== ======= ====== ======
+
+No session has a limit violator. The worst data slew is at ``_29808_/A2`` (``_29784_/A2`` at the
+fast corner), 0.123 ns inside the 0.75 ns limit with 0.1.4. The worst clock slew is at
+``clkbuf_1_0_0_fe_clk/A`` in the ``fe_clk`` tree (with 0.1.3 at the slow corner at
+``clkbuf_8_7__f_clk/A`` in the ``clk`` tree), 0.046 ns inside the 0.25 ns limit. At the typical
+and fast corners the slew check's least slack lies at the memory pin
+``u_aligner.g_bank[1].u_bank.u_macro/A_ADDR[6]``, whose Liberty limit is 0.476 and 0.38 ns. The
+capacitance check's least slack lies at ``u_snapshot.pair[2].bank[1].u_sram.u_macro/A_DOUT[50]``,
+against the memory Liberty's 64 fF. The fanout check is met with no slack at ``_23742_/Y``,
+8 loads against the Liberty's 8, in every session.
+
+With 0.1.4 the latest ``clk`` arrival is 15.5 to 16.8 ps later, the skew changes by
+-6.6 to +4.7 ps and the SRAM clock pins lie up to 4.2 ps earlier. The slow corner keeps 0.74 ns
+of the 3.0 ns insertion limit, 0.340 ns of the 0.6 ns skew limit and 63 ps of the 0.15 ns limit
+on early SRAM clock pins.
+
+``make check-clock-tree`` and ``make check-clock-tree-eco`` with the check of commit 5f6a2ee, on
+the same layouts with the flow's extraction and timer, gave 2.201, 1.359 and 0.879 ns latest arrival,
+0.287, 0.162 and 0.090 ns skew and 0.079, 0.052 (0.053 in the late change) and 0.038 ns early at
+the slow, typical and fast corners. The control above, on sign-off's parasitics in OpenROAD's
+timer, reads the latest arrival 44 to 92 ps later and the skew 20 ps smaller to 34 ps larger. The
+cause was not looked into. Both meet the limits. On the base, the check that now sources the shared
+procedures printed the same lines as its previous version, and ``make check-clock-tree-bad`` still
+fails on its 0.05 ns skew limit and on a corner without libraries.
+
+Refused inputs
+~~~~~~~~~~~~~~
+
+``make kit-liberty-timing-bad`` (93 s) must see each of these fail, and did:
+
+================================================== ================================================
+Input                                              Outcome
+================================================== ================================================
+The base's slow functional session with the        12 problems: design setup -3.785 ns with 131
+``cm_*`` input budget 5 ns larger, a false path    failing endpoints, ``cm_inputs`` setup -3.785 ns
+from the ring inputs, transition limits of 0.5     at ``cm_rsp_ready``, no setup and no hold path
+and 0.15 ns, a capacitance limit of 20 fF, and     from ``ring_inputs``, data slew 0.627 ns over
+clock-tree limits of 1.0 ns insertion, 0.05 ns     0.5, clock slew 0.204 ns over 0.15, the slew and
+skew and 0.01 ns early                             capacitance checks violated, 10,020 violators
+                                                   listed and counted, insertion 2.261, skew 0.260
+                                                   and a memory clock 0.087 ns early over their
+                                                   limits
+The same session's constraints without the clock   the session stops: the constraints set no clock
+transition limit                                   transition limit
+A good report (base, functional, fast) without     the summary refuses each: 8 port group lines and
+the ``ring_inputs`` line, without the clock-tree   9 member lines; no tree line; no limit
+line, without the capacitance check, with the      capacitance line; an unread line and no slew
+data slew in mV, and labelled as a control         data line; design setup 114.139 ps and hold
+                                                   28.816 ps from sign-off's printed slacks, and
+                                                   five output groups 2.5 to 14.4 ps from them
+================================================== ================================================
+
+The same summary passes the unchanged good report first, so that each refusal is the change's.
+
 What was not checked
 --------------------
 
-- Only the worst slacks and failing paths were compared. Port budgets, slew, capacitance and fanout
-  limits, pulse widths and clock skew with revision 0.1.4 were not.
+- Pulse widths, the sign-off run's clock-gating and port-skew figures and ``max_skew`` were not
+  checked with revision 0.1.4.
+- The clock-tree figures cover ``clk`` only. The ``ring_clk`` and ``fe_clk`` trees enter only the
+  clock-pin slew.
 - The timing views and the hand-off constraints still read revision 0.1.3, as sign-off does.
 - The memories' Liberty is the kit's in both runs. No other revision of it was tried.
-- The figures are the flow's timer on sign-off's layout and parasitics, not sign-off's own run,
-  and that timer reads the release 1.3 base's worst path 12.5 ps below sign-off.
+- The figures are OpenROAD's timer on sign-off's layout, parasitics and reference pins with the
+  flow's constraints, not sign-off's own run. The control agrees with what sign-off printed within
+  0.05 ps on the worst paths and the outputs. The inputs' slacks were not compared with sign-off's,
+  which prints only a bound for them.
+- ``make kit-liberty-timing`` is not one of ``make own-checks`` and does not run in ``make signoff``.

@@ -54,3 +54,4 @@ signoff_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
 signoff_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
 signoff_release_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
 signoff_release_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
+kit_liberty_1p3_checks,kit Liberty 0.1.4 timing,0.295,0.000,0.0585,,,,kit_liberty.rst

@@ -53,7 +53,8 @@ unless the source names one of the project's own checks of the same run or anoth
 | Hand-off constraints against the flow's | every port within 1 ps | 0.000 ps | 0.000 ps | `make handoff-constraints` |
 | Hand-off port slacks against sign-off's | every port within 1 ps | 0.000 ps | 0.000 ps | `make handoff-signoff` |
 | Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | 1.30, 0.81, 0.62 ps (slow, typical, fast) | 1.28, 0.99, 0.80 ps | `make check-views-driven` |
-| Flat timing with the kit's cell Liberty 0.1.4, functional mode | | setup +0.381, +2.501, +3.271 ns, hold +0.258, +0.139, +0.059 ns (slow, typical, fast) | setup +0.294, +1.500, +2.213 ns, hold +0.286, +0.151, +0.059 ns | `runs/kit_liberty.rst` |
+| Flat timing with the kit's cell Liberty 0.1.4, functional mode | | setup +0.390, +2.501, +3.271 ns, hold +0.257, +0.139, +0.059 ns (slow, typical, fast) | setup +0.295, +1.501, +2.213 ns, hold +0.287, +0.151, +0.059 ns | `make kit-liberty-timing`, `runs/kit_liberty.rst` |
+| Kit's cell Liberty 0.1.4: port budgets, transitions, `clk` tree | the budgets, transition and `clk` limits above | every port group met, `cm_*` inputs +1.215 ns; data 0.627, clock 0.204 ns; 0 limit violators; `clk` 2.26 ns latest, 0.26 ns skew, SRAM 0.087 ns early (slow) | every port group met, `cm_*` inputs +0.295 ns; the same transitions and tree, SRAM 0.087 ns early | `make kit-liberty-timing`, `runs/kit_liberty.rst` |
 
 ## State
 
@@ -104,8 +105,9 @@ Open and known weaknesses:
 - The reset ports' one-period bound is not in the timing views, and `min_pulse_width` arcs were
   not compared. Both are stated in `doc/integration.rst`.
 - Every sign-off figure and view holds for the flow platform's copy of the cell Liberty (revision
-  0.1.3). With the kit's 0.1.4 both revisions meet timing (`runs/kit_liberty.rst`); port
-  budgets, slews and clock skew were not checked with it.
+  0.1.3). With the kit's 0.1.4 both revisions meet timing, every port budget, the transition,
+  capacitance and fanout limits and the `clk` tree's limits (`runs/kit_liberty.rst`); pulse widths
+  were not checked with it.
 - The clock tree's latest arrival rose from 1.86 to 2.20 ns at the slow corner and its power
   from 6.5 to 7.3 mW; the cause was not looked into.
 - Six mutants of the default draw survive, each explained in `runs/mutants.rst` as changing
@@ -140,7 +142,8 @@ sign-off's parasitics and a timing view for each corner, each in a session of it
 `make handoff-constraints`, `make handoff-signoff`, `make check-views` and
 `make check-views-driven` check the hand-off (with `-bad` targets), and `make kit-liberty-timing`
 times both revisions with the kit's installed cell Liberty (`KIT_CELLS=platform` for the
-platform's copy). `scripts/drc_progress.sh` shows how far a running DRC part has got, and
+platform's copy) in OpenROAD's timer, with the port budgets, transitions and `clk` tree (with a
+`-bad` target). `scripts/drc_progress.sh` shows how far a running DRC part has got, and
 `scripts/tie_strips.py` counts a GDS's abutted substrate-tie polygons. The kit's extra DRC rules
 run outside these targets, with `signoff/acq_engine.extra_rules.toml` and
 `signoff/acq_engine_eco.extra_rules.toml` (`runs/drc_extra.rst`).
