@@ -449,3 +449,54 @@ and the late change made from it.
        included, then equals sign-off's printed slack to 0.000 ps, so the output gap of up to
        148 ps was the flow's timer's.
      - ``make handoff-signoff``, ``handoff-signoff-bad``
+
+Release 1.4
+-----------
+
+Release 1.4 closed the base-layer items that release 1.3 left open, so that a later metal-only
+change starts from a base whose decoupling, clock tree and hand-off need no new base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The rows held 516 pF of decoupling against the 2,060 pF that the specification derives
+       for 7% of local droop, cut to a quarter for a DRC run time that no requirement sets; the
+       specification's estimate for the block as built was 23% of droop. The block's own
+       capacitance was never measured.
+     - serious
+     - ``make intrinsic-capacitance`` measures the cells' static supply capacitance from the
+       kit's netlists and the held nets' capacitance at the workload's activity. The decoupling
+       cells make up the rest of the 2,060 pF (specification, section Decoupling cells).
+     - ``make intrinsic-capacitance`` and ``intrinsic-capacitance-bad``; ``make
+       check-layout-final``, ``check-layout-eco``; the kit's extra DRC rules on both final GDS
+   * - F2
+     - The latest ``clk`` arrival rose from 1.86 ns (release 1.2) to 2.20 ns (release 1.3) with
+       the same RTL and clock settings. The spare clusters' legalization ahead of the tree had
+       moved 856 registers, and the tree builder then made 1,195 buffers in 11 levels against
+       924 in 10.
+     - serious
+     - The clusters are placed after the tree, with its cells and the registers locked; the tree
+       is again release 1.2's. The tree's buffer list is named, with its reason (specification,
+       section Clock tree).
+     - ``make clock-tree-stage``, ``check-clock-tree``, ``compare-clock-trees`` (run record Clock
+       tree rise)
+   * - F3
+     - In the first version of that fix every grid point took the nearest room within half a
+       pitch among the locked cells, and a register lay 204.9 um from the nearest cluster.
+     - serious
+     - A point first looks within 10 um; only the points that find no room there take half a
+       pitch, with the registers free to move. The farthest register is 148.8 um away.
+     - ``make check-layout-final``, ``check-layout-eco``
+   * - F4
+     - The layout check in CI read the placed design, where the clusters no longer stand.
+     - minor
+     - CI runs the flow to the clock-tree stage, which writes ``cts.def``, and the layout check
+       and its self-test read that; decoupling cells are not expected before global routing.
+     - ``make ci``

@@ -726,10 +726,16 @@ Spare cells
 
 A cluster of spare gates stands at each point of a square grid of 150 um pitch over the rows,
 so that a metal-only change finds every kind of gate within reach. The grid starts half a pitch
-inside the lower-left corner of the rows. A point that falls on a memory, a keep-out or the rows
-under the late change's north pins takes the nearest free place within half a pitch in x and in
-y, or gets no cluster. The base holds 180 clusters, and 60 points have none. Each cluster is two
-rows high and 34 um wide, with the cells below.
+inside the lower-left corner of the rows. The clusters are placed once the clock trees and their
+root buffers stand, and before the tree's repair, with every register and every cell of the trees
+locked. A point takes the nearest place within 10 um in x and in y where a cluster fits among the
+locked cells, and the legalizer moves only logic cells to make room. A point that finds none, by
+a memory, a keep-out, the rows under the late change's north pins or a dense block of registers,
+takes the nearest place within half a pitch with the registers free to move, or gets no cluster.
+In release 1.4 90 points found room within 10 um and 90 within half a pitch, 400 registers moved
+by at most 19.1 um after the tree was built, and no cell of a tree moved. The base holds 180
+clusters, and 60 points have none. Each cluster is two rows high and 34 um wide, with the cells
+below.
 
 .. list-table::
    :header-rows: 1
@@ -768,15 +774,19 @@ Every input is tied low through a tie cell of its own cluster, at most eight inp
 as the Liberty's fanout limit allows, and every output is left open. The gates are named
 ``spare_C_N`` and the ties ``spare_C_tie_N`` for cluster ``C``, and a tie drives the net
 ``spare_C_tie_N_net``, since a netlist cannot give a net and an instance one name. The clusters are
-placed after global placement and before legalization, fixed, and set dont_touch with their tie
-nets, so that no repair sizes, buffers or removes them. There are no spare flip-flops. A spare
+fixed and set dont_touch with their tie nets, so that no repair sizes, buffers or removes them.
+In release 1.3 they were placed after global placement and before legalization, which moved 856
+registers ahead of the clock tree, and the tree then had 271 more buffers and one more level
+(section Clock tree). There are no spare flip-flops. A spare
 register would be a register that the RTL lacks, outside the scan chains and the equivalence
 checks, so a change that needs new state needs new base layers. The spares therefore stand outside
 the scan chains and the clock trees.
 
 No register is more than 150 um from the centre of a cluster, counted as Manhattan distance. The
-greatest distance is 148.3 um, at ``u_cm_port.u_output.entry_q[1][13]`` in the north-east
-corner, whose own grid point lies in the late change's pin rows. The layout check holds the
+greatest distance is 148.8 um, at ``u_cm_port.u_output.entry_q[1][13]`` in the north-east
+corner, whose own grid point lies in the late change's pin rows (``make check-layout-final``
+on the release 1.4 layout). With a first reach of half a pitch, clusters stood far enough from
+their points that a register lay 204.9 um from the nearest one, which the layout check refused. The layout check holds the
 count of clusters, their contents and ties, their grid and this distance on both revisions.
 
 Clock tree
@@ -790,9 +800,27 @@ the leaf level of its channel's subtree, balanced with the registers and at most
 The long common path lets common-path pessimism removal cancel most of the 5% derating.
 ``ring_clk`` and ``fe_clk`` have small trees from their west pins. The late change moves no
 register, so its tree is the base's, cell for cell and sink for sink. On the routed layout of
-the release the latest ``clk`` arrival is 2.12, 1.32 and 0.86 ns at the slow, typical and fast
-corners and the skew over all 5,616 sinks 0.25, 0.17 and 0.10 ns, in both revisions (the
-project's clock-tree comparison).
+release 1.4 the latest ``clk`` arrival is 1.86, 1.15 and 0.77 ns at the slow, typical and fast
+corners and the skew over all 5,616 sinks 0.27, 0.15 and 0.12 ns, in both revisions
+(``make check-clock-tree`` and the project's clock-tree comparison).
+
+The tree builder takes the whole buffer family by name, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``
+and ``_16``, and no inverters. At the slow corner the 5% OCV derate grows with the latency that
+a launch and a capture path do not share, so the list that gives the least insertion wins, as
+long as the clock nets keep their 0.25 ns limit and the registers the builder's 167 ps aim. On
+the placement of this release, measured at the clock-tree stage (``make clock-tree-stage``): the
+builder's own choice and the named family build the same tree, whose latest register is at
+1.775 ns (the builder's figure) or 1.866 ns (the stage report); without ``sg13g2_buf_1`` the
+latest came at 1.976 ns, 0.201 ns later, and the registers spread over 96 ps against 83. The tree uses 29 ``sg13g2_buf_1``
+of 948 cells, where a leaf drives few pins. Every list met the slew aim at the registers (at most
+163.6 ps).
+
+Release 1.3's tree had a latest arrival of 2.20 ns on the routed layout, against 1.86 ns in
+release 1.2 with the same RTL and clock settings. Its spare clusters were placed before
+legalization, which moved 856 of the 6,035 registers by up to 22 um; the builder then filled its
+leaf clusters with six or seven registers instead of eight (852 leaf buffers against 751), and
+built 1,195 buffers in 11 levels against 924 in 10 (run record Clock tree rise). The clusters
+are now placed after the tree, and the tree is again release 1.2's, buffer for buffer.
 
 Power grid
 ==========
