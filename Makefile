@@ -347,12 +347,17 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 # hand-off views of both revisions: GDS, LEF, netlist and the parasitics of a finished sign-off run
 # on the same layouts, so 'make signoff' must have run first; then for each corner in sessions of
 # their own the constraints of each mode, with the reference pins that sign-off chose for that mode
-# and corner, and a timing view
+# and corner, and a timing view; the constraint steps copy text and time nothing, and stay in the
+# flow's timer, which reads the routed database to check those pins; the views are timed in
+# OpenROAD's timer, the one that sign-off runs, which cannot read that database, from the hand-off's
+# own netlist, parasitics and view constraints (flow/timing_view.tcl); in the flow's own timer the
+# least period of clk at the slow corner stood 12.5 ps above, as its worst path read 12.6 ps below
 HANDOFF_REVISIONS := acq_engine acq_engine_eco
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_FROM ?= build/signoff
+SIGNOFF_TIMING := openroad -no_splash -threads 2 -exit
 handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl flow/signoff_pins.tcl \
-		scripts/signoff_parasitics.py $(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
+		flow/timing_view.tcl scripts/signoff_parasitics.py $(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
 	mkdir -p $(FLOW_BUILD)/logs
 	for revision in $(HANDOFF_REVISIONS); do \
 		log=$(FLOW_BUILD)/logs/handoff_$${revision}_views.log; \
@@ -362,8 +367,9 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb 
 		for corner in $(HANDOFF_CORNERS); do \
 			for step in func shift timing; do \
 				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
+				timer='$(TIMING)'; test $$step = timing && timer='$(SIGNOFF_TIMING)'; \
 				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
-					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(TIMING) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $$timer flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			done; \
 			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
 				$(FLOW_BUILD)/logs/handoff_$${revision}_shift_$${corner}.log; \
@@ -467,7 +473,6 @@ signoff_compare = python3 scripts/compare_handoff.py signoff --runs $(SIGNOFF_CH
 # one session, RUN/REVISION/MODE/handoff_CORNER or RUN/REVISION/MODE/signoff_CORNER, two threads
 # each, in OpenROAD's timer, the one that sign-off runs: the flow's own timer read 12.6 ps less on
 # the base's worst path, where an sg13g2_buf_1 drives 47.5 fF of wire behind a memory output
-SIGNOFF_TIMING := openroad -no_splash -threads 2 -exit
 $(SIGNOFF_CHECK)/%.figures:
 	mkdir -p $(@D)
 	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \

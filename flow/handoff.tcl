@@ -64,9 +64,52 @@ if {$step eq "views"} {
 # takes the slow clock-to-output
 set corner $::env(HANDOFF_CORNER)
 set suffix [dict get $cell_corners $corner]
-read_liberty $platform_dir/lib/sg13g2_stdcell_$suffix.lib
+set libraries [list $platform_dir/lib/sg13g2_stdcell_$suffix.lib]
 foreach macro $sram_cells {
-    read_liberty $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+    lappend libraries $pdk_ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+}
+
+# the timing view, in OpenROAD's timer, which sign-off runs and which cannot read the routed
+# database: the hand-off's own netlist and parasitics, the kit's LEF and the corner's Liberty
+if {$step eq "timing"} {
+    foreach path [list $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef] {
+        read_lef $path
+    }
+    foreach macro $sram_cells {
+        read_lef $pdk_ref/sg13g2_sram/lef/$macro.lef
+    }
+    foreach path $libraries {
+        read_liberty $path
+    }
+    read_verilog $handoff_dir/acq_engine.v
+    link_design acq_engine
+    read_spef $handoff_dir/acq_engine_$corner.spef
+
+    # the timing view is written without the ports' driving cell, which would count in every arc
+    set source [open $handoff_dir/acq_engine.func_$corner.sdc]
+    set text ""
+    foreach line [split [string trimright [read $source] "\n"] "\n"] {
+        if {![string match "set_driving_cell*" $line]} { append text "$line\n" }
+    }
+    close $source
+    publish $handoff_dir/view_$corner.sdc $text
+    read_sdc $handoff_dir/view_$corner.sdc
+
+    # the block's area is its outline in the hand-off's abstract
+    set source [open $handoff_dir/acq_engine.lef]
+    set lef [read $source]
+    close $source
+    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> width height]} {
+        error "$handoff_dir/acq_engine.lef: no SIZE"
+    }
+    source flow/timing_view.tcl
+    timing_view::write $handoff_dir/acq_engine_$suffix.lib.part acq_engine_$corner $libraries [expr {$width * $height}]
+    file rename -force $handoff_dir/acq_engine_$suffix.lib.part $handoff_dir/acq_engine_$suffix.lib
+    exit
+}
+
+foreach path $libraries {
+    read_liberty $path
 }
 read_db $build_dir/final.odb
 
@@ -117,19 +160,4 @@ if {$step in [dict keys $constraints]} {
     exit
 }
 
-if {$step ne "timing"} {
-    error "HANDOFF_STEP is views, timing or one of [dict keys $constraints], not $step"
-}
-read_spef $handoff_dir/acq_engine_$corner.spef
-
-# the timing view is written without the ports' driving cell, which would count in every arc
-set source [open $handoff_dir/acq_engine.func_$corner.sdc]
-set text ""
-foreach line [split [string trimright [read $source] "\n"] "\n"] {
-    if {![string match "set_driving_cell*" $line]} { append text "$line\n" }
-}
-close $source
-publish $handoff_dir/view_$corner.sdc $text
-read_sdc $handoff_dir/view_$corner.sdc
-write_timing_model -library_name acq_engine_$corner $handoff_dir/acq_engine_$suffix.lib.part
-file rename -force $handoff_dir/acq_engine_$suffix.lib.part $handoff_dir/acq_engine_$suffix.lib
+error "HANDOFF_STEP is views, timing or one of [dict keys $constraints], not $step"
