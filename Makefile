@@ -556,11 +556,12 @@ kit-liberty-timing:
 		$(KIT_BUILD)/$(KIT_CELLS)/summary.txt)" = $(words $(call kit_reports,$(KIT_CELLS)))
 
 # timing views of both revisions against flat timing of the hand-off netlist and parasitics,
-# first at the constraints' own slews, then at the slews of the functional constraints' driver
+# first at the constraints' own slews, then at the slews of the functional constraints' driver,
+# in OpenROAD's timer, which writes the views and which sign-off runs
 .PHONY: check-views check-views-driven check-views-bad
 VIEWS_BUILD := build/views
 VIEWS_FROM := build/handoff
-VIEWS_LAYOUT := $(TIMING)
+VIEWS_LAYOUT := $(SIGNOFF_TIMING)
 VIEWS_CORNERS := slow typ fast
 views_suffix = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
 views_lib = $(VIEWS_FROM)/$(1)/acq_engine_$(call views_suffix,$(2)).lib

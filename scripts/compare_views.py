@@ -369,6 +369,8 @@ def compare(label, view_path, flat_paths, limits, rows, problems):
     conditions = sorted({key[0] for key in flat} | {key[0] for key in empty})
     counts = dict.fromkeys(conditions, 0)
     worst = {}
+    # the largest difference of each kind of arc in each condition, and how many were compared
+    by_arc = {}
 
     def fail(text):
         problems.append(f'{label}: {text}')
@@ -396,8 +398,12 @@ def compare(label, view_path, flat_paths, limits, rows, problems):
         if result == 'FAIL':
             fail(f'{condition} {port} {arc} {edge} to {clock}: view {view:.5f} ns, flat {value:.5f} ns, '
                  f'{difference * 1000:+.2f} ps ({where})')
+        share = abs(difference) / abs(value) if value else float('inf')
+        kind = by_arc.setdefault((condition, arc), [0, None])
+        kind[0] += 1
+        if kind[1] is None or abs(difference) > abs(kind[1][0]):
+            kind[1] = (difference, share, port, edge)
         if arc != 'minimum_period':
-            share = abs(difference) / abs(value) if value else float('inf')
             if condition not in worst or abs(difference) > abs(worst[condition][0]):
                 worst[condition] = (difference, share, port, arc, edge)
 
@@ -438,7 +444,7 @@ def compare(label, view_path, flat_paths, limits, rows, problems):
     for port, clock, arc, edge in skipped:
         rows.append([label, '', port, clock, arc, edge, '', '', '', '', '', '', 'not compared',
                      'no flat figure is taken for this arc'])
-    return len(arcs) + len(skipped), counts, worst, len(skipped), quiet
+    return len(arcs) + len(skipped), counts, worst, len(skipped), quiet, by_arc
 
 
 def main():
@@ -469,7 +475,7 @@ def main():
                          'data_slew_ns_or_load_pf', 'view_ns', 'flat_ns', 'difference_ps', 'limit_ps', 'result',
                          'path'])
         writer.writerows(rows)
-    for label, tables, counts, worst, skipped, quiet in summary:
+    for label, tables, counts, worst, skipped, quiet, by_arc in summary:
         print(f'{label}: {tables} tables, {skipped} of them not compared; ports without arcs on either side: '
               f'{" ".join(quiet) or "none"}')
         for condition, count in counts.items():
@@ -479,6 +485,9 @@ def main():
                 text += (f', largest difference {difference * 1000:+.2f} ps ({share * 100:.2f}% of flat) '
                          f'at {port} {arc} {edge}')
             print(text)
+        for (condition, arc), (count, (difference, share, port, edge)) in sorted(by_arc.items()):
+            print(f'  {label} {condition} {arc}: {count} arcs, largest difference {difference * 1000:+.2f} ps '
+                  f'({share * 100:.2f}% of flat) at {port} {edge}')
     for problem in problems:
         print(f'FAIL {problem}')
     if problems or not summary:

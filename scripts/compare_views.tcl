@@ -131,7 +131,11 @@ proc input_checks {condition} {
                         record none $condition $name [get_full_name $clock] $check $edge
                         continue
                     }
-                    set required [get_property [lindex [get_property $path points] 0] required]
+                    # the time at the port by which the data must arrive (setup) or after which it
+                    # may change (hold), from the port's arrival and the path's slack
+                    set arrival [get_property [lindex [get_property $path points] 0] arrival]
+                    set slack [get_property $path slack]
+                    set required [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]
                     if {$check eq "setup_rising"} {
                         set figure [expr {[get_property $clock period] + $clock_edge - $required}]
                     } else {
@@ -146,11 +150,16 @@ proc input_checks {condition} {
     }
 }
 
-# total capacitance on an output port's net
+# total capacitance on an output port's net, which the netlist names as the port
 proc port_load {port} {
-    with_output_to_variable text { report_net -digits 6 [get_full_name [get_property $port net]] }
-    if {![regexp {Total capacitance: ([0-9.eE+-]+)} $text -> load]} {
-        error "no load of [get_full_name $port]: $text"
+    set name [get_full_name $port]
+    # the body runs in the capturing command's own scope, so it takes the name as a value
+    with_output_to_variable text [list report_net -digits 6 $name]
+    if {[string first "\n $name output port" $text] < 0} {
+        error "the net $name does not reach the output port $name: $text"
+    }
+    if {![regexp {Total capacitance: ([0-9.eE+-]+)\n} $text -> load]} {
+        error "no load of $name: $text"
     }
     return $load
 }
