@@ -189,3 +189,310 @@ With a cell beside every pin, no input has more than 22.7 um of wire before its 
 ``make check-views-driven`` passes on both revisions at every corner, within 1.28 ps (run record
 Cells beside the pins). It is one of the own checks in place of ``make check-views``, whose
 comparison it contains.
+
+Release 1.3: the views in sign-off's timer
+------------------------------------------
+
+The flow's own timer wrote the views up to release 1.3 and timed the flat side of the
+comparison, so the views were never set beside sign-off's timer. That timer reads the base's
+worst path 12.6 ps below sign-off and the output slacks up to 148 ps below (run record Hand-off
+against sign-off). The work below was done on the release 1.3 layouts and sign-off runs
+(``build/signoff/acq_engine`` and ``build/signoff/acq_engine_eco`` of the release run), without
+a layout rebuild.
+
+How the views are written now
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing step of ``flow/handoff.tcl`` runs in OpenROAD's timer, which sign-off runs, one corner
+a session. That timer cannot read the routed database, so the session reads the hand-off alone:
+``acq_engine.v``, the kit's technology, cell and memory LEF, the corner's Liberty (the flow
+platform's copy of the cell Liberty and the kit's memory Liberty), ``acq_engine_CORNER.spef`` and
+``view_CORNER.sdc``. The file names, library names and the form of the views stay as they were.
+
+OpenROAD's own ``write_timing_model`` was tried first, on the base at the typical corner in a
+session outside the make targets. It gives scalar setup, hold and clock-tree arcs, clock-to-output
+tables in the load alone, one ``rising_edge`` group per output and no ``minimum_period`` or
+``min_pulse_width``. A chip timer would then lose the clock transition in every arc and the early
+clock-to-output delays. ``flow/timing_view.tcl`` therefore times every table of the view at its
+own points:
+
+- Transitions 0, 0.0186, 0.0466, 0.0966, 0.174, 0.3294 and 0.6408 ns, and the pin's limit: the
+  transition at which the worst pin of the port's net reaches its 0.75 ns limit (0.7481 to
+  0.7499 ns). Each clock transition is set on the clock pins and each data transition on every
+  data input, 64 points in all.
+- Loads of the net's own capacitance, 0.0468, 0.078, 0.1296, 0.216 and 0.36 pF, and the driver's
+  limit of 0.6 pF, for the clock-to-output delays at each clock transition and for the
+  transitions at a zero clock transition.
+- Setup and hold: each input's budget is replaced by a zero input delay on its clock without a
+  reference pin, the clock uncertainty is set to 0 and the reset ports' maximum delays are taken
+  out. The setup figure is the period less the port's setup slack, the hold figure the negated
+  hold slack, with the constraints' 5% derating.
+- Clock to output: each output's budget is replaced by a zero output delay on its clock. The late
+  delay is the period less the setup slack, the early delay the hold slack, without derating.
+- Clock tree: the earliest and latest arrival over the clock's register and memory clock pins,
+  without derating.
+- Least period: the timer's own least period of each clock, with derating and the 0.25 ns setup
+  uncertainty, at zero transitions.
+- Least pulse width: at each clock pin, the largest over the clock's register and memory clock
+  pins of the cell's own minimum pulse width at the pin's transition plus the difference of the
+  tree's rise and fall delays to that pin, without derating. The flow's timer gave these with the
+  derating, 0.384 ns high at the typical corner for ``clk`` against 0.265 ns now. Both edges of
+  a pulse travel the whole tree, so reconvergence removal would take the derating out. OpenROAD's
+  timer printed no pulse-width check for the block (``report_check_types -min_pulse_width``, also
+  after ``set_min_pulse_width 0.5`` on ``clk``), so the arcs stay not compared.
+- Pin capacitances: the net's wire capacitance plus the Liberty rise and fall capacitance of its
+  pins. The area is the outline in the hand-off's LEF, 5,566,597.344 um2; the flow's timer gave
+  5,261,848.794 um2.
+
+An arc is written where the timer finds a path at zero transitions. The session stops if an input
+reaches registers of two clocks, if an output is launched by a falling edge, or if a path runs
+from an input straight to an output, since a port's slack could not then give its arc. Each
+session took 107 to 131 s.
+
+The constraint steps of ``make handoff`` (``func`` and ``shift``) stay in the flow's timer. They
+copy the constraints and write sign-off's reference pins into them, and time nothing. They read
+the routed database only to check that each pin is there.
+
+The comparison in sign-off's timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` and ``make check-views-driven`` now run their flat sessions in OpenROAD's
+timer too (``VIEWS_LAYOUT`` in the ``Makefile``). Two things had to change in
+``scripts/compare_views.tcl``. That timer gives no required time at a path's first point, so the
+required time at an input is its arrival plus the path's setup slack, or less its hold slack. Its
+``with_output_to_variable`` runs its body in its own scope, so the net report takes the port's
+name as a value. The tolerance stays 3 ps or 0.5%, and 5 ps more on the least period, whose
+report gives 10 ps steps in this timer as well.
+
+The view and the flat side now come from the same timer on the same files. The check therefore
+shows the tables, their interpolation and their form. That the hand-off's own figures equal
+sign-off's is shown by ``make handoff-signoff``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+"Before" is the release 1.3 views that the flow's timer wrote, kept in ``build/views_before``,
+against flat timing in OpenROAD's timer. "After" is the views of ``make handoff`` in OpenROAD's
+timer, from the runs of ``make check-views`` and ``make check-views-driven`` just after it
+(``build/views/compare.log``, ``compare_driven.log``, every arc in ``views.csv`` and
+``views_driven.csv``). Both sides read the same flat records: the flat sessions were run once
+before ``make handoff`` with ``VIEWS_BUILD=build/views_before/openroad_flat`` and again by the make
+targets after it, and the records are the same byte for byte. "Before" was compared with::
+
+  python3 scripts/compare_views.py --csv build/views_before/before_openroad.csv \
+    --view acq_engine/slow build/views_before/acq_engine/acq_engine_slow_1p08V_125C.lib \
+      build/views/acq_engine/flat_slow_constraints.txt build/views/acq_engine/flat_slow_driver.txt ...
+
+Largest difference of each kind of arc, view less flat timing, in ps, at the constraints' own
+conditions (zero transitions, 20 fF on each output). Where the late change's figure differs
+from the base's, it follows in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 12 12 12 12 12
+
+   * - Corner
+     - Views
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+     - Output transition, late and early
+     - Clock tree, min and max
+     - Least period
+   * - slow
+     - before
+     - -1.20
+     - +1.27
+     - +2.24
+     - +1.19
+     - +1.49, +1.41 (+1.53, +1.44)
+     - +0.93, +0.69
+     - +10.79 (FAIL)
+   * - slow
+     - after
+     - -0.07
+     - -0.01
+     - +0.02
+     - -0.01
+     - -0.01, +0.01 (+0.01, +0.01)
+     - +0.00, -0.00
+     - -3.37
+   * - typ
+     - before
+     - -0.94
+     - +0.98
+     - +1.56
+     - +0.70
+     - +0.96, +0.96 (+0.91, +0.90)
+     - +0.59, +0.42
+     - +5.61
+   * - typ
+     - after
+     - +0.07
+     - +0.01
+     - -0.01
+     - -0.01 (+0.01)
+     - +0.00, -0.00 (+0.00, -0.01)
+     - -0.00, +0.00
+     - +4.83
+   * - fast
+     - before
+     - -0.51
+     - +0.50
+     - +1.15
+     - +0.47
+     - +0.56, +0.52 (+0.55, +0.55)
+     - +0.18, +0.11
+     - +3.75
+   * - fast
+     - after
+     - +0.05
+     - -0.01
+     - -0.03
+     - +0.01
+     - +0.01, +0.01
+     - -0.01, -0.00
+     - +4.09
+
+At the ``sg13g2_buf_4`` driver's transitions (0.018 to 0.035 ns at the typical corner, 0.028 to
+0.054 ns at the slow one), in ps, the late change in brackets where it differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 16 16 20
+
+   * - Corner
+     - Views
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+     - Clock tree, min and max
+   * - slow
+     - before
+     - -1.17
+     - +1.23
+     - +2.14
+     - +1.10
+     - +0.92, +0.68
+   * - slow
+     - after
+     - +0.13 (+0.18)
+     - -0.12 (-0.16)
+     - -0.07
+     - -0.06
+     - -0.14, -0.15
+   * - typ
+     - before
+     - -1.04
+     - +1.07
+     - +1.47
+     - +0.62 (+0.61)
+     - +0.59, +0.42
+   * - typ
+     - after
+     - +0.05 (+0.08)
+     - +0.05 (-0.07)
+     - +0.04
+     - +0.04
+     - +0.03, +0.03
+   * - fast
+     - before
+     - -0.52
+     - +0.52
+     - +1.11
+     - +0.43 (-0.47)
+     - +0.18, +0.11
+   * - fast
+     - after
+     - +0.08 (+0.13)
+     - +0.06 (-0.12)
+     - -0.01
+     - +0.01
+     - -0.01, -0.01
+
+The output transitions' differences are the same in both conditions and are left out of the
+second table. Before, the largest output differences stood at ``scan_out[1]`` (slow), ``scan_out[6]``
+(typ) and ``scan_out[2]`` (fast), late fall, and at ``cm_rsp_valid`` and ``cm_rsp_data[5]``
+(slow, transition rise). After, no output arc differs by more than 0.07 ps, and no other arc but
+the least periods by more than 0.18 ps (``cm_cmd_data[60]`` setup fall, late change, slow,
+driver), so the views pass. Before, the comparison ended ``VIEWS COMPARE FAIL: 4 problems``
+(``build/views_before/before_openroad.log``): every arc passed but the least period of ``clk`` at
+the slow corner, rise and fall in both revisions, 7.88079 ns in the flow timer's view against
+7.87 ns reported; OpenROAD's exact figure, now in the view, is 7.86826 ns, 12.5 ps less. The
+least periods after lie within 4.83 ps of the rounded report.
+
+So the views' output arcs moved by at most 2.24 ps with the timer. The 148 ps at the outputs is
+not in the views, which carry no reference pin, but in how each timer times an output delay's
+reference pin (below).
+
+Cause of the two gaps
+~~~~~~~~~~~~~~~~~~~~~
+
+Both were read in sessions outside the make targets, on the hand-off netlist, parasitics and
+``acq_engine.func_slow.sdc``, in each timer with ``report_checks -fields {slew cap input_pins}
+-digits 4 -format full_clock_expanded``.
+
+The base's worst path at the slow corner runs from the twiddle memory ``u_fft.u_twiddle.u_macro``
+through ``max_cap18538`` (``sg13g2_buf_1``, 47.5 fF) to ``u_fft.u_twiddle.rdata_q[8]$_DFF_P_/D``.
+Both timers give the memory 6.7815 ns from ``A_CLK`` to ``A_DOUT[8]`` at 26.6 fF. They differ in
+the transition there:
+
+================================== ============== ==============
+Figure (slow corner)               Flow's timer   OpenROAD's
+================================== ============== ==============
+``A_DOUT[8]`` transition           0.1265 ns      0.0972 ns
+``max_cap18538/A`` transition      0.0949 ns      0.0729 ns
+``max_cap18538`` delay             0.3343 ns      0.3221 ns
+Data arrival at the register       9.2220 ns      9.2096 ns
+Required time                      9.6742 ns      9.6744 ns
+Slack                              0.4522 ns      0.4647 ns
+================================== ============== ==============
+
+The memory Liberty gives its transitions between 30% and 70% with ``slew_derate_from_library :
+0.5``; the cells' Liberty between 20% and 80% with a derate of 1. The table value at this load is
+about 0.130 ns. Times 0.5 that is 0.065 ns from 30% to 70%, and 0.097 ns from 20% to 80% on a
+linear ramp, which is OpenROAD's figure. The flow's timer's 0.1265 ns lies near the table value
+itself, as if it took neither the derate nor the thresholds. The 30% slower transition costs the
+``sg13g2_buf_1`` 12.2 ps, and the slack 12.5 ps.
+
+The output gap, largest at ``scan_out[1]`` in the late change (setup, slow corner, 148.0 ps):
+both timers launch the same path and reach the port at 3.6569 and 3.6555 ns. The output delay's
+reference pin is ``u_fft.read_count[0]$_DFFE_PP0P_/CLK``. The flow's timer reaches it at
+10.2232 ns with the early, derated delays and then credits 52.1 ps of reconvergence pessimism;
+OpenROAD's reaches it at 10.4220 ns with the late delays and credits nothing. The required times
+are 6.6921 and 6.8388 ns, the slacks 3.0352 and 3.1833 ns. The hand-off's own files, timed in
+the flow's timer against OpenROAD's (``handoff_slow`` sessions of ``make handoff-signoff`` run in
+both), give 12.5 ps less design setup slack in functional mode at the slow corner in the base and
+12.1 ps less in the late change, and down to 148.0 ps less output slack.
+
+Runs
+~~~~
+
+Each on the release 1.3 build, with ``make -q`` giving 0 on ``build/flow/final.odb`` and
+``build/eco/final.odb`` before each:
+
+======================================== ======= ============== ===========================================
+Target                                   Result  Time           Figures
+======================================== ======= ============== ===========================================
+``make handoff``                         pass    13 min 41 s    SIGNOFF PARASITICS PASS; sign-off's reference
+                                                                pins in every mode and corner
+``make check-views``                     pass    4 min 7 s      1,060 arcs a view, within 0.07 ps
+``make check-views-driven``              pass    4 min 48 s     1,054 more arcs a view, within 0.18 ps
+``make check-views-bad``                 pass    2 s            1,060 problems on the slow view as the fast,
+                                                                in every compared kind of arc; the
+                                                                unreadable line and the missing port named
+``make handoff-constraints``              pass    25 s           0.000 ps in every revision, mode and corner
+``make handoff-signoff``                 pass    7 min 32 s     0.000 ps, HANDOFF SIGNOFF PASS
+======================================== ======= ============== ===========================================
+
+``make check-views-driven`` ran after ``make check-views``, so it timed only the six driver
+sessions. The flat sessions ran two at a time with two threads each.
+
+What was not compared
+~~~~~~~~~~~~~~~~~~~~~
+
+- The ``min_pulse_width`` arcs, as before; OpenROAD's timer printed no pulse-width check.
+- The views' pin capacitances and limits, as before.
+- The views in a chip-level session; no timer read them in place of the block.
