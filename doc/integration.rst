@@ -29,8 +29,10 @@ top module name, ``acq_engine``. ``make handoff`` writes the views of each revis
      - ``acq_engine_slow_1p08V_125C.lib``, ``acq_engine_typ_1p20V_25C.lib``,
        ``acq_engine_fast_1p32V_m40C.lib``
 
-Each timing view is written in a session of its own, with only that corner's libraries loaded,
-and from constraints without the ports' driving cell, which would otherwise count in every arc.
+Each timing view is written in OpenROAD's timer, the one that sign-off runs, from the hand-off's
+own netlist, parasitics and ``view_CORNER.sdc``. Each is written in a session of its own, with only
+that corner's libraries loaded, and from constraints without the ports' driving cell, which would
+otherwise count in every arc.
 The parasitics are the sign-off run's own, one file for each corner, copied from the run of the
 same layout. Before they are copied, every net of each file is checked against the routed
 database, with its instance pins and ports, and the run must have read the same ``final.def``.
@@ -85,12 +87,17 @@ the block's pin and at the total capacitance on the output net, the pin's own in
 input pin's capacitance includes the wire behind it.
 
 ``make check-views`` compares every arc of both revisions' views, 1,060 for each corner, with
-flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` (run record Timing views
-against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat figure, whichever
-is larger. That covers the interpolation between table points and lies two orders below the
-0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven`` compares the same arcs
-at the transition of an ``sg13g2_buf_4`` driver as well, and every arc agrees there too, within
-1.28 ps, since every pin meets one cell within 23 um of wire (run record Cells beside the pins).
+flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` in the same timer (run
+record Timing views against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat
+figure, whichever is larger. That covers the interpolation between table points and lies two
+orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven``
+compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
+agrees there too, since every pin meets one cell within 23 um of wire (run record Cells beside the
+pins). The figures below are from the runs of both targets on the release 1.3 layouts after the
+views moved to OpenROAD's timer (run record Timing views against flat timing, section Release
+1.3: the views in sign-off's timer). The views that the flow's own timer wrote for release 1.3
+differ from flat timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk``
+at the slow corner by 12.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +107,14 @@ at the transition of an ``sg13g2_buf_4`` driver as well, and every arc agrees th
      - Largest difference, both revisions
      - Arc
    * - slow
-     - +1.28 ps
-     - ``cm_rsp_data[57]`` clock-to-output transition, rise
+     - +0.18 ps (0.02%)
+     - ``cm_cmd_data[60]`` setup, fall, at the driver's transition (late change)
    * - typ
-     - +1.07 ps (0.07%)
-     - ``cm_cmd_ready`` clock to output, fall (late change)
+     - +0.08 ps (0.01%)
+     - ``cm_cmd_data[16]`` setup, rise, at the driver's transition (late change)
    * - fast
-     - +0.78 ps (0.08%)
-     - ``cm_rsp_data[37]`` clock to output, fall (late change)
+     - +0.13 ps (0.03%)
+     - ``cm_cmd_data[29]`` setup, rise, at the driver's transition (late change)
 
 Two limits of the views must be kept in mind:
 
@@ -115,8 +122,11 @@ Two limits of the views must be kept in mind:
   are timed as setup checks against their clocks, which allows 0.38 to 1.72 ns more. The chip
   must bound each reset path, from its source through the pin, by one period of the clock with
   clock latency ignored, as the block's constraints do.
-- The ``min_pulse_width`` arcs were not compared. For ``clk`` at the typical corner the view's
-  high pulse width is 0.402 ns, the flat figure without clock reconvergence pessimism removal.
+- The ``min_pulse_width`` arcs were not compared, since OpenROAD's timer printed no pulse-width
+  check for the block. Each is the widest of the cells' own minimum pulse widths plus the tree's
+  difference between rise and fall delay, over the clock's register and memory clock pins,
+  without derating. For ``clk`` at the typical corner the high pulse width is 0.265 ns at a zero
+  transition.
 
 Outline and pins
 ================
@@ -372,9 +382,9 @@ What was not checked
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
   router's ran on both revisions.
 - Timing of the block inside the chip, and the chip grid's own drop.
-- The timing views come from the flow's own timer, which reads the base's worst internal path
-  12.6 ps below sign-off's timer and the outputs' slack up to 148 ps below it. The hand-off
-  files themselves give sign-off's slacks exactly in OpenROAD's timer (``make handoff-signoff``),
-  but the views were compared with flat timing only in the flow's timer.
+- The timing views are written and compared with flat timing in OpenROAD's timer, which
+  sign-off runs, so both sides of the comparison come from one timer. That the hand-off files give
+  sign-off's slacks exactly is shown by ``make handoff-signoff``. No chip-level session has read
+  the views.
 - The block's local supply droop, since it holds only a quarter of the derived decoupling
   capacitance and its intrinsic capacitance was not measured.

@@ -98,9 +98,11 @@ Open and known weaknesses:
 
 - The block holds a quarter of the decoupling capacitance that the specification derives, so
   its local droop is open. Its intrinsic capacitance was not measured.
-- The flow's own timer, which repairs and writes the timing views, reads the base's worst path
-  12.6 ps below sign-off and the outputs up to 148 ps below. The views were compared with flat
-  timing in the same timer only.
+- The flow's own timer, which repairs the layout, reads the base's worst path 12.6 ps below
+  sign-off and the outputs up to 148 ps below. After release 1.3 the timing views are written
+  and compared with flat timing in OpenROAD's timer, which sign-off runs, so both sides come from
+  one timer (run record Timing views against flat timing). The table's view figures are the
+  release run's, from the views of the flow's timer.
 - The reset ports' one-period bound is not in the timing views, and `min_pulse_width` arcs were
   not compared. Both are stated in `doc/integration.rst`.
 - Every sign-off figure and view holds for the flow platform's copy of the cell Liberty (revision
