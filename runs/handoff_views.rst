@@ -2,9 +2,10 @@ Timing views against flat timing
 ================================
 
 ``make check-views`` sets each hand-off timing view, for both revisions and all three corners,
-against flat timing of the hand-off netlist in the layout tool. The flat session reads the cell
-and memory Liberty that the view was written from, the corner's hand-off parasitics and
-``view_CORNER.sdc``. Each table of the view is read by linear interpolation at the slews and load
+against flat timing of the hand-off netlist, in the layout tool up to release 1.3 and in
+OpenROAD's timer after it (section Release 1.3: the views in sign-off's timer). The flat session
+reads the cell and memory Liberty that the view was written from, the corner's hand-off
+parasitics and ``view_CORNER.sdc``. Each table of the view is read by linear interpolation at the slews and load
 of the flat session, and every port and arc must be found on both sides. The flat figures are
 taken twice, in sessions of their own:
 
