@@ -404,15 +404,26 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb 
 			$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^SIGNOFF PARASITICS' $$log; \
 		for corner in $(HANDOFF_CORNERS); do \
-			for step in func shift timing; do \
+			for step in func shift; do \
 				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
-				timer='$(TIMING)'; test $$step = timing && timer='$(SIGNOFF_TIMING)'; \
 				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
-					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $$timer flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(TIMING) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			done; \
 			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
 				$(FLOW_BUILD)/logs/handoff_$${revision}_shift_$${corner}.log; \
 		done; \
+		pids=""; \
+		for corner in $(HANDOFF_CORNERS); do \
+			log=$(FLOW_BUILD)/logs/handoff_$${revision}_timing_$${corner}.log; \
+			HANDOFF_REVISION=$$revision HANDOFF_STEP=timing HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
+				HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(SIGNOFF_TIMING) flow/handoff.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+		for corner in $(HANDOFF_CORNERS); do \
+			log=$(FLOW_BUILD)/logs/handoff_$${revision}_timing_$${corner}.log; \
+			test -z "$$status" || { tail -5 $$log; }; \
+		done; \
+		test -z "$$status" || { echo "a timing view session of $$revision failed"; exit 1; }; \
 	done
 	ls -l $(foreach r,$(HANDOFF_REVISIONS),build/handoff/$(r))
 
