@@ -500,3 +500,35 @@ change starts from a base whose decoupling, clock tree and hand-off need no new 
      - CI runs the flow to the clock-tree stage, which writes ``cts.def``, and the layout check
        and its self-test read that; decoupling cells are not expected before global routing.
      - ``make ci``
+   * - F5
+     - The timing views were written, and compared with flat timing, in the flow's own timer, which
+       read the base's worst path 12.6 ps below sign-off's. The twiddle memory's output transition
+       is 0.1265 ns there and 0.0972 ns in sign-off's timer, which scales the memory Liberty's
+       30-70% measure to the cells' 20-80%. The old views' least period of ``clk`` at the slow
+       corner was 12.5 ps off flat timing in sign-off's timer.
+     - serious
+     - The views are written in OpenROAD's timer, which sign-off runs, each corner in a session
+       of its own (``flow/timing_view.tcl``), and ``make check-views`` and
+       ``check-views-driven`` time the flat side there too.
+     - ``make check-views``, ``check-views-driven``, ``check-views-bad`` (run record Timing
+       views against flat timing)
+   * - F6
+     - ``make kit-liberty-timing`` reported only slack with the kit's Liberty 0.1.4; port
+       budgets, transitions and clock skew were never checked with it.
+     - minor
+     - Each session also reports every port group's worst setup and hold, the worst data and
+       clock transitions against their limits, the Liberty's slew, capacitance and fanout
+       checks and the ``clk`` tree's latest arrival, skew and SRAM offset, and fails on any miss.
+     - ``make kit-liberty-timing``, ``kit-liberty-timing-bad``
+   * - F7
+     - The README gave a final utilization of 57.2% where ``make check-clock-tree`` printed 60.6%
+       for the same layout, and neither said what it counts.
+     - minor
+     - The specification defines utilization (cells, spare cells included, and macros over the
+       core, without decoupling cells or fill); each figure names what it counts.
+     - ``scripts/utilization.py`` on both routed layouts (run record Utilization by cell class)
+   * - F8
+     - This table used S1 to S5 for the plan's rows and S1 to S8 again for release 1.3's.
+     - minor
+     - Release 1.3's rows are D1 to D8, and every reference was checked.
+     - A search of the repository for the old identifiers

@@ -62,20 +62,23 @@ and hold slack with the flow's own constraints on the routed layout, with the sa
 pins (run record Hand-off constraints). ``make handoff-signoff`` sets every port's setup and hold
 slack of the hand-off against the sign-off run's, timed again from the layout, parasitics and
 constraints that the run wrote, for each revision, mode and corner (run record Hand-off against
-sign-off). Every port figure agrees within
-0.032 ps, and the reference pins are sign-off's in every mode and corner. The hand-off's outputs
-lie up to 120 ps below the slacks that sign-off printed, because the two timers count an output
-delay's reference pin differently: sign-off takes the pin's late arrival without reconvergence
-credit, the flow's timer its early arrival with the credit. A chip timer that works like the
-flow's will see the hand-off's figures.
+sign-off). Its sessions run in OpenROAD's timer, which sign-off runs, and every port figure of
+both revisions, the outputs included, equals sign-off's printed slack to 0.000 ps, with the
+reference pins sign-off's in every mode and corner. In release 1.2, with the sessions in the
+flow's own timer, the outputs lay up to 120 ps below sign-off's slacks: that timer reaches an
+output delay's reference pin on early delays and credits reconvergence pessimism, where
+sign-off's takes the late arrival without the credit. A chip timer that works like the flow's
+timer will see the outputs up to that much lower.
 
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
-Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of both revisions with it (``make kit-liberty-timing``,
-run record Kit Liberty 0.1.4 timing) shows no negative slack. The worst setup slack at the slow
-corner is +0.240 ns in the base and +0.221 ns in the late change, 179 and 162 ps below revision
-0.1.3, and the least hold slack +73 ps at the fast corner, 18 ps below. The views hold only with
-revision 0.1.3.
+Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of both revisions
+with it (``make kit-liberty-timing``, run record Kit Liberty 0.1.4 timing) shows no negative
+slack, no port group over its budget, no transition, capacitance or fanout violator and the
+``clk`` tree within its limits. The worst setup slack at the slow corner is +0.299 ns in both
+revisions, 82 ps below revision 0.1.3, the worst ``cm_*`` input +0.588 ns in the late change,
+the least hold slack +58 ps at the fast corner, 17 ps below, and the worst clock transition
+0.235 ns against the 0.25 ns limit. The views hold only with revision 0.1.3.
 
 Timing views
 ============
@@ -93,11 +96,11 @@ figure, whichever is larger. That covers the interpolation between table points 
 orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven``
 compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
 agrees there too, since every pin meets one cell within 23 um of wire (run record Cells beside the
-pins). The figures below are from the runs of both targets on the release 1.3 layouts after the
-views moved to OpenROAD's timer (run record Timing views against flat timing, section Release
-1.3: the views in sign-off's timer). The views that the flow's own timer wrote for release 1.3
-differ from flat timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk``
-at the slow corner by 12.5 ps.
+pins). The figures below are from ``make check-views-driven`` on the release 1.4 layouts, in
+``make signoff``; the least periods, which are compared with a report rounded to 10 ps, agree
+within 4.9 ps (0.19%). The views that the flow's own timer wrote for release 1.3 differ from flat
+timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk`` at the slow
+corner by 12.5 ps (run record Timing views against flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +110,14 @@ at the slow corner by 12.5 ps.
      - Largest difference, both revisions
      - Arc
    * - slow
-     - +0.18 ps (0.02%)
-     - ``cm_cmd_data[60]`` setup, fall, at the driver's transition (late change)
+     - +0.15 ps (0.02%)
+     - ``cm_cmd_data[38]`` setup, rise, at the driver's transition (late change)
    * - typ
-     - +0.08 ps (0.01%)
-     - ``cm_cmd_data[16]`` setup, rise, at the driver's transition (late change)
+     - -0.09 ps (0.01%)
+     - ``ring_rst_n`` setup, fall, at the driver's transition (both)
    * - fast
-     - +0.13 ps (0.03%)
-     - ``cm_cmd_data[29]`` setup, rise, at the driver's transition (late change)
+     - +0.11 ps (0.04%)
+     - ``cm_cmd_data[16]`` setup, fall, at the driver's transition (late change)
 
 Two limits of the views must be kept in mind:
 
@@ -171,7 +174,7 @@ Outline and pins
 
 Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers the input or drives the
 output, placed 9.7 to 14.5 um from the pin, and each clock pin meets the root buffer of its tree,
-10.1 to 13.4 um away. No pin has more than 29.8 um of wire before its cell in release 1.3, so the chip's driver
+10.1 to 13.4 um away. No pin has more than 22.7 um of wire before its cell in release 1.4, so the chip's driver
 sees little more than the pin's capacitance, and the chip's antenna and crosstalk exposure ends at
 the block's edge.
 
@@ -205,11 +208,9 @@ west to east. Each pin is a Metal2 shape of 0.2 x 0.72 um against the die's nort
      - ``cm_cmd_data[0]`` to ``cm_cmd_data[63]``
      - 2,794.08 + 2.4 x bit
 
-The late change of release 1.3 adds no instance. It moves 134, the 132 port buffers to the top
-row under their pins and two buffers of the ``cm_rsp_ready`` fan-out (``rebuffer20061`` and
-``rebuffer20065``), and resizes four buffers from ``sg13g2_buf_1`` to
-``sg13g2_buf_2`` (``rebuffer4266``, ``rebuffer20061``, ``rebuffer20064``, ``rebuffer20065``).
-Every register, spare cell and decoupling cell stays where the base has it.
+The late change of release 1.4 adds no instance and resizes none. It moves the 132 port buffers
+to the top row under their pins, and no path needed a repair. Every register, spare cell and
+decoupling cell stays where the base has it.
 
 Port budgets
 ============
@@ -261,8 +262,8 @@ views carry.
      - Figures at the block pin
    * - ``clk``
      - 8.333 ns
-     - Latest arrival at the 5,616 sinks 2.12, 1.32 and 0.86 ns, and skew 0.25, 0.17 and 0.10 ns,
-       at the slow, typical and fast corners. The limits are 3.0 and 0.6 ns.
+     - Latest arrival at the 5,616 sinks 1.86, 1.15 and 0.77 ns, and skew 0.27, 0.15 and 0.12 ns,
+       at the slow, typical and fast corners (release 1.4). The limits are 3.0 and 0.6 ns.
    * - ``ring_clk``
      - 40 ns
      - Small tree to 241 flops
@@ -290,12 +291,13 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The rows of both revisions hold 13,854 ``sg13g2_decap_8`` and 1,346 ``sg13g2_decap_4`` cells,
-516 pF at the typical corner, placed before detailed routing. That is a quarter of the 2,060 pF
-that *Bardejov-ACQ Specification*, section Decoupling cells, derives for 7% of local droop,
-because with all of it the kit's extra DRC rules ran past the sign-off command's time-out. The
-block's local droop is therefore open, and the chip's supply network and its own decoupling next
-to the block should not count on more than these cells and the block's intrinsic capacitance. The netlists carry the decoupling cells,
+The rows of both revisions hold 43,182 ``sg13g2_decap_8`` and 3,772 ``sg13g2_decap_4`` cells,
+1,600 pF at the typical corner, placed before detailed routing. With the block's own capacitance,
+496 pF measured on the routed layout (``make intrinsic-capacitance``), they make up the 2,060 pF
+that *Bardejov-ACQ Specification*, section Decoupling cells, derives for 7% of local droop, and
+the charge-sharing estimate for the block as built is 6.9%. That estimate counts neither the
+memories nor the chip's grid and decoupling; the chip should not count on more capacitance in the
+block than these figures. The netlists carry the decoupling cells,
 which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
 fill cells, widest first. Metal and active density fill is left to the chip, so the kit's density rules were not run
 on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
@@ -386,5 +388,6 @@ What was not checked
   sign-off runs, so both sides of the comparison come from one timer. That the hand-off files give
   sign-off's slacks exactly is shown by ``make handoff-signoff``. No chip-level session has read
   the views.
-- The block's local supply droop, since it holds only a quarter of the derived decoupling
-  capacitance and its intrinsic capacitance was not measured.
+- The block's local supply droop was estimated by charge sharing at the typical corner (6.9%),
+  not by a transient analysis; the memories and the capacitance between the supply wires are not
+  in the intrinsic figure.

@@ -708,16 +708,18 @@ the core is 2,980 um wide, the width of the table above, and below it the bands 
 The snapshot column needs 1,831 um of core height, reached at about 0.455 mm2 of cells, and
 below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the floorplan's core
 margin on each side. At ``TAPS`` = 8 synthesis gave 0.504 mm2 of cells in the release 1.3
-run, and the floorplan script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x
+and 1.4 runs, and the floorplan script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x
 1,871.10 um at 52.0% starting utilization (the layout check, ``make check-layout``). The snapshot
 column (1,830.72 um) fits the core height with 17.7 um to spare.
 
 The layout stages add clock-tree, port, repair, hold and tie cells and the spare clusters. In the
-release 1.3 run, sign-off's placement check gives 0.789 mm2 of cells and 2.333 mm2 of macros over
-the 5.462 mm2 core, a final utilization of 57.2% in both revisions, of which the spare cells take
-0.7%. The decoupling cells take a further 0.186 mm2, or 3.4% of the core, so cells, decoupling
-cells and macros together take 60.6% (``make check-clock-tree`` and ``check-clock-tree-eco`` on
-the release 1.3 layouts), and fill covers 35.7% (run record Utilization by cell class). The
+release 1.4 ``make signoff`` run, sign-off's placement check gives 0.786 mm2 of cells and
+2.333 mm2 of macros over the 5.462 mm2 core, a final utilization of 57.1% in both revisions, of
+which the spare cells take 0.7%. The decoupling cells take a further 0.576 mm2, or 10.5% of the
+core, so cells, decoupling cells and macros together take 67.7% (``make check-clock-tree`` and
+``check-clock-tree-eco`` on the release 1.4 layouts). In release 1.3, with a third of these
+decoupling cells, the figures were 57.2% and 60.6%, and fill covered 35.7% (run record
+Utilization by cell class). The
 decoupling cells are left out of the utilization because, like fill, they take only sites that
 the cells leave free, and the kit's LEF gives both the class CORE SPACER.
 
@@ -833,8 +835,8 @@ the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 
 chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
-set in the power grid script. The release run measured 0.068% (0.82 mV) on the worse rail at the
-workload's 27.6 mW, with 741 VDD and 702 VSS feed points.
+set in the power grid script. The release 1.4 ``make signoff`` run measured 0.073% (0.87 mV) on
+the worse rail of the base at the workload's 27.4 mW, with 741 VDD and 702 VSS feed points.
 
 Decoupling cells
 ----------------
@@ -852,27 +854,40 @@ it, the droop is ``C_sw / (C_sw + C_d)``, so::
 
    C_d >= C_sw * (1 / 0.07 - 1) = 2,060 pF
 
-The intrinsic capacitance of idle logic and of the n-well junctions is not counted, which makes
-the target conservative. ``sg13g2_decap_8`` has 35.5 fF and ``sg13g2_decap_4`` 17.9 fF (``make
-decap-capacitance``, an AC analysis at 1 MHz and 1.2 V with the kit's typical models).
+``sg13g2_decap_8`` has 35.5 fF and ``sg13g2_decap_4`` 17.9 fF (``make decap-capacitance``, an AC
+analysis at 1 MHz and 1.2 V with the kit's typical models).
 
-The kit's extra DRC rules bound how many cells the rows can take. With the whole target, 55,773
-``sg13g2_decap_8`` and 4,547 ``sg13g2_decap_4``, extra part 0 of the rules ran 62.7 minutes on the
-base, past the sign-off command's time-out of 60 minutes at ``patience = 1``, where it had run 50
-minutes with plain fill in release 1.2 (run record Spare and decoupling cells). The flow therefore
-inserts a quarter of the target, 515 pF, with which part 0 took 48.4 minutes. The remaining 1,545
-pF is not in the block, and with the decoupling cells alone the charge-sharing estimate gives a
-droop of 23% of the supply. The intrinsic capacitance would lower that figure, but it was not
-measured, so the block's local droop is open.
+The block's own capacitance counts toward ``C_d``. ``make intrinsic-capacitance`` measures it on
+the routed layout by the same AC analysis (run record Intrinsic supply capacitance): the VDD-to-VSS
+capacitance of each standard-cell master that the layout uses, from the kit's cell netlists in
+every static state of its inputs (and of its stored bit, for the flops and the clock gate), the
+lowest state taken, times its count; and the capacitance of the nets that hold their level
+through a cycle at the workload's activity from sign-off's power analysis, the ground capacitance
+of nets held high and the coupling between nets held at opposite levels, from sign-off's typical
+parasitics. The drivers' on-resistance times the held wire capacitance is at most 138 ps, far
+below the cycle over which a clock edge draws its charge, so the nets count in full. The memories,
+the wiring inside the cells, the rows' n-well junctions and the capacitance between the supply
+wires are not counted, which makes the figure low.
+
+On the release 1.3 base the cells gave 380.2 pF and the held nets 117.1 pF, 497.4 pF in all. The
+decoupling cells make up what the block lacks against 2,060 pF, 1,563 pF, rounded up to a target
+of 1,600 pF. On the release 1.4 layouts the measured capacitance is 496.3 pF in the base and
+496.9 pF in the late change (378.2 pF of cells and 118.1 or 118.7 pF of held nets), and with the decoupling cells' 1,600 pF the charge-sharing
+estimate of the droop for the block as built is::
+
+   droop = C_sw / (C_sw + C_intrinsic + C_decap) = 155 / (155 + 496.3 + 1,600.5) = 6.9%
+
+within the 7% that the derivation allows.
 
 The cells are placed after global routing and before the first detailed route, because placed
 after routing the kit's cells break rule M1.b. They are fixed, and every free span of every row
 gives them the same share of its sites from its west end. The share is the least that reaches
-the flow's target, with a limit of 50%. It came to 10.5%, so at least 89% of the free sites of
+the flow's target, with a limit of 50%. It came to 30.0%, so at least 70% of the free sites of
 every span, and thus of every region, stay free for the repair after routing. None goes into a
 spare cluster's outline or into the rows within 40 um of the north edge from x = 2,560 um to the
 east edge, where the late change puts its pins, port cells and repairs. Fill takes the rest,
-widest first.
+widest first. The kit's extra DRC rules ran on both final GDS with these cells, with their
+configurations' patience (run record Extra DRC rules on both revisions).
 
 .. list-table::
    :header-rows: 1
@@ -881,13 +896,13 @@ widest first.
    * - Figure
      - Base and late change
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 13,854 and 1,346
+     - 43,182 and 3,772
    * - Capacitance
-     - 516 pF
+     - 1,600 pF
    * - Area
-     - 185,725.61 um2
+     - 575,821.61 um2
    * - Share of each free span
-     - 10.5%, and 8.8% of all free sites
+     - 30.0%, and 27.1% of all free sites
 
 The late change removes no decoupling cell. The layout check compares each revision's count of
 each cell and their area with the table.
@@ -928,8 +943,9 @@ Cells
 -----
 
 The plan estimated about 31,000 cells. The design has 27,320 logic cells and 6,035 registers at
-``TAPS`` = 8 (sign-off's size figures in the release run), 12% under that estimate, and 46,904
-placed cells in all with the tie, buffer, clock and 2,615 hold delay cells. The specification's
+``TAPS`` = 8 (sign-off's size figures in the release runs), 12% under that estimate, and 49,901
+placed cells in all with the tie, buffer, clock, spare and 2,707 hold cells, decoupling and fill
+cells aside (release 1.4 ``make signoff`` run; the hold cells counted in the routed DEF). The specification's
 limit is 62,000, twice the planned count. ``TAPS`` (4 to 8) sets the resampler's size and no cycle count.
 The first synthesis gave the counts below at the slow corner. Logic cells are all cells less
 buffers and ties, and the memories are not counted. ``TAPS`` = 8 comes nearest 31,000 and is
@@ -967,7 +983,8 @@ two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75
 derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
 register, which is why that register stands in the pin channel with no logic before it and why
 the SRAM clocks are balanced with the registers. On the routed layout the worst setup slack of
-the design at the slow corner is +0.392 ns (release run).
+the design at the slow corner is +0.381 ns (release 1.4 ``make signoff`` run), on a read of a
+snapshot memory.
 
 Port budgets
 ------------
@@ -1116,4 +1133,5 @@ reads. Hold is repaired only where a hold check misses. The repair takes only th
 and leaves the decoupling cells and spare clusters fixed, and afterwards the base's fill goes
 back wherever no changed cell stands, new fill taking the rest. The count is 132 moved port
 buffers and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready``
-fan-out, well under 2,000.
+fan-out, well under 2,000. In release 1.4 the change met its margins without a repair: 132 moved,
+0 added and 0 resized.

@@ -331,3 +331,68 @@ decoupling cells the rows hold and those on both final revisions, are in run rec
 decoupling cells. Every part found no marker on both final revisions, and the longest, part 0,
 took 48.4 minutes on the base and 45.1 on the late change.
 
+
+Release 1.4
+-----------
+
+The release 1.4 layouts hold 1,600 pF of decoupling cells, 43,182 ``sg13g2_decap_8`` and 3,772
+``sg13g2_decap_4``, three times release 1.3's. Both final GDS ran with the extra-rule
+configurations as they are (``patience = 5``), from copies of the layouts in ``build/drcx14``,
+three parts at a time, beside ``make signoff`` (two sign-off runs of three checks each) and
+other runs, from 19:51 (the layouts' preparation took the first 12 minutes)::
+
+  signoff run signoff/acq_engine.extra_rules.toml --only drc -j 3 -D flow=build/drcx14/base \
+      --out build/drcx14/out/base
+  signoff run signoff/acq_engine_eco.extra_rules.toml --only drc -j 3 -D base=build/drcx14/base \
+      -D flow=build/drcx14/eco --out build/drcx14/out/eco
+
+Each part's time, from the first and last time stamps of its KLayout log, in minutes, and its
+markers (items in its report database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Base
+     - Late change
+     - Markers
+   * - Extra part 0 (179 rules)
+     - 52.0
+     - 51.4
+     - 0
+   * - Extra part 1
+     - 15.2
+     - 15.1
+     - 0
+   * - Extra part 2
+     - 19.4
+     - 19.8
+     - 0
+   * - Extra part 3
+     - 20.6
+     - 20.7
+     - 0
+   * - Extra part 4 (LU.c, LU.c1)
+     - 29.3
+     - 29.6
+     - 0
+   * - Extra part 5 (88 rules)
+     - 14.9
+     - 14.0
+     - 0
+   * - Main rules: wells, front end, back end
+     - 8.5, 11.3, 11.0
+     - 8.1, 11.3, 10.5
+     - 0
+
+The sign-off command's drc check passed on both, in 81 and 80 minutes from start to end::
+
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  PASS  drc          3 of 3 items passed, 4857 s
+  PASS  drc          3 of 3 items passed, 4786 s
+
+With three times release 1.3's decoupling cells, part 0 took 52.0 minutes against 48.4, and 62.7
+with the 2,060 pF of the first release 1.3 base, which had 60,320 cells; part 4 took 29.3 against
+34.5. The parts ran on a loaded machine, so the times compare only roughly.

@@ -184,3 +184,46 @@ All of these would add to the intrinsic figure, so the figures above are low. Th
 resistance of the grid between the cells and their local capacitance are outside this
 charge-sharing estimate, as in the specification's derivation. The figures use sign-off's
 typical corner only.
+
+Release 1.4
+-----------
+
+On the release 1.4 layouts, after their ``make signoff`` runs (2 min 45 s on the base and
+3 min 19 s on the late change, beside other runs). The cells give 2.0 pF less than on release
+1.3's layouts, and the decoupling cells are 1,600 pF now. Capacitance in pF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Base
+     - Late change
+   * - Cells, lowest static state of each master
+     - 378.2
+     - 378.2
+   * - Nets: ground capacitance held high
+     - 87.3
+     - 88.0
+   * - Nets: coupling between nets held at opposite levels
+     - 30.8
+     - 30.7
+   * - **Intrinsic capacitance**
+     - **496.3**
+     - **496.9**
+   * - Decoupling cells, 43,182 ``sg13g2_decap_8`` and 3,772 ``sg13g2_decap_4``
+     - 1,600.5
+     - 1,600.5
+   * - Decoupling needed against 2,060 pF
+     - 1,564
+     - 1,563
+   * - Still lacking with the decoupling cells
+     - 0
+     - 0
+   * - Droop, ``155 / (155 + intrinsic + decoupling)``
+     - 6.9% (6.88%)
+     - 6.9% (6.88%)
+
+The largest driver time constant on a held net is 135 ps, and no held net is above 1 ns. Counted
+at the mean over states (426.8 pF of cells), the droop would be 6.7%; with the decoupling cells
+alone it would be 8.8%.

@@ -342,3 +342,51 @@ What was not checked
   0.05 ps on the worst paths and the outputs. The inputs' slacks were not compared with sign-off's,
   which prints only a bound for them.
 - ``make kit-liberty-timing`` is not one of ``make own-checks`` and does not run in ``make signoff``.
+
+Release 1.4
+-----------
+
+From the release 1.4 layouts and the ``make signoff`` runs of both revisions, with
+``make kit-liberty-timing`` in OpenROAD's timer (5 min 23 s, beside other runs). No slack is
+negative with revision 0.1.4, no port group misses its budget, and no session has a transition,
+capacitance or fanout violator. "Change" is the 0.1.4 slack less the slack that sign-off
+printed with revision 0.1.3.
+
+============== ===== ====== ========== ======== ====== ========== ======== ====== ============
+Revision       Mode  Corner Setup      Setup    Change Hold       Hold     Change ``cm_*`` in
+                            0.1.4 (ns) sign-off (ps)   0.1.4 (ns) sign-off (ps)   setup (ns)
+============== ===== ====== ========== ======== ====== ========== ======== ====== ============
+acq_engine     func  slow   0.299      0.381    -82    0.274      0.309    -35    1.829
+acq_engine     func  typ    2.943      3.037    -94    0.145      0.167    -22    2.943
+acq_engine     func  fast   3.557      3.641    -85    0.058      0.075    -17    3.557
+acq_engine     shift slow   13.291     13.318   -27    0.275      0.309    -35    20.829
+acq_engine     shift typ    15.905     15.924   -20    0.145      0.167    -22    21.943
+acq_engine     shift fast   17.410     17.426   -16    0.058      0.075    -17    22.557
+acq_engine_eco func  slow   0.299      0.381    -82    0.274      0.309    -35    0.588
+acq_engine_eco func  typ    1.729      1.829    -100   0.145      0.167    -22    1.729
+acq_engine_eco func  fast   2.370      2.454    -85    0.058      0.075    -17    2.370
+acq_engine_eco shift slow   13.291     13.318   -27    0.275      0.309    -35    20.755
+acq_engine_eco shift typ    15.905     15.924   -20    0.145      0.167    -22    21.896
+acq_engine_eco shift fast   17.410     17.426   -16    0.058      0.075    -17    22.536
+============== ===== ====== ========== ======== ====== ========== ======== ====== ============
+
+Transitions and the ``clk`` tree with revision 0.1.4, functional mode (shift mode gives the same
+figures):
+
+============== ====== ========== =========== =========== ========= ==========
+Revision       Corner Data slew  Clock slew  ``clk``     Skew (ns) SRAM pins
+                      (ns)       (ns)        latest (ns)           early (ns)
+============== ====== ========== =========== =========== ========= ==========
+acq_engine     slow   0.630      0.235       1.926       0.278     0.062
+acq_engine     typ    0.398      0.170       1.244       0.180     0.071
+acq_engine     fast   0.306      0.137       0.871       0.173     0.076
+acq_engine_eco slow   0.630      0.235       1.926       0.275     0.063
+acq_engine_eco typ    0.398      0.170       1.244       0.180     0.071
+acq_engine_eco fast   0.306      0.137       0.871       0.173     0.076
+============== ====== ========== =========== =========== ========= ==========
+
+The limits are 0.75 ns of data and 0.25 ns of clock transition, 3.0 ns of insertion, 0.6 ns of
+skew and 0.15 ns for an early SRAM clock pin. The clock transition at the slow corner, 0.235 ns
+at ``clkbuf_6_41__f_clk/A``, is the figure nearest its limit. The full reports are in
+``build/kit_liberty/kit/REVISION/MODE/CORNER.txt`` and the table in ``figures.csv``.
+

@@ -55,3 +55,13 @@ signoff_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
 signoff_release_1p3,sign-off,0.465,0.000,0.087,,0,788520,signoff_release.rst
 signoff_release_1p3_eco,sign-off,0.464,0.000,0.087,,0,788527,signoff_release.rst
 kit_liberty_1p3_checks,kit Liberty 0.1.4 timing,0.295,0.000,0.0585,,,,kit_liberty.rst
+clock_tree_1p2_rebuilt,clock-tree stage,,,,,,,clock_tree_rise.rst
+clock_tree_1p3_no_spares,clock-tree stage,,,,,,,clock_tree_rise.rst
+clock_tree_1p4_spares_after_tree,clock-tree stage,,,,,,,clock_tree_rise.rst
+layout_1p4_first_reach,detailed route,0.441,0.000,0.081,,0,,clock_tree_rise.rst
+layout_1p4,detailed route,0.398,0.000,0.086,,0,,eco_north.rst
+signoff_1p4,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_1p4_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+drc_extra_1p4,extra DRC rules,,,,,0,,drc_extra.rst
+intrinsic_1p4,intrinsic capacitance,,,,,,,intrinsic_capacitance.rst
+kit_liberty_1p4_checks,kit Liberty 0.1.4 timing,0.299,0.000,0.0575,,,,kit_liberty.rst

@@ -1,32 +1,32 @@
 name,figure,value
 acq_engine,bench_hypothesis_cycles,418529
 acq_engine,bench_period_cycles,27832
-acq_engine,cell_area_um2,788520
+acq_engine,cell_area_um2,786238
 acq_engine,core_area_um2,5.46186e+06
 acq_engine,die_area_um2,5.5666e+06
 acq_engine,excepted_endpoints,1836
 acq_engine,exceptions,32
-acq_engine,hold_slack_ns,0.087416
+acq_engine,hold_slack_ns,0.074771
 acq_engine,max_delays_ns,292.712
 acq_engine,period_ns,8.333
-acq_engine,power_mw,28.2608
-acq_engine,setup_slack_ns,0.46474
+acq_engine,power_mw,27.4147
+acq_engine,setup_slack_ns,0.380929
 acq_engine,synth_cells,28766
 acq_engine,timed_endpoints,27316
-acq_engine,wire_length_um,2.73627e+06
+acq_engine,wire_length_um,2.73799e+06
 acq_engine_eco,bench_hypothesis_cycles,418529
 acq_engine_eco,bench_period_cycles,27832
-acq_engine_eco,cell_area_um2,788527
+acq_engine_eco,cell_area_um2,786238
 acq_engine_eco,core_area_um2,5.46186e+06
 acq_engine_eco,die_area_um2,5.5666e+06
-acq_engine_eco,eco_instances,134
+acq_engine_eco,eco_instances,132
 acq_engine_eco,excepted_endpoints,1836
 acq_engine_eco,exceptions,32
-acq_engine_eco,hold_slack_ns,0.087416
+acq_engine_eco,hold_slack_ns,0.074771
 acq_engine_eco,max_delays_ns,292.712
 acq_engine_eco,period_ns,8.333
-acq_engine_eco,power_mw,28.3741
-acq_engine_eco,setup_slack_ns,0.464323
+acq_engine_eco,power_mw,27.5226
+acq_engine_eco,setup_slack_ns,0.380929
 acq_engine_eco,synth_cells,28766
 acq_engine_eco,timed_endpoints,27316
-acq_engine_eco,wire_length_um,2.77482e+06
+acq_engine_eco,wire_length_um,2.77677e+06

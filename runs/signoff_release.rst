@@ -289,3 +289,74 @@ cycles in each revision. Every own check passed on both revisions, among them th
 with the spare clusters and decoupling cells, the hand-off against sign-off (0.000 ps at most)
 and the driven timing views (1.30 ps at most). The checkout's ``signoff/acq_engine.power.toml``,
 which the run writes again, came out unchanged.
+
+
+Release 1.4: make signoff in the working tree
+---------------------------------------------
+
+The layouts move in release 1.4 (spare clusters after the clock tree, 1,600 pF of decoupling
+cells, a late change without repair), so ``make signoff SIGNOFF_JOBS=3`` ran first, in the
+working tree beside the extra-rule DRC runs of both revisions, and recorded the figures in
+``runs/signoff.csv``. The sign-off runs took 65 minutes, the layouts being built already::
+
+  SIGNOFF PASS acq_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS acq_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check then passed on both revisions, in 28 minutes: the layout checks (the design after
+the clock tree and both routed layouts), the clock-tree check and comparison, the equivalence job
+on both routed netlists (EQUIVALENT, exit 0), the hand-off with its views written in sign-off's
+timer, ``make handoff-constraints`` and ``handoff-signoff`` (0.000 ps), ``make
+check-views-driven`` (0.15 ps at most, least periods within 4.9 ps), and the scan shift through
+ten chains and the four-state reset check on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Late change
+   * - Setup slack, slow, typical, fast (ns)
+     - +0.381, +3.037, +3.641
+     - +0.381, +1.829, +2.454
+   * - Hold slack, slow, typical, fast (ns)
+     - +0.309, +0.167, +0.075
+     - +0.309, +0.167, +0.075
+   * - Shift mode setup and hold (ns)
+     - +13.318, +0.075
+     - +13.318, +0.075
+   * - Worst data transition, slow (ns)
+     - 0.628
+     - 0.628
+   * - Clock skew, port skew (ns)
+     - 0.266, 0.117
+     - 0.262, 0.110
+   * - Static IR drop
+     - 0.073% (0.87 mV)
+     - 0.068% (0.81 mV)
+   * - Power of the workload (mW), of it the clock tree
+     - 27.4, 6.5
+     - 27.5, 6.5
+   * - Die area (um2), utilization
+     - 5,566,597, 57.1%
+     - 5,566,597, 57.1%
+   * - Logic cells, placed cells
+     - 27,320, 49,901
+     - 27,320, 49,901
+   * - Cells added, moved, resized, removed
+     -
+     - 0, 132, 0, 0
+   * - Wire length (m)
+     - 2.738
+     - 2.777
+   * - Compare points left to random cycles by ``rtl``
+     - 154 of 22,708
+     - 133 of 22,708
+
+The clock tree's power is back at 6.5 mW (release 1.3: 7.3 mW, release 1.2: 6.5 mW), and its
+latest ``clk`` arrival at the slow corner at 1.86 ns (``make check-clock-tree``; run record Clock
+tree rise). The worst setup path at the slow corner is a read of a snapshot memory
+(``u_snapshot.pair[2].bank[1].u_sram.u_macro/A_DOUT[48]`` to its read-data register), +0.381 ns;
+in release 1.3 it was the twiddle memory's read through an ``sg13g2_buf_1``, +0.465 ns. The
+least hold slack, +0.075 ns at the fast corner, is ``ring_in[4]`` into the ring node.
+

@@ -3,7 +3,7 @@ name = "acq_engine_eco"
 design = "design.json"
 # parts run flat on one core; with the widest fill first the longest, part 0, took 50 minutes and
 # part 4 37, while with narrow fill part 4 had not ended after 4 h 6 min; the decoupling cells
-# lengthen part 0, which took 62.7 minutes with 60,320 of them
+# lengthen part 0, which took 62.7 minutes with 60,320 of them and 52 with release 1.4's 46,954
 patience = 5
 
 [vars]
