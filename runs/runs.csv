@@ -65,3 +65,5 @@ signoff_1p4_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 drc_extra_1p4,extra DRC rules,,,,,0,,drc_extra.rst
 intrinsic_1p4,intrinsic capacitance,,,,,,,intrinsic_capacitance.rst
 kit_liberty_1p4_checks,kit Liberty 0.1.4 timing,0.299,0.000,0.0575,,,,kit_liberty.rst
+signoff_release_1p4,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_release_1p4_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst

@@ -360,3 +360,23 @@ tree rise). The worst setup path at the slow corner is a read of a snapshot memo
 in release 1.3 it was the twiddle memory's read through an ``sg13g2_buf_1``, +0.465 ns. The
 least hold slack, +0.075 ns at the fast corner, is ``ring_in[4]`` into the ring node.
 
+
+Release 1.4 run
+---------------
+
+Commit f587d41, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits, with
+an empty build folder, 83 minutes in all (exit 0), beside a CI run of the same commit::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both layouts are the same, byte for byte in their DEF, as the ones of the ``make signoff`` run
+above, and every figure of its table stands. The ``record`` check compared the figures with
+``runs/signoff.csv`` and passed (17 and 18 items). The ``rtl`` check left 154 of 22,708 compare
+points to random cycles in each revision. Every own check passed on both revisions, among them
+the layout check with the spare clusters and decoupling cells, the hand-off against sign-off
+(0.000 ps at most) and the driven timing views (0.15 ps at most). ``signoff/pending`` is empty,
+and the checkout's ``signoff/acq_engine.power.toml``, which the run writes again, came out
+unchanged. CI (``.ci/run``) passed from a clean clone of the same commit with an empty HOME in
+8 min 4 s.
+

@@ -17,10 +17,12 @@ release.
 
 ## Targets and results
 
-This is the release 1.4 layout. Releases 1.3, 1.2, 1.1 and 1.0 were commits f28b729, 774e7ed,
-5eebce0 and 1141c82. Every figure below comes from the `make signoff` run on the release 1.4
-layouts (both revisions; `runs/signoff_release.rst`), from the sign-off command's report unless
-the source names one of the project's own checks of the same run or another run record.
+Release 1.4 is commit f587d41. Releases 1.3, 1.2, 1.1 and 1.0 were commits f28b729, 774e7ed,
+5eebce0 and 1141c82. Every figure below comes from the release run on commit f587d41 (`make
+release`, a clean checkout, both revisions; `runs/signoff_release.rst`), from the sign-off
+command's report unless the source names one of the project's own checks of the same run or
+another run record. Its layouts are byte for byte those of the `make signoff` run that recorded
+the figures.
 
 | Target | Specification | Base `acq_engine` | Late change `acq_engine_eco` | Source |
 |---|---|---|---|---|
@@ -59,8 +61,8 @@ the source names one of the project's own checks of the same run or another run 
 
 ## State
 
-Both revisions end in SIGNOFF PASS in the `make signoff` run of the release 1.4 layouts, and
-the project's own checks pass on both routed layouts: the
+Both revisions end in SIGNOFF PASS in the release 1.4 run with the release bars (`--release`)
+and an empty `signoff/pending`, and the project's own checks pass on both routed layouts: the
 layout check with each revision's pin sides, pin order, port cells, spare clusters and
 decoupling cells, the clock-tree check, the clock-tree comparison, the equivalence job on both
 routed netlists, the scan shift simulation through all ten chains, the four-state reset check,
@@ -99,7 +101,8 @@ Equivalence: the sign-off `rtl` check leaves some compare points to 20,000 rando
 notes, and their number changes from run to run: 132 of 22,708 in run4 (the butterfly's partial
 products), 154 in the release 1.0 and 1.1 runs (the detector's logarithm among them), 133 in the
 base and 154 in the late change in the release 1.2 run, 154 in both revisions in the release
-1.3 run, and 154 in the base and 133 in the late change in the release 1.4 `make signoff` run. The
+1.3 run, 154 in the base and 133 in the late change in the release 1.4 `make signoff` run, and
+154 in both revisions in the release 1.4 run. The
 project's own equivalence job proves every point, those included, with a checked certificate
 (exit 0, EQUIVALENT) on the placed netlist in CI and on both routed netlists at sign-off. It
 holds `scan_en` at 0, does not look for glitches, and lets an `x` of the reference (unreachable
