@@ -4,7 +4,7 @@ FIX_SRC := build/fix_src
 FIX_SYNTH := build/fix_synth
 FIX_RTL_FILES = $(sort $(wildcard $(FIX_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FIX_SRC)/rtl/*.sv)))
 
-.PHONY: fix-synth
+.PHONY: fix-synth fix-cone-check
 
 # fix_synth.tcl may differ from the released script in the RTL folder alone
 fix_script_check = sed -e '1s|fix_synth.tcl OUT_DIR RTL_DIR|synth.tcl OUT_DIR|' -e '2,3d' -e '/^set rtl_dir /d' \
@@ -24,3 +24,37 @@ fix-synth: $(FIX_SYNTH)/synth.v
 
 $(FIX_SYNTH)/synth.v: $(FIX_SRC)/applied tools/fix_synth.tcl tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc
 	$(call fix_synthesis,$(FIX_SRC)/rtl,$(FIX_SYNTH))
+
+# comparison with the released synthesis, register by register
+CONE_REGISTER := u_detector.detected_q$$_DFFE_PP_
+CONE_POINT := $(CONE_REGISTER):data
+CONE_INPUTS := tools/cut_pin.py tools/cone_check.yaml tools/cone_report.py scripts/netlist_cone.py
+
+# $(call cone_job,RELEASED,CHANGED,FOLDER,CUT); with CUT the register's data pin is driven by one new input in both
+define cone_job
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(if $(4),python3 tools/cut_pin.py acq_engine '$(CONE_REGISTER)' D cone_cut $(1) $(3)/in/released.v,cp $(1) $(3)/in/released.v)
+	$(if $(4),python3 tools/cut_pin.py acq_engine '$(CONE_REGISTER)' D cone_cut $(2) $(3)/in/changed.v,cp $(2) $(3)/in/changed.v)
+	cp $(firstword $(SLOW_LIBS)) $(3)/in/cells.lib
+	$(foreach m,$(SRAM_CELLS),cp $(call macro_lib,$(m)) $(3)/in/$(m).lib &&) true
+	cp tools/cone_check.yaml $(3)/job.yaml
+	cd "$$(realpath $(3))" && { timeout 1000 $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code; }
+endef
+
+# $(call cone_check,RELEASED,CHANGED,FOLDER): the verdict goes to FOLDER/check.txt and FOLDER/status
+define cone_check
+	test -f $(1) || { echo "no released synthesis $(1)"; exit 1; }
+	rm -rf $(3) && mkdir -p $(3)
+	python3 scripts/netlist_cone.py $(foreach l,$(SLOW_LIBS),--lib $(l)) --pin '$(CONE_REGISTER)/D' \
+		released=$(1) changed=$(2) > $(3)/cone.txt
+	grep 'levels of logic\|no counterpart\|function is' $(3)/cone.txt
+	$(call cone_job,$(1),$(2),$(3)/cut,cut)
+	$(call cone_job,$(1),$(2),$(3)/open,)
+	python3 tools/cone_report.py '$(CONE_POINT)' $(3)/cut $(3)/open > $(3)/check.txt; echo $$? > $(3)/status
+	cat $(3)/check.txt
+endef
+
+fix-cone-check: $(FIX_SYNTH)/synth.v $(CONE_INPUTS)
+	$(call cone_check,$(FLOW_BUILD)/synth.v,$(FIX_SYNTH)/synth.v,$(FIX_SYNTH)/cone_check)
+	cp $(FIX_SYNTH)/cone_check/cone.txt $(FIX_SYNTH)/cone.txt
+	test "$$(cat $(FIX_SYNTH)/cone_check/status)" = 0
