@@ -4,7 +4,7 @@ FIX_SRC := build/fix_src
 FIX_SYNTH := build/fix_synth
 FIX_RTL_FILES = $(sort $(wildcard $(FIX_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FIX_SRC)/rtl/*.sv)))
 
-.PHONY: fix-synth fix-cone-check
+.PHONY: fix-synth fix-cone-check fix-cone-check-bad
 
 # fix_synth.tcl may differ from the released script in the RTL folder alone
 fix_script_check = sed -e '1s|fix_synth.tcl OUT_DIR RTL_DIR|synth.tcl OUT_DIR|' -e '2,3d' -e '/^set rtl_dir /d' \
@@ -58,3 +58,22 @@ fix-cone-check: $(FIX_SYNTH)/synth.v $(CONE_INPUTS)
 	$(call cone_check,$(FLOW_BUILD)/synth.v,$(FIX_SYNTH)/synth.v,$(FIX_SYNTH)/cone_check)
 	cp $(FIX_SYNTH)/cone_check/cone.txt $(FIX_SYNTH)/cone.txt
 	test "$$(cat $(FIX_SYNTH)/cone_check/status)" = 0
+
+# the changed RTL with the detector's done_q inverted, outside the cone
+FIX_BAD := build/fix_bad
+FIX_BAD_MUTANT := tests/mutants/detector_done_inverted.patch
+
+$(FIX_BAD)/synth/synth.v: $(FIX_SRC)/applied $(FIX_BAD_MUTANT) tools/fix_synth.tcl tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc
+	rm -rf $(FIX_BAD)/src && mkdir -p $(FIX_BAD)/src && cp -r $(FIX_SRC)/rtl $(FIX_BAD)/src/rtl
+	patch -p1 -d $(FIX_BAD)/src < $(FIX_BAD_MUTANT)
+	$(call fix_synthesis,$(FIX_BAD)/src/rtl,$(FIX_BAD)/synth)
+
+# the check must fail on the mutant, at done_q's data in both jobs and for no other reason
+fix-cone-check-bad: $(FIX_BAD)/synth/synth.v $(CONE_INPUTS)
+	$(call cone_check,$(FLOW_BUILD)/synth.v,$(FIX_BAD)/synth/synth.v,$(FIX_BAD)/cone_check)
+	test "$$(cat $(FIX_BAD)/cone_check/status)" = 1 || { echo "the cone check did not fail on the mutant"; exit 1; }
+	printf '%s\n' 'FAIL cut: differs outside the cone at u_detector.done_q$$_DFF_PP0_:data' \
+		'FAIL open: differs outside the cone at u_detector.done_q$$_DFF_PP0_:data' > $(FIX_BAD)/cone_check/expected.txt
+	grep '^FAIL' $(FIX_BAD)/cone_check/check.txt | diff $(FIX_BAD)/cone_check/expected.txt - || \
+		{ echo "the cone check failed on the mutant for another reason"; exit 1; }
+	echo "the cone check fails on the mutant at done_q's data alone"
