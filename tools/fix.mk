@@ -4,7 +4,7 @@ FIX_SRC := build/fix_src
 FIX_SYNTH := build/fix_synth
 FIX_RTL_FILES = $(sort $(wildcard $(FIX_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(FIX_SRC)/rtl/*.sv)))
 
-.PHONY: fix-synth fix-cone-check fix-cone-check-bad
+.PHONY: fix-synth fix-cone-check fix-cone-check-bad equivalence-fix equivalence-eco-fix
 
 # fix_synth.tcl may differ from the released script in the RTL folder alone
 fix_script_check = sed -e '1s|fix_synth.tcl OUT_DIR RTL_DIR|synth.tcl OUT_DIR|' -e '2,3d' -e '/^set rtl_dir /d' \
@@ -77,3 +77,30 @@ fix-cone-check-bad: $(FIX_BAD)/synth/synth.v $(CONE_INPUTS)
 	grep '^FAIL' $(FIX_BAD)/cone_check/check.txt | diff $(FIX_BAD)/cone_check/expected.txt - || \
 		{ echo "the cone check failed on the mutant for another reason"; exit 1; }
 	echo "the cone check fails on the mutant at done_q's data alone"
+
+# equivalence of the fixed revisions' routed netlists with the changed RTL; FIX_NETLIST, ECO_FIX_NETLIST,
+# FIX_EQ and ECO_FIX_EQ let the job run on another netlist in another folder
+FIX_NETLIST ?= build/fix/final.v
+ECO_FIX_NETLIST ?= build/eco_fix/final.v
+FIX_EQ ?= build/fix/eq
+ECO_FIX_EQ ?= build/eco_fix/eq
+
+equivalence-fix: $(FIX_EQ)/passed
+equivalence-eco-fix: $(ECO_FIX_EQ)/passed
+
+# the released job, reading the changed RTL and the fix synthesis's stages; private keeps both
+# settings away from the rules of the prerequisites
+$(FIX_EQ)/passed $(ECO_FIX_EQ)/passed: private RTL_FILES = $(FIX_RTL_FILES)
+$(FIX_EQ)/passed $(ECO_FIX_EQ)/passed: private FLOW_BUILD = $(FIX_SYNTH)
+fix_verdict = grep -q 'Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate' $(1)/eqcheck.log || \
+	{ echo "no checked certificate in $(1)/eqcheck.log"; exit 1; }
+
+$(FIX_EQ)/passed: $(FIX_NETLIST) $(FIX_SYNTH)/synth.v $(FIX_SRC)/applied tools/eqcheck.yaml tools/drop_port.py
+	$(call equivalence_job,$(FIX_NETLIST),$(FIX_EQ))
+	$(call fix_verdict,$(FIX_EQ))
+	touch $@
+
+$(ECO_FIX_EQ)/passed: $(ECO_FIX_NETLIST) $(FIX_SYNTH)/synth.v $(FIX_SRC)/applied tools/eqcheck.yaml tools/drop_port.py
+	$(call equivalence_job,$(ECO_FIX_NETLIST),$(ECO_FIX_EQ))
+	$(call fix_verdict,$(ECO_FIX_EQ))
+	touch $@
