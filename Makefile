@@ -10,7 +10,8 @@ include tools/fix.mk
 
 .PHONY: decap-capacitance intrinsic-capacitance intrinsic-capacitance-bad eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow clock-tree-stage \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
-	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks
+	eco equivalence-final equivalence-eco check-layout-eco check-clock-tree-eco compare-clock-trees compare-clock-trees-bad own-checks \
+	fix fix-layouts fix-layers fix-layers-bad
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -99,6 +100,67 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py flow/settings.tcl
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1
+
+# the threshold fix on both routed revisions, on metal and vias alone: first the changed RTL's
+# synthesis against the released one outside detected_q's cone, then each revision's script
+FIX_BASE_BUILD := build/fix
+FIX_ECO_BUILD := build/eco_fix
+FIX_INPUTS := eco/threshold_fix.tcl eco/threshold_route.tcl eco/threshold_splice.py eco/threshold_finish.tcl \
+	eco/threshold_paths.tcl $(ROUTE_SETTINGS)
+FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+fix:
+	$(MAKE) fix-cone-check
+	$(MAKE) fix-layouts
+
+fix-layouts: $(FIX_BASE_BUILD)/final.gds $(FIX_BASE_BUILD)/final.png $(FIX_ECO_BUILD)/final.gds $(FIX_ECO_BUILD)/final.png
+	$(MAKE) fix-layers
+
+# $(call fix_layout,START,BUILD,SDC): connections on the spares, the changed nets routed in a scratch
+# layout with every other wire held, their wiring spliced back, and the revision's views
+define fix_layout
+	rm -rf $(2) && mkdir -p $(2)/logs
+	FIX_START=$(1) FIX_BUILD=$(2) FIX_SDC=$(3) $(LAYOUT) eco/threshold_fix.tcl > $(2)/logs/threshold_fix.log 2>&1 || \
+		{ tail -30 $(2)/logs/threshold_fix.log; exit 1; }
+	grep '^fix gates\|^detected_q' $(2)/logs/threshold_fix.log
+	FIX_BUILD=$(2) $(ROUTING) eco/threshold_route.tcl > $(2)/logs/threshold_route.log 2>&1 || \
+		{ tail -30 $(2)/logs/threshold_route.log; exit 1; }
+	grep '^held nets' $(2)/logs/threshold_route.log
+	test -f $(2)/route_drc.rpt && ! grep -q 'violation type' $(2)/route_drc.rpt || \
+		{ echo "the router left violations on the changed nets: $(2)/route_drc.rpt"; exit 1; }
+	python3 eco/threshold_splice.py $(2)/patched.def $(2)/routed_scratch.def $(2)/fix_nets.txt $(2)/final.def
+	FIX_START=$(1) FIX_BUILD=$(2) FIX_SDC=$(3) $(LAYOUT) eco/threshold_finish.tcl > $(2)/logs/threshold_finish.log 2>&1 || \
+		{ tail -30 $(2)/logs/threshold_finish.log; exit 1; }
+	grep '^fix \|^detected_q' $(2)/logs/threshold_finish.log
+endef
+
+$(FIX_BASE_BUILD)/final.def $(FIX_BASE_BUILD)/final.odb $(FIX_BASE_BUILD)/final.v &: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FIX_INPUTS)
+	$(call fix_layout,$(FLOW_BUILD),$(FIX_BASE_BUILD),flow/acq_engine.func.sdc)
+
+$(FIX_ECO_BUILD)/final.def $(FIX_ECO_BUILD)/final.odb $(FIX_ECO_BUILD)/final.v &: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(FIX_INPUTS)
+	$(call fix_layout,$(ECO_BUILD),$(FIX_ECO_BUILD),flow/acq_engine_eco.func.sdc)
+
+$(FIX_BASE_BUILD)/final.gds $(FIX_ECO_BUILD)/final.gds: %/final.gds: %/final.def flow/gds.py flow/settings.tcl
+	$(PYTHON_EXE) flow/gds.py $*/final.def $@ > $*/logs/gds.log 2>&1 || { tail -30 $*/logs/gds.log; exit 1; }
+
+$(FIX_BASE_BUILD)/final.png $(FIX_ECO_BUILD)/final.png: %/final.png: %/final.def flow/picture.tcl
+	PICTURE_DEF=$*/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $*/logs/final_picture.log 2>&1
+
+# the area that changed on each layer, with every layer but these routing ones held and every cell in place
+fix-layers: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds $(FIX_BASE_BUILD)/final.gds $(FIX_ECO_BUILD)/final.gds scripts/layer_changes.py
+	$(PYTHON_EXE) scripts/layer_changes.py $(FLOW_BUILD)/final.gds $(FIX_BASE_BUILD)/final.gds --may-change $(FIX_LAYERS) \
+		> $(FIX_BASE_BUILD)/layer_changes.txt || { cat $(FIX_BASE_BUILD)/layer_changes.txt; exit 1; }
+	$(PYTHON_EXE) scripts/layer_changes.py $(ECO_BUILD)/final.gds $(FIX_ECO_BUILD)/final.gds --may-change $(FIX_LAYERS) \
+		> $(FIX_ECO_BUILD)/layer_changes.txt || { cat $(FIX_ECO_BUILD)/layer_changes.txt; exit 1; }
+	cat $(FIX_BASE_BUILD)/layer_changes.txt $(FIX_ECO_BUILD)/layer_changes.txt
+
+# the layer comparison must fail on the late change against its base, which moved 132 cells
+fix-layers-bad: $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/layer_changes.py
+	mkdir -p build/fix_layers_bad
+	if $(PYTHON_EXE) scripts/layer_changes.py $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.gds --may-change $(FIX_LAYERS) \
+		> build/fix_layers_bad/layer_changes.txt; then echo "the layer comparison passed a moved layout"; exit 1; fi
+	grep 'CHANGED\|LAYERS FAIL' build/fix_layers_bad/layer_changes.txt
 
 # equivalence of the routed netlists of both revisions with the RTL
 equivalence-final: $(FLOW_BUILD)/eq_final/passed

@@ -1,0 +1,293 @@
+source flow/settings.tcl
+set start_dir $::env(FIX_START)
+set build_dir $::env(FIX_BUILD)
+file mkdir $build_dir
+read_db $start_dir/final.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the detector's result path before the change, on the start's own parasitics
+source flow/stage_settings.tcl
+source flow/corners.tcl
+set func_sdc $::env(FIX_SDC)
+source $wire_rc
+source flow/timing_after_tree.tcl
+file copy -force $start_dir/final.spef $build_dir/start.spef
+read_corner_parasitics $build_dir/start.spef
+source eco/threshold_paths.tcl
+threshold_paths before
+
+# the threshold qualifier on spare gates: bits 0 to 20 of threshold_q all low, or bit 21 high,
+# clears the comparator's result before the detector's enable logic takes it; a bit whose net
+# climbs to Metal4 is taken inverted, from the comparator's own inverter of it, so that the net
+# that gains a pin keeps to Metal3 and below
+set fix_gates {
+    upper  zero_upper    sg13g2_nor4_2   Y {A bit:3 B bit:4 C bit:6 D bit:7}
+    upper  zero_middle   sg13g2_nor3_2   Y {A bit:8 B bit:9 C bit:10}
+    upper  zero_pair     sg13g2_nor2_2   Y {A bit:2 B bit:12}
+    upper  set_upper     sg13g2_nand4_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_pair D inverted:5}
+    lower  zero_lower    sg13g2_nor4_2   Y {A bit:0 B bit:1 C bit:11 D bit:13}
+    lower  zero_high     sg13g2_nor3_2   Y {A bit:15 B bit:16 C bit:17}
+    lower  zero_top      sg13g2_a22oi_1  Y {A1 bit:18 A2 bit:18 B1 bit:20 B2 bit:20}
+    lower  set_lower     sg13g2_nand4_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top D inverted:14}
+    result all_low       sg13g2_nor2_2   Y {A fix:set_upper B fix:set_lower}
+    result positive      sg13g2_a21oi_2  Y {A1 fix:all_low A2 inverted:19 B1 bit:21}
+    result qualified     sg13g2_mux2_2   X {A1 compare S fix:positive}
+}
+
+# the detector's enable logic, found from the register back
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "net [$net getName] has no driver"
+}
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+    return [$iterm getNet]
+}
+set register [$block findInst {u_detector.detected_q$_DFFE_PP_}]
+if {$register eq "NULL"} { error "no register u_detector.detected_q" }
+set hold_gate [driver_of [pin_net $register D]]
+set result_gate [driver_of [pin_net $hold_gate B1]]
+if {[[$hold_gate getMaster] getName] ne "sg13g2_o21ai_1" || [[$result_gate getMaster] getName] ne "sg13g2_nand3_1"} {
+    error "detected_q's next state is not the released o21ai and nand3"
+}
+set threshold_net {}
+for {set bit 0} {$bit < 22} {incr bit} {
+    set net [$block findNet "u_detector.threshold_q\[$bit\]"]
+    if {$net eq "NULL"} { error "no net u_detector.threshold_q\[$bit\]" }
+    lappend threshold_net $net
+}
+
+# the comparator's result is the nand3 input whose driver reads bit 21 two gates back
+set compare_pin ""
+foreach pin {A B C} {
+    set net [pin_net $result_gate $pin]
+    set driver [driver_of $net]
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set inner [driver_of [$iterm getNet]]
+        foreach inner_iterm [$inner getITerms] {
+            if {[$inner_iterm getNet] eq [lindex $threshold_net 21] && [$inner_iterm isInputSignal]} { set compare_pin $pin }
+        }
+    }
+}
+if {$compare_pin eq ""} { error "no comparator input on [$result_gate getName]" }
+set compare_net [pin_net $result_gate $compare_pin]
+puts "enable logic: [$hold_gate getName] and [$result_gate getName], comparator [$compare_net getName] on pin $compare_pin"
+
+# an inverted bit is the output of an inverter whose input is that bit
+proc inverted_bit {bit} {
+    foreach iterm [[lindex $::threshold_net $bit] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { return [pin_net $inst Y] }
+    }
+    error "no inverter of threshold_q\[$bit\]"
+}
+
+# spare gates are free while every input is on a tie net of its cluster and the output is open
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { return 0 }
+        } elseif {$net eq "NULL" || ![string match spare_*_tie_*_net [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> cluster]} continue
+    if {[spare_free $inst]} { dict lappend clusters $cluster $inst }
+}
+
+# each group of gates takes the nearest cluster that has a free spare of each kind it needs, to
+# the middle of the cells that the group joins; groups feed forward, so a later group counts the
+# clusters chosen before it
+proc middle {points} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    return [list $x $y]
+}
+set location [dict create]
+set spare_of [dict create]
+set gate_rows {}
+set groups {}
+foreach {group gate master output inputs} $fix_gates {
+    if {$group ni $groups} { lappend groups $group }
+}
+foreach group $groups {
+    set points {}
+    set masters {}
+    foreach {gate_group gate master output inputs} $fix_gates {
+        if {$gate_group ne $group} continue
+        lappend masters $master
+        foreach {pin source} $inputs {
+            switch -glob $source {
+                bit:* { lappend points [center [driver_of [lindex $threshold_net [string range $source 4 end]]]] }
+                inverted:* { lappend points [center [driver_of [inverted_bit [string range $source 9 end]]]] }
+                compare { lappend points [center [driver_of $compare_net]] [center $result_gate] }
+                fix:* {
+                    set from [string range $source 4 end]
+                    if {[dict exists $location $from]} { lappend points [dict get $location $from] }
+                }
+            }
+        }
+    }
+    lassign [middle $points] x y
+    set best ""
+    dict for {cluster insts} $clusters {
+        set free $insts
+        set chosen {}
+        foreach master $masters {
+            set index [lsearch -exact [lmap inst $free { [$inst getMaster] getName }] $master]
+            if {$index < 0} { set chosen {}; break }
+            lappend chosen [lindex $free $index]
+            set free [lreplace $free $index $index]
+        }
+        if {![llength $chosen]} continue
+        lassign [middle [lmap inst $chosen { center $inst }]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $cluster
+            set best_chosen $chosen
+            set best_free $free
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no cluster has free spares for group $group" }
+    dict set clusters $best $best_free
+    foreach {gate_group gate master output inputs} $fix_gates {
+        if {$gate_group ne $group} continue
+        set inst [lindex $best_chosen 0]
+        set best_chosen [lrange $best_chosen 1 end]
+        dict set spare_of $gate $inst
+        dict set location $gate [center $inst]
+        lassign [center $inst] sx sy
+        lappend gate_rows [format "%-7s %-12s %-14s %-15s %8.2f %8.2f %7.1f" $group $gate [$inst getName] $master \
+            [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
+    }
+}
+
+# nets that change are routed again whole, on Metal1 to Metal3; kept beside a net's own wiring, the
+# new wiring left cut shorts and spacing faults that the router could not clear, so a net whose
+# wiring climbed above Metal3 loses that part
+set reroute [dict create]
+set climbing {}
+set fix_net [dict create]
+foreach {group gate master output inputs} $fix_gates {
+    set net [odb::dbNet_create $block "threshold_fix_$gate"]
+    dict set fix_net $gate $net
+    dict set reroute [$net getName] 1
+}
+proc above_metal3 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 3} { return 1 }
+    }
+    return 0
+}
+foreach {group gate master output inputs} $fix_gates {
+    set inst [dict get $spare_of $gate]
+    $inst setDoNotTouch 0
+    foreach {pin source} $inputs {
+        set iterm [$inst findITerm $pin]
+        set tie [$iterm getNet]
+        $tie setDoNotTouch 0
+        dict set reroute [$tie getName] 1
+        $iterm disconnect
+        switch -glob $source {
+            bit:* { set net [lindex $threshold_net [string range $source 4 end]] }
+            inverted:* { set net [inverted_bit [string range $source 9 end]] }
+            compare { set net $compare_net }
+            fix:* { set net [dict get $fix_net [string range $source 4 end]] }
+        }
+        if {[above_metal3 $net] && [$net getName] ni $climbing} { lappend climbing [$net getName] }
+        dict set reroute [$net getName] 1
+        $iterm connect $net
+    }
+    [$inst findITerm $output] connect [dict get $fix_net $gate]
+    $inst setDoNotTouch 1
+}
+
+# a wire that runs over a rewired spare pin on Metal1 or Metal2 leaves that pin no access, so its
+# net is routed again too
+set rewired_pins {}
+foreach {group gate master output inputs} $fix_gates {
+    foreach {pin source} $inputs { lappend rewired_pins [[dict get $spare_of $gate] findITerm $pin] }
+}
+set neighbours 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    set net_box [$wire getBBox]
+    set near {}
+    foreach iterm $rewired_pins {
+        set pin_box [$iterm getBBox]
+        if {[$net_box xMin] <= [$pin_box xMax] && [$pin_box xMin] <= [$net_box xMax] &&
+            [$net_box yMin] <= [$pin_box yMax] && [$pin_box yMin] <= [$net_box yMax]} { lappend near $pin_box }
+    }
+    if {![llength $near]} continue
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    set over 0
+    while {!$over && [$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 2} continue
+        foreach pin_box $near {
+            if {[$shape xMin] < [$pin_box xMax] && [$pin_box xMin] < [$shape xMax] &&
+                [$shape yMin] < [$pin_box yMax] && [$pin_box yMin] < [$shape yMax]} { set over 1 }
+        }
+    }
+    if {!$over} continue
+    if {[above_metal3 $net]} {
+        puts "net [$net getName] runs over a rewired spare pin and climbs above Metal3; it is held"
+        continue
+    }
+    dict set reroute [$net getName] 1
+    incr neighbours
+}
+puts "nets over rewired spare pins, routed again: $neighbours"
+
+# the qualified result takes the comparator's place at the nand3
+set iterm [$result_gate findITerm $compare_pin]
+$iterm disconnect
+$iterm connect [dict get $fix_net qualified]
+dict set reroute [$compare_net getName] 1
+foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach swire [$net getSWires] { error "net $name has special wiring" }
+}
+
+# the layout with the change's connections, and what the routing session needs
+write_def $build_dir/patched.def
+set file [open $build_dir/fix_nets.txt w]
+foreach name [lsort [dict keys $reroute]] { puts $file "reroute $name" }
+close $file
+set file [open $build_dir/fix_gates.txt w]
+puts $file [format "%-7s %-12s %-14s %-15s %8s %8s %7s" group gate spare kind x_um y_um away_um]
+foreach row $gate_rows { puts $file $row }
+close $file
+puts "fix gates: [llength $gate_rows], nets routed again: [dict size $reroute], of them with wiring above Metal3: [llength $climbing] $climbing"
+foreach row $gate_rows { puts $row }
