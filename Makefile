@@ -6,6 +6,8 @@ TAPS ?=
 
 include tools/flow.mk
 include tools/sim_long.mk
+include eco/fix_sources.mk
+include tools/fix_sim.mk
 
 .PHONY: decap-capacitance intrinsic-capacitance intrinsic-capacitance-bad eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow clock-tree-stage \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
@@ -274,8 +276,9 @@ clean-flow:
 sim: $(foreach r,$(BENCH_RUNS),build/sim/$(r).log)
 	@echo "simulator: $(words $^) runs passed"
 
-# continuous integration: bench, mutants and coverage, generated cases, flow through placement
-ci: ci-function cases-check ci-flow
+# continuous integration: bench, mutants and coverage, generated cases, the threshold change's
+# sources, cases, cross runs and sign-off bench, flow through placement
+ci: ci-function cases-check ci-fix ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
