@@ -9,6 +9,11 @@ are asynchronous to each other, and each has its own reset, active low and asser
 asynchronously at the port. The arithmetic behind the results is given in *Bardejov-ACQ
 Specification*.
 
+The ports, commands, responses and registers are the same in all four revisions. The revisions
+of the changed function, ``acq_engine_fix`` and ``acq_engine_eco_fix``, differ from those of the
+released function, ``acq_engine`` and ``acq_engine_eco``, only in the detected bit of a HYPOTHESIS
+result when THRESHOLD is zero or below (*Bardejov-ACQ Specification*, section Revisions).
+
 Ports
 =====
 
@@ -332,7 +337,8 @@ after the release of ``fe_rst_n`` and wrapping at 2^32. It is meaningful only wh
      - 1 on the result of hypothesis ``H - 1``
    * - ``[58]``
      - detected
-     - ``peak`` nonzero and ``ratio >= THRESHOLD``
+     - ``peak`` nonzero and ``ratio >= THRESHOLD``, and in the changed function also
+       ``THRESHOLD > 0``, with THRESHOLD as the detector run took it at its start
    * - ``[57:50]``
      - h
      - Hypothesis index, 0 to ``H - 1``
@@ -492,6 +498,11 @@ Settings
      - ``[19:0]``, bit ``i`` is chip ``i``, 1 negates
      - 0
      - Dropped and counted
+
+A THRESHOLD of zero or below turns detection off in the changed function, so every HYPOTHESIS
+result reports detected 0. In the released function it reports nearly every result with a
+nonzero peak as detected (*Bardejov-ACQ Specification*, section Detector). A positive THRESHOLD
+acts the same in both.
 
 Data bits above a setting's width are ignored. Settings are reset by ``rst_n`` alone. Twiddle and
 code-spectrum writes are applied at once when no search runs, and during a search they are

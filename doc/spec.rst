@@ -11,6 +11,39 @@ manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, 
 cells and 16 SRAM macros. Its ports, commands, results and registers are specified in
 *Bardejov-ACQ Interface*.
 
+Revisions
+=========
+
+The engine is delivered in four revisions with two functions. The changed function differs from
+the released one only in the detector, where a threshold of zero or below turns detection off
+(see Detector). Its RTL, reference model, test cases and testbench are the released ones with
+the threshold patch applied (``make fix-sources``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Revision
+     - Function
+     - Layout
+   * - ``acq_engine``
+     - released
+     - Base, channel-manager port on the east edge
+   * - ``acq_engine_eco``
+     - released
+     - Late change of the routed base, channel-manager port on the north edge (see Late-change
+       revision)
+   * - ``acq_engine_fix``
+     - changed
+     - Routed base with the threshold change
+   * - ``acq_engine_eco_fix``
+     - changed
+     - Routed late change with the threshold change
+
+The threshold change is made on the routed layout of each released revision with spare gates of
+the clusters. It may change only Metal1 to Metal3 and their vias, and adds, removes, moves or
+resizes no cell.
+
 Units
 =====
 
@@ -336,7 +369,9 @@ values::
    peak_bin = lowest k with mag == peak
    sum      = sum over k of mag                  (28 bits, unsigned)
    ratio    = L(peak) - L(sum) + (11 << 16)      (22 bits, signed, Q5.16)
-   detected = peak != 0 and ratio >= threshold   (threshold signed, 22 bits)
+
+   detected = peak != 0 and ratio >= threshold                    released function
+   detected = peak != 0 and threshold > 0 and ratio >= threshold  changed function
 
 ``L`` is the eight-segment shift-and-add base-2 logarithm of "A Logarithmic Arithmetic Unit Design
 for Mobile 3D Graphics System", Section 3.2, with the coefficients of its Table 3.3. ``L(0) = 0``.
@@ -382,7 +417,16 @@ reaches 11.0 when all the magnitude lies in one bin. ``L`` is not strictly monot
 segment boundaries, so a ratio can exceed 11.0 by less than 0.001. An accumulator that is zero
 everywhere gives ``peak = sum = 0`` and a ratio of exactly 11.0, and is never detected. The
 detector reads one accumulator word per cycle and takes 1,041 cycles from ``start`` to ``done``
-(1,024 words and 17 cycles of pipeline). It takes ``threshold`` from the setting when it starts.
+(1,024 words and 17 cycles of pipeline). It takes ``threshold`` (signed, 22 bits) from the
+THRESHOLD setting when it starts, and a later write to the setting applies to the next run.
+
+Both functions give the same result for a positive threshold. In the changed function a
+threshold of zero or below turns detection off, and every result reports 0. In the released
+function such a threshold reports nearly every nonzero peak as detected. The peak is never below
+the mean, so the ratio is never below -63 LSB (about -0.001), the largest step by which ``L``
+falls at a segment boundary. It is below 0 only when almost every bin holds the peak magnitude
+(2,047 bins of 11 and one of 10 give -59 LSB), and such a result is not detected at a threshold
+of 0 in either function.
 
 Sequencer
 =========
