@@ -47,11 +47,14 @@ fix-cases-check: $(FIX_SRC)/applied
 	python3 $(FIX_SRC)/model/cases.py --out $(FIX_CASES) > build/fix_cases.log
 	diff -r -x README.md $(FIX_CASES_COMMITTED) $(FIX_CASES)
 
-# and must refuse patched cases whose threshold-0 result says detected
+# and must refuse patched cases whose threshold-0 result says detected; that result stands after
+# the file's first line, eight searches of 20 lines, and its own header and three beats
+FIX_THRESHOLD_ZERO_LINE := 166
+
 fix-cases-check-bad: $(FIX_SRC)/applied
 	rm -rf build/fix_cases_bad && mkdir -p build/fix_cases_bad
 	cp -r $(FIX_SRC)/tests/cases build/fix_cases_bad/
-	sed -i '166s/^38/3c/' build/fix_cases_bad/cases/searches.hex
+	sed -i '$(FIX_THRESHOLD_ZERO_LINE)s/^38/3c/' build/fix_cases_bad/cases/searches.hex
 	! cmp -s build/fix_cases_bad/cases/searches.hex $(FIX_SRC)/tests/cases/searches.hex
 	if $(MAKE) --no-print-directory fix-cases-check FIX_CASES_COMMITTED=build/fix_cases_bad/cases > build/fix_cases_bad.log 2>&1; then \
 		echo "cases with a wrong detected bit were taken"; exit 1; fi
@@ -87,6 +90,7 @@ fix-bench-cross: $(FIX_SRC)/applied
 # than in the detected bit, and one that could not start
 fix-bench-cross-bad: $(FIX_SRC)/applied
 	$(MAKE) --no-print-directory -j3 fix-cross-bad-runs
+	@echo "verdicts that must be refused:"
 	if $(call bench_verdict,$(FIX_CROSS)/fix_on_fix/threshold.log,threshold,fail); then \
 		echo "a passing run was taken as the expected failure"; exit 1; fi
 	if $(call bench_verdict,$(FIX_CROSS)/bad/threshold.log,threshold,fail); then \
@@ -108,6 +112,7 @@ fix-cross-bad-runs: $(FIX_CROSS)/fix_on_fix/threshold.log $(FIX_CROSS)/bad/thres
 fix-function: $(FIX_SRC)/applied
 	signoff run $(FIX_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/fix_function -j 6
 
+FIX_SIGNOFF_JOBS ?= 8
 ci-fix: $(FIX_SRC)/applied
 	$(MAKE) --no-print-directory fix-cases-check
 	$(MAKE) --no-print-directory fix-sources-bad
@@ -116,5 +121,5 @@ ci-fix: $(FIX_SRC)/applied
 	$(MAKE) --no-print-directory fix-bench-cross-bad
 	signoff validate $(FIX_CONFIG)
 	signoff validate $(ECO_FIX_CONFIG)
-	signoff run $(FIX_CONFIG) --only lock,design,bench --out build/signoff/ci_fix_function -j 8
+	signoff run $(FIX_CONFIG) --only lock,design,bench --out build/signoff/ci_fix_function -j $(FIX_SIGNOFF_JOBS)
 	signoff run $(ECO_FIX_CONFIG) --only lock,design --out build/signoff/ci_eco_fix_lock

@@ -27,7 +27,8 @@ $(FIX_CROSS)/bad/threshold.log: $(FIX_SRC)/applied
 	rm -rf $(FIX_CROSS)/bad_src && mkdir -p $(FIX_CROSS)/bad_src/tests
 	cp -r $(FIX_SRC)/tb $(FIX_CROSS)/bad_src/
 	cp -r $(FIX_SRC)/tests/cases $(FIX_CROSS)/bad_src/tests/
-	sed -i '166s/5$$/6/' $(FIX_CROSS)/bad_src/tests/cases/searches.hex
+	sed -i '$(FIX_THRESHOLD_ZERO_LINE)s/5$$/6/' $(FIX_CROSS)/bad_src/tests/cases/searches.hex
+	! cmp -s $(FIX_CROSS)/bad_src/tests/cases/searches.hex $(FIX_SRC)/tests/cases/searches.hex
 	$(call fix_bench_run,$(FIX_RTL_FILES),$(FIX_CROSS)/bad_src/tb/acq_engine_tb.sv,threshold,$@)
 
 # a run that cannot start, since one RTL file is missing
