@@ -57,12 +57,13 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
          ("twiddle_garbage", model.ring_frame(model.TARGET_TWIDDLE, 5, garbage_twiddle)),
          ("code_garbage", model.ring_frame(model.TARGET_CODE, 7, garbage_code)),
          ("secondary_garbage", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_SECONDARY_CODE,
-@@ -44,6 +50,12 @@
+@@ -44,6 +50,13 @@
          ("other_node", model.ring_frame(model.TARGET_TWIDDLE, 5, garbage_twiddle, node=0x40)),
          ("header_only", [model.NODE_ADDRESS, model.TARGET_TWIDDLE]),
          ("code_address", model.ring_frame(model.TARGET_CODE, 0x300, garbage_code)),
 +        ("threshold_zero", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_THRESHOLD, 0)),
-+        ("threshold_minus_one", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_THRESHOLD, MINUS_ONE_THRESHOLD)),
++        ("threshold_minus_one", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_THRESHOLD,
++                                                 MINUS_ONE_THRESHOLD)),
 +        ("threshold_most_negative", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_THRESHOLD,
 +                                                     MOST_NEGATIVE_THRESHOLD)),
 +        ("threshold_ratio", model.ring_frame(model.TARGET_SETTINGS, model.SETTING_THRESHOLD, ratio)),
@@ -70,7 +71,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
      ]
  
  
-@@ -140,8 +152,6 @@
+@@ -140,8 +153,6 @@
          return model.hypothesis_response(0, True, engine.hypothesis(params, 0, threshold))
  
      def run(self):
@@ -79,7 +80,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
          # snapshots
          self.streams["weak"] = (0, weak_stream(7, 1250.0, 1234.5, 3))
          self.streams["strong"] = (1, strong_stream(5))
-@@ -164,7 +174,7 @@
+@@ -164,7 +175,7 @@
          # workload and shared short searches
          one = model.SearchParams(1, 1, 3, 0, step, 0, carrier, 0)
          fifteen = model.SearchParams(15, 1, 3, 0, step, 0, carrier, 0)
@@ -88,16 +89,17 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
          self.search("weak P=15", "weak", 0, self.code_prn, nh20, WEAK_THRESHOLD, fifteen, detected_at(weak_bin))
  
          # four hypotheses for backpressure, stepping code rate and carrier both ways
-@@ -228,7 +238,18 @@
+@@ -228,7 +239,19 @@
          self.notes.append(f"  sign change between the two chips in {changes} of {upper.periods} periods")
          assert changes >= upper.periods // 2
  
 +        # threshold boundaries on one nonzero peak, in the order the threshold run sends them
 +        ratio = weak_one[0]["ratio"]
 +        assert 0 < ratio < model.DEFAULT_THRESHOLD
-+        boundaries = [("0", 0, False), ("+1 LSB", 1, True), ("-1 LSB", MINUS_ONE_THRESHOLD, False),
-+                      ("most negative", MOST_NEGATIVE_THRESHOLD, False), ("default", model.DEFAULT_THRESHOLD, False),
-+                      ("at the ratio", ratio, True), ("1 LSB above the ratio", ratio + 1, False)]
++        boundaries = [("0", 0, False), ("+1 LSB", LOW_THRESHOLD, True), ("-1 LSB", MINUS_ONE_THRESHOLD, False),
++                      ("most negative", MOST_NEGATIVE_THRESHOLD, False),
++                      ("default", model.DEFAULT_THRESHOLD, False), ("at the ratio", ratio, True),
++                      ("1 LSB above the ratio", ratio + 1, False)]
 +        for name, threshold, wanted in boundaries:
 +            results = self.search(f"weak P=1 threshold {name}", "weak", 0, self.code_prn, nh20, threshold, one)
 +            assert results[0]["peak"] != 0 and results[0]["detected"] == wanted
@@ -365,7 +367,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
      ring_wait_idle();
      ring_transfer_seen();
      status();
-@@ -1214,6 +1221,39 @@
+@@ -1214,6 +1221,40 @@
      expect_detection(2, UPPER_BIN, 1'b1);
    endtask
  
@@ -374,8 +376,9 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
 +    int settings [THRESHOLD_CASES];
 +    logic [21:0] threshold;
 +    logic [63:0] expected_word;
-+    settings = '{FRAME_THRESHOLD_ZERO, FRAME_THRESHOLD_LOW, FRAME_THRESHOLD_MINUS_ONE, FRAME_THRESHOLD_MOST_NEGATIVE,
-+                 FRAME_THRESHOLD_DEFAULT, FRAME_THRESHOLD_RATIO, FRAME_THRESHOLD_ABOVE_RATIO};
++    settings = '{FRAME_THRESHOLD_ZERO, FRAME_THRESHOLD_LOW, FRAME_THRESHOLD_MINUS_ONE,
++                 FRAME_THRESHOLD_MOST_NEGATIVE, FRAME_THRESHOLD_DEFAULT, FRAME_THRESHOLD_RATIO,
++                 FRAME_THRESHOLD_ABOVE_RATIO};
 +    start(16.0, 5.0e6);
 +    fe_release();
 +    load_tables(FRAME_CODE);
@@ -405,7 +408,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
    // bit 20 of the word number is first 1 at word 2^20, about 268 ms of samples at 16 ns
    localparam int LONG_WORD = 1 << 20;
  
-@@ -1254,6 +1294,14 @@
+@@ -1254,6 +1295,14 @@
  
    localparam logic [103:0] UNREAD = {13{8'ha5}};
  
@@ -420,7 +423,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
    initial begin
      // a file that is missing or short leaves the last entry at its fill pattern
      stream_weak[STREAM_WORDS - 1] = UNREAD[63:0];
-@@ -1263,13 +1311,13 @@
+@@ -1263,13 +1312,13 @@
      frames[FRAME_COUNT - 1] = UNREAD;
      searches[SEARCH_LINES * SEARCH_COUNT - 1] = UNREAD[63:0];
      commands[2 * COMMAND_COUNT - 1] = UNREAD[63:0];
@@ -441,7 +444,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
      if (frames[FRAME_COUNT - 1] === UNREAD || stream_weak[STREAM_WORDS - 1] === UNREAD[63:0]
          || stream_strong[STREAM_WORDS - 1] === UNREAD[63:0] || stream_weak2[STREAM_WORDS - 1] === UNREAD[63:0]
          || stream_weak3[STREAM_WORDS - 1] === UNREAD[63:0]
-@@ -1292,6 +1340,7 @@
+@@ -1292,6 +1341,7 @@
        "commands": run_commands();
        "weak": run_weak();
        "test_mode": run_test_mode();
