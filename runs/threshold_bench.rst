@@ -8,13 +8,15 @@ detected (ratio 1.797). The released bench therefore must fail on the changed RT
 patch moves that write to 1 LSB, the smallest positive THRESHOLD, which still detects the search
 and still shows that a write during a search is taken. It also adds the ``threshold`` run, which
 searches the weak snapshot for one period (peak 21, ratio 1.723, ``0x1B935``) once after each of
-seven THRESHOLD writes and compares every result with the model. The released RTL reports
+seven THRESHOLD writes and compares every result with the model. The settings are 0, +1 LSB,
+-1 LSB (``0x3FFFFF``), the most negative value (``0x200000``), the default (``0x30000``), the
+ratio itself and 1 LSB above it. The released RTL reports
 detected 1 at 0, -1 LSB and the most negative value, where the changed function's cases expect 0,
 so the fixed bench must fail on the released RTL.
 
-The runs below are ``make ci-fix FIX_SIGNOFF_JOBS=6`` and ``make fix-sim`` on commit fee0c1c,
-from an empty ``build/fix_src``. The simulator ran each bench's runs six at a time, and its
-times are wall-clock seconds under that load. The sign-off bench ran the fixed bench on the
+The runs below are ``make ci-fix FIX_SIGNOFF_JOBS=6`` and ``make fix-sim`` on commit 597ac11,
+from an empty ``build/fix_src``, and ``make ci-fix`` took 1 min 29 s. The simulator ran each
+bench's runs six at a time, and its times are wall-clock seconds under that load. The sign-off bench ran the fixed bench on the
 changed RTL in Verilator with six jobs. Every run started and printed its count line, and every
 failure was on the detected bit alone, which is what ``make fix-bench-cross`` asks for.
 
@@ -27,65 +29,65 @@ failure was on the detected bit alone, which is what ``make fix-bench-cross`` as
      - Fixed bench, changed RTL
      - The same in sign-off's bench
    * - ``workload``
-     - pass, 5.5 s
-     - pass, 4.8 s
-     - pass, 6.0 s
-     - pass, 13.1 s
+     - pass, 4.5 s
+     - pass, 4.4 s
+     - pass, 4.5 s
+     - pass, 9.6 s
    * - ``reset_main``
-     - pass, 2.7 s
-     - pass, 2.0 s
-     - pass, 2.3 s
-     - pass, 1.0 s
-   * - ``reset_fe``
-     - pass, 2.8 s
-     - pass, 2.0 s
-     - pass, 2.6 s
-     - pass, 1.0 s
-   * - ``reset_ring``
-     - pass, 2.3 s
-     - pass, 1.4 s
-     - pass, 2.0 s
-     - pass, 1.0 s
-   * - ``reset_load``
-     - pass, 2.6 s
-     - pass, 1.6 s
-     - pass, 2.6 s
-     - pass, 1.3 s
-   * - ``backpressure``
-     - pass, 3.2 s
-     - pass, 2.2 s
-     - pass, 3.5 s
-     - pass, 1.7 s
-   * - ``fullscale``
-     - pass, 3.9 s
-     - pass, 2.9 s
-     - pass, 3.3 s
-     - pass, 4.1 s
-   * - ``ring_busy``
-     - pass, 2.7 s
-     - **fail**, 2 errors, 2.5 s
-     - pass, 2.8 s
-     - pass, 2.7 s
-   * - ``commands``
      - pass, 2.1 s
      - pass, 1.7 s
      - pass, 1.9 s
      - pass, 1.3 s
+   * - ``reset_fe``
+     - pass, 2.1 s
+     - pass, 1.3 s
+     - pass, 2.0 s
+     - pass, 0.6 s
+   * - ``reset_ring``
+     - pass, 1.8 s
+     - pass, 1.5 s
+     - pass, 2.1 s
+     - pass, 1.0 s
+   * - ``reset_load``
+     - pass, 1.6 s
+     - pass, 1.5 s
+     - pass, 2.4 s
+     - pass, 1.4 s
+   * - ``backpressure``
+     - pass, 1.8 s
+     - pass, 1.9 s
+     - pass, 2.7 s
+     - pass, 1.5 s
+   * - ``fullscale``
+     - pass, 3.0 s
+     - pass, 2.4 s
+     - pass, 2.7 s
+     - pass, 2.3 s
+   * - ``ring_busy``
+     - pass, 2.5 s
+     - **fail**, 2 errors, 1.7 s
+     - pass, 2.4 s
+     - pass, 2.3 s
+   * - ``commands``
+     - pass, 1.9 s
+     - pass, 1.7 s
+     - pass, 1.8 s
+     - pass, 1.6 s
    * - ``weak``
-     - pass, 5.7 s
-     - pass, 3.5 s
-     - pass, 3.9 s
-     - pass, 8.0 s
+     - pass, 4.7 s
+     - pass, 3.3 s
+     - pass, 3.3 s
+     - pass, 7.5 s
    * - ``test_mode``
      - pass, 0.5 s
+     - pass, 0.3 s
      - pass, 0.4 s
-     - pass, 0.5 s
-     - pass, 0.1 s
+     - pass, 0.03 s
    * - ``threshold``
-     - **fail**, 6 errors, 3.0 s
+     - **fail**, 6 errors, 3.1 s
      - not in the released bench
-     - pass, 1.7 s
-     - pass, 2.2 s
+     - pass, 1.2 s
+     - pass, 1.8 s
 
 The fixed bench's ``threshold`` run on the released RTL printed::
 
@@ -121,13 +123,13 @@ detector's hunk, to which the patch applies with an offset of one line, and
 Time and sign-off
 -----------------
 
-The ``threshold`` run takes 2.2 s in Verilator and 1.7 to 3.0 s in the simulator. The sign-off
-bench's twelve runs add up to 34.3 s in this run (``rtl_simulation_s``), of the 40 s that the
-bench may take together, and to 31.0 to 35.9 s in the four runs of that check made for this
-change. The released bench's eleven runs took 28.8 s in one run of the same check on the released
-sources. Most of the spread is the ``workload`` run, unchanged by the patch, which took 8.5 s in
-that run and 11.3 to 13.1 s in the others as the machine's load changed. The margin left is
-4 to 9 s.
+The ``threshold`` run takes 1.8 s in Verilator in this run (1.8 to 2.6 s in the five runs of the
+sign-off bench made for this change) and 1.2 s in the simulator on the changed RTL. The sign-off
+bench's twelve runs add up to 30.7 s in this run (``rtl_simulation_s``), of the 40 s that the
+bench may take together, and to 30.7 to 35.9 s in those five runs. The released bench's eleven
+runs took 28.8 s in one run of the same check on the released sources. Most of the spread is the
+``workload`` run, unchanged by the patch, which took 8.5 s in that run and 9.6 to 13.1 s in the
+others as the machine's load changed. The margin left is 4 to 9 s.
 
 ``signoff run signoff/acq_engine_fix.toml --only lock,design,bench,mutants,coverage --out
 build/signoff/fix_function -j 6`` (``make fix-function``) passed every check it ran.
