@@ -123,16 +123,17 @@ detector's hunk, to which the patch applies with an offset of one line, and
 Time and sign-off
 -----------------
 
-The ``threshold`` run takes 1.8 s in Verilator in this run (1.8 to 2.6 s in the five runs of the
+The ``threshold`` run takes 1.8 s in Verilator in this run (1.8 to 2.6 s in the six runs of the
 sign-off bench made for this change) and 1.2 s in the simulator on the changed RTL. The sign-off
 bench's twelve runs add up to 30.7 s in this run (``rtl_simulation_s``), of the 40 s that the
-bench may take together, and to 30.7 to 35.9 s in those five runs. The released bench's eleven
+bench may take together, and to 28.6 to 35.9 s in those six runs. The released bench's eleven
 runs took 28.8 s in one run of the same check on the released sources. Most of the spread is the
-``workload`` run, unchanged by the patch, which took 8.5 s in that run and 9.6 to 13.1 s in the
-others as the machine's load changed. The margin left is 4 to 9 s.
+``workload`` run, unchanged by the patch, which took 8.5 s in that run and 8.6 to 13.1 s in the
+others as the machine's load changed. The margin left is 4 to 11 s.
 
 ``signoff run signoff/acq_engine_fix.toml --only lock,design,bench,mutants,coverage --out
-build/signoff/fix_function -j 6`` (``make fix-function``) passed every check it ran.
+build/signoff/fix_function -j 6`` (``make fix-function``) on commit d2bafd7, whose patch is that
+of commit 597ac11, passed every check it ran in 6 min 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +157,9 @@ build/signoff/fix_function -j 6`` (``make fix-function``) passed every check it 
 The released column's mutant figures come from ``signoff run signoff/acq_engine.toml --only
 mutants`` on the released sources of the same branch, and its coverage from the release 1.4 run.
 Both draws list the same 51 mutants with the same verdicts, and the six survivors are those of
-the record Mutants and the bench. No new survivor appeared. No mutant of this draw falls on the detector's changed
-line, so the mutant check says nothing about the new term. The ``threshold`` run and the two
-failing cross runs are what test it.
+the record Mutants and the bench. No new survivor appeared. No mutant of this draw falls on the
+detector's changed line, so the mutant check says nothing about the new term. The ``threshold``
+run and the two failing cross runs are what test it.
 
 Not checked here: gate-level simulation, equivalence and every layout check of the revisions
 ``acq_engine_fix`` and ``acq_engine_eco_fix``. The late change's configuration of the changed
