@@ -407,31 +407,49 @@ xprop-sim-bad:
 # rebuild both revisions to GDS and judge them: the sign-off command on each, side by side, then
 # the project's own checks; a run records its figures, and RELEASE=1 applies the release bars
 # and compares the figures with the record instead
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
+SIGNOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix
 SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
-signoff: layout eco power-table
+signoff: layout eco fix power-table
 	mkdir -p build/signoff
-	status=0; \
-	$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),acq_engine) & base=$$!; \
-	sleep 60; \
-	$(call SIGNOFF_RUN,$(ECO_CONFIG),acq_engine_eco) & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	tail -3 build/signoff/acq_engine.log build/signoff/acq_engine_eco.log; \
+	status=0; pids=""; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+		test -z "$$pids" || sleep 60; \
+		$(call SIGNOFF_RUN,signoff/$$revision.toml,$$revision) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(SIGNOFF_REVISIONS); do tail -1 build/signoff/$$revision.log; done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 release:
 	$(MAKE) signoff RELEASE=1
 
-# the project's own checks on both routed revisions
+# the project's own checks on the four routed revisions, in four chains side by side
+OWN_LAYOUT_CHECKS := check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees fix-layers
+OWN_EQUIVALENCE_CHECKS := equivalence-final equivalence-eco equivalence-fix equivalence-eco-fix
+OWN_HANDOFF_CHECKS := handoff handoff-constraints handoff-signoff check-views-driven
+OWN_NETLISTS := $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v $(FIX_BASE_BUILD)/final.v $(FIX_ECO_BUILD)/final.v
+own_chain = status=0; \
+	for target in $(1); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
+	exit $$status
+
+.PHONY: own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation
 own-checks:
+	$(MAKE) -k -j4 own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation
+
+own-checks-layout:
+	$(call own_chain,$(OWN_LAYOUT_CHECKS))
+
+own-checks-equivalence:
+	$(call own_chain,$(OWN_EQUIVALENCE_CHECKS))
+
+own-checks-handoff:
+	$(call own_chain,$(OWN_HANDOFF_CHECKS))
+
+own-checks-simulation:
 	status=0; \
-	for target in check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees \
-		equivalence-final equivalence-eco handoff handoff-constraints handoff-signoff check-views-driven; do \
-		$(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
-	done; \
-	for netlist in $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v; do \
+	for netlist in $(OWN_NETLISTS); do \
 		$(MAKE) scan-sim NETLIST=$$netlist || { echo "scan-sim on $$netlist failed"; status=1; }; \
 		$(MAKE) xprop-sim NETLIST=$$netlist || { echo "xprop-sim on $$netlist failed"; status=1; }; \
 	done; \

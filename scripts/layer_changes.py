@@ -29,6 +29,7 @@ def read(path):
 
 start = read(args.start)
 changed = read(args.changed)
+tops = [start.top_cell(), changed.top_cell()]
 layers = {}
 for layout in (start, changed):
     for index in layout.layer_indexes():
@@ -37,19 +38,37 @@ for layout in (start, changed):
 if not layers:
     sys.exit("no layers read")
 
-# the area that differs on each layer, and the shapes and cell placements themselves
-store = db.DeepShapeStore()
+# every cell but the routing's vias in the same place, then taken out of the top cell, so that what
+# is left there is the routing alone
+def placements(layout, top):
+    placed = []
+    for inst in list(top.each_inst()):
+        name = layout.cell(inst.cell_index).name
+        if not name.startswith("VIA"):
+            placed.append((name, str(inst.trans)))
+            inst.delete()
+    return sorted(placed)
+
+
+start_cells = placements(start, tops[0])
+changed_cells = placements(changed, tops[1])
+moved = len(set(start_cells) ^ set(changed_cells))
 failed = False
+print(f"cell placements: {len(start_cells)} and {len(changed_cells)}, differing {moved}")
+if not start_cells or moved:
+    print("CHANGED cell placements")
+    failed = True
+
+
+def region(layout, cell, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    return db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+
+
+# the area that differs on each layer of the routing
 print(f"{'layer':<16} {'start_um2':>14} {'changed_um2':>14} {'differs_um2':>12}")
 for layer, datatype in sorted(layers):
-    regions = []
-    for layout in (start, changed):
-        index = layout.find_layer(layer, datatype)
-        top = layout.top_cell()
-        if index is None:
-            regions.append(db.Region())
-        else:
-            regions.append(db.Region(top.begin_shapes_rec(index), store))
+    regions = [region(layout, top, layer, datatype) for layout, top in zip((start, changed), tops)]
     differs = (regions[0] ^ regions[1]).area() * start.dbu * start.dbu
     name = ROUTING.get(layer, "base")
     label = f"{name} {layer}/{datatype}"
@@ -58,19 +77,38 @@ for layer, datatype in sorted(layers):
         print(f"CHANGED {label}, which the change must hold")
         failed = True
 
-# every cell in the same place, whatever its drawing
-def placements(layout):
-    top = layout.top_cell()
-    return sorted((layout.cell(inst.cell_index).name, str(inst.trans)) for inst in top.each_inst()
-                  if not layout.cell(inst.cell_index).name.startswith("VIA"))
+# and every placed cell drawn alike, by the layout comparison of every cell but the top and the vias
+redrawn = set()
+current = {"cell": ""}
+top_name = tops[0].name
 
 
-start_cells = placements(start)
-changed_cells = placements(changed)
-moved = len(set(start_cells) ^ set(changed_cells))
-print(f"cell placements: {len(start_cells)} and {len(changed_cells)}, differing {moved}")
-if moved:
-    print("CHANGED cell placements")
+def cell_begun(cell_a, cell_b, *rest):
+    current["cell"] = (cell_a or cell_b).name
+
+
+def differs_in_cell(*rest):
+    if current["cell"] != top_name and not current["cell"].startswith("VIA"):
+        redrawn.add(current["cell"])
+
+
+def cell_in_one(cell, *rest):
+    if not cell.name.startswith("VIA"):
+        redrawn.add(cell.name)
+
+
+diff = db.LayoutDiff()
+diff.on_begin_cell(cell_begun)
+for kind in ("polygon", "box", "path", "text", "edge", "edge_pair", "instance"):
+    getattr(diff, f"on_{kind}_in_a_only")(differs_in_cell)
+    getattr(diff, f"on_{kind}_in_b_only")(differs_in_cell)
+diff.on_cell_in_a_only(cell_in_one)
+diff.on_cell_in_b_only(cell_in_one)
+diff.compare(start, changed, db.LayoutDiff.Silent)
+drawn = sum(1 for cell in start.each_cell() if cell.cell_index() != tops[0].cell_index() and not cell.name.startswith("VIA"))
+print(f"cells drawn: {drawn}, drawn otherwise or in one layout only: {len(redrawn)}")
+if not drawn or redrawn:
+    print(f"CHANGED cell drawings: {' '.join(sorted(redrawn))}")
     failed = True
 
 if failed:

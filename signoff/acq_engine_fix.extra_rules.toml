@@ -1,0 +1,41 @@
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.power.toml", "signoff/acq_engine.common.toml"]
+name = "acq_engine_fix"
+design = "design_fix.json"
+# parts run flat on one core; with the widest fill first the longest, part 0, took 50 minutes and
+# part 4 37, while with narrow fill part 4 had not ended after 4 h 6 min; the decoupling cells
+# lengthen part 0, which took 62.7 minutes with 60,320 of them and 52 with release 1.4's 46,954
+patience = 5
+
+[vars]
+base = "build/flow"
+flow = "build/fix"
+
+[files]
+synth = "build/fix_synth/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# the main and the kit's extra rules, run outside CI (over an hour)
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["flow/acq_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/acq_engine.shift.sdc"]
+
+# the threshold fix starts from the routed base and changes only Metal1 to Metal4 and Via1 to Via3
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the threshold fix rewires spare gates of the clusters in the rows and the nets they join, on Metal1 to Metal3 with Via1 and Via2; threshold_q[2] has no inverted copy and climbed to Metal4 beside its register, and kept beside its own wiring the router could not clear its new wiring, so it is routed again whole and its Metal4 and Via3 shapes go; every cell, the fill, the decoupling cells and the spares stay in their places, and Via4 and every layer above it stay as in the base"
+
+# a metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "fix_cells"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0
