@@ -231,7 +231,7 @@ foreach {group gate master output inputs} $fix_gates {
 }
 
 # a wire that runs over a rewired spare pin on Metal1 or Metal2 leaves that pin no access, so its
-# net is routed again too
+# net is routed again too, unless it carries a clock or climbs above Metal3
 set rewired_pins {}
 foreach {group gate master output inputs} $fix_gates {
     foreach {pin source} $inputs { lappend rewired_pins [[dict get $spare_of $gate] findITerm $pin] }
@@ -260,6 +260,14 @@ foreach net [$block getNets] {
         }
     }
     if {!$over} continue
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock || [$net getSigType] eq "CLOCK"} {
+        puts "net [$net getName] runs over a rewired spare pin and is a clock net; it is held"
+        continue
+    }
     if {[above_metal3 $net]} {
         puts "net [$net getName] runs over a rewired spare pin and climbs above Metal3; it is held"
         continue
