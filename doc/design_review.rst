@@ -532,3 +532,72 @@ change starts from a base whose decoupling, clock tree and hand-off need no new 
      - minor
      - Release 1.3's rows are D1 to D8, and every reference was checked.
      - A search of the repository for the old identifiers
+
+Release 1.5
+-----------
+
+Release 1.5 adds the changed detector function on the metal layers of both released layouts.
+The rows below are the risks of that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A spare too far for the timing: the qualifier puts two gates and about 300 um of wire
+       between the comparator and ``detected_q``, and the nearest clusters stand 56 and 91 um
+       from the ``threshold_q`` registers. Chosen gate by gate, the upper group's gates fell
+       into both clusters and their nets crossed between them three times.
+     - serious
+     - Each group of gates takes the nearest cluster with a free spare of every kind it needs.
+       The script times the paths into ``detected_q`` before and after: slow setup slack
+       4.119 ns before, 3.783 ns after.
+     - ``make fix`` (``detected_q`` lines), sign-off's ``slack`` on both fixed revisions
+   * - M2
+     - A reroute onto a held layer: ``threshold_q[2]`` climbs to Metal4 beside its register and
+       has no inverted copy, and routed beside its own held wiring it kept 11 to 12 router
+       violations through 15 rounds.
+     - serious
+     - Bits 5, 14 and 19, whose nets also climb to Metal4, are taken from the comparator's
+       inverters. ``threshold_q[2]`` is routed again whole on Metal1 to Metal3, so Via3 and
+       Metal4 change by 0.072 and 2.830 um2 on that net alone, and Via4 and every layer above
+       it are held.
+     - Sign-off's ``frozen`` (``layer/*`` items), ``make fix-layers``, ``fix-layers-bad``
+   * - M3
+     - A bench that passes on both functions: the released bench writes THRESHOLD 0 only once,
+       in ``ring_busy``, and no run of it sets a negative THRESHOLD.
+     - serious
+     - The fixed bench adds the ``threshold`` run (0, +1 and -1 LSB, the most negative value,
+       the default, the ratio and 1 LSB above it). The fixed bench fails on the released RTL
+       (6 errors, all on the detected bit) and the released bench on the changed RTL (2).
+     - ``make fix-bench-cross``, ``fix-bench-cross-bad`` (run record Threshold change on both
+       benches)
+   * - M4
+     - A wire over a rewired spare pin: the first routing left shorts at both ``nor4`` D pins,
+       under the Metal2 wires of ``_04264_`` and ``log_peak_q[5]``. Routing such nets again
+       took in ``clknet_leaf_293_clk``.
+     - serious
+     - Nets whose Metal1 or Metal2 wires run over a rewired spare pin are routed again, but
+       clock nets and nets above Metal3 are held. Both revisions route with no violation.
+     - ``make fix`` (the route report must be empty), sign-off's ``routing`` and ``drc``
+   * - M5
+     - The specification said that at THRESHOLD 0 the released function detects every nonzero
+       peak, since the ratio is never negative. The logarithm dips by up to 63 LSB at segment
+       boundaries, so a ratio can be -59 LSB (2,047 bins of magnitude 11 and one of 10).
+     - minor
+     - The specification gives the bound and says "nearly every".
+     - The model's ``detect`` on that case
+   * - M6
+     - The comparison of the changed synthesis with the released one could pass a change
+       outside ``detected_q``'s cone if only that point were compared.
+     - serious
+     - The check proves every other compare point equal with ``detected_q``'s D pin cut to a free
+       input, and fails on a synthesis whose ``done_q`` is inverted. Against a netlist that is
+       wrong, the equivalence job can end undecided (exit 2) after 10 minutes rather than with
+       a counterexample; it fails either way.
+     - ``make fix-cone-check``, ``fix-cone-check-bad``

@@ -2,12 +2,16 @@
 Bardejov-ACQ Integration Notes
 ===============================
 
-The engine is delivered as one hard block, ``acq_engine``, in two revisions. The base revision
+The engine is delivered as one hard block, ``acq_engine``, in four revisions. The base revision
 has the channel-manager port on the east edge. The late-change revision, ``acq_engine_eco``, has
 it on the north edge with a tighter budget, for a top level that places the channel manager
-north of the engine. Both have the same outline, supply pins, clock tree and RTL, and the same
-top module name, ``acq_engine``. ``make handoff`` writes the views of each revision to
-``build/handoff/acq_engine`` and ``build/handoff/acq_engine_eco``.
+north of the engine. Each has a threshold-change revision, ``acq_engine_fix`` and
+``acq_engine_eco_fix``, in which a THRESHOLD of zero or below turns detection off (HYPOTHESIS bit
+[58], *Bardejov-ACQ Interface*). The threshold change differs from its released layout only on
+Metal1 to Metal4 and Via1 to Via3, so a chip that takes a released revision can change to the
+fixed one on those masks alone. All four have the same outline, supply pins, clock tree and top
+module name, ``acq_engine``. ``make handoff`` writes the views of each revision to
+``build/handoff/REVISION``.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +386,7 @@ What was not checked
 - The kit's density rules, since fill is the chip's.
 - Crosstalk, for which no limit is given.
 - The strict antenna deck that counts only a diode as a driver; sign-off's antenna check and the
-  router's ran on both revisions.
+  router's ran on all four revisions.
 - Timing of the block inside the chip, and the chip grid's own drop.
 - The timing views are written and compared with flat timing in OpenROAD's timer, which
   sign-off runs, so both sides of the comparison come from one timer. That the hand-off files give

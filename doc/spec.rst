@@ -41,8 +41,7 @@ the threshold patch applied (``make fix-sources``).
      - Routed late change with the threshold change
 
 The threshold change is made on the routed layout of each released revision with spare gates of
-the clusters. It may change only Metal1 to Metal3 and their vias, and adds, removes, moves or
-resizes no cell.
+the clusters (see Threshold-change revisions). It adds, removes, moves or resizes no cell.
 
 Units
 =====
@@ -1179,3 +1178,50 @@ back wherever no changed cell stands, new fill taking the rest. The count is 132
 buffers and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready``
 fan-out, well under 2,000. In release 1.4 the change met its margins without a repair: 132 moved,
 0 added and 0 resized.
+
+Threshold-change revisions
+==========================
+
+The revisions ``acq_engine_fix`` and ``acq_engine_eco_fix`` carry the changed function on the
+routed layouts of ``acq_engine`` and ``acq_engine_eco``. Every cell, the fill, the decoupling
+cells and the spare clusters keep their places, so the wells, active areas, poly, implants and
+contacts are those of the released layouts, and the clock tree, ports, pins and pin order are
+unchanged.
+
+Logic
+-----
+
+The released comparator and the detector's enable logic stay. A qualifier of 11 spare gates
+takes the comparator's result to the enable logic only while ``threshold_q[21]`` is low and one
+of ``threshold_q[20:0]`` is high. It reads bits 5, 14 and 19 from the comparator's inverters of
+them, whose nets keep to Metal3 and below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cluster
+     - Gates
+     - Function
+   * - Upper, above the ``threshold_q`` registers
+     - nor4, nor3, nor2, nand4
+     - One of bits 2 to 10 and 12 is high
+   * - Lower, below them
+     - nor4, nor3, a22oi, nand4
+     - One of bits 0, 1, 11, 13 to 18 and 20 is high
+   * - Lower
+     - nor2, a21oi, mux2
+     - Bit 21 low and one of bits 0 to 20 high, and then the comparator's result
+
+Each group takes the nearest cluster with a free spare of every kind it needs, and no spare
+flip-flop is used. The qualifier adds two gates and about 300 um of wire to the path into
+``detected_q``, which keeps more than 3.7 ns of setup slack at the slow corner.
+
+Metal and vias
+--------------
+
+The changed nets are routed again on Metal1 to Metal3 with every other wire held. A wire on
+Metal1 or Metal2 over a rewired spare pin leaves that pin no access, so its net is routed again
+too, unless it carries a clock. ``threshold_q[2]`` has no inverted copy and its released route
+climbs to Metal4, so Via3 and Metal4 change on that net alone. Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as released.

@@ -30,3 +30,35 @@ acq_engine_eco,setup_slack_ns,0.380929
 acq_engine_eco,synth_cells,28766
 acq_engine_eco,timed_endpoints,27316
 acq_engine_eco,wire_length_um,2.77677e+06
+acq_engine_eco_fix,bench_hypothesis_cycles,418529
+acq_engine_eco_fix,bench_period_cycles,27832
+acq_engine_eco_fix,cell_area_um2,786238
+acq_engine_eco_fix,core_area_um2,5.46186e+06
+acq_engine_eco_fix,die_area_um2,5.5666e+06
+acq_engine_eco_fix,excepted_endpoints,1836
+acq_engine_eco_fix,exceptions,32
+acq_engine_eco_fix,fix_cells,0
+acq_engine_eco_fix,hold_slack_ns,0.074771
+acq_engine_eco_fix,max_delays_ns,292.712
+acq_engine_eco_fix,period_ns,8.333
+acq_engine_eco_fix,power_mw,27.5229
+acq_engine_eco_fix,setup_slack_ns,0.380929
+acq_engine_eco_fix,synth_cells,28704
+acq_engine_eco_fix,timed_endpoints,27316
+acq_engine_eco_fix,wire_length_um,2.7784e+06
+acq_engine_fix,bench_hypothesis_cycles,418529
+acq_engine_fix,bench_period_cycles,27832
+acq_engine_fix,cell_area_um2,786238
+acq_engine_fix,core_area_um2,5.46186e+06
+acq_engine_fix,die_area_um2,5.5666e+06
+acq_engine_fix,excepted_endpoints,1836
+acq_engine_fix,exceptions,32
+acq_engine_fix,fix_cells,0
+acq_engine_fix,hold_slack_ns,0.074771
+acq_engine_fix,max_delays_ns,292.712
+acq_engine_fix,period_ns,8.333
+acq_engine_fix,power_mw,27.415
+acq_engine_fix,setup_slack_ns,0.380929
+acq_engine_fix,synth_cells,28704
+acq_engine_fix,timed_endpoints,27316
+acq_engine_fix,wire_length_um,2.73963e+06
