@@ -449,7 +449,7 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/readme_picture.log 2>&1
 
-# hand-off views of both revisions: GDS, LEF, netlist and the parasitics of a finished sign-off run
+# hand-off views of every revision: GDS, LEF, netlist and the parasitics of a finished sign-off run
 # on the same layouts, so 'make signoff' must have run first; then for each corner in sessions of
 # their own the constraints of each mode, with the reference pins that sign-off chose for that mode
 # and corner, and a timing view; the constraint steps copy text and time nothing, and stay in the
@@ -457,22 +457,26 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 # OpenROAD's timer, the one that sign-off runs, which cannot read that database, from the hand-off's
 # own netlist, parasitics and view constraints (flow/timing_view.tcl); in the flow's own timer the
 # least period of clk at the slow corner stood 12.5 ps above, as its worst path read 12.6 ps below
-HANDOFF_REVISIONS := acq_engine acq_engine_eco
+# the layout folder of each revision, as flow/revisions.tcl gives it with each mode's constraints
+HANDOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix
+revision_build = $(or $(word 2,$(subst :, ,$(filter $(1):%,acq_engine:$(FLOW_BUILD) acq_engine_eco:$(ECO_BUILD) \
+	acq_engine_fix:$(FIX_BASE_BUILD) acq_engine_eco_fix:$(FIX_ECO_BUILD)))),$(error no layout folder of revision $(1)))
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_FROM ?= build/signoff
 SIGNOFF_TIMING := openroad -no_splash -threads 2 -exit
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds flow/handoff.tcl flow/signoff_pins.tcl \
-		flow/timing_view.tcl scripts/signoff_parasitics.py $(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
+handoff: $(foreach r,$(HANDOFF_REVISIONS),$(call revision_build,$(r))/final.odb $(call revision_build,$(r))/final.gds) \
+		flow/handoff.tcl flow/revisions.tcl flow/signoff_pins.tcl flow/timing_view.tcl scripts/signoff_parasitics.py \
+		$(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
 	mkdir -p $(FLOW_BUILD)/logs
 	for revision in $(HANDOFF_REVISIONS); do \
 		log=$(FLOW_BUILD)/logs/handoff_$${revision}_views.log; \
-		HANDOFF_REVISION=$$revision HANDOFF_STEP=views HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision ECO_BUILD=$(ECO_BUILD) \
+		HANDOFF_REVISION=$$revision HANDOFF_STEP=views HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision \
 			$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^SIGNOFF PARASITICS' $$log; \
 		for corner in $(HANDOFF_CORNERS); do \
 			for step in func shift; do \
 				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
-				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
+				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner \
 					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(TIMING) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			done; \
 			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
@@ -481,7 +485,7 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(ECO_BUILD)/final.odb 
 		pids=""; \
 		for corner in $(HANDOFF_CORNERS); do \
 			log=$(FLOW_BUILD)/logs/handoff_$${revision}_timing_$${corner}.log; \
-			HANDOFF_REVISION=$$revision HANDOFF_STEP=timing HANDOFF_CORNER=$$corner ECO_BUILD=$(ECO_BUILD) \
+			HANDOFF_REVISION=$$revision HANDOFF_STEP=timing HANDOFF_CORNER=$$corner \
 				HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(SIGNOFF_TIMING) flow/handoff.tcl > $$log 2>&1 & pids="$$pids $$!"; \
 		done; \
 		for pid in $$pids; do wait $$pid || status=1; done; \
@@ -646,7 +650,7 @@ handoff-signoff-bad:
 
 .PHONY: kit-liberty-timing kit-liberty-timing-bad
 
-# flat timing of both routed revisions, as a finished sign-off run exported them, on its parasitics
+# flat timing of every routed revision, as a finished sign-off run exported them, on its parasitics
 # with the kit's installed cell Liberty, or with the flow platform's copy that sign-off reads
 # (KIT_CELLS=platform), each mode and corner in a session of its own in OpenROAD's timer, which
 # sign-off runs; the flow's own timer read the base's worst path 12.5 ps below sign-off. Each report
@@ -734,7 +738,7 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 		$(KIT_BAD)/sections.log
 	grep -q 'KIT LIBERTY FAIL: ' $(KIT_BAD)/sections.log
 
-# timing views of both revisions against flat timing of the hand-off netlist and parasitics,
+# timing views of every revision against flat timing of the hand-off netlist and parasitics,
 # first at the constraints' own slews, then at the slews of the functional constraints' driver,
 # in OpenROAD's timer, which writes the views and which sign-off runs
 .PHONY: check-views check-views-driven check-views-bad

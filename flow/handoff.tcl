@@ -1,12 +1,14 @@
 source flow/settings.tcl
 source flow/stage_settings.tcl
 
-# base, or the late-change revision with its own layout and port budgets
+# the revision's own layout and port budgets; a revision's functional constraints that source the
+# base's are written out after them
+source flow/revisions.tcl
 set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVISION) : "acq_engine"}]
-set constraints [dict create func [list flow/acq_engine.func.sdc] shift [list flow/acq_engine.shift.sdc]]
-if {$revision eq "acq_engine_eco"} {
-    source eco/settings.tcl
-    dict lappend constraints func $func_sdc
+set build_dir [revision_setting $revision build]
+set constraints [dict create func [list flow/acq_engine.func.sdc] shift [list [revision_setting $revision shift]]]
+if {[revision_setting $revision func] ne "flow/acq_engine.func.sdc"} {
+    dict lappend constraints func [revision_setting $revision func]
 }
 set handoff_dir build/handoff/$revision
 file mkdir $handoff_dir

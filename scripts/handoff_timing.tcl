@@ -60,10 +60,9 @@ if {$session eq "handoff"} {
     # the routed database with the flow's constraints, which measure the clock arrival at this
     # corner themselves once the parasitics are in; each budget then counts from the pin that
     # sign-off chose, as the hand-off's do
-    if {$revision eq "acq_engine_eco"} {
-        source eco/settings.tcl
-    }
-    set sdc [dict get [dict create func $func_sdc shift flow/acq_engine.shift.sdc] $mode]
+    source flow/revisions.tcl
+    set build_dir [revision_setting $revision build]
+    set sdc [revision_setting $revision $mode]
     foreach path $libraries {
         read_liberty $path
     }

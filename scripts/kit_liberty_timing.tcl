@@ -34,12 +34,8 @@ foreach macro $sram_cells {
 # layout, so the two stay together while the flow builds the next layout; then the flow's
 # constraints, with each port budget counted from the pin that sign-off chose, as in the hand-off;
 # KIT_SDC names a faulty copy of them for the check that must fail
-if {$revision eq "acq_engine_eco"} {
-    source eco/settings.tcl
-} elseif {$revision ne "acq_engine"} {
-    error "no revision $revision"
-}
-set sdc [option KIT_SDC [dict get [dict create func $func_sdc shift flow/acq_engine.shift.sdc] $mode]]
+source flow/revisions.tcl
+set sdc [option KIT_SDC [revision_setting $revision $mode]]
 set def $signoff_dir/layout/final.def
 set spef $signoff_dir/parasitics/$suffix.spef
 foreach path [list $tech_lef $cell_lef {*}$macro_lefs] {
