@@ -608,8 +608,8 @@ handoff-signoff:
 
 # the check must refuse an input budget 5 ps off, and an output budget 300 ps short, which puts the
 # outputs above the slacks that sign-off printed; the parasitics check of the hand-off, which passes
-# on the names of the last hand-off's database, must refuse a renamed net and instance, and a
-# sign-off run of another layout
+# on the names of the last hand-off's database, must refuse a renamed net and instance, a sign-off
+# run of another layout, and the late change's run, which read the base layout as its frozen start
 SIGNOFF_BAD = $(SIGNOFF_CHECK)/bad_budget/handoff/acq_engine
 handoff-signoff-bad:
 	rm -rf $(SIGNOFF_CHECK)/bad_budget && mkdir -p $(SIGNOFF_BAD)
@@ -647,6 +647,10 @@ handoff-signoff-bad:
 		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/layout.log; then \
 		cat $(SIGNOFF_CHECK)/bad_names/layout.log; echo "the parasitics check passed a run of another layout"; exit 1; fi
 	grep 'the run did not read $(ECO_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/layout.log
+	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine_eco --layout $(FLOW_BUILD)/final.def \
+		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/frozen.log; then \
+		cat $(SIGNOFF_CHECK)/bad_names/frozen.log; echo "the parasitics check passed a run that only read the layout"; exit 1; fi
+	grep 'the run signed off another layout than $(FLOW_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/frozen.log
 
 .PHONY: kit-liberty-timing kit-liberty-timing-bad
 

@@ -31,7 +31,7 @@ def sha256(path):
 
 
 def check_run(run, layout, problems):
-    """The run finished, and it read the layout as it is now."""
+    """The run finished, and it signed off the layout as it is now."""
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         problems.append(f"{report_path}: missing, the sign-off run has not finished")
@@ -42,6 +42,14 @@ def check_run(run, layout, problems):
         problems.append(f"{report_path}: the run did not read {layout}")
     elif layout and recorded != sha256(layout):
         problems.append(f"{report_path}: the run read another {layout} than the one there now")
+    elif layout:
+        # a run also reads the layout that its frozen check starts from, so the layout must be
+        # the one that the run exported, which sign-off writes back byte for byte
+        exported = os.path.join(run, "layout", "final.def")
+        if not os.path.isfile(exported):
+            problems.append(f"{exported}: missing, so the layout that the run signed off is unknown")
+        elif sha256(exported) != recorded:
+            problems.append(f"{exported}: the run signed off another layout than {layout}")
     print(f"sign-off run {run}: verdict {report.get('verdict')}, parasitics {report.get('checks', {}).get('parasitics', {}).get('status')}")
 
 
