@@ -219,3 +219,60 @@ The outputs' gap of up to 120 ps in release 1.2, and 148 ps on these layouts, wa
 flow's timer's. The hand-off files have now been read by a second timer, OpenROAD's. ``make
 handoff-signoff-bad`` still fails on its budgets 5 ps and 300 ps off and on the renamed net,
 instance and layout.
+
+Threshold fix: four revisions
+-----------------------------
+
+``make handoff-constraints``, ``make handoff-signoff`` and their sessions loop over the four
+revisions of ``HANDOFF_REVISIONS``. The flow sessions take each revision's layout folder and
+constraints from ``flow/revisions.tcl``, which gives ``acq_engine_fix`` the base's constraints and
+``acq_engine_eco_fix`` the late change's 54% channel-manager budgets. Because the hand-off
+constraints and the flow sessions both follow that table, ``make handoff-constraints`` cannot find
+a wrong entry in it. ``make handoff-signoff`` can, since sign-off's ``effective.sdc`` comes from
+the revision's own sign-off configuration.
+
+The fixed revisions' sign-off runs had not finished, so the checks ran on the released revisions
+alone, on the hand-off of the ``make handoff`` run in the timing views record and copies of the
+release 1.4 sign-off runs:
+
+================================ ====== ========== =================================================
+Target                           Result Time       Figures
+================================ ====== ========== =================================================
+``make handoff-constraints``     pass   24 s       HANDOFF SDC SCAN PASS; 351 port figures in each
+                                                   of the 12 comparisons, 0.000 ps apart
+``make handoff-constraints-bad`` pass   9 s        scan 6 and 3 problems, budget 66, warning 1, and
+                                                   the unmatched port name stops its session
+``make handoff-signoff``         pass   7 min 17 s 0.000 ps against sign-off's files timed again and
+                                                   against the slacks it printed, with its pins
+``make handoff-signoff-bad``     pass   61 s       198 problems on the budgets 5 ps and 300 ps off,
+                                                   9 on the renamed names, and the layout not read
+                                        65 s       the same, and the run that only read the layout
+                                                   (after the change below)
+================================ ====== ========== =================================================
+
+The worst port slacks are 1.955 ns setup at ``cm_rsp_ready``
+in the base's functional mode at the slow corner and 0.715 ns in the late change, and 0.075 ns
+hold at ``ring_in[4]`` at the fast corner in both.
+
+A run that only read the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics check of the views step held a layout to a sign-off run when the run's report
+recorded that file with its SHA-256. A run also records the layout that its frozen check starts
+from. The late change's run lists ``build/flow/final.def`` beside ``build/eco/final.def``, and each
+fixed revision's run will list its unfixed revision's layout. The base's names and layout passed
+against the late change's run, whose nets connect alike::
+
+  $ python3 scripts/signoff_parasitics.py --run build/signoff/acq_engine_eco --layout build/flow/final.def \
+      --names build/flow/logs/handoff_acq_engine_names.tsv --corners slow
+  build/signoff/acq_engine_eco/parasitics/slow_1p08V_125C.spef: 48522 nets, 154077 connections, 0 problems
+  SIGNOFF PARASITICS PASS
+
+The check now also requires the run's exported ``layout/final.def`` to have the same SHA-256, since
+sign-off writes the layout that it signs off back byte for byte. The same command then ends::
+
+  problem: build/signoff/acq_engine_eco/layout/final.def: the run signed off another layout than build/flow/final.def
+  SIGNOFF PARASITICS FAIL: 1 problems
+
+``make handoff-signoff-bad`` holds this case as well. The base run against the late change's
+layout still fails for the reason it did, the run did not read ``build/eco/final.def``.

@@ -497,3 +497,59 @@ What was not compared
 - The ``min_pulse_width`` arcs, as before; OpenROAD's timer printed no pulse-width check.
 - The views' pin capacitances and limits, as before.
 - The views in a chip-level session; no timer read them in place of the block.
+
+Threshold fix: four revisions
+-----------------------------
+
+The hand-off covers four revisions since the threshold fix: ``acq_engine``, ``acq_engine_eco``,
+``acq_engine_fix`` and ``acq_engine_eco_fix``. ``flow/revisions.tcl`` gives each revision's layout
+folder and the constraints of each mode, and the hand-off steps, the flow sessions of the
+constraint check and the kit Liberty sessions read it. The fixed revisions are made in
+``build/fix`` and ``build/eco_fix`` and keep the constraints and port budgets of the revision
+they were made from.
+
+====================== ================= ================================ =============================
+Revision               Layout folder     Functional constraints           Shift constraints
+====================== ================= ================================ =============================
+``acq_engine``         ``build/flow``    ``flow/acq_engine.func.sdc``     ``flow/acq_engine.shift.sdc``
+``acq_engine_eco``     ``build/eco``     ``flow/acq_engine_eco.func.sdc`` ``flow/acq_engine.shift.sdc``
+``acq_engine_fix``     ``build/fix``     ``flow/acq_engine.func.sdc``     ``flow/acq_engine.shift.sdc``
+``acq_engine_eco_fix`` ``build/eco_fix`` ``flow/acq_engine_eco.func.sdc`` ``flow/acq_engine.shift.sdc``
+====================== ================= ================================ =============================
+
+The sign-off runs of the fixed revisions had not finished when this record was written, so every
+target below ran with ``HANDOFF_REVISIONS="acq_engine acq_engine_eco"``. The inputs were copies of
+the release 1.4 layouts and sign-off runs. ``make handoff`` ran with ``make -o`` on each layout's
+``final.*`` files, so no layout stage could start, and its three timing view sessions ran with one
+thread each to stay within four threads. Every constraint file, timing view, netlist and abstract
+that it wrote equals the release 1.4 build's hand-off byte for byte, so the table changes nothing
+for the released revisions. The second run, after the parasitics check of the hand-off against
+sign-off record was made stricter, wrote the same files again.
+
+=============================== ======= ========== ==================================================
+Target                          Result  Time       Figures
+=============================== ======= ========== ==================================================
+``make handoff``                pass    6 min 27 s SIGNOFF PARASITICS PASS for both revisions
+                                        6 min 49 s the same with the stricter parasitics check
+``make check-views``            pass    4 min 29 s 1,060 arcs a view, within 0.07 ps
+``make check-views-driven``     pass    4 min 39 s 1,054 more arcs a view, within 0.15 ps
+                                                   (``cm_cmd_data[38]`` setup rise, late change, slow)
+``make check-views-bad``        pass    2 s        1,060 problems on the slow view as the fast one;
+                                                   the unreadable line and the missing port named
+=============================== ======= ========== ==================================================
+
+``make check-views-driven`` ran after ``make check-views`` and timed only the six driver sessions.
+The least periods of the views, which are equal in both revisions except ``fe_clk`` at the fast
+corner (3.70846 and 3.70849 ns), lie within 4.91 ps of the flat report in its 0.01 ns steps:
+
+====== ============ ================= ===============
+Corner ``clk`` (ns) ``ring_clk`` (ns) ``fe_clk`` (ns)
+====== ============ ================= ===============
+slow   7.95207      6.29483           9.42877
+typ    4.88388      3.96901           5.75980
+fast   3.24714      2.59491           3.70846
+====== ============ ================= ===============
+
+``acq_engine_fix`` and ``acq_engine_eco_fix`` were not handed off, and none of their views was
+compared. ``make handoff`` with the full list stops at the first missing ``report.json`` of their
+sign-off runs, since it takes their parasitics from those runs.

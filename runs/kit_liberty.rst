@@ -390,3 +390,37 @@ skew and 0.15 ns for an early SRAM clock pin. The clock transition at the slow c
 at ``clkbuf_6_41__f_clk/A``, is the figure nearest its limit. The full reports are in
 ``build/kit_liberty/kit/REVISION/MODE/CORNER.txt`` and the table in ``figures.csv``.
 
+
+Threshold fix: four revisions
+-----------------------------
+
+``make kit-liberty-timing`` has a session for each mode and corner of the four revisions of
+``HANDOFF_REVISIONS``. Each session takes its revision's constraints from ``flow/revisions.tcl``,
+so ``acq_engine_fix`` is timed with the base's and ``acq_engine_eco_fix`` with the late change's,
+and a revision that the table does not name stops the session. The fixed revisions' sign-off runs
+had not finished, so the target ran on the released revisions alone
+(``HANDOFF_REVISIONS="acq_engine acq_engine_eco"``), on copies of the release 1.4 sign-off runs:
+
+================================ ======= ========== ==================================================
+Target                           Result  Time       Figures
+================================ ======= ========== ==================================================
+``make kit-liberty-timing``      pass    5 min 40 s KIT LIBERTY PASS: 12 sessions
+``make kit-liberty-timing-bad``  pass    1 min 42 s every listed failure found, the session without
+                                                    a clock transition limit stopped
+================================ ======= ========== ==================================================
+
+The figures equal those of release 1.4 above to the last digit printed there. The least slacks
+with revision 0.1.4 are:
+
+============== ===== ====== ========== ========== ============ ===============
+Revision       Mode  Corner Setup (ns) Hold (ns)  ``cm_*`` in  Against sign-off
+                                                  setup (ns)   setup (ps)
+============== ===== ====== ========== ========== ============ ===============
+acq_engine     func  slow   0.2987     0.2744     1.8288       -82.229
+acq_engine     func  fast   3.5567     0.0575     3.5567       -84.755
+acq_engine_eco func  slow   0.2987     0.2744     0.5877       -82.229
+acq_engine_eco func  typ    1.7293     0.1453     1.7293       -100.068
+acq_engine_eco func  fast   2.3696     0.0575     2.3696       -84.542
+============== ===== ====== ========== ========== ============ ===============
+
+``acq_engine_fix`` and ``acq_engine_eco_fix`` were not timed.
