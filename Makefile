@@ -647,10 +647,10 @@ handoff-signoff-bad:
 		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/layout.log; then \
 		cat $(SIGNOFF_CHECK)/bad_names/layout.log; echo "the parasitics check passed a run of another layout"; exit 1; fi
 	grep 'the run did not read $(ECO_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/layout.log
-	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine_eco --layout $(FLOW_BUILD)/final.def \
+	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine_eco --revision acq_engine --layout $(FLOW_BUILD)/final.def \
 		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/frozen.log; then \
-		cat $(SIGNOFF_CHECK)/bad_names/frozen.log; echo "the parasitics check passed a run that only read the layout"; exit 1; fi
-	grep 'the run signed off another layout than $(FLOW_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/frozen.log
+		cat $(SIGNOFF_CHECK)/bad_names/frozen.log; echo "the parasitics check passed another revision's run"; exit 1; fi
+	grep 'the run signed off acq_engine_eco, not acq_engine' $(SIGNOFF_CHECK)/bad_names/frozen.log
 
 .PHONY: kit-liberty-timing kit-liberty-timing-bad
 

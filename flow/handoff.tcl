@@ -42,7 +42,8 @@ if {$step eq "views"} {
     }
     close $names
     set signoff_dir $::env(HANDOFF_SIGNOFF)
-    exec python3 scripts/signoff_parasitics.py --run $signoff_dir --layout $build_dir/final.def --names $names_path.part >@ stdout
+    exec python3 scripts/signoff_parasitics.py --run $signoff_dir --revision $revision --layout $build_dir/final.def \
+        --names $names_path.part >@ stdout
     file rename -force $names_path.part $names_path
 
     # every constraint file is written again by the steps of each corner, so none from an

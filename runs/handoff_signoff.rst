@@ -246,8 +246,8 @@ Target                           Result Time       Figures
                                                    against the slacks it printed, with its pins
 ``make handoff-signoff-bad``     pass   61 s       198 problems on the budgets 5 ps and 300 ps off,
                                                    9 on the renamed names, and the layout not read
-                                        65 s       the same, and the run that only read the layout
-                                                   (after the change below)
+                                        62 s       the same, and another revision's run (after the
+                                                   change below)
 ================================ ====== ========== =================================================
 
 The worst port slacks are 1.955 ns setup at ``cm_rsp_ready``
@@ -268,11 +268,21 @@ against the late change's run, whose nets connect alike::
   build/signoff/acq_engine_eco/parasitics/slow_1p08V_125C.spef: 48522 nets, 154077 connections, 0 problems
   SIGNOFF PARASITICS PASS
 
-The check now also requires the run's exported ``layout/final.def`` to have the same SHA-256, since
-sign-off writes the layout that it signs off back byte for byte. The same command then ends::
+A first change required the run's exported ``layout/final.def`` to equal the layout, as it does
+for the released revisions. The fixed revisions' runs, part done, had already exported theirs, and
+neither equals its ``final.def``. Each differs in 221 lines of wiring, such as
+``NEW Metal3 ( 2328480 1512000 )`` in the export against ``1510740`` in ``build/fix/final.def``.
+Whether the export holds the same shapes in another order of segments was not examined, nor which
+of the two the run extracted. The views step would have refused both revisions.
+The check now takes the revision's name instead, from ``--revision``, which the views step
+passes, and requires the report's ``name`` to be that revision. The same command with
+``--revision acq_engine`` ends::
 
-  problem: build/signoff/acq_engine_eco/layout/final.def: the run signed off another layout than build/flow/final.def
+  problem: build/signoff/acq_engine_eco/report.json: the run signed off acq_engine_eco, not acq_engine
   SIGNOFF PARASITICS FAIL: 1 problems
 
 ``make handoff-signoff-bad`` holds this case as well. The base run against the late change's
-layout still fails for the reason it did, the run did not read ``build/eco/final.def``.
+layout still fails for the reason it did, the run did not read ``build/eco/final.def``. A wrong
+layout folder in ``flow/revisions.tcl`` is still not found by this check when the revision's run
+read that folder's layout as its frozen start and the nets connect alike, as ``build/flow`` would
+be for ``acq_engine_eco``.

@@ -523,14 +523,14 @@ the release 1.4 layouts and sign-off runs. ``make handoff`` ran with ``make -o``
 ``final.*`` files, so no layout stage could start, and its three timing view sessions ran with one
 thread each to stay within four threads. Every constraint file, timing view, netlist and abstract
 that it wrote equals the release 1.4 build's hand-off byte for byte, so the table changes nothing
-for the released revisions. The second run, after the parasitics check of the hand-off against
-sign-off record was made stricter, wrote the same files again.
+for the released revisions. The second run, after the parasitics check also took the sign-off
+run's name (hand-off against sign-off record), wrote the same files again.
 
 =============================== ======= ========== ==================================================
 Target                          Result  Time       Figures
 =============================== ======= ========== ==================================================
 ``make handoff``                pass    6 min 27 s SIGNOFF PARASITICS PASS for both revisions
-                                        6 min 49 s the same with the stricter parasitics check
+                                        6 min 16 s the same, with the run's name checked
 ``make check-views``            pass    4 min 29 s 1,060 arcs a view, within 0.07 ps
 ``make check-views-driven``     pass    4 min 39 s 1,054 more arcs a view, within 0.15 ps
                                                    (``cm_cmd_data[38]`` setup rise, late change, slow)

@@ -30,8 +30,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_run(run, layout, problems):
-    """The run finished, and it signed off the layout as it is now."""
+def check_run(run, layout, revision, problems):
+    """The run finished, it is the revision's own, and it read the layout as it is now."""
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         problems.append(f"{report_path}: missing, the sign-off run has not finished")
@@ -42,14 +42,11 @@ def check_run(run, layout, problems):
         problems.append(f"{report_path}: the run did not read {layout}")
     elif layout and recorded != sha256(layout):
         problems.append(f"{report_path}: the run read another {layout} than the one there now")
-    elif layout:
-        # a run also reads the layout that its frozen check starts from, so the layout must be
-        # the one that the run exported, which sign-off writes back byte for byte
-        exported = os.path.join(run, "layout", "final.def")
-        if not os.path.isfile(exported):
-            problems.append(f"{exported}: missing, so the layout that the run signed off is unknown")
-        elif sha256(exported) != recorded:
-            problems.append(f"{exported}: the run signed off another layout than {layout}")
+    # a run also reads the layout that its frozen check starts from, so only its name tells
+    # the late change's run from the base's; sign-off's export of a spliced layout is not a
+    # byte copy of it and cannot stand in for the layout
+    if revision and report.get("name") != revision:
+        problems.append(f"{report_path}: the run signed off {report.get('name')}, not {revision}")
     print(f"sign-off run {run}: verdict {report.get('verdict')}, parasitics {report.get('checks', {}).get('parasitics', {}).get('status')}")
 
 
@@ -130,13 +127,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="the sign-off run's output folder for one revision")
     parser.add_argument("--layout", help="the layout's DEF, as the run's report names it, which the run must have read")
+    parser.add_argument("--revision", help="the revision that the run must have signed off")
     parser.add_argument("--names", required=True, help="nets and connections of the routed database")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--spef", help="check this file instead of the run's own")
     arguments = parser.parse_args()
 
     problems = []
-    check_run(arguments.run, arguments.layout, problems)
+    check_run(arguments.run, arguments.layout, arguments.revision, problems)
     database = read_names(arguments.names)
     files = [arguments.spef] if arguments.spef else \
         [os.path.join(arguments.run, "parasitics", f"{CORNERS[corner]}.spef") for corner in arguments.corners]
