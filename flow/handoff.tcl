@@ -1,12 +1,14 @@
 source flow/settings.tcl
 source flow/stage_settings.tcl
 
-# base, or the late-change revision with its own layout and port budgets
+# the revision's own layout and port budgets; a revision's functional constraints that source the
+# base's are written out after them
+source flow/revisions.tcl
 set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVISION) : "acq_engine"}]
-set constraints [dict create func [list flow/acq_engine.func.sdc] shift [list flow/acq_engine.shift.sdc]]
-if {$revision eq "acq_engine_eco"} {
-    source eco/settings.tcl
-    dict lappend constraints func $func_sdc
+set build_dir [revision_setting $revision build]
+set constraints [dict create func [list flow/acq_engine.func.sdc] shift [list [revision_setting $revision shift]]]
+if {[revision_setting $revision func] ne "flow/acq_engine.func.sdc"} {
+    dict lappend constraints func [revision_setting $revision func]
 }
 set handoff_dir build/handoff/$revision
 file mkdir $handoff_dir
@@ -40,7 +42,8 @@ if {$step eq "views"} {
     }
     close $names
     set signoff_dir $::env(HANDOFF_SIGNOFF)
-    exec python3 scripts/signoff_parasitics.py --run $signoff_dir --layout $build_dir/final.def --names $names_path.part >@ stdout
+    exec python3 scripts/signoff_parasitics.py --run $signoff_dir --revision $revision --layout $build_dir/final.def \
+        --names $names_path.part >@ stdout
     file rename -force $names_path.part $names_path
 
     # every constraint file is written again by the steps of each corner, so none from an
