@@ -67,7 +67,7 @@ pins (run record Hand-off constraints). ``make handoff-signoff`` sets every port
 slack of the hand-off against the sign-off run's, timed again from the layout, parasitics and
 constraints that the run wrote, for each revision, mode and corner (run record Hand-off against
 sign-off). Its sessions run in OpenROAD's timer, which sign-off runs, and every port figure of
-both revisions, the outputs included, equals sign-off's printed slack to 0.000 ps, with the
+all four revisions, the outputs included, equals sign-off's printed slack to 0.000 ps, with the
 reference pins sign-off's in every mode and corner. In release 1.2, with the sessions in the
 flow's own timer, the outputs lay up to 120 ps below sign-off's slacks: that timer reaches an
 output delay's reference pin on early delays and credits reconvergence pessimism, where
@@ -76,11 +76,11 @@ timer will see the outputs up to that much lower.
 
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
-Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of both revisions
+Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of all four revisions
 with it (``make kit-liberty-timing``, run record Kit Liberty 0.1.4 timing) shows no negative
 slack, no port group over its budget, no transition, capacitance or fanout violator and the
-``clk`` tree within its limits. The worst setup slack at the slow corner is +0.299 ns in both
-revisions, 82 ps below revision 0.1.3, the worst ``cm_*`` input +0.588 ns in the late change,
+``clk`` tree within its limits. The worst setup slack at the slow corner is +0.299 ns in all
+four revisions, 82 ps below revision 0.1.3, the worst ``cm_*`` input +0.588 ns in the late change and its fix,
 the least hold slack +58 ps at the fast corner, 17 ps below, and the worst clock transition
 0.235 ns against the 0.25 ns limit. The views hold only with revision 0.1.3.
 
@@ -93,16 +93,16 @@ not derated, and the chip derates them as any cell arc. The tables are read at t
 the block's pin and at the total capacitance on the output net, the pin's own included. Each
 input pin's capacitance includes the wire behind it.
 
-``make check-views`` compares every arc of both revisions' views, 1,060 for each corner, with
+``make check-views`` compares every arc of the four revisions' views, 1,060 for each corner, with
 flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` in the same timer (run
 record Timing views against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat
 figure, whichever is larger. That covers the interpolation between table points and lies two
 orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven``
 compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
 agrees there too, since every pin meets one cell within 23 um of wire (run record Cells beside the
-pins). The figures below are from ``make check-views-driven`` on the release 1.4 layouts, in
-``make signoff``; the least periods, which are compared with a report rounded to 10 ps, agree
-within 4.9 ps (0.19%). The views that the flow's own timer wrote for release 1.3 differ from flat
+pins). The figures below are from ``make check-views-driven`` on the release 1.5 layouts of all four
+revisions, after ``make signoff``; the fixed revisions' arcs equal their starts', and the least
+periods, which are compared with a report rounded to 10 ps, agree within 4.9 ps (0.19%). The views that the flow's own timer wrote for release 1.3 differ from flat
 timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk`` at the slow
 corner by 12.5 ps (run record Timing views against flat timing).
 
@@ -111,17 +111,17 @@ corner by 12.5 ps (run record Timing views against flat timing).
    :widths: 20 40 40
 
    * - Corner
-     - Largest difference, both revisions
+     - Largest difference, all four revisions
      - Arc
    * - slow
      - +0.15 ps (0.02%)
-     - ``cm_cmd_data[38]`` setup, rise, at the driver's transition (late change)
+     - ``cm_cmd_data[38]`` setup, rise, at the driver's transition (late change and its fix)
    * - typ
      - -0.09 ps (0.01%)
-     - ``ring_rst_n`` setup, fall, at the driver's transition (both)
+     - ``ring_rst_n`` setup, fall, at the driver's transition (all four)
    * - fast
      - +0.11 ps (0.04%)
-     - ``cm_cmd_data[16]`` setup, fall, at the driver's transition (late change)
+     - ``cm_cmd_data[16]`` setup, fall, at the driver's transition (late change and its fix)
 
 Two limits of the views must be kept in mind:
 
@@ -143,7 +143,7 @@ Outline and pins
    :widths: 40 60
 
    * - Figure
-     - Value, both revisions
+     - Value, all four revisions
    * - Die width and height
      - 2,975.04 x 1,871.10 um (core 2,954.88 x 1,848.42 um)
    * - Signal pins

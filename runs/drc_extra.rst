@@ -396,3 +396,78 @@ The sign-off command's drc check passed on both, in 81 and 80 minutes from start
 With three times release 1.3's decoupling cells, part 0 took 52.0 minutes against 48.4, and 62.7
 with the 2,060 pF of the first release 1.3 base, which had 60,320 cells; part 4 took 29.3 against
 34.5. The parts ran on a loaded machine, so the times compare only roughly.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the threshold-change revisions, whose layouts differ from their starts only on
+Metal1 to Metal4 and Via1 to Via3. All four final GDS ran with the extra-rule configurations
+(``patience = 5``), from copies of the layouts in ``build/drcx15``, three parts at a time. The
+released two started at 00:42 with nothing heavy beside them; the fixed two started at 02:20
+beside their sign-off runs in ``make signoff`` (two runs of four checks each)::
+
+  signoff run signoff/acq_engine_fix.extra_rules.toml --only drc -j 3 -D base=build/drcx15/base \
+      -D flow=build/drcx15/fix --out build/drcx15/out/fix
+  signoff run signoff/acq_engine_eco_fix.extra_rules.toml --only drc -j 3 -D base=build/drcx15/eco \
+      -D flow=build/drcx15/eco_fix --out build/drcx15/out/eco_fix
+
+The released layouts are byte for byte those of release 1.4 (their DEFs were compared), so their
+runs repeat that release's on the same data. Each part's time, from the first and last time
+stamps of its KLayout log, in minutes, and its markers (items in its report database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Part
+     - Base
+     - Late change
+     - Base fix
+     - Late-change fix
+   * - Extra part 0 (179 rules)
+     - 54.5
+     - 53.5
+     - 55.9
+     - 55.7
+   * - Extra part 1
+     - 15.6
+     - 15.4
+     - 20.2
+     - 20.0
+   * - Extra part 2
+     - 22.0
+     - 21.9
+     - 22.4
+     - 22.3
+   * - Extra part 3
+     - 20.8
+     - 21.2
+     - 18.5
+     - 18.8
+   * - Extra part 4 (LU.c, LU.c1)
+     - 31.2
+     - 32.1
+     - 36.5
+     - 36.5
+   * - Extra part 5 (88 rules)
+     - 13.9
+     - 13.9
+     - 12.9
+     - 12.5
+   * - Main rules: wells, front end, back end
+     - 8.5, 10.9, 9.5
+     - 8.8, 10.9, 9.2
+     - 6.8, 9.7, 15.8
+     - 7.0, 9.5, 16.7
+
+Every part of every revision reported no marker, and the sign-off command's drc check passed on
+all four, in 80, 80, 91 and 92 minutes from start to end::
+
+  PASS  drc          3 of 3 items passed, 4794 s
+  PASS  drc          3 of 3 items passed, 4795 s
+  PASS  drc          3 of 3 items passed, 5448 s
+  PASS  drc          3 of 3 items passed, 5507 s
+
+The fixed revisions' runs shared the machine with two sign-off runs of four checks each from
+start to end, the released ones with nothing heavy, so their times are not a measure of the
+change.

@@ -286,3 +286,21 @@ layout still fails for the reason it did, the run did not read ``build/eco/final
 layout folder in ``flow/revisions.tcl`` is still not found by this check when the revision's run
 read that folder's layout as its frozen start and the nets connect alike, as ``build/flow`` would
 be for ``acq_engine_eco``.
+
+Release 1.5, all four revisions
+-------------------------------
+
+After ``make signoff`` recorded the fixed revisions, ``make handoff`` wrote all four revisions'
+views in 10.5 minutes (``build/handoff4.log`` in the working tree), and ``make handoff-signoff``
+ran on all four in 19 minutes. Every output, input bound and design figure of the fixed revisions,
+in both modes at every corner, equals sign-off's to 0.000 ps, as for the released ones, with
+sign-off's reference pins::
+
+  largest difference, hand-off against sign-off's files timed again: 0.000 ps, acq_engine func slow design hold
+  HANDOFF SIGNOFF PASS
+
+``make handoff-constraints`` passed on all four in 36 s (``HANDOFF CONSTRAINTS PASS``, 351 port
+figures a session, 0.000 ps). The reference pins of ``clk`` differ between a fixed revision and
+its start at some corners (``u_resampler.window_q[31]`` against
+``u_snapshot.pair[3].bank[0].u_sram.rdata_q[51]`` in the base at the slow corner), as sign-off chose
+them in each revision's own run.

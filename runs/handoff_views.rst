@@ -553,3 +553,17 @@ fast   3.24714      2.59491           3.70846
 ``acq_engine_fix`` and ``acq_engine_eco_fix`` were not handed off, and none of their views was
 compared. ``make handoff`` with the full list stops at the first missing ``report.json`` of their
 sign-off runs, since it takes their parasitics from those runs.
+
+Release 1.5, all four revisions
+-------------------------------
+
+``make check-views-driven`` on the four revisions' hand-off, after ``make signoff``
+(``build/views/compare_driven.log``), took 22 minutes beside the release run. The fixed revisions'
+arcs agree with flat timing exactly as their starts' do: 0.10, 0.09 and 0.07 ps at most at the
+slow, typical and fast corners for ``acq_engine_fix``, 0.15, 0.09 and 0.11 ps for
+``acq_engine_eco_fix`` (``cm_cmd_data[38]`` setup at the driver's transition). Their least
+periods lie 2.86 to 4.86 ps below the flat report's, where the released ones lie 3.88 to 4.91 ps
+above it; the report is rounded to 10 ps::
+
+  acq_engine_fix/slow constraints minimum_period: 6 arcs, largest difference -4.36 ps (0.07% of flat)
+  VIEWS COMPARE PASS

@@ -424,3 +424,20 @@ acq_engine_eco func  fast   2.3696     0.0575     2.3696       -84.542
 ============== ===== ====== ========== ========== ============ ===============
 
 ``acq_engine_fix`` and ``acq_engine_eco_fix`` were not timed.
+
+Release 1.5, all four revisions
+-------------------------------
+
+``make kit-liberty-timing`` ran 24 sessions on the four revisions in 14 minutes, beside the
+release run (``KIT LIBERTY PASS: 24 sessions``). The fixed revisions give their starts' figures
+but at the typical corner of the base's fix, where the worst setup slack is 6.5 ps less, and in
+the base's fix's ``cm_*`` inputs, 4.5 ps less::
+
+  acq_engine_fix func slow kit 0.1.4: setup 0.2987 ns, 0 failing endpoints hold 0.2744 ns, 0 failing endpoints
+  acq_engine_fix func typ kit 0.1.4: setup 2.9361 ns, 0 failing endpoints hold 0.1453 ns, 0 failing endpoints
+  acq_engine_eco_fix func slow kit 0.1.4: setup 0.2987 ns, 0 failing endpoints hold 0.2744 ns, 0 failing endpoints
+  acq_engine_eco_fix func fast kit 0.1.4: setup 2.3692 ns, 0 failing endpoints hold 0.0575 ns, 0 failing endpoints
+
+No slack is negative, every port group meets its budget, no transition, capacitance or fanout
+limit is broken, and the ``clk`` tree stays within its limits (1.93 ns latest, 0.27 to 0.28 ns
+skew, SRAM clock pins 0.063 ns early at most, at the slow corner) on all four.

@@ -67,3 +67,8 @@ intrinsic_1p4,intrinsic capacitance,,,,,,,intrinsic_capacitance.rst
 kit_liberty_1p4_checks,kit Liberty 0.1.4 timing,0.299,0.000,0.0575,,,,kit_liberty.rst
 signoff_release_1p4,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_release_1p4_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+threshold_fix_branches,threshold fix routing,,,,,185,,threshold_fix.rst
+threshold_fix_beside_wiring,threshold fix routing,,,,,12,,threshold_fix.rst
+threshold_fix_1p5,threshold fix routing,,,,,0,,threshold_fix.rst
+signoff_1p5_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_1p5_eco_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst

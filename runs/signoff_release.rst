@@ -380,3 +380,63 @@ and the checkout's ``signoff/acq_engine.power.toml``, which the run writes again
 unchanged. CI (``.ci/run``) passed from a clean clone of the same commit with an empty HOME in
 8 min 4 s.
 
+
+Release 1.5: make signoff in the working tree
+---------------------------------------------
+
+Release 1.5 adds the fixed revisions and leaves the released layouts as they were (their DEFs
+equal release 1.4's byte for byte), so ``make signoff SIGNOFF_REVISIONS="acq_engine_fix
+acq_engine_eco_fix"`` ran in the working tree and recorded the new revisions' figures in
+``runs/signoff.csv``; the released revisions' rows are release 1.4's. ``make fix`` ran first: the
+cone check passed and the layouts were those of ``make fix`` at commit 59112a6. The two sign-off
+runs took 57 minutes, beside the extra-rule DRC runs of the fixed layouts::
+
+  SIGNOFF PASS acq_engine_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS acq_engine_eco_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``acq_engine_fix``
+     - ``acq_engine_eco_fix``
+   * - Setup slack, slow, typical, fast (ns)
+     - +0.381, +3.037, +3.641
+     - +0.381, +1.829, +2.454
+   * - Hold slack, slow, typical, fast (ns)
+     - +0.309, +0.167, +0.075
+     - +0.309, +0.167, +0.075
+   * - Shift mode setup and hold (ns)
+     - +13.318, +0.075
+     - +13.318, +0.075
+   * - Worst data transition, slow (ns)
+     - 0.628
+     - 0.628
+   * - Port skew of ``clk``, slow (ns)
+     - 0.117
+     - 0.110
+   * - Static IR drop
+     - 0.073% (0.87 mV)
+     - 0.068% (0.81 mV)
+   * - Power of the workload (mW), of it the clock tree
+     - 27.4, 6.5
+     - 27.5, 6.5
+   * - Cells added, moved, resized, removed; nets routed again
+     - 0, 0, 0, 0; 47
+     - 0, 0, 0, 0; 47
+   * - Frozen items (base layers, ports, pins, pin order, outline, clock tree, Via4 to TopMetal2)
+     - 12 of 12, 0 changes
+     - 12 of 12, 0 changes
+   * - Wire length (m)
+     - 2.740
+     - 2.778
+   * - Compare points left to random cycles by ``rtl``
+     - 155 of 22,708
+     - 155 of 22,708
+
+Each figure equals its start's but the wire length, which grows by 1.6 mm in both, and the power,
+which grows by 0.3 uW (27.4150 against 27.4147 mW, 27.5229 against 27.5226 mW). The own checks of that run started before the
+hand-off covered four revisions, so its hand-off chain was stopped and ``make handoff``,
+``handoff-constraints``, ``handoff-signoff``, ``check-views-driven`` and ``kit-liberty-timing``
+ran on all four revisions afterwards in the same working tree.
