@@ -72,3 +72,7 @@ threshold_fix_beside_wiring,threshold fix routing,,,,,12,,threshold_fix.rst
 threshold_fix_1p5,threshold fix routing,,,,,0,,threshold_fix.rst
 signoff_1p5_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_1p5_eco_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_release_1p5,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_release_1p5_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_release_1p5_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+signoff_release_1p5_eco_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst

@@ -440,3 +440,26 @@ which grows by 0.3 uW (27.4150 against 27.4147 mW, 27.5229 against 27.5226 mW). 
 hand-off covered four revisions, so its hand-off chain was stopped and ``make handoff``,
 ``handoff-constraints``, ``handoff-signoff``, ``check-views-driven`` and ``kit-liberty-timing``
 ran on all four revisions afterwards in the same working tree.
+
+Release 1.5 run
+---------------
+
+Commit 513ef58, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits, with
+an empty build folder, 126 minutes in all (exit 0), the four sign-off runs side by side::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+All four layouts are the same, byte for byte in their DEF, as the working tree's: the released
+ones as release 1.4's, the fixed ones as those of the ``make signoff`` run above, whose figures
+stand. The ``record`` check compared the figures with ``runs/signoff.csv`` and passed (17 and 18
+items). The ``rtl`` check left 154, 154, 155 and 155 of 22,708 compare points to random cycles.
+Every own check passed on all four revisions in the four chains: the layout checks, the
+clock-tree check and comparison, the layer comparison of both fixed layouts, the equivalence job
+on the four routed netlists (EQUIVALENT, exit 0, the fixed ones with the changed RTL), the scan
+shift and the four-state reset check on the four netlists, the hand-off, ``make
+handoff-constraints`` and ``handoff-signoff`` (0.000 ps) and ``make check-views-driven`` (0.15 ps
+at most). ``signoff/pending`` is empty, and the checkout's ``signoff/acq_engine.power.toml``,
+which the run writes again, came out unchanged.
