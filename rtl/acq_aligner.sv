@@ -167,13 +167,14 @@ module acq_aligner #(
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     acq_sram_1p_512x64 u_bank (
-      .clk   (clk),
-      .rst_n (rst_mem_n),
-      .me    (bank_me[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (wdata_q),
-      .rdata (bank_rdata[b])
+      .clk    (clk),
+      .rst_n  (rst_mem_n),
+      .scan_en(scan_en),
+      .me     (bank_me[b]),
+      .we     (bank_we[b]),
+      .addr   (bank_addr[b]),
+      .wdata  (wdata_q),
+      .rdata  (bank_rdata[b])
     );
   end
 

@@ -1,6 +1,7 @@
 module acq_cm_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cm_cmd_valid,
   input  logic [63:0] cm_cmd_data,
   output logic        cm_cmd_ready,
@@ -82,6 +83,7 @@ module acq_cm_port (
   acq_cm_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .response_valid(response_valid),
     .response_data (response_data),
     .response_take (response_take),

@@ -127,6 +127,7 @@ module acq_engine #(
   acq_cm_port u_cm_port (
     .clk                 (clk),
     .rst_n               (rst_logic_n),
+    .scan_en             (scan_en),
     .cm_cmd_valid        (cm_cmd_valid),
     .cm_cmd_data         (cm_cmd_data),
     .cm_cmd_ready        (cm_cmd_ready),
@@ -181,6 +182,7 @@ module acq_engine #(
   acq_snapshot u_snapshot (
     .clk      (clk),
     .rst_mem_n(rst_mem_n),
+    .scan_en  (scan_en),
     .wr_en    (snap_wr_en),
     .wr_word  (snap_wr_word),
     .wr_data  (snap_wr_data),

@@ -384,23 +384,25 @@ module acq_fft (
   assign code_write = mem_wr_en && mem_wr_code;
 
   acq_sram_1p_512x32 u_twiddle (
-    .clk   (clk),
-    .rst_n (rst_mem_n),
-    .me    (twiddle_read || twiddle_write),
-    .we    (twiddle_write),
-    .addr  (twiddle_write ? mem_wr_addr : twiddle_index[8:0]),
-    .wdata (mem_wr_data[31:0]),
-    .rdata (twiddle_rdata)
+    .clk    (clk),
+    .rst_n  (rst_mem_n),
+    .scan_en(scan_en),
+    .me     (twiddle_read || twiddle_write),
+    .we     (twiddle_write),
+    .addr   (twiddle_write ? mem_wr_addr : twiddle_index[8:0]),
+    .wdata  (mem_wr_data[31:0]),
+    .rdata  (twiddle_rdata)
   );
 
   acq_sram_1p_512x64 u_code (
-    .clk   (clk),
-    .rst_n (rst_mem_n),
-    .me    (code_read || code_write),
-    .we    (code_write),
-    .addr  (code_write ? mem_wr_addr : code_address),
-    .wdata (mem_wr_data),
-    .rdata (code_rdata)
+    .clk    (clk),
+    .rst_n  (rst_mem_n),
+    .scan_en(scan_en),
+    .me     (code_read || code_write),
+    .we     (code_write),
+    .addr   (code_write ? mem_wr_addr : code_address),
+    .wdata  (mem_wr_data),
+    .rdata  (code_rdata)
   );
 
   // pass turnaround and read-to-write latency

@@ -1,6 +1,7 @@
 module acq_snapshot (
   input  logic         clk,
   input  logic         rst_mem_n,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic [11:0]  wr_word,
   input  logic [63:0]  wr_data,
@@ -25,7 +26,10 @@ module acq_snapshot (
     logic [8:0]               address;
     logic [READ_LATENCY-2:0]  high_q;
     logic [63:0]              rdata [2];
+    logic [63:0]              pair_next;
     logic [63:0]              pair_q;
+    logic                     pair_load;
+    logic                     pair_clk;
 
     assign read_group = (p >= rd_word[1:0]) ? group : next_group;
     assign served = (rd_word[1:0] == 2'(p)) | (2'(rd_word[1:0] + 2'd1) == 2'(p));
@@ -39,13 +43,14 @@ module acq_snapshot (
       assign read_hit = rd_en & served & (read_group[0] == 1'(half));
 
       acq_sram_1p_512x64 u_sram (
-        .clk  (clk),
-        .rst_n(rst_mem_n),
-        .me   (write_hit | read_hit),
-        .we   (write_hit),
-        .addr (address),
-        .wdata(wr_data),
-        .rdata(rdata[half])
+        .clk    (clk),
+        .rst_n  (rst_mem_n),
+        .scan_en(scan_en),
+        .me     (write_hit | read_hit),
+        .we     (write_hit),
+        .addr   (address),
+        .wdata  (wr_data),
+        .rdata  (rdata[half])
       );
     end
 
@@ -54,8 +59,19 @@ module acq_snapshot (
       high_q <= {high_q[READ_LATENCY-3:0], read_group[0]};
     end
 
-    always_ff @(posedge clk) begin
-      pair_q <= high_q[READ_LATENCY-2] ? rdata[1] : rdata[0];
+    // the output register takes its clock only when its input differs from what it holds
+    assign pair_next = high_q[READ_LATENCY-2] ? rdata[1] : rdata[0];
+    assign pair_load = (pair_next != pair_q) | !rst_mem_n;
+
+    acq_clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (pair_load),
+      .scan_en  (scan_en),
+      .gated_clk(pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= pair_next;
     end
 
     assign pair_data[64*p +: 64] = pair_q;

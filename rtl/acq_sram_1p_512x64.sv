@@ -1,6 +1,7 @@
 module acq_sram_1p_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        me,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -8,6 +9,8 @@ module acq_sram_1p_512x64 (
   output logic [63:0] rdata
 );
 
+  logic        pin_load;
+  logic        pin_clk;
   logic        me_q;
   logic        we_q;
   logic        re_q;
@@ -29,7 +32,18 @@ module acq_sram_1p_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the address and data registers take their clock only when an input differs from what they
+  // hold, and through the reset, so they hold the same values as when clocked every cycle
+  assign pin_load = (addr != addr_q) | (wdata != wdata_q) | !rst_n;
+
+  acq_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (pin_load),
+    .scan_en  (scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     addr_q <= addr;
     wdata_q <= wdata;
   end
