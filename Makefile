@@ -9,6 +9,7 @@ include tools/sim_long.mk
 include eco/fix_sources.mk
 include tools/fix.mk
 include tools/fix_sim.mk
+include tools/gates.mk
 
 .PHONY: decap-capacitance intrinsic-capacitance intrinsic-capacitance-bad eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow clock-tree-stage \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
