@@ -1,0 +1,162 @@
+Clock gates against the released RTL
+====================================
+
+Commit dfd1809 gives 20 groups of registers a clock gate of their own (``acq_clock_gate``, one
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``), beside the four gates of the release.
+Each gate opens in every cycle in which its registers would take a new value, so each register
+is meant to hold in every cycle what it holds in the released RTL of commit 79a0333.
+
+==================================================== ===== ================ ============================================
+Registers                                            Gates Bits behind each Enable
+==================================================== ===== ================ ============================================
+``addr_q``, ``wdata_q`` of the 512x64 memory wrapper 11    9 + 64           address or write data differs, or reset
+``addr_q``, ``wdata_q`` of the 512x32 memory wrapper 1     9 + 32           the same
+``u_snapshot.pair[p].pair_q``                        4     64               next value differs, or reset
+``u_cm_port.u_output.entry_q[i]``                    4     64               a response or a result is written to entry i
+==================================================== ===== ================ ============================================
+
+The 512x64 wrapper is used by both aligner banks, the FFT code memory and the eight snapshot
+memories, the 512x32 wrapper by the FFT twiddle memory.
+
+What was compared
+-----------------
+
+The equivalence checker takes only a netlist of library cells as its candidate, so the gated RTL
+was synthesized with the flow's script and settings into a build folder of its own, with every
+register kept by name and polarity as in the flow. The released RTL was written from git
+(commit 79a0333) into the build folder and synthesized the same way. Its netlist has the
+28,782 cells and 6,035 registers of the released synthesis in the run record "Threshold fix:
+synthesis and the cone of detected_q". Three jobs were run for each pair of sources:
+
+================ ====================== ================== ====================================================
+Job              Golden                 Candidate          Registers
+================ ====================== ================== ====================================================
+``paired``       released synthesis     gated synthesis    paired one to one by name, compared from any state
+``rtl``          released RTL           gated synthesis    free, as in the released equivalence job
+``released_rtl`` released RTL           released synthesis free, as in the released equivalence job
+================ ====================== ================== ====================================================
+
+Every job reads each library clock gate as the load enable of the flip-flops it clocks. A gated
+register and its ungated counterpart then have the same next state, as long as the enable is
+asserted whenever the register's input differs from its value. Every job holds ``scan_en`` at 0,
+because a gate's test enable passes the clock in shift mode and the scan chains exist only in
+layout. The RTL ports are the same on both sides, so no port is removed. The three clocks are
+listed and glitches on clocks and resets are not looked for, as in the released job, and the 16
+memories are compared at their pins. Each job has four threads and a wall budget, 900 s for the
+paired job and the released job's 1,800 s for the two others. Against the RTL, an x of the
+reference (the default arm of 13 multiplexers) may take any value, as in the released job,
+because the reference's findings name it.
+
+A job passes only at exit 0 with a checked certificate of its mode, with every compare point
+compared and none open, broken or skipped. In the paired job the one-sided points are exactly
+the latches of the clock gates (4 released and 24 gated), which have no partner because they
+are read as enables. The job files and keys are described in "Tools", section Clock
+gates.
+
+The paired comparison against the released RTL itself could not be made. A paired job with the
+reference of the released RTL as golden ended with no answer (exit 2) on the gated synthesis in
+87 s, and in the same way on the released synthesis in 62 s, so the cause is not the clock
+gates. Five registers with an asynchronous set (``src_reset_q`` and ``dst_blocked_q`` of both
+crossings and ``u_ring.u_node.previous_q``) are mapped to reset flip-flops that hold the
+complement, because the cells that synthesis may use have no flip-flop with a set, and a paired
+job pairs like polarity only. Pairing across polarity needs plain clears, and this design is
+refused because the clear of the logic registers comes through the ``test_mode`` multiplexer of
+``acq_main_reset``. The checker's messages are in "Log excerpts", section Clock-gate
+equivalence. The register-by-register claim therefore holds between the two netlists, and the
+released netlist is tied to the released RTL by the ``released_rtl`` job, with free registers.
+
+Runs
+----
+
+The three targets were run one after another on commit bf13e2b, with other work on the machine.
+
+============================== ======= ==================================================================
+Target                         Time    Result
+============================== ======= ==================================================================
+``make equivalence-gates``     123.7 s three jobs EQUIVALENT, exit 0, so passes
+``make equivalence-gates-fix`` 112.1 s three jobs EQUIVALENT, exit 0, so passes
+``make equivalence-gates-bad`` 26.4 s  paired job NOT EQUIVALENT, exit 1, at the queue entries, so passes
+============================== ======= ==================================================================
+
+================================= ============== ===================== ======= =========== =========
+Proof and job                     Compare points Registers and latches Outputs Memory pins Wall time
+================================= ============== ===================== ======= =========== =========
+Gated, ``paired``                 22,730         6,039 and 6,059       85      4,528       8.1 s
+Gated, ``rtl``                    4,625          6,057 and 6,059       85      4,528       90.7 s
+Gated, ``released_rtl``           4,625          6,057 and 6,039       85      4,528       27.5 s
+Threshold patch, ``paired``       22,730         6,039 and 6,059       85      4,528       7.0 s
+Threshold patch, ``rtl``          4,625          6,057 and 6,059       85      4,528       84.4 s
+Threshold patch, ``released_rtl`` 4,625          6,057 and 6,039       85      4,528       21.9 s
+================================= ============== ===================== ======= =========== =========
+
+Pairs of figures give the golden first. The paired job's 22,730 points are the 85 outputs,
+18,117 register and gate pins (data, clock, reset) and the 4,528 memory pins. Its 6,039 and
+6,059 stores are the same 6,035 registers with the latches of 4 and 24 clock gates. With free
+registers the compare points are the outputs, the memory pins and 12 more pins of the golden.
+The reference counts 6,057 register bits and latches because it still holds 18 bits that
+nothing reads and that synthesis removes (bits 0 to 2 and 16 to 18 of ``u_fft.early_data_q``,
+``rd_data0_q`` and ``rd_data1_q``). Lines of ``build/logs/equivalence-gates.log``::
+
+  GATES PASS paired: mode strict; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 8.1 s
+  GATES PASS rtl: mode replace; 4625 compare points compared, 4625 and 22790 collected, 6057 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 90.7 s
+  GATES PASS released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 27.5 s
+
+Synthesis
+---------
+
+=========================== ========== ========== ================ ==================
+Sources                     Cells      Registers  Area (um2)       Estimated spare time
+=========================== ========== ========== ================ ==================
+Released                    28,782     6,035      2,837,371.1      0.09 ns
+Gated                       30,576     6,035      2,860,041.9      0.004 ns
+Released, threshold patch   28,720     6,035      2,836,535.3      0.001 ns
+Gated, threshold patch      30,516     6,035      2,859,648.0      0.01 ns
+Gated with the mutant       30,516     6,035      2,859,586.7      0.05 ns
+=========================== ========== ========== ================ ==================
+
+The gates add 1,794 cells, mostly the comparators of the wrappers' and the snapshot's enables,
+and the estimate of spare time at 8.33 ns falls from 0.09 ns to 0.004 ns. The released synthesis
+with the threshold patch has the cells and area of the changed synthesis in the run record
+"Threshold fix: synthesis and the cone of detected_q".
+
+Threshold patch
+---------------
+
+The whole threshold patch applied to this tree without fuzz or offset, through the rule of
+``make fix-sources``, and that copy's RTL is the gated side. On commit 79a0333 only the patch's
+RTL part was applied, which holds the one hunk of ``rtl/acq_detector.sv`` and applied without
+fuzz or offset. The patch's model, test case and testbench hunks are written against a later
+testbench than that of 79a0333, and a dry run of the whole patch there failed in 8 of its
+hunks, so they were not applied. The detector is the same in both trees, so both sides got the
+same RTL change.
+
+The failing mutant
+------------------
+
+``tests/mutants/cm_output_entry_without_result.patch`` takes the result term out of each
+queue entry's enable in ``acq_cm_output``, so an entry that takes a result keeps its old value.
+The paired job ended with exit 1 in 3.9 s, with all 256 differing points at the entries' data
+pins (4 entries of 64 bits) and the entries' clock gates among the suspects::
+
+  GATES DIFFERS paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 3.9 s
+
+The same mutant against the released RTL with free registers, run once by hand, ended with no
+answer (exit 2) after 760 s. The ``rtl`` job would therefore fail on such a fault, but without
+naming the register, and ``make equivalence-gates-bad`` runs the paired job alone.
+
+What failed or went unchecked
+-----------------------------
+
+- The register-by-register proof against the released RTL itself was not made, for the reason
+  above. Against the RTL the registers are free.
+- The mutant with the wrapper's enable missing the write data comparison was not run. Only the
+  queue mutant was.
+- The reading of a gate as an enable assumes that the gate's latch is transparent while the
+  clock is low and that the enable settles in time. Glitches on the gated clocks, the gates'
+  timing and shift mode (``scan_en`` at 1) are not checked here.
+- Only synthesized netlists were compared. No placed or routed netlist of the gated RTL exists,
+  and none was checked.
+- The pages that the checker's help names are not installed on this machine, so the reading of
+  clock gates as enables was taken from its help and tried first on a four-bit register, where
+  the wrapper's enable passed and an enable missing one bit failed with exit 1.
+- The bench was not run in this work.
