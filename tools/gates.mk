@@ -2,8 +2,7 @@
 # registers and scan_en held at 0
 GATES_BUILD := build/gates
 GATES_RELEASE := 79a0333
-GATES_MUTANT := tests/mutants/cm_output_entry_without_result.patch
-GATES_MUTANT_REGISTER := u_cm_port.u_output.entry_q
+GATES_MUTANTS := cm_output_entry_without_result sram_512x64_without_wdata
 GATES_INPUTS := tools/gates.yaml tools/gates_rtl.yaml tools/gates_report.py tools/fix_synth.tcl tools/synth.tcl \
 	flow/settings.tcl flow/acq_engine.func.sdc
 
@@ -30,14 +29,14 @@ $(GATES_FIX_PATCH): $(FIX_PATCH)
 gates_libraries = cp $(firstword $(SLOW_LIBS)) $(1)/cells.lib && \
 	$(foreach m,$(SRAM_CELLS),cp $(call macro_lib,$(m)) $(1)/$(m).lib &&) true
 
-# paired job: $(call gates_paired,FOLDER,JOB)
+# paired job: $(call gates_paired,JOB_FOLDER,RELEASED_NETLIST,GATED_NETLIST)
 define gates_paired
-	rm -rf $(1)/$(2) && mkdir -p $(1)/$(2)/in
-	cp $(1)/released_synth/synth.v $(1)/$(2)/in/released.v
-	cp $(1)/gated_synth/synth.v $(1)/$(2)/in/gated.v
-	$(call gates_libraries,$(1)/$(2)/in)
-	cp tools/gates.yaml $(1)/$(2)/job.yaml
-	cd "$$(realpath $(1)/$(2))" && { timeout 1000 $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/released.v
+	cp $(3) $(1)/in/gated.v
+	$(call gates_libraries,$(1)/in)
+	cp tools/gates.yaml $(1)/job.yaml
+	cd "$$(realpath $(1))" && { timeout 1000 $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit_code; }
 endef
 
 # job against the released RTL: $(call gates_rtl,FOLDER,JOB,SYNTHESIS)
@@ -74,7 +73,7 @@ define gates_proof
 	$(call gates_synthesis,$(1)/released/rtl,$(1)/released_synth)
 	$(call gates_synthesis,$(2),$(1)/gated_synth)
 	grep -h 'FLOW-040' $(1)/released_synth/logs/synth.log $(1)/gated_synth/logs/synth.log
-	$(call gates_paired,$(1),paired)
+	$(call gates_paired,$(1)/paired,$(1)/released_synth/synth.v,$(1)/gated_synth/synth.v)
 	rm -rf $(1)/rtl $(1)/released_rtl
 	$(MAKE) --no-print-directory -j2 $(1)/rtl/exit_code $(1)/released_rtl/exit_code
 	status=0; \
@@ -97,14 +96,21 @@ equivalence-gates-fix: $(GATES_INPUTS) $(GATES_FIX_PATCH) $(FIX_SRC)/applied
 	grep '^patching file' $(GATES_BUILD)/fix/released.log
 	$(call gates_proof,$(GATES_BUILD)/fix,$(FIX_SRC)/rtl)
 
-# the gated RTL with the response queue's gate missing the result's write must differ at the
-# queue entries register by register; exit 2 is no failure seen
-equivalence-gates-bad: $(GATES_INPUTS) $(GATES_MUTANT) $(RTL_FILES)
+# a mutant of the gated RTL, whose paired job must differ at registers of the pattern alone:
+# $(call gates_mutant,NAME,PATTERN)
+define gates_mutant
+	rm -rf $(GATES_BUILD)/bad/$(1) && mkdir -p $(GATES_BUILD)/bad/$(1) && cp -r rtl $(GATES_BUILD)/bad/$(1)/rtl
+	patch -p1 -d $(GATES_BUILD)/bad/$(1) < tests/mutants/$(1).patch
+	$(call gates_synthesis,$(GATES_BUILD)/bad/$(1)/rtl,$(GATES_BUILD)/bad/$(1)/gated_synth)
+	$(call gates_paired,$(GATES_BUILD)/bad/$(1)/paired,$(GATES_BUILD)/bad/released_synth/synth.v,$(GATES_BUILD)/bad/$(1)/gated_synth/synth.v)
+	python3 tools/gates_report.py $(GATES_BUILD)/bad/$(1)/paired strict --differs '$(2)'
+endef
+
+# the queue entries' gate without the result's write and the wrappers' gate without the write
+# data must each fail the paired job, with exit 1; exit 2 is no failure seen
+equivalence-gates-bad: $(GATES_INPUTS) $(foreach m,$(GATES_MUTANTS),tests/mutants/$(m).patch) $(RTL_FILES)
 	$(call gates_released,$(GATES_BUILD)/bad/released)
-	rm -rf $(GATES_BUILD)/bad/mutant && mkdir -p $(GATES_BUILD)/bad/mutant && cp -r rtl $(GATES_BUILD)/bad/mutant/rtl
-	patch -p1 -d $(GATES_BUILD)/bad/mutant < $(GATES_MUTANT)
 	$(fix_script_check)
 	$(call gates_synthesis,$(GATES_BUILD)/bad/released/rtl,$(GATES_BUILD)/bad/released_synth)
-	$(call gates_synthesis,$(GATES_BUILD)/bad/mutant/rtl,$(GATES_BUILD)/bad/gated_synth)
-	$(call gates_paired,$(GATES_BUILD)/bad,paired)
-	python3 tools/gates_report.py $(GATES_BUILD)/bad/paired strict --differs '$(GATES_MUTANT_REGISTER)'
+	$(call gates_mutant,cm_output_entry_without_result,^u_cm_port\.u_output\.entry_q\[)
+	$(call gates_mutant,sram_512x64_without_wdata,\.u_(bank|code|sram)\.wdata_q\[)

@@ -8,10 +8,10 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 parser.add_argument("mode", choices=["strict", "replace"])
-parser.add_argument("--differs", metavar="REGISTER", help="the job must fail, at a register whose name starts so")
+parser.add_argument("--differs", metavar="PATTERN", help="the job must fail, at registers that the pattern finds alone")
 args = parser.parse_args()
 folder = pathlib.Path(args.folder)
-name = folder.name
+name = f"{folder.parent.name}/{folder.name}"
 
 
 def fail(message):
@@ -61,7 +61,7 @@ if args.differs:
     if exit_code != 1:
         fail(f"exit {exit_code}, not 1 (not equivalent): {verdict}")
     differing = [difference["golden"] for difference in comparison["differences"]]
-    named = [point for point in differing if point.startswith(args.differs)]
+    named = [point for point in differing if re.search(args.differs, point)]
     if not named:
         fail(f"no difference at {args.differs}: {', '.join(differing) or 'none listed'}")
     if len(named) != len(differing):
