@@ -68,25 +68,25 @@ released netlist is tied to the released RTL by the ``released_rtl`` job, with f
 Runs
 ----
 
-The three targets were run one after another on commit bf13e2b, with other work on the machine.
+The three targets were run one after another on commit dcce5fb, with other work on the machine.
 
 ============================== ======= ==================================================================
 Target                         Time    Result
 ============================== ======= ==================================================================
-``make equivalence-gates``     123.7 s three jobs EQUIVALENT, exit 0, so passes
-``make equivalence-gates-fix`` 112.1 s three jobs EQUIVALENT, exit 0, so passes
-``make equivalence-gates-bad`` 26.4 s  paired job NOT EQUIVALENT, exit 1, at the queue entries, so passes
+``make equivalence-gates``     109.0 s three jobs EQUIVALENT, exit 0, so passes
+``make equivalence-gates-fix`` 108.7 s three jobs EQUIVALENT, exit 0, so passes
+``make equivalence-gates-bad`` 37.7 s  both mutants NOT EQUIVALENT, exit 1, at their registers, so passes
 ============================== ======= ==================================================================
 
 ================================= ============== ===================== ======= =========== =========
 Proof and job                     Compare points Registers and latches Outputs Memory pins Wall time
 ================================= ============== ===================== ======= =========== =========
-Gated, ``paired``                 22,730         6,039 and 6,059       85      4,528       8.1 s
-Gated, ``rtl``                    4,625          6,057 and 6,059       85      4,528       90.7 s
-Gated, ``released_rtl``           4,625          6,057 and 6,039       85      4,528       27.5 s
-Threshold patch, ``paired``       22,730         6,039 and 6,059       85      4,528       7.0 s
-Threshold patch, ``rtl``          4,625          6,057 and 6,059       85      4,528       84.4 s
-Threshold patch, ``released_rtl`` 4,625          6,057 and 6,039       85      4,528       21.9 s
+Gated, ``paired``                 22,730         6,039 and 6,059       85      4,528       6.9 s
+Gated, ``rtl``                    4,625          6,057 and 6,059       85      4,528       77.3 s
+Gated, ``released_rtl``           4,625          6,057 and 6,039       85      4,528       18.9 s
+Threshold patch, ``paired``       22,730         6,039 and 6,059       85      4,528       7.2 s
+Threshold patch, ``rtl``          4,625          6,057 and 6,059       85      4,528       77.2 s
+Threshold patch, ``released_rtl`` 4,625          6,057 and 6,039       85      4,528       21.5 s
 ================================= ============== ===================== ======= =========== =========
 
 Pairs of figures give the golden first. The paired job's 22,730 points are the 85 outputs,
@@ -97,25 +97,28 @@ The reference counts 6,057 register bits and latches because it still holds 18 b
 nothing reads and that synthesis removes (bits 0 to 2 and 16 to 18 of ``u_fft.early_data_q``,
 ``rd_data0_q`` and ``rd_data1_q``). Lines of ``build/logs/equivalence-gates.log``::
 
-  GATES PASS paired: mode strict; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 8.1 s
-  GATES PASS rtl: mode replace; 4625 compare points compared, 4625 and 22790 collected, 6057 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 90.7 s
-  GATES PASS released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 27.5 s
+  GATES PASS base/paired: mode strict; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 6.9 s
+  GATES PASS base/rtl: mode replace; 4625 compare points compared, 4625 and 22790 collected, 6057 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 77.3 s
+  GATES PASS base/released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 18.9 s
 
 Synthesis
 ---------
 
-=========================== ========== ========== ================ ==================
-Sources                     Cells      Registers  Area (um2)       Estimated spare time
-=========================== ========== ========== ================ ==================
-Released                    28,782     6,035      2,837,371.1      0.09 ns
-Gated                       30,576     6,035      2,860,041.9      0.004 ns
-Released, threshold patch   28,720     6,035      2,836,535.3      0.001 ns
-Gated, threshold patch      30,516     6,035      2,859,648.0      0.01 ns
-Gated with the mutant       30,516     6,035      2,859,586.7      0.05 ns
-=========================== ========== ========== ================ ==================
+========================= ====== ========= =========== ====================
+Sources                   Cells  Registers Area (um2)  Estimated spare time
+========================= ====== ========= =========== ====================
+Released                  28,782 6,035     2,837,371.1 0.09 ns
+Gated                     30,576 6,035     2,860,041.9 0.004 ns
+Released, threshold patch 28,720 6,035     2,836,535.3 0.001 ns
+Gated, threshold patch    30,516 6,035     2,859,648.0 0.01 ns
+Gated, queue mutant       30,516 6,035     2,859,586.7 0.05 ns
+Gated, wrapper mutant     29,342 6,035     2,846,034.8 0.21 ns
+========================= ====== ========= =========== ====================
 
-The gates add 1,794 cells, mostly the comparators of the wrappers' and the snapshot's enables,
-and the estimate of spare time at 8.33 ns falls from 0.09 ns to 0.004 ns. The released synthesis
+The gates add 1,794 cells, and the estimate of spare time at 8.33 ns falls from 0.09 ns to
+0.004 ns. The wrapper mutant, which leaves out the write data comparison of 11 wrappers, has
+1,234 cells fewer than the gated synthesis, so most of the added cells are the comparators of
+the enables. The released synthesis
 with the threshold patch has the cells and area of the changed synthesis in the run record
 "Threshold fix: synthesis and the cone of detected_q".
 
@@ -130,27 +133,33 @@ testbench than that of 79a0333, and a dry run of the whole patch there failed in
 hunks, so they were not applied. The detector is the same in both trees, so both sides got the
 same RTL change.
 
-The failing mutant
-------------------
+The failing mutants
+-------------------
 
-``tests/mutants/cm_output_entry_without_result.patch`` takes the result term out of each
-queue entry's enable in ``acq_cm_output``, so an entry that takes a result keeps its old value.
-The paired job ended with exit 1 in 3.9 s, with all 256 differing points at the entries' data
-pins (4 entries of 64 bits) and the entries' clock gates among the suspects::
+Two mutants of the gated RTL give the proof a wrong enable. In
+``tests/mutants/cm_output_entry_without_result.patch`` each queue entry's enable lacks the
+result term, so an entry that takes a result keeps its old value. In
+``tests/mutants/sram_512x64_without_wdata.patch`` the 512x64 wrapper's enable lacks the write
+data comparison, so ``wdata_q`` keeps an old value while the address stays. Each paired job
+ended with exit 1 and every listed difference at the mutant's registers. The queue mutant
+differs at all 256 entry bits (4 entries of 64 bits) with the entries' clock gates among the
+suspects, and the wrapper mutant at all 704 ``wdata_q`` bits of the 11 wrappers. Lines of
+``build/logs/equivalence-gates-bad.log``::
 
-  GATES DIFFERS paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 3.9 s
+  GATES DIFFERS cm_output_entry_without_result/paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 3.6 s
+  GATES DIFFERS sram_512x64_without_wdata/paired: exit 1, mode strict, 704 points differ, first at u_aligner.g_bank[0].u_bank.wdata_q[2]$_DFF_P_:data; 22730 compare points compared, 22730 and 22790 collected, 6039 and 6059 registers, latches included, 85 outputs, 4528 memory pins, 3.7 s
 
-The same mutant against the released RTL with free registers, run once by hand, ended with no
+The queue mutant against the released RTL with free registers, run once by hand, ended with no
 answer (exit 2) after 760 s. The ``rtl`` job would therefore fail on such a fault, but without
-naming the register, and ``make equivalence-gates-bad`` runs the paired job alone.
+naming the register, and ``make equivalence-gates-bad`` runs the paired jobs alone.
 
 What failed or went unchecked
 -----------------------------
 
 - The register-by-register proof against the released RTL itself was not made, for the reason
   above. Against the RTL the registers are free.
-- The mutant with the wrapper's enable missing the write data comparison was not run. Only the
-  queue mutant was.
+- Only the queue mutant was run against the released RTL with free registers, once by hand.
+  The bad target runs the paired jobs alone.
 - The reading of a gate as an enable assumes that the gate's latch is transparent while the
   clock is low and that the enable settles in time. Glitches on the gated clocks, the gates'
   timing and shift mode (``scan_en`` at 1) are not checked here.
