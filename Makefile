@@ -678,8 +678,10 @@ handoff-signoff-bad:
 # sign-off runs; the flow's own timer read the base's worst path 12.5 ps below sign-off. Each report
 # holds the worst setup and hold slack, those of the paths from each input port group and to each
 # output port group, the worst data and clock transitions against the constraints' limits, the
-# timer's slew, capacitance and fanout checks with the Liberty's own limits, and clk's latest
-# arrival, skew and SRAM clock pins as the clock-tree check measures them, then the failing paths.
+# timer's slew, capacitance and fanout checks with the Liberty's own limits, clk's latest
+# arrival, skew and SRAM clock pins as the clock-tree check measures them, the latest arrival,
+# skew and clock transition of the clk, ring_clk and fe_clk trees, the timer's pulse-width check,
+# then the failing paths.
 # The target fails on a failing check, a figure it cannot compute or read, and in the control on a
 # design or output slack more than 1 ps from the one that sign-off printed
 KIT_BUILD := build/kit_liberty
@@ -705,10 +707,12 @@ kit-liberty-timing:
 
 # the checks must fail on the base's slow functional session with the cm_* inputs' budget 5 ns
 # larger, no timed path from the ring inputs, transition limits of 0.5 and 0.15 ns, a capacitance
-# limit of 20 fF and clock-tree limits of 1.0 ns insertion, 0.05 ns skew and 0.01 ns early; the
-# session must stop on constraints without a clock transition limit; and the summary, which passes
-# a good report, must refuse it without a port group, a clock-tree line or a capacitance check,
-# with a figure it cannot read, and as a control, whose slacks are not the ones sign-off printed
+# limit of 20 fF, clock-tree limits of 1.0 ns insertion, 0.05 ns skew and 0.01 ns early on every
+# tree and a 4.5 ns pulse width on clk; the session must stop on constraints without a clock
+# transition limit; and the summary, which passes a good report, must refuse it without a port
+# group, a clock-tree line, a capacitance check, a pulse-width line or the ring_clk tree, with a
+# figure it cannot read, with a tree or pulse-width figure past its limit but no failure named,
+# and as a control, whose slacks are not the ones sign-off printed
 KIT_BAD := $(KIT_BUILD)/bad
 KIT_GOOD := $(KIT_BUILD)/kit/acq_engine/func/fast.txt
 kit_bad_report = $(KIT_BAD)/$(1)/$(or $(2),kit)/acq_engine/func/$(or $(3),fast).txt
@@ -721,6 +725,7 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 	python3 scripts/sdc_mutant.py $(KIT_BAD)/limits/func.sdc $(KIT_BAD)/limits/func.sdc \
 		'set_max_transition -clock_path 0.25' 'set_max_transition -clock_path 0.15'
 	echo 'set_false_path -from $$ring_inputs' >> $(KIT_BAD)/limits/func.sdc
+	echo 'set_min_pulse_width 4.5 [get_clocks clk]' >> $(KIT_BAD)/limits/func.sdc
 	KIT_SDC=$(KIT_BAD)/limits/func.sdc CHECK_MAX_INSERTION=1.0 CHECK_MAX_SKEW=0.05 CHECK_MAX_EARLY=0.01 \
 		$(call kit_session,kit,acq_engine,func,slow,$(call kit_bad_report,limits,,slow)) || \
 		{ tail -20 $(KIT_BAD)/limits/kit/acq_engine/func/slow.log; exit 1; }
@@ -731,14 +736,18 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 		'port ring_inputs setup: no path' 'port ring_inputs hold: no path' 'slew data [0-9.]* ns at .* over 0.5000' \
 		'slew clock [0-9.]* ns at .* over 0.1500' 'limit max_slew VIOLATED' 'limit max_capacitance VIOLATED' \
 		'limit violators: [1-9][0-9]* listed' 'clock slow: insertion [0-9.]* ns over 1.000' 'clock slow: skew [0-9.]* ns over 0.050' \
-		'clock slow: a memory clock [0-9.]* ns ahead of the register mean, over 0.010'; do \
+		'clock slow: a memory clock [0-9.]* ns ahead of the register mean, over 0.010' \
+		'tree ring_clk slow: insertion [0-9.]* ns over 1.000' 'tree fe_clk slow: insertion [0-9.]* ns over 1.000' \
+		'tree ring_clk slow: skew [0-9.]* ns over 0.050' 'tree fe_clk slow: skew [0-9.]* ns over 0.050' \
+		'tree ring_clk slow: slew [0-9.]* ns at .* over 0.1500' 'tree fe_clk slow: slew [0-9.]* ns at .* over 0.1500' \
+		'pulse width -[0-9.]* ns at .*/CLK (high), 4.5000 ns required' 'pulse width violators: [1-9][0-9]*$$'; do \
 		grep -q "^problem: acq_engine func slow kit: $$failure" $(KIT_BAD)/limits.log || { echo "no failure '$$failure'"; exit 1; }; \
 	done
 	sed '/^set_max_transition -clock_path/d' flow/acq_engine.func.sdc > $(KIT_BAD)/no_limit/func.sdc
 	if KIT_SDC=$(KIT_BAD)/no_limit/func.sdc $(call kit_session,kit,acq_engine,func,slow,$(call kit_bad_report,no_limit,,slow)); then \
 		echo "the session passed constraints without a clock transition limit"; exit 1; fi
 	grep 'sets no clock transition limit' $(KIT_BAD)/no_limit/kit/acq_engine/func/slow.log
-	for case in good no_port no_tree no_capacitance unread control; do \
+	for case in good no_port no_tree no_capacitance unread no_width no_spread unread_width violation control; do \
 		mkdir -p $$(dirname $(call kit_bad_report,$$case)) $$(dirname $(call kit_bad_report,$$case,platform)); done
 	cp $(KIT_GOOD) $(call kit_bad_report,good)
 	$(call kit_summary,$(KIT_BAD)/good.csv,$(call kit_bad_report,good)) > $(KIT_BAD)/good.log || \
@@ -747,8 +756,14 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 	sed '/^clock tree /d' $(KIT_GOOD) > $(call kit_bad_report,no_tree)
 	sed '/^limit max_capacitance /d' $(KIT_GOOD) > $(call kit_bad_report,no_capacitance)
 	sed 's/^\(slew data [0-9.]*\) ns/\1 mV/' $(KIT_GOOD) > $(call kit_bad_report,unread)
+	sed '/^pulse width slack /d' $(KIT_GOOD) > $(call kit_bad_report,no_width)
+	sed '/^tree ring_clk /d' $(KIT_GOOD) > $(call kit_bad_report,no_spread)
+	sed 's/^\(pulse width slack [0-9.]*\) ns/\1 ps/' $(KIT_GOOD) > $(call kit_bad_report,unread_width)
+	sed 's/^\(tree fe_clk .*, latest\) [0-9.]* ns/\1 3.5000 ns/; s/^\(tree ring_clk .*, slew\) [0-9.]* ns/\1 0.2600 ns/; s/^pulse width violators 0$$/pulse width violators 2/' \
+		$(KIT_GOOD) > $(call kit_bad_report,violation)
 	sed 's/^\(session .*\) kit$$/\1 platform/' $(KIT_GOOD) > $(call kit_bad_report,control,platform)
-	if $(call kit_summary,$(KIT_BAD)/sections.csv,$(foreach c,no_port no_tree no_capacitance unread,$(call kit_bad_report,$(c))) \
+	if $(call kit_summary,$(KIT_BAD)/sections.csv,$(foreach c,no_port no_tree no_capacitance unread no_width no_spread \
+		unread_width violation,$(call kit_bad_report,$(c))) \
 		$(call kit_bad_report,control,platform)) > $(KIT_BAD)/sections.log; then \
 		cat $(KIT_BAD)/sections.log; echo "the summary passed reports with missing or unread lines"; exit 1; fi
 	cat $(KIT_BAD)/sections.log
@@ -756,6 +771,12 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 	grep -q 'problem: .*/no_tree/.*: no tree line' $(KIT_BAD)/sections.log
 	grep -q 'problem: .*/no_capacitance/.*: no limit capacitance line' $(KIT_BAD)/sections.log
 	grep -q 'problem: .*/unread/.*:[0-9]*: unread line: slew data [0-9.]* mV' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/no_width/.*: no width line' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/no_spread/.*: no spread ring_clk line' $(KIT_BAD)/sections.log
+	grep -q 'problem: .*/unread_width/.*:[0-9]*: unread line: pulse width slack [0-9.]* ps' $(KIT_BAD)/sections.log
+	grep -q 'problem: acq_engine func fast kit: fe_clk insertion 3.5000 ns over 3.0 ns' $(KIT_BAD)/sections.log
+	grep -q 'problem: acq_engine func fast kit: ring_clk slew 0.2600 ns at .* over 0.25 ns' $(KIT_BAD)/sections.log
+	grep -q 'problem: acq_engine func fast kit: pulse width [0-9.]* ns at .*, 2 violators' $(KIT_BAD)/sections.log
 	grep -q 'problem: acq_engine func fast platform: design setup [0-9.]* ns, sign-off printed [0-9.]* ns, -[0-9.]* ps apart' \
 		$(KIT_BAD)/sections.log
 	grep -q 'KIT LIBERTY FAIL: ' $(KIT_BAD)/sections.log

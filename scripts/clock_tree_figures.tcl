@@ -39,16 +39,32 @@ proc clock_tree_sinks {} {
     list $registers $memory_pins $problems
 }
 
-# late arrival of the rising edge at a pin, at the scene given, or at the session's only one
-proc clock_tree_arrival {pin {scene ""}} {
+# late arrival of a clock's rising edge at a pin, at the scene given, or at the session's only one
+proc clock_tree_arrival {pin {scene ""} {clock clk}} {
     set command [list report_arrival -digits 4]
     if {$scene ne ""} { lappend command -scene $scene }
     lappend command [get_pins $pin]
     with_output_to_variable report $command
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-        error "no arrival of clk at $pin at the [expr {$scene eq "" ? "session's" : $scene}] corner: $report"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+        error "no arrival of $clock at $pin at the [expr {$scene eq "" ? "session's" : $scene}] corner: $report"
     }
     return $late
+}
+
+# register clock pins of another clock, which reaches no memory
+proc clock_tree_registers {clock} {
+    set registers [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] { get_full_name $pin }]
+    if {![llength $registers]} { error "$clock reaches no register" }
+    return $registers
+}
+
+# mean, earliest and latest arrival and skew over the given sinks of a clock, in ns
+proc clock_tree_spread {clock sinks {scene ""}} {
+    set times [lmap pin $sinks { clock_tree_arrival $pin $scene $clock }]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    dict create mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] earliest $earliest latest $latest \
+        skew [expr {$latest - $earliest}]
 }
 
 # mean register arrival, earliest and latest arrival over all sinks, skew, and the memory pins'

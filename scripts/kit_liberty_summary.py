@@ -36,14 +36,20 @@ LINES = {
     "clock_limits": re.compile(rf"^clock limits insertion ({NUMBER}) ns, skew ({NUMBER}) ns, early ({NUMBER}) ns$"),
     "tree": re.compile(rf"^clock tree mean ({NUMBER}) ns, earliest ({NUMBER}) ns, latest ({NUMBER}) ns, skew ({NUMBER}) ns, "
                        rf"memory first ({NUMBER}) ns, memory last ({NUMBER}) ns$"),
+    "spread": re.compile(rf"^tree (\S+) (\d+) sinks, mean ({NUMBER}) ns, earliest ({NUMBER}) ns, latest ({NUMBER}) ns, "
+                         rf"skew ({NUMBER}) ns, slew ({NUMBER}) ns at (\S+), (\d+) pins$"),
+    "width": re.compile(rf"^pulse width slack ({NUMBER}) ns at (\S+) \((high|low)\), ({NUMBER}) ns required, ({NUMBER}) ns actual$"),
+    "width_violators": re.compile(r"^pulse width violators (\d+)$"),
     "fail": re.compile(r"^FAIL (.+)$"),
     "failures": re.compile(r"^failures (\d+)$"),
     "end": re.compile(r"^end$"),
 }
 # lines that a report holds once, and those it holds once for each check, kind or section
 ONCE = ("session", "corner", "cells", "timer", "layout", "parasitics", "constraints", "reference", "groups",
-        "slew_limits", "violators", "sinks", "clock_limits", "tree", "failures", "end")
-KEYED = {"worst": CHECKS, "path": CHECKS, "slew": ("data", "clock"), "limit": ("slew", "capacitance", "fanout")}
+        "slew_limits", "violators", "sinks", "clock_limits", "tree", "width", "width_violators", "failures", "end")
+TREES = ("clk", "ring_clk", "fe_clk")
+KEYED = {"worst": CHECKS, "path": CHECKS, "slew": ("data", "clock"), "limit": ("slew", "capacitance", "fanout"),
+         "spread": TREES}
 
 
 class Problems(list):
@@ -212,6 +218,25 @@ def main():
         mean, earliest, latest, skew, first, last = (float(value) for value in lines["tree"])
         row.update({"sinks": int(lines["sinks"][0]) + int(lines["sinks"][1]), "mean_ns": mean, "latest_ns": latest,
                     "skew_ns": skew, "memory_early_ns": -first, "memory_last_ns": last})
+        # the trees and pulse widths are held here as well, so that a figure past its limit fails
+        # even where its report names no failure
+        insertion, skew_limit, early_limit = lines["clock_limits"]
+        for clock in TREES:
+            sinks, _mean, _earliest, latest_tree, skew_tree, slew, slew_pin, _pins = lines[("spread", clock)]
+            row.update({f"{clock}_sinks": int(sinks), f"{clock}_latest_ns": float(latest_tree),
+                        f"{clock}_skew_ns": float(skew_tree), f"{clock}_slew_ns": float(slew), f"{clock}_slew_pin": slew_pin})
+            if float(latest_tree) > float(insertion):
+                problems.add(f"{label}: {clock} insertion {latest_tree} ns over {insertion} ns")
+            if float(skew_tree) > float(skew_limit):
+                problems.add(f"{label}: {clock} skew {skew_tree} ns over {skew_limit} ns")
+            if float(slew) > row["slew_clock_limit_ns"]:
+                problems.add(f"{label}: {clock} slew {slew} ns at {slew_pin} over {row['slew_clock_limit_ns']} ns")
+        width_slack, width_pin, width_level, required, actual = lines["width"]
+        row.update({"width_slack_ns": float(width_slack), "width_pin": f"{width_pin} ({width_level})",
+                    "width_required_ns": float(required), "width_violators": int(lines["width_violators"][0])})
+        if row["width_slack_ns"] < 0 or row["width_violators"]:
+            problems.add(f"{label}: pulse width {width_slack} ns at {width_pin} ({width_level}), "
+                         f"{row['width_violators']} violators")
         row["failures"] = len(report["fails"])
         rows.append(row)
 
@@ -228,9 +253,13 @@ def main():
               f"clock {row['slew_clock_ns']:.4f} ns at {row['slew_clock_pin']} (limit {row['slew_clock_limit_ns']:.2f})")
         print(f"  limit checks: slew slack {row['max_slew_slack']:.4f} ns, capacitance slack {row['max_capacitance_slack']:.4f} pF, "
               f"fanout slack {row['max_fanout_slack']:g}; {row['violators']} violators")
-        insertion, skew_limit, early_limit = lines["clock_limits"]
         print(f"  clk latest {latest:.4f} ns (at most {insertion}), skew {skew:.4f} ns over {row['sinks']} sinks "
               f"(at most {skew_limit}), SRAM clock pins {-first:.4f} ns early at most (at most {early_limit})")
+        for clock in TREES:
+            print(f"  tree {clock:8s} {row[f'{clock}_sinks']} sinks, latest {row[f'{clock}_latest_ns']:.4f} ns, "
+                  f"skew {row[f'{clock}_skew_ns']:.4f} ns, slew {row[f'{clock}_slew_ns']:.4f} ns at {row[f'{clock}_slew_pin']}")
+        print(f"  pulse width slack {row['width_slack_ns']:.4f} ns at {row['width_pin']}, "
+              f"{row['width_required_ns']:.4f} ns required, {row['width_violators']} violators")
 
     if rows:
         with open(arguments.csv, "w", newline="") as stream:

@@ -168,7 +168,12 @@ foreach {group direction patterns expected} $port_groups {
 # transitions: the worst on data and on clock pins, ports included, against the constraints'
 # limits, then the limits of the Liberty and the constraints together as the timer checks them
 lappend lines [format "slew limits data %.4f ns, clock %.4f ns" $::transition_limits(data) $::transition_limits(clock)]
+set tree_clocks {clk ring_clk fe_clk}
+if {[lsort [lmap clock [all_clocks] { get_name $clock }]] ne [lsort $tree_clocks]} {
+    error "the clocks are [lmap clock [all_clocks] { get_name $clock }], not $tree_clocks"
+}
 set slews [dict create data {0.0 none 0} clock {0.0 none 0}]
+foreach clock $tree_clocks { dict set slews $clock {0.0 none 0} }
 proc take_slew {kind name slew} {
     if {$slew eq ""} { error "no slew at $name" }
     lassign [dict get $::slews $kind] worst worst_name count
@@ -179,11 +184,16 @@ proc take_slew {kind name slew} {
     dict set ::slews $kind [list $worst $worst_name [incr count]]
 }
 foreach pin [get_pins -hierarchical *] {
-    take_slew [expr {[llength [get_property $pin clocks]] ? "clock" : "data"}] [get_full_name $pin] [get_property $pin slew_max]
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    take_slew [expr {[llength $clocks] ? "clock" : "data"}] $name $slew
+    foreach clock $clocks { take_slew $clock $name $slew }
 }
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     take_slew [expr {$name in $ports ? "data" : "clock"}] $name [get_property $port slew_max]
+    if {$name in $tree_clocks} { take_slew $name $name [get_property $port slew_max] }
 }
 foreach kind {data clock} {
     lassign [dict get $slews $kind] worst name count
@@ -243,6 +253,74 @@ lappend lines [format "clock tree mean %.4f ns, earliest %.4f ns, latest %.4f ns
     {*}[lmap name {mean earliest latest skew memory_first memory_last} { dict get $figures $name }]]
 foreach failure [clock_tree_failures $corner $figures $limits] { fail "clock $failure" }
 
+# every tree against the insertion and skew limits and the constraints' clock transition limit;
+# ring_clk and fe_clk reach registers only
+foreach clock $tree_clocks {
+    if {$clock eq "clk"} {
+        set sinks [concat $registers $memory_pins]
+        set spread $figures
+    } else {
+        set sinks [clock_tree_registers $clock]
+        set spread [clock_tree_spread $clock $sinks]
+    }
+    lassign [dict get $slews $clock] slew slew_pin slew_count
+    if {!$slew_count} { error "no pin of the $clock tree" }
+    set latest [dict get $spread latest]
+    set skew [dict get $spread skew]
+    lappend lines [format "tree %s %d sinks, mean %.4f ns, earliest %.4f ns, latest %.4f ns, skew %.4f ns, slew %.4f ns at %s, %d pins" \
+        $clock [llength $sinks] [dict get $spread mean] [dict get $spread earliest] $latest $skew $slew $slew_pin $slew_count]
+    if {$latest > [dict get $limits insertion]} {
+        fail [format "tree %s %s: insertion %.4f ns over %.3f" $clock $corner $latest [dict get $limits insertion]]
+    }
+    if {$skew > [dict get $limits skew]} {
+        fail [format "tree %s %s: skew %.4f ns over %.3f" $clock $corner $skew [dict get $limits skew]]
+    }
+    if {$slew > $::transition_limits(clock)} {
+        fail [format "tree %s %s: slew %.4f ns at %s over %.4f" $clock $corner $slew $slew_pin $::transition_limits(clock)]
+    }
+}
+
+# the failing paths, worst first, read before the exceptions go below
+set failing_paths ""
+foreach delay $failing {
+    with_output_to_variable text [list report_checks -path_delay $delay -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 4]
+    append failing_paths $text
+}
+
+# pulse widths
+# the timer's pulse-width report stays empty while a path exception starts from a clock, and the
+# crossings' exceptions start from all three; they bound data paths only, so they are dropped here,
+# after every path figure has been read
+foreach from [all_clocks] {
+    foreach to [all_clocks] {
+        if {$from ne $to} { unset_path_exceptions -from $from -to $to }
+    }
+}
+set width_row {^(\S+) \((high|low)\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$}
+set width_layout {^(\s*|\s+Required\s+Actual|Pin\s+Width\s+Width\s+Slack|-+)$}
+with_output_to_variable text {report_check_types -min_pulse_width -digits 4}
+set widths {}
+foreach line [split $text "\n"] {
+    if {[regexp $width_row $line -> pin level required actual slack status]} {
+        lappend widths [list $pin $level $required $actual $slack $status]
+        continue
+    }
+    if {![regexp $width_layout $line]} { error "report_check_types -min_pulse_width: unread line: $line" }
+}
+if {[llength $widths] != 1} { error "report_check_types -min_pulse_width gave [llength $widths] worst pins, not 1" }
+lassign [lindex $widths 0] pin level required actual slack status
+lappend lines [format "pulse width slack %s ns at %s (%s), %s ns required, %s ns actual" $slack $pin $level $required $actual]
+if {$slack < 0 || $status ne "MET"} { fail "pulse width $slack ns at $pin ($level), $required ns required" }
+with_output_to_variable text {report_check_types -min_pulse_width -violators -max_count 10000000 -digits 4}
+set width_violators 0
+foreach line [split $text "\n"] {
+    if {[regexp $width_row $line]} { incr width_violators; continue }
+    if {![regexp $width_layout $line]} { error "report_check_types -min_pulse_width -violators: unread line: $line" }
+}
+lappend lines "pulse width violators $width_violators"
+if {$width_violators} { fail "pulse width violators: $width_violators" }
+
 foreach text $failures {
     lappend lines "FAIL $text"
 }
@@ -250,11 +328,6 @@ lappend lines "failures [llength $failures]" end
 
 set stream [open $report_path.part w]
 puts $stream [join $lines "\n"]
+puts -nonewline $stream $failing_paths
 close $stream
-
-# the failing paths, worst first
-foreach delay $failing {
-    report_checks -path_delay $delay -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report_path.part
-}
 file rename -force $report_path.part $report_path
