@@ -781,6 +781,54 @@ kit-liberty-timing-bad: $(KIT_GOOD)
 		$(KIT_BAD)/sections.log
 	grep -q 'KIT LIBERTY FAIL: ' $(KIT_BAD)/sections.log
 
+# sign-off's export of each revision's layout, layout/final.def of its run, against the final.def
+# of the revision's layout folder: components, pins, and the special wiring and wiring of every net
+# as rectangles per layer, from the wires and from the vias of the technology LEF and the VIAS
+# section, so that two writings of the same shapes compare equal
+.PHONY: export-wiring export-wiring-all export-wiring-bad
+EXPORT_BUILD := build/export_wiring
+EXPORT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+REV ?= acq_engine_fix
+# $(call export_wiring,LABEL,EXPORT,LAYOUT,REPORT)
+export_wiring = python3 scripts/compare_def_wiring.py --lef $(EXPORT_LEF) --label $(1) $(2) $(3) > $(4)
+
+export-wiring:
+	mkdir -p $(EXPORT_BUILD)
+	$(call export_wiring,$(REV),$(SIGNOFF_FROM)/$(REV)/layout/final.def,$(call revision_build,$(REV))/final.def,$(EXPORT_BUILD)/$(REV).txt); \
+		status=$$?; cat $(EXPORT_BUILD)/$(REV).txt; exit $$status
+
+# every revision, one after another, and a failure only once all have run
+export-wiring-all:
+	failed=""; for revision in $(HANDOFF_REVISIONS); do \
+		$(MAKE) --no-print-directory export-wiring REV=$$revision || failed="$$failed $$revision"; done; \
+		test -z "$$failed" || { echo "EXPORT WIRING FAIL on$$failed"; exit 1; }
+
+# the comparison must fail on a copy of the base fix's export with one Metal3 segment moved by a
+# track, one Via1 dropped, one component flipped, one pin moved by a site and one Metal5 stripe moved
+# by a track, each found by name, and on a copy it cannot read; it must pass a copy with one wire
+# written as two pieces in another order
+EXPORT_BAD := $(EXPORT_BUILD)/bad
+EXPORT_BAD_FROM = $(SIGNOFF_FROM)/acq_engine_fix/layout/final.def
+export-wiring-bad:
+	rm -rf $(EXPORT_BAD) && mkdir -p $(EXPORT_BAD)
+	for mode in changed rewritten unread; do \
+		python3 scripts/def_mutant.py $$mode $(EXPORT_BAD_FROM) $(EXPORT_BAD)/$$mode.def > $(EXPORT_BAD)/$$mode.changes || \
+			{ cat $(EXPORT_BAD)/$$mode.changes; exit 1; }; done
+	if $(call export_wiring,changed,$(EXPORT_BAD)/changed.def,$(EXPORT_BAD_FROM),$(EXPORT_BAD)/changed.txt); then \
+		cat $(EXPORT_BAD)/changed.txt; echo "the comparison passed a copy with moved, dropped and flipped shapes"; exit 1; fi
+	cat $(EXPORT_BAD)/changed.txt
+	while read -r change; do grep -F -q ": $$change:" $(EXPORT_BAD)/changed.txt || { echo "no difference '$$change'"; exit 1; }; \
+		done < $(EXPORT_BAD)/changed.changes
+	grep -q '^EXPORT WIRING FAIL: changed: [0-9]* differences' $(EXPORT_BAD)/changed.txt
+	if $(call export_wiring,unread,$(EXPORT_BAD)/unread.def,$(EXPORT_BAD_FROM),$(EXPORT_BAD)/unread.txt); then \
+		cat $(EXPORT_BAD)/unread.txt; echo "the comparison passed a copy with a line it cannot read"; exit 1; fi
+	cat $(EXPORT_BAD)/unread.txt
+	grep -F -q "unread.def:$$(cut -d' ' -f2 $(EXPORT_BAD)/unread.changes): cannot read" $(EXPORT_BAD)/unread.txt
+	$(call export_wiring,rewritten,$(EXPORT_BAD)/rewritten.def,$(EXPORT_BAD_FROM),$(EXPORT_BAD)/rewritten.txt) || \
+		{ cat $(EXPORT_BAD)/rewritten.txt; echo "the comparison refused a wire written otherwise"; exit 1; }
+	grep '^nets: .* 1 written otherwise with the same wiring, 0 with other wiring' $(EXPORT_BAD)/rewritten.txt
+	grep '^EXPORT WIRING PASS: rewritten' $(EXPORT_BAD)/rewritten.txt
+
 # timing views of every revision against flat timing of the hand-off netlist and parasitics,
 # first at the constraints' own slews, then at the slews of the functional constraints' driver,
 # in OpenROAD's timer, which writes the views and which sign-off runs
