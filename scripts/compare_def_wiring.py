@@ -617,6 +617,10 @@ def shown_rect(rect, units):
     return f"({micron(rect[0], units)}, {micron(rect[1], units)}) to ({micron(rect[2], units)}, {micron(rect[3], units)})"
 
 
+def rectangles(count):
+    return f"{count} rectangle{'' if count == 1 else 's'}"
+
+
 class Findings:
     def __init__(self, names, units):
         self.names = names
@@ -671,8 +675,8 @@ def compare_wired(kind, first, second, findings, layer_order, counts):
             elements_other = collections.Counter(other["elements"])
             detail += [f"{findings.names[0]} wiring: {text}" for text in (elements_one - elements_other)][:6]
             detail += [f"{findings.names[1]} wiring: {text}" for text in (elements_other - elements_one)][:6]
-            findings.add(f"{kind} {name} layer {layer}: {len(only_ours)} rectangles only in the {findings.names[0]}, "
-                         f"{len(only_theirs)} only in the {findings.names[1]}", detail)
+            findings.add(f"{kind} {name} layer {layer}: {rectangles(len(only_ours))} only in the {findings.names[0]}, "
+                         f"{rectangles(len(only_theirs))} only in the {findings.names[1]}", detail)
     return len(names), alike, same_geometry
 
 
