@@ -441,3 +441,125 @@ the base's fix's ``cm_*`` inputs, 4.5 ps less::
 No slack is negative, every port group meets its budget, no transition, capacitance or fanout
 limit is broken, and the ``clk`` tree stays within its limits (1.93 ns latest, 0.27 to 0.28 ns
 skew, SRAM clock pins 0.063 ns early at most, at the slow corner) on all four.
+
+Release 1.5: pulse widths and the ``ring_clk`` and ``fe_clk`` trees
+-------------------------------------------------------------------
+
+Each session of ``make kit-liberty-timing`` now also checks the minimum pulse widths and all three
+clock trees. The run below is on release 1.5's four revisions, with the layouts, parasitics and
+reference pins of the release 1.5 sign-off runs, with the target of commit 99d9e7d::
+
+  make kit-liberty-timing SIGNOFF_FROM=/var/cache/acq_release15/signoff
+  make kit-liberty-timing SIGNOFF_FROM=/var/cache/acq_release15/signoff KIT_CELLS=platform
+
+Each ran 24 sessions, two at a time with two threads each, in 722 s and 685 s, and each ended in
+``KIT LIBERTY PASS: 24 sessions``. The reports and ``figures.csv`` are in
+``build/kit_liberty/kit`` and ``build/kit_liberty/platform``.
+
+Each report gains these lines:
+
+- ``tree CLOCK``, for ``clk``, ``ring_clk`` and ``fe_clk``: the sinks, the mean, earliest and
+  latest arrival of the rising edge, the skew, and the worst slew on any pin that the clock
+  reaches, ports included. ``clk``'s sinks are the 5,616 of the clock-tree check, and
+  ``ring_clk`` and ``fe_clk`` reach 241 and 198 register clock pins and no memory. The limits
+  are those of ``clk``, 3.0 ns of insertion and 0.6 ns of skew, and the clock transition limit
+  that the constraints set, 0.25 ns.
+- ``pulse width``: the timer's ``report_check_types -min_pulse_width``, its worst pin over every
+  clock with the Liberty's required width, and the number of violators that ``-violators`` lists.
+  The check uses the ``min_pulse_width`` arcs of the cell and memory Liberty files, and no
+  constraint sets a pulse width.
+
+With the constraints as they are read, the timer prints no pulse-width check at all. The
+crossings' ``set_max_delay`` and ``set_false_path`` exceptions start from each of the three
+clocks, and once they were unset in a trial session the report printed its worst pin. The
+session therefore unsets every exception from one clock to another after all path figures and
+failing paths have been read, and then reads the pulse widths. The exceptions bound data paths
+only and change no clock arrival or slew.
+
+The summary requires the three tree lines and both pulse-width lines, and fails on a figure past
+its limit even where the session named no failure.
+
+Pulse widths
+~~~~~~~~~~~~
+
+Worst pulse-width slack over all clock pins, in every revision (the four give the same figures),
+with no violator in any session:
+
+===== ====== =========== =========== ======== ==========================================
+Mode  Corner 0.1.4 (ns)  0.1.3 (ns)  Required Pin
+                                     (ns)
+===== ====== =========== =========== ======== ==========================================
+func  slow   3.6722      3.6738      0.40     ``u_fft.g_bank[0].u_bank.u_macro/A_CLK``, high
+func  typ    3.9069      3.9077      0.21     ``u_fft.g_bank[0].u_bank.u_macro/A_CLK``, high
+func  fast   4.0043      4.0110      0.164    ``u_fft.u_twiddle.addr_q[6]$_DFF_P_/CLK``, low
+shift slow   19.5057     19.5073     0.40     ``u_fft.g_bank[0].u_bank.u_macro/A_CLK``, high
+shift typ    19.7404     19.7412     0.21     ``u_fft.g_bank[0].u_bank.u_macro/A_CLK``, high
+shift fast   19.8378     19.8445     0.164    ``u_fft.u_twiddle.addr_q[1]$_DFF_P_/CLK``, low
+===== ====== =========== =========== ======== ==========================================
+
+The pin is the one of revision 0.1.4. With 0.1.3 the fast corner's worst pin is
+``u_snapshot.pair[1].bank[1].u_sram.wdata_q[55]$_DFF_P_/CLK`` (low, 0.157 ns required). The memory
+clock pins require 0.40 ns at the slow corner and set the worst slack there. ``ring_clk`` and
+``fe_clk`` pins are among those checked, and each has at least the slack of the table.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``ring_clk`` and ``fe_clk`` trees give the same figures in all four revisions and both modes.
+``clk`` is in the table for comparison. The late change's ``clk`` skew is 3.5 ps less at the slow
+corner (0.2746 ns with 0.1.4) and 0.5 ps less at the typical corner.
+
+========= ====== ===== =========== ========= ========== ==============================
+Tree      Corner Cells Latest (ns) Skew (ns) Slew (ns)  Slew at
+========= ====== ===== =========== ========= ========== ==============================
+ring_clk  slow   0.1.4 1.2904      0.1194    0.1972     ``clkbuf_4_0__f_ring_clk/A``
+ring_clk  slow   0.1.3 1.2786      0.1189    0.1968
+ring_clk  typ    0.1.4 0.8537      0.1058    0.1629
+ring_clk  typ    0.1.3 0.8446      0.1052    0.1624
+ring_clk  fast   0.1.4 0.5951      0.0931    0.1370
+ring_clk  fast   0.1.3 0.5877      0.0930    0.1365
+fe_clk    slow   0.1.4 1.3428      0.0555    0.2200     ``clkbuf_3_1_0_fe_clk/A``
+fe_clk    slow   0.1.3 1.3316      0.0571    0.2193
+fe_clk    typ    0.1.4 0.8937      0.0414    0.1669
+fe_clk    typ    0.1.3 0.8844      0.0424    0.1663
+fe_clk    fast   0.1.4 0.6359      0.0424    0.1328
+fe_clk    fast   0.1.3 0.6266      0.0417    0.1322
+clk       slow   0.1.4 1.9259      0.2781    0.2347     ``clkbuf_6_41__f_clk/A``
+clk       slow   0.1.3 1.9101      0.2788    0.2333
+========= ====== ===== =========== ========= ========== ==============================
+
+Every tree meets its limits by a wide margin in insertion and skew. In each tree the clock
+transition at the slow corner is the figure nearest its limit, 0.030 ns inside 0.25 ns in
+``fe_clk`` and 0.053 ns in ``ring_clk`` with 0.1.4, against 0.015 ns in ``clk``.
+Revision 0.1.4 makes the ``ring_clk`` and ``fe_clk`` insertion 7 to 12 ps later and changes their
+skew by less than 2 ps.
+
+Refused inputs
+~~~~~~~~~~~~~~
+
+``make kit-liberty-timing-bad SIGNOFF_FROM=/var/cache/acq_release15/signoff`` (2 min 33 s) passed.
+Its slow functional session now also sets ``set_min_pulse_width 4.5`` on ``clk`` and applies the
+tightened insertion and skew limits (1.0 and 0.05 ns) and the 0.15 ns clock transition limit to
+every tree. Each new check failed there::
+
+  problem: acq_engine func slow kit: tree ring_clk slow: insertion 1.2904 ns over 1.000
+  problem: acq_engine func slow kit: tree ring_clk slow: skew 0.1194 ns over 0.050
+  problem: acq_engine func slow kit: tree ring_clk slow: slew 0.1972 ns at clkbuf_4_0__f_ring_clk/A over 0.1500
+  problem: acq_engine func slow kit: tree fe_clk slow: insertion 1.3428 ns over 1.000
+  problem: acq_engine func slow kit: tree fe_clk slow: skew 0.0555 ns over 0.050
+  problem: acq_engine func slow kit: tree fe_clk slow: slew 0.2200 ns at clkbuf_3_1_0_fe_clk/A over 0.1500
+  problem: acq_engine func slow kit: pulse width -0.4606 ns at u_sequencer.drift_q[23]$_DFFE_PP_/CLK (high), 4.5000 ns required
+  problem: acq_engine func slow kit: pulse width violators: 11232
+
+The summary also refused a good report without its pulse-width line, without its ``ring_clk``
+tree line, with the pulse-width slack in ps, and with ``fe_clk``'s latest arrival set to 3.5 ns,
+``ring_clk``'s slew to 0.26 ns and two pulse-width violators but no FAIL line. The ``fe_clk``
+skew fails its tightened limit by 5.5 ps only, so a later tree may need a tighter limit there.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The pulse-width check reports the worst pin over all clocks, not one for each clock.
+- Clock-gating checks, port skew and ``max_skew`` are still not checked with revision 0.1.4.
+- The figures are OpenROAD's timer on sign-off's files with the flow's constraints, not sign-off's
+  own run. Sign-off's pulse-width figures were not compared with these.
