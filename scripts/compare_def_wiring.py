@@ -605,10 +605,6 @@ def minus(first, second):
     return sorted(joined)
 
 
-def area(slabs):
-    return sum((right - left) * sum(high - low for low, high in section) for left, right, section in slabs)
-
-
 def micron(value, units):
     return f"{value / units:.3f}"
 
