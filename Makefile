@@ -200,14 +200,17 @@ decap-capacitance:
 
 # intrinsic supply capacitance of a routed layout: the cells' VDD-to-VSS capacitance in static
 # states (kit netlists, typical models, 1.2 V, 27 C, 1 MHz) and the capacitance of the nets that
-# hold their level in a cycle at the workload's activity; INTRINSIC_LAYOUT=eco takes the late change
+# hold their level in a cycle at the workload's activity; INTRINSIC_LAYOUT=eco takes the late change,
+# INTRINSIC_DEF and INTRINSIC_RUN another layout and its sign-off run, and INTRINSIC_ACTIVITY another
+# activity, such as a phase window's table of make power-phases, with INTRINSIC_C_SW its C_sw (pF)
 INTRINSIC_LAYOUT ?= base
-INTRINSIC_DEF = $(if $(filter eco,$(INTRINSIC_LAYOUT)),$(ECO_BUILD),$(FLOW_BUILD))/final.def
-INTRINSIC_RUN = build/signoff/$(if $(filter eco,$(INTRINSIC_LAYOUT)),acq_engine_eco,acq_engine)
-INTRINSIC_OUT = build/intrinsic$(if $(filter eco,$(INTRINSIC_LAYOUT)),_eco)
+INTRINSIC_DEF ?= $(if $(filter eco,$(INTRINSIC_LAYOUT)),$(ECO_BUILD),$(FLOW_BUILD))/final.def
+INTRINSIC_RUN ?= build/signoff/$(if $(filter eco,$(INTRINSIC_LAYOUT)),acq_engine_eco,acq_engine)
+INTRINSIC_OUT ?= build/intrinsic$(if $(filter eco,$(INTRINSIC_LAYOUT)),_eco)
 INTRINSIC_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-INTRINSIC_SPEF = $(INTRINSIC_RUN)/parasitics/typ_1p20V_25C.spef
-INTRINSIC_ACTIVITY = $(INTRINSIC_RUN)/activity/activity.tcl
+INTRINSIC_SPEF ?= $(INTRINSIC_RUN)/parasitics/typ_1p20V_25C.spef
+INTRINSIC_ACTIVITY ?= $(INTRINSIC_RUN)/activity/activity.tcl
+INTRINSIC_C_SW ?= 155
 
 intrinsic-capacitance:
 	@case "$(INTRINSIC_LAYOUT)" in base|eco) ;; *) echo "INTRINSIC_LAYOUT must be base or eco"; exit 1;; esac
@@ -217,14 +220,15 @@ intrinsic-capacitance:
 		--lef $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef --out $(INTRINSIC_OUT)
 	cd $(INTRINSIC_OUT) && xargs -P 4 -I{} sh -c 'PDK=ihp-sg13g2 ngspice -b {} > $$(basename {} .cir).log 2>&1 || { echo "ngspice failed on {}"; exit 1; }' < decks.txt
 	python3 scripts/intrinsic_capacitance.py sum --cells $(INTRINSIC_OUT)/cells.json --spef $(INTRINSIC_SPEF) \
-		--activity $(INTRINSIC_ACTIVITY) --out $(INTRINSIC_OUT) > $(INTRINSIC_OUT)/report.txt; status=$$?; \
-		cat $(INTRINSIC_OUT)/report.txt; exit $$status
+		--activity $(INTRINSIC_ACTIVITY) --c-sw-pf $(INTRINSIC_C_SW) --out $(INTRINSIC_OUT) > $(INTRINSIC_OUT)/report.txt; \
+		status=$$?; cat $(INTRINSIC_OUT)/report.txt; exit $$status
 
-# the same steps refuse a master without a netlist, a net without activity and an unparsed
-# ngspice line; needs a finished make intrinsic-capacitance on the base
+# the same steps refuse a master without a netlist, a net without activity, an unparsed ngspice
+# line and, given INTRINSIC_BAD_TABLE, an unparsed line of a phase window's activity table; needs
+# a finished make intrinsic-capacitance with sign-off's activity in INTRINSIC_OUT
 intrinsic-capacitance-bad:
-	sh scripts/intrinsic_capacitance_bad.sh build/intrinsic build/intrinsic_bad $(FLOW_BUILD)/final.def \
-		build/signoff/acq_engine $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef
+	sh scripts/intrinsic_capacitance_bad.sh $(INTRINSIC_OUT) $(INTRINSIC_OUT)_bad $(INTRINSIC_DEF) \
+		$(INTRINSIC_RUN) $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef $(INTRINSIC_BAD_TABLE)
 
 # supply feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 power-sources: $(FLOW_BUILD)/power_sources.toml
@@ -824,3 +828,91 @@ check-views-bad: $(call views_flat,acq_engine,fast)
 	if $(call views_bad,renamed,$(VIEWS_BAD)/renamed.lib); then \
 		echo "check-views passed a view without cm_cmd_valid"; exit 1; fi
 	grep "^FAIL acq_engine/fast: port cm_cmd_valid is in the netlist but not in the view" $(VIEWS_BAD)/renamed.log
+
+# power of a routed revision by class of cell and unit, from a sign-off run's power table, and by
+# workload phase, from the bench's workload on the synthesized netlist with the activity of each
+# phase window annotated on the routed layout (typical corner, the sign-off run's typical SPEF)
+POWER_NAME ?= base
+POWER_LAYOUT ?= $(FLOW_BUILD)
+POWER_SIGNOFF ?= build/signoff/acq_engine
+POWER_NETLIST ?= $(FLOW_BUILD)/synth.v
+POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+POWER_OUT ?= build/power/$(POWER_NAME)
+POWER_SIM := $(POWER_OUT)/sim
+POWER_WINDOWS := load capture search whole
+POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+POWER_TIMER := openroad -threads 4 -no_splash -exit
+POWER_CLASSES = python3 scripts/power_classes.py $(1) --def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS) \
+	--report $(POWER_SIGNOFF)/report.json
+
+include tools/power_sim.mk
+
+.PHONY: power-breakdown power-breakdown-bad power-phases power-phases-bad intrinsic-capacitance-search power-decoupling
+
+power-breakdown:
+	$(call POWER_CLASSES,table) --instances $(POWER_SIGNOFF)/power/instances.tsv --out $(POWER_OUT)/breakdown
+
+# cell models from the Liberty functions; the clock gate's latch has none, and its model comes
+# from tests/models
+$(POWER_SIM)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(POWER_SIM)/cells.log 2>&1 || \
+		{ cat $(POWER_SIM)/cells.log; exit 1; }
+	! grep -q '^module sg13g2_slgcp_1' $@
+
+$(POWER_SIM)/power_top.sv $(POWER_SIM)/nets.txt &: $(POWER_NETLIST) scripts/power_activity.py scripts/power_netlist.py
+	python3 scripts/power_activity.py probe --netlist $(POWER_NETLIST) --out $(POWER_SIM)
+
+$(POWER_OUT)/activity/windows.txt: $(POWER_SIM)/counts.txt $(POWER_LAYOUT)/final.def scripts/power_activity.py
+	python3 scripts/power_activity.py windows --netlist $(POWER_NETLIST) --nets $(POWER_SIM)/nets.txt \
+		--counts $(POWER_SIM)/counts.txt --def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS) \
+		--out $(POWER_OUT)/activity
+
+# the power engine carries activity only across combinational arcs, so the memories' read data,
+# timed from the clock, and the cells it drives would lose theirs; the run reads copies of the
+# memory views with that arc made combinational
+POWER_RUN_LIBS := $(firstword $(POWER_LIBS)) $(foreach m,$(SRAM_CELLS),$(POWER_OUT)/liberty/$(m)_typ_1p20V_25C.lib)
+
+$(POWER_OUT)/liberty/%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/timing_type *: *rising_edge *;/timing_type : combinational ;/' $< > $@
+	grep -q 'timing_type : combinational ;' $@
+
+$(POWER_OUT)/phases/whole.instances.tsv: $(POWER_OUT)/activity/windows.txt flow/power_phases.tcl $(POWER_RUN_LIBS)
+	mkdir -p $(@D)
+	POWER_LIBERTY="$(POWER_RUN_LIBS)" POWER_DEF=$(POWER_LAYOUT)/final.def POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_OUT)/activity \
+		POWER_OUT=$(@D) POWER_WINDOWS="$(POWER_WINDOWS)" $(POWER_TIMER) flow/power_phases.tcl \
+		> $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; exit 1; }
+	grep -q '^POWER done' $(@D)/power.log || { tail -20 $(@D)/power.log; exit 1; }
+
+power-phases: $(POWER_OUT)/phases/whole.instances.tsv
+	$(call POWER_CLASSES,phases) --windows $(POWER_OUT)/activity/windows.txt --power-dir $(POWER_OUT)/phases \
+		--activity-dir $(POWER_OUT)/activity --out $(POWER_OUT)/phases
+
+# each check must refuse its bad inputs: an unknown cell, a table cut short or 0.2% high, a line
+# it cannot read, a window whose power is 5% high and counts cut short
+power-breakdown-bad:
+	sh scripts/power_bad.sh breakdown $(POWER_OUT) "$(call POWER_CLASSES,table)" $(POWER_SIGNOFF)/power/instances.tsv \
+		$(POWER_LAYOUT)/final.def
+
+power-phases-bad: $(POWER_OUT)/phases/whole.instances.tsv
+	sh scripts/power_bad.sh phases $(POWER_OUT) "$(call POWER_CLASSES,phases)" \
+		"python3 scripts/power_activity.py windows --netlist $(POWER_NETLIST) --nets $(POWER_SIM)/nets.txt \
+		--def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS)"
+
+# the search window's C_sw and intrinsic capacitance, the droop of the layout as built and the
+# decoupling that keeps it within 7%, fitted to the layout's free spans as the flow places it
+POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+# reads the tables of a finished make power-phases, whose checks need not have passed
+intrinsic-capacitance-search:
+	$(MAKE) intrinsic-capacitance INTRINSIC_DEF=$(POWER_LAYOUT)/final.def INTRINSIC_SPEF=$(POWER_SPEF) \
+		INTRINSIC_ACTIVITY=$(POWER_OUT)/activity/search.tsv INTRINSIC_OUT=$(POWER_OUT)/intrinsic_search \
+		INTRINSIC_C_SW=$$(python3 -c "import json; print(round(json.load(open('$(POWER_OUT)/phases/phases.json'))['c_sw_search_pf'], 1))")
+
+power-decoupling:
+	python3 scripts/decap_search.py --phases $(POWER_OUT)/phases/phases.json \
+		--intrinsic $(POWER_OUT)/intrinsic_search/summary.txt --def $(POWER_LAYOUT)/final.def --lef $(POWER_LEFS) \
+		--out $(POWER_OUT)/decoupling

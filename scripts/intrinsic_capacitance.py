@@ -283,10 +283,24 @@ def tcl_unescape(s):
 
 
 def read_activity(path):
+    """Pin -> (transitions per second, static probability), from sign-off's activity script or
+    from a phase window's table of make power-phases (pin, density, probability, tab-separated)."""
     act = {}
     pat = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}\s*$')
+    table = path.endswith('.tsv')
     with open(path) as f:
         for line in f:
+            if table:
+                if line.startswith('#'):
+                    continue
+                p = line.rstrip('\n').split('\t')
+                try:
+                    if len(p) != 3:
+                        raise ValueError
+                    act[p[0]] = (float(p[1]), float(p[2]))
+                except ValueError:
+                    fail(f'unparsed activity line: {line.strip()[:120]}')
+                continue
             if not line.startswith('set "::so::activity('):
                 continue
             mt = pat.match(line)

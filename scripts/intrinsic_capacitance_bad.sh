@@ -1,9 +1,9 @@
 #!/bin/sh
 # Bad inputs for scripts/intrinsic_capacitance.py: each must stop the run with exit code 1
 # and its own message.  Arguments: a finished run folder, a scratch folder, the layout's DEF,
-# the sign-off run, the kit's cell LEF.
+# the sign-off run, the kit's cell LEF and, optionally, a phase window's activity table.
 set -u
-good=$1 bad=$2 def=$3 run=$4 lef=$5
+good=$1 bad=$2 def=$3 run=$4 lef=$5 table=${6:-}
 spef=$run/parasitics/typ_1p20V_25C.spef
 activity=$run/activity/activity.tcl
 test -f "$good/cells.json" || { echo "FAIL: no finished run in $good (make intrinsic-capacitance first)"; exit 1; }
@@ -44,5 +44,16 @@ expect log 'unparsed ngspice line' \
     python3 scripts/intrinsic_capacitance.py sum --cells "$bad/log/cells.json" --spef "$spef" \
     --activity "$activity" --out "$bad/log"
 
-[ $status -eq 0 ] && echo "intrinsic_capacitance_bad: PASS (3 of 3 bad inputs refused)"
+cases=3
+# 4. an unparsed line in a phase window's activity table: one density cut short
+if [ -n "$table" ]; then
+    cases=4
+    mkdir -p "$bad/table"
+    awk -F '\t' 'NR == 1000 { $2 = "1.5e+0x" } { print }' OFS='\t' "$table" > "$bad/table/window.tsv"
+    expect table 'unparsed activity line' \
+        python3 scripts/intrinsic_capacitance.py sum --cells "$good/cells.json" --spef "$spef" \
+        --activity "$bad/table/window.tsv" --out "$bad/table"
+fi
+
+[ $status -eq 0 ] && echo "intrinsic_capacitance_bad: PASS ($cases of $cases bad inputs refused)"
 exit $status
