@@ -869,9 +869,9 @@ $(POWER_OUT)/activity/windows.txt: $(POWER_SIM)/counts.txt $(POWER_LAYOUT)/final
 		--counts $(POWER_SIM)/counts.txt --def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS) \
 		--out $(POWER_OUT)/activity
 
-# the power engine carries activity only across combinational arcs, so the memories' read data,
-# timed from the clock, and the cells it drives would lose theirs; the run reads copies of the
-# memory views with that arc made combinational
+# with the memories' read data timed from the clock, the read data and the cells it drives keep no
+# activity in the power engine, so the run reads copies of the memory views with that arc
+# made combinational
 POWER_RUN_LIBS := $(firstword $(POWER_LIBS)) $(foreach m,$(SRAM_CELLS),$(POWER_OUT)/liberty/$(m)_typ_1p20V_25C.lib)
 
 $(POWER_OUT)/liberty/%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%.lib

@@ -76,3 +76,5 @@ signoff_release_1p5,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_release_1p5_eco,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_release_1p5_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_release_1p5_eco_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
+power_breakdown_1p5_base,power,,,,,,786238,power_recovery.rst
+power_phases_1p5_base,power,,,,,,786238,power_recovery.rst

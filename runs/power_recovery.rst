@@ -1,0 +1,517 @@
+Power recovery
+==============
+
+The block's power goal is 10% less workload power than release 1.5, where sign-off's power
+analysis of the base gives 27.41 mW for the bench's workload run (typical corner, 1.2 V). This
+record gives the figures before any change, on release 1.5's base layout and sign-off run, by
+class of cell, by unit and by workload phase, and derives the decoupling from the search
+window. The figures of the changed layouts go into the section After, which is empty until they
+exist.
+
+The runs read the release build of the base (its ``flow`` folder: ``final.def``, ``synth.v``)
+and its sign-off run (``signoff/acq_engine``: ``report.json``, ``power/instances.tsv``,
+``parasitics/typ_1p20V_25C.spef``), named on the command line as ``POWER_LAYOUT`` and
+``POWER_SIGNOFF``. They wrote to ``build/power/base``. Every figure below comes from these runs.
+
+Method
+------
+
+``make power-breakdown`` reads the layout's DEF and a per-instance power table. Clock trees are
+traced from the ``clk``, ``ring_clk`` and ``fe_clk`` ports through buffers, inverters and clock
+gates, and a register is on a gated clock when its clock passes through an ``sg13g2_slgcp_1``.
+The memory pin registers are the registers inside a wrapper, whose name is a macro's name less
+the macro's instance name in the wrappers' RTL (``u_macro``). Hold cells are the
+``sg13g2_dlygate*`` cells and the buffers the hold repair names ``hold*``, repair and port buffers
+are the cells that the repair names (``rebuffer``, ``fanout``, ``load_slew``, ``max_cap``,
+``wire``) and the port cells (``port_*``), and spares are the cluster cells ``spare_*``. A unit is
+the top level of a cell's name. A cell whose name has lost its hierarchy in synthesis takes the
+unit of the nearest named cell that it drives. The target stops on a cell that no class takes,
+an instance missing from the table or not in the layout, a line it cannot read, and a sum that
+differs from the run's reported power by more than 0.1%.
+
+``make power-phases`` runs the bench's workload (``+test=workload``, seed 1) on the synthesized
+netlist in the simulator, with the kit's memory models and cell models from the Liberty
+functions. A generated top instantiates the unchanged bench and brings all 29,855 nets out, and
+the harness reads them after every time step, so that a net makes at most one transition in a
+step. It keeps each net's transitions and high time at two marks, which the design's own
+registers set: the last falling edge of the ring's memory write enable
+(``u_ring.u_main.mem_wr_en_q``) ends the load window, and the first rising edge of the
+sequencer's search flag (``u_sequencer.searching_q``) starts the search window. The capture
+window lies between them and contains the freeze (``u_capture.frozen_q`` rising). Each routed
+net takes the activity of the simulated net that drives it, through the buffers, delay cells and
+inverters the layout added, and the tie cells are constants. Ten nets inside logic that the
+repair restructured (``remap*``) have no simulated net, and their activity is propagated from
+their inputs, taken as independent. OpenROAD then annotates each window on the routed layout
+with the typical Liberty and sign-off's typical SPEF, the ports driven and loaded as the block's
+constraints state, and writes a power table per window. With the kit's memory views, the
+memories' read data and the cells it drives kept no activity (their internal and switching power
+was 0), so the run reads copies of the views whose read-data arcs, timed from the clock, are
+combinational. In a run by hand with sign-off's own activity annotated, the power run then
+reproduced sign-off's table exactly (27.41465 mW, no instance differing), and 0.37% above it
+with the kit's views.
+
+Release 1.5 base by class and unit
+----------------------------------
+
+Sign-off's power table (``power/instances.tsv``) by class, from ``make power-breakdown``. Its sum
+is 27.4147 mW against the report's ``power_mw`` of 27.4147 mW (+0.0000%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+   * - Clock-tree buffers and inverters
+     - 1,032
+     - 6.502
+     - 23.7%
+   * - Clock gates
+     - 4
+     - 0.008
+     - 0.0%
+   * - Registers on gated clocks
+     - 1,968
+     - 0.938
+     - 3.4%
+   * - Registers on ungated clocks
+     - 4,067
+     - 17.825
+     - 65.0%
+   * - of them memory pin registers
+     - 1,952
+     - 9.073
+     - 33.1%
+   * - Hold delay cells
+     - 2,721
+     - 0.150
+     - 0.5%
+   * - Repair and port buffers
+     - 7,127
+     - 0.643
+     - 2.3%
+   * - Other logic
+     - 29,742
+     - 0.765
+     - 2.8%
+   * - Memories
+     - 16
+     - 0.548
+     - 2.0%
+   * - Spares
+     - 3,240
+     - 0.000
+     - 0.0%
+   * - Decoupling cells
+     - 46,954
+     - 0.036
+     - 0.1%
+   * - Fill
+     - 130,932
+     - 0.000
+     - 0.0%
+   * - **Total**
+     - **227,803**
+     - **27.415**
+     - **100%**
+
+None of the memory pin registers is on a gated clock. By unit, in mW (registers, logic with
+hold and repair cells, and memories in the last three columns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Unit
+     - mW
+     - Share
+     - Registers
+     - Logic
+     - Memories
+   * - Clock trees
+     - 6.502
+     - 23.7%
+     -
+     -
+     -
+   * - ``u_snapshot``
+     - 6.210
+     - 22.7%
+     - 6.187
+     - 0.009
+     - 0.014
+   * - ``u_fft``
+     - 5.234
+     - 19.1%
+     - 3.694
+     - 1.016
+     - 0.522
+   * - ``u_cm_port``
+     - 4.814
+     - 17.6%
+     - 4.370
+     - 0.444
+     -
+   * - ``u_sequencer``
+     - 1.504
+     - 5.5%
+     - 1.504
+     - 0.000
+     -
+   * - ``u_aligner``
+     - 1.371
+     - 5.0%
+     - 1.342
+     - 0.015
+     - 0.012
+   * - ``u_ring``
+     - 1.106
+     - 4.0%
+     - 1.066
+     - 0.040
+     -
+   * - ``u_capture``
+     - 0.530
+     - 1.9%
+     - 0.525
+     - 0.005
+     -
+   * - ``u_resampler``
+     - 0.080
+     - 0.3%
+     - 0.055
+     - 0.023
+     -
+   * - Others (``u_detector``, resets, decoupling)
+     - 0.064
+     - 0.2%
+     - 0.022
+     - 0.005
+     -
+
+The registers on the ungated ``clk`` and the tree that clocks them take 89% of the workload's
+power. Their data barely toggles, so their power is the clock pin's own internal energy.
+
+Phase windows
+-------------
+
+The simulation ended at 19,750,254.9 ns (sign-off's workload 19,750,250.7 ns) with ``BENCH PASS``
+and the bench's figures ``period_cycles`` 27,832 and ``hypothesis_cycles`` 418,529.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Window
+     - From (ms)
+     - To (ms)
+     - Set by
+   * - Load
+     - 0
+     - 0.4535
+     - the ring's last table write (``mem_wr_en_q`` falling at 453,532.1 ns)
+   * - Capture
+     - 0.4535
+     - 16.0214
+     - FREEZE at 16,021,235.8 ns, 125 ns before the end of the window
+   * - Search
+     - 16.0214
+     - 19.7503
+     - ``searching_q`` high from 16,021,360.8 to 16,262,030.0 ns (one period) and from
+       16,262,121.7 to 19,750,117.4 ns (15 periods)
+
+Power by class in each window, in mW, from ``make power-phases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Load
+     - Capture
+     - Search
+     - Whole run
+   * - Clock-tree buffers and inverters
+     - 6.291
+     - 6.291
+     - 7.412
+     - 6.502
+   * - Clock gates
+     - 0.007
+     - 0.007
+     - 0.012
+     - 0.008
+   * - Registers on gated clocks
+     - 0.002
+     - 0.001
+     - 4.396
+     - 0.937
+   * - Registers on ungated clocks
+     - 18.156
+     - 18.341
+     - 18.515
+     - 17.808
+   * - of them memory pin registers
+     - 9.224
+     - 9.321
+     - 9.726
+     - 9.056
+   * - Hold delay cells
+     - 0.069
+     - 0.065
+     - 0.514
+     - 0.150
+   * - Repair and port buffers
+     - 0.301
+     - 0.282
+     - 2.188
+     - 0.642
+   * - Other logic
+     - 0.165
+     - 0.153
+     - 3.360
+     - 0.760
+   * - Memories
+     - 0.029
+     - 0.016
+     - 10.977
+     - 0.548
+   * - Decoupling cells
+     - 0.036
+     - 0.036
+     - 0.036
+     - 0.036
+   * - **Total**
+     - **25.056**
+     - **25.193**
+     - **47.410**
+     - **27.391**
+
+By unit, the search window gives ``u_fft`` 23.69 mW (registers 7.45, logic 5.36, memories
+10.87), the clock trees 7.41, ``u_snapshot`` 6.19, ``u_cm_port`` 4.88, ``u_sequencer`` 1.55,
+``u_aligner`` 1.47, ``u_ring`` 1.11, ``u_capture`` 0.64 and ``u_resampler`` 0.39 mW. In the load
+and capture windows the units stand within 0.1 mW of each other: ``u_snapshot`` 6.48 and 6.47,
+the clock trees 6.29, ``u_cm_port`` 4.88, ``u_fft`` 2.73 and 2.82, ``u_sequencer`` 1.60,
+``u_aligner`` 1.43, ``u_ring`` 1.04 and 1.11 mW. With the units' clock gates closed, the resampler,
+aligner and detector draw almost nothing, but ``u_fft`` keeps 2.8 mW in its ungated memory pin
+registers.
+
+The largest groups, with the mean toggles per ``clk`` cycle at their clock pins (2.0 for a clock
+that runs every cycle) and at their outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 12 10 12
+
+   * - Window and group
+     - Cells
+     - mW
+     - Clock
+     - Output
+   * - Capture: ``u_snapshot.pair[*].bank[*].u_sram.rdata_q[*]``
+     - 512
+     - 2.604
+     - 2.0
+     - 0.0000
+   * - Capture: ``u_snapshot.pair[*].bank[*].u_sram.wdata_q[*]``
+     - 512
+     - 2.012
+     - 2.0
+     - 0.0010
+   * - Capture: ``u_snapshot.pair[*].pair_q[*]``
+     - 256
+     - 1.303
+     - 2.0
+     - 0.0000
+   * - Capture: ``u_cm_port.u_output.entry_q[*][*]``
+     - 256
+     - 1.301
+     - 2.0
+     - 0.0000
+   * - Capture: ``u_cm_port.u_input.entry_q[*][*]``
+     - 128
+     - 0.653
+     - 2.0
+     - 0.0000
+   * - Search: ``u_fft.g_bank[*].u_bank.u_macro``
+     - 4
+     - 7.991
+     - 2.0
+     - 0.1066
+   * - Search: ``u_fft.u_twiddle.u_macro``
+     - 1
+     - 2.825
+     - 2.0
+     - 0.2749
+   * - Search: ``u_snapshot.pair[*].bank[*].u_sram.wdata_q[*]``
+     - 512
+     - 2.620
+     - 2.0
+     - 0.0000
+   * - Search: ``u_snapshot.pair[*].bank[*].u_sram.rdata_q[*]``
+     - 512
+     - 2.045
+     - 2.0
+     - 0.0005
+   * - Search: ``u_cm_port.u_output.entry_q[*][*]``
+     - 256
+     - 1.296
+     - 2.0
+     - 0.0000
+   * - Search: ``u_fft.g_bank[*].u_bank.wdata_q[*]``
+     - 128
+     - 0.993
+     - 2.0
+     - 0.4657
+
+The load window's groups are those of the capture window, within 0.01 mW. Every window's twelve
+largest groups are in ``build/power/base/phases/phases.txt``.
+
+Sum checks
+----------
+
+::
+
+  sum of the instances 27.4147 mW, report 27.4147 mW, difference +0.0000% (limit 0.10%)
+  power_classes: PASS
+  time-weighted sum 29.3843 mW, whole run of the same simulation 27.3910 mW, sign-off 27.4147 mW
+  sum against sign-off +7.185% (limit 1.0%), whole run against sign-off -0.086%
+  power_classes: FAIL time-weighted sum 29.3843 mW differs from sign-off's 27.4147 mW by +7.185%
+
+The whole run of this simulation, annotated as one window, comes within 0.086% of sign-off's
+power, so the simulation and the tracing to the routed pins agree with sign-off's activity. The
+time-weighted sum of the three windows does not, and the check fails. The power model is not
+linear in the activity. A state-dependent energy (a Liberty ``when`` condition) is weighted by the
+product of its pins' static probabilities, taken as independent. The memories' clock energy
+depends on ``A_MEN``, ``A_REN`` and ``A_WEN``, and on the FFT banks ``A_MEN`` and ``A_REN`` are one
+net. Averaged over the whole run, the enables' probabilities shrink by the search window's share
+of the time, and their product shrinks by its square. The memories give 0.548 mW over the whole
+run and 2.086 mW as the time-weighted sum of the windows. The registers give 18.745 mW and
+19.201 mW in the same two ways. The clock trees, hold cells, repair buffers and other logic agree
+to 0.001 mW. The search window's own memory figure is low for the same reason, since within it
+the engine still counts ``A_MEN`` and ``A_REN`` as independent. The memories are left out of the
+decoupling derivation below.
+
+Decoupling from the search window
+---------------------------------
+
+In the search window the standard cells draw 36.388 mW of dynamic power (internal and switching,
+memories and leakage left out), so::
+
+   C_sw = P / (V^2 f) = 36.388 mW / (1.44 V^2 * 120 MHz) = 210.6 pF per cycle
+
+against 155.1 pF from the whole run of the same simulation, which matches the specification's
+155 pF. ``make intrinsic-capacitance-search`` runs ``make intrinsic-capacitance`` with the search
+window's activity (``INTRINSIC_ACTIVITY``): the cells give 378.2 pF, as before, and the held nets
+135.0 pF (104.3 pF of ground capacitance held high and 30.7 pF of coupling), 513.2 pF in all,
+against 496.3 pF at the whole run's activity (the same target with sign-off's activity on this
+layout, 2 min 46 s). More nets hold high through a search cycle. ``make power-decoupling`` then
+gives::
+
+   droop = C_sw / (C_sw + C_intrinsic + C_decap) = 210.6 / (210.6 + 513.2 + 1,600.5) = 9.06%
+
+above the 7% that the specification's derivation allows. For 7%::
+
+   C_sw * (1 / 0.07 - 1) = 2,798 pF, less 513.2 pF intrinsic = 2,284 pF of decoupling cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Decoupling cells
+     - ``decap_8``
+     - ``decap_4``
+     - pF
+   * - In the release 1.5 layout, 30.0% of each free span
+     - 43,182
+     - 3,772
+     - 1,600.5
+   * - Needed for 7%, 41.8% of each free span
+     - 61,847
+     - 4,968
+     - 2,284
+   * - At the flow's share limit of 50%
+     - 75,453
+     - 5,818
+     - 2,783
+
+The counts are fitted as the flow places the cells (flow script ``decaps.tcl``): the same share
+of every free span from its west end, ``decap_8`` first, at 35.5 and 17.9 fF. The free spans are
+taken from the routed layout with its decoupling and fill sites free and the spare outlines and
+north rows kept out: 21,893 spans and 1,170,003 sites, against 1,170,970 sites at the flow's
+placement (``global_route.log``), whose difference the repair after routing took. The present
+target gives 0.300 of each span on these spans, as the flow found. The rows can hold the
+2,284 pF at 41.8%, within the 50% limit, which leaves 58% of every span free for the repair after
+routing. The flow's ``decap_target`` would have to be at least 2,284 pF, against 1,600 pF now. The flow's
+settings are not changed here. The new layouts must be measured again, since their search-window
+power and held nets will differ.
+
+Bad inputs
+----------
+
+Each ``-bad`` target was run once on this run's files and refused every bad input:
+
+::
+
+  refused as expected: unknown: power_classes: FAIL 1 instances not classified: _23734_ (sg13g2_nand2_9, no Liberty cell)
+  refused as expected: truncated: power_classes: FAIL build/power/base/bad_breakdown/truncated.tsv: 27804 instances of the layout missing, ...
+  refused as expected: unparsed: power_classes: FAIL build/power/base/bad_breakdown/unparsed.tsv:5000: unparsed line: FILLER_123_5128 ...
+  refused as expected: high: power_classes: FAIL sum of the instances 27.4695 mW differs from the report 27.4147 mW by +0.200%
+  power_bad breakdown: PASS (4 of 4 bad inputs refused)
+  refused as expected: whole_off: power_classes: FAIL whole run of the simulation 28.7606 mW differs from sign-off's 27.4147 mW by +4.909%; ...
+  refused as expected: window_off: power_classes: FAIL time-weighted sum 30.3772 mW differs from sign-off's 27.4147 mW by +10.807%
+  refused as expected: counts: power: FAIL 19992 count rows for 29855 nets in build/power/base/bad_phases/counts.txt
+  power_bad phases: PASS (3 of 3 bad inputs refused)
+  refused as expected: table: intrinsic_capacitance: FAIL unparsed activity line: ...
+  intrinsic_capacitance_bad: PASS (4 of 4 bad inputs refused)
+
+The time-weighted sum also fails on the good run, so its bad input (the capture window 5% high)
+only shows that the deviation grows from +7.2% to +10.8%.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Time
+   * - ``make power-breakdown``, ``-bad``
+     - 8 s, 28 s
+   * - ``make power-phases``: probe, cell models and build
+     - under 10 s
+   * - the workload in the simulator, one thread
+     - 29 min
+   * - the windows' activity on 154,205 pins, four power runs on four threads, tables
+     - 2 min
+   * - ``make power-phases-bad``
+     - 53 s
+   * - ``make intrinsic-capacitance-search`` (four ngspice runs at a time), ``-bad``
+     - 3 min 34 s, 11 s
+   * - ``make power-decoupling``
+     - 9 s
+
+The first ``make power-phases`` stopped at the power runs, because their make rule was changed
+while the simulation ran. The second run took the first run's counts.
+
+Not checked
+-----------
+
+* The time-weighted sum check fails (+7.185% against 1%), for the reason given under Sum checks.
+* The memories' power in every window rests on the engine's independence of ``A_MEN`` and
+  ``A_REN``, and is low by an amount not measured.
+* The activity of the ten restructured nets is propagated, not simulated.
+* The late change and the threshold-change revisions were not run.
+* The decoupling counts are fitted to release 1.5's free spans, not placed by the flow, and the
+  droop remains a charge-sharing estimate at the typical corner.
+
+After
+-----
+
+To be filled from the changed base with ``make power-breakdown``, ``make power-phases``,
+``make intrinsic-capacitance-search`` and ``make power-decoupling`` (``POWER_LAYOUT``,
+``POWER_SIGNOFF`` and ``POWER_NETLIST`` naming its layout folder, sign-off run and synthesized
+netlist). No figure of the changed layouts exists yet.

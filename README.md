@@ -178,7 +178,11 @@ mutant), `make scan-sim` and `make xprop-sim` on any netlist (with `-bad` target
 (the `clk` tree at the clock-tree stage: levels, cells by size, wire and the latest register's
 path), `make decap-capacitance` (the decoupling cells' capacitance from the kit's models),
 `make intrinsic-capacitance` (the block's own supply capacitance on a routed layout, with a
-`-bad` target; `INTRINSIC_LAYOUT=eco` for the late change), and
+`-bad` target; `INTRINSIC_LAYOUT=eco` for the late change, `INTRINSIC_ACTIVITY` for another
+activity), `make power-breakdown` and `make power-phases` (power by class of cell, unit and
+workload phase of the layout in `POWER_LAYOUT` and the sign-off run in `POWER_SIGNOFF`, with
+`-bad` targets), `make intrinsic-capacitance-search` and `make power-decoupling` (the decoupling
+for the search window's droop; `runs/power_recovery.rst`), and
 `make handoff`, which writes the four revisions' views to `build/handoff/REVISION` from the finished
 sign-off runs in `build/signoff`: GDS, LEF, netlist, constraints for each mode and corner,
 sign-off's parasitics and a timing view for each corner, each in a session of its own.
