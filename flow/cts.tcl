@@ -102,8 +102,10 @@ stage_hook clock_tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 report_cts
 
-# each memory clock pin gets a leaf buffer of its own beside it, a twin of the nearest leaf
-# buffer of the ungated tree and driven by the same net, so that it arrives with the registers
+# each memory clock pin gets a buffer of its own, driven from the net at or above a near leaf of
+# the ungated tree whose arrival brings the pin closest to memory_clock_early before the
+# registers' mean; it stands beside that net's driver and drives the wire to the pin itself,
+# since a twin at the pin hung a long branch on the net and slowed every register below it
 proc ungated_leaves {net} {
     set leaves {}
     set registers 0
@@ -129,6 +131,37 @@ proc load_count {net} {
     llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc rise_arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# {net early} for the leaf's own net and the nets above it, up to four levels
+proc twin_nets {leaf mean} {
+    set leaf_delay [expr {[rise_arrival $leaf X] - [rise_arrival $leaf A]}]
+    set net [[$leaf findITerm A] getNet]
+    set choices {}
+    for {set level 1} {$level <= 4} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        lappend choices [list $net [expr {$mean - [rise_arrival $driver X] - $leaf_delay}]]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $choices
+}
+
+proc place_twin {twin net} {
+    lassign [[net_driver $net] getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+}
+
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
@@ -138,8 +171,15 @@ proc iterm_xy {iterm} {
 set dbu [$block getDbUnitsPerMicron]
 set leaves [ungated_leaves $clock_net]
 puts "ungated leaf buffers of clk: [llength $leaves]"
+
+# the tree's arrivals from the placement, at the slow corner, before any memory pin joins it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "registers of clk: %d, mean arrival %.3f ns" [llength $arrivals] $register_mean]
 set fanout_limit 8
-set offset [expr {round(4.0 * $dbu)}]
+set twin_master [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
 set parents [dict create]
 foreach entry $macro_clocks {
@@ -151,29 +191,52 @@ foreach entry $macro_clocks {
         lassign [$leaf getLocation] lx ly
         lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $leaf]
     }
-    set twin ""
-    foreach candidate [lsort -real -index 0 $ranked] {
+    # nets from the ten nearest leaves, each once, ranked by the tree's own arrivals; the best eight are
+    # tried with the twin in place, since a twin that drives one pin is faster than its leaf, and
+    # where none stays within the tolerance the least early one is taken
+    set options {}
+    set seen {}
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
         lassign $candidate distance leaf
-        set parent [[$leaf findITerm A] getNet]
-        if {[load_count $parent] >= $fanout_limit} continue
-        set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_memory_$count"]
-        set net [odb::dbNet_create $block "clknet_memory_$count"]
-        incr count
-        $net setSigType CLOCK
-        [$twin findITerm A] connect $parent
-        [$twin findITerm X] connect $net
-        $iterm connect $net
-        dict set parents [$parent getName] $parent
-        # into the pin channel: pins face up at MX and down at R0
-        set height [[$leaf getMaster] getHeight]
-        set ty [expr {[$inst getOrient] eq "MX" ? $y + $offset : $y - $offset - $height}]
-        $twin setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] $ty
-        $twin setPlacementStatus PLACED
-        puts [format "memory clock %s/%s beside %s, %.0f um away, parent fanout %d" \
-            [$inst getName] $pin [$leaf getName] [expr {$distance / $dbu}] [load_count $parent]]
-        break
+        foreach option [twin_nets $leaf $register_mean] {
+            lassign $option parent early
+            if {[load_count $parent] >= $fanout_limit || [dict exists $seen [$parent getName]]} continue
+            dict set seen [$parent getName] 1
+            lappend options [list [expr {abs($early - $memory_clock_early)}] $distance $leaf $parent]
+        }
     }
-    if {$twin eq ""} { error "no leaf buffer with a parent that has room for [$inst getName]/$pin" }
+    if {![llength $options]} { error "no tree net with room for [$inst getName]/$pin" }
+    set twin [odb::dbInst_create $block $twin_master "clkbuf_memory_$count"]
+    set net [odb::dbNet_create $block "clknet_memory_$count"]
+    incr count
+    $net setSigType CLOCK
+    [$twin findITerm X] connect $net
+    $iterm connect $net
+    set best ""
+    set least ""
+    foreach option [lrange [lsort -real -index 0 $options] 0 7] {
+        lassign $option - distance leaf parent
+        [$twin findITerm A] connect $parent
+        place_twin $twin $parent
+        estimate_parasitics -placement
+        set early [expr {$register_mean - [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]}]
+        set miss [expr {abs($early - $memory_clock_early)}]
+        if {$early <= $memory_clock_early + $memory_clock_tolerance && ($best eq "" || $miss < [lindex $best 0])} {
+            set best [list $miss $distance $leaf $parent $early]
+        }
+        if {$least eq "" || $early < [lindex $least 4]} { set least [list $miss $distance $leaf $parent $early] }
+        [$twin findITerm A] disconnect
+    }
+    if {$best eq ""} {
+        puts [format "no tree net brings %s/%s within %.2f ns early" [$inst getName] $pin [expr {$memory_clock_early + $memory_clock_tolerance}]]
+        set best $least
+    }
+    lassign $best miss distance leaf parent early
+    [$twin findITerm A] connect $parent
+    place_twin $twin $parent
+    dict set parents [$parent getName] $parent
+    puts [format "memory clock %s/%s beside %s, %.0f um away, on %s (fanout %d), %.3f ns early" \
+        [$inst getName] $pin [$leaf getName] [expr {$distance / $dbu}] [$parent getName] [load_count $parent] $early]
 }
 
 # a twin loads its parent beyond what the tree builder sized the parent's driver for, and three
@@ -214,7 +277,7 @@ place_spares_beside_tree
 source flow/timing_after_tree.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # hold cells of the memory inputs stay in the pin channels

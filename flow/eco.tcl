@@ -19,9 +19,6 @@ write_spef $build_dir/eco.spef
 read_corner_parasitics $build_dir/eco.spef
 stage_report routed
 
-# setup keeps 0.1 ns in hand, since sign-off's slack has read up to 0.04 ns below the flow's
-set setup_margin 0.1
-
 # hold keeps its margin here too, since sign-off's extraction reads hold a little shorter
 proc timing_misses {} {
     global cell_corners hold_margin setup_margin
@@ -43,6 +40,37 @@ proc route_markers {file} {
     return $count
 }
 
+# repairs leave the clock nets alone: a clock buffer whose loads read more than the clock
+# transition limit on the extracted wires takes the next drive, since the placement estimates
+# that the tree was built on read some of its longer nets up to 0.1 ns faster
+set clock_transition_limit 0.25
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc upsize_clock_drivers {} {
+    global clock_transition_limit clock_buffers
+    set upsized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $clock_transition_limit} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+            puts [format "clock driver %s to %s, loads at %.3f ns" [$driver getName] [lindex $clock_buffers [expr {$size + 1}]] $worst]
+            incr upsized
+        }
+    }
+    return $upsized
+}
+
 # what the extracted wires, the antenna rules and the router's checker leave, repaired and routed again
 set markers [route_markers $reports/route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
@@ -55,6 +83,7 @@ for {set round 1} {$round <= 3} {incr round} {
     # slow corner with 12% more capacitance than the flow's nominal rules
     if {$misses > 0 || $round == 1} {
         global_route -start_incremental
+        if {[upsize_clock_drivers] > 0} { detailed_placement }
         repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin

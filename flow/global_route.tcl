@@ -24,7 +24,7 @@ stage_report global_route_first
 # repair on the routes, then route what changed
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 source flow/memory_inputs.tcl
 place_memory_hold_cells

@@ -7,6 +7,14 @@ set clock_cluster_size 8
 set clock_max_skew 0.35
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
+# repairs keep 0.45 ns of setup in hand at every stage after the tree, so that sign-off, which has
+# read up to 0.04 ns below the flow, keeps the released +0.381 ns
+set setup_margin 0.45
+# memory clock pins come this much before the registers' mean arrival at the slow corner, so
+# that the reads gain setup and the memory inputs need less hold (design review row R5), and
+# never more than the tolerance beyond it by the placement estimate
+set memory_clock_early 0.25
+set memory_clock_tolerance 0.10
 # memory pins closer than this share a tie cell
 set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand

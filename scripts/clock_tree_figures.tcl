@@ -10,7 +10,7 @@ proc clock_tree_option {name default} {
 # before the registers' mean arrival, in ns
 proc clock_tree_limits {} {
     dict create insertion [clock_tree_option CHECK_MAX_INSERTION 3.0] \
-        skew [clock_tree_option CHECK_MAX_SKEW 0.6] early [clock_tree_option CHECK_MAX_EARLY 0.15]
+        skew [clock_tree_option CHECK_MAX_SKEW 0.6] early [clock_tree_option CHECK_MAX_EARLY 0.40]
 }
 
 # sinks of clk: registers, also behind the clock gates, and the memory clock pins; returns
