@@ -1,5 +1,5 @@
 # spare and decoupling figures that the layout check holds; the specification's floorplan section derives them
-set spare_clusters 180
+set spare_clusters 184
 set spare_register_reach 150.0
-set decap_count {sg13g2_decap_8 43182 sg13g2_decap_4 3772}
-set decap_area 575821.61
+set decap_count {sg13g2_decap_8 62245 sg13g2_decap_4 5054}
+set decap_area 827241.21

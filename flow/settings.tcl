@@ -81,12 +81,13 @@ set spare_tie_fanout 8
 set spare_free_reach 10.0
 
 # decoupling cells: capacitance (fF) at the typical corner, target (pF), and the greatest share of
-# any free span that they take; the specification derives 2,060 pF of supply capacitance for 7% of
-# local droop, the block's own cells and nets give 497 pF (make intrinsic-capacitance on the
-# release 1.3 base), and the cells make up the 1,563 pF that is left, rounded up
+# any free span that they take; the specification derives 2,798 pF of supply capacitance for 7% of
+# local droop from the search window's switching, the block's own cells and nets give 513 pF at
+# that window's activity (release 1.5 base), and the cells make up the 2,285 pF that is left,
+# rounded up
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
-set decap_target 1600.0
+set decap_target 2300.0
 set decap_max_share 0.5
 # the late change puts its north pins from x 2,626 to 2,945 um, and its port cells and repairs
 # in the rows below them

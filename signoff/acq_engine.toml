@@ -21,3 +21,8 @@ sdc = ["flow/acq_engine.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/acq_engine.shift.sdc"]
+
+# the workload's power at most 90% of release 1.5's 27.41 mW
+[[goal]]
+figure = "power_mw"
+max = 24.67

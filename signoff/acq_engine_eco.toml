@@ -41,3 +41,8 @@ reason = "the late change moves the channel-manager pins to the north edge, and 
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 2000
+
+# the workload's power at most 90% of release 1.5's 27.52 mW
+[[goal]]
+figure = "power_mw"
+max = 24.77

@@ -35,3 +35,8 @@ reason = "the threshold fix rewires spare gates of the clusters in the rows and 
 figure = "fix_cells"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 0
+
+# the workload's power at most 90% of release 1.5's 27.41 mW
+[[goal]]
+figure = "power_mw"
+max = 24.67
