@@ -909,7 +909,7 @@ POWER_NETLIST ?= $(FLOW_BUILD)/synth.v
 POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 POWER_OUT ?= build/power/$(POWER_NAME)
 POWER_SIM := $(POWER_OUT)/sim
-POWER_WINDOWS := load capture search whole
+POWER_WINDOWS := load capture search whole load_linear capture_linear search_linear
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach m,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 POWER_TIMER := openroad -threads 4 -no_splash -exit
@@ -961,7 +961,8 @@ power-phases: $(POWER_OUT)/phases/whole.instances.tsv
 		--activity-dir $(POWER_OUT)/activity --out $(POWER_OUT)/phases
 
 # each check must refuse its bad inputs: an unknown cell, a table cut short or 0.2% high, a line
-# it cannot read, a window whose power is 5% high and counts cut short
+# it cannot read, a window whose power is 5% high, a window whose counts are dropped and counts
+# cut short
 power-breakdown-bad:
 	sh scripts/power_bad.sh breakdown $(POWER_OUT) "$(call POWER_CLASSES,table)" $(POWER_SIGNOFF)/power/instances.tsv \
 		$(POWER_LAYOUT)/final.def
@@ -969,7 +970,9 @@ power-breakdown-bad:
 power-phases-bad: $(POWER_OUT)/phases/whole.instances.tsv
 	sh scripts/power_bad.sh phases $(POWER_OUT) "$(call POWER_CLASSES,phases)" \
 		"python3 scripts/power_activity.py windows --netlist $(POWER_NETLIST) --nets $(POWER_SIM)/nets.txt \
-		--def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS)"
+		--def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS)" \
+		"POWER_LIBERTY='$(POWER_RUN_LIBS)' POWER_DEF=$(POWER_LAYOUT)/final.def POWER_SPEF=$(POWER_SPEF) \
+		$(POWER_TIMER) flow/power_phases.tcl"
 
 # the search window's C_sw and intrinsic capacitance, the droop of the layout as built and the
 # decoupling that keeps it within 7%, fitted to the layout's free spans as the flow places it
@@ -982,7 +985,12 @@ intrinsic-capacitance-search:
 		INTRINSIC_ACTIVITY=$(POWER_OUT)/activity/search.tsv INTRINSIC_OUT=$(POWER_OUT)/intrinsic_search \
 		INTRINSIC_C_SW=$$(python3 -c "import json; print(round(json.load(open('$(POWER_OUT)/phases/phases.json'))['c_sw_search_pf'], 1))")
 
+# POWER_DECOUPLING_WINDOW=search_linear takes C_sw from the window with the whole run's static
+# probabilities, and POWER_SETTINGS the decoupling settings that built the layout
+POWER_DECOUPLING_WINDOW ?= search
+POWER_SETTINGS ?= flow/settings.tcl
+
 power-decoupling:
-	python3 scripts/decap_search.py --phases $(POWER_OUT)/phases/phases.json \
+	python3 scripts/decap_search.py --phases $(POWER_OUT)/phases/phases.json --window $(POWER_DECOUPLING_WINDOW) \
 		--intrinsic $(POWER_OUT)/intrinsic_search/summary.txt --def $(POWER_LAYOUT)/final.def --lef $(POWER_LEFS) \
-		--out $(POWER_OUT)/decoupling
+		--settings $(POWER_SETTINGS) --out $(POWER_OUT)/decoupling$(if $(filter-out search,$(POWER_DECOUPLING_WINDOW)),_$(POWER_DECOUPLING_WINDOW))

@@ -4,7 +4,8 @@
   table   one table of instances (sign-off's power/instances.tsv or one window's), checked
           against the total that the run reported
   phases  the tables of each workload window, their time-weighted sum against the total of the
-          whole workload, and the groups that draw the most in each window
+          whole workload, and the groups that draw the most in each window; the sum is checked on
+          the windows annotated with the whole run's static probabilities (the *_linear tables)
 """
 
 import argparse
@@ -349,29 +350,33 @@ def cmd_phases(a):
             if p and p[0] == 'window':
                 windows[p[1]] = (float(p[2]), float(p[3]))
     names = a.names
-    for w in names + ['whole']:
-        if w != 'whole' and w not in windows:
+    for w in names:
+        if w not in windows:
             fail(f'{a.windows}: no window {w}')
     start = min(windows[w][0] for w in names)
     end = max(windows[w][1] for w in names)
     covered = sum(windows[w][1] - windows[w][0] for w in names)
     if abs(covered - (end - start)) > 1e-3 or start != 0.0:
         fail(f'windows do not tile the run: {windows}')
+    for w in names:
+        windows[f'{w}_linear'] = windows[w]
+    windows['whole'] = (start, end)
     reference, workload_ns = expected_mw(a.report)
 
     period = 1e-6 / a.clock_mhz
     results = {}
     text = []
-    weighted = 0.0
-    for w in names + ['whole']:
+    linear = [f'{w}_linear' for w in names]
+    for w in linear + names + ['whole']:
         power = read_instances(os.path.join(a.power_dir, f'{w}.instances.tsv'), comps)
         by_class, by_unit = tables(power, kind, unit)
-        span = (end - start) if w == 'whole' else windows[w][1] - windows[w][0]
-        title = (f'Window {w}: {windows[w][0] / 1e6:.4f} to {windows[w][1] / 1e6:.4f} ms ({span / 1e6:.4f} ms)'
-                 if w != 'whole' else f'Whole workload: 0 to {end / 1e6:.4f} ms')
+        span = windows[w][1] - windows[w][0]
+        if w == 'whole':
+            title = f'Whole workload: 0 to {end / 1e6:.4f} ms'
+        else:
+            title = (f'Window {w}: {windows[w][0] / 1e6:.4f} to {windows[w][1] / 1e6:.4f} ms ({span / 1e6:.4f} ms), '
+                     + ('the whole run\'s static probabilities' if w in linear else 'its own static probabilities'))
         table, total = format_tables(by_class, by_unit, title)
-        if w != 'whole':
-            weighted += total * span / (end - start)
         act = read_activity(os.path.join(a.activity_dir, f'{w}.tsv'))
         groups = {}
         for inst, values in power.items():
@@ -405,28 +410,49 @@ def cmd_phases(a):
                   f'C_sw = P / (V^2 f) = {c_sw:.1f} pF per cycle\n')
         results[w] = {'classes': by_class, 'units': by_unit, 'total_mw': total, 'span_ns': span,
                       'dynamic_cells_mw': dynamic, 'c_sw_pf': c_sw,
-                      'top': [[n, m, g['mw'], g['count']] for (n, m), g in top]}
+                      'top': [[n, m, g['mw'], g['count'], g['clock'] and sum(g['clock']) / len(g['clock']),
+                               g['out'] and sum(g['out']) / len(g['out'])] for (n, m), g in top]}
         text.append(table)
 
-    deviation = (weighted - reference) / reference
+    def weighted_sum(columns, field=lambda r: r['total_mw']):
+        return sum(field(results[w]) * results[w]['span_ns'] for w in columns) / (end - start)
+
+    weighted = weighted_sum(linear)
+    weighted_own = weighted_sum(names)
     whole = results['whole']['total_mw']
+    deviation = (weighted - reference) / reference
     summary = ['Time-weighted sum of the windows against the workload', '',
-               f'{"Window":10s} {"From ms":>9s} {"To ms":>9s} {"Span ms":>9s} {"mW":>9s}']
+               'linear: each window\'s toggle rates with the whole run\'s static probabilities (checked)',
+               'own: each window\'s toggle rates and static probabilities (not additive, not checked)', '',
+               f'{"Window":10s} {"From ms":>9s} {"To ms":>9s} {"Span ms":>9s} {"linear mW":>10s} {"own mW":>9s}']
     for w in names:
         summary.append(f'{w:10s} {windows[w][0] / 1e6:9.4f} {windows[w][1] / 1e6:9.4f} '
-                       f'{(windows[w][1] - windows[w][0]) / 1e6:9.4f} {results[w]["total_mw"]:9.3f}')
+                       f'{(windows[w][1] - windows[w][0]) / 1e6:9.4f} {results[w + "_linear"]["total_mw"]:10.3f} '
+                       f'{results[w]["total_mw"]:9.3f}')
+    summary += ['', f'{"Class":44s} {"linear sum":>10s} {"own sum":>9s} {"whole run":>10s}']
+    for c, label in CLASSES:
+        def field(r, c=c):
+            return r['classes'][c][4]
+        summary.append(f'{label:44s} {weighted_sum(linear, field):10.3f} {weighted_sum(names, field):9.3f} '
+                       f'{field(results["whole"]):10.3f}')
     summary += ['',
                 f'time-weighted sum {weighted:.4f} mW, whole run of the same simulation {whole:.4f} mW, '
                 f'sign-off {reference:.4f} mW',
                 f'sum against sign-off {100 * deviation:+.3f}% (limit {100 * a.tolerance:.1f}%), '
+                f'against the whole run {100 * (weighted - whole) / whole:+.4f}%, '
                 f'whole run against sign-off {100 * (whole - reference) / reference:+.3f}%',
+                f'with the windows\' own probabilities {weighted_own:.4f} mW, '
+                f'{100 * (weighted_own - reference) / reference:+.3f}% against sign-off (not checked)',
                 f'simulated {end:.3f} ns, sign-off\'s workload {workload_ns:.3f} ns', '']
     out = '\n'.join(summary) + '\n' + '\n'.join(text)
     os.makedirs(a.out, exist_ok=True)
     with open(os.path.join(a.out, 'phases.txt'), 'w') as f:
         f.write(out)
-    json.dump({'windows': {w: windows.get(w) for w in names}, 'results': results, 'weighted_mw': weighted,
-               'report_mw': reference, 'c_sw_search_pf': results['search']['c_sw_pf'] if 'search' in results else None}, open(os.path.join(a.out, 'phases.json'), 'w'), indent=1)
+    json.dump({'windows': {w: windows[w] for w in names}, 'results': results, 'weighted_mw': weighted,
+               'weighted_own_mw': weighted_own, 'whole_mw': whole, 'report_mw': reference,
+               'c_sw_search_pf': results['search']['c_sw_pf'] if 'search' in results else None,
+               'c_sw_search_linear_pf': results['search_linear']['c_sw_pf'] if 'search' in results else None},
+              open(os.path.join(a.out, 'phases.json'), 'w'), indent=1)
     print(out, end='')
     failed = []
     whole_deviation = (whole - reference) / reference
