@@ -11,7 +11,9 @@ exist.
 The runs read the release build of the base (its ``flow`` folder: ``final.def``, ``synth.v``)
 and its sign-off run (``signoff/acq_engine``: ``report.json``, ``power/instances.tsv``,
 ``parasitics/typ_1p20V_25C.spef``), named on the command line as ``POWER_LAYOUT`` and
-``POWER_SIGNOFF``. They wrote to ``build/power/base``. Every figure below comes from these runs.
+``POWER_SIGNOFF``. They wrote to ``build/power/base`` (the release 1.5 run). The release 1.5
+linear run annotated that run's counts again with the phase method of section Method and wrote
+to ``build/power/r15``. Every figure below comes from these runs.
 
 Method
 ------
@@ -49,6 +51,15 @@ was 0), so the run reads copies of the views whose read-data arcs, timed from th
 combinational. In a run by hand with sign-off's own activity annotated, the power run then
 reproduced sign-off's table exactly (27.41465 mW, no instance differing), and 0.37% above it
 with the kit's views.
+
+Each window is annotated twice. The phase table takes every pin's transitions in the window with
+its static probability over the whole run. The power engine weights a state-dependent internal
+energy (a Liberty ``when`` condition) and the leakage by the pins' static probabilities, so with
+these held at the whole run's values every term is linear in the transitions. The windows' power,
+weighted by their spans, then adds up to the whole run's, and the check is that sum within 1% of
+sign-off's ``power_mw``. The second annotation takes the window's own static probabilities. It
+follows the state within the window more closely, but it does not add up over the windows
+(section Sum checks) and is not checked. The whole run must also lie within 1% of sign-off.
 
 Release 1.5 base by class and unit
 ----------------------------------
@@ -222,7 +233,79 @@ and the bench's figures ``period_cycles`` 27,832 and ``hypothesis_cycles`` 418,5
      - ``searching_q`` high from 16,021,360.8 to 16,262,030.0 ns (one period) and from
        16,262,121.7 to 19,750,117.4 ns (15 periods)
 
-Power by class in each window, in mW, from ``make power-phases``:
+Power by class in each window, in mW, from ``make power-phases`` with the whole run's static
+probabilities (the release 1.5 linear run, section Sum checks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Load
+     - Capture
+     - Search
+     - Whole run
+   * - Clock-tree buffers and inverters
+     - 6.291
+     - 6.291
+     - 7.412
+     - 6.502
+   * - Clock gates
+     - 0.007
+     - 0.007
+     - 0.012
+     - 0.008
+   * - Registers on gated clocks
+     - 0.002
+     - 0.001
+     - 4.954
+     - 0.937
+   * - Registers on ungated clocks
+     - 17.622
+     - 17.591
+     - 18.738
+     - 17.808
+   * - of them memory pin registers
+     - 8.849
+     - 8.841
+     - 9.980
+     - 9.056
+   * - Hold delay cells
+     - 0.069
+     - 0.065
+     - 0.514
+     - 0.150
+   * - Repair and port buffers
+     - 0.301
+     - 0.282
+     - 2.188
+     - 0.642
+   * - Other logic
+     - 0.165
+     - 0.153
+     - 3.363
+     - 0.760
+   * - Memories
+     - 0.428
+     - 0.418
+     - 1.106
+     - 0.548
+   * - Decoupling cells
+     - 0.036
+     - 0.036
+     - 0.036
+     - 0.036
+   * - **Total**
+     - **24.920**
+     - **24.844**
+     - **38.324**
+     - **27.391**
+
+The memories draw 0.43 mW in the load and capture windows of this table, although their enables
+are low there, because the whole run's probability of the enables weights every clock edge. The
+table attributes the run's energy to the windows by their transitions. It does not give the
+state-dependent share of a window that differs from the run. With each window's own static
+probabilities (the release 1.5 run):
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +372,7 @@ Power by class in each window, in mW, from ``make power-phases``:
      - **47.410**
      - **27.391**
 
-By unit, the search window gives ``u_fft`` 23.69 mW (registers 7.45, logic 5.36, memories
+With its own probabilities, by unit, the search window gives ``u_fft`` 23.69 mW (registers 7.45, logic 5.36, memories
 10.87), the clock trees 7.41, ``u_snapshot`` 6.19, ``u_cm_port`` 4.88, ``u_sequencer`` 1.55,
 ``u_aligner`` 1.47, ``u_ring`` 1.11, ``u_capture`` 0.64 and ``u_resampler`` 0.39 mW. In the load
 and capture windows the units stand within 0.1 mW of each other: ``u_snapshot`` 6.48 and 6.47,
@@ -372,7 +455,8 @@ largest groups are in ``build/power/base/phases/phases.txt``.
 Sum checks
 ----------
 
-::
+The release 1.5 run annotated each window with its own static probabilities, and its sum check
+failed::
 
   sum of the instances 27.4147 mW, report 27.4147 mW, difference +0.0000% (limit 0.10%)
   power_classes: PASS
@@ -382,17 +466,30 @@ Sum checks
 
 The whole run of this simulation, annotated as one window, comes within 0.086% of sign-off's
 power, so the simulation and the tracing to the routed pins agree with sign-off's activity. The
-time-weighted sum of the three windows does not, and the check fails. The power model is not
-linear in the activity. A state-dependent energy (a Liberty ``when`` condition) is weighted by the
-product of its pins' static probabilities, taken as independent. The memories' clock energy
-depends on ``A_MEN``, ``A_REN`` and ``A_WEN``, and on the FFT banks ``A_MEN`` and ``A_REN`` are one
-net. Averaged over the whole run, the enables' probabilities shrink by the search window's share
-of the time, and their product shrinks by its square. The memories give 0.548 mW over the whole
-run and 2.086 mW as the time-weighted sum of the windows. The registers give 18.745 mW and
-19.201 mW in the same two ways. The clock trees, hold cells, repair buffers and other logic agree
-to 0.001 mW. The search window's own memory figure is low for the same reason, since within it
-the engine still counts ``A_MEN`` and ``A_REN`` as independent. The memories are left out of the
-decoupling derivation below.
+windows do not add up because the power model is not linear in the activity. A state-dependent
+energy (a Liberty ``when`` condition) is weighted by the product of its pins' static
+probabilities, taken as independent. The memories' clock energy depends on ``A_MEN``, ``A_REN``
+and ``A_WEN``, and on the FFT banks ``A_MEN`` and ``A_REN`` are one net. Averaged over the whole
+run, the enables' probabilities shrink by the search window's share of the time, and their
+product shrinks by its square. The memories give 0.548 mW over the whole run and 2.086 mW as the
+time-weighted sum of the windows. The registers give 18.745 mW and 19.201 mW in the same two
+ways. The clock trees, hold cells, repair buffers and other logic agree to 0.001 mW. The search
+window's own memory figure is low for the same reason, since within it the engine still counts
+``A_MEN`` and ``A_REN`` as independent. The memories are left out of the decoupling derivation
+below.
+
+The release 1.5 linear run took that run's counts (the netlist's 29,855 probed nets are the
+same) and annotated each window with the whole run's static probabilities as well, as section
+Method describes. Its windows add up to the whole run to the fourth decimal, and the check passes::
+
+  Class                                        linear sum   own sum  whole run
+  Registers on gated clocks                         0.937     0.831      0.937
+  Registers on ungated clocks                      17.808    18.370     17.808
+  Memories                                          0.548     2.086      0.548
+  time-weighted sum 27.3910 mW, whole run of the same simulation 27.3910 mW, sign-off 27.4147 mW
+  sum against sign-off -0.086% (limit 1.0%), against the whole run +0.0000%, whole run against sign-off -0.086%
+  with the windows' own probabilities 29.3843 mW, +7.185% against sign-off (not checked)
+  power_phases: PASS
 
 Decoupling from the search window
 ---------------------------------
@@ -403,7 +500,10 @@ memories and leakage left out), so::
    C_sw = P / (V^2 f) = 36.388 mW / (1.44 V^2 * 120 MHz) = 210.6 pF per cycle
 
 against 155.1 pF from the whole run of the same simulation, which matches the specification's
-155 pF. ``make intrinsic-capacitance-search`` runs ``make intrinsic-capacitance`` with the search
+155 pF. With the whole run's probabilities (the release 1.5 linear run) the search window's
+standard cells draw 37.172 mW, or 215.1 pF. The derivation takes the window's own
+probabilities, from which the held nets of the intrinsic capacitance are also found, so that
+both describe the same state. ``make intrinsic-capacitance-search`` runs ``make intrinsic-capacitance`` with the search
 window's activity (``INTRINSIC_ACTIVITY``): the cells give 378.2 pF, as before, and the held nets
 135.0 pF (104.3 pF of ground capacitance held high and 30.7 pF of coupling), 513.2 pF in all,
 against 496.3 pF at the whole run's activity (the same target with sign-off's activity on this
@@ -460,15 +560,20 @@ Each ``-bad`` target was run once on this run's files and refused every bad inpu
   refused as expected: unparsed: power_classes: FAIL build/power/base/bad_breakdown/unparsed.tsv:5000: unparsed line: FILLER_123_5128 ...
   refused as expected: high: power_classes: FAIL sum of the instances 27.4695 mW differs from the report 27.4147 mW by +0.200%
   power_bad breakdown: PASS (4 of 4 bad inputs refused)
-  refused as expected: whole_off: power_classes: FAIL whole run of the simulation 28.7606 mW differs from sign-off's 27.4147 mW by +4.909%; ...
-  refused as expected: window_off: power_classes: FAIL time-weighted sum 30.3772 mW differs from sign-off's 27.4147 mW by +10.807%
-  refused as expected: counts: power: FAIL 19992 count rows for 29855 nets in build/power/base/bad_phases/counts.txt
-  power_bad phases: PASS (3 of 3 bad inputs refused)
   refused as expected: table: intrinsic_capacitance: FAIL unparsed activity line: ...
   intrinsic_capacitance_bad: PASS (4 of 4 bad inputs refused)
 
-The time-weighted sum also fails on the good run, so its bad input (the capture window 5% high)
-only shows that the deviation grows from +7.2% to +10.8%.
+In the release 1.5 run the time-weighted sum also failed on the good files, so its bad input (the
+capture window 5% high) only showed the deviation grow from +7.2% to +10.8%. On the linear run's
+files, ``make power-phases-bad`` makes the capture window of the linear table 5% high and drops
+the search window's transitions and high time from the counts, through the windows step and a
+power run of that window, and both fail on the sum that passes on the good files::
+
+  refused as expected: whole_off: power_classes: FAIL whole run of the simulation 28.7606 mW differs from sign-off's 27.4147 mW by +4.909%
+  refused as expected: window_off: power_classes: FAIL time-weighted sum 28.3702 mW differs from sign-off's 27.4147 mW by +3.485%
+  refused as expected: dropped: power_classes: FAIL time-weighted sum 20.1650 mW differs from sign-off's 27.4147 mW by -26.445%
+  refused as expected: counts: power: FAIL 19992 count rows for 29855 nets in build/power/r15/bad_phases/counts.txt
+  power_bad phases: PASS (4 of 4 bad inputs refused)
 
 Run times
 ---------
@@ -493,14 +598,20 @@ Run times
      - 3 min 34 s, 11 s
    * - ``make power-decoupling``
      - 9 s
+   * - release 1.5 linear run: windows, seven power runs on three threads, tables
+     - 3 min 51 s
+   * - release 1.5 linear run: ``make power-phases-bad``
+     - 3 min 7 s
 
 The first ``make power-phases`` stopped at the power runs, because their make rule was changed
-while the simulation ran. The second run took the first run's counts.
+while the simulation ran. The second run took the first run's counts. The release 1.5 linear run
+took them as well, with its seven power runs on three threads beside a simulation.
 
 Not checked
 -----------
 
-* The time-weighted sum check fails (+7.185% against 1%), for the reason given under Sum checks.
+* The time-weighted sum of the windows with their own probabilities is not checked. It is +7.185%
+  against sign-off on release 1.5, for the reason given under Sum checks.
 * The memories' power in every window rests on the engine's independence of ``A_MEN`` and
   ``A_REN``, and is low by an amount not measured.
 * The activity of the ten restructured nets is propagated, not simulated.
