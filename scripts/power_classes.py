@@ -24,6 +24,7 @@ CLASSES = [
     ('clock_tree', 'Clock-tree buffers and inverters'),
     ('clock_gate', 'Clock gates'),
     ('register_gated', 'Registers on gated clocks'),
+    ('memory_pin_register_gated', 'of them memory pin registers'),
     ('register_ungated', 'Registers on ungated clocks'),
     ('memory_pin_register', 'of them memory pin registers'),
     ('hold', 'Hold delay cells'),
@@ -34,7 +35,8 @@ CLASSES = [
     ('decap', 'Decoupling cells'),
     ('fill', 'Fill'),
 ]
-SUMMED = [c for c, _ in CLASSES if c != 'memory_pin_register']
+SUBSETS = {'memory_pin_register': 'register_ungated', 'memory_pin_register_gated': 'register_gated'}
+SUMMED = [c for c, _ in CLASSES if c not in SUBSETS]
 CLOCK_PORTS = ('clk', 'ring_clk', 'fe_clk')
 REPAIR_NAMES = re.compile(r'^(rebuffer|fanout|load_slew|max_cap|wire|split|clone|port_)\d+$')
 HOLD_NAMES = re.compile(r'^hold\d+$')
@@ -129,7 +131,7 @@ def classify(layout, cells, rtl_dir):
             if inst not in register_gated:
                 unclassified.append(f'{inst} ({master}, a register on no clock tree)')
             elif inst.startswith(wrappers):
-                kind[inst] = 'memory_pin_register'
+                kind[inst] = 'memory_pin_register_gated' if register_gated[inst] else 'memory_pin_register'
             else:
                 kind[inst] = 'register_gated' if register_gated[inst] else 'register_ungated'
         elif cells[master].get('_gate'):
@@ -142,7 +144,7 @@ def classify(layout, cells, rtl_dir):
             kind[inst] = 'logic'
     if unclassified:
         fail(f'{len(unclassified)} instances not classified: ' + ', '.join(unclassified[:10]))
-    gated_memory = [i for i, k in kind.items() if k == 'memory_pin_register' and register_gated[i]]
+    gated_memory = [i for i, k in kind.items() if k == 'memory_pin_register_gated']
     return kind, register_gated, clock_net, gated_memory
 
 
@@ -232,8 +234,8 @@ def tables(power, kind, unit):
     for inst, values in power.items():
         k = kind[inst]
         rows = [k]
-        if k == 'memory_pin_register':
-            rows = ['memory_pin_register', 'register_ungated']
+        if k in SUBSETS:
+            rows = [k, SUBSETS[k]]
         for r in rows:
             row = by_class[r]
             row[0] += 1
@@ -243,7 +245,7 @@ def tables(power, kind, unit):
                                             'clock_gate': 0.0, 'memory': 0.0, 'other': 0.0})
         u['count'] += 1
         u['total'] += values[3] * 1e3
-        group = ('register' if k.startswith('register') or k == 'memory_pin_register' else
+        group = ('register' if k.startswith('register') or k in SUBSETS else
                  'logic' if k in ('logic', 'hold', 'repair') else k if k in ('clock_gate', 'memory') else 'other')
         u[group] += values[3] * 1e3
     return by_class, by_unit
@@ -254,7 +256,7 @@ def format_tables(by_class, by_unit, title):
     lines = [title, '', f'{"Class":44s} {"Count":>8s} {"mW":>9s} {"Share":>7s}']
     for c, label in CLASSES:
         n, _, _, _, mw = by_class[c]
-        lines.append(f'{("  " + label) if c == "memory_pin_register" else label:44s} {n:8d} {mw:9.3f} '
+        lines.append(f'{("  " + label) if c in SUBSETS else label:44s} {n:8d} {mw:9.3f} '
                      f'{100 * mw / total:6.1f}%')
     lines.append(f'{"Total":44s} {sum(by_class[c][0] for c in SUMMED):8d} {total:9.3f} {100.0:6.1f}%')
     lines += ['', f'{"Unit":22s} {"Count":>8s} {"mW":>9s} {"Share":>7s} {"registers":>10s} {"logic":>9s} '
@@ -404,7 +406,7 @@ def cmd_phases(a):
             out = f'{sum(g["out"]) / len(g["out"]):7.4f}' if g['out'] else f'{"-":>7s}'
             table += (f'{name[:58]:58s} {master.replace("sg13g2_", "")[:16]:16s} {g["count"]:6d} '
                       f'{g["mw"]:8.3f} {clock} {out}\n')
-        dynamic = sum(row[1] + row[2] for c, row in by_class.items() if c not in ('memory', 'memory_pin_register'))
+        dynamic = sum(row[1] + row[2] for c, row in by_class.items() if c != 'memory' and c not in SUBSETS)
         c_sw = dynamic * 1e-3 / (a.vdd ** 2 * a.clock_mhz * 1e6) * 1e12
         table += (f'\nstandard cells {dynamic:.3f} mW dynamic (internal and switching, memories left out), '
                   f'C_sw = P / (V^2 f) = {c_sw:.1f} pF per cycle\n')
