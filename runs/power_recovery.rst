@@ -5,8 +5,8 @@ The block's power goal is 10% less workload power than release 1.5, where sign-o
 analysis of the base gives 27.41 mW for the bench's workload run (typical corner, 1.2 V). This
 record gives the figures before any change, on release 1.5's base layout and sign-off run, by
 class of cell, by unit and by workload phase, and derives the decoupling from the search
-window. The figures of the changed layouts go into the section After, which is empty until they
-exist.
+window. The section After gives the same figures for the new base layout, whose RTL has 20 more
+clock gates.
 
 The runs read the release build of the base (its ``flow`` folder: ``final.def``, ``synth.v``)
 and its sign-off run (``signoff/acq_engine``: ``report.json``, ``power/instances.tsv``,
@@ -622,7 +622,591 @@ Not checked
 After
 -----
 
-To be filled from the changed base with ``make power-breakdown``, ``make power-phases``,
-``make intrinsic-capacitance-search`` and ``make power-decoupling`` (``POWER_LAYOUT``,
-``POWER_SIGNOFF`` and ``POWER_NETLIST`` naming its layout folder, sign-off run and synthesized
-netlist). No figure of the changed layouts exists yet.
+The new base run reads the new base layout (``final.def``, ``synth.v``), whose RTL has the 20
+clock gates of the specification's section Clock gates, and an interim sign-off run of that
+layout (``report.json``, ``power/instances.tsv``, ``parasitics/typ_1p20V_25C.spef``). Both were
+copied from the main build into ``build/base_src`` before the runs. The layout folder's
+``final.def`` equals the flow's ``final.def`` and the interim sign-off run's export, byte for
+byte. The interim run ended in SIGNOFF FAIL on its ``rtl``, ``crossings`` and ``goals`` checks,
+and its ``power`` check passed. The new base run wrote to ``build/power/new_base``.
+
+The main sign-off run of the same layout finished during the work. Its ``power/instances.tsv``
+is byte for byte that of the interim run, its ``power_mw`` is the same 20.5319 mW, and
+``make power-breakdown`` on it gives the same tables. Its typical SPEF differs from the interim
+run's only in the date line.
+
+New base by class and unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power table by class, from ``make power-breakdown``, against release 1.5. Its sum is
+20.5319 mW against the report's ``power_mw`` of 20.5319 mW (+0.0000%), 25.1% below release 1.5's
+27.4147 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 10 15 15
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+     - Cells, 1.5
+     - mW, 1.5
+   * - Clock-tree buffers and inverters
+     - 1,210
+     - 5.554
+     - 27.1%
+     - 1,032
+     - 6.502
+   * - Clock gates
+     - 24
+     - 0.045
+     - 0.2%
+     - 4
+     - 0.008
+   * - Registers on gated clocks
+     - 3,324
+     - 1.053
+     - 5.1%
+     - 1,968
+     - 0.938
+   * - of them memory pin registers
+     - 844
+     - 0.119
+     - 0.6%
+     - 0
+     - 0.000
+   * - Registers on ungated clocks
+     - 2,711
+     - 11.689
+     - 56.9%
+     - 4,067
+     - 17.825
+   * - of them memory pin registers
+     - 1,108
+     - 5.443
+     - 26.5%
+     - 1,952
+     - 9.073
+   * - Hold delay cells
+     - 2,983
+     - 0.137
+     - 0.7%
+     - 2,721
+     - 0.150
+   * - Repair and port buffers
+     - 7,359
+     - 0.661
+     - 3.2%
+     - 7,127
+     - 0.643
+   * - Other logic
+     - 31,553
+     - 0.791
+     - 3.9%
+     - 29,742
+     - 0.765
+   * - Memories
+     - 16
+     - 0.550
+     - 2.7%
+     - 16
+     - 0.548
+   * - Spares
+     - 3,312
+     - 0.000
+     - 0.0%
+     - 3,240
+     - 0.000
+   * - Decoupling cells
+     - 67,299
+     - 0.051
+     - 0.2%
+     - 46,954
+     - 0.036
+   * - Fill
+     - 115,620
+     - 0.000
+     - 0.0%
+     - 130,932
+     - 0.000
+   * - **Total**
+     - **235,411**
+     - **20.532**
+     - **100%**
+     - **227,803**
+     - **27.415**
+
+The 20 new gates put 844 memory pin registers (the single-port wrappers' ``addr_q`` and
+``wdata_q``), the 256 ``pair_q`` registers and the 256 response queue entries on gated clocks, so
+1,356 registers moved from the ungated to the gated class. The ungated registers fall from
+17.825 to 11.689 mW and the ungated memory pin registers from 9.073 to 5.443 mW, while the gated
+registers rise from 0.938 to 1.053 mW. The clock tree has 178 more cells (1,210) and draws
+0.948 mW less (5.554 mW), since the gated registers' clock pins now hang below closed gates. The
+20 ``clkbuf_memory_*`` buffers that drive the memory clocks draw 0.449 mW. By unit, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 10 11 11 11 11 11
+
+   * - Unit
+     - mW
+     - Share
+     - Registers
+     - Logic
+     - Gates
+     - Memories
+     - mW, 1.5
+   * - Clock trees
+     - 5.554
+     - 27.1%
+     - 
+     - 
+     - 
+     - 
+     - 6.502
+   * - ``u_fft``
+     - 4.771
+     - 23.2%
+     - 3.200
+     - 1.040
+     - 0.007
+     - 0.524
+     - 5.234
+   * - ``u_cm_port``
+     - 3.519
+     - 17.1%
+     - 3.074
+     - 0.437
+     - 0.007
+     - 
+     - 4.814
+   * - ``u_snapshot``
+     - 2.672
+     - 13.0%
+     - 2.623
+     - 0.014
+     - 0.022
+     - 0.014
+     - 6.210
+   * - ``u_sequencer``
+     - 1.506
+     - 7.3%
+     - 1.506
+     - 0.000
+     - 
+     - 
+     - 1.504
+   * - ``u_ring``
+     - 1.113
+     - 5.4%
+     - 1.065
+     - 0.048
+     - 
+     - 
+     - 1.106
+   * - ``u_aligner``
+     - 0.702
+     - 3.4%
+     - 0.669
+     - 0.016
+     - 0.005
+     - 0.012
+     - 1.371
+   * - ``u_capture``
+     - 0.534
+     - 2.6%
+     - 0.527
+     - 0.007
+     - 
+     - 
+     - 0.530
+   * - ``u_resampler``
+     - 0.085
+     - 0.4%
+     - 0.056
+     - 0.027
+     - 0.002
+     - 
+     - 0.080
+   * - Decoupling
+     - 0.051
+     - 0.2%
+     - 
+     - 
+     - 
+     - 
+     - 0.036
+   * - ``u_main_reset``
+     - 0.016
+     - 0.1%
+     - 0.016
+     - 0.000
+     - 
+     - 
+     - 0.016
+   * - ``u_detector``
+     - 0.006
+     - 0.0%
+     - 0.003
+     - 0.001
+     - 0.002
+     - 
+     - 0.007
+   * - ``u_ring_reset``
+     - 0.002
+     - 0.0%
+     - 0.002
+     - 0.000
+     - 
+     - 
+     - 0.005
+
+The registers on the ungated ``clk`` and the tree take 84% of the workload's power, against 89%
+in release 1.5. ``u_snapshot`` falls from 6.210 to 2.672 mW and ``u_cm_port`` from 4.814 to
+3.519 mW.
+
+Phase windows of the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation of the new base's synthesized netlist (31,649 probed nets) ended at
+19,750,254.9 ns with ``BENCH PASS``, ``period_cycles`` 27,832 and ``hypothesis_cycles`` 418,529,
+and its windows fall on exactly the times of release 1.5 (load to 453,532.1 ns, search from
+16,021,360.8 ns). The activity of 103 routed nets inside logic that the repair restructured is
+propagated from their inputs, against 10 in release 1.5. Power by class in each window, in mW,
+with the whole run's static probabilities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Load
+     - Capture
+     - Search
+     - Whole run
+   * - Clock-tree buffers and inverters
+     - 5.317
+     - 5.301
+     - 6.641
+     - 5.554
+   * - Clock gates
+     - 0.044
+     - 0.043
+     - 0.053
+     - 0.045
+   * - Registers on gated clocks
+     - 0.060
+     - 0.019
+     - 5.488
+     - 1.053
+   * - of them memory pin registers
+     - 0.053
+     - 0.017
+     - 0.550
+     - 0.119
+   * - Registers on ungated clocks
+     - 11.501
+     - 11.477
+     - 12.567
+     - 11.683
+   * - of them memory pin registers
+     - 5.238
+     - 5.237
+     - 6.313
+     - 5.440
+   * - Hold delay cells
+     - 0.050
+     - 0.047
+     - 0.524
+     - 0.137
+   * - Repair and port buffers
+     - 0.308
+     - 0.286
+     - 2.265
+     - 0.660
+   * - Other logic
+     - 0.188
+     - 0.174
+     - 3.444
+     - 0.792
+   * - Memories
+     - 0.428
+     - 0.418
+     - 1.118
+     - 0.550
+   * - Decoupling cells
+     - 0.051
+     - 0.051
+     - 0.051
+     - 0.051
+   * - **Total**
+     - **17.947**
+     - **17.817**
+     - **32.151**
+     - **20.526**
+
+With each window's own static probabilities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Load
+     - Capture
+     - Search
+     - Whole run
+   * - Clock-tree buffers and inverters
+     - 5.317
+     - 5.301
+     - 6.641
+     - 5.554
+   * - Clock gates
+     - 0.044
+     - 0.043
+     - 0.053
+     - 0.045
+   * - Registers on gated clocks
+     - 0.057
+     - 0.019
+     - 4.917
+     - 1.053
+   * - of them memory pin registers
+     - 0.051
+     - 0.017
+     - 0.540
+     - 0.119
+   * - Registers on ungated clocks
+     - 11.955
+     - 12.041
+     - 12.043
+     - 11.683
+   * - of them memory pin registers
+     - 5.641
+     - 5.640
+     - 5.582
+     - 5.440
+   * - Hold delay cells
+     - 0.050
+     - 0.047
+     - 0.524
+     - 0.137
+   * - Repair and port buffers
+     - 0.308
+     - 0.286
+     - 2.263
+     - 0.660
+   * - Other logic
+     - 0.187
+     - 0.174
+     - 3.444
+     - 0.792
+   * - Memories
+     - 0.029
+     - 0.016
+     - 10.988
+     - 0.550
+   * - Decoupling cells
+     - 0.051
+     - 0.051
+     - 0.051
+     - 0.051
+   * - **Total**
+     - **17.999**
+     - **17.979**
+     - **40.926**
+     - **20.526**
+
+The sum checks of the new base run::
+
+  sum of the instances 20.5319 mW, report 20.5319 mW, difference +0.0000% (limit 0.10%)
+  power_classes: PASS
+  time-weighted sum 20.5262 mW, whole run of the same simulation 20.5262 mW, sign-off 20.5319 mW
+  sum against sign-off -0.028% (limit 1.0%), against the whole run +0.0000%, whole run against sign-off -0.028%
+  with the windows' own probabilities 22.3122 mW, +8.671% against sign-off (not checked)
+  power_phases: PASS
+
+As on release 1.5, the windows with their own probabilities do not add up (+8.7%), and again
+the memories (2.088 against 0.550 mW) and the registers make the difference. In the search
+window of the linear table ``u_fft`` draws 14.70 mW, the clock trees 6.64, ``u_cm_port`` 3.52,
+``u_snapshot`` 2.66, ``u_sequencer`` 1.51, ``u_ring`` 1.12 and ``u_aligner`` 0.94 mW. In the
+load and capture windows the clock trees draw 5.32 and 5.30 mW, ``u_cm_port`` 3.52,
+``u_snapshot`` 2.68 and 2.67, and ``u_fft`` 2.51 and 2.46 mW.
+
+The largest groups of the linear table, with the mean toggles per ``clk`` cycle at their clock
+pins (2.0 for a clock that runs every cycle) and at their outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 12 10 12
+
+   * - Window and group
+     - Cells
+     - mW
+     - Clock
+     - Output
+   * - Capture: ``u_snapshot.pair[*].bank[*].u_sram.rdata_q[*]``
+     - 512
+     - 2.427
+     - 2.00
+     - 0.0000
+   * - Capture: ``u_cm_port.u_input.entry_q[*][*]``
+     - 128
+     - 0.654
+     - 2.00
+     - 0.0000
+   * - Capture: ``u_aligner.g_bank[*].u_bank.rdata_q[*]``
+     - 128
+     - 0.607
+     - 2.00
+     - 0.0000
+   * - Capture: ``u_fft.g_bank[*].u_bank.rdata_q[*]``
+     - 128
+     - 0.598
+     - 2.00
+     - 0.0000
+   * - Capture: ``u_fft.g_bank[*].u_bank.wdata_q[*]``
+     - 128
+     - 0.598
+     - 2.00
+     - 0.0000
+   * - Capture: ``u_cm_port.u_input.data_q[*]``
+     - 64
+     - 0.589
+     - 2.00
+     - 0.5000
+   * - Search: ``u_snapshot.pair[*].bank[*].u_sram.rdata_q[*]``
+     - 512
+     - 2.430
+     - 2.00
+     - 0.0005
+   * - Search: ``u_fft.g_bank[*].u_bank.wdata_q[*]``
+     - 128
+     - 1.106
+     - 2.00
+     - 0.4657
+   * - Search: ``u_fft.g_bank[*].u_bank.u_macro``
+     - 4
+     - 0.936
+     - 2.00
+     - 0.1066
+   * - Search: ``u_fft.g_bank[*].u_bank.rdata_q[*]``
+     - 128
+     - 0.931
+     - 2.00
+     - 0.2132
+   * - Search: ``u_cm_port.u_input.entry_q[*][*]``
+     - 128
+     - 0.654
+     - 2.00
+     - 0.0000
+   * - Search: ``u_aligner.g_bank[*].u_bank.rdata_q[*]``
+     - 128
+     - 0.619
+     - 2.00
+     - 0.0091
+   * - Search: ``u_cm_port.u_input.data_q[*]``
+     - 64
+     - 0.589
+     - 2.00
+     - 0.4999
+   * - Search: ``clkbuf_memory_*``
+     - 20
+     - 0.449
+     - 2.00
+     - 1.9998
+
+The snapshot's read data registers (``rdata_q``, on the free clock) are now the largest group in
+every window, at 2.43 mW. Their clock pins toggle in every cycle and their outputs almost never.
+Of release 1.5's largest capture groups, ``wdata_q`` of the snapshot wrappers, ``pair_q`` and the
+output queue's ``entry_q`` have left the list, since their clocks are gated. The FFT banks' and
+the aligner's pin registers and the input queue's ``entry_q`` keep a free clock and now follow
+in the list. The load window's groups are those of the capture window within 0.004 mW. Every
+window's twelve largest groups are in ``build/power/new_base/phases/phases.txt``.
+
+Decoupling of the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the search window, with its own probabilities, the standard cells draw 29.876 mW of dynamic
+power, so::
+
+   C_sw = P / (V^2 f) = 29.876 mW / (1.44 V^2 * 120 MHz) = 172.9 pF per cycle
+
+against 210.6 pF on release 1.5 and 115.2 pF over the whole run of the new base. With the whole
+run's probabilities the window gives 30.972 mW, or 179.2 pF. ``make
+intrinsic-capacitance-search`` gives 393.3 pF of cells and 144.4 pF of held nets (109.8 pF of
+ground capacitance held high and 34.6 pF of coupling), 537.8 pF at the search window's activity.
+The layout's DEF has 62,245 ``sg13g2_decap_8`` and 5,054 ``sg13g2_decap_4``, 2,300.2 pF, and
+``make power-decoupling`` gives::
+
+   droop = C_sw / (C_sw + C_intrinsic + C_decap) = 172.9 / (172.9 + 537.8 + 2,300.2) = 5.74%
+
+within the specification's 7%, and 5.94% with the linear window's 179.2 pF
+(``POWER_DECOUPLING_WINDOW=search_linear``). For 7% the new base needs 2,297 pF in all, or
+1,759 pF of decoupling cells (32.4% of each free span). The cells placed at 41.5% of each span
+exceed that by 541 pF, because the target of 2,300 pF was derived from release 1.5's search
+window. The flow's settings are not changed here.
+
+
+At the whole run's activity from sign-off (``make intrinsic-capacitance`` with the interim run's
+activity) the new base has 393.3 pF of cells and 125.7 pF of held nets, 519.0 pF.
+
+Bad inputs of the new base run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``-bad`` target was run once on the new base run's files and refused every bad input::
+
+  refused as expected: unknown: power_classes: FAIL 1 instances not classified: _25517_ (sg13g2_nand2_9, no Liberty cell)
+  refused as expected: truncated: power_classes: FAIL build/power/new_base/bad_breakdown/truncated.tsv: 35412 instances of the layout missing, ...
+  refused as expected: unparsed: power_classes: FAIL build/power/new_base/bad_breakdown/unparsed.tsv:5000: unparsed line: FILLER_125_5496 ...
+  refused as expected: high: power_classes: FAIL sum of the instances 20.5729 mW differs from the report 20.5319 mW by +0.200%
+  power_bad breakdown: PASS (4 of 4 bad inputs refused)
+  refused as expected: whole_off: power_classes: FAIL whole run of the simulation 21.5525 mW differs from sign-off's 20.5319 mW by +4.971%
+  refused as expected: window_off: power_classes: FAIL time-weighted sum 21.2284 mW differs from sign-off's 20.5319 mW by +3.392%
+  refused as expected: dropped: power_classes: FAIL time-weighted sum 14.4686 mW differs from sign-off's 20.5319 mW by -29.531%
+  refused as expected: counts: power: FAIL 19992 count rows for 31649 nets in build/power/new_base/bad_phases/counts.txt
+  power_bad phases: PASS (4 of 4 bad inputs refused)
+  refused as expected: table: intrinsic_capacitance: FAIL unparsed activity line: u_snapshot.pair[0].bank[0].u_sram.u_macro.A_DOUT[5] ...
+  intrinsic_capacitance_bad: PASS (4 of 4 bad inputs refused)
+
+Run times of the new base run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Time
+   * - probe, cell models, build and the workload in the simulator, one thread
+     - 23 min
+   * - ``make power-breakdown`` and ``make power-phases`` from the counts: windows, seven power
+       runs on four threads, tables
+     - 3 min 26 s
+   * - ``make power-breakdown-bad``, ``make power-phases-bad``
+     - 26 s, 2 min 22 s
+   * - ``make intrinsic-capacitance-search`` (four ngspice runs at a time)
+     - 2 min 16 s
+   * - ``make intrinsic-capacitance`` with sign-off's activity, ``-bad``
+     - 2 min 31 s, 11 s
+   * - ``make power-decoupling``, each window
+     - 7 s
+
+After the simulation, a change to the probe's script made ``make`` build and start the
+simulation again. That run was stopped, and the targets took the finished run's counts
+(``make -o``), with the probe's net list unchanged.
+
+Not checked on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The windows with their own probabilities do not add up (+8.671% against sign-off) and are not
+  checked. The memories' power in each window still rests on the engine's independence of
+  ``A_MEN`` and ``A_REN``.
+* The activity of the 103 restructured nets is propagated, not simulated.
+* The interim sign-off run, whose tables these are, ended in SIGNOFF FAIL on ``rtl``,
+  ``crossings`` and ``goals``. Its power check passed, and its power table equals the main
+  sign-off run's. The main sign-off run's verdict is FAIL as well and was not examined here.
+* The late change and the threshold-change revisions were not run on the new RTL.
+* The droop remains a charge-sharing estimate at the typical corner, and the decoupling needed
+  for 7% is fitted to the free spans, not placed by the flow.

@@ -78,3 +78,6 @@ signoff_release_1p5_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 signoff_release_1p5_eco_fix,sign-off,0.381,0.000,0.075,,0,786238,signoff_release.rst
 power_breakdown_1p5_base,power,,,,,,786238,power_recovery.rst
 power_phases_1p5_base,power,,,,,,786238,power_recovery.rst
+power_phases_1p5_base_linear,power,,,,,,786238,power_recovery.rst
+power_breakdown_new_base,power,,,,,,817398,power_recovery.rst
+power_phases_new_base,power,,,,,,817398,power_recovery.rst
