@@ -743,7 +743,8 @@ The 20 new gates put 844 memory pin registers (the single-port wrappers' ``addr_
 17.825 to 11.689 mW and the ungated memory pin registers from 9.073 to 5.443 mW, while the gated
 registers rise from 0.938 to 1.053 mW. The clock tree has 178 more cells (1,210) and draws
 0.948 mW less (5.554 mW), since the gated registers' clock pins now hang below closed gates. The
-20 ``clkbuf_memory_*`` buffers that drive the memory clocks draw 0.449 mW. By unit, in mW:
+20 ``clkbuf_memory_*`` buffers that drive the memory clocks draw 0.449 mW in every window of
+the phase table below. By unit, in mW:
 
 .. list-table::
    :header-rows: 1
