@@ -4,7 +4,8 @@
   table   one table of instances (sign-off's power/instances.tsv or one window's), checked
           against the total that the run reported
   phases  the tables of each workload window, their time-weighted sum against the total of the
-          whole workload, and the groups that draw the most in each window
+          whole workload, and the groups that draw the most in each window; the sum is checked on
+          the windows annotated with the whole run's static probabilities (the *_linear tables)
 """
 
 import argparse
@@ -23,6 +24,7 @@ CLASSES = [
     ('clock_tree', 'Clock-tree buffers and inverters'),
     ('clock_gate', 'Clock gates'),
     ('register_gated', 'Registers on gated clocks'),
+    ('memory_pin_register_gated', 'of them memory pin registers'),
     ('register_ungated', 'Registers on ungated clocks'),
     ('memory_pin_register', 'of them memory pin registers'),
     ('hold', 'Hold delay cells'),
@@ -33,7 +35,8 @@ CLASSES = [
     ('decap', 'Decoupling cells'),
     ('fill', 'Fill'),
 ]
-SUMMED = [c for c, _ in CLASSES if c != 'memory_pin_register']
+SUBSETS = {'memory_pin_register': 'register_ungated', 'memory_pin_register_gated': 'register_gated'}
+SUMMED = [c for c, _ in CLASSES if c not in SUBSETS]
 CLOCK_PORTS = ('clk', 'ring_clk', 'fe_clk')
 REPAIR_NAMES = re.compile(r'^(rebuffer|fanout|load_slew|max_cap|wire|split|clone|port_)\d+$')
 HOLD_NAMES = re.compile(r'^hold\d+$')
@@ -128,7 +131,7 @@ def classify(layout, cells, rtl_dir):
             if inst not in register_gated:
                 unclassified.append(f'{inst} ({master}, a register on no clock tree)')
             elif inst.startswith(wrappers):
-                kind[inst] = 'memory_pin_register'
+                kind[inst] = 'memory_pin_register_gated' if register_gated[inst] else 'memory_pin_register'
             else:
                 kind[inst] = 'register_gated' if register_gated[inst] else 'register_ungated'
         elif cells[master].get('_gate'):
@@ -141,7 +144,7 @@ def classify(layout, cells, rtl_dir):
             kind[inst] = 'logic'
     if unclassified:
         fail(f'{len(unclassified)} instances not classified: ' + ', '.join(unclassified[:10]))
-    gated_memory = [i for i, k in kind.items() if k == 'memory_pin_register' and register_gated[i]]
+    gated_memory = [i for i, k in kind.items() if k == 'memory_pin_register_gated']
     return kind, register_gated, clock_net, gated_memory
 
 
@@ -231,8 +234,8 @@ def tables(power, kind, unit):
     for inst, values in power.items():
         k = kind[inst]
         rows = [k]
-        if k == 'memory_pin_register':
-            rows = ['memory_pin_register', 'register_ungated']
+        if k in SUBSETS:
+            rows = [k, SUBSETS[k]]
         for r in rows:
             row = by_class[r]
             row[0] += 1
@@ -242,7 +245,7 @@ def tables(power, kind, unit):
                                             'clock_gate': 0.0, 'memory': 0.0, 'other': 0.0})
         u['count'] += 1
         u['total'] += values[3] * 1e3
-        group = ('register' if k.startswith('register') or k == 'memory_pin_register' else
+        group = ('register' if k.startswith('register') or k in SUBSETS else
                  'logic' if k in ('logic', 'hold', 'repair') else k if k in ('clock_gate', 'memory') else 'other')
         u[group] += values[3] * 1e3
     return by_class, by_unit
@@ -253,7 +256,7 @@ def format_tables(by_class, by_unit, title):
     lines = [title, '', f'{"Class":44s} {"Count":>8s} {"mW":>9s} {"Share":>7s}']
     for c, label in CLASSES:
         n, _, _, _, mw = by_class[c]
-        lines.append(f'{("  " + label) if c == "memory_pin_register" else label:44s} {n:8d} {mw:9.3f} '
+        lines.append(f'{("  " + label) if c in SUBSETS else label:44s} {n:8d} {mw:9.3f} '
                      f'{100 * mw / total:6.1f}%')
     lines.append(f'{"Total":44s} {sum(by_class[c][0] for c in SUMMED):8d} {total:9.3f} {100.0:6.1f}%')
     lines += ['', f'{"Unit":22s} {"Count":>8s} {"mW":>9s} {"Share":>7s} {"registers":>10s} {"logic":>9s} '
@@ -349,29 +352,33 @@ def cmd_phases(a):
             if p and p[0] == 'window':
                 windows[p[1]] = (float(p[2]), float(p[3]))
     names = a.names
-    for w in names + ['whole']:
-        if w != 'whole' and w not in windows:
+    for w in names:
+        if w not in windows:
             fail(f'{a.windows}: no window {w}')
     start = min(windows[w][0] for w in names)
     end = max(windows[w][1] for w in names)
     covered = sum(windows[w][1] - windows[w][0] for w in names)
     if abs(covered - (end - start)) > 1e-3 or start != 0.0:
         fail(f'windows do not tile the run: {windows}')
+    for w in names:
+        windows[f'{w}_linear'] = windows[w]
+    windows['whole'] = (start, end)
     reference, workload_ns = expected_mw(a.report)
 
     period = 1e-6 / a.clock_mhz
     results = {}
     text = []
-    weighted = 0.0
-    for w in names + ['whole']:
+    linear = [f'{w}_linear' for w in names]
+    for w in linear + names + ['whole']:
         power = read_instances(os.path.join(a.power_dir, f'{w}.instances.tsv'), comps)
         by_class, by_unit = tables(power, kind, unit)
-        span = (end - start) if w == 'whole' else windows[w][1] - windows[w][0]
-        title = (f'Window {w}: {windows[w][0] / 1e6:.4f} to {windows[w][1] / 1e6:.4f} ms ({span / 1e6:.4f} ms)'
-                 if w != 'whole' else f'Whole workload: 0 to {end / 1e6:.4f} ms')
+        span = windows[w][1] - windows[w][0]
+        if w == 'whole':
+            title = f'Whole workload: 0 to {end / 1e6:.4f} ms'
+        else:
+            title = (f'Window {w}: {windows[w][0] / 1e6:.4f} to {windows[w][1] / 1e6:.4f} ms ({span / 1e6:.4f} ms), '
+                     + ('the whole run\'s static probabilities' if w in linear else 'its own static probabilities'))
         table, total = format_tables(by_class, by_unit, title)
-        if w != 'whole':
-            weighted += total * span / (end - start)
         act = read_activity(os.path.join(a.activity_dir, f'{w}.tsv'))
         groups = {}
         for inst, values in power.items():
@@ -399,34 +406,55 @@ def cmd_phases(a):
             out = f'{sum(g["out"]) / len(g["out"]):7.4f}' if g['out'] else f'{"-":>7s}'
             table += (f'{name[:58]:58s} {master.replace("sg13g2_", "")[:16]:16s} {g["count"]:6d} '
                       f'{g["mw"]:8.3f} {clock} {out}\n')
-        dynamic = sum(row[1] + row[2] for c, row in by_class.items() if c not in ('memory', 'memory_pin_register'))
+        dynamic = sum(row[1] + row[2] for c, row in by_class.items() if c != 'memory' and c not in SUBSETS)
         c_sw = dynamic * 1e-3 / (a.vdd ** 2 * a.clock_mhz * 1e6) * 1e12
         table += (f'\nstandard cells {dynamic:.3f} mW dynamic (internal and switching, memories left out), '
                   f'C_sw = P / (V^2 f) = {c_sw:.1f} pF per cycle\n')
         results[w] = {'classes': by_class, 'units': by_unit, 'total_mw': total, 'span_ns': span,
                       'dynamic_cells_mw': dynamic, 'c_sw_pf': c_sw,
-                      'top': [[n, m, g['mw'], g['count']] for (n, m), g in top]}
+                      'top': [[n, m, g['mw'], g['count'], g['clock'] and sum(g['clock']) / len(g['clock']),
+                               g['out'] and sum(g['out']) / len(g['out'])] for (n, m), g in top]}
         text.append(table)
 
-    deviation = (weighted - reference) / reference
+    def weighted_sum(columns, field=lambda r: r['total_mw']):
+        return sum(field(results[w]) * results[w]['span_ns'] for w in columns) / (end - start)
+
+    weighted = weighted_sum(linear)
+    weighted_own = weighted_sum(names)
     whole = results['whole']['total_mw']
+    deviation = (weighted - reference) / reference
     summary = ['Time-weighted sum of the windows against the workload', '',
-               f'{"Window":10s} {"From ms":>9s} {"To ms":>9s} {"Span ms":>9s} {"mW":>9s}']
+               'linear: each window\'s toggle rates with the whole run\'s static probabilities (checked)',
+               'own: each window\'s toggle rates and static probabilities (not additive, not checked)', '',
+               f'{"Window":10s} {"From ms":>9s} {"To ms":>9s} {"Span ms":>9s} {"linear mW":>10s} {"own mW":>9s}']
     for w in names:
         summary.append(f'{w:10s} {windows[w][0] / 1e6:9.4f} {windows[w][1] / 1e6:9.4f} '
-                       f'{(windows[w][1] - windows[w][0]) / 1e6:9.4f} {results[w]["total_mw"]:9.3f}')
+                       f'{(windows[w][1] - windows[w][0]) / 1e6:9.4f} {results[w + "_linear"]["total_mw"]:10.3f} '
+                       f'{results[w]["total_mw"]:9.3f}')
+    summary += ['', f'{"Class":44s} {"linear sum":>10s} {"own sum":>9s} {"whole run":>10s}']
+    for c, label in CLASSES:
+        def field(r, c=c):
+            return r['classes'][c][4]
+        summary.append(f'{label:44s} {weighted_sum(linear, field):10.3f} {weighted_sum(names, field):9.3f} '
+                       f'{field(results["whole"]):10.3f}')
     summary += ['',
                 f'time-weighted sum {weighted:.4f} mW, whole run of the same simulation {whole:.4f} mW, '
                 f'sign-off {reference:.4f} mW',
                 f'sum against sign-off {100 * deviation:+.3f}% (limit {100 * a.tolerance:.1f}%), '
+                f'against the whole run {100 * (weighted - whole) / whole:+.4f}%, '
                 f'whole run against sign-off {100 * (whole - reference) / reference:+.3f}%',
+                f'with the windows\' own probabilities {weighted_own:.4f} mW, '
+                f'{100 * (weighted_own - reference) / reference:+.3f}% against sign-off (not checked)',
                 f'simulated {end:.3f} ns, sign-off\'s workload {workload_ns:.3f} ns', '']
     out = '\n'.join(summary) + '\n' + '\n'.join(text)
     os.makedirs(a.out, exist_ok=True)
     with open(os.path.join(a.out, 'phases.txt'), 'w') as f:
         f.write(out)
-    json.dump({'windows': {w: windows.get(w) for w in names}, 'results': results, 'weighted_mw': weighted,
-               'report_mw': reference, 'c_sw_search_pf': results['search']['c_sw_pf'] if 'search' in results else None}, open(os.path.join(a.out, 'phases.json'), 'w'), indent=1)
+    json.dump({'windows': {w: windows[w] for w in names}, 'results': results, 'weighted_mw': weighted,
+               'weighted_own_mw': weighted_own, 'whole_mw': whole, 'report_mw': reference,
+               'c_sw_search_pf': results['search']['c_sw_pf'] if 'search' in results else None,
+               'c_sw_search_linear_pf': results['search_linear']['c_sw_pf'] if 'search' in results else None},
+              open(os.path.join(a.out, 'phases.json'), 'w'), indent=1)
     print(out, end='')
     failed = []
     whole_deviation = (whole - reference) / reference
