@@ -18,22 +18,27 @@ read_corner_parasitics $build_dir/start.spef
 source eco/threshold_paths.tcl
 threshold_paths before
 
-# the threshold qualifier on spare gates: bits 0 to 20 of threshold_q all low, or bit 21 high,
-# clears the comparator's result before the detector's enable logic takes it; a bit whose net
-# climbs to Metal4 is taken inverted, from the comparator's own inverter of it, so that the net
-# that gains a pin keeps to Metal3 and below
+# the threshold qualifier on spare gates: one of bits 0 to 20 of threshold_q high and the sign bits
+# of threshold_q and ratio_q low let the comparator's result through to the detector's enable logic.
+# Dropping a ratio with its sign bit set loses no detection, since such a ratio is below every
+# threshold that is not negative. A bit whose net climbs above Metal3 is taken from the comparator's
+# own inverter of it, and the threshold's sign comes from the comparator's sign gate, so that every
+# net that gains a pin keeps to Metal3 and below. Unused inputs stay on their tie-low nets.
 set fix_gates {
-    upper  zero_upper    sg13g2_nor4_2   Y {A bit:3 B bit:4 C bit:6 D bit:7}
-    upper  zero_middle   sg13g2_nor3_2   Y {A bit:8 B bit:9 C bit:10}
-    upper  zero_pair     sg13g2_nor2_2   Y {A bit:2 B bit:12}
-    upper  set_upper     sg13g2_nand4_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_pair D inverted:5}
-    lower  zero_lower    sg13g2_nor4_2   Y {A bit:0 B bit:1 C bit:11 D bit:13}
-    lower  zero_high     sg13g2_nor3_2   Y {A bit:15 B bit:16 C bit:17}
-    lower  zero_top      sg13g2_a22oi_1  Y {A1 bit:18 A2 bit:18 B1 bit:20 B2 bit:20}
-    lower  set_lower     sg13g2_nand4_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top D inverted:14}
-    result all_low       sg13g2_nor2_2   Y {A fix:set_upper B fix:set_lower}
-    result positive      sg13g2_a21oi_2  Y {A1 fix:all_low A2 inverted:19 B1 bit:21}
-    result qualified     sg13g2_mux2_2   X {A1 compare S fix:positive}
+    lower  zero_lower    sg13g2_nor4_2   Y {A bit:0 B bit:1 C bit:2 D bit:15}
+    lower  zero_high     sg13g2_nor3_2   Y {A bit:16 B bit:17 C bit:18}
+    lower  zero_top      sg13g2_a22oi_1  Y {A1 bit:19 A2 bit:19 B1 bit:20 B2 bit:20}
+    lower  set_lower     sg13g2_nand3_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top}
+    upper  set_inverted  sg13g2_nand3_1  Y {A inverted:3 B inverted:5 C inverted:7}
+    upper  zero_upper    sg13g2_nor4_2   Y {A bit:4 B bit:6 C bit:8 D bit:9}
+    upper  zero_middle   sg13g2_nor3_2   Y {A bit:10 B bit:11 C bit:12}
+    upper  zero_pair     sg13g2_a22oi_1  Y {A1 bit:13 A2 bit:13 B1 bit:14 B2 bit:14}
+    upper  zero_inverted sg13g2_nor2_2   Y {A fix:set_inverted B fix:set_inverted}
+    upper  set_upper     sg13g2_nand4_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_pair D fix:zero_inverted}
+    result sign_set      sg13g2_inv_2    Y {A sign}
+    result positive      sg13g2_nor2_2   Y {A ratio_sign B fix:sign_set}
+    result blocked       sg13g2_o21ai_1  Y {A1 fix:set_upper A2 fix:set_lower B1 fix:positive}
+    result qualified     sg13g2_mux2_2   X {A0 compare S fix:blocked}
 }
 
 # the detector's enable logic, found from the register back
@@ -62,22 +67,45 @@ for {set bit 0} {$bit < 22} {incr bit} {
     lappend threshold_net $net
 }
 
-# the comparator's result is the nand3 input whose driver reads bit 21 two gates back
-set compare_pin ""
-foreach pin {A B C} {
-    set net [pin_net $result_gate $pin]
+# the comparator's result is the nand3 input whose driver, past any buffers, reads bit 21 two
+# gates back; repair puts buffers on long nets, so the released net may be a buffer's output
+proc logic_driver_of {net} {
     set driver [driver_of $net]
+    while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set driver [driver_of [pin_net $driver A]]
+    }
+    return $driver
+}
+set compare_pins {}
+foreach pin {A B C} {
+    set driver [logic_driver_of [pin_net $result_gate $pin]]
+    set reads 0
     foreach iterm [$driver getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set inner [driver_of [$iterm getNet]]
         foreach inner_iterm [$inner getITerms] {
-            if {[$inner_iterm getNet] eq [lindex $threshold_net 21] && [$inner_iterm isInputSignal]} { set compare_pin $pin }
+            if {[$inner_iterm getNet] eq [lindex $threshold_net 21] && [$inner_iterm isInputSignal]} { set reads 1 }
         }
     }
+    if {$reads} { lappend compare_pins $pin }
 }
-if {$compare_pin eq ""} { error "no comparator input on [$result_gate getName]" }
+if {[llength $compare_pins] != 1} { error "[llength $compare_pins] comparator inputs on [$result_gate getName]" }
+set compare_pin [lindex $compare_pins 0]
 set compare_net [pin_net $result_gate $compare_pin]
 puts "enable logic: [$hold_gate getName] and [$result_gate getName], comparator [$compare_net getName] on pin $compare_pin"
+
+# the comparator's sign gate is the nand2b that reads ratio_q[21] inverted and threshold_q[21], so
+# its output is low exactly when the threshold is negative and the ratio is not
+set ratio_sign_net [$block findNet "u_detector.ratio_q\[21\]"]
+if {$ratio_sign_net eq "NULL"} { error "no net u_detector.ratio_q\[21\]" }
+set sign_net ""
+foreach iterm [[lindex $threshold_net 21] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_nand2b_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "B"} continue
+    if {[pin_net $inst A_N] eq $ratio_sign_net} { set sign_net [pin_net $inst Y] }
+}
+if {$sign_net eq ""} { error "no sign gate of the comparator on threshold_q\[21\] and ratio_q\[21\]" }
+puts "sign gate output [$sign_net getName]"
 
 # an inverted bit is the output of an inverter whose input is that bit
 proc inverted_bit {bit} {
@@ -86,6 +114,19 @@ proc inverted_bit {bit} {
         if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { return [pin_net $inst Y] }
     }
     error "no inverter of threshold_q\[$bit\]"
+}
+
+# the net that feeds a gate input of the qualifier
+proc source_net {source} {
+    switch -glob $source {
+        bit:* { return [lindex $::threshold_net [string range $source 4 end]] }
+        inverted:* { return [inverted_bit [string range $source 9 end]] }
+        compare { return $::compare_net }
+        sign { return $::sign_net }
+        ratio_sign { return $::ratio_sign_net }
+        fix:* { return [dict get $::fix_net [string range $source 4 end]] }
+    }
+    error "unknown input $source"
 }
 
 # spare gates are free while every input is on a tie net of its cluster and the output is open
@@ -133,15 +174,13 @@ foreach group $groups {
         if {$gate_group ne $group} continue
         lappend masters $master
         foreach {pin source} $inputs {
-            switch -glob $source {
-                bit:* { lappend points [center [driver_of [lindex $threshold_net [string range $source 4 end]]]] }
-                inverted:* { lappend points [center [driver_of [inverted_bit [string range $source 9 end]]]] }
-                compare { lappend points [center [driver_of $compare_net]] [center $result_gate] }
-                fix:* {
-                    set from [string range $source 4 end]
-                    if {[dict exists $location $from]} { lappend points [dict get $location $from] }
-                }
+            if {[string match fix:* $source]} {
+                set from [string range $source 4 end]
+                if {[dict exists $location $from]} { lappend points [dict get $location $from] }
+                continue
             }
+            lappend points [center [driver_of [source_net $source]]]
+            if {$source eq "compare"} { lappend points [center $result_gate] }
         }
     }
     lassign [middle $points] x y
@@ -174,16 +213,15 @@ foreach group $groups {
         dict set spare_of $gate $inst
         dict set location $gate [center $inst]
         lassign [center $inst] sx sy
-        lappend gate_rows [format "%-7s %-12s %-14s %-15s %8.2f %8.2f %7.1f" $group $gate [$inst getName] $master \
+        lappend gate_rows [format "%-7s %-13s %-14s %-15s %8.2f %8.2f %7.1f" $group $gate [$inst getName] $master \
             [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] [expr {double(abs($sx - $x) + abs($sy - $y)) / $dbu}]]
     }
 }
 
 # nets that change are routed again whole, on Metal1 to Metal3; kept beside a net's own wiring, the
-# new wiring left cut shorts and spacing faults that the router could not clear, so a net whose
-# wiring climbed above Metal3 loses that part
+# new wiring left cut shorts and spacing faults that the router could not clear, so a net with
+# wiring above Metal3 must not gain a pin, or Via3 and Metal4 would change
 set reroute [dict create]
-set climbing {}
 set fix_net [dict create]
 foreach {group gate master output inputs} $fix_gates {
     set net [odb::dbNet_create $block "threshold_fix_$gate"]
@@ -216,13 +254,8 @@ foreach {group gate master output inputs} $fix_gates {
         $tie setDoNotTouch 0
         dict set reroute [$tie getName] 1
         $iterm disconnect
-        switch -glob $source {
-            bit:* { set net [lindex $threshold_net [string range $source 4 end]] }
-            inverted:* { set net [inverted_bit [string range $source 9 end]] }
-            compare { set net $compare_net }
-            fix:* { set net [dict get $fix_net [string range $source 4 end]] }
-        }
-        if {[above_metal3 $net] && [$net getName] ni $climbing} { lappend climbing [$net getName] }
+        set net [source_net $source]
+        if {[above_metal3 $net]} { error "net [$net getName] climbs above Metal3 and would gain a pin of [$inst getName]" }
         dict set reroute [$net getName] 1
         $iterm connect $net
     }
@@ -294,8 +327,8 @@ set file [open $build_dir/fix_nets.txt w]
 foreach name [lsort [dict keys $reroute]] { puts $file "reroute $name" }
 close $file
 set file [open $build_dir/fix_gates.txt w]
-puts $file [format "%-7s %-12s %-14s %-15s %8s %8s %7s" group gate spare kind x_um y_um away_um]
+puts $file [format "%-7s %-13s %-14s %-15s %8s %8s %7s" group gate spare kind x_um y_um away_um]
 foreach row $gate_rows { puts $file $row }
 close $file
-puts "fix gates: [llength $gate_rows], nets routed again: [dict size $reroute], of them with wiring above Metal3: [llength $climbing] $climbing"
+puts "fix gates: [llength $gate_rows], nets routed again: [dict size $reroute], none with wiring above Metal3"
 foreach row $gate_rows { puts $row }
