@@ -110,7 +110,7 @@ FIX_BASE_BUILD := build/fix
 FIX_ECO_BUILD := build/eco_fix
 FIX_INPUTS := eco/threshold_fix.tcl eco/threshold_route.tcl eco/threshold_splice.py eco/threshold_finish.tcl \
 	eco/threshold_paths.tcl $(ROUTE_SETTINGS)
-FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+FIX_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 
 fix:
 	$(MAKE) fix-cone-check

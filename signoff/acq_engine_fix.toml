@@ -23,12 +23,12 @@ sdc = ["flow/acq_engine.func.sdc"]
 name = "shift"
 sdc = ["flow/acq_engine.shift.sdc"]
 
-# the threshold fix starts from the routed base and changes only Metal1 to Metal4 and Via1 to Via3
+# the threshold fix starts from the routed base and changes only Metal1 to Metal3, Via1 and Via2
 [frozen]
 start = "$base/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the threshold fix rewires spare gates of the clusters in the rows and the nets they join, on Metal1 to Metal3 with Via1 and Via2; threshold_q[2] has no inverted copy and climbed to Metal4 beside its register, and kept beside its own wiring the router could not clear its new wiring, so it is routed again whole and its Metal4 and Via3 shapes go; every cell, the fill, the decoupling cells and the spares stay in their places, and Via4 and every layer above it stay as in the base"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the threshold fix rewires spare gates of the clusters in the rows and the nets they join, on Metal1 to Metal3 with Via1 and Via2; a threshold bit whose wiring climbs above Metal3 is read through the comparator's inverter of it and the threshold's sign through the comparator's sign gate, so no net with wiring on Via3 or above gains a pin; every cell, the fill, the decoupling cells and the spares stay in their places, and Via3 and every layer above it stay as in the base"
 
 # a metal-only change: no cell added, removed, moved or resized
 [[goal]]
