@@ -184,3 +184,176 @@ layout's own extraction), from the change's logs:
 The worst paths of the whole layout do not move (slow setup +0.398 ns, hold +0.086 ns at the fast
 corner in the flow's timer, as in the start). Sign-off's figures are in the run record Sign-off
 of release 1.5.
+
+Release 1.6 layouts
+-------------------
+
+The base and the late change were laid out again for release 1.6 (clock gates in the RTL, a new
+routed base and a new late change). The sections above describe the release 1.5 layouts. The
+figures below come from ``make fix-layouts`` and ``make fix-layers`` on copies of the new routed
+layouts, first with the scripts of commit 5e602eb and then at commit 1eae9a2, and from sign-off's
+``frozen`` and ``routing`` checks alone on the results. Both revisions again gave the same gates,
+spares, nets and figures.
+
+With the scripts as they stood the change stopped before any edit::
+
+  Error: threshold_fix.tcl, 78 no comparator input on _49812_
+
+Repair has put a buffer between the comparator and the ``nand3`` of the enable logic
+(``rebuffer7826`` on pin A), so the search for the input that reads bit 21 two gates back found
+none. The new synthesis also changed which nets climb above Metal3. Bit 2 now keeps to Metal3, but
+bits 3, 5, 7 and 21 climb to Metal4, and bit 14 has no inverter any more. Bits 3, 5 and 7 have
+inverters in the comparator whose outputs keep to Metal3. Bit 21 has none, and the register has no
+inverted output.
+
+The threshold's sign is therefore taken from the comparator's sign gate, a ``nand2b`` that reads
+``ratio_q[21]`` inverted and ``threshold_q[21]``. Its output is low only for a negative threshold
+and a ratio that is not negative. A ratio with its sign bit set is below every threshold of zero or
+more, so the result may be dropped for it as well, and the qualifier lets the comparator through
+only while both sign bits are low. ``ratio_q[21]`` and the sign gate's output keep to Metal3. The
+script now finds the comparator past buffers, reads the sign gate, and stops with an error if a net
+with wiring above Metal3 would gain a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gate
+     - Spare
+     - Inputs
+   * - lower
+     - ``zero_lower``, nor4
+     - ``spare_69_7``
+     - bits 0, 1, 2, 15
+   * - lower
+     - ``zero_high``, nor3
+     - ``spare_69_5``
+     - bits 16, 17, 18
+   * - lower
+     - ``zero_top``, a22oi
+     - ``spare_69_10``
+     - bits 19 and 20, each on both pins of a pair
+   * - lower
+     - ``set_lower``, nand3
+     - ``spare_69_4``
+     - the three above
+   * - upper
+     - ``set_inverted``, nand3
+     - ``spare_76_4``
+     - bits 3, 5 and 7 inverted
+   * - upper
+     - ``zero_upper``, nor4
+     - ``spare_76_7``
+     - bits 4, 6, 8, 9
+   * - upper
+     - ``zero_middle``, nor3
+     - ``spare_76_5``
+     - bits 10, 11, 12
+   * - upper
+     - ``zero_pair``, a22oi
+     - ``spare_76_10``
+     - bits 13 and 14, each on both pins of a pair
+   * - upper
+     - ``zero_inverted``, nor2
+     - ``spare_76_3``
+     - ``set_inverted`` on both pins
+   * - upper
+     - ``set_upper``, nand4
+     - ``spare_76_6``
+     - ``zero_upper``, ``zero_middle``, ``zero_pair``, ``zero_inverted``
+   * - result
+     - ``sign_set``, inv
+     - ``spare_69_0``
+     - the sign gate's output (``_25314_``)
+   * - result
+     - ``positive``, nor2
+     - ``spare_69_3``
+     - ``ratio_q[21]``, ``sign_set``
+   * - result
+     - ``blocked``, o21ai
+     - ``spare_69_9``
+     - ``set_upper``, ``set_lower``, ``positive``
+   * - result
+     - ``qualified``, mux2
+     - ``spare_69_11``
+     - the comparator's result (``net7826``) on A0, A1 left on its tie-low net, selected by
+       ``blocked``
+
+The qualifier takes 14 gates of clusters 69 and 76. The lower group is placed first, so that it
+takes cluster 69 beside the ``threshold_q`` registers. 47 nets are routed again: the 14 new nets,
+18 ``threshold_q`` bits, the three inverted bits, ``ratio_q[21]``, the sign gate's output, the
+comparator's result and 9 tie nets. No other net runs over a rewired spare pin. The router cleared
+14 violations in its first round and left none, and its check of the whole fixed layout found none::
+
+  fix gates: 14, nets routed again: 47, none with wiring above Metal3
+  [INFO DRT-0199]   Number of violations = 0.
+
+``make fix-layers`` gives the same figures on both revisions, in um2. Via3, Metal4 and every layer
+above them differ by 0, so ``FIX_LAYERS`` and the ``[frozen]`` layers of both fixed configurations
+now hold Via3 and Metal4 too. ``make fix-layers`` passes with the tighter list, and
+``make fix-layers-bad`` still fails the late change against its base (moved cell placements and
+changed layers from Metal4 up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.5
+     - Release 1.6
+   * - Metal1
+     - 11.364
+     - 10.894
+   * - Via1
+     - 4.397
+     - 4.059
+   * - Metal2
+     - 369.455
+     - 403.197
+   * - Via2
+     - 11.258
+     - 8.976
+   * - Metal3
+     - 307.143
+     - 349.289
+   * - Via3
+     - 0.072
+     - 0
+   * - Metal4
+     - 2.830
+     - 0
+   * - Via4 to TopMetal2, every base layer
+     - 0
+     - 0
+
+Sign-off's ``frozen`` check passed its 14 items on both revisions (base layers, ports, pins, pin
+order, outline, clock tree, and no change from Via3 to TopMetal2), and its ``routing`` check its 6
+items (0 of 51,187 signal nets open, 0 shorts, 0 violations).
+
+The paths into ``detected_q`` in the flow's timer, from the change's logs. The slow setup slack
+falls by 0.388 ns, since the qualifier adds three gates to the comparator's path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Before
+     - After
+   * - slow, setup
+     - 3.699 ns
+     - 3.311 ns
+   * - slow, hold
+     - 0.719 ns
+     - 0.719 ns
+   * - fast, setup
+     - 6.408 ns
+     - 6.266 ns
+   * - fast, hold
+     - 0.260 ns
+     - 0.260 ns
+
+The function was not proved on these layouts. The fix synthesis, its cone check and the
+equivalence jobs of both fixed netlists (``make fix``, ``make equivalence-fix``,
+``-eco-fix``) were not run, and neither was the rest of sign-off. The qualifier's logic was
+compared with the changed detector line on random and boundary values of both 22-bit
+registers only. The specification's section Threshold-change revisions still describes the release
+1.5 qualifier.
