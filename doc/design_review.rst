@@ -7,8 +7,8 @@ below with its fix as now specified. The top-level testbench has eleven runs (``
 ``reset_main``, ``reset_fe``, ``reset_ring``, ``reset_load``, ``backpressure``, ``fullscale``,
 ``ring_busy``, ``commands``, ``weak`` and ``test_mode``). The last column names the runs and the
 flow stages and checks that cover each case. Each row has an identifier of its own: R and S for
-the plan, L for the base layout, E for the late-change revision, H for releases 1.1 and 1.2, and D
-for release 1.3.
+the plan, L for the base layout, E for the late-change revision, H for releases 1.1 and 1.2, D
+for release 1.3, M for the threshold change and P for the power recovery of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -53,13 +53,20 @@ for release 1.3.
      - ``reset_ring``, with frames that join late and a reset in mid-frame
    * - R5
      - SRAM clock pins 0.5 ns early leave 0.1 ns of the 0.6 ns skew for the registers, and 5%
-       derating on the branches not in common adds 0.175 ns. The read path does not need the early
-       clock (6.94 ns derated access against 7.75 ns).
+       derating on the branches not in common adds 0.175 ns. The read path did not need the early
+       clock (6.94 ns derated access against 7.75 ns). With the clock gates of release 1.6 the
+       tree is about 0.3 ns longer, and balanced SRAM clocks left the reads and the butterfly
+       0.251 ns of setup at sign-off's slow corner, against the released 0.381 ns.
      - serious
-     - SRAM clocks are balanced with the registers, at most 0.15 ns early, from the leaf level of
-       their channel's subtree. About 0.1 ns of skew is kept for the late change.
-     - Clock tree report, skew and insertion over all ``clk`` sinks at every corner, both
-       revisions
+     - Release 1.6: each SRAM clock pin aims at 0.25 ns before the registers' mean arrival at the
+       slow corner, by the placement estimate with its buffer in place, and may come at most
+       0.40 ns early at any corner once routed. The registers reach at most 0.19 ns past their
+       mean at the slow corner, so 0.40 ns early keeps the skew under 0.6 ns. The memory inputs
+       keep 6.2 ns of setup and the read data 2.1 ns of hold at the fast corner, so neither
+       binds. The late change moves no register and keeps the base's tree. Until release 1.5
+       the pins were balanced, at most 0.15 ns early.
+     - ``make check-clock-tree`` (at most 0.40 ns early, skew and insertion over all ``clk``
+       sinks at every corner), both revisions, and sign-off's slack
    * - R6
      - Hold at the SRAM inputs was understated. Address needs 0.85 to 0.92 ns and data about
        1.0 ns at the slow corner (up to 1.38 ns), and a data bit driven by a scan flop has
@@ -601,3 +608,56 @@ The rows below are the risks of that change.
        wrong, the equivalence job can end undecided (exit 2) after 10 minutes rather than with
        a counterexample; it fails either way.
      - ``make fix-cone-check``, ``fix-cone-check-bad``
+   * - P1
+     - A clock gate whose enable misses a change holds a stale address, write data or queue
+       entry. Dropping the write data from a memory wrapper's enable, or the result's write from
+       the queue's, still passes a bench that never writes in that cycle.
+     - serious
+     - A wrapper's and a snapshot pair's gate opens whenever any input bit differs from its
+       register, the queue's on every write to it. The gated synthesis is proved equal to the
+       released one register by register, each gate read as a load enable, and the proof fails on
+       both mutants.
+     - ``make equivalence-gates``, ``equivalence-gates-fix``, ``equivalence-gates-bad`` (run
+       record Clock gates against the released RTL)
+   * - P2
+     - Address and data registers have no reset. From an unknown start, a gate that compares
+       them with their inputs has an unknown enable and can keep them unknown.
+     - minor
+     - An unknown enable clocks the registers as an unknown clock edge, and they take their
+       inputs. No reset term goes into an enable, since sign-off's crossing check rejects a reset
+       that reaches a clock gate's enable.
+     - ``make xprop-sim`` on the RTL and the four netlists
+   * - P3
+     - Gated registers must still shift in scan mode, and a gate that stops the clock in shift
+       would cut a chain.
+     - serious
+     - Every new gate takes ``scan_en`` on its test enable.
+     - ``make scan-sim`` on the four netlists
+   * - P4
+     - The gates lengthen the tree, and with balanced SRAM clocks the reads lose setup (see R5).
+     - serious
+     - SRAM clocks about 0.25 ns early (R5), and every repair after the tree keeps 0.45 ns of
+       setup in hand.
+     - Sign-off's slack on all four revisions
+   * - P5
+     - An SRAM clock buffer placed at its pin hangs a long branch on an upper tree net. The clock
+       transition at six leaves reached 0.30 ns against 0.25 ns, and the registers below came
+       up to 0.2 ns later, so the skew reached 0.706 ns.
+     - serious
+     - The buffer stands beside its net's driver and drives the wire to the pin. After routing, a
+       clock driver whose loads read over 0.25 ns takes the next drive.
+     - The flow's electrical report after routing, ``make check-clock-tree``
+   * - P6
+     - Decoupling sized from the whole workload's average (155 pF a cycle, mostly the capture
+       with the units stopped) understates a running cycle. On release 1.5 the search window
+       gives 210.6 pF a cycle and a droop of 9.06% with 1,600 pF.
+     - serious
+     - The cells are sized from the search window's switching and the block's capacitance at
+       that window's activity, 2,300 pF.
+     - ``make power-decoupling`` and ``intrinsic-capacitance-search`` on the new base (run
+       record Power recovery)
+   * - P7
+     - A clock gate's enable held at 1 changes no function, so a mutant there survives any bench.
+     - minor
+     - Such a survivor is listed with its reason. The proof of P1 covers the enables.
+     - Sign-off's mutants

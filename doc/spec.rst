@@ -48,7 +48,9 @@ Units
 
 A search runs the units below in sequence for every period of every hypothesis. Resampler, FFT
 engine, aligner and detector each have their own clock gate (``acq_clock_gate``), enabled by
-``busy | start``. SRAMs, clock gates and synchronizers stand behind wrapper modules.
+``busy | start``. Further clock gates stop registers that wait while the units run or the
+snapshot is captured (section Clock gates). SRAMs, clock gates and synchronizers stand behind
+wrapper modules.
 
 .. list-table::
    :header-rows: 1
@@ -489,14 +491,16 @@ Memories
      - 2,048 bins of 16-bit I and Q, two a word, banked by ``m[0]``
 
 Every macro sits behind a wrapper (``acq_sram_1p_512x64``, ``acq_sram_1p_512x32``,
-``acq_sram_2p_512x32``) that registers its enables, address and write data on the ungated
-``clk`` and registers its read data (``rdata_q``) with nothing before it. A request presented in
+``acq_sram_2p_512x32``) that registers its enables, address and write data and registers its read
+data (``rdata_q``) with nothing before it. A request presented in
 cycle ``t`` gives read data in cycle ``t + 3``. A single-port request with both read and write
 writes, and its read data is undefined. Address and data pin registers have no reset. Enable pin
 registers are cleared by ``rst_mem_n``. The byte masks are tied to ones, ``*_DLY`` to 1, and the
-BIST inputs to 0. The pin registers stay on the ungated clock because other units drive them
-while the owning unit's clock gate is closed. The SRAM clocks are not gated, since the memory
-enable already stops a macro.
+BIST inputs to 0. The pin registers do not follow the owning unit's clock gate, because other
+units drive them while that gate is closed. In the single-port wrappers the address and data
+registers have a clock gate of their own (section Clock gates). The enable, read data and
+two-port pin registers are clocked in every cycle. The SRAM clocks are not gated, since the
+memory enable already stops a macro.
 
 The internal read ports add one register after their select, so the snapshot pair data and the
 accumulator read data are valid four cycles after the request. The FFT bin read port returns its
@@ -573,6 +577,50 @@ The three clocks are asynchronous to each other.
      - 244.379 ns
      - ``fe_rst_n``
      - Sample registers, packing and word numbering
+
+Clock gates
+-----------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``acq_clock_gate``, with ``scan_en`` on its test
+enable, so every register shifts in scan mode. A gate closes only where its registers would load
+the value they already hold or where the function ignores them, so the cycle behaviour is that of
+registers clocked in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Gate
+     - Registers
+     - Enable
+     - Why
+   * - Resampler, FFT engine, aligner, detector (``u_clock_gate``)
+     - the unit's
+     - ``busy | start``
+     - The units wait through the table load and the capture.
+   * - Single-port wrappers, 12 gates (``u_*.u_clock_gate``)
+     - ``addr_q``, ``wdata_q``
+     - an input differs from its register
+     - Their inputs change only around a write or a new read address, and sign-off's power
+       analysis of release 1.5 gave these registers 3.6 mW of the workload's 27.4 mW.
+   * - Snapshot pairs, 4 gates (``pair[p].u_clock_gate``)
+     - ``pair_q``
+     - the selected read data differ from ``pair_q``
+     - The read data change only after a read, and the pairs drew 1.2 mW.
+   * - Response queue, 1 gate (``u_output.u_clock_gate``)
+     - ``entry_q``
+     - a response or a result enters the queue
+     - Responses are rare, and the entries drew 1.3 mW.
+
+The two-port FFT banks keep their pin registers on the free clock, since their address and data
+paths have only 1.4 to 2.0 ns of slack at the slow corner and change in most cycles of a search.
+The wrappers' and the pairs' enables compare a register with its own input and hold no reset term,
+since a reset reaching a clock gate's enable would be a reset crossing. A register that starts
+unknown takes its first clock from the unknown enable, and the four-state reset check of the
+netlist shows no unknown left after reset. The queue's entries share one gate, written from one
+process, as the synthesis reads a memory written under several clocks as more than one memory.
+The equivalence checker proves the gated RTL equal to the RTL without these 17 gates, register by register, with each gate read as a
+load enable (run record Clock gates against the released RTL).
 
 Every reset is active low and asserted asynchronously at its port. Each domain synchronizes its
 own reset with ``acq_reset_sync``, two flops clocked by the domain's clock and not cleared by the
@@ -777,9 +825,9 @@ locked. A point takes the nearest place within 10 um in x and in y where a clust
 locked cells, and the legalizer moves only logic cells to make room. A point that finds none, by
 a memory, a keep-out, the rows under the late change's north pins or a dense block of registers,
 takes the nearest place within half a pitch with the registers free to move, or gets no cluster.
-In release 1.4 90 points found room within 10 um and 90 within half a pitch, 400 registers moved
-by at most 19.1 um after the tree was built, and no cell of a tree moved. The base holds 180
-clusters, and 60 points have none. Each cluster is two rows high and 34 um wide, with the cells
+In release 1.6 92 points found room within 10 um and 92 within half a pitch, 341 registers moved
+by at most 22.9 um after the tree was built, and no cell of a tree moved (release 1.4: 90 and 90,
+400 registers by at most 19.1 um). The base holds 184 clusters, and 56 points have none. Each cluster is two rows high and 34 um wide, with the cells
 below.
 
 .. list-table::
@@ -828,9 +876,9 @@ checks, so a change that needs new state needs new base layers. The spares there
 the scan chains and the clock trees.
 
 No register is more than 150 um from the centre of a cluster, counted as Manhattan distance. The
-greatest distance is 148.8 um, at ``u_cm_port.u_output.entry_q[1][13]`` in the north-east
-corner, whose own grid point lies in the late change's pin rows (``make check-layout-final``
-on the release 1.4 layout). With a first reach of half a pitch, clusters stood far enough from
+greatest distance is 148.8 um, at ``u_sequencer.drift_q[2]`` on the release 1.6 base
+(``make check-layout-final``), and was 148.8 um at ``u_cm_port.u_output.entry_q[1][13]`` in
+the north-east corner of release 1.4, whose own grid point lies in the late change's pin rows. With a first reach of half a pitch, clusters stood far enough from
 their points that a register lay 204.9 um from the nearest one, which the layout check refused. The layout check holds the
 count of clusters, their contents and ties, their grid and this distance on both revisions.
 
@@ -840,14 +888,21 @@ Clock tree
 The ``clk`` tree runs from its pin at the middle of the south edge through a planned trunk to
 about 6,000 registers and 20 macro clock pins (two on each two-port bank). Insertion delay is at
 most 3.0 ns at every corner, and skew at most 0.6 ns over all ``clk`` sinks, registers and macro
-pins alike. Each pin channel has its own subtree, and every SRAM clock pin takes its clock from
-the leaf level of its channel's subtree, balanced with the registers and at most 0.15 ns early.
-The long common path lets common-path pessimism removal cancel most of the 5% derating.
+pins alike. Each pin channel has its own subtree. Every SRAM clock pin has a buffer of its own
+beside the driver of a tree net at or above a nearby leaf, chosen so that the pin comes 0.25 ns
+before the registers' mean arrival at the slow corner by the placement estimate, and at most
+0.40 ns early at any corner once routed. The early clock gives the reads setup and lowers the
+hold that the SRAM inputs ask for. The registers reach at most 0.19 ns past their mean at the
+slow corner, which leaves the skew under 0.6 ns. The long common path lets common-path
+pessimism removal cancel most of the 5% derating.
 ``ring_clk`` and ``fe_clk`` have small trees from their west pins. The late change moves no
-register, so its tree is the base's, cell for cell and sink for sink. On the routed layout of
-release 1.4 the latest ``clk`` arrival is 1.86, 1.15 and 0.77 ns at the slow, typical and fast
-corners and the skew over all 5,616 sinks 0.27, 0.15 and 0.12 ns, in both revisions
-(``make check-clock-tree`` and the project's clock-tree comparison).
+register, so its tree is the base's, cell for cell and sink for sink. On the routed base of
+release 1.6 the latest ``clk`` arrival is 2.17, 1.36 and 0.92 ns at the slow, typical and fast
+corners, the skew over all 5,616 sinks 0.567, 0.357 and 0.263 ns, and the SRAM clock pins come
+0.01 to 0.37 ns before the registers' mean at the slow corner (``make check-clock-tree``). The
+20 clock gates of release 1.6 made the tree about 0.3 ns longer than release 1.5's (1.86, 1.15
+and 0.77 ns, skew 0.27 ns with the pins balanced). Weak clock drivers whose loads read over
+0.25 ns once routed are sized up after routing (six on the base).
 
 The tree builder takes the whole buffer family by name, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``
 and ``_16``, and no inverters. At the slow corner the 5% OCV derate grows with the latency that

@@ -32,8 +32,8 @@ module acq_cm_output (
   logic [2:0]  count_next;
   logic [1:0]  result_slot;
   logic        out_load;
-  logic [DEPTH-1:0] entry_load;
-  logic [DEPTH-1:0] entry_clk;
+  logic        entry_load;
+  logic        entry_clk;
 
   // queue
   // both sources need two free entries, so they can enter together (the response first)
@@ -61,24 +61,22 @@ module acq_cm_output (
     end
   end
 
-  // each entry takes its clock only in a cycle that writes it
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_load[i] = (response_take & (write_q == 2'(i))) | (result_take & (result_slot == 2'(i)));
+  // the queue takes its clock only in a cycle that writes an entry
+  assign entry_load = response_take | result_take;
 
-    acq_clock_gate u_clock_gate (
-      .clk      (clk),
-      .enable   (entry_load[i]),
-      .scan_en  (scan_en),
-      .gated_clk(entry_clk[i])
-    );
+  acq_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (entry_load),
+    .scan_en  (scan_en),
+    .gated_clk(entry_clk)
+  );
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (response_take && write_q == 2'(i)) begin
-        entry_q[i] <= response_data;
-      end
-      if (result_take && result_slot == 2'(i)) begin
-        entry_q[i] <= result_data;
-      end
+  always_ff @(posedge entry_clk) begin
+    if (response_take) begin
+      entry_q[write_q] <= response_data;
+    end
+    if (result_take) begin
+      entry_q[result_slot] <= result_data;
     end
   end
 

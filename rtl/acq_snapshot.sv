@@ -61,7 +61,7 @@ module acq_snapshot (
 
     // the output register takes its clock only when its input differs from what it holds
     assign pair_next = high_q[READ_LATENCY-2] ? rdata[1] : rdata[0];
-    assign pair_load = (pair_next != pair_q) | !rst_mem_n;
+    assign pair_load = (pair_next != pair_q);
 
     acq_clock_gate u_clock_gate (
       .clk      (clk),

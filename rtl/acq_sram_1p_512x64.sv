@@ -33,8 +33,8 @@ module acq_sram_1p_512x64 (
   end
 
   // the address and data registers take their clock only when an input differs from what they
-  // hold, and through the reset, so they hold the same values as when clocked every cycle
-  assign pin_load = (addr != addr_q) | (wdata != wdata_q) | !rst_n;
+  // hold, so they hold the same values as when clocked every cycle
+  assign pin_load = (addr != addr_q) | (wdata != wdata_q);
 
   acq_clock_gate u_clock_gate (
     .clk      (clk),
