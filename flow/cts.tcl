@@ -218,6 +218,11 @@ foreach entry $macro_clocks {
         lassign $option - distance leaf parent
         [$twin findITerm A] connect $parent
         place_twin $twin $parent
+        # the parent's driver as it will be built, one size up from sg13g2_buf_1 (see below), since
+        # a trial on the weaker driver read the pin up to 0.15 ns later than the routed layout did
+        set trial_driver [net_driver $parent]
+        set trial_upsized [expr {[[$trial_driver getMaster] getName] eq "sg13g2_buf_1"}]
+        if {$trial_upsized} { $trial_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_2] }
         estimate_parasitics -placement
         set early [expr {$register_mean - [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]}]
         set miss [expr {abs($early - $memory_clock_early)}]
@@ -225,6 +230,7 @@ foreach entry $macro_clocks {
             set best [list $miss $distance $leaf $parent $early]
         }
         if {$least eq "" || $early < [lindex $least 4]} { set least [list $miss $distance $leaf $parent $early] }
+        if {$trial_upsized} { $trial_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_1] }
         [$twin findITerm A] disconnect
     }
     if {$best eq ""} {
@@ -252,6 +258,14 @@ foreach parent [dict values $parents] {
     }
 }
 puts "drivers of memory clock twins' parents upsized: $upsized"
+
+# every pin again with all twins and upsized drivers in place, as the placement estimates them
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+    lassign $entry inst pin
+    puts [format "memory clock %s/%s with all twins in place: %.3f ns early" [$inst getName] $pin \
+        [expr {$register_mean - [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]}]]
+}
 
 # each tree's root buffer beside its clock pin, fixed there as the port cells are
 source flow/pin_sites.tcl

@@ -29,6 +29,7 @@ proc timing_misses {} {
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
     incr count [sta::max_fanout_violation_count]
+    incr count [llength [early_memory_pins]]
     return $count
 }
 
@@ -45,7 +46,7 @@ proc route_markers {file} {
 # that the tree was built on read some of its longer nets up to 0.1 ns faster
 set clock_transition_limit 0.25
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc upsize_clock_drivers {} {
+proc upsize_clock_drivers {{held {}}} {
     global clock_transition_limit clock_buffers
     set upsized 0
     foreach net [[ord::get_db_block] getNets] {
@@ -54,7 +55,7 @@ proc upsize_clock_drivers {} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq ""} continue
+        if {$driver eq "" || [$driver getName] in $held} continue
         set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
         if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
         set worst 0.0
@@ -71,6 +72,55 @@ proc upsize_clock_drivers {} {
     return $upsized
 }
 
+# a memory clock pin that reads more than memory_clock_latest_early before the registers' mean at
+# the slow corner, on the extracted wires, takes one more buffer after its twin: a weaker drive
+# alone gave 0.02 ns, and the routed tree has no net between a twin's parent and its children
+proc early_memory_pins {} {
+    global memory_clock_latest_early
+    set arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        get_property $pin arrival_max_rise
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set offset [expr {$mean - [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+            if {$offset > $memory_clock_latest_early} { lappend early [list $iterm $offset] }
+        }
+    }
+    return $early
+}
+
+proc delay_early_memory_pins {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set added {}
+    foreach entry [early_memory_pins] {
+        lassign $entry iterm offset
+        set net [$iterm getNet]
+        set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clkbuf_memory_delay_*]]
+        set buffer [odb::dbInst_create $block $master "clkbuf_memory_delay_$count"]
+        set output [odb::dbNet_create $block "clknet_memory_delay_$count"]
+        $output setSigType CLOCK
+        # the buffer stands beside the net's driver and takes over all of the net's loads
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { lassign [[$load getInst] getLocation] x y; continue }
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added [$buffer getName]
+        puts [format "memory clock %s/%s %.3f ns early: %s after %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $offset [$buffer getName] [$net getName]]
+    }
+    return $added
+}
+
 # what the extracted wires, the antenna rules and the router's checker leave, repaired and routed again
 set markers [route_markers $reports/route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
@@ -83,7 +133,8 @@ for {set round 1} {$round <= 3} {incr round} {
     # slow corner with 12% more capacitance than the flow's nominal rules
     if {$misses > 0 || $round == 1} {
         global_route -start_incremental
-        if {[upsize_clock_drivers] > 0} { detailed_placement }
+        set delayed [delay_early_memory_pins]
+        if {[upsize_clock_drivers $delayed] > 0 || [llength $delayed] > 0} { detailed_placement }
         repair_design -slew_margin 15 -cap_margin 15
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin

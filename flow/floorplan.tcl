@@ -24,15 +24,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -16,9 +16,11 @@ foreach macro $sram_cells {
     lappend macro_libs $pdk_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# floorplan
+# floorplan: the outline is fixed since RTL freeze, sized then for 52% starting utilization at
+# 1.6:1; the clock gates of release 1.6 raise the start to 52.4% inside the same core
 set core_utilization 0.52
 set core_aspect 1.6
+set core_size {2954.88 1848.42}
 set core_margin 10.0
 set site CoreSite
 

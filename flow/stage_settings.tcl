@@ -15,6 +15,10 @@ set setup_margin 0.45
 # never more than the tolerance beyond it by the placement estimate
 set memory_clock_early 0.25
 set memory_clock_tolerance 0.10
+# the placement estimate read some memory clock pins up to 0.15 ns later than the routed layout,
+# so after routing a pin more than this early gets one more buffer; the registers' own spread
+# reaches 0.21 to 0.24 ns past their mean, and the skew over all sinks stays under 0.6 ns
+set memory_clock_latest_early 0.32
 # memory pins closer than this share a tie cell
 set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand
