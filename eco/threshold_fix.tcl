@@ -18,29 +18,6 @@ read_corner_parasitics $build_dir/start.spef
 source eco/threshold_paths.tcl
 threshold_paths before
 
-# the threshold qualifier on spare gates: one of bits 0 to 20 of threshold_q high and the sign bits
-# of threshold_q and ratio_q low let the comparator's result through to the detector's enable logic.
-# Dropping a ratio with its sign bit set loses no detection, since such a ratio is below every
-# threshold that is not negative. A bit whose net climbs above Metal3 is taken from the comparator's
-# own inverter of it, and the threshold's sign comes from the comparator's sign gate, so that every
-# net that gains a pin keeps to Metal3 and below. Unused inputs stay on their tie-low nets.
-set fix_gates {
-    lower  zero_lower    sg13g2_nor4_2   Y {A bit:0 B bit:1 C bit:2 D bit:15}
-    lower  zero_high     sg13g2_nor3_2   Y {A bit:16 B bit:17 C bit:18}
-    lower  zero_top      sg13g2_a22oi_1  Y {A1 bit:19 A2 bit:19 B1 bit:20 B2 bit:20}
-    lower  set_lower     sg13g2_nand3_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top}
-    upper  set_inverted  sg13g2_nand3_1  Y {A inverted:3 B inverted:5 C inverted:7}
-    upper  zero_upper    sg13g2_nor4_2   Y {A bit:4 B bit:6 C bit:8 D bit:9}
-    upper  zero_middle   sg13g2_nor3_2   Y {A bit:10 B bit:11 C bit:12}
-    upper  zero_pair     sg13g2_a22oi_1  Y {A1 bit:13 A2 bit:13 B1 bit:14 B2 bit:14}
-    upper  zero_inverted sg13g2_nor2_2   Y {A fix:set_inverted B fix:set_inverted}
-    upper  set_upper     sg13g2_nand4_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_pair D fix:zero_inverted}
-    result sign_set      sg13g2_inv_2    Y {A sign}
-    result positive      sg13g2_nor2_2   Y {A ratio_sign B fix:sign_set}
-    result blocked       sg13g2_o21ai_1  Y {A1 fix:set_upper A2 fix:set_lower B1 fix:positive}
-    result qualified     sg13g2_mux2_2   X {A0 compare S fix:blocked}
-}
-
 # the detector's enable logic, found from the register back
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -67,8 +44,8 @@ for {set bit 0} {$bit < 22} {incr bit} {
     lappend threshold_net $net
 }
 
-# the comparator's result is the nand3 input whose driver, past any buffers, reads bit 21 two
-# gates back; repair puts buffers on long nets, so the released net may be a buffer's output
+# the comparator's result is the nand3 input whose driver, past any buffers, reads bit 21 itself
+# or one gate back; repair puts buffers on long nets, so the released net may be a buffer's output
 proc logic_driver_of {net} {
     set driver [driver_of $net]
     while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
@@ -82,6 +59,7 @@ foreach pin {A B C} {
     set reads 0
     foreach iterm [$driver getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getNet] eq [lindex $threshold_net 21]} { set reads 1; continue }
         set inner [driver_of [$iterm getNet]]
         foreach inner_iterm [$inner getITerms] {
             if {[$inner_iterm getNet] eq [lindex $threshold_net 21] && [$inner_iterm isInputSignal]} { set reads 1 }
@@ -104,8 +82,18 @@ foreach iterm [[lindex $threshold_net 21] getITerms] {
     if {![string match sg13g2_nand2b_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "B"} continue
     if {[pin_net $inst A_N] eq $ratio_sign_net} { set sign_net [pin_net $inst Y] }
 }
-if {$sign_net eq ""} { error "no sign gate of the comparator on threshold_q\[21\] and ratio_q\[21\]" }
-puts "sign gate output [$sign_net getName]"
+# where the synthesis folded that gate into the comparator, an inverter of threshold_q[21] serves
+# as well: the qualifier's inverter then gives the bit itself, and the nor2 after it is low unless
+# both sign bits are low, as with the sign gate
+if {$sign_net eq ""} {
+    foreach iterm [[lindex $threshold_net 21] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} { set sign_net [pin_net $inst Y] }
+    }
+}
+# with neither, the nor2 reads threshold_q[21] itself and no inverter is used
+if {$sign_net eq ""} { set sign_net [lindex $threshold_net 21] }
+puts "threshold sign from [$sign_net getName], the output of [[driver_of $sign_net] getName] ([[[driver_of $sign_net] getMaster] getName])"
 
 # an inverted bit is the output of an inverter whose input is that bit
 proc inverted_bit {bit} {
@@ -128,6 +116,97 @@ proc source_net {source} {
     }
     error "unknown input $source"
 }
+
+# the threshold qualifier on spare gates: one of bits 0 to 20 of threshold_q high and the sign bits
+# of threshold_q and ratio_q low let the comparator's result through to the detector's enable logic.
+# Dropping a ratio with its sign bit set loses no detection, since such a ratio is below every
+# threshold that is not negative. A bit whose net climbs above Metal3 is taken from the comparator's
+# own inverter of it, and the threshold's sign from the comparator's sign gate where it has one, so
+# that every net that gains a pin keeps to Metal3 and below. The gates are laid out from the bits
+# that this layout needs inverted: four inverted bits go into a nand4, seventeen others into nor
+# gates; unused inputs of the nor gates stay on their tie-low nets.
+proc above_metal3 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 3} { return 1 }
+    }
+    return 0
+}
+proc inverter_of {bit} {
+    foreach iterm [[lindex $::threshold_net $bit] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} { return $inst }
+    }
+    return ""
+}
+set inverted_bits {}
+set direct_bits {}
+for {set bit 0} {$bit < 21} {incr bit} {
+    if {[above_metal3 [lindex $threshold_net $bit]]} {
+        if {[inverter_of $bit] eq ""} { error "threshold_q\[$bit\] climbs above Metal3 and has no inverter" }
+        lappend inverted_bits $bit
+    } else {
+        lappend direct_bits $bit
+    }
+}
+if {[llength $inverted_bits] > 4} { error "[llength $inverted_bits] bits climb above Metal3, more than the nand4 takes" }
+# the nor gates take seventeen bits, so with fewer than four inverted bits the highest direct bits
+# that have an inverter on Metal3 and below join them
+for {set index [expr {[llength $direct_bits] - 1}]} {[llength $inverted_bits] < 4 && $index >= 0} {incr index -1} {
+    set bit [lindex $direct_bits $index]
+    set inverter [inverter_of $bit]
+    if {$inverter eq "" || [above_metal3 [[$inverter findITerm Y] getNet]]} continue
+    lappend inverted_bits $bit
+    set direct_bits [lreplace $direct_bits $index $index]
+}
+if {[llength $direct_bits] > 17} { error "[llength $direct_bits] direct bits, more than the nor gates take" }
+set inverted_bits [lsort -integer $inverted_bits]
+puts "threshold bits from their inverters: $inverted_bits; read directly: $direct_bits"
+proc bit_inputs {pins first count} {
+    set inputs {}
+    foreach pin $pins bit [lrange $::direct_bits $first [expr {$first + $count - 1}]] {
+        if {$bit ne ""} { lappend inputs $pin bit:$bit }
+    }
+    return $inputs
+}
+set nand_inputs {}
+foreach pin {A B C D} index {0 1 2 3} {
+    lappend nand_inputs $pin inverted:[lindex $inverted_bits [expr {min($index, [llength $inverted_bits] - 1)}]]
+}
+set top_inputs {}
+foreach {pins bit} [list {A1 A2} [lindex $direct_bits 15] {B1 B2} [lindex $direct_bits 16]] {
+    if {$bit ne ""} { foreach pin $pins { lappend top_inputs $pin bit:$bit } }
+}
+set fix_gates [list \
+    upper  set_inverted  sg13g2_nand4_1  Y $nand_inputs \
+    upper  zero_upper    sg13g2_nor4_2   Y [bit_inputs {A B C D} 0 4] \
+    upper  zero_middle   sg13g2_nor3_2   Y [bit_inputs {A B C} 4 3] \
+    upper  zero_inverted sg13g2_nor2_2   Y [concat {A fix:set_inverted} [bit_inputs {B} 7 1]] \
+    upper  set_upper     sg13g2_nand3_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_inverted} \
+    lower  zero_lower    sg13g2_nor4_2   Y [bit_inputs {A B C D} 8 4] \
+    lower  zero_high     sg13g2_nor3_2   Y [bit_inputs {A B C} 12 3] \
+    lower  zero_top      sg13g2_a22oi_1  Y $top_inputs \
+    lower  set_lower     sg13g2_nand3_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top} \
+]
+if {$sign_net eq [lindex $threshold_net 21]} {
+    lappend fix_gates result positive sg13g2_nor2_2 Y {A ratio_sign B sign}
+} else {
+    lappend fix_gates result sign_set sg13g2_inv_2 Y {A sign} result positive sg13g2_nor2_2 Y {A ratio_sign B fix:sign_set}
+}
+lappend fix_gates \
+    result blocked   sg13g2_o21ai_1 Y {A1 fix:set_upper A2 fix:set_lower B1 fix:positive} \
+    result qualified sg13g2_mux2_2  X {A0 compare S fix:blocked}
+foreach {group gate master output inputs} $fix_gates { puts "fix gate $group $gate $master $inputs" }
 
 # spare gates are free while every input is on a tie net of its cluster and the output is open
 proc spare_free {inst} {
@@ -227,23 +306,6 @@ foreach {group gate master output inputs} $fix_gates {
     set net [odb::dbNet_create $block "threshold_fix_$gate"]
     dict set fix_net $gate $net
     dict set reroute [$net getName] 1
-}
-proc above_metal3 {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return 0 }
-    set shapes [odb::new_dbWireShapeItr]
-    set shape [odb::new_dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
-        } else {
-            set layer [$shape getTechLayer]
-        }
-        if {[$layer getRoutingLevel] > 3} { return 1 }
-    }
-    return 0
 }
 foreach {group gate master output inputs} $fix_gates {
     set inst [dict get $spare_of $gate]
