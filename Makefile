@@ -432,8 +432,8 @@ release:
 
 # the project's own checks on the four routed revisions, in four chains side by side
 OWN_LAYOUT_CHECKS := check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees fix-layers
-OWN_EQUIVALENCE_CHECKS := equivalence-final equivalence-eco equivalence-fix equivalence-eco-fix
-OWN_HANDOFF_CHECKS := handoff handoff-constraints handoff-signoff check-views-driven
+OWN_EQUIVALENCE_CHECKS := equivalence-final equivalence-eco equivalence-fix equivalence-eco-fix equivalence-gates equivalence-gates-fix
+OWN_HANDOFF_CHECKS := handoff handoff-constraints handoff-signoff check-views-driven kit-liberty-timing export-wiring-all
 OWN_NETLISTS := $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v $(FIX_BASE_BUILD)/final.v $(FIX_ECO_BUILD)/final.v
 own_chain = status=0; \
 	for target in $(1); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
