@@ -23,6 +23,11 @@ set memory_clock_latest_early 0.32
 set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand
 set sram_hold_margin 0.10
+# sign-off read the hold of fe_q[0] into u_capture.sample_q[2] 0.055 ns below the flow (0.032
+# against 0.087 ns at the fast corner), as its port reference lands on another register of the
+# mean arrival, and the kit's Liberty read it 0.018 ns lower still; the sample port's registers
+# keep more in hand
+set port_hold_margin 0.15
 
 # routing
 set route_signal_layers Metal1-Metal5

@@ -25,3 +25,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $memory_clock_pins
+
+# and at the registers that the sample port's inputs reach, as a margin of the repairs only
+set port_clock_pins {}
+foreach endpoint [get_fanout -from [get_ports {fe_i[*] fe_q[*]}] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $endpoint]
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] { lappend port_clock_pins $pin }
+}
+if {![llength $port_clock_pins]} { error "the sample port reaches no register" }
+set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin - $hold_margin}] $port_clock_pins
