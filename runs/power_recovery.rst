@@ -619,8 +619,74 @@ Not checked
 * The decoupling counts are fitted to release 1.5's free spans, not placed by the flow, and the
   droop remains a charge-sharing estimate at the typical corner.
 
+Changes and what they gave
+--------------------------
+
+Each change was chosen from the tables of section Release 1.5 base by class and unit, judged at
+the stage named, and measured in sign-off's power check (``power_mw``, typical corner, the
+locked workload). The intermediate layouts were working-tree builds whose sign-off ran with
+``--only`` on the base revision; their folders were not kept, and these figures come from their
+logs as read at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Change
+     - Expected
+     - Measured
+   * - Clock gates on the single-port memories' pin registers, the snapshot pairs' output
+       registers and the response queue (specification, section Clock gates)
+     - Most of the 9.07 mW of the memory pin registers on the free clock, and of the pairs'
+       1.2 mW and the queue entries' 1.3 mW, since their inputs change only around an access
+     - 27.41 to 20.05 mW on the base, sequential power 18.76 to 12.74 mW and the clock tree
+       6.51 to 5.20 mW; but setup fell to +0.251 ns, below release 1.5's +0.381 ns, because the
+       gates lengthened the tree and the balanced memory clocks came later
+   * - Memory clock pins about 0.25 ns before the registers' mean, and 0.45 ns of setup kept in
+       hand by every repair after the tree (design review rows R5 and P4)
+     - Setup back above +0.381 ns on the memory reads at a small cost in clock buffers
+     - +0.503 ns at 20.10 mW (+0.05 mW)
+   * - Clock drivers whose loads read over 0.25 ns after routing take the next drive (row P5)
+     - Transition and skew limits kept, no power change to speak of
+     - 20.51 mW, setup +0.569 ns, hold +0.086 ns
+   * - Decoupling cells sized from the search window, 2,300 pF (section Decoupling from the
+       search window)
+     - No dynamic power, since the cells only leak
+     - The flow's slack +0.489 ns; power within 0.02 mW
+   * - The final RTL (one gate for the queue, no reset term in any enable), memory clock pins
+       that route more than 0.32 ns early given one more buffer after routing, and 0.15 ns of
+       hold kept at the sample port's registers (design review rows P8 and P9)
+     - No power change to speak of; skew under 0.6 ns and hold at least 0.05 ns with both
+       Liberty copies
+     - See the README's release 1.6 table: the ``make signoff`` run of the final layouts
+
+The hold delay cells were weighed and not changed: in release 1.5 they drew 0.150 mW (2,721
+cells), under 0.6% of the workload, so fewer of them could not give a tenth of the goal. The
+early memory clocks changed their number only a little (2,983 on the interim base of section
+After against 2,721). Resizing repair cells down where the routed slack allows was not tried,
+since repair and port buffers draw 0.66 mW in all.
+
+Changes that did not help, on the way to the final layouts:
+
+* A memory clock aim of 0.20 ns: the tree's levels are about 0.2 ns apart, so most pins fell
+  back to a leaf net 0.05 to 0.10 ns early, flow setup dropped from +0.548 to +0.471 ns, and the
+  registers' latest arrival rose, so the skew over all sinks read 0.605 ns.
+* Trying a twin with its parent's driver as built: right in itself and kept, but alone it did not
+  bound the routed offsets, since the placement estimate read the code and twiddle memories'
+  pins 0.13 to 0.15 ns later than the routed layout.
+* A weaker drive on an early twin after routing: from ``sg13g2_buf_8`` to ``sg13g2_buf_2`` the
+  pin came 0.02 ns later before its transition limit stopped it, and the skew read 0.623 ns.
+  One more buffer after the twin replaced it.
+
 After
 -----
+
+The tables below are of an interim base, not of the final layouts: its RTL had four gates on the
+queue's entries and a reset term in the memory and pair enables (20 new gates), and its layout
+had neither the memory clock buffers added after routing nor the sample port's hold margin. The
+final layouts' power is sign-off's ``power_mw`` of the ``make signoff`` run named in the README;
+the class, unit and phase tables, the search window's switched capacitance and the intrinsic
+capacitance were not run again on them.
 
 The new base run reads the new base layout (``final.def``, ``synth.v``), whose RTL has the 20
 clock gates of the specification's section Clock gates, and an interim sign-off run of that
