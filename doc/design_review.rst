@@ -661,3 +661,28 @@ The rows below are the risks of that change.
      - minor
      - Such a survivor is listed with its reason. The proof of P1 covers the enables.
      - Sign-off's mutants
+   * - P8
+     - The memory clock twins are chosen on the placement estimate, which read some pins up to
+       0.15 ns later than the routed layout (the code and twiddle memories, whose twin's wire it
+       read at 0.20 ns against 0.03 ns routed). Those pins came 0.39 ns early, and the skew over
+       all sinks reached 0.597 to 0.623 ns against 0.6 ns.
+     - serious
+     - After routing, a memory clock pin more than 0.32 ns before the registers' mean at the slow
+       corner gets one more buffer after its twin, on the extracted wires, and the loop repairs
+       and routes again. A twin is tried with its parent's driver as it will be built.
+     - ``make check-clock-tree``, ``check-clock-tree-eco``
+   * - P9
+     - The port budgets count from a register near the mean clock arrival, and sign-off and the
+       flow pick different ones. Sign-off read the hold of ``fe_q[0]`` into
+       ``u_capture.sample_q[2]`` at +0.032 ns and the kit's Liberty at +0.014 ns, where the flow
+       read +0.087 ns.
+     - serious
+     - The repairs keep 0.15 ns of hold at the registers that ``fe_i`` and ``fe_q`` reach.
+     - Sign-off's hold slack, ``make kit-liberty-timing``
+   * - P10
+     - A reset term in a clock gate's enable makes the reset reach the gate, which sign-off's
+       crossing check rejects; four gates writing one array from four clocks make the synthesis
+       read it as more than one memory, which its RTL check rejects.
+     - serious
+     - No enable holds a reset term, and the queue has one gate over the released process.
+     - Sign-off's ``crossings`` and ``rtl``; ``make xprop-sim``

@@ -801,7 +801,10 @@ below about 0.50 mm2 it keeps less than 15 um of clearance. The die adds the flo
 margin on each side. At ``TAPS`` = 8 synthesis gave 0.504 mm2 of cells in the release 1.3
 and 1.4 runs, and the floorplan script made a core of 2,954.88 x 1,848.42 um in a die of 2,975.04 x
 1,871.10 um at 52.0% starting utilization (the layout check, ``make check-layout``). The snapshot
-column (1,830.72 um) fits the core height with 17.7 um to spare.
+column (1,830.72 um) fits the core height with 17.7 um to spare. That outline is fixed since
+then (``core_size`` in the flow's settings), so the die area stays 5,566,597 um2 under the
+specification's goal of 5,567,000 um2. The clock gates of release 1.6 raise the starting
+utilization in the same core to 52.4%, and the layout check allows 1 point either side of 52%.
 
 The layout stages add clock-tree, port, repair, hold and tie cells and the spare clusters. In the
 release 1.4 ``make signoff`` run, sign-off's placement check gives 0.786 mm2 of cells and
@@ -825,9 +828,9 @@ locked. A point takes the nearest place within 10 um in x and in y where a clust
 locked cells, and the legalizer moves only logic cells to make room. A point that finds none, by
 a memory, a keep-out, the rows under the late change's north pins or a dense block of registers,
 takes the nearest place within half a pitch with the registers free to move, or gets no cluster.
-In release 1.6 92 points found room within 10 um and 92 within half a pitch, 341 registers moved
-by at most 22.9 um after the tree was built, and no cell of a tree moved (release 1.4: 90 and 90,
-400 registers by at most 19.1 um). The base holds 184 clusters, and 56 points have none. Each cluster is two rows high and 34 um wide, with the cells
+In release 1.6 83 points found room within 10 um and 97 within half a pitch, 363 registers moved
+by at most 17.2 um after the tree was built, and no cell of a tree moved (release 1.4: 90 and 90,
+400 registers by at most 19.1 um). The base holds 180 clusters, and 60 points have none. Each cluster is two rows high and 34 um wide, with the cells
 below.
 
 .. list-table::
@@ -876,7 +879,7 @@ checks, so a change that needs new state needs new base layers. The spares there
 the scan chains and the clock trees.
 
 No register is more than 150 um from the centre of a cluster, counted as Manhattan distance. The
-greatest distance is 148.8 um, at ``u_sequencer.drift_q[2]`` on the release 1.6 base
+greatest distance is 149.2 um, at ``u_detector.threshold_q[13]`` on the release 1.6 base
 (``make check-layout-final``), and was 148.8 um at ``u_cm_port.u_output.entry_q[1][13]`` in
 the north-east corner of release 1.4, whose own grid point lies in the late change's pin rows. With a first reach of half a pitch, clusters stood far enough from
 their points that a register lay 204.9 um from the nearest one, which the layout check refused. The layout check holds the
@@ -890,19 +893,22 @@ about 6,000 registers and 20 macro clock pins (two on each two-port bank). Inser
 most 3.0 ns at every corner, and skew at most 0.6 ns over all ``clk`` sinks, registers and macro
 pins alike. Each pin channel has its own subtree. Every SRAM clock pin has a buffer of its own
 beside the driver of a tree net at or above a nearby leaf, chosen so that the pin comes 0.25 ns
-before the registers' mean arrival at the slow corner by the placement estimate, and at most
-0.40 ns early at any corner once routed. The early clock gives the reads setup and lowers the
-hold that the SRAM inputs ask for. The registers reach at most 0.19 ns past their mean at the
+before the registers' mean arrival at the slow corner by the placement estimate, with the
+parent's driver as it will be built. The placement estimate read some pins up to 0.15 ns later
+than the routed layout, so after routing a pin more than 0.32 ns early gets one more buffer after
+its own, and no pin may come more than 0.40 ns early at any corner once routed. The early clock gives the reads setup and lowers the
+hold that the SRAM inputs ask for. The registers reach at most 0.26 ns past their mean at the
 slow corner, which leaves the skew under 0.6 ns. The long common path lets common-path
 pessimism removal cancel most of the 5% derating.
 ``ring_clk`` and ``fe_clk`` have small trees from their west pins. The late change moves no
 register, so its tree is the base's, cell for cell and sink for sink. On the routed base of
-release 1.6 the latest ``clk`` arrival is 2.17, 1.36 and 0.92 ns at the slow, typical and fast
-corners, the skew over all 5,616 sinks 0.567, 0.357 and 0.263 ns, and the SRAM clock pins come
-0.01 to 0.37 ns before the registers' mean at the slow corner (``make check-clock-tree``). The
-20 clock gates of release 1.6 made the tree about 0.3 ns longer than release 1.5's (1.86, 1.15
-and 0.77 ns, skew 0.27 ns with the pins balanced). Weak clock drivers whose loads read over
-0.25 ns once routed are sized up after routing (six on the base).
+release 1.6 the latest ``clk`` arrival is 2.15, 1.32 and 0.85 ns at the slow, typical and fast
+corners, the skew over all 5,616 sinks 0.559, 0.323 and 0.196 ns, and the SRAM clock pins come
+at most 0.30 ns before the registers' mean at the slow corner (``make check-clock-tree`` on the
+layouts of the release 1.6 ``make signoff`` run). The code and twiddle memories' pins took the
+extra buffer. The 17 clock gates of release 1.6 made the tree about 0.3 ns longer than release
+1.5's (1.86, 1.15 and 0.77 ns, skew 0.27 ns with the pins balanced). Weak clock drivers whose
+loads read over 0.25 ns once routed are sized up after routing (four on the base).
 
 The tree builder takes the whole buffer family by name, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``
 and ``_16``, and no inverters. At the slow corner the 5% OCV derate grows with the latency that

@@ -1,64 +1,64 @@
 name,figure,value
 acq_engine,bench_hypothesis_cycles,418529
 acq_engine,bench_period_cycles,27832
-acq_engine,cell_area_um2,786238
+acq_engine,cell_area_um2,811120
 acq_engine,core_area_um2,5.46186e+06
 acq_engine,die_area_um2,5.5666e+06
 acq_engine,excepted_endpoints,1836
 acq_engine,exceptions,32
-acq_engine,hold_slack_ns,0.074771
+acq_engine,hold_slack_ns,0.083483
 acq_engine,max_delays_ns,292.712
 acq_engine,period_ns,8.333
-acq_engine,power_mw,27.4147
-acq_engine,setup_slack_ns,0.380929
-acq_engine,synth_cells,28766
-acq_engine,timed_endpoints,27316
-acq_engine,wire_length_um,2.73799e+06
+acq_engine,power_mw,20.4888
+acq_engine,setup_slack_ns,0.580005
+acq_engine,synth_cells,30549
+acq_engine,timed_endpoints,27350
+acq_engine,wire_length_um,2.81149e+06
 acq_engine_eco,bench_hypothesis_cycles,418529
 acq_engine_eco,bench_period_cycles,27832
-acq_engine_eco,cell_area_um2,786238
+acq_engine_eco,cell_area_um2,811120
 acq_engine_eco,core_area_um2,5.46186e+06
 acq_engine_eco,die_area_um2,5.5666e+06
 acq_engine_eco,eco_instances,132
 acq_engine_eco,excepted_endpoints,1836
 acq_engine_eco,exceptions,32
-acq_engine_eco,hold_slack_ns,0.074771
+acq_engine_eco,hold_slack_ns,0.085403
 acq_engine_eco,max_delays_ns,292.712
 acq_engine_eco,period_ns,8.333
-acq_engine_eco,power_mw,27.5226
-acq_engine_eco,setup_slack_ns,0.380929
-acq_engine_eco,synth_cells,28766
-acq_engine_eco,timed_endpoints,27316
-acq_engine_eco,wire_length_um,2.77677e+06
+acq_engine_eco,power_mw,20.6101
+acq_engine_eco,setup_slack_ns,0.580005
+acq_engine_eco,synth_cells,30549
+acq_engine_eco,timed_endpoints,27350
+acq_engine_eco,wire_length_um,2.86335e+06
 acq_engine_eco_fix,bench_hypothesis_cycles,418529
 acq_engine_eco_fix,bench_period_cycles,27832
-acq_engine_eco_fix,cell_area_um2,786238
+acq_engine_eco_fix,cell_area_um2,811120
 acq_engine_eco_fix,core_area_um2,5.46186e+06
 acq_engine_eco_fix,die_area_um2,5.5666e+06
 acq_engine_eco_fix,excepted_endpoints,1836
 acq_engine_eco_fix,exceptions,32
 acq_engine_eco_fix,fix_cells,0
-acq_engine_eco_fix,hold_slack_ns,0.074771
+acq_engine_eco_fix,hold_slack_ns,0.085403
 acq_engine_eco_fix,max_delays_ns,292.712
 acq_engine_eco_fix,period_ns,8.333
-acq_engine_eco_fix,power_mw,27.5229
-acq_engine_eco_fix,setup_slack_ns,0.380929
-acq_engine_eco_fix,synth_cells,28704
-acq_engine_eco_fix,timed_endpoints,27316
-acq_engine_eco_fix,wire_length_um,2.7784e+06
+acq_engine_eco_fix,power_mw,20.6103
+acq_engine_eco_fix,setup_slack_ns,0.580005
+acq_engine_eco_fix,synth_cells,30541
+acq_engine_eco_fix,timed_endpoints,27350
+acq_engine_eco_fix,wire_length_um,2.86611e+06
 acq_engine_fix,bench_hypothesis_cycles,418529
 acq_engine_fix,bench_period_cycles,27832
-acq_engine_fix,cell_area_um2,786238
+acq_engine_fix,cell_area_um2,811120
 acq_engine_fix,core_area_um2,5.46186e+06
 acq_engine_fix,die_area_um2,5.5666e+06
 acq_engine_fix,excepted_endpoints,1836
 acq_engine_fix,exceptions,32
 acq_engine_fix,fix_cells,0
-acq_engine_fix,hold_slack_ns,0.074771
+acq_engine_fix,hold_slack_ns,0.083487
 acq_engine_fix,max_delays_ns,292.712
 acq_engine_fix,period_ns,8.333
-acq_engine_fix,power_mw,27.415
-acq_engine_fix,setup_slack_ns,0.380929
-acq_engine_fix,synth_cells,28704
-acq_engine_fix,timed_endpoints,27316
-acq_engine_fix,wire_length_um,2.73963e+06
+acq_engine_fix,power_mw,20.489
+acq_engine_fix,setup_slack_ns,0.580005
+acq_engine_fix,synth_cells,30541
+acq_engine_fix,timed_endpoints,27350
+acq_engine_fix,wire_length_um,2.81424e+06

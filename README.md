@@ -19,6 +19,35 @@ release.
 
 ## Targets and results
 
+### Release 1.6 candidate: 10% less workload power
+
+Release 1.6 adds 17 clock gates (specification, section Clock gates), brings the memory clocks
+about 0.25 ns early, and sizes the decoupling from the search window (run record Power recovery).
+Its figures come from one `make signoff` run with `--record` on the working tree of this commit,
+all four revisions (rows in `runs/signoff.csv`); no `make release` run from a clean checkout was
+made for 1.6, so the table below of release 1.5 stays the released one.
+
+| Target | Goal | `acq_engine` | `acq_engine_eco` | `acq_engine_fix` | `acq_engine_eco_fix` | Source |
+|---|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed | sign-off |
+| Workload power | <= 24.67 / 24.77 mW | 20.49 mW (27.41 in 1.5) | 20.61 mW | 20.49 mW | 20.61 mW | `power_mw` |
+| Setup, slow, 5% OCV | >= +0.381 ns | +0.580 ns | +0.580 ns | +0.580 ns | +0.580 ns | `slack` |
+| Hold, every corner and mode | >= +0.05 ns | +0.083 ns | +0.085 ns | +0.083 ns | +0.085 ns | `slack` |
+| Kit's Liberty 0.1.4, setup and least hold | >= +0.299, >= +0.05 ns | setup +0.525 ns on all four, hold at least +0.055 ns | | | | `make kit-liberty-timing` |
+| `clk` skew, all 5,616 sinks | <= 0.6 ns | 0.559, 0.323, 0.196 ns (slow, typical, fast) | tree held | tree held | tree held | `make check-clock-tree` |
+| Die area | <= 5,567,000 um2 | 5,566,597 um2 | the same | the same | the same | `goals` |
+
+Every own check of that run passed: layout, clock tree and its comparison, the fixed layouts'
+layers (Metal1 to Metal3 and Via1 and Via2 only, the aim met), equivalence on all four routed
+netlists, the clock-gate proofs against the released RTL of commit 79a0333 and with the patch,
+hand-off and views, the kit Liberty timing, and the export comparison (each export holds its
+layout's wiring). Scan shift and the four-state reset check passed on all four netlists.
+Open in 1.6: the class, unit and phase power tables and the search-window droop (5.74%) are of
+an interim layout, not of the final one; the proof against the released RTL can pair only the
+free registers, since five set flops map to their complement; no release run from a clean
+checkout, and CI was not run on this commit.
+
+
 Release 1.5 is commit 513ef58. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 were commits f587d41,
 f28b729, 774e7ed, 5eebce0 and 1141c82. Every figure below comes from the release run on commit
 513ef58 (`make release`, a clean checkout, all four revisions; `runs/signoff_release.rst`),
