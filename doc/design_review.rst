@@ -654,8 +654,8 @@ The rows below are the risks of that change.
      - serious
      - The cells are sized from the search window's switching and the block's capacitance at
        that window's activity, 2,300 pF.
-     - ``make power-decoupling`` and ``intrinsic-capacitance-search`` on the new base (run
-       record Power recovery)
+     - ``make power-decoupling`` and ``intrinsic-capacitance-search`` on the release 1.6 base:
+       5.74% (run record Power recovery, section Release 1.6 layouts)
    * - P7
      - A clock gate's enable held at 1 changes no function, so a mutant there survives any bench.
      - minor

@@ -295,11 +295,12 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The rows of both revisions hold 43,182 ``sg13g2_decap_8`` and 3,772 ``sg13g2_decap_4`` cells,
-1,600 pF at the typical corner, placed before detailed routing. With the block's own capacitance,
-496 pF measured on the routed layout (``make intrinsic-capacitance``), they make up the 2,060 pF
-that *Bardejov-ACQ Specification*, section Decoupling cells, derives for 7% of local droop, and
-the charge-sharing estimate for the block as built is 6.9%. That estimate counts neither the
+The rows of all four revisions hold 62,130 ``sg13g2_decap_8`` and 5,281 ``sg13g2_decap_4`` cells,
+2,300 pF at the typical corner, placed before detailed routing. With the block's own capacitance,
+525 pF measured on the routed base at the search window's activity
+(``make intrinsic-capacitance-search``), they make up more than the 2,288 pF that *Bardejov-ACQ
+Specification*, section Decoupling cells, derives for 7% of local droop in the workload's
+busiest window, and the charge-sharing estimate for the block as built is 5.74%. That estimate counts neither the
 memories nor the chip's grid and decoupling; the chip should not count on more capacitance in the
 block than these figures. The netlists carry the decoupling cells,
 which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
@@ -392,6 +393,7 @@ What was not checked
   sign-off runs, so both sides of the comparison come from one timer. That the hand-off files give
   sign-off's slacks exactly is shown by ``make handoff-signoff``. No chip-level session has read
   the views.
-- The block's local supply droop was estimated by charge sharing at the typical corner (6.9%),
+- The block's local supply droop was estimated by charge sharing at the typical corner (5.74% in
+  the search window of the workload),
   not by a transient analysis; the memories and the capacitance between the supply wires are not
   in the intrinsic figure.

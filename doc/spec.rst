@@ -945,18 +945,27 @@ the worse rail of the base at the workload's 27.4 mW, with 741 VDD and 702 VSS f
 Decoupling cells
 ----------------
 
-The standard cells draw 26.8 mW of dynamic power in the workload (sign-off's power analysis of
-release 1.2, typical corner at 1.2 V). The memories' 0.55 mW is left out, since their arrays are
-decoupled inside the macros. At 120 MHz this is a switched capacitance of::
+The supply must hold its level through the busiest cycles, which are those of the search: the
+FFT reads and writes its banks in nearly every cycle there, while the table load and the capture
+run with the units' clock gates closed. In the search window of the workload the standard cells
+draw 36.4 mW of dynamic power on the release 1.5 base and 29.8 mW on the release 1.6 base, with
+the window's own activity (``make power-phases``; run record Power recovery, sections Decoupling
+from the search window and Release 1.6 layouts), against 26.8 mW and 19.9 mW averaged over the
+whole workload. The memories (11.0 mW in that window on the release 1.6 base) are left out,
+since their arrays are decoupled inside the macros. At 120 MHz the search window's switched capacitance is::
 
-   C_sw = P / (V^2 f) = 26.8 mW / (1.44 V^2 * 120 MHz) = 155 pF per cycle
+   C_sw = P / (V^2 f) = 36.4 mW / (1.44 V^2 * 120 MHz) = 210.6 pF per cycle (release 1.5)
+   C_sw = P / (V^2 f) = 29.8 mW / (1.44 V^2 * 120 MHz) = 172.2 pF per cycle (release 1.6)
 
 The slow corner's libraries are characterized at 1.08 V, 10% below the nominal supply, and the
 static IR limit takes 3% of that, which leaves 7% (84 mV) of local droop for a clock edge. If
 the switching of one cycle takes its charge from the local capacitance before the grid restores
 it, the droop is ``C_sw / (C_sw + C_d)``, so::
 
-   C_d >= C_sw * (1 / 0.07 - 1) = 2,060 pF
+   C_d >= C_sw * (1 / 0.07 - 1) = 2,798 pF (release 1.5), 2,288 pF (release 1.6)
+
+Releases 1.4 and 1.5 derived 2,060 pF from the whole workload's 155 pF; the search window asks
+for more, since the average dilutes it with 16 ms of capture (*Bardejov-ACQ Design Review*, row P6).
 
 ``sg13g2_decap_8`` has 35.5 fF and ``sg13g2_decap_4`` 17.9 fF (``make decap-capacitance``, an AC
 analysis at 1 MHz and 1.2 V with the kit's typical models).
@@ -966,27 +975,30 @@ the routed layout by the same AC analysis (run record Intrinsic supply capacitan
 capacitance of each standard-cell master that the layout uses, from the kit's cell netlists in
 every static state of its inputs (and of its stored bit, for the flops and the clock gate), the
 lowest state taken, times its count; and the capacitance of the nets that hold their level
-through a cycle at the workload's activity from sign-off's power analysis, the ground capacitance
+through a cycle at an activity given to it (sign-off's, or a workload window's), the ground capacitance
 of nets held high and the coupling between nets held at opposite levels, from sign-off's typical
 parasitics. The drivers' on-resistance times the held wire capacitance is at most 138 ps, far
 below the cycle over which a clock edge draws its charge, so the nets count in full. The memories,
 the wiring inside the cells, the rows' n-well junctions and the capacitance between the supply
 wires are not counted, which makes the figure low.
 
-On the release 1.3 base the cells gave 380.2 pF and the held nets 117.1 pF, 497.4 pF in all. The
-decoupling cells make up what the block lacks against 2,060 pF, 1,563 pF, rounded up to a target
-of 1,600 pF. On the release 1.4 layouts the measured capacitance is 496.3 pF in the base and
-496.9 pF in the late change (378.2 pF of cells and 118.1 or 118.7 pF of held nets), and with the decoupling cells' 1,600 pF the charge-sharing
-estimate of the droop for the block as built is::
+On the release 1.5 base, at the search window's activity, the cells gave 378.2 pF and the held
+nets 135.0 pF, 513.2 pF in all. The decoupling cells make up what the block lacks against
+2,798 pF, 2,285 pF, rounded up to a target of 2,300 pF. On the release 1.6 base the measured
+capacitance at that window's activity is 525.4 pF (388.6 pF of cells and 136.8 pF of held nets),
+and with the decoupling cells' 2,300.1 pF the charge-sharing estimate of the droop for the block
+as built is::
 
-   droop = C_sw / (C_sw + C_intrinsic + C_decap) = 155 / (155 + 496.3 + 1,600.5) = 6.9%
+   droop = C_sw / (C_sw + C_intrinsic + C_decap) = 172.2 / (172.2 + 525.4 + 2,300.1) = 5.74%
 
-within the 7% that the derivation allows.
+within the 7% that the derivation allows, and 5.94% with the whole run's static probabilities in
+the window (release 1.6 ``make release`` layout; run record Power recovery, section Release 1.6
+layouts). The target was kept at 2,300 pF, about 540 pF above what the release 1.6 base needs.
 
 The cells are placed after global routing and before the first detailed route, because placed
 after routing the kit's cells break rule M1.b. They are fixed, and every free span of every row
 gives them the same share of its sites from its west end. The share is the least that reaches
-the flow's target, with a limit of 50%. It came to 30.0%, so at least 70% of the free sites of
+the flow's target, with a limit of 50%. It came to 42.5%, so at least 57.5% of the free sites of
 every span, and thus of every region, stay free for the repair after routing. None goes into a
 spare cluster's outline or into the rows within 40 um of the north edge from x = 2,560 um to the
 east edge, where the late change puts its pins, port cells and repairs. Fill takes the rest,
@@ -1000,13 +1012,13 @@ configurations' patience (run record Extra DRC rules on both revisions).
    * - Figure
      - Base and late change
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 43,182 and 3,772
+     - 62,130 and 5,281
    * - Capacitance
-     - 1,600 pF
+     - 2,300 pF
    * - Area
-     - 575,821.61 um2
+     - 827,428.09 um2
    * - Share of each free span
-     - 30.0%, and 27.1% of all free sites
+     - 42.5%, and 39.4% of all free sites
 
 The late change removes no decoupling cell. The layout check compares each revision's count of
 each cell and their area with the table.
@@ -1087,8 +1099,9 @@ two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75
 derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
 register, which is why that register stands in the pin channel with no logic before it and why
 the SRAM clocks are balanced with the registers. On the routed layout the worst setup slack of
-the design at the slow corner is +0.381 ns (release 1.4 ``make signoff`` run), on a read of a
-snapshot memory.
+the design at the slow corner is +0.580 ns (release 1.6 ``make release`` run, all four
+revisions), on a read of a snapshot memory, whose clock pin the flow brings about 0.25 ns before
+the registers' (section Clock tree).
 
 Port budgets
 ------------
@@ -1159,8 +1172,10 @@ therefore worst at the slow corner, unlike the cells. A pin register's clock-to-
 (76 on each 512x64 macro, 44 on the 512x32 and 54 on each two-port bank), so 1,100 to 2,200 delay
 cells, about 0.02 to 0.04 mm2, are placed in the pin channels and counted in the cell and area
 budgets. The write path into a macro keeps its margin with two delay cells, because register,
-cells and setup take under 4 ns of the 8.08 ns available. The hold slack after the tree is not
-measured yet.
+cells and setup take under 4 ns of the 8.08 ns available. On the release 1.6 base the layout
+holds 1,807 delay cells (1,498 ``sg13g2_dlygate4sd3_1``, 233 ``sd2`` and 76 ``sd1``), and the
+least hold slack of any endpoint at the slow corner is +0.254 ns, at a port register, so every
+SRAM input keeps at least that (release 1.6 ``make release`` run).
 
 Late-change revision
 ====================
@@ -1252,10 +1267,14 @@ unchanged.
 Logic
 -----
 
-The released comparator and the detector's enable logic stay. A qualifier of 11 spare gates
-takes the comparator's result to the enable logic only while ``threshold_q[21]`` is low and one
-of ``threshold_q[20:0]`` is high. It reads bits 5, 14 and 19 from the comparator's inverters of
-them, whose nets keep to Metal3 and below.
+The released comparator and the detector's enable logic stay. A qualifier of 12 spare gates
+takes the comparator's result to the enable logic only while both sign bits, ``threshold_q[21]``
+and ``ratio_q[21]``, are low and one of ``threshold_q[20:0]`` is high. A ratio with its sign bit
+set is below every threshold of zero or more, so its result may be dropped as well. A bit whose
+released net climbs above Metal3 is read from the comparator's inverter of it, whose net keeps to
+Metal3 and below, and the others are read directly; the script takes at most four inverted bits
+and stops with an error if a net with wiring above Metal3 would gain a pin. On the release 1.6
+layouts (``make release``) bits 4, 14, 19 and 20 are read inverted, on both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -1264,25 +1283,29 @@ them, whose nets keep to Metal3 and below.
    * - Cluster
      - Gates
      - Function
-   * - Upper, above the ``threshold_q`` registers
-     - nor4, nor3, nor2, nand4
-     - One of bits 2 to 10 and 12 is high
-   * - Lower, below them
-     - nor4, nor3, a22oi, nand4
-     - One of bits 0, 1, 11, 13 to 18 and 20 is high
-   * - Lower
-     - nor2, a21oi, mux2
-     - Bit 21 low and one of bits 0 to 20 high, and then the comparator's result
+   * - Upper, cluster 173
+     - nand4 of the inverted bits, nor4, nor3, nor2, nand3
+     - One of bits 0 to 8, 14, 19 and 20 is high
+   * - Lower, cluster 161
+     - nor4, nor3, a22oi, nand3
+     - One of bits 9 to 13 and 15 to 18 is high
+   * - Lower, cluster 161
+     - nor2, o21ai, mux2
+     - Both sign bits low and one of bits 0 to 20 high, and then the comparator's result
 
 Each group takes the nearest cluster with a free spare of every kind it needs, and no spare
-flip-flop is used. The qualifier adds two gates and about 300 um of wire to the path into
-``detected_q``, which keeps more than 3.7 ns of setup slack at the slow corner.
+flip-flop is used. The qualifier adds gates and about 300 um of wire to the path into
+``detected_q``: its slow-corner setup slack in the flow's timer falls from 4.105 to 3.831 ns on
+both revisions (release 1.6 ``make release`` run).
 
 Metal and vias
 --------------
 
 The changed nets are routed again on Metal1 to Metal3 with every other wire held. A wire on
 Metal1 or Metal2 over a rewired spare pin leaves that pin no access, so its net is routed again
-too, unless it carries a clock. ``threshold_q[2]`` has no inverted copy and its released route
-climbs to Metal4, so Via3 and Metal4 change on that net alone. Via4, Metal5, TopVia1, TopMetal1,
-TopVia2 and TopMetal2 stay as released.
+too, unless it carries a clock. Since the qualifier reads every bit whose released route climbs
+above Metal3 from an inverter, no changed net needs Via3 or Metal4. On the release 1.6 layouts 49
+nets are routed again on each revision, and only Metal1, Via1, Metal2, Via2 and Metal3 change
+(``make fix-layers``); Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and
+every base layer stay as released. In release 1.5, ``threshold_q[2]`` was read directly and its
+route climbed to Metal4, so Via3 and Metal4 changed on that net alone.

@@ -5,8 +5,8 @@ The block's power goal is 10% less workload power than release 1.5, where sign-o
 analysis of the base gives 27.41 mW for the bench's workload run (typical corner, 1.2 V). This
 record gives the figures before any change, on release 1.5's base layout and sign-off run, by
 class of cell, by unit and by workload phase, and derives the decoupling from the search
-window. The section After gives the same figures for the new base layout, whose RTL has 20 more
-clock gates.
+window. The section After gives the same figures for an interim base layout, whose RTL had 20
+more clock gates, and section Release 1.6 layouts those of the final base.
 
 The runs read the release build of the base (its ``flow`` folder: ``final.def``, ``synth.v``)
 and its sign-off run (``signoff/acq_engine``: ``report.json``, ``power/instances.tsv``,
@@ -681,12 +681,11 @@ Changes that did not help, on the way to the final layouts:
 After
 -----
 
-The tables below are of an interim base, not of the final layouts: its RTL had four gates on the
+The tables below are of an interim base, not of the final layouts, whose tables are in section
+Release 1.6 layouts: its RTL had four gates on the
 queue's entries and a reset term in the memory and pair enables (20 new gates), and its layout
 had neither the memory clock buffers added after routing nor the sample port's hold margin. The
-final layouts' power is sign-off's ``power_mw`` of the ``make signoff`` run named in the README;
-the class, unit and phase tables, the search window's switched capacitance and the intrinsic
-capacitance were not run again on them.
+final layouts' power is sign-off's ``power_mw`` of the release run named in the README.
 
 The new base run reads the new base layout (``final.def``, ``synth.v``), whose RTL has the 20
 clock gates of the specification's section Clock gates, and an interim sign-off run of that
@@ -1277,3 +1276,90 @@ Not checked on the new base
 * The late change and the threshold-change revisions were not run on the new RTL.
 * The droop remains a charge-sharing estimate at the typical corner, and the decoupling needed
   for 7% is fitted to the free spans, not placed by the flow.
+
+Release 1.6 layouts
+-------------------
+
+The same targets ran once more on the final base of release 1.6: the layout of the release run
+(``make release`` on commit 04d8ef9, a clean checkout; its ``flow`` folder) and that run's
+sign-off of ``acq_engine`` (SIGNOFF PASS, ``power_mw`` 20.4888 mW), named on the command line as
+``POWER_LAYOUT``, ``POWER_NETLIST`` and ``POWER_SIGNOFF``. The simulation ran on that run's
+``synth.v``. The targets wrote to ``build/power/base`` of the working tree. These tables replace
+those of section After for the final layouts; the late change and the threshold-change
+revisions were not run.
+
+Sign-off's power table by class (``make power-breakdown``), whose sum is 20.4888 mW against the
+report's 20.4888 mW (+0.0000%), 25.3% below release 1.5's 27.4147 mW::
+
+  Class                                           Count        mW   Share
+  Clock-tree buffers and inverters                 1204     5.490   26.8%
+  Clock gates                                        21     0.040    0.2%
+  Registers on gated clocks                        3324     1.062    5.2%
+    of them memory pin registers                    844     0.119    0.6%
+  Registers on ungated clocks                      2711    11.695   57.1%
+    of them memory pin registers                   1108     5.444   26.6%
+  Hold delay cells                                 2937     0.143    0.7%
+  Repair and port buffers                          7250     0.692    3.4%
+  Other logic                                     31478     0.766    3.7%
+  Memories                                           16     0.550    2.7%
+  Spares                                           3240     0.000    0.0%
+  Decoupling cells                                67411     0.051    0.3%
+  Fill                                           112743     0.000    0.0%
+  Total                                          232335    20.489  100.0%
+
+The 21 clock gates are the four of release 1.5 and the 17 that release 1.6 adds (specification,
+section Clock gates). By unit::
+
+  Unit                      Count        mW   Share  registers     logic   gates  memories   other
+  (clock trees)              1204     5.490   26.8%      0.000     0.000   0.000     0.000   5.490
+  u_fft                     14855     4.772   23.3%      3.212     1.028   0.007     0.524   0.000
+  u_cm_port                  5290     3.553   17.3%      3.083     0.468   0.002     0.000   0.000
+  u_snapshot                 9289     2.669   13.0%      2.620     0.014   0.022     0.014   0.000
+  u_sequencer                2107     1.507    7.4%      1.506     0.001   0.000     0.000   0.000
+  u_ring                     1819     1.108    5.4%      1.064     0.044   0.000     0.000   0.000
+  u_aligner                  3637     0.703    3.4%      0.670     0.016   0.006     0.012   0.000
+  u_capture                  1353     0.530    2.6%      0.524     0.006   0.000     0.000   0.000
+  u_resampler                5941     0.080    0.4%      0.055     0.022   0.002     0.000   0.000
+
+The phase windows (``make power-phases``) add up to the whole run within the check's limit::
+
+  Window       From ms     To ms   Span ms  linear mW    own mW
+  load          0.0000    0.4535    0.4535     17.893    17.947
+  capture       0.4535   16.0214   15.5678     17.788    17.953
+  search       16.0214   19.7503    3.7289     32.037    40.806
+  time-weighted sum 20.4806 mW, whole run of the same simulation 20.4806 mW, sign-off 20.4888 mW
+  sum against sign-off -0.040% (limit 1.0%), against the whole run +0.0000%, whole run against sign-off -0.040%
+  with the windows' own probabilities 22.2674 mW, +8.680% against sign-off (not checked)
+  power_phases: PASS
+
+In the search window, with its own probabilities, the FFT draws 23.67 mW of the 40.81 mW, 10.88
+mW of it in its memories; the clock trees draw 6.53 mW. The snapshot's read data registers
+(``rdata_q``, 512 on the free clock) stay the largest register group in every window, 2.43 mW
+over the whole run. Every window's twelve largest groups are in
+``build/power/base/phases/phases.txt``.
+
+Decoupling of the release 1.6 base::
+
+  search window (search): standard cells 29.757 mW dynamic (internal and switching), memories 10.982 mW left out
+  C_sw = P / (V^2 f) = 172.2 pF per cycle (make power-phases, 1.2 V, 120 MHz)
+  intrinsic at the window's activity 525.4 pF (cells 388.6, held nets 136.8)
+  decoupling cells in the layout: sg13g2_decap_8 62130, sg13g2_decap_4 5281, 2300.1 pF
+  droop C_sw / (C_sw + C_intrinsic + C_decap) = 172.2 / (172.2 + 525.4 + 2300.1) = 5.74%
+  for 7%: C_sw * (1/0.07 - 1) = 2288 pF, less the intrinsic 525.4 pF: 1762 pF of decoupling cells
+
+The held nets are 105.9 pF of ground capacitance held high and 30.9 pF of coupling
+(``make intrinsic-capacitance-search``). With the whole run's probabilities in the window
+(``POWER_DECOUPLING_WINDOW=search_linear``) C_sw is 178.6 pF and the droop 5.94%. The flow's
+2,300 pF take 42.6% of each free span, and 1,762 pF would take 33.3%; the settings stay as they
+are, so the droop keeps about a fifth in hand.
+
+Each ``-bad`` target refused every bad input on these files::
+
+  power_bad breakdown: PASS (4 of 4 bad inputs refused)
+  power_bad phases: PASS (4 of 4 bad inputs refused)
+
+Times: the probe, cell models, build and workload in the simulator took under 20 minutes,
+``make power-breakdown`` 3 s, ``make power-phases`` from the counts 1 min 14 s,
+``make intrinsic-capacitance-search`` 1 min 14 s and ``make power-decoupling`` 3 s.
+``make intrinsic-capacitance-bad`` and ``make intrinsic-capacitance`` with sign-off's activity
+were not run on this layout.
