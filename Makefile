@@ -346,12 +346,34 @@ sim: $(foreach r,$(BENCH_RUNS),build/sim/$(r).log)
 
 # continuous integration: bench, mutants and coverage, generated cases, the threshold change's
 # sources, cases, cross runs and sign-off bench, flow through placement
-ci: ci-function cases-check ci-fix ci-flow
+ci: ci-function cases-check adder-test adder-test-mutant ci-fix ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 	signoff validate $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design --out build/signoff/ci_eco_lock
+
+# unit bench of the resampler's prefix adder: every carry chain and random operands; it must fail
+# on the position adder's surviving mutant of sign-off's draw (runs/mutants.rst)
+ADDER_DIR := build/adder
+ADDER_MUTANT := tests/mutants/resampler_adder_generate9.patch
+adder_sim = timeout 300 $(SIMULATOR) $(1) tests/adder/adder_tb.sv --top adder_tb > $(2) 2>&1
+
+.PHONY: adder-test adder-test-mutant
+
+adder-test:
+	mkdir -p $(ADDER_DIR)
+	$(call adder_sim,rtl/acq_resampler_adder.sv,$(ADDER_DIR)/adder.log) || { tail -20 $(ADDER_DIR)/adder.log; exit 1; }
+	grep '^ADDER PASS' $(ADDER_DIR)/adder.log
+
+adder-test-mutant:
+	rm -rf $(ADDER_DIR)/mutant && mkdir -p $(ADDER_DIR)/mutant/rtl
+	cp rtl/acq_resampler_adder.sv $(ADDER_DIR)/mutant/rtl/
+	patch -p1 -d $(ADDER_DIR)/mutant < $(ADDER_MUTANT)
+	$(call adder_sim,$(ADDER_DIR)/mutant/rtl/acq_resampler_adder.sv,$(ADDER_DIR)/mutant.log) || \
+		{ tail -20 $(ADDER_DIR)/mutant.log; exit 1; }
+	if grep -q '^ADDER PASS' $(ADDER_DIR)/mutant.log; then echo "adder bench passed the mutant"; exit 1; fi
+	grep '^ADDER FAIL' $(ADDER_DIR)/mutant.log
 
 # the committed cases must be what the generator writes
 cases-check:

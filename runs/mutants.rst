@@ -73,3 +73,55 @@ Weaknesses that remain, because the mutant changes nothing that the ports can sh
 - ``acq_aligner`` ``sign_lo_q`` loaded every cycle: the sequencer changes the sign only while the
   aligner is idle;
 - ``acq_aligner`` ``read_word_q`` bit 0 forced to 0 while holding: the counter holds only at 0.
+
+Release 1.6 draw
+----------------
+
+The sign-off command draws its mutants from the RTL, so the clock gates of release 1.6 gave a new
+draw. In the release run (``make release`` on commit 04d8ef9, base revision) it caught 27 of 30
+(90%) of the draw ``all`` and 16 of 20 (80%) of the draw ``control``, against 28 of 30 (93%) and 16
+of 20 in release 1.5; one mutant was set aside by rule and one was found equivalent. Six
+survivors are those listed above (``ld_valid_q`` without reset, ``pass`` bit 3, ``issue_word_q[6]``,
+the pair read hit, the ring memory write, ``bank_me[1]``). The new one is number 31::
+
+  rtl/acq_resampler_adder.sv:27: u_resampler.u_position_adder.generate_bits[9] stuck at 0 in
+  'propagate_bits[level][i] & generate_bits[level][i-SPAN]'
+
+The text names bit 9 of the generate term, but not the level of the prefix tree.
+``scripts/adder_mutant_model.py --out build/adder/model`` replaces the model's positions
+``pos_start + n * step`` by the sums of a bit-level copy of the prefix adder with that term at 0,
+at each level where it exists, and runs the case generator (28 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (node)
+     - Periods of the locked cases with a changed index, offset or phase
+     - Case files that change
+   * - 0 (bit 10)
+     - 30 of 75
+     - ``searches.hex``, ``expected.txt``
+   * - 1 (bit 11)
+     - 37
+     - ``searches.hex``, ``expected.txt``
+   * - 2 (bit 13)
+     - 22
+     - ``searches.hex``, ``expected.txt``
+   * - 3 (bit 17)
+     - 39
+     - ``searches.hex``, ``expected.txt``
+   * - 4 (bit 25)
+     - 0
+     - none
+
+At levels 0 to 3 the expected responses change, so the survivor matches the term at level 4: the
+carry out of bits 0 to 9 is lost at bit 25 only when bits 10 to 25 of the position and the step
+all differ, and no position of the 68 distinct periods of the locked cases forms that chain. The
+function is wrong, so the mutant is not equivalent; the locked bench and cases cannot be given a
+better search. A unit bench of the adder stands in for that test: ``make adder-test`` sums every
+carry chain (a generate at bit j and propagates up to bit k, for every j < k) and 20,000 random
+pairs against the ``+`` operator (22,460 vectors, ADDER PASS), and ``make adder-test-mutant``
+applies ``tests/mutants/resampler_adder_generate9.patch``, the term at level 4, and must fail
+(ADDER FAIL, 450 of 22,460 vectors). Both run in ``make ci``. The sign-off mutant check still
+counts mutant 31 as surviving, since the unit bench is not one of the bench runs, so the caught
+share of the draw ``all`` stays 90%, below release 1.5's 93%.

@@ -355,5 +355,129 @@ The function was not proved on these layouts. The fix synthesis, its cone check 
 equivalence jobs of both fixed netlists (``make fix``, ``make equivalence-fix``,
 ``-eco-fix``) were not run, and neither was the rest of sign-off. The qualifier's logic was
 compared with the changed detector line on random and boundary values of both 22-bit
-registers only. The specification's section Threshold-change revisions still describes the release
-1.5 qualifier.
+registers only. Section Final release 1.6 layouts gives the qualifier on the layouts of the
+release.
+
+Final release 1.6 layouts
+-------------------------
+
+The layouts above were interim ones. The release run (``make release`` on commit 04d8ef9, a clean
+checkout) laid the base and the late change out again from the final RTL, and ``make fix`` ran on
+both with the script of commit 8513103, which builds the qualifier from the bits whose released
+nets climb above Metal3: up to four of them are read from the comparator's inverters into a
+``nand4``, and the rest directly into ``nor`` gates. The sign is read from ``threshold_q[21]``
+itself when synthesis has folded the sign gate into the comparator, as it has here. Both revisions
+gave the same gates, spares, nets and figures. From the change's log::
+
+  enable logic: _49774_ and _49773_, comparator _25284_ on pin A
+  threshold sign from u_detector.threshold_q\[21\], the output of u_detector.threshold_q\[21\]$_DFFE_PP_ (sg13g2_sdfrbpq_1)
+  threshold bits from their inverters: 4 14 19 20; read directly: 0 1 2 3 5 6 7 8 9 10 11 12 13 15 16 17 18
+  nets over rewired spare pins, routed again: 5
+  fix gates: 12, nets routed again: 49, none with wiring above Metal3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gate
+     - Spare
+     - Inputs
+   * - upper
+     - ``set_inverted``, nand4
+     - ``spare_173_6``
+     - bits 4, 14, 19 and 20 inverted
+   * - upper
+     - ``zero_upper``, nor4
+     - ``spare_173_7``
+     - bits 0, 1, 2, 3
+   * - upper
+     - ``zero_middle``, nor3
+     - ``spare_173_5``
+     - bits 5, 6, 7
+   * - upper
+     - ``zero_inverted``, nor2
+     - ``spare_173_3``
+     - ``set_inverted``, bit 8
+   * - upper
+     - ``set_upper``, nand3
+     - ``spare_173_4``
+     - ``zero_upper``, ``zero_middle``, ``zero_inverted``
+   * - lower
+     - ``zero_lower``, nor4
+     - ``spare_161_7``
+     - bits 9, 10, 11, 12
+   * - lower
+     - ``zero_high``, nor3
+     - ``spare_161_5``
+     - bits 13, 15, 16
+   * - lower
+     - ``zero_top``, a22oi
+     - ``spare_161_10``
+     - bits 17 and 18, each on both pins of a pair
+   * - lower
+     - ``set_lower``, nand3
+     - ``spare_161_4``
+     - ``zero_lower``, ``zero_high``, ``zero_top``
+   * - result
+     - ``positive``, nor2
+     - ``spare_161_3``
+     - ``ratio_q[21]``, ``threshold_q[21]``
+   * - result
+     - ``blocked``, o21ai
+     - ``spare_161_9``
+     - ``set_upper``, ``set_lower``, ``positive``
+   * - result
+     - ``qualified``, mux2
+     - ``spare_161_11``
+     - the comparator's result on A0, A1 left on its tie-low net, selected by ``blocked``
+
+The 49 nets routed again are the 12 new nets, the 17 bits read directly and ``threshold_q[21]``,
+``ratio_q[21]``, the four inverted bits, the comparator's result, 8 tie nets and 5 nets whose
+Metal1 or Metal2 wiring covers a rewired spare pin. The router left 6 violations after its first
+round and none after the second, and the check of the whole fixed layout found none
+(``check_drc: 0 violations``).
+
+``make fix-layers`` gives the same figures on both revisions, in um2, and passes with Metal1 to
+Metal3 and Via1 and Via2 as the only layers that may change; the aim is met::
+
+  Metal1 8/0           363489.534     363483.637       15.546
+  Metal2 10/0          150012.593     150346.888      461.877
+  Via1 19/0             10085.004      10086.123        4.986
+  Via2 29/0              9246.076       9250.806       13.458
+  Metal3 30/0          220947.125     221182.359      559.644
+  Via3 49/0              5403.340       5403.340        0.000
+  Metal4 50/0          165198.672     165198.672        0.000
+  cells drawn: 292, drawn otherwise or in one layout only: 0
+  LAYERS PASS
+
+(columns: start, changed, area that differs; the lines of the base's start). Every other layer
+differs by 0. Sign-off's ``frozen`` check passed its 14 items on both fixed revisions (base
+layers, ports, pins, pin order, outline, clock tree, and Via3 to TopMetal2 unchanged), its
+``routing`` check its 6 items (0 of 50,926 signal nets open, 0 shorts, 0 violations), and its
+``goals`` report 0 cells added, removed, moved or resized and 49 nets routed again.
+
+The paths into ``detected_q`` in the flow's timer, from the change's logs, the same on both
+revisions. The slow setup slack falls by 0.274 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Before
+     - After
+   * - slow, setup
+     - 4.105 ns
+     - 3.831 ns
+   * - slow, hold
+     - 0.729 ns
+     - 0.729 ns
+   * - fast, setup
+     - 6.549 ns
+     - 6.449 ns
+   * - fast, hold
+     - 0.265 ns
+     - 0.265 ns
+
+The fixed revisions' sign-off in the release run passed (30 items each, with the release bars),
+and the project's equivalence jobs of both fixed routed netlists against the changed RTL ran
+among the release run's own checks (README).
