@@ -686,3 +686,13 @@ The rows below are the risks of that change.
      - serious
      - No enable holds a reset term, and the queue has one gate over the released process.
      - Sign-off's ``crossings`` and ``rtl``; ``make xprop-sim``
+   * - P11
+     - The RTL change redraws sign-off's mutants. The new draw's survivor 31 holds a generate term
+       of bit 9 at 0 in the position adder's prefix tree, at the level whose carry chain (bits 10
+       to 25 all propagating) no position of the locked cases forms, so the caught share of the
+       draw ``all`` is 90% against release 1.5's 93%. The bench and cases are locked.
+     - minor
+     - A unit bench of the adder sums every carry chain and fails on that mutant; the survivor
+       stays listed.
+     - ``make adder-test``, ``adder-test-mutant``; sign-off's ``mutants`` (run record Mutants and
+       the bench, section Release 1.6 draw)
