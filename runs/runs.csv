@@ -81,3 +81,9 @@ power_phases_1p5_base,power,,,,,,786238,power_recovery.rst
 power_phases_1p5_base_linear,power,,,,,,786238,power_recovery.rst
 power_breakdown_new_base,power,,,,,,817398,power_recovery.rst
 power_phases_new_base,power,,,,,,817398,power_recovery.rst
+signoff_release_1p6,sign-off,0.580,0.000,0.083,,0,811120,signoff_release.rst
+signoff_release_1p6_eco,sign-off,0.580,0.000,0.085,,0,811120,signoff_release.rst
+signoff_release_1p6_fix,sign-off,0.580,0.000,0.083,,0,811120,signoff_release.rst
+signoff_release_1p6_eco_fix,sign-off,0.580,0.000,0.085,,0,811120,signoff_release.rst
+power_breakdown_1p6_base,power,,,,,,811120,power_recovery.rst
+power_phases_1p6_base,power,,,,,,811120,power_recovery.rst

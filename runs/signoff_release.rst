@@ -463,3 +463,100 @@ shift and the four-state reset check on the four netlists, the hand-off, ``make
 handoff-constraints`` and ``handoff-signoff`` (0.000 ps) and ``make check-views-driven`` (0.15 ps
 at most). ``signoff/pending`` is empty, and the checkout's ``signoff/acq_engine.power.toml``,
 which the run writes again, came out unchanged.
+
+Release 1.6 run
+---------------
+
+Commit 04d8ef9, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits, with
+an empty build folder, 61 minutes in all (19:55 to 20:56, exit 0), the four sign-off runs side by
+side::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check compared the figures with ``runs/signoff.csv``, written by the ``make
+signoff`` run of the same commit in the working tree, and passed (17, 18, 18 and 18 items); the
+``goals`` check passed the power goals of all four. The threshold fix, the late change and every
+figure below equal those of that run. The ``rtl`` check left 134 of 22,708 compare points to
+random cycles in each revision. ``signoff lock`` passed beside the locked limits (11 files,
+no pending row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - ``acq_engine``
+     - ``acq_engine_eco``
+     - ``acq_engine_fix``
+     - ``acq_engine_eco_fix``
+   * - Power of the workload (mW), goal
+     - 20.489, 24.67
+     - 20.610, 24.77
+     - 20.489, 24.67
+     - 20.610, 24.77
+   * - Of it clock, sequential, combinational, memories (mW)
+     - 5.53, 12.76, 1.65, 0.55
+     - 5.53, 12.76, 1.77, 0.55
+     - 5.53, 12.76, 1.65, 0.55
+     - 5.53, 12.76, 1.77, 0.55
+   * - Setup slack, slow, typical, fast (ns)
+     - +0.580, +3.052, +3.652
+     - +0.580, +1.873, +2.478
+     - +0.580, +3.052, +3.652
+     - +0.580, +1.873, +2.478
+   * - Hold slack, slow, typical, fast (ns)
+     - +0.254, +0.152, +0.083
+     - +0.325, +0.178, +0.085
+     - +0.254, +0.152, +0.083
+     - +0.325, +0.178, +0.085
+   * - Shift mode setup (slow) and hold (fast) (ns)
+     - +14.880, +0.083
+     - +14.880, +0.085
+     - +14.880, +0.083
+     - +14.880, +0.085
+   * - Sign-off's ``clock_arrival`` and ``clock_skew`` of ``clk``, slow, and ``port_skew`` (ns)
+     - 1.837, 0.361; 0.097
+     - 1.837, 0.361; 0.097
+     - 1.837, 0.361; 0.097
+     - 1.837, 0.361; 0.097
+   * - Static IR drop
+     - 0.087% (1.04 mV)
+     - 0.087% (1.04 mV)
+     - 0.087% (1.04 mV)
+     - 0.087% (1.04 mV)
+   * - Cells added, moved, resized, removed; nets routed again
+     -
+     - 0, 132, 0, 0; 266
+     - 0, 0, 0, 0; 49
+     - 0, 0, 0, 0; 49
+   * - Wire length (m), vias
+     - 2.811, 320,157
+     - 2.863, 320,791
+     - 2.814, 320,319
+     - 2.866, 320,953
+   * - Coverage of lines and branches, mutants all and control
+     - 99.7%, 99.0%, 90%, 80%
+     - the same
+     - the same
+     - the same
+
+Every own check passed on all four revisions in the four chains: the layout checks (spare
+clusters within 149.2 um of every register, 62,130 ``decap_8`` and 5,281 ``decap_4``), the
+clock-tree check (``clk`` insertion 2.147, 1.323, 0.852 ns and skew 0.559, 0.323, 0.196 ns over
+all 5,616 sinks, slow, typical, fast; memory clock pins at most 0.305 ns early) and the
+comparison of both trees (0 differences), the layer comparison of both fixed layouts (Metal1 to
+Metal3 and Via1 and Via2 only), the equivalence job on the four routed netlists (EQUIVALENT,
+exit 0, the fixed ones with the changed RTL), the clock-gate proofs (GATES PASS, base and fix:
+paired, against the RTL and against the released RTL), the scan shift (10 chains, 1,424 shift
+edges) and the four-state reset check on the four netlists, the hand-off, ``make
+handoff-constraints`` and ``handoff-signoff``, ``make check-views-driven``, ``make
+kit-liberty-timing`` (KIT LIBERTY PASS, 24 sessions: setup +0.525 ns at the slow corner, least
+hold +0.055 ns at the fast) and ``make export-wiring-all`` (EXPORT WIRING PASS on all four).
+The checkout's ``signoff/acq_engine.power.toml``, which the run writes again, came out unchanged,
+and so did every other committed file.
+
+Not run in this run: the kit's extra DRC rules, which a release of this size leaves out (run
+afterwards on all four final GDS, ``runs/drc_extra.rst``), and the density rules.
