@@ -153,6 +153,27 @@ The queue mutant against the released RTL with free registers, run once by hand,
 answer (exit 2) after 760 s. The ``rtl`` job would therefore fail on such a fault, but without
 naming the register, and ``make equivalence-gates-bad`` runs the paired jobs alone.
 
+Release 1.6 run
+---------------
+
+The tables above are of an interim RTL with 24 clock gates, four of them on the queue's entries.
+The final RTL has one gate on the queue and 21 in all, and the release run (``make release`` on
+commit 04d8ef9, a clean checkout) ran both proofs among its own checks::
+
+  GATES PASS base/paired: mode strict; 22730 compare points compared, 22730 and 22781 collected, 6039 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 5.0 s
+  GATES PASS base/rtl: mode replace; 4625 compare points compared, 4625 and 22781 collected, 6057 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 21.1 s
+  GATES PASS base/released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 8.5 s
+  GATES PASS fix/paired: mode strict; 22730 compare points compared, 22730 and 22781 collected, 6039 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 5.2 s
+  GATES PASS fix/rtl: mode replace; 4625 compare points compared, 4625 and 22781 collected, 6057 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 20.2 s
+  GATES PASS fix/released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 8.6 s
+
+The gated netlist's 6,056 stores are the 6,035 registers and the latches of 21 gates.
+``make equivalence-gates-bad`` ran afterwards in the same checkout, on the patches as updated for
+the one queue gate, and both paired jobs failed as they must (25 s in all)::
+
+  GATES DIFFERS cm_output_entry_without_result/paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; ...
+  GATES DIFFERS sram_512x64_without_wdata/paired: exit 1, mode strict, 704 points differ, first at u_aligner.g_bank[0].u_bank.wdata_q[2]$_DFF_P_:data; ...
+
 What failed or went unchecked
 -----------------------------
 
