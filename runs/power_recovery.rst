@@ -1321,6 +1321,14 @@ section Clock gates). By unit::
   u_capture                  1353     0.530    2.6%      0.524     0.006   0.000     0.000   0.000
   u_resampler                5941     0.080    0.4%      0.055     0.022   0.002     0.000   0.000
 
+Hold cells: 2,937, of them 1,807 delay gates (1,498 ``sg13g2_dlygate4sd3_1``, 233 ``sd2``, 76
+``sd1``) and 1,130 buffers of the hold repair, against 2,721 in release 1.5; they draw 0.143 mW.
+Memory clock pins: the 20 pins arrive from 0.304 ns before to 0.013 ns after the registers' mean
+of 1.892 ns at the slow corner (0.183 ns before to 0.001 ns before at typical, 0.124 to 0.004 ns
+before at fast), and the skew over all 5,616 ``clk`` sinks is 0.559, 0.323 and 0.196 ns
+(``make check-clock-tree`` of the release run). In release 1.5 no memory pin came more than
+0.085 ns early.
+
 The phase windows (``make power-phases``) add up to the whole run within the check's limit::
 
   Window       From ms     To ms   Span ms  linear mW    own mW
