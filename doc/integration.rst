@@ -100,9 +100,9 @@ figure, whichever is larger. That covers the interpolation between table points 
 orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven``
 compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
 agrees there too, since every pin meets one cell within 23 um of wire (run record Cells beside the
-pins). The figures below are from ``make check-views-driven`` on the release 1.5 layouts of all four
-revisions, after ``make signoff``; the fixed revisions' arcs equal their starts', and the least
-periods, which are compared with a report rounded to 10 ps, agree within 4.9 ps (0.19%). The views that the flow's own timer wrote for release 1.3 differ from flat
+pins). The figures below are from ``make check-views-driven`` on the release 1.6 layouts of all four
+revisions, in the release run (``make release`` on commit 04d8ef9); the least periods, which are
+compared with a report rounded to 10 ps, agree within 4.45 ps (0.15%). The views that the flow's own timer wrote for release 1.3 differ from flat
 timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk`` at the slow
 corner by 12.5 ps (run record Timing views against flat timing).
 
@@ -114,14 +114,14 @@ corner by 12.5 ps (run record Timing views against flat timing).
      - Largest difference, all four revisions
      - Arc
    * - slow
-     - +0.15 ps (0.02%)
-     - ``cm_cmd_data[38]`` setup, rise, at the driver's transition (late change and its fix)
+     - +0.18 ps (0.04%)
+     - ``scan_in[3]`` setup, fall, at the driver's transition (``acq_engine_fix``)
    * - typ
-     - -0.09 ps (0.01%)
-     - ``ring_rst_n`` setup, fall, at the driver's transition (all four)
+     - -0.08 ps (0.02%)
+     - ``cm_cmd_data[10]`` setup, rise, at the driver's transition (``acq_engine_eco_fix``)
    * - fast
-     - +0.11 ps (0.04%)
-     - ``cm_cmd_data[16]`` setup, fall, at the driver's transition (late change and its fix)
+     - -0.10 ps (0.08%)
+     - ``scan_in[5]`` setup, fall, at the driver's transition (``acq_engine_fix``)
 
 Two limits of the views must be kept in mind:
 
@@ -178,7 +178,8 @@ Outline and pins
 
 Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers the input or drives the
 output, placed 9.7 to 14.5 um from the pin, and each clock pin meets the root buffer of its tree,
-10.1 to 13.4 um away. No pin has more than 22.7 um of wire before its cell in release 1.4, so the chip's driver
+10.1 to 13.4 um away. No pin has more than 21.1 um of wire before its cell in release 1.6 (``make check-layout-final``
+of the release run), so the chip's driver
 sees little more than the pin's capacitance, and the chip's antenna and crosstalk exposure ends at
 the block's edge.
 
@@ -266,8 +267,9 @@ views carry.
      - Figures at the block pin
    * - ``clk``
      - 8.333 ns
-     - Latest arrival at the 5,616 sinks 1.86, 1.15 and 0.77 ns, and skew 0.27, 0.15 and 0.12 ns,
-       at the slow, typical and fast corners (release 1.4). The limits are 3.0 and 0.6 ns.
+     - Latest arrival at the 5,616 sinks 2.15, 1.32 and 0.85 ns, and skew 0.559, 0.323 and
+       0.196 ns, at the slow, typical and fast corners (release 1.6; the memory clock pins come
+       up to 0.30 ns before the registers). The limits are 3.0 and 0.6 ns.
    * - ``ring_clk``
      - 40 ns
      - Small tree to 241 flops

@@ -807,11 +807,12 @@ specification's goal of 5,567,000 um2. The clock gates of release 1.6 raise the 
 utilization in the same core to 52.4%, and the layout check allows 1 point either side of 52%.
 
 The layout stages add clock-tree, port, repair, hold and tie cells and the spare clusters. In the
-release 1.4 ``make signoff`` run, sign-off's placement check gives 0.786 mm2 of cells and
-2.333 mm2 of macros over the 5.462 mm2 core, a final utilization of 57.1% in both revisions, of
-which the spare cells take 0.7%. The decoupling cells take a further 0.576 mm2, or 10.5% of the
-core, so cells, decoupling cells and macros together take 67.7% (``make check-clock-tree`` and
-``check-clock-tree-eco`` on the release 1.4 layouts). In release 1.3, with a third of these
+release 1.6 run, sign-off's placement check gives 0.811 mm2 of cells and 2.333 mm2 of macros over
+the 5.462 mm2 core, a final utilization of 57.6% in all four revisions, of which the spare cells
+take 0.7%. The decoupling cells take a further 0.827 mm2, or 15.1% of the core, so cells,
+decoupling cells and macros together take 72.7% (``make check-clock-tree`` and
+``check-clock-tree-eco`` on the release 1.6 layouts). In release 1.4 the figures were 57.1% and
+67.7%. In release 1.3, with a third of these
 decoupling cells, the figures were 57.2% and 60.6%, and fill covered 35.7% (run record
 Utilization by cell class). The
 decoupling cells are left out of the utilization because, like fill, they take only sites that
@@ -939,8 +940,9 @@ the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 
 chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
-set in the power grid script. The release 1.4 ``make signoff`` run measured 0.073% (0.87 mV) on
-the worse rail of the base at the workload's 27.4 mW, with 741 VDD and 702 VSS feed points.
+set in the power grid script. The release 1.6 run measured 0.087% (1.04 mV) on the worse rail,
+VDD, of every revision at the workload's 20.5 to 20.6 mW, with 741 VDD and 702 VSS feed points
+(release 1.4: 0.073% at 27.4 mW).
 
 Decoupling cells
 ----------------
@@ -1058,10 +1060,11 @@ Sizes and margins
 Cells
 -----
 
-The plan estimated about 31,000 cells. The design has 27,320 logic cells and 6,035 registers at
-``TAPS`` = 8 (sign-off's size figures in the release runs), 12% under that estimate, and 49,901
-placed cells in all with the tie, buffer, clock, spare and 2,707 hold cells, decoupling and fill
-cells aside (release 1.4 ``make signoff`` run; the hold cells counted in the routed DEF). The specification's
+The plan estimated about 31,000 cells. The design has 29,115 logic cells and 6,035 registers at
+``TAPS`` = 8 (sign-off's size figure in the release 1.6 run; 27,320 before the clock gates), 6%
+under that estimate, and 52,165 placed cells in all with the tie, buffer, clock, spare and 2,937
+hold cells, decoupling and fill cells aside (release 1.6 run; the hold cells counted in the
+routed DEF). The specification's
 limit is 62,000, twice the planned count. ``TAPS`` (4 to 8) sets the resampler's size and no cycle count.
 The first synthesis gave the counts below at the slow corner. Logic cells are all cells less
 buffers and ties, and the memories are not counted. ``TAPS`` = 8 comes nearest 31,000 and is
