@@ -308,7 +308,8 @@ block than these figures. The netlists carry the decoupling cells,
 which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
 fill cells, widest first. Metal and active density fill is left to the chip, so the kit's density rules were not run
 on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
-found no marker on either revision (run record Extra DRC rules on both revisions). Narrow fill
+found no marker on any of the four release 1.6 revisions (run record Extra DRC rules on both
+revisions, section Release 1.6). Narrow fill
 cells slow the latch-up rules' set-up, since each adds a notch to the rows' merged substrate-tie
 polygons, so fill that the chip adds in the block's rows should be wide too.
 

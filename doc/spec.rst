@@ -1004,8 +1004,9 @@ the flow's target, with a limit of 50%. It came to 42.5%, so at least 57.5% of t
 every span, and thus of every region, stay free for the repair after routing. None goes into a
 spare cluster's outline or into the rows within 40 um of the north edge from x = 2,560 um to the
 east edge, where the late change puts its pins, port cells and repairs. Fill takes the rest,
-widest first. The kit's extra DRC rules ran on both final GDS with these cells, with their
-configurations' patience (run record Extra DRC rules on both revisions).
+widest first. The kit's extra DRC rules ran on all four final GDS of release 1.6 with these
+cells, with their configurations' patience, and found no marker (run record Extra DRC rules on
+both revisions, section Release 1.6).
 
 .. list-table::
    :header-rows: 1

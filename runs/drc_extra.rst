@@ -471,3 +471,76 @@ all four, in 80, 80, 91 and 92 minutes from start to end::
 The fixed revisions' runs shared the machine with two sign-off runs of four checks each from
 start to end, the released ones with nothing heavy, so their times are not a measure of the
 change.
+
+Release 1.6
+-----------
+
+The release 1.6 layouts hold 2,300 pF of decoupling cells, 62,130 ``sg13g2_decap_8`` and 5,281
+``sg13g2_decap_4``, 44% more than release 1.5's. All four final GDS of the release run (``make
+release`` on commit 04d8ef9, a clean checkout) ran with the extra-rule configurations as they are
+(``patience = 5``) in that checkout, three parts at a time; the released two from 20:30, beside the
+release run's own checks, and the fixed two from 20:59, beside the first two::
+
+  signoff run signoff/acq_engine.extra_rules.toml --only drc -j 3 --out build/drcx16/acq_engine
+  signoff run signoff/acq_engine_eco.extra_rules.toml --only drc -j 3 --out build/drcx16/acq_engine_eco
+  signoff run signoff/acq_engine_fix.extra_rules.toml --only drc -j 3 --out build/drcx16/acq_engine_fix
+  signoff run signoff/acq_engine_eco_fix.extra_rules.toml --only drc -j 3 --out build/drcx16/acq_engine_eco_fix
+
+Each part's time, from the first and last time stamps of its KLayout log, in minutes, and its
+markers (items in its report database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Part
+     - Base
+     - Late change
+     - Base fix
+     - Late-change fix
+   * - Extra part 0 (179 rules)
+     - 21.7
+     - 21.5
+     - 29.4
+     - 29.1
+   * - Extra part 1
+     - 5.4
+     - 5.4
+     - 7.1
+     - 7.1
+   * - Extra part 2
+     - 8.8
+     - 8.7
+     - 13.6
+     - 13.6
+   * - Extra part 3
+     - 9.5
+     - 9.4
+     - 13.3
+     - 13.7
+   * - Extra part 4 (LU.c, LU.c1)
+     - 10.2
+     - 10.2
+     - 14.7
+     - 14.3
+   * - Extra part 5 (88 rules)
+     - 7.4
+     - 7.0
+     - 8.8
+     - 8.4
+   * - Main rules: wells, front end, back end
+     - 4.2, 5.1, 5.6
+     - 4.4, 5.1, 5.7
+     - 5.1, 6.9, 6.3
+     - 5.3, 6.9, 6.0
+
+Every part of every revision reported no marker, and the sign-off command's drc check passed on
+all four, in 34, 34, 45 and 45 minutes from start to end::
+
+  PASS  drc          3 of 3 items passed, 2046 s
+  PASS  drc          3 of 3 items passed, 2052 s
+  PASS  drc          3 of 3 items passed, 2693 s
+  PASS  drc          3 of 3 items passed, 2690 s
+
+The parts took about 40% of release 1.5's times with more decoupling cells; the machine was less
+loaded than in release 1.5's runs, and the times compare only roughly.

@@ -559,4 +559,4 @@ The checkout's ``signoff/acq_engine.power.toml``, which the run writes again, ca
 and so did every other committed file.
 
 Not run in this run: the kit's extra DRC rules, which a release of this size leaves out (run
-afterwards on all four final GDS, ``runs/drc_extra.rst``), and the density rules.
+afterwards on all four final GDS of this run: no marker, ``runs/drc_extra.rst``), and the density rules.

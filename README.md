@@ -66,7 +66,7 @@ passed on all four, `signoff lock` passed, and CI passed on that commit.
 | Equivalence | proved, with the released RTL or the changed RTL | `equiv`, `rtl` pass; own check EQUIVALENT | the same | the same, with the changed RTL | the same, with the changed RTL | sign-off, `make equivalence-final`, `-eco`, `-fix`, `-eco-fix` |
 | Clock-gated RTL against the released RTL of 79a0333 | every register's next state and every output, gates read as load enables | GATES PASS (paired, RTL, released RTL) | | GATES PASS with the patch | | `make equivalence-gates`, `-gates-fix` |
 | DRC (main rules) and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | `drc`, `lvs` |
-| Kit's extra DRC rules, at their configurations' patience | no marker | see `runs/drc_extra.rst` | | | | `runs/drc_extra.rst` |
+| Kit's extra DRC rules, at their configurations' patience | no marker | 0 markers, longest part 21.7 minutes | 0 markers, 21.5 minutes | 0 markers, 29.4 minutes | 0 markers, 29.1 minutes | `runs/drc_extra.rst` (run on the release run's GDS) |
 | Hand-off constraints against the flow's, port slacks against sign-off's | every port within 1 ps | 0.000 ps, 0.000 ps | the same | the same | the same | `make handoff-constraints`, `handoff-signoff` |
 | Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | 0.18 ps at most on all four; least periods within 4.45 ps (0.15%) | | | | `make check-views-driven` |
 | Flat timing with the kit's cell Liberty 0.1.4, functional mode | setup >= +0.299 ns (release 1.5), hold >= +0.05 ns | setup +0.525, +2.939, +3.556 ns, hold +0.209, +0.118, +0.055 ns (slow, typical, fast) | setup +0.525, +1.762, +2.381 ns, hold +0.289, +0.154, +0.064 ns | setup +0.525, +2.943, +3.556 ns, hold +0.209, +0.121, +0.055 ns | setup +0.525, +1.759, +2.381 ns, hold +0.289, +0.154, +0.064 ns | `make kit-liberty-timing`, `runs/kit_liberty.rst` |
