@@ -87,7 +87,7 @@ signoff_release_1p6_fix,sign-off,0.580,0.000,0.083,,0,811120,signoff_release.rst
 signoff_release_1p6_eco_fix,sign-off,0.580,0.000,0.085,,0,811120,signoff_release.rst
 power_breakdown_1p6_base,power,,,,,,811120,power_recovery.rst
 power_phases_1p6_base,power,,,,,,811120,power_recovery.rst
-drc_extra_1p6,drc,,,,,0,811120,drc_extra.rst
-drc_extra_1p6_eco,drc,,,,,0,811120,drc_extra.rst
-drc_extra_1p6_fix,drc,,,,,0,811120,drc_extra.rst
-drc_extra_1p6_eco_fix,drc,,,,,0,811120,drc_extra.rst
+drc_extra_1p6,extra DRC rules,,,,,0,,drc_extra.rst
+drc_extra_1p6_eco,extra DRC rules,,,,,0,,drc_extra.rst
+drc_extra_1p6_fix,extra DRC rules,,,,,0,,drc_extra.rst
+drc_extra_1p6_eco_fix,extra DRC rules,,,,,0,,drc_extra.rst
