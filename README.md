@@ -19,7 +19,9 @@ release.
 
 ## Targets and results
 
-Release 1.6 is commit 04d8ef9; the documents that follow it name its figures. Releases 1.5, 1.4,
+Release 1.6 is commit 04d8ef9. The commits that follow it change documents and add the unit bench
+of the resampler's prefix adder to CI; the RTL, the flow, the scripts of the layout stages and the
+sign-off configurations are as released. Releases 1.5, 1.4,
 1.3, 1.2, 1.1 and 1.0 were commits 513ef58, f587d41, f28b729, 774e7ed, 5eebce0 and 1141c82.
 Release 1.6 takes 25% off the workload's power at the same period, corners, workload and
 function: 17 clock gates on the memories' pin registers, the snapshot pairs and the response
