@@ -1,5 +1,5 @@
-# clocks
-set clk_period 8.333
+# clocks; the 130 MHz grade's constraints give the main clock's period as grade_clk_period
+set clk_period [expr {[info exists grade_clk_period] ? $grade_clk_period : 8.333}]
 set ring_period 40.0
 set fe_period 244.379
 

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/stage_settings.tcl
 source flow/corners.tcl
 read_db $build_dir/detail_place.odb
-read_sdc flow/acq_engine.func.sdc
+read_sdc $func_sdc
 source $wire_rc
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells

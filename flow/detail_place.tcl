@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $build_dir/scan_stitch.odb
-read_sdc flow/acq_engine.func.sdc
+read_sdc $func_sdc
 source $wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

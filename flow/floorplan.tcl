@@ -8,7 +8,7 @@ foreach lef $macro_lefs {
 source flow/libraries.tcl
 read_verilog $build_dir/synth.v
 link_design acq_engine
-read_sdc flow/acq_engine.func.sdc
+read_sdc $func_sdc
 
 # outline from the synthesized area of cells and macros
 set block [ord::get_db_block]

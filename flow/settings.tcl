@@ -1,5 +1,6 @@
-set build_dir build/flow
-set func_sdc flow/acq_engine.func.sdc
+# the layout's folder and functional constraints; the 130 MHz grade gives its own (FLOW_BUILD, FLOW_SDC)
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set func_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/acq_engine.func.sdc"}]
 
 # views: cells as the flow platform has them, memories from the PDK, whose
 # 512x64 view gives the read-data pins their load limit in the right unit
