@@ -21,12 +21,12 @@ RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 
 # one layout stage: $(call layout_stage,NAME), or $(call layout_stage,NAME,$(ROUTING)) with eight threads
 layout_stage = mkdir -p $(FLOW_BUILD)/logs && \
-	FLOW_HOOKS=$(LAYOUT_HOOKS) $(or $(2),$(LAYOUT)) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) $(or $(2),$(LAYOUT)) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
 	{ tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 
-$(FLOW_BUILD)/synth.v: tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc $(RTL_FILES)
+$(FLOW_BUILD)/synth.v: tools/synth.tcl flow/settings.tcl flow/acq_engine.func.sdc $(FLOW_SDC) $(RTL_FILES)
 	mkdir -p $(FLOW_BUILD)/logs
-	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(TAPS) > $(FLOW_BUILD)/logs/synth.log 2>&1 || \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) $(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(TAPS) > $(FLOW_BUILD)/logs/synth.log 2>&1 || \
 		{ tail -30 $(FLOW_BUILD)/logs/synth.log; exit 1; }
 	grep 'FLOW-040' $(FLOW_BUILD)/logs/synth.log
 
