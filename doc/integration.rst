@@ -77,12 +77,13 @@ timer will see the outputs up to that much lower.
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
 Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of all four revisions
-with it (``make kit-liberty-timing``, run record Kit Liberty 0.1.4 timing) shows no negative
-slack, no port group over its budget, no transition, capacitance or fanout violator and the
-``clk`` tree within its limits. The worst setup slack at the slow corner is +0.299 ns in all
-four revisions, 82 ps below revision 0.1.3, the worst ``cm_*`` input +0.588 ns in the late change and its fix,
-the least hold slack +58 ps at the fast corner, 17 ps below, and the worst clock transition
-0.235 ns against the 0.25 ns limit. The views hold only with revision 0.1.3.
+with it (release 1.6's ``make kit-liberty-timing``, run record Kit Liberty 0.1.4 timing) shows no
+negative slack, no port group over its budget, no transition, capacitance or fanout violator and
+the ``clk`` tree within its limits. The worst setup slack at the slow corner is +0.525 ns in all
+four revisions, 55 ps below the slack that sign-off gives with revision 0.1.3. The worst ``cm_*``
+input has +0.659 ns in the late change and its fix. The least hold slack is +55 ps at the fast
+corner, 28 ps below sign-off's. The worst clock transition is 0.245 ns at the slow corner, against
+the specification's limit of 0.25 ns. The views hold only with revision 0.1.3.
 
 Timing views
 ============

@@ -40,11 +40,11 @@ Release 1.5
 -----------
 
 ``make export-wiring-all`` ran on release 1.5's results, at commit f65ebcb, in 4 min 43 s on one
-thread::
+thread. RELEASE stands for the build folder of the release 1.5 run's checkout::
 
-  make export-wiring-all SIGNOFF_FROM=/var/cache/acq_release15/signoff \
-      FLOW_BUILD=/var/cache/acq_release15/flow ECO_BUILD=/var/cache/acq_release15/eco \
-      FIX_BASE_BUILD=/var/cache/acq_release15/fix FIX_ECO_BUILD=/var/cache/acq_release15/eco_fix
+  make export-wiring-all SIGNOFF_FROM=$RELEASE/signoff \
+      FLOW_BUILD=$RELEASE/flow ECO_BUILD=$RELEASE/eco \
+      FIX_BASE_BUILD=$RELEASE/fix FIX_ECO_BUILD=$RELEASE/eco_fix
 
 All four passed:
 
@@ -76,15 +76,14 @@ The 221 lines
 -------------
 
 The 221 lines come from an export of an earlier layout of the base's fix. A sign-off run of
-``acq_engine_fix`` made before the fix layout was last rebuilt (``fix_try`` in the build folder
-of the main working tree, ``/var/cache/acq_build/signoff/fix_try``) exported the
-``build/fix/final.def`` of that time. Its export differs from release 1.5's ``fix/final.def`` in
-221 lines, with the pair of coordinates that the run record above quotes, ``1510740`` in the
-export and ``1512000`` in the release's layout. The comparison, run on the two files directly,
-finds 10 nets with other wiring and everything else equal (56 s)::
+``acq_engine_fix`` made before the fix layout was last rebuilt (``build/signoff/fix_try`` in the
+main working tree) exported the ``build/fix/final.def`` of that time. Its export differs from
+release 1.5's ``fix/final.def`` in 221 lines, with the pair of coordinates that the run record
+above quotes, ``1510740`` in the export and ``1512000`` in the release's layout. The comparison,
+run on the two files directly, finds 10 nets with other wiring and everything else equal (56 s)::
 
   $ python3 scripts/compare_def_wiring.py --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --label fix_try \
-      /var/cache/acq_build/signoff/fix_try/layout/final.def /var/cache/acq_release15/fix/final.def
+      build/signoff/fix_try/layout/final.def $RELEASE/fix/final.def
   nets: 48661 and 48661, 48661 compared: 48651 written alike, 0 written otherwise with the same wiring, 10 with other wiring, ...
   difference 3: net threshold_fix_set_upper layer Metal3: 1 rectangle only in the export, 1 rectangle only in the layout
     only in the export: (2328.335, 1510.640) to (2331.025, 1510.840)
@@ -104,7 +103,7 @@ on exports equal to their layouts.
 Refused inputs
 --------------
 
-``make export-wiring-bad SIGNOFF_FROM=/var/cache/acq_release15/signoff`` (2 min 22 s) passed.
+``make export-wiring-bad SIGNOFF_FROM=$RELEASE/signoff`` (2 min 22 s) passed.
 ``scripts/def_mutant.py`` writes three copies of the base fix's export, and each is compared with
 the export itself:
 

@@ -447,10 +447,11 @@ Release 1.5: pulse widths and the ``ring_clk`` and ``fe_clk`` trees
 
 Each session of ``make kit-liberty-timing`` now also checks the minimum pulse widths and all three
 clock trees. The run below is on release 1.5's four revisions, with the layouts, parasitics and
-reference pins of the release 1.5 sign-off runs, with the target of commit 99d9e7d::
+reference pins of the release 1.5 sign-off runs, with the target of commit 99d9e7d. RELEASE stands
+for the build folder of the release 1.5 run's checkout::
 
-  make kit-liberty-timing SIGNOFF_FROM=/var/cache/acq_release15/signoff
-  make kit-liberty-timing SIGNOFF_FROM=/var/cache/acq_release15/signoff KIT_CELLS=platform
+  make kit-liberty-timing SIGNOFF_FROM=$RELEASE/signoff
+  make kit-liberty-timing SIGNOFF_FROM=$RELEASE/signoff KIT_CELLS=platform
 
 Each ran 24 sessions, two at a time with two threads each, in 722 s and 685 s, and each ended in
 ``KIT LIBERTY PASS: 24 sessions``. The reports and ``figures.csv`` are in
@@ -537,7 +538,7 @@ skew by less than 2 ps.
 Refused inputs
 ~~~~~~~~~~~~~~
 
-``make kit-liberty-timing-bad SIGNOFF_FROM=/var/cache/acq_release15/signoff`` (2 min 33 s) passed.
+``make kit-liberty-timing-bad SIGNOFF_FROM=$RELEASE/signoff`` (2 min 33 s) passed.
 Its slow functional session now also sets ``set_min_pulse_width 4.5`` on ``clk`` and applies the
 tightened insertion and skew limits (1.0 and 0.05 ns) and the 0.15 ns clock transition limit to
 every tree. Each new check failed there::
