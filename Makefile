@@ -36,8 +36,12 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SET
 $(FLOW_BUILD)/macros.odb: $(FLOW_BUILD)/floorplan.odb flow/macros.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,macros)
 
-$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETTINGS)
-	$(call layout_stage,pins)
+# the DEF of a released layout whose pin places the 130 MHz grade takes over, and empty where
+# place_pins places the pins
+PIN_SOURCE :=
+
+$(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETTINGS) $(PIN_SOURCE)
+	export PIN_SOURCE=$(PIN_SOURCE) && $(call layout_stage,pins)
 
 $(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/pins.odb flow/power.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,power)
