@@ -321,6 +321,49 @@ check-layout-eco: $(ECO_BUILD)/final.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl --settings eco/layout_targets.tcl \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
+# every pin of the 130 MHz grade against the released revision's. The DEFs are no prerequisites,
+# so that the check never starts a layout run, and a missing DEF fails it
+PINS_BASE_REFERENCE := build/flow/final.def
+PINS_BASE_CANDIDATE := build/flow130/final.def
+PINS_ECO_REFERENCE := build/eco/final.def
+PINS_ECO_CANDIDATE := build/eco130/final.def
+COMPARE_PINS_BUILD := build/compare_pins
+
+.PHONY: compare-pins compare-pins-bad
+compare-pins: scripts/compare_pins.py
+	mkdir -p $(COMPARE_PINS_BUILD)
+	status=0; \
+	python3 scripts/compare_pins.py $(PINS_BASE_REFERENCE) $(PINS_BASE_CANDIDATE) > $(COMPARE_PINS_BUILD)/base.txt || status=1; \
+	python3 scripts/compare_pins.py $(PINS_ECO_REFERENCE) $(PINS_ECO_CANDIDATE) > $(COMPARE_PINS_BUILD)/eco.txt || status=1; \
+	tail -n 1 $(COMPARE_PINS_BUILD)/base.txt $(COMPARE_PINS_BUILD)/eco.txt; exit $$status
+
+# the comparison must fail on a copy of the base DEF with one channel-manager pin moved by one track,
+# and on a copy without that pin, naming that pin alone. The pin stands on the east edge in Metal3,
+# so it moves up by one step of that layer's y tracks
+PINS_BAD_SOURCE := $(PINS_BASE_REFERENCE)
+PINS_BAD_PIN := cm_rsp_valid
+
+compare-pins-bad: scripts/compare_pins.py
+	mkdir -p $(COMPARE_PINS_BUILD)/bad
+	awk -v pin='$(PINS_BAD_PIN)' '$$1 == "TRACKS" && $$2 == "Y" && $$9 == "Metal3" { step = $$7 } \
+		$$1 == "PINS" { pins = 1 } $$1 == "END" && $$2 == "PINS" { pins = 0 } \
+		pins && $$1 == "-" { moving = $$2 == pin } \
+		moving && $$2 == "PLACED" { $$5 += step; moving = 0; moved += 1 } { print } \
+		END { exit !(step && moved == 1) }' $(PINS_BAD_SOURCE) > $(COMPARE_PINS_BUILD)/bad/moved.def
+	awk -v pin='$(PINS_BAD_PIN)' '$$1 == "PINS" { pins = 1; $$2 -= 1 } $$1 == "END" && $$2 == "PINS" { pins = 0 } \
+		pins && $$1 == "-" { dropping = $$2 == pin; dropped += dropping } \
+		dropping { dropping = $$NF != ";"; next } { print } \
+		END { exit dropped != 1 }' $(PINS_BAD_SOURCE) > $(COMPARE_PINS_BUILD)/bad/dropped.def
+	for case in moved dropped; do \
+		if python3 scripts/compare_pins.py $(PINS_BAD_SOURCE) $(COMPARE_PINS_BUILD)/bad/$$case.def \
+			> $(COMPARE_PINS_BUILD)/bad/$$case.txt; then echo "the pin comparison passed a $$case pin"; exit 1; fi; \
+		cat $(COMPARE_PINS_BUILD)/bad/$$case.txt; \
+		test $$(grep -c '^PIN ' $(COMPARE_PINS_BUILD)/bad/$$case.txt) -eq 1 && \
+			tail -n 1 $(COMPARE_PINS_BUILD)/bad/$$case.txt | grep -q '^PINS FAIL: ' || exit 1; \
+	done
+	grep -qF 'PIN $(PINS_BAD_PIN) location: ' $(COMPARE_PINS_BUILD)/bad/moved.txt
+	grep -qxF 'PIN $(PINS_BAD_PIN) only in the reference' $(COMPARE_PINS_BUILD)/bad/dropped.txt
+
 # the check must refuse a rotated macro, a moved port, a port cell moved away from its pin and a
 # layout with one spare cluster removed
 check-layout-bad: $(FLOW_BUILD)/cts.def
