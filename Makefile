@@ -108,6 +108,20 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1
 
+# the late change must stop when paths outside it end below their base slacks: at a change margin
+# of 1.6 ns, which the change's own paths reach on the released base, the moved and upsized port
+# cells take paths beside them below their base slacks, and the repair leaves those paths alone
+ECO_MARGINS_BAD_BUILD := build/eco_margin/bad
+.PHONY: eco-margins-bad
+eco-margins-bad:
+	test -f $(FLOW_BUILD)/final.odb && test -f $(FLOW_BUILD)/final.spef
+	mkdir -p $(ECO_MARGINS_BAD_BUILD)/logs
+	if ECO_SETUP_MARGIN=1.6 ECO_BASE=$(FLOW_BUILD) ECO_BUILD=$(ECO_MARGINS_BAD_BUILD) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+		$(ROUTING) eco/north_pins.tcl > $(ECO_MARGINS_BAD_BUILD)/logs/north_pins.log 2>&1; then \
+		echo "the late change passed with paths below their base slacks"; exit 1; fi
+	grep "after three rounds: change's setup misses 0, hold misses 0; other endpoints below their base and the change's margin: setup [1-9]" \
+		$(ECO_MARGINS_BAD_BUILD)/logs/north_pins.log
+
 # the threshold fix on both routed revisions, on metal and vias alone: first the changed RTL's
 # synthesis against the released one outside detected_q's cone, then each revision's script
 FIX_BASE_BUILD := build/fix

@@ -17,39 +17,90 @@ set reports $build_dir/reports
 file mkdir $reports
 lassign [split $route_signal_layers -] bottom_layer top_layer
 
-proc timing_misses {} {
-    global cell_corners hold_margin setup_margin
-    set count 0
-    foreach corner [dict keys $cell_corners] {
-        if {[worst_slack -max -scene $corner] < $setup_margin || [worst_slack -min -scene $corner] < $hold_margin} { incr count }
-    }
-    incr count [sta::max_slew_violation_count]
-    incr count [sta::max_capacitance_violation_count]
-    incr count [sta::max_fanout_violation_count]
-    return $count
+proc limit_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 
-proc hold_misses {} {
-    global cell_corners hold_margin
-    set count 0
-    foreach corner [dict keys $cell_corners] {
-        if {[worst_slack -min -scene $corner] < $hold_margin} { incr count }
+# slack of every endpoint at one corner, from the timer's endpoint report, the worst of its groups
+proc endpoint_slacks {corner delay file} {
+    report_checks -path_delay $delay -scene $corner -format end -endpoint_path_count 1 -group_path_count 1000000 -digits 3 > $file
+    set slacks [dict create]
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach line $lines {
+        if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((MET|VIOLATED)\)$} $line -> pin slack] && [string is double -strict $slack]} {
+            if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+        } elseif {![regexp {^$|^(max|min)_delay/(setup|hold) group |^\s+Required\s+Actual$|^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$} $line]} {
+            error "unparsed line in $file: $line"
+        }
     }
-    return $count
+    if {![dict size $slacks]} { error "no endpoint in $file" }
+    return $slacks
 }
 
-# the base must meet the revision's constraints before the change, with no negative slack and no
-# broken limit, so that the change's repair never has to mend the base; that repair then takes
-# every path below its own margin
-set setup_margin 0.0
+# the base's slack at each endpoint is the yardstick of every path outside the change; a base
+# with a negative slack is still changed, and sign-off judges the result
 read_corner_parasitics $base_dir/final.spef
 stage_report base
-set misses [timing_misses]
-if {$misses > 0} { error "the base misses $misses timing or limit checks under the revision's constraints" }
+set limits [limit_misses]
+if {$limits > 0} { error "the base breaks $limits slew, capacitance or fanout limits under the revision's constraints" }
+set base_slacks [dict create]
+foreach corner [dict keys $cell_corners] {
+    dict set base_slacks $corner max [endpoint_slacks $corner max $reports/base_${corner}_setup_ends.rpt]
+    dict set base_slacks $corner min [endpoint_slacks $corner min $reports/base_${corner}_hold_ends.rpt]
+    puts [format "base %s worst setup slack %.3f, worst hold slack %.3f, endpoints %d" $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] [dict size [dict get $base_slacks $corner max]]]
+}
 
 # the change's paths are repaired to 0.3 ns, since the kit's installed cell Liberty (0.1.4) times
 # the north port's paths up to 0.19 ns slower than the platform's copy (0.1.3) that sign-off reads
-set setup_margin 0.3
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
+
+# the repair keeps no more in hand than the base has, so that it does not chase base paths that it
+# cannot mend; repair_timing takes one margin for all corners, so the lowest corner sets it
+set repair_setup_margin $setup_margin
+set repair_hold_margin $hold_margin
+foreach corner [dict keys $cell_corners] {
+    set repair_setup_margin [expr {min($repair_setup_margin, [worst_slack -max -scene $corner])}]
+    set repair_hold_margin [expr {min($repair_hold_margin, [worst_slack -min -scene $corner])}]
+}
+set setup_shift [expr {$setup_margin - $repair_setup_margin}]
+set hold_shift [expr {$hold_margin - $repair_hold_margin}]
+puts [format "repair margins: setup %.3f, hold %.3f; channel-manager budgets raised during the repair by %.3f setup, %.3f hold" \
+    $repair_setup_margin $repair_hold_margin $setup_shift $hold_shift]
+
+# channel-manager budgets of the revision, as the timer holds them
+proc port_budgets {file} {
+    write_sdc -digits 9 $file
+    set stream [open $file]
+    set budgets [regexp -all -inline -line {^set_(?:input|output)_delay .*\[get_ports \{cm_[^\}]*\}\]$} [read $stream]]
+    close $stream
+    return $budgets
+}
+
+# during the repair the channel-manager ports take the difference between the change's margins
+# and the repair's on their budgets, so that their paths are still driven to the change's margins
+set budgets_shifted [expr {$setup_shift > 0 || $hold_shift > 0}]
+if {$budgets_shifted} {
+    set revision_budgets [port_budgets $build_dir/revision.sdc]
+    if {[llength $revision_budgets] != 2 * [llength [get_ports cm_*]]} {
+        error "found [llength $revision_budgets] channel-manager budgets for [llength [get_ports cm_*]] ports"
+    }
+
+    # the budgets go without the -add_delay that write_sdc gives them, since a budget set again
+    # with it kept the repair's higher value; every channel-manager budget is on the one clock
+    set revision_stream [open $build_dir/revision_budgets.sdc w]
+    set repair_stream [open $build_dir/repair_budgets.sdc w]
+    foreach line $revision_budgets {
+        if {![regexp {^(set_\w+_delay) (\S+) (.* -(max|min) .*)$} $line -> command delay rest side]} { error "no -max or -min in the budget $line" }
+        set rest [string map {" -add_delay" ""} $rest]
+        puts $revision_stream "$command $delay $rest"
+        puts $repair_stream "$command [expr {$side eq "max" ? $delay + $setup_shift : $delay - $hold_shift}] $rest"
+    }
+    close $revision_stream
+    close $repair_stream
+}
 
 # the base as it was routed, fill included, is the yardstick of every count below; the global
 # router follows every edit from here on
@@ -272,6 +323,62 @@ proc route_markers {file} {
     return $count
 }
 
+# endpoints of the change: the channel-manager outputs, and all that the channel-manager inputs
+# and the cells that the change moves or adds reach
+proc change_endpoints {base_cells moved_cells} {
+    global fill_cells decap_cells
+    set sources [get_ports -filter "direction == input" cm_*]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master in $fill_cells || $master in $decap_cells} continue
+        if {[dict exists $base_cells $name] && $name ni $moved_cells} continue
+        lappend sources {*}[get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == output"]
+    }
+    set endpoints [dict create]
+    foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+        dict set endpoints [get_full_name $pin] 1
+    }
+    foreach port [get_ports -filter "direction == output" cm_*] {
+        dict set endpoints [get_full_name $port] 1
+    }
+    return $endpoints
+}
+
+# the change's endpoints must reach its margins, and every other endpoint must end at its base
+# slack or the change's margin, whichever is lower
+proc path_misses {stage} {
+    global cell_corners base_slacks setup_margin hold_margin reports base_cells moved_cells
+    set change [change_endpoints $base_cells $moved_cells]
+    set misses [dict create change_setup 0 change_hold 0 other_setup 0 other_hold 0]
+    foreach corner [dict keys $cell_corners] {
+        foreach {delay check margin} [list max setup $setup_margin min hold $hold_margin] {
+            set slacks [endpoint_slacks $corner $delay $reports/${stage}_${corner}_${check}_ends.rpt]
+            set base [dict get $base_slacks $corner $delay]
+            set change_worst inf
+            set other_worst inf
+            set base_worst inf
+            dict for {pin slack} $slacks {
+                if {[dict exists $change $pin]} {
+                    set change_worst [expr {min($change_worst, $slack)}]
+                    if {$slack < $margin} { dict incr misses change_$check }
+                    continue
+                }
+                set floor $margin
+                if {[dict exists $base $pin]} {
+                    set floor [expr {min($margin, [dict get $base $pin])}]
+                    set base_worst [expr {min($base_worst, [dict get $base $pin])}]
+                }
+                set other_worst [expr {min($other_worst, $slack)}]
+                if {$slack < $floor} { dict incr misses other_$check }
+            }
+            puts [format "%s %s %s: change's paths worst %.3f, other paths worst %.3f against the base's %.3f" \
+                $stage $corner $check $change_worst $other_worst $base_worst]
+        }
+    }
+    return $misses
+}
+
 # repair what the extracted wires show, on the changed paths, and route again; a repair needs
 # room, so the plain fill comes out for it, while the decoupling cells stay fixed where they are
 proc remove_fill {} {
@@ -289,21 +396,33 @@ for {set round 1} {$round <= 3} {incr round} {
     write_spef $build_dir/eco.spef
     read_corner_parasitics $build_dir/eco.spef
     stage_report eco_$round
-    set misses [timing_misses]
+    set paths [path_misses eco_$round]
+    set limits [limit_misses]
     set antennas [check_antennas]
     set markers [route_markers $reports/eco_drc.rpt]
-    puts "eco round $round: timing and limit misses $misses, antenna nets $antennas, route markers $markers"
+    set misses [expr {$limits + [tcl::mathop::+ {*}[dict values $paths]]}]
+    dict with paths {
+        set summary "change's setup misses $change_setup, hold misses $change_hold; other endpoints below their base and the change's margin: setup $other_setup, hold $other_hold; limit misses $limits, antenna nets $antennas, route markers $markers"
+    }
+    puts "eco round $round: $summary"
     if {$misses == 0 && $antennas == 0 && $markers == 0} break
-    if {$round == 3} { error "after three rounds: $misses timing or limit misses, $antennas antenna nets, $markers route markers" }
+    if {$round == 3} { error "after three rounds: $summary" }
 
     global_route -start_incremental
     puts "fill cells taken out for the repair: [remove_fill]"
     if {$misses > 0} {
         repair_design -slew_margin 15 -cap_margin 15
-        repair_timing -setup -setup_margin $setup_margin
+        if {$budgets_shifted} { source $build_dir/repair_budgets.sdc }
+        repair_timing -setup -setup_margin $repair_setup_margin
         # hold only where it misses, since the repair otherwise pads memory inputs far from the
         # change whose hold is merely narrow
-        if {[hold_misses]} { repair_timing -hold -hold_margin $hold_margin }
+        if {[dict get $paths change_hold] + [dict get $paths other_hold] > 0} { repair_timing -hold -hold_margin $repair_hold_margin }
+        # the budgets go back as written from the base, since reading the constraints again would
+        # take the mean clock arrival of the changed layout, at another reference register
+        if {$budgets_shifted} {
+            source $build_dir/revision_budgets.sdc
+            if {[port_budgets $build_dir/restored.sdc] ne $revision_budgets} { error "the channel-manager budgets differ from the revision's after the repair" }
+        }
     }
     if {$antennas > 0} {
         repair_antennas $antenna_cell -ratio_margin 10

@@ -1,6 +1,6 @@
 set base_dir [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/flow"}]
 set build_dir [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/eco"}]
-set func_sdc flow/acq_engine_eco.func.sdc
+set func_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "flow/acq_engine_eco.func.sdc"}]
 
 # pins, and the edge of each port group as the layout check reads them
 set pin_sides {cm_* north fe_* west ring_* west clk south rst_n south scan_en south test_mode south scan_in* south scan_out* south}
