@@ -201,6 +201,8 @@ foreach entry $macro_clocks {
         foreach option [twin_nets $leaf $register_mean] {
             lassign $option parent early
             if {[load_count $parent] >= $fanout_limit || [dict exists $seen [$parent getName]]} continue
+            lassign [[net_driver $parent] getLocation] px py
+            if {abs($px - $x) + abs($py - $y) > $memory_clock_reach * $dbu} continue
             dict set seen [$parent getName] 1
             lappend options [list [expr {abs($early - $memory_clock_early)}] $distance $leaf $parent]
         }
@@ -297,6 +299,8 @@ repair_timing -hold -hold_margin $hold_margin
 # hold cells of the memory inputs stay in the pin channels
 source flow/memory_inputs.tcl
 place_memory_hold_cells
+source flow/layout_targets.tcl
+puts "registers pulled toward a spare cluster: [pull_registers_to_spares $spare_register_reach]"
 check_placement -verbose
 lassign [memory_hold_cells 0] pins cells outside
 puts "memory inputs with hold cells: $pins, cells: $cells, outside their channel: $outside"

@@ -298,3 +298,70 @@ proc place_spares_beside_tree {} {
         $::spare_next_cluster $moved_clock $moved_registers $farthest]
     if {$moved_clock} { error "$moved_clock cells of the clock trees moved while the spare clusters were legalized" }
 }
+
+# a cluster that found no room at its grid point may leave a register just beyond the spare
+# reach; such a register moves toward its nearest cluster by whole sites and rows, and the
+# legalizer makes room for it
+proc spare_reach_misses {reach} {
+    set block [ord::get_db_block]
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(.+?)_(?:tie_)?\d+$} [$inst getName] -> cluster]} continue
+        set box [$inst getBBox]
+        set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $cluster]} {
+            lassign [dict get $boxes $cluster] left bottom right top
+            set outline [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+        }
+        dict set boxes $cluster $outline
+    }
+    set centres [lmap {cluster outline} $boxes {
+        lassign $outline left bottom right top
+        list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]
+    }]
+    if {![llength $centres]} { error "no spare cluster placed" }
+    set misses {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match sg13g2_*df* [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest {}
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {![llength $nearest] || $distance < [lindex $nearest 0]} { set nearest [list $distance $cx $cy] }
+        }
+        if {[lindex $nearest 0] > $reach} { lappend misses [list $inst {*}$nearest $x $y] }
+    }
+    return $misses
+}
+
+proc pull_registers_to_spares {reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    set misses [spare_reach_misses [expr {$reach_um * $dbu}]]
+    if {![llength $misses]} { return 0 }
+    set target [expr {($reach_um - 1.0) * $dbu}]
+    foreach miss $misses {
+        lassign $miss inst distance cx cy x y
+        set excess [expr {$distance - $target}]
+        set step_x [expr {min(abs($cx - $x), $excess)}]
+        set step_x [expr {int(ceil($step_x / [$site getWidth])) * [$site getWidth]}]
+        set step_y [expr {max(0.0, $excess - $step_x)}]
+        set step_y [expr {int(ceil($step_y / [$site getHeight])) * [$site getHeight]}]
+        lassign [$inst getLocation] left bottom
+        set left [expr {$cx > $x ? $left + $step_x : $left - $step_x}]
+        set bottom [expr {$cy > $y ? $bottom + $step_y : $bottom - $step_y}]
+        $inst setLocation $left $bottom
+        puts [format "register %s moved %.2f um toward its spare cluster, %.1f um away" [$inst getName] \
+            [expr {($step_x + $step_y) / double($dbu)}] [expr {$distance / $dbu}]]
+    }
+    detailed_placement
+    set left [llength [spare_reach_misses [expr {$reach_um * $dbu}]]]
+    if {$left} { error "$left registers stay beyond $reach_um um of a spare cluster" }
+    return [llength $misses]
+}

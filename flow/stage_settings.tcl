@@ -19,6 +19,10 @@ set memory_clock_tolerance 0.10
 # so after routing a pin more than this early gets one more buffer; the registers' own spread
 # reaches 0.21 to 0.24 ns past their mean, and the skew over all sinks stays under 0.6 ns
 set memory_clock_latest_early 0.32
+# a memory clock twin stands no farther than this from its pin: one 1.9 mm away read 0.18 ns early
+# at placement and 0.72 ns early once routed, and the buffers added after routing then drove the
+# whole wire at a 0.50 ns transition; the released base's farthest twin stands 1,148 um away
+set memory_clock_reach 1200.0
 # memory pins closer than this share a tie cell
 set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand
