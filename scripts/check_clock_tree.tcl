@@ -33,7 +33,7 @@ foreach corner $corners {
 }
 read_db $routed_db
 set ::clock_tree_built 1
-read_sdc flow/acq_engine.func.sdc
+read_sdc [option FLOW_SDC flow/acq_engine.func.sdc]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $extraction_rules
 set spef [option CHECK_SPEF $build_dir/check_clock_tree.spef]

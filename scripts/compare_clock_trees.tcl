@@ -55,7 +55,7 @@ proc load_database {database} {
     }
     read_db $database
     set ::clock_tree_built 1
-    read_sdc flow/acq_engine.func.sdc
+    read_sdc [option FLOW_SDC flow/acq_engine.func.sdc]
     set_propagated_clock [all_clocks]
 }
 
