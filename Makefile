@@ -1,7 +1,22 @@
 FLOW_BUILD := build/flow
+# the layout's functional constraints; the 130 MHz grade's calls give their own with FLOW_BUILD
+FLOW_SDC := flow/acq_engine.func.sdc
 ECO_BUILD := build/eco
+ECO_SDC := flow/acq_engine_eco.func.sdc
+ECO_FROZEN := signoff/acq_engine_eco.frozen.toml
 SIGNOFF_CONFIG ?= signoff/acq_engine.toml
 ECO_CONFIG := signoff/acq_engine_eco.toml
+LAYOUT_TARGETS := flow/layout_targets.tcl
+ECO_LAYOUT_TARGETS := eco/layout_targets.tcl
+
+# the 130 MHz grade: the same flow and late change in folders of their own, at 7.692 ns from
+# synthesis on, with the released base's pin places
+GRADE_BUILD := build/flow130
+GRADE_ECO_BUILD := build/eco130
+GRADE_VARS := FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=flow/acq_engine_130.func.sdc PIN_SOURCE=$(FLOW_BUILD)/final.def \
+	ECO_BUILD=$(GRADE_ECO_BUILD) ECO_SDC=flow/acq_engine_130_eco.func.sdc ECO_FROZEN=signoff/acq_engine_130_eco.frozen.toml \
+	SIGNOFF_CONFIG=signoff/acq_engine_130.toml ECO_CONFIG=signoff/acq_engine_130_eco.toml \
+	LAYOUT_TARGETS=flow/layout_targets_130.tcl ECO_LAYOUT_TARGETS=flow/layout_targets_130.tcl COMPARE_BUILD=build/compare_clock130
 TAPS ?=
 
 include tools/flow.mk
@@ -83,20 +98,20 @@ layout: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png $(FLOW_BUILD)/power_sour
 
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/stage_settings.tcl flow/corners.tcl flow/timing_after_tree.tcl \
 	flow/memory_inputs.tcl flow/stage_report.tcl
-ECO_INPUTS := eco/north_pins.tcl eco/settings.tcl flow/acq_engine_eco.func.sdc $(ROUTE_SETTINGS)
+ECO_INPUTS := eco/north_pins.tcl eco/settings.tcl $(ECO_SDC) flow/acq_engine_eco.func.sdc $(ROUTE_SETTINGS)
 
 # the late-change revision: its script on the routed base, then its merged layout and picture
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png eco-moved-list
 
 # the committed list of moved instances, which the revision's frozen check reads, must be the change's own
 eco-moved-list: $(ECO_BUILD)/final.def
-	diff signoff/acq_engine_eco.frozen.toml $(ECO_BUILD)/frozen_except.toml || \
-		{ echo "the change moves other instances than signoff/acq_engine_eco.frozen.toml lists"; exit 1; }
+	diff $(ECO_FROZEN) $(ECO_BUILD)/frozen_except.toml || \
+		{ echo "the change moves other instances than $(ECO_FROZEN) lists"; exit 1; }
 
 # the late-change script on the routed base, with eight threads for its routing
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(FLOW_BUILD)/final.odb $(ECO_INPUTS)
 	mkdir -p $(ECO_BUILD)/logs
-	ECO_BUILD=$(ECO_BUILD) FLOW_HOOKS=$(LAYOUT_HOOKS) $(ROUTING) eco/north_pins.tcl > $(ECO_BUILD)/logs/north_pins.log 2>&1 || \
+	ECO_BASE=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SDC=$(ECO_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) $(ROUTING) eco/north_pins.tcl > $(ECO_BUILD)/logs/north_pins.log 2>&1 || \
 		{ tail -30 $(ECO_BUILD)/logs/north_pins.log; exit 1; }
 	grep '^eco instances' $(ECO_BUILD)/logs/north_pins.log
 
@@ -322,17 +337,17 @@ early: $(FLOW_BUILD)/placed.def
 
 # the placed design once its clock trees and spare clusters stand, before the decoupling cells
 check-layout: $(FLOW_BUILD)/cts.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl --no-decaps \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings $(LAYOUT_TARGETS) --no-decaps \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/cts.def
 
 # the routed layout, where the clock pins meet their trees' root buffers
 check-layout-final: $(FLOW_BUILD)/final.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings flow/layout_targets.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings $(LAYOUT_TARGETS) \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/final.def
 
 # the revision's routed layout, with its own pin sides and order
 check-layout-eco: $(ECO_BUILD)/final.def
-	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl --settings eco/layout_targets.tcl \
+	python3 scripts/check_layout.py --settings flow/settings.tcl --settings eco/settings.tcl --settings $(ECO_LAYOUT_TARGETS) \
 		--floorplan $(FLOW_BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def
 
 # every pin of the 130 MHz grade against the released revision's. The DEFs are no prerequisites,
@@ -496,9 +511,9 @@ xprop-sim-bad:
 # the project's own checks; a run records its figures, and RELEASE=1 applies the release bars
 # and compares the figures with the record instead
 SIGNOFF_JOBS ?= 4
-SIGNOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix
+SIGNOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix acq_engine_130 acq_engine_130_eco
 SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
-signoff: layout eco fix power-table
+signoff: layout eco fix power-table grade
 	mkdir -p build/signoff
 	status=0; pids=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
@@ -513,18 +528,33 @@ signoff: layout eco fix power-table
 release:
 	$(MAKE) signoff RELEASE=1
 
+# the grade's layout and late change
+.PHONY: grade
+grade: layout
+	$(MAKE) layout eco $(GRADE_VARS)
+
 # the project's own checks on the four routed revisions, in four chains side by side
 OWN_LAYOUT_CHECKS := check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco compare-clock-trees fix-layers
 OWN_EQUIVALENCE_CHECKS := equivalence-final equivalence-eco equivalence-fix equivalence-eco-fix equivalence-gates equivalence-gates-fix
 OWN_HANDOFF_CHECKS := handoff handoff-constraints handoff-signoff check-views-driven kit-liberty-timing export-wiring-all
 OWN_NETLISTS := $(FLOW_BUILD)/final.v $(ECO_BUILD)/final.v $(FIX_BASE_BUILD)/final.v $(FIX_ECO_BUILD)/final.v
+GRADE_NETLISTS := $(GRADE_BUILD)/final.v $(GRADE_ECO_BUILD)/final.v
+# the grade's checks of its own layouts, as the released base's run on theirs
+GRADE_CHECKS := check-layout check-layout-final check-layout-eco check-clock-tree check-clock-tree-eco \
+	compare-clock-trees equivalence-final equivalence-eco
 own_chain = status=0; \
 	for target in $(1); do $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; done; \
 	exit $$status
 
-.PHONY: own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation
+.PHONY: own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation own-checks-grade
 own-checks:
-	$(MAKE) -k -j4 own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation
+	$(MAKE) -k -j5 own-checks-layout own-checks-equivalence own-checks-handoff own-checks-simulation own-checks-grade
+
+own-checks-grade:
+	$(call own_chain,compare-pins $(addprefix grade-,$(GRADE_CHECKS)))
+
+grade-%:
+	$(MAKE) $* $(GRADE_VARS)
 
 own-checks-layout:
 	$(call own_chain,$(OWN_LAYOUT_CHECKS))
@@ -539,6 +569,10 @@ own-checks-simulation:
 	status=0; \
 	for netlist in $(OWN_NETLISTS); do \
 		$(MAKE) scan-sim NETLIST=$$netlist || { echo "scan-sim on $$netlist failed"; status=1; }; \
+		$(MAKE) xprop-sim NETLIST=$$netlist || { echo "xprop-sim on $$netlist failed"; status=1; }; \
+	done; \
+	for netlist in $(GRADE_NETLISTS); do \
+		$(MAKE) scan-sim NETLIST=$$netlist SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt || { echo "scan-sim on $$netlist failed"; status=1; }; \
 		$(MAKE) xprop-sim NETLIST=$$netlist || { echo "xprop-sim on $$netlist failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -991,6 +1025,8 @@ POWER_SIGNOFF ?= build/signoff/acq_engine
 POWER_NETLIST ?= $(FLOW_BUILD)/synth.v
 POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 POWER_OUT ?= build/power/$(POWER_NAME)
+# the bench's main clock period, the grade's for its layouts
+POWER_PERIOD ?= 8.333
 POWER_SIM := $(POWER_OUT)/sim
 POWER_WINDOWS := load capture search whole load_linear capture_linear search_linear
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
