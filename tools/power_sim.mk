@@ -13,7 +13,7 @@ $(POWER_SIM)/obj/power_bench: $(POWER_SIM)/power_top.sv $(POWER_SIM)/cells.v $(P
 
 # the bench reads its cases from tests/cases, so it runs from the top of the tree
 $(POWER_SIM)/counts.txt: $(POWER_SIM)/obj/power_bench $(wildcard tests/cases/*.hex)
-	timeout 3600 $(POWER_SIM)/obj/power_bench +verilator+seed+1 +test=workload +period_ns=8.333 \
+	timeout 3600 $(POWER_SIM)/obj/power_bench +verilator+seed+1 +test=workload +period_ns=$(POWER_PERIOD) \
 		+power_counts=$@.part +power_nets=$$(wc -l < $(POWER_SIM)/nets.txt) > $(POWER_SIM)/run.log 2>&1 || \
 		{ tail -20 $(POWER_SIM)/run.log; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_SIM)/run.log || { tail -20 $(POWER_SIM)/run.log; exit 1; }
