@@ -91,3 +91,4 @@ drc_extra_1p6,extra DRC rules,,,,,0,,drc_extra.rst
 drc_extra_1p6_eco,extra DRC rules,,,,,0,,drc_extra.rst
 drc_extra_1p6_fix,extra DRC rules,,,,,0,,drc_extra.rst
 drc_extra_1p6_eco_fix,extra DRC rules,,,,,0,,drc_extra.rst
+kit_liberty_1p6,kit Liberty 0.1.4 timing,0.525,0.000,0.0551,,,,kit_liberty.rst
