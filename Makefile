@@ -25,6 +25,7 @@ include eco/fix_sources.mk
 include tools/fix.mk
 include tools/fix_sim.mk
 include tools/gates.mk
+include speed_grade.mk
 
 .PHONY: decap-capacitance intrinsic-capacitance intrinsic-capacitance-bad eco-moved-list signoff release power-table readme-picture handoff ci ci-function cases-check sim synth taps floorplan place equivalence early check-layout check-layout-final check-layout-bad picture ci-flow clean-flow clock-tree-stage \
 	cts route finish gds layout power-sources ir-drop check-clock-tree check-clock-tree-bad signoff-timing signoff-layout \
@@ -428,6 +429,8 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8
 	signoff validate $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) --only lock,design --out build/signoff/ci_eco_lock
+	signoff validate signoff/acq_engine_130_eco.toml
+	signoff run signoff/acq_engine_130.toml --only lock,design,bench --out build/signoff/ci_grade -j 8
 
 # unit bench of the resampler's prefix adder: every carry chain and random operands; it must fail
 # on the position adder's surviving mutant of sign-off's draw (runs/mutants.rst)
