@@ -238,6 +238,7 @@ decap-capacitance:
 # hold their level in a cycle at the workload's activity; INTRINSIC_LAYOUT=eco takes the late change,
 # INTRINSIC_DEF and INTRINSIC_RUN another layout and its sign-off run, and INTRINSIC_ACTIVITY another
 # activity, such as a phase window's table of make power-phases, with INTRINSIC_C_SW its C_sw (pF)
+# and INTRINSIC_CLOCK_MHZ the clock of that activity
 INTRINSIC_LAYOUT ?= base
 INTRINSIC_DEF ?= $(if $(filter eco,$(INTRINSIC_LAYOUT)),$(ECO_BUILD),$(FLOW_BUILD))/final.def
 INTRINSIC_RUN ?= build/signoff/$(if $(filter eco,$(INTRINSIC_LAYOUT)),acq_engine_eco,acq_engine)
@@ -246,6 +247,7 @@ INTRINSIC_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 INTRINSIC_SPEF ?= $(INTRINSIC_RUN)/parasitics/typ_1p20V_25C.spef
 INTRINSIC_ACTIVITY ?= $(INTRINSIC_RUN)/activity/activity.tcl
 INTRINSIC_C_SW ?= 155
+INTRINSIC_CLOCK_MHZ ?= 120.0
 
 intrinsic-capacitance:
 	@case "$(INTRINSIC_LAYOUT)" in base|eco) ;; *) echo "INTRINSIC_LAYOUT must be base or eco"; exit 1;; esac
@@ -255,7 +257,7 @@ intrinsic-capacitance:
 		--lef $(INTRINSIC_CELLS)/lef/sg13g2_stdcell.lef --out $(INTRINSIC_OUT)
 	cd $(INTRINSIC_OUT) && xargs -P 4 -I{} sh -c 'PDK=ihp-sg13g2 ngspice -b {} > $$(basename {} .cir).log 2>&1 || { echo "ngspice failed on {}"; exit 1; }' < decks.txt
 	python3 scripts/intrinsic_capacitance.py sum --cells $(INTRINSIC_OUT)/cells.json --spef $(INTRINSIC_SPEF) \
-		--activity $(INTRINSIC_ACTIVITY) --c-sw-pf $(INTRINSIC_C_SW) --out $(INTRINSIC_OUT) > $(INTRINSIC_OUT)/report.txt; \
+		--activity $(INTRINSIC_ACTIVITY) --clock-mhz $(INTRINSIC_CLOCK_MHZ) --c-sw-pf $(INTRINSIC_C_SW) --out $(INTRINSIC_OUT) > $(INTRINSIC_OUT)/report.txt; \
 		status=$$?; cat $(INTRINSIC_OUT)/report.txt; exit $$status
 
 # the same steps refuse a master without a netlist, a net without activity, an unparsed ngspice
@@ -1030,6 +1032,9 @@ POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 POWER_OUT ?= build/power/$(POWER_NAME)
 # the bench's main clock period, the grade's for its layouts
 POWER_PERIOD ?= 8.333
+# clock of the power tables (MHz), from the period, and 120.0 at release 1.6's period as its
+# tables were made
+POWER_CLOCK_MHZ ?= $(if $(filter 8.333,$(POWER_PERIOD)),120.0,$(shell python3 -c 'print(round(1000 / $(POWER_PERIOD), 3))'))
 POWER_SIM := $(POWER_OUT)/sim
 POWER_WINDOWS := load capture search whole load_linear capture_linear search_linear
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -1079,7 +1084,7 @@ $(POWER_OUT)/phases/whole.instances.tsv: $(POWER_OUT)/activity/windows.txt flow/
 	grep -q '^POWER done' $(@D)/power.log || { tail -20 $(@D)/power.log; exit 1; }
 
 power-phases: $(POWER_OUT)/phases/whole.instances.tsv
-	$(call POWER_CLASSES,phases) --windows $(POWER_OUT)/activity/windows.txt --power-dir $(POWER_OUT)/phases \
+	$(call POWER_CLASSES,phases) --clock-mhz $(POWER_CLOCK_MHZ) --windows $(POWER_OUT)/activity/windows.txt --power-dir $(POWER_OUT)/phases \
 		--activity-dir $(POWER_OUT)/activity --out $(POWER_OUT)/phases
 
 # each check must refuse its bad inputs: an unknown cell, a table cut short or 0.2% high, a line
@@ -1090,7 +1095,7 @@ power-breakdown-bad:
 		$(POWER_LAYOUT)/final.def
 
 power-phases-bad: $(POWER_OUT)/phases/whole.instances.tsv
-	sh scripts/power_bad.sh phases $(POWER_OUT) "$(call POWER_CLASSES,phases)" \
+	sh scripts/power_bad.sh phases $(POWER_OUT) "$(call POWER_CLASSES,phases) --clock-mhz $(POWER_CLOCK_MHZ)" \
 		"python3 scripts/power_activity.py windows --netlist $(POWER_NETLIST) --nets $(POWER_SIM)/nets.txt \
 		--def $(POWER_LAYOUT)/final.def --liberty $(POWER_LIBS)" \
 		"POWER_LIBERTY='$(POWER_RUN_LIBS)' POWER_DEF=$(POWER_LAYOUT)/final.def POWER_SPEF=$(POWER_SPEF) \
@@ -1105,6 +1110,7 @@ POWER_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 intrinsic-capacitance-search:
 	$(MAKE) intrinsic-capacitance INTRINSIC_DEF=$(POWER_LAYOUT)/final.def INTRINSIC_SPEF=$(POWER_SPEF) \
 		INTRINSIC_ACTIVITY=$(POWER_OUT)/activity/search.tsv INTRINSIC_OUT=$(POWER_OUT)/intrinsic_search \
+		INTRINSIC_CLOCK_MHZ=$(POWER_CLOCK_MHZ) \
 		INTRINSIC_C_SW=$$(python3 -c "import json; print(round(json.load(open('$(POWER_OUT)/phases/phases.json'))['c_sw_search_pf'], 1))")
 
 # POWER_DECOUPLING_WINDOW=search_linear takes C_sw from the window with the whole run's static
@@ -1114,5 +1120,6 @@ POWER_SETTINGS ?= flow/settings.tcl
 
 power-decoupling:
 	python3 scripts/decap_search.py --phases $(POWER_OUT)/phases/phases.json --window $(POWER_DECOUPLING_WINDOW) \
+		--clock-mhz $(POWER_CLOCK_MHZ) \
 		--intrinsic $(POWER_OUT)/intrinsic_search/summary.txt --def $(POWER_LAYOUT)/final.def --lef $(POWER_LEFS) \
 		--settings $(POWER_SETTINGS) --out $(POWER_OUT)/decoupling$(if $(filter-out search,$(POWER_DECOUPLING_WINDOW)),_$(POWER_DECOUPLING_WINDOW))

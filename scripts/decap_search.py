@@ -187,6 +187,7 @@ def main():
     ap.add_argument('--def', dest='def_file', required=True)
     ap.add_argument('--lef', required=True, nargs='+')
     ap.add_argument('--settings', default='flow/settings.tcl')
+    ap.add_argument('--clock-mhz', type=float, default=120.0)
     ap.add_argument('--droop', type=float, default=0.07)
     ap.add_argument('--out', required=True)
     a = ap.parse_args()
@@ -197,6 +198,12 @@ def main():
     phases = json.load(open(a.phases))
     if a.window not in phases.get('results', {}):
         fail(f'{a.phases}: no window {a.window}')
+    # C_sw and the held nets are both taken per cycle, so both tables must be of this clock
+    if 'clock_mhz' not in phases:
+        fail(f'{a.phases}: no clock_mhz, a table of an earlier make power-phases')
+    for path, clock in ((a.phases, phases['clock_mhz']), (a.intrinsic, summary_value(a.intrinsic, 'clock_mhz'))):
+        if abs(clock - a.clock_mhz) > 1e-6 * a.clock_mhz:
+            fail(f'{path}: clock {clock:g} MHz, not {a.clock_mhz:g} MHz')
     window = phases['results'][a.window]
     dynamic = window['dynamic_cells_mw']
     memory = window['classes']['memory'][1] + window['classes']['memory'][2]
@@ -239,7 +246,7 @@ def main():
     lines = [
         f'search window ({a.window}): standard cells {dynamic:.3f} mW dynamic (internal and switching), '
         f'memories {memory:.3f} mW left out',
-        f'C_sw = P / (V^2 f) = {c_sw:.1f} pF per cycle (make power-phases, 1.2 V, 120 MHz)',
+        f'C_sw = P / (V^2 f) = {c_sw:.1f} pF per cycle (make power-phases, {phases["vdd"]:g} V, {a.clock_mhz:g} MHz)',
         f'intrinsic at the window\'s activity {c_int:.1f} pF (cells {c_cells:.1f}, held nets {c_nets:.1f})',
         f'decoupling cells in the layout: ' + ', '.join(f'{c} {placed.get(c, 0)}' for c in settings['cells'])
         + f', {c_decap:.1f} pF',

@@ -450,7 +450,8 @@ def cmd_phases(a):
     os.makedirs(a.out, exist_ok=True)
     with open(os.path.join(a.out, 'phases.txt'), 'w') as f:
         f.write(out)
-    json.dump({'windows': {w: windows[w] for w in names}, 'results': results, 'weighted_mw': weighted,
+    json.dump({'clock_mhz': a.clock_mhz, 'vdd': a.vdd,
+               'windows': {w: windows[w] for w in names}, 'results': results, 'weighted_mw': weighted,
                'weighted_own_mw': weighted_own, 'whole_mw': whole, 'report_mw': reference,
                'c_sw_search_pf': results['search']['c_sw_pf'] if 'search' in results else None,
                'c_sw_search_linear_pf': results['search_linear']['c_sw_pf'] if 'search' in results else None},
