@@ -32,7 +32,7 @@ if {$taps ne ""} {
 } else {
     read_rtl -top acq_engine {*}$packages {*}$modules
 }
-read_sdc -read_dir /opt/signoff flow/acq_engine.func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
