@@ -70,3 +70,33 @@ speed-grade-paths-bad: $(SPEED_GRADE_GOOD)
 	grep 'problem: .*/unknown_class.txt: endpoint of an unknown class register_file' $(SPEED_GRADE_BAD)/unknown_class.log
 	grep 'problem: .*/unread.txt:[0-9]*: unread line: worst setup design [-0-9.]* ps' $(SPEED_GRADE_BAD)/unread.log
 	grep 'problem: .*/missing.txt: missing' $(SPEED_GRADE_BAD)/missing.log
+
+# the least period of clk at which each grade revision meets setup at the slow corner with each
+# cell Liberty, on sign-off's parasitics and reference pins; each candidate period is timed
+# afresh, since the port budgets are shares of the period and move by less than it
+FASTEST_CLOCK := build/fastest_clock
+FASTEST_SIGNOFF ?= build/signoff
+fastest_clock = python3 scripts/fastest_clock.py --label $(1) --layout $(2)/final.def \
+	--parasitics $(FASTEST_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef --constraints $(3) \
+	--pins $(FASTEST_SIGNOFF)/$(1)/timing/func/slow_1p08V_125C/effective.sdc --cells $(4) --out $(FASTEST_CLOCK)/$(1)/$(4) \
+	> $(FASTEST_CLOCK)/$(1)_$(4).log 2>&1
+
+.PHONY: fastest-clock fastest-clock-bad
+fastest-clock:
+	rm -rf $(FASTEST_CLOCK) && mkdir -p $(FASTEST_CLOCK)
+	status=0; pids=""; \
+	for cells in platform kit; do \
+		$(call fastest_clock,acq_engine_130,$(GRADE_BUILD),flow/acq_engine.func.sdc,$$cells) & pids="$$pids $$!"; \
+		$(call fastest_clock,acq_engine_130_eco,$(GRADE_ECO_BUILD),flow/acq_engine_eco.func.sdc,$$cells) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(FASTEST_CLOCK)/*.log; do cat $$log; done; \
+	exit $$status
+
+# the search must stop on parasitics that are not there
+fastest-clock-bad:
+	mkdir -p $(FASTEST_CLOCK)/bad
+	if python3 scripts/fastest_clock.py --label acq_engine_130 --layout $(GRADE_BUILD)/final.def \
+		--parasitics $(FASTEST_CLOCK)/bad/none.spef --constraints flow/acq_engine.func.sdc --out $(FASTEST_CLOCK)/bad \
+		> $(FASTEST_CLOCK)/bad/search.log 2>&1; then echo "the search ran without parasitics"; exit 1; fi
+	grep 'FASTEST CLOCK FAIL: no .*none.spef' $(FASTEST_CLOCK)/bad/search.log
