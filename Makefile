@@ -602,40 +602,44 @@ readme-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 # OpenROAD's timer, the one that sign-off runs, which cannot read that database, from the hand-off's
 # own netlist, parasitics and view constraints (flow/timing_view.tcl); in the flow's own timer the
 # least period of clk at the slow corner stood 12.5 ps above, as its worst path read 12.6 ps below
-# the layout folder of each revision, as flow/revisions.tcl gives it with each mode's constraints
-HANDOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix
+# the layout folder of each revision; flow/revisions.tcl gives each mode's constraints and the
+# folder under which sign-off's run read the layout, which these folders may hold copies of
+HANDOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix acq_engine_130 acq_engine_130_eco
 revision_build = $(or $(word 2,$(subst :, ,$(filter $(1):%,acq_engine:$(FLOW_BUILD) acq_engine_eco:$(ECO_BUILD) \
-	acq_engine_fix:$(FIX_BASE_BUILD) acq_engine_eco_fix:$(FIX_ECO_BUILD)))),$(error no layout folder of revision $(1)))
+	acq_engine_fix:$(FIX_BASE_BUILD) acq_engine_eco_fix:$(FIX_ECO_BUILD) \
+	acq_engine_130:$(GRADE_BUILD) acq_engine_130_eco:$(GRADE_ECO_BUILD)))),$(error no layout folder of revision $(1)))
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_LOGS := build/handoff_logs
 SIGNOFF_FROM ?= build/signoff
 SIGNOFF_TIMING := openroad -no_splash -threads 2 -exit
 handoff: $(foreach r,$(HANDOFF_REVISIONS),$(call revision_build,$(r))/final.odb $(call revision_build,$(r))/final.gds) \
 		flow/handoff.tcl flow/revisions.tcl flow/signoff_pins.tcl flow/timing_view.tcl scripts/signoff_parasitics.py \
 		$(foreach r,$(HANDOFF_REVISIONS),$(SIGNOFF_FROM)/$(r)/report.json)
-	mkdir -p $(FLOW_BUILD)/logs
-	for revision in $(HANDOFF_REVISIONS); do \
-		log=$(FLOW_BUILD)/logs/handoff_$${revision}_views.log; \
+	mkdir -p $(HANDOFF_LOGS)
+	for layout in $(foreach r,$(HANDOFF_REVISIONS),$(r):$(call revision_build,$(r))); do \
+		revision=$${layout%%:*}; export HANDOFF_BUILD=$${layout#*:} HANDOFF_LOGS=$(HANDOFF_LOGS); \
+		log=$(HANDOFF_LOGS)/handoff_$${revision}_views.log; \
 		HANDOFF_REVISION=$$revision HANDOFF_STEP=views HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision \
 			$(LAYOUT) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^SIGNOFF PARASITICS' $$log; \
 		for corner in $(HANDOFF_CORNERS); do \
 			for step in func shift; do \
-				log=$(FLOW_BUILD)/logs/handoff_$${revision}_$${step}_$${corner}.log; \
+				log=$(HANDOFF_LOGS)/handoff_$${revision}_$${step}_$${corner}.log; \
 				HANDOFF_REVISION=$$revision HANDOFF_STEP=$$step HANDOFF_CORNER=$$corner \
 					HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(TIMING) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			done; \
-			grep -h '^reference pin' $(FLOW_BUILD)/logs/handoff_$${revision}_func_$${corner}.log \
-				$(FLOW_BUILD)/logs/handoff_$${revision}_shift_$${corner}.log; \
+			grep -h '^reference pin' $(HANDOFF_LOGS)/handoff_$${revision}_func_$${corner}.log \
+				$(HANDOFF_LOGS)/handoff_$${revision}_shift_$${corner}.log; \
 		done; \
 		pids=""; \
 		for corner in $(HANDOFF_CORNERS); do \
-			log=$(FLOW_BUILD)/logs/handoff_$${revision}_timing_$${corner}.log; \
+			log=$(HANDOFF_LOGS)/handoff_$${revision}_timing_$${corner}.log; \
 			HANDOFF_REVISION=$$revision HANDOFF_STEP=timing HANDOFF_CORNER=$$corner \
 				HANDOFF_SIGNOFF=$(SIGNOFF_FROM)/$$revision $(SIGNOFF_TIMING) flow/handoff.tcl > $$log 2>&1 & pids="$$pids $$!"; \
 		done; \
 		for pid in $$pids; do wait $$pid || status=1; done; \
 		for corner in $(HANDOFF_CORNERS); do \
-			log=$(FLOW_BUILD)/logs/handoff_$${revision}_timing_$${corner}.log; \
+			log=$(HANDOFF_LOGS)/handoff_$${revision}_timing_$${corner}.log; \
 			test -z "$$status" || { tail -5 $$log; }; \
 		done; \
 		test -z "$$status" || { echo "a timing view session of $$revision failed"; exit 1; }; \
@@ -662,7 +666,7 @@ $(HANDOFF_CHECK)/%.figures:
 	TIMING_SESSION=$(firstword $(subst _, ,$(call session_part,4))) TIMING_CORNER=$(word 2,$(subst _, ,$(call session_part,4))) \
 		TIMING_REVISION=$(call session_part,2) TIMING_MODE=$(call session_part,3) \
 		TIMING_HANDOFF=$(HANDOFF_FROM)/$(call session_part,2) TIMING_SIGNOFF=$(SIGNOFF_FROM)/$(call session_part,2) TIMING_FIGURES=$@ \
-		$(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
+		TIMING_BUILD=$(call revision_build,$(call session_part,2)) $(TIMING) scripts/handoff_timing.tcl > $(@:.figures=.log) 2>&1 || { tail -20 $(@:.figures=.log); exit 1; }
 
 # every port's worst setup and hold slack must agree within 1 ps, for each revision, mode and corner
 handoff-constraints:
@@ -672,19 +676,22 @@ handoff-constraints:
 	$(call handoff_compare,good,$(HANDOFF_FROM),$(HANDOFF_REVISIONS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
 		> $(HANDOFF_CHECK)/good/summary.txt; status=$$?; cat $(HANDOFF_CHECK)/good/summary.txt; exit $$status
 
-# the check must refuse the flow's own constraints, a stray file, corners that differ in more than their
-# pins, a budget 5 ps off, a port name that matches nothing and a warning
+# the check must refuse the flow's own constraints and the grade's, a stray file, corners that differ in
+# more than their pins, a budget 5 ps off, a port name that matches nothing and a warning
 BAD_HANDOFF = $(HANDOFF_CHECK)/$(1)/handoff/acq_engine
 bad_handoff_folder = rm -rf $(HANDOFF_CHECK)/$(1) && mkdir -p $(call BAD_HANDOFF,$(1)) && \
 	for file in acq_engine.v acq_engine_slow.spef; do ln -s $(abspath $(HANDOFF_FROM))/acq_engine/$$file $(call BAD_HANDOFF,$(1))/$$file; done
 handoff-constraints-bad:
 	$(call bad_handoff_folder,bad_helper)
 	cp flow/acq_engine.func.sdc $(call BAD_HANDOFF,bad_helper)/acq_engine.func_slow.sdc
-	if python3 scripts/compare_handoff.py scan $(call BAD_HANDOFF,bad_helper) --modes func --corners slow \
+	cp flow/acq_engine_130_eco.func.sdc $(call BAD_HANDOFF,bad_helper)/acq_engine.func_typ.sdc
+	if python3 scripts/compare_handoff.py scan $(call BAD_HANDOFF,bad_helper) --modes func --corners slow typ \
 		> $(HANDOFF_CHECK)/bad_helper/scan.log; then \
 		cat $(HANDOFF_CHECK)/bad_helper/scan.log; echo "the scan passed the flow's own constraints"; exit 1; fi
 	grep 'acq_engine.func_slow.sdc:.*not portable: source' $(HANDOFF_CHECK)/bad_helper/scan.log
 	grep 'acq_engine.func_slow.sdc:.*not portable: set clk_outside \[at_mean_arrival clk\]' $(HANDOFF_CHECK)/bad_helper/scan.log
+	grep 'acq_engine.func_typ.sdc:.*not portable: source \[file join \[file dirname \[info script\]\] acq_engine_eco.func.sdc\]' \
+		$(HANDOFF_CHECK)/bad_helper/scan.log
 	$(call bad_handoff_folder,bad_files)
 	cp $(foreach f,acq_engine.func_slow.sdc view_slow.sdc view_typ.sdc,$(HANDOFF_FROM)/acq_engine/$(f)) $(call BAD_HANDOFF,bad_files)
 	cp $(HANDOFF_FROM)/acq_engine/acq_engine.func_slow.sdc $(call BAD_HANDOFF,bad_files)/acq_engine.func.sdc
@@ -776,12 +783,12 @@ handoff-signoff-bad:
 		$(SIGNOFF_CHECK)/bad_budget/summary.txt)" = 66
 	rm -rf $(SIGNOFF_CHECK)/bad_names && mkdir -p $(SIGNOFF_CHECK)/bad_names
 	python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine \
-		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/unchanged.log || \
+		--names $(HANDOFF_LOGS)/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/unchanged.log || \
 		{ tail -5 $(SIGNOFF_CHECK)/bad_names/unchanged.log; echo "the last hand-off is not of this sign-off run's layout"; exit 1; }
 	sed 's/^\(\*[0-9]* \)cm_rsp_ready$$/\1cm_rsp_ack/; s/^\(\*[0-9]* u_main_reset\\\.logic_q\)/\1_renamed/' \
 		$(SIGNOFF_FROM)/acq_engine/parasitics/slow_1p08V_125C.spef > $(SIGNOFF_CHECK)/bad_names/renamed.spef
 	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine \
-		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --spef $(SIGNOFF_CHECK)/bad_names/renamed.spef \
+		--names $(HANDOFF_LOGS)/handoff_acq_engine_names.tsv --spef $(SIGNOFF_CHECK)/bad_names/renamed.spef \
 		> $(SIGNOFF_CHECK)/bad_names/check.log; then \
 		cat $(SIGNOFF_CHECK)/bad_names/check.log; echo "the parasitics check passed renamed names"; exit 1; fi
 	cat $(SIGNOFF_CHECK)/bad_names/check.log
@@ -789,11 +796,11 @@ handoff-signoff-bad:
 	grep -q 'routed net cm_rsp_ready has no parasitics' $(SIGNOFF_CHECK)/bad_names/check.log
 	grep -q "connects \[('I', 'u_main_reset.logic_q_renamed\$$_DFF_P_'" $(SIGNOFF_CHECK)/bad_names/check.log
 	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine --layout $(ECO_BUILD)/final.def \
-		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/layout.log; then \
+		--names $(HANDOFF_LOGS)/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/layout.log; then \
 		cat $(SIGNOFF_CHECK)/bad_names/layout.log; echo "the parasitics check passed a run of another layout"; exit 1; fi
 	grep 'the run did not read $(ECO_BUILD)/final.def' $(SIGNOFF_CHECK)/bad_names/layout.log
 	if python3 scripts/signoff_parasitics.py --run $(SIGNOFF_FROM)/acq_engine_eco --revision acq_engine --layout $(FLOW_BUILD)/final.def \
-		--names $(FLOW_BUILD)/logs/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/frozen.log; then \
+		--names $(HANDOFF_LOGS)/handoff_acq_engine_names.tsv --corners slow > $(SIGNOFF_CHECK)/bad_names/frozen.log; then \
 		cat $(SIGNOFF_CHECK)/bad_names/frozen.log; echo "the parasitics check passed another revision's run"; exit 1; fi
 	grep 'the run signed off acq_engine_eco, not acq_engine' $(SIGNOFF_CHECK)/bad_names/frozen.log
 
@@ -974,7 +981,7 @@ views_compare = python3 scripts/compare_views.py --csv $(1) $(foreach r,$(HANDOF
 # $(call views_session,REVISION,CORNER,CONDITION)
 define views_session
 $(VIEWS_BUILD)/$(1)/flat_$(2)_$(3).txt: scripts/compare_views.tcl $(VIEWS_FROM)/$(1)/acq_engine.v \
-		$(VIEWS_FROM)/$(1)/acq_engine_$(2).spef $(VIEWS_FROM)/$(1)/view_$(2).sdc flow/acq_engine.func.sdc \
+		$(VIEWS_FROM)/$(1)/acq_engine_$(2).spef $(VIEWS_FROM)/$(1)/view_$(2).sdc $(VIEWS_FROM)/$(1)/acq_engine.func_$(2).sdc \
 		$(if $(filter driver,$(3)),$(VIEWS_BUILD)/$(1)/flat_$(2)_constraints.txt)
 	mkdir -p $$(@D)
 	VIEWS_HANDOFF=$(VIEWS_FROM)/$(1) VIEWS_CORNER=$(2) VIEWS_CONDITION=$(3) VIEWS_OUTPUT=$$@ \

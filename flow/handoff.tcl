@@ -1,15 +1,13 @@
 source flow/settings.tcl
 source flow/stage_settings.tcl
 
-# the revision's own layout and port budgets; a revision's functional constraints that source the
-# base's are written out after them
+# the revision's own layout and port budgets; HANDOFF_BUILD names a copy of its layout folder
 source flow/revisions.tcl
 set revision [expr {[info exists ::env(HANDOFF_REVISION)] ? $::env(HANDOFF_REVISION) : "acq_engine"}]
-set build_dir [revision_setting $revision build]
-set constraints [dict create func [list flow/acq_engine.func.sdc] shift [list [revision_setting $revision shift]]]
-if {[revision_setting $revision func] ne "flow/acq_engine.func.sdc"} {
-    dict lappend constraints func [revision_setting $revision func]
-}
+set signoff_layout [revision_setting $revision build]/final.def
+set build_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : [revision_setting $revision build]}]
+set log_dir [expr {[info exists ::env(HANDOFF_LOGS)] ? $::env(HANDOFF_LOGS) : "build/handoff_logs"}]
+set constraints [dict create func [revision_setting $revision func] shift [revision_setting $revision shift]]
 set handoff_dir build/handoff/$revision
 file mkdir $handoff_dir
 set step [expr {[info exists ::env(HANDOFF_STEP)] ? $::env(HANDOFF_STEP) : "views"}]
@@ -28,7 +26,8 @@ if {$step eq "views"} {
 
     # parasitics as sign-off extracted them, from a finished run on this layout, whose
     # names must be this database's
-    set names_path build/flow/logs/handoff_${revision}_names.tsv
+    file mkdir $log_dir
+    set names_path $log_dir/handoff_${revision}_names.tsv
     set names [open $names_path.part w]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
@@ -43,7 +42,7 @@ if {$step eq "views"} {
     close $names
     set signoff_dir $::env(HANDOFF_SIGNOFF)
     exec python3 scripts/signoff_parasitics.py --run $signoff_dir --revision $revision --layout $build_dir/final.def \
-        --names $names_path.part >@ stdout
+        --layout-name $signoff_layout --names $names_path.part >@ stdout
     file rename -force $names_path.part $names_path
 
     # every constraint file is written again by the steps of each corner, so none from an
@@ -116,6 +115,26 @@ foreach path $libraries {
 }
 read_db $build_dir/final.odb
 
+# a constraint file's lines with the file that it sources from its own folder written out in
+# place; lines ahead of that source that set nothing, as in the late change's file, follow the
+# sourced text instead, where they have always stood in the hand-off
+proc constraint_lines {path} {
+    set stream [open $path]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    set index [lsearch -regexp $lines {^source \[file join \[file dirname \[info script\]\] [\w.]+\]$}]
+    if {$index < 0} { return $lines }
+
+    regexp {([\w.]+)\]$} [lindex $lines $index] -> name
+    set inner [constraint_lines [file join [file dirname $path] $name]]
+    set before [lrange $lines 0 [expr {$index - 1}]]
+    set after [lrange $lines [expr {$index + 1}] end]
+    if {[llength [lsearch -all -not -regexp $before {^\s*(#.*)?$}]]} {
+        return [concat $before $inner $after]
+    }
+    return [concat $inner $before $after]
+}
+
 # constraints of one mode and corner, with the reference pins that sign-off chose in its run of
 # this layout, mode and corner; the registers nearest the mean arrival are near ties, within
 # 0.19 ps, and this timer and sign-off's pick different ones, while the hand-off must be timed
@@ -126,36 +145,30 @@ if {$step in [dict keys $constraints]} {
     set signoff_pins [signoff_reference_pins $signoff_sdc]
 
     set text ""
-    foreach path [dict get $constraints $step] {
-        set source [open $path]
-        set lines [split [string trimright [read $source] "\n"] "\n"]
-        close $source
-        foreach line $lines {
-            if {[regexp {^source .*acq_engine\.func\.sdc} $line]} continue
-            if {[regexp {^source \S*signoff/sdc\.tcl$} $line]} {
-                # the helper propagated the clocks when it measured them
-                append text "# register clock pins nearest the mean arrival at the $corner corner, as sign-off chose them\n"
-                append text "set_propagated_clock \[all_clocks\]\n"
-                continue
-            }
-            if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
-                if {![dict exists $signoff_pins $clock]} {
-                    error "$signoff_sdc: no reference pin of $clock"
-                }
-                set pin [dict get $signoff_pins $clock]
-                set found [get_pins -quiet $pin]
-                if {[llength $found] != 1 || [get_full_name $found] ne $pin} {
-                    error "$signoff_sdc: the reference pin $pin of $clock is not in $build_dir/final.odb"
-                }
-                puts "reference pin of $clock in $step mode at the $corner corner: $pin"
-                append text "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]\n"
-                continue
-            }
-            append text "$line\n"
+    foreach line [constraint_lines [dict get $constraints $step]] {
+        if {[regexp {^source \S*signoff/sdc\.tcl$} $line]} {
+            # the helper propagated the clocks when it measured them
+            append text "# register clock pins nearest the mean arrival at the $corner corner, as sign-off chose them\n"
+            append text "set_propagated_clock \[all_clocks\]\n"
+            continue
         }
+        if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+            if {![dict exists $signoff_pins $clock]} {
+                error "$signoff_sdc: no reference pin of $clock"
+            }
+            set pin [dict get $signoff_pins $clock]
+            set found [get_pins -quiet $pin]
+            if {[llength $found] != 1 || [get_full_name $found] ne $pin} {
+                error "$signoff_sdc: the reference pin $pin of $clock is not in $build_dir/final.odb"
+            }
+            puts "reference pin of $clock in $step mode at the $corner corner: $pin"
+            append text "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]\n"
+            continue
+        }
+        append text "$line\n"
     }
     foreach line [split $text "\n"] {
-        if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|^\s*source\s|/opt/|/work/|PDK_ROOT|FLOW_HOME|::env} $line]} {
+        if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|info script|^\s*source\s|/opt/|/work/|PDK_ROOT|FLOW_HOME|::env} $line]} {
             error "the $step constraints still depend on this machine: $line"
         }
     }

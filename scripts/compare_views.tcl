@@ -25,9 +25,10 @@ link_design acq_engine
 read_sdc $handoff_dir/view_$corner.sdc
 read_spef $handoff_dir/acq_engine_$corner.spef
 
-# the driver of the functional constraints, which the view's constraints leave out
+# the driver of the hand-off's functional constraints, which the view's constraints leave out
 proc apply_driver {} {
-    global func_sdc
+    global handoff_dir corner
+    set func_sdc $handoff_dir/acq_engine.func_$corner.sdc
     set drivers 0
     set source [open $func_sdc]
     foreach line [split [read $source] "\n"] {

@@ -59,9 +59,9 @@ if {$session eq "handoff"} {
 } elseif {$session eq "flow"} {
     # the routed database with the flow's constraints, which measure the clock arrival at this
     # corner themselves once the parasitics are in; each budget then counts from the pin that
-    # sign-off chose, as the hand-off's do
+    # sign-off chose, as the hand-off's do; TIMING_BUILD names a copy of the layout folder
     source flow/revisions.tcl
-    set build_dir [revision_setting $revision build]
+    set build_dir [option TIMING_BUILD [revision_setting $revision build]]
     set sdc [revision_setting $revision $mode]
     foreach path $libraries {
         read_liberty $path

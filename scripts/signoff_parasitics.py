@@ -30,18 +30,20 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_run(run, layout, revision, problems):
-    """The run finished, it is the revision's own, and it read the layout as it is now."""
+def check_run(run, layout, layout_name, revision, problems):
+    """The run finished, it is the revision's own, and it read the layout as it is now, under its
+    own name or the name of the folder that the layout was copied from."""
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         problems.append(f"{report_path}: missing, the sign-off run has not finished")
         return
     report = json.load(open(report_path))
-    recorded = report.get("inputs", {}).get(os.path.normpath(layout)) if layout else None
+    name = os.path.normpath(layout_name or layout) if layout else None
+    recorded = report.get("inputs", {}).get(name) if layout else None
     if layout and recorded is None:
-        problems.append(f"{report_path}: the run did not read {layout}")
+        problems.append(f"{report_path}: the run did not read {name}")
     elif layout and recorded != sha256(layout):
-        problems.append(f"{report_path}: the run read another {layout} than the one there now")
+        problems.append(f"{report_path}: the run read another {name} than {layout}")
     # a run also reads the layout that its frozen check starts from, so only its name tells
     # the late change's run from the base's; sign-off's export of a spliced layout is not a
     # byte copy of it and cannot stand in for the layout
@@ -126,7 +128,8 @@ def check_names(spef, database, problems):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="the sign-off run's output folder for one revision")
-    parser.add_argument("--layout", help="the layout's DEF, as the run's report names it, which the run must have read")
+    parser.add_argument("--layout", help="the layout's DEF, which the run must have read")
+    parser.add_argument("--layout-name", help="the name under which the run read the layout, where --layout is a copy")
     parser.add_argument("--revision", help="the revision that the run must have signed off")
     parser.add_argument("--names", required=True, help="nets and connections of the routed database")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -134,7 +137,7 @@ def main():
     arguments = parser.parse_args()
 
     problems = []
-    check_run(arguments.run, arguments.layout, arguments.revision, problems)
+    check_run(arguments.run, arguments.layout, arguments.layout_name, arguments.revision, problems)
     database = read_names(arguments.names)
     files = [arguments.spef] if arguments.spef else \
         [os.path.join(arguments.run, "parasitics", f"{CORNERS[corner]}.spef") for corner in arguments.corners]
