@@ -14,6 +14,37 @@ acq_engine,setup_slack_ns,0.580005
 acq_engine,synth_cells,30549
 acq_engine,timed_endpoints,27350
 acq_engine,wire_length_um,2.81149e+06
+acq_engine_130,bench_hypothesis_cycles,418529
+acq_engine_130,bench_period_cycles,27832
+acq_engine_130,cell_area_um2,816335
+acq_engine_130,core_area_um2,5.46186e+06
+acq_engine_130,die_area_um2,5.5666e+06
+acq_engine_130,excepted_endpoints,1836
+acq_engine_130,exceptions,32
+acq_engine_130,hold_slack_ns,0.061745
+acq_engine_130,max_delays_ns,292.071
+acq_engine_130,period_ns,7.692
+acq_engine_130,power_mw,22.1926
+acq_engine_130,setup_slack_ns,0.207403
+acq_engine_130,synth_cells,30574
+acq_engine_130,timed_endpoints,27350
+acq_engine_130,wire_length_um,2.91932e+06
+acq_engine_130_eco,bench_hypothesis_cycles,418529
+acq_engine_130_eco,bench_period_cycles,27832
+acq_engine_130_eco,cell_area_um2,816335
+acq_engine_130_eco,core_area_um2,5.46186e+06
+acq_engine_130_eco,die_area_um2,5.5666e+06
+acq_engine_130_eco,eco_instances,132
+acq_engine_130_eco,excepted_endpoints,1836
+acq_engine_130_eco,exceptions,32
+acq_engine_130_eco,hold_slack_ns,0.061745
+acq_engine_130_eco,max_delays_ns,292.071
+acq_engine_130_eco,period_ns,7.692
+acq_engine_130_eco,power_mw,22.3071
+acq_engine_130_eco,setup_slack_ns,0.207407
+acq_engine_130_eco,synth_cells,30574
+acq_engine_130_eco,timed_endpoints,27350
+acq_engine_130_eco,wire_length_um,2.96784e+06
 acq_engine_eco,bench_hypothesis_cycles,418529
 acq_engine_eco,bench_period_cycles,27832
 acq_engine_eco,cell_area_um2,811120

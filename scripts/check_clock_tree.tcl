@@ -53,6 +53,14 @@ foreach corner $corners {
         dict get $figures $name
     }]]
     foreach failure [clock_tree_failures $corner $figures $limits] { fail $failure }
+    dict set means $corner [dict get $figures mean]
+}
+
+# each memory clock pin against the registers' mean
+foreach pin $memory_pins {
+    puts [format "memory clock %s %s" $pin [join [lmap corner $corners {
+        format "%s %+.3f" $corner [expr {[clock_tree_arrival $pin $corner] - [dict get $means $corner]}]
+    }] ", "]]
 }
 
 # utilization over the core area, macros inside it: at the start the synthesized cells and the
