@@ -16,7 +16,8 @@ GRADE_ECO_BUILD := build/eco130
 GRADE_VARS := FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=flow/acq_engine_130.func.sdc PIN_SOURCE=$(FLOW_BUILD)/final.def \
 	ECO_BUILD=$(GRADE_ECO_BUILD) ECO_SDC=flow/acq_engine_130_eco.func.sdc ECO_FROZEN=signoff/acq_engine_130_eco.frozen.toml \
 	SIGNOFF_CONFIG=signoff/acq_engine_130.toml ECO_CONFIG=signoff/acq_engine_130_eco.toml \
-	LAYOUT_TARGETS=flow/layout_targets_130.tcl ECO_LAYOUT_TARGETS=flow/layout_targets_130.tcl COMPARE_BUILD=build/compare_clock130
+	LAYOUT_TARGETS=flow/layout_targets_130.tcl ECO_LAYOUT_TARGETS=flow/layout_targets_130.tcl COMPARE_BUILD=build/compare_clock130 \
+	FLOW_HOLD_MARGIN=0.10
 TAPS ?=
 
 include tools/flow.mk

@@ -153,6 +153,24 @@ for {set round 1} {$round <= 3} {incr round} {
     stage_report eco_$round
 }
 
+# a clock driver that the last round's routing left over the clock transition limit, such as a
+# buffer added after a memory twin in the round before, takes the next size and is routed again
+if {[sta::max_slew_violation_count] > 0} {
+    global_route -start_incremental
+    set upsized [upsize_clock_drivers]
+    if {$upsized > 0} { detailed_placement }
+    global_route -end_incremental
+    if {$upsized > 0} {
+        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set markers [route_markers $reports/eco_drc.rpt]
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $build_dir/eco.spef
+        read_corner_parasitics $build_dir/eco.spef
+        stage_report eco_clock
+        puts "clock drivers sized up after the last round: $upsized, route markers $markers"
+    }
+}
+
 check_placement -verbose
 check_antennas -report_file $reports/antenna_eco.rpt
 lassign [memory_hold_cells 0] pins cells outside

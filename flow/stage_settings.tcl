@@ -6,7 +6,9 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set clock_cluster_size 8
 set clock_max_skew 0.35
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set hold_margin 0.05
+# the grade's repairs keep 0.10 ns of hold (FLOW_HOLD_MARGIN): on its first layout the kit's
+# installed cell Liberty (0.1.4) read the worst hold, on a scan path, 0.034 ns below the platform's copy
+set hold_margin [expr {[info exists ::env(FLOW_HOLD_MARGIN)] && $::env(FLOW_HOLD_MARGIN) ne "" ? $::env(FLOW_HOLD_MARGIN) : 0.05}]
 # repairs keep 0.45 ns of setup in hand at every stage after the tree, so that sign-off, which has
 # read up to 0.04 ns below the flow, keeps the released +0.381 ns
 set setup_margin 0.45
