@@ -154,10 +154,36 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # a clock driver that the last round's routing left over the clock transition limit, such as a
-# buffer added after a memory twin in the round before, takes the next size and is routed again
-if {[sta::max_slew_violation_count] > 0} {
+# buffer added after a memory twin in the round before, takes the next size and is routed again;
+# the memory clock buffers drive the longest clock wires, and sign-off extracts the slow corner
+# with 12% more capacitance, so theirs must read under the limit less that share
+proc slow_memory_clock_drivers {limit} {
+    global clock_buffers
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_memory_* [$inst getName]]} continue
+        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} { lappend drivers [list $inst $size $worst] }
+    }
+    return $drivers
+}
+set memory_drivers [slow_memory_clock_drivers [expr {$clock_transition_limit / 1.12}]]
+if {[sta::max_slew_violation_count] > 0 || [llength $memory_drivers] > 0} {
     global_route -start_incremental
     set upsized [upsize_clock_drivers]
+    foreach entry $memory_drivers {
+        lassign $entry inst size worst
+        if {[[$inst getMaster] getName] ne [lindex $clock_buffers $size]} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+        puts [format "memory clock driver %s to %s, loads at %.3f ns" [$inst getName] [lindex $clock_buffers [expr {$size + 1}]] $worst]
+        incr upsized
+    }
     if {$upsized > 0} { detailed_placement }
     global_route -end_incremental
     if {$upsized > 0} {
