@@ -121,6 +121,8 @@ proc delay_early_memory_pins {} {
     return $added
 }
 
+source flow/clock_repeaters.tcl
+
 # what the extracted wires, the antenna rules and the router's checker leave, repaired and routed again
 set markers [route_markers $reports/route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
@@ -153,48 +155,110 @@ for {set round 1} {$round <= 3} {incr round} {
     stage_report eco_$round
 }
 
-# a clock driver that the last round's routing left over the clock transition limit, such as a
-# buffer added after a memory twin in the round before, takes the next size and is routed again;
-# the memory clock buffers drive the longest clock wires, and sign-off extracts the slow corner
-# with 12% more capacitance, so theirs must read under the limit less that share
-proc slow_memory_clock_drivers {limit} {
+# a memory clock net that the router took round a macro, more than twice its ends' distance,
+# reads its transition well below sign-off's: on the grade such nets ran 1.2 to 1.4 mm behind an
+# sg13g2_buf_16 and read 0.20 ns here but 0.29 ns in sign-off's extraction
+proc detoured_memory_clock_nets {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_memory* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {[$net getWire] eq "NULL" || [llength $loads] != 1} continue
+        lassign [[lindex $loads 0] getAvgXY] - x y
+        lassign [$inst getLocation] px py
+        if {[[$net getWire] getLength] > 2.0 * (abs($x - $px) + abs($y - $py))} { lappend found $net }
+    }
+    return $found
+}
+set detoured [expr {$clock_slew_margin > 0 ? [detoured_memory_clock_nets] : {}}]
+if {[llength $detoured] > 0} {
+    global_route -start_incremental
+    set repeaters [insert_clock_repeaters $detoured]
+    detailed_placement
+    repair_timing -hold -hold_margin $hold_margin
+    place_memory_hold_cells
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set markers [route_markers $reports/eco_drc.rpt]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
+    stage_report eco_memory_repeaters
+    puts "memory clock repeaters: $repeaters, route markers $markers"
+}
+
+# a clock driver whose loads read over the clock transition limit, less the margin kept for
+# sign-off's slow extraction, takes the next size after the last round; a driver that has none
+# left hands its loads beyond a macro to a repeater. On the grade a buffer added after a memory
+# twin in the second round drove its pin at 0.42 ns, and the largest tree buffer's loads across
+# the FFT banks, 1,675 um away by the router, read 0.285 ns in sign-off's extraction against
+# 0.217 ns here; a largest driver whose net reaches loads beyond a macro keeps four times the margin
+proc slow_clock_drivers {limit detour_limit} {
     global clock_buffers
     set drivers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_memory_* [$inst getName]]} continue
-        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        if {$driver eq ""} continue
+        set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$size < 0} continue
+        set largest [expr {$size == [llength $clock_buffers] - 1}]
+        set net_limit [expr {$largest && [llength [clock_loads_beyond_macros [list $net]]] ? $detour_limit : $limit}]
         set worst 0.0
-        foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]]] {
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
             if {[get_property $pin direction] ne "input"} continue
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
-        if {$worst > $limit} { lappend drivers [list $inst $size $worst] }
+        if {$worst > $net_limit} { lappend drivers [list $driver $size $worst $net] }
     }
     return $drivers
 }
-set memory_drivers [slow_memory_clock_drivers [expr {$clock_transition_limit / 1.12}]]
-if {[sta::max_slew_violation_count] > 0 || [llength $memory_drivers] > 0} {
+set slow_drivers [slow_clock_drivers [expr {$clock_transition_limit / (1.0 + $clock_slew_margin)}] \
+    [expr {$clock_transition_limit / (1.0 + 4 * $clock_slew_margin)}]]
+if {[llength $slow_drivers] > 0} {
     global_route -start_incremental
-    set upsized [upsize_clock_drivers]
-    foreach entry $memory_drivers {
-        lassign $entry inst size worst
-        if {[[$inst getMaster] getName] ne [lindex $clock_buffers $size]} continue
+    set largest {}
+    foreach entry $slow_drivers {
+        lassign $entry inst size worst net
+        if {$size == [llength $clock_buffers] - 1} {
+            lappend largest $net
+            continue
+        }
         $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
-        puts [format "memory clock driver %s to %s, loads at %.3f ns" [$inst getName] [lindex $clock_buffers [expr {$size + 1}]] $worst]
-        incr upsized
+        puts [format "clock driver %s to %s after the last round, loads at %.3f ns" [$inst getName] [lindex $clock_buffers [expr {$size + 1}]] $worst]
     }
-    if {$upsized > 0} { detailed_placement }
+    if {[llength $largest] > 0 && $clock_slew_margin > 0} { puts "clock repeaters: [insert_clock_repeaters $largest]" }
+    detailed_placement
+    # the sized and repeated clocks move arrivals after the last repair, so hold is repaired again
+    repair_timing -hold -hold_margin $hold_margin
+    place_memory_hold_cells
     global_route -end_incremental
-    if {$upsized > 0} {
-        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-        set markers [route_markers $reports/eco_drc.rpt]
-        extract_parasitics -ext_model_file $extraction_rules
-        write_spef $build_dir/eco.spef
-        read_corner_parasitics $build_dir/eco.spef
-        stage_report eco_clock
-        puts "clock drivers sized up after the last round: $upsized, route markers $markers"
-    }
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set markers [route_markers $reports/eco_drc.rpt]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
+    stage_report eco_clock
+    puts "clock drivers over the limit after the last round: [llength $slow_drivers], route markers $markers"
+}
+
+# a repeater takes loads off its net, so the memory twins left on it come earlier, and a pin
+# that now reads over memory_clock_latest_early takes one more buffer, as in the rounds
+if {[llength [early_memory_pins]] > 0} {
+    global_route -start_incremental
+    set delayed [delay_early_memory_pins]
+    detailed_placement
+    repair_timing -hold -hold_margin $hold_margin
+    place_memory_hold_cells
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set markers [route_markers $reports/eco_drc.rpt]
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/eco.spef
+    read_corner_parasitics $build_dir/eco.spef
+    stage_report eco_memory_clocks
+    puts "memory clock pins delayed after the last round: [llength $delayed], route markers $markers"
 }
 
 check_placement -verbose
