@@ -519,11 +519,14 @@ xprop-sim-bad:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_REVISIONS := acq_engine acq_engine_eco acq_engine_fix acq_engine_eco_fix acq_engine_130 acq_engine_130_eco
 SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+# at most four runs side by side: six at once ran out of the machine's 47 GB, and two were killed
+SIGNOFF_PARALLEL ?= 4
 signoff: layout eco fix power-table grade
 	mkdir -p build/signoff
 	status=0; pids=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 		test -z "$$pids" || sleep 60; \
+		while [ "$$(for pid in $$pids; do kill -0 $$pid 2>/dev/null && echo $$pid; done | wc -l)" -ge $(SIGNOFF_PARALLEL) ]; do sleep 30; done; \
 		$(call SIGNOFF_RUN,signoff/$$revision.toml,$$revision) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
