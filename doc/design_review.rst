@@ -8,7 +8,8 @@ below with its fix as now specified. The top-level testbench has eleven runs (``
 ``ring_busy``, ``commands``, ``weak`` and ``test_mode``). The last column names the runs and the
 flow stages and checks that cover each case. Each row has an identifier of its own: R and S for
 the plan, L for the base layout, E for the late-change revision, H for releases 1.1 and 1.2, D
-for release 1.3, M for the threshold change and P for the power recovery of release 1.6.
+for release 1.3, M for the threshold change, P for the power recovery of release 1.6 and G for
+the 130 MHz grade of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +697,100 @@ The rows below are the risks of that change.
        stays listed.
      - ``make adder-test``, ``adder-test-mutant``; sign-off's ``mutants`` (run record Mutants and
        the bench, section Release 1.6 draw)
+   * - G1
+     - The late-change script checks its base with 0 ns of setup margin and stops on any negative
+       slack, then repairs until the whole design keeps 0.3 ns at every corner. On a base closed
+       near 0 ns it cannot reach 0.3 ns on the SRAM reads, whose tree it may not touch, and a base
+       with a negative slack is never changed.
+     - serious
+     - The script's margins follow its base. It reports the base's slack and stops only on broken
+       limits. The change's own paths (to and from ``cm_*`` and through the cells it moves or adds)
+       are repaired to 0.3 ns, and every other endpoint must end no lower than its base slack or
+       0.3 ns. Where the base keeps 0.3 ns everywhere the script issues the released commands.
+     - Late change on the grade (run record Speed grade); ``make eco-margins-bad``; the released
+       late change byte for byte as release 1.6's
+   * - G2
+     - The pin placer may set the ``cm_*`` pins anywhere in their region, and a new synthesis
+       need not reproduce release 1.6's places, while the layout check compares only edges. The
+       grade's first layout moved 123 of its 184 pins.
+     - serious
+     - The grade's pin stage takes every pin's layer, shape and place from the released base's
+       DEF and stops on a pin or die that differs. A pin-by-pin comparison with the released
+       revisions is part of the release run.
+     - ``make compare-pins``, ``compare-pins-bad`` (a moved and a dropped pin)
+   * - G3
+     - The ``cm_*`` budgets are shares of the period, so inside the block the base keeps
+       7.692 - 3.077 - 0.25 = 4.37 ns and the late change 7.692 - 4.154 - 0.25 = 3.29 ns (4.75 and
+       3.58 ns at 120 MHz). A port path's slack moves by only 0.60 or 0.46 of a period change, so
+       the fastest clock cannot be read off the worst slack.
+     - minor
+     - Both figures stand in the specification's Port budgets table. The fastest clock is found
+       by timing the layout at each candidate period on sign-off's parasitics.
+     - ``make fastest-clock``, ``fastest-clock-bad``; sign-off's port checks on both grade
+       revisions
+   * - G4
+     - After an RTL change the mutant draw and the coverage points change, so release 1.6's bars
+       could be met by another test set.
+     - minor
+     - The grade keeps release 1.6's RTL, so its draw and points are release 1.6's, and its bars
+       are 90% and 80% caught with the bench at the grade's period. After an RTL change each new
+       survivor or unreached line is explained and caught by a unit bench, as in P11.
+     - Sign-off's ``mutants`` and ``coverage`` on ``acq_engine_130``
+   * - G5
+     - Sign-off's bench runs at the first clock of the design file, so the grade's cycle figures
+       and the workload's activity, and with them its power, would be those of 120 MHz.
+     - minor
+     - The grade's configurations read a design file whose ``clk`` is 7.692 ns, and the power
+       workload and tables run at the grade's period.
+     - Sign-off's ``bench`` and ``power`` on both grade revisions; ``make power-phases`` with
+       ``POWER_PERIOD=7.692``
+   * - G6
+     - On the grade's tree the snapshot's first pair found its best parent net 1.9 mm from its
+       pins. The twin read 0.18 ns early at placement and 0.72 ns early once routed, three buffers
+       followed it, and the last drove the whole wire at 0.50 ns, over the 0.25 ns clock
+       transition limit. Sign-off read that pin against the memory's own 0.595 ns limit and passed.
+     - serious
+     - A twin stands within 1,200 um of its pin (the released base's farthest is 1,148 um away).
+       After the last routing round the grade's clock nets keep 12% of the limit in hand, a memory
+       clock net that the router took round the macros gets a repeater at their side, and hold is
+       repaired again (specification, section 130 MHz grade).
+     - ``make kit-liberty-timing`` (clock transitions at every pin), the late-change script's
+       base check, ``make check-clock-tree`` on the grade (run record Speed grade, runs B to F)
+   * - G10
+     - Sign-off's extraction and timer read a clock net routed 1.3 to 1.7 mm round the FFT banks
+       up to 0.1 ns above the flow's (0.294 against 0.198 ns), so a tree checked to the limit in
+       the flow breaks it at sign-off's slow corner.
+     - serious
+     - The grade's last routing round is followed by repeaters on such nets and sizing with a
+       12% margin, and by four times that margin on a largest driver whose loads lie beyond a
+       macro.
+     - ``make kit-liberty-timing`` on the grade (run record Speed grade)
+   * - G11
+     - The decoupling was sized at 120 MHz. At 130 MHz the search window's power rises 9%, and
+       the droop could pass 7% if the charge a cycle rose with it.
+     - minor
+     - The droop is derived again from the grade's own search window and intrinsic capacitance:
+       C_sw is charge a cycle and rises only 2% (175.7 pF), so 2,300 pF keeps 5.82% and 1,793 pF
+       would do.
+     - ``make power-phases``, ``intrinsic-capacitance-search``, ``power-decoupling`` on the grade
+       (run record Power recovery, section Release 1.7 grade)
+   * - G7
+     - The kit's installed cell Liberty (0.1.4) reads hold up to 0.034 ns shorter than the
+       platform's copy, so a grade closed to sign-off's +0.062 ns kept only +0.028 ns with 0.1.4,
+       against the +0.05 ns that both copies must show.
+     - serious
+     - The grade's repairs keep 0.10 ns of hold where the released base keeps 0.05 ns.
+     - ``make kit-liberty-timing`` on the grade, sign-off's hold
+   * - G8
+     - The grade's own synthesis leaves a register 150.2 um from its nearest spare cluster, over
+       the 150 um reach.
+     - minor
+     - A register beyond the reach moves toward its nearest cluster by whole sites before the tree
+       is repaired; on the released base none is beyond it.
+     - ``make check-layout`` and ``check-layout-final`` on the grade
+   * - G9
+     - The grade's constraint files source the 120 MHz files, which the hand-off may not do, and
+       a hand-off that copied the base text would time the grade at 8.333 ns.
+     - minor
+     - The hand-off expands each sourced file in place and keeps the grade's period ahead of it.
+     - ``make handoff-constraints``, ``handoff-constraints-bad``, ``check-views-driven``

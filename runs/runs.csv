@@ -92,3 +92,10 @@ drc_extra_1p6_eco,extra DRC rules,,,,,0,,drc_extra.rst
 drc_extra_1p6_fix,extra DRC rules,,,,,0,,drc_extra.rst
 drc_extra_1p6_eco_fix,extra DRC rules,,,,,0,,drc_extra.rst
 kit_liberty_1p6,kit Liberty 0.1.4 timing,0.525,0.000,0.0551,,,,kit_liberty.rst
+grade130_release16_at_7p692,sign-off parasitics at 7.692 ns,-0.061,,,,,,speed_grade.rst
+grade130_trial_placement,detailed placement,-0.108,,,,,,speed_grade.rst
+grade130_a,sign-off slack,0.119,0.000,0.088,,,,speed_grade.rst
+grade130_b,flow final,0.248,0.000,,,,,speed_grade.rst
+grade130_c,sign-off,0.207,0.000,0.062,,0,816335,speed_grade.rst
+grade130_d,flow final,0.216,0.000,0.129,,,,speed_grade.rst
+grade130_f_trial,sign-off slack,0.111,0.000,0.098,,,,speed_grade.rst
