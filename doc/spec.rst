@@ -7,14 +7,14 @@ launchers and sounding rockets. After signal loss it captures a 16 ms snapshot o
 samples, then searches it for one satellite over a window of code-Doppler hypotheses that the
 tracker supplies. Each hypothesis integrates up to 15 code periods of 1 ms coherently, with the
 20-chip secondary code removed, and ends in a peak search whose result goes back to the channel
-manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, with 27,320 logic
-cells and 16 SRAM macros. Its ports, commands, results and registers are specified in
+manager. The block is one flat level, ``acq_engine``, in IHP SG13G2 at 120 MHz, with a 130 MHz
+grade, and has 27,320 logic cells and 16 SRAM macros. Its ports, commands, results and registers are specified in
 *Bardejov-ACQ Interface*.
 
 Revisions
 =========
 
-The engine is delivered in four revisions with two functions. The changed function differs from
+The engine is delivered in six revisions with two functions and two speed grades. The changed function differs from
 the released one only in the detector, where a threshold of zero or below turns detection off
 (see Detector). Its RTL, reference model, test cases and testbench are the released ones with
 the threshold patch applied (``make fix-sources``).
@@ -39,9 +39,17 @@ the threshold patch applied (``make fix-sources``).
    * - ``acq_engine_eco_fix``
      - changed
      - Routed late change with the threshold change
+   * - ``acq_engine_130``
+     - released
+     - 130 MHz grade of the base, laid out at 7.692 ns from synthesis on (see 130 MHz grade)
+   * - ``acq_engine_130_eco``
+     - released
+     - Late change of the routed 130 MHz grade
 
 The threshold change is made on the routed layout of each released revision with spare gates of
 the clusters (see Threshold-change revisions). It adds, removes, moves or resizes no cell.
+The 130 MHz grade is built from the released RTL, and the threshold change stays a metal change
+of the 120 MHz revisions.
 
 Units
 =====
@@ -566,7 +574,7 @@ The three clocks are asynchronous to each other.
      - Reset
      - Logic
    * - ``clk``
-     - 8.333 ns
+     - 8.333 ns (7.692 ns in the 130 MHz grade)
      - ``rst_n``
      - Every unit's main side, memories and the channel-manager port
    * - ``ring_clk``
@@ -1116,33 +1124,45 @@ on every clock, and sign-off adds 5% derating.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 27 27
+   :widths: 16 22 16 16 15 15
 
    * - Ports
      - Outside the block
      - Inside, base
      - Inside, late change
+     - Inside, 130 MHz base
+     - Inside, 130 MHz late change
    * - ``cm_*``
-     - 40%, 3.33 ns
+     - 40% (3.33 ns, 3.08 ns at 130 MHz)
      - 4.75 ns
      - 3.58 ns (outside 4.5 ns, 54%)
+     - 4.37 ns
+     - 3.29 ns (outside 4.15 ns, 54%)
    * - ``fe_*``
      - 45%, 109.97 ns
+     - 134.16 ns
+     -
      - 134.16 ns
      -
    * - ``ring_*``
      - 50%, 20.0 ns
      - 19.75 ns
      -
+     - 19.75 ns
+     -
    * - Scan and test
      - 40% of the chain's clock
+     - 60% less 0.25 ns
+     -
      - 60% less 0.25 ns
      -
 
 Every ``cm_*`` output comes straight from a flop and every data input goes straight into one.
 The one input that drives logic is ``cm_rsp_ready``, the load enable of the response output
 register and its skid register. Its internal path is 8.333 - 3.333 - 0.25 = 4.75 ns, and
-8.333 - 4.5 - 0.25 = 3.58 ns after the late change. ``cm_cmd_ready`` is registered, with a
+8.333 - 4.5 - 0.25 = 3.58 ns after the late change. In the 130 MHz grade it is
+7.692 - 3.077 - 0.25 = 4.37 ns, and 7.692 - 4.154 - 0.25 = 3.29 ns after the late change, so the
+late change's ready path loses 0.29 ns against 120 MHz. ``cm_cmd_ready`` is registered, with a
 two-entry skid buffer behind it.
 
 Transition limits
@@ -1313,3 +1333,79 @@ nets are routed again on each revision, and only Metal1, Via1, Metal2, Via2 and 
 (``make fix-layers``); Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and
 every base layer stay as released. In release 1.5, ``threshold_q[2]`` was read directly and its
 route climbed to Metal4, so Via3 and Metal4 changed on that net alone.
+
+130 MHz grade
+=============
+
+The grade runs ``clk`` at 7.692 ns and keeps every other limit of the block, its outline, its
+pins and its function. ``acq_engine_130`` is synthesized and laid out at that period from the
+released RTL with the flow's scripts, and ``acq_engine_130_eco`` is the late change made on it
+by the late-change script. A hypothesis of 418,529 cycles then takes 3.22 ms instead of 3.49 ms.
+
+Pins and outline
+----------------
+
+The pin stage places every pin with the layer, shape and place that the released base's routed
+DEF gives it, and stops on a port or a die area that differs. The late change places the
+``cm_*`` pins by its own order, as on the released base. A pin-by-pin comparison with
+``acq_engine`` and ``acq_engine_eco`` is part of the release run (``make compare-pins``).
+
+Margins of the flow
+-------------------
+
+The repairs keep 0.10 ns of hold where the released base keeps 0.05 ns, because the kit's
+installed cell Liberty (0.1.4) reads the grade's worst hold, on a scan path, up to 0.034 ns
+shorter than the platform's copy. A memory clock twin stands within 1,200 um of its pin, and a
+register that the spare clusters leave beyond their 150 um reach moves toward its nearest
+cluster.
+
+Sign-off's extraction and timer read the grade's longest clock nets, routed round the FFT banks,
+up to 0.1 ns above the flow's. After the last routing round a memory clock net routed more than
+twice its ends' distance therefore gets an ``sg13g2_buf_16`` repeater at the side of the macros
+between them. A clock driver whose loads read over 0.25/1.12 ns takes the next size, and a
+largest driver whose loads lie beyond a macro hands them to a repeater once they read over
+0.25/1.48 ns. Hold is repaired again after these steps, and a memory clock pin that then reads
+more than 0.32 ns early takes one more buffer. The released base passes none of these
+thresholds, so its layout is unchanged.
+
+The late-change script times its base before the change and repairs the change's own paths to
+0.3 ns of setup. Every other endpoint must end no lower than its base slack or 0.3 ns, whichever
+is less.
+
+Figures
+-------
+
+The release 1.7 run (``make release``) gives both grade revisions SIGNOFF PASS with the release
+bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``acq_engine_130``
+     - ``acq_engine_130_eco``
+   * - Setup, slow corner, platform's Liberty (sign-off)
+     - +0.111 ns
+     - +0.111 ns
+   * - Setup, slow corner, kit's Liberty 0.1.4
+     - +0.064 ns
+     - +0.064 ns
+   * - Hold, fast corner (sign-off)
+     - +0.098 ns
+     - +0.098 ns
+   * - Fastest ``clk``, platform's and kit's Liberty
+     - 7.581 and 7.628 ns
+     - 7.581 and 7.628 ns
+   * - Power of the workload at 7.692 ns
+     - 22.42 mW
+     - 22.53 mW
+   * - ``clk`` skew over all sinks, slow corner
+     - 0.514 ns
+     - the base's tree
+   * - Search-window droop with 2,300 pF
+     - 5.82% (1,793 pF would do)
+     - not measured
+
+The worst setup path with the platform's Liberty is a read of ``u_fft.g_bank[3]``, and with the
+kit's the butterfly's partial product. Their figures are in the run record Speed grade.
