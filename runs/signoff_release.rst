@@ -560,3 +560,69 @@ and so did every other committed file.
 
 Not run in this run: the kit's extra DRC rules, which a release of this size leaves out (run
 afterwards on all four final GDS of this run: no marker, ``runs/drc_extra.rst``), and the density rules.
+
+Release 1.7 run
+---------------
+
+Commit a4cb682, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits,
+with an empty build folder (01:40 to 03:10, exit 2). The make rebuilt all six revisions. The
+four released layouts came out byte for byte as release 1.6's (``final.def`` and ``final.v`` of
+``flow``, ``eco``, ``fix`` and ``eco_fix``), and the grade's equal those of the working tree. The
+six sign-off runs started side by side took the machine's 47 GB, and the kernel killed the two
+late-change runs, so their reports were missing and the hand-off checks failed. Those two runs
+were made again with ``--release`` in the same checkout (03:42 to 04:15), then ``make handoff``,
+``handoff-constraints``, ``handoff-signoff``, ``check-views-driven``, ``kit-liberty-timing`` and
+``export-wiring-all``. ``make signoff`` now runs at most four sign-off runs side by side, a
+change made after this run and not run in a full release::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The four released revisions' figures equal release 1.6's (power 20.489 and 20.610 mW, setup
++0.580 ns, hold +0.083 and +0.085 ns). The grade's ``record`` check compared its figures with
+the rows of ``runs/signoff.csv``, which come from the grade's first signed-off layout (run C of
+run record Speed grade), and passed within its 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``acq_engine_130``
+     - ``acq_engine_130_eco``
+   * - Power of the workload (mW), goal
+     - 22.417, 24.67
+     - 22.535, 24.77
+   * - Setup, slow, typical, fast (ns)
+     - +0.111, +2.503, +3.220
+     - +0.111, +1.883, +2.369
+   * - Hold, slow, typical, fast (ns)
+     - +0.338, +0.216, +0.098
+     - +0.338, +0.216, +0.098
+   * - IR drop
+     - 0.100% (1.20 mV)
+     - 0.100% (1.20 mV)
+   * - Cell area (um2), wire length (um)
+     - 824,942, 2,935,953
+     - 824,942, 2,984,759
+   * - Mutants caught, all and control
+     - 90%, 80%
+     - 90%, 80%
+   * - Instances added or moved
+     -
+     - 132
+
+Own checks of the run, on all six revisions: ``check-layout``, ``check-layout-final`` and
+``-eco`` (both grades), ``check-clock-tree`` and ``-eco``, ``compare-clock-trees`` (both late
+changes, 0 differences), ``compare-pins`` (PINS PASS, 184 pins and the die alike, base and late
+change), ``fix-layers`` (LAYERS PASS), the equivalence jobs of every routed netlist and the
+clock-gate proofs, scan shift (SCAN PASS, 10 chains) and the reset check (XPROP PASS) on all six
+netlists. After the two late-change runs: ``make handoff`` (SIGNOFF PARASITICS PASS on all six),
+``handoff-constraints`` (HANDOFF SDC SCAN PASS, HANDOFF CONSTRAINTS PASS), ``handoff-signoff``
+(HANDOFF SIGNOFF PASS), ``check-views-driven`` (VIEWS COMPARE PASS), ``kit-liberty-timing``
+(KIT LIBERTY PASS, 36 sessions; the grade's setup +0.064 ns and hold +0.064 ns with 0.1.4) and
+``export-wiring-all`` (EXPORT WIRING PASS on all six). ``signoff lock`` passed.

@@ -9,7 +9,8 @@ macros. It is delivered in four revisions: the base, with the channel-manager po
 edge, the late change `acq_engine_eco`, with that port on the north edge and a 4.5 ns budget
 outside, and a threshold change of each, `acq_engine_fix` and `acq_engine_eco_fix`, in which a
 THRESHOLD of zero or below turns detection off, made on the metal layers of the routed layouts
-with spare gates. The specification is `doc/spec.rst`, the ports, commands and registers are in
+with spare gates. A 130 MHz grade of the base and the late change, `acq_engine_130` and
+`acq_engine_130_eco`, has the same outline, pins, corners and function. The specification is `doc/spec.rst`, the ports, commands and registers are in
 `doc/interface.rst`, and `doc/integration.rst` is for chip integration.
 
 ![Routed layout of the base revision](doc/layout.png)
@@ -19,10 +20,49 @@ release.
 
 ## Targets and results
 
-Release 1.6 is commit 04d8ef9. The commits that follow it change documents and add the unit bench
-of the resampler's prefix adder to CI; the RTL, the flow, the scripts of the layout stages and the
-sign-off configurations are as released. Releases 1.5, 1.4,
-1.3, 1.2, 1.1 and 1.0 were commits 513ef58, f587d41, f28b729, 774e7ed, 5eebce0 and 1141c82.
+Release 1.7 is commit a4cb682. It adds the 130 MHz grade (`make grade`; specification, section
+130 MHz grade; run record Speed grade) and leaves the RTL as released. The four 120 MHz
+revisions of the release 1.7 run came out byte for byte as release 1.6's layouts (`final.def`
+and `final.v`) and gave sign-off the same figures, so the first table still holds. The commits
+after a4cb682 change documents and the Makefile's limit on sign-off runs side by side (below).
+Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were commits 04d8ef9, 513ef58, f587d41, f28b729,
+774e7ed, 5eebce0 and 1141c82.
+
+### 130 MHz grade
+
+The release 1.7 run (`make release SIGNOFF_JOBS=4` from a clean checkout of a4cb682 beside the
+locked limits, 90 minutes) rebuilt all six revisions. Six sign-off runs side by side ran out of
+the machine's 47 GB, and the two late-change runs were killed; they were run again with
+`--release` in the same checkout, and then the hand-off chain of the own checks
+(`own-checks-handoff`). Every figure below comes from those runs.
+
+| Target | Specification or goal | `acq_engine_130` | `acq_engine_130_eco` | Source |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | sign-off, `--release` |
+| Main clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.111 ns (typical +2.503, fast +3.220) | +0.111 ns (typical +1.883, fast +2.369) | `slack` |
+| Setup with the kit's cell Liberty 0.1.4 | >= 0 | +0.064 ns (butterfly) | +0.064 ns | `make speed-grade-paths`, `kit-liberty-timing` |
+| Hold, every corner and mode | >= +0.05 ns with both Liberty copies | +0.338, +0.216, +0.098 ns (slow, typical, fast); 0.1.4: +0.064 ns | +0.338, +0.216, +0.098 ns | `slack`, `make kit-liberty-timing` |
+| Fastest clock, slow corner | | 7.581 ns (131.9 MHz), 7.628 ns with 0.1.4 | the same | `make fastest-clock` |
+| Power of the workload at 7.692 ns | <= 24.67 mW (base), <= 24.77 mW (late change) | 22.42 mW | 22.53 mW | `power`, `goals` |
+| Channel-manager port inside the block | 4.37 ns (base), 3.29 ns (late change) | met, worst +2.078 ns | met, worst +1.003 ns | `slack`, `make speed-grade-paths` |
+| `clk` insertion, skew over all 5,616 sinks | <= 3.0 ns, <= 0.6 ns | 2.49, 1.54, 0.99 ns; 0.514, 0.333, 0.226 ns | the base's tree, 0 differences | `make check-clock-tree`, `compare-clock-trees` |
+| SRAM clock pins early | <= 0.40 ns (design review row R5) | 0.312 ns at most | the same | `make check-clock-tree` |
+| Outline and pins | those of `acq_engine` (`acq_engine_eco`) | PINS PASS, 184 pins, die alike | PINS PASS | `make compare-pins` |
+| Instances added or moved | <= 2,000 | | 132 moved, 0 added | `frozen`, `goals` |
+| Static IR drop | <= 3% | 0.100% (1.20 mV) | 0.100% (1.20 mV) | `ir` |
+| Search-window droop | <= 7% | 5.82% with 2,300 pF (1,793 pF would do) | not measured | `make power-decoupling` (`runs/power_recovery.rst`) |
+| Cycles a period and a hypothesis, at 7.692 ns | <= 30,000 and 455,000 | 27,832 and 418,529 (3.22 ms) | the same | bench `workload` |
+| Mutants caught, all and control | no lower than release 1.6 (90%, 80%) | 90% and 80% | the same | `mutants` |
+| Own checks | pass | layout, spares, clock tree, pins, equivalence, scan and reset simulations | the same, with the clock-tree comparison and the moved-instance list | `make own-checks` |
+
+The grade closes with its own synthesis and layout at 7.692 ns and no RTL change. Release 1.6's
+layouts would have missed by 0.061 ns on a snapshot read (0.116 ns on the butterfly with 0.1.4).
+The flow gained a pin stage that copies the released base's pins, a 1,200 um reach for memory
+clock twins, a spare-reach step, 0.10 ns of hold in the grade's repairs, and steps after the last
+routing round that keep the grade's clock nets within 0.25 ns at sign-off's slow extraction. The
+late-change script's margins now follow its base. None of these changes the 120 MHz layouts.
+
+### 120 MHz revisions
 Release 1.6 takes 25% off the workload's power at the same period, corners, workload and
 function: 17 clock gates on the memories' pin registers, the snapshot pairs and the response
 queue (specification, section Clock gates), the memory clock pins brought about 0.25 ns before
@@ -77,7 +117,35 @@ passed on all four, `signoff lock` passed, and CI passed on that commit.
 
 ## State
 
-Changed since release 1.5:
+Changed in release 1.7:
+
+- The 130 MHz grade: `acq_engine_130` and `acq_engine_130_eco`, with their constraints, design
+  file (the bench at 7.692 ns), sign-off configurations and layout targets, and `make grade`.
+- The pin stage places the grade's pins as the released base's DEF has them (`PIN_SOURCE`), and
+  `make compare-pins` holds them pin by pin (design review row G2).
+- The late-change script's margins follow its base (row G1, `make eco-margins-bad`).
+- Memory clock twins stand within 1,200 um of their pins, and a register beyond the spare reach
+  moves toward its cluster (rows G6, G8). The grade's repairs keep 0.10 ns of hold (row G7), and
+  its clock nets get repeaters and larger drivers after the last routing round (row G10). The
+  released layouts are unchanged by all of these.
+- The hand-off writes the grade's constraints flat at 7.692 ns (row G9). Its constraint files for
+  the released revisions differ from release 1.6's in their first two lines only, where the
+  period now reads `grade_clk_period` when a grade's file sets it.
+- `make speed-grade-paths` and `make fastest-clock`, and the power tables at the bench's own
+  clock (`POWER_PERIOD`, `POWER_CLOCK_MHZ`).
+- `make signoff` runs at most four sign-off runs side by side (`SIGNOFF_PARALLEL`), after six
+  ran out of memory in the release 1.7 run.
+
+Open in release 1.7:
+
+- The release run was not one clean `make release`: two of its six sign-off runs were killed for
+  memory and were run again, with the hand-off checks, in the same checkout. The limit of four
+  runs side by side came after it and has not been run in a full release.
+- The grade's late change has no droop or power tables of its own, only sign-off's `power_mw`.
+- Sign-off reads a memory clock pin against the memory's own 0.595 ns transition limit, so only
+  the project's kit Liberty sessions hold the memory clock pins to the specification's 0.25 ns.
+
+Changed in release 1.6, since release 1.5:
 
 - Clock gates: 17 new `sg13g2_slgcp_1` gates behind `acq_clock_gate`, with `scan_en` on their
   test enable: the twelve single-port memory wrappers' pin registers, the four snapshot pairs and
@@ -150,8 +218,8 @@ Open and known weaknesses:
 ## Use
 
 The test command is `make ci`, which `.ci/run` runs from a clean checkout. It runs the sign-off
-command's lock, design, bench, mutant and coverage checks and reads the late-change
-configuration, holds the committed test cases to their generator, runs the unit bench of the
+command's lock, design, bench, mutant and coverage checks, reads the late-change
+configurations, runs the grade's lock, design and bench checks at 7.692 ns, holds the committed test cases to their generator, runs the unit bench of the
 resampler's prefix adder on the RTL and on its surviving mutant (`make adder-test`,
 `adder-test-mutant`), builds the changed sources and
 runs the fixed configuration's lock, design and bench checks, the fixed cases' check and the
@@ -162,8 +230,9 @@ shown failing on a rotated memory, a moved port, a moved port cell and a removed
 
 `make signoff` rebuilds the revisions from a clean checkout to GDS (`make layout`, then
 `make eco`, the late-change script on the routed base, then `make fix`, the threshold change on
-both), runs the sign-off command on the revisions of `SIGNOFF_REVISIONS` side by side with
-`--record` (all four by default), and then the project's own checks. `make release` does the same
+both, then `make grade`, the 130 MHz grade and its late change), runs the sign-off command on the
+revisions of `SIGNOFF_REVISIONS` with `--record` (all six by default, at most four side by side),
+and then the project's own checks. `make release` does the same
 with the release bars. The own checks include the layout, clock-tree and layer checks, the
 equivalence jobs, the clock-gate proofs (`make equivalence-gates`, `-gates-fix`, with a `-bad`
 target), the hand-off and view checks, `make kit-liberty-timing` and `make export-wiring-all`.
@@ -183,12 +252,14 @@ activity), `make power-breakdown` and `make power-phases` (power by class of cel
 workload phase of the layout in `POWER_LAYOUT` and the sign-off run in `POWER_SIGNOFF`, with
 `-bad` targets), `make intrinsic-capacitance-search` and `make power-decoupling` (the decoupling
 for the search window's droop; `runs/power_recovery.rst`), and
-`make handoff`, which writes the four revisions' views to `build/handoff/REVISION` from the finished
+`make speed-grade-paths` (the slow corner's setup paths below +0.1 ns by class),
+`make fastest-clock` (the least `clk` period of each grade revision), `make compare-pins`, and
+`make handoff`, which writes the six revisions' views to `build/handoff/REVISION` from the finished
 sign-off runs in `build/signoff`: GDS, LEF, netlist, constraints for each mode and corner,
 sign-off's parasitics and a timing view for each corner, each in a session of its own.
 `make handoff-constraints`, `make handoff-signoff`, `make check-views` and
 `make check-views-driven` check the hand-off (with `-bad` targets), and `make kit-liberty-timing`
-times the four revisions with the kit's installed cell Liberty (`KIT_CELLS=platform` for the
+times the six revisions with the kit's installed cell Liberty (`KIT_CELLS=platform` for the
 platform's copy) in OpenROAD's timer, with the port budgets, transitions and `clk` tree (with a
 `-bad` target). `scripts/drc_progress.sh` shows how far a running DRC part has got,
 `scripts/tie_strips.py` counts a GDS's abutted substrate-tie polygons, and `scripts/utilization.py`
@@ -212,6 +283,6 @@ simulation and equivalence tools, which `tools/README.rst` names with their vers
 | `eco/` | the late-change script and its settings, the threshold change's patch and its make rules, and the threshold fix's scripts |
 | `tools/` | tool-specific make includes, synthesis and equivalence scripts, hooks |
 | `scripts/` | the project's own layout, clock, hand-off and DRC-progress scripts |
-| `signoff/` | sign-off configurations of the four revisions, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of the six revisions, locked limits, feed points and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records of the runs that decided something |
