@@ -100,10 +100,10 @@ module acq_capture (
       last_word_q <= '0;
       write_q <= 1'b0;
     end else if (dst_blocked) begin
+      // last_word_q is kept: it sets the base of the last FREEZE, which a running search reads
       capturing_q <= 1'b1;
       frozen_q <= 1'b0;
       count_q <= '0;
-      last_word_q <= '0;
       write_q <= 1'b0;
     end else begin
       if (capture_cmd) begin
