@@ -408,11 +408,18 @@ module acq_fft (
   // pass turnaround and read-to-write latency
   a_latency_limit : assert property (@(posedge clk) PASS_LATENCY <= 9);
 
+  // a look-back counts only requests made since rst_n last rose, because the reset clears the
+  // pipelines that would have answered older ones
+  let released(n) = (n < 1 || $past(rst_n, 1)) && (n < 2 || $past(rst_n, 2)) &&
+    (n < 3 || $past(rst_n, 3)) && (n < 4 || $past(rst_n, 4)) && (n < 5 || $past(rst_n, 5)) &&
+    (n < 6 || $past(rst_n, 6)) && (n < 7 || $past(rst_n, 7)) && (n < 8 || $past(rst_n, 8)) &&
+    (n < 9 || $past(rst_n, 9));
+
   a_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(read_issue, PASS_LATENCY) |-> write_valid);
+    ($past(read_issue, PASS_LATENCY) && released(PASS_LATENCY)) |-> write_valid);
 
   a_write_source : assert property (@(posedge clk) disable iff (!rst_n)
-    write_valid |-> $past(read_issue, PASS_LATENCY));
+    write_valid |-> ($past(read_issue, PASS_LATENCY) && released(PASS_LATENCY)));
 
   a_turnaround : assert property (@(posedge clk) disable iff (!rst_n)
     (read_issue && (read_count == '0)) |-> (valid_q == '0));
@@ -423,12 +430,12 @@ module acq_fft (
 
   // back-to-back bin reads keep their parity, and odd ones step by two
   a_read_parity : assert property (@(posedge clk) disable iff (!rst_n)
-    (rd_en && $past(rd_en) && !$past(rd_bin[0])) |-> !rd_bin[0]);
+    (rd_en && $past(rd_en) && released(1) && !$past(rd_bin[0])) |-> !rd_bin[0]);
 
   a_read_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rd_en, RD_LATENCY) |-> $past(late_valid_q[SRAM_LATENCY]));
+    ($past(rd_en, RD_LATENCY) && released(RD_LATENCY)) |-> $past(late_valid_q[SRAM_LATENCY]));
 
   a_read_step : assert property (@(posedge clk) disable iff (!rst_n)
-    (rd_en && $past(rd_en) && $past(rd_bin[0])) |-> (rd_bin == $past(rd_bin) + 11'd2));
+    (rd_en && $past(rd_en) && released(1) && $past(rd_bin[0])) |-> (rd_bin == $past(rd_bin) + 11'd2));
 
 endmodule
