@@ -12,7 +12,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails and vertical supply pins
-# the rails run parallel to the straps, so they join the supply pins directly at each crossing
+# the horizontal Metal1 rails cross the vertical TopMetal1 straps, and a via stack joins them at each crossing
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width $supply_width -pitch $supply_pitch -offset [expr {$supply_pitch / 4}]
