@@ -146,12 +146,18 @@ Commands are executed in the order they are accepted, and none is lost.
 
 A beat taken at the port passes to the decoder in the next cycle, or waits in a two-entry skid
 buffer while the decoder is paused. The decoder pauses for one cycle after each CAPTURE or
-SEARCH and for two after each FREEZE, so that the next command is decoded with the units
-already in their new state. It also pauses while its last response waits for room in the
-response queue. ``cm_cmd_ready`` is registered. It is 1 while the skid buffer is empty, 0 while
-both entries are held, and 1 in every other cycle while one entry is held. When beats follow
-each other closely, it therefore falls for one cycle after a CAPTURE or SEARCH and for two after
-a FREEZE, and it stays 0 while responses back up.
+SEARCH that it executes and for two after each FREEZE that it executes, so that the next command
+is decoded with the units already in their new state. A command answered with ERROR causes no
+pause. The decoder also pauses while its last response waits for room in the response queue.
+``cm_cmd_ready`` is registered. It is 1 while the skid buffer is empty, 0 while both entries
+are held, and while one entry is held it is the inverse of its value in the cycle before. When
+beats follow each other closely, it therefore falls for one cycle after a CAPTURE or SEARCH and
+for two after a FREEZE, and it stays 0 while responses back up.
+
+Responses pass through a four-entry response queue, a skid register and the output register. A
+command's response or a result enters the queue while it holds at most two entries, and the
+decoder holds one more response while it waits, so with ``cm_rsp_ready`` at 0 eight single-beat
+commands are taken before ``cm_cmd_ready`` stays 0.
 
 Commands
 --------
@@ -248,8 +254,10 @@ apart (for example ``start`` and ``start + 2046`` with ``start`` at most 2,107).
 
 A search runs while ``searching`` (STATUS bit ``[59]``) is 1. The bit rises about three cycles
 after the SEARCH's last beat is taken at the port, later if the beat waited in the skid buffer,
-and always before the next command is decoded. It falls once the last HYPOTHESIS result has
-entered the response queue.
+and always before the next command is decoded. It falls one cycle after the last HYPOTHESIS
+result has entered the response queue, so a command decoded in the cycle in which that result
+enters, or in the next, is still answered as during the search, and its response follows that
+result.
 
 Command checks
 --------------
@@ -468,7 +476,8 @@ edges).
      - Points ``C[4w]`` to ``C[4w+3]`` for address ``w``, lane ``l`` in bits ``[16l+15:16l]`` as
        ``{cq[7:0], ci[7:0]}``, signed
 
-A frame for the engine with the wrong length for its target, an unknown target or an address out
+A frame for the engine shorter than four bytes or with the wrong length for its target, an
+unknown target or an address out
 of range is malformed. It is dropped and counted. A well-formed frame's write is issued in the
 first cycle with the flag at 0 after the frame. If the crossing to ``clk`` is not ready then,
 because a write is still pending or the main domain is in reset, the write is dropped and

@@ -145,7 +145,9 @@ crossing is blocked, which a reset of either ``clk`` or ``fe_clk`` causes.
 
 A word arriving while ``capturing`` is 1 and no search runs is written to bank ``W mod 8`` at
 address ``(W div 8) mod 512``, so its physical index is ``P = W mod 4096`` with bank ``P[2:0]``
-and address ``P[11:3]``. In the same cycle ``count`` is incremented and ``last_word`` is set to ``W``. FREEZE
+and address ``P[11:3]``. In the same cycle ``count`` is incremented and ``last_word`` is set
+to ``W``. FREEZE and CAPTURE are executed in the cycle after they are decoded, and STATUS shows
+``frozen`` and ``full`` as they stand at the start of the cycle in which it is decoded. FREEZE
 takes effect in the cycle it is executed, and a word arriving in that cycle is not written.
 CAPTURE also takes effect at once, and a word arriving in its cycle is written as the first word
 of the new capture. At FREEZE the unit computes::
@@ -181,11 +183,11 @@ after it, because ``TAPS`` is at most 8. The filter outputs are::
    fq = sum over k of h[ph][k] * xq[k]
 
 The coefficients ``h[ph][k]`` are signed 10-bit integers from the generated package
-``acq_filter_pkg`` (function ``filter_coeff``), whose generator is ``model/filter.py``. The taps
-of every phase sum to exactly 256. They come from a windowed-sinc lowpass with a cutoff of 0.25
-cycles per input sample and a Hann window spanning ``TAPS + 1`` sample spacings, evaluated at
-``t = k - o - ph/16``, scaled to a sum of 256 and rounded half up. The tap nearest the output
-point (``k = o`` for phases 0 to 8, ``k = o + 1`` for phases 9 to 15) takes the rounding
+``acq_filter_pkg`` (function ``filter_coeff``), whose generator is ``model/filter.py``. The taps of
+every phase sum to exactly 256. They come from a windowed-sinc lowpass with a cutoff of 0.25 cycles
+per input sample and a Hann window spanning ``TAPS`` sample spacings, zero at ``|t| = TAPS/2``,
+evaluated at ``t = k - o - ph/16``, scaled to a sum of 256 and rounded half up. The tap nearest the
+output point (``k = o`` for phases 0 to 8, ``k = o + 1`` for phases 9 to 15) takes the rounding
 residue.
 
 The NCO phase ``theta`` is 32 bits. At the start of a period it is set to 0 when ``nco_clear`` is
