@@ -119,8 +119,10 @@ the word numbering are given in *Bardejov-ACQ Interface*, section Front-end port
 number cross to ``clk`` together (92 bits). When the crossing is not ready as a word completes,
 the word is dropped and its number is not reused, so the main side sees a gap.
 
-The main side keeps the capture state below. It is reset by ``rst_logic_n`` and while the capture
-crossing is blocked, which a reset of either ``clk`` or ``fe_clk`` causes.
+The main side keeps the capture state below. It is reset by ``rst_logic_n``. While the capture
+crossing is blocked, which a reset of either ``clk`` or ``fe_clk`` causes, every state except
+``last_word`` returns to its value after reset, so the base of the last FREEZE holds for a search
+that is still running.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ crossing is blocked, which a reset of either ``clk`` or ``fe_clk`` causes.
        ``count == 4096``.
    * - ``last_word``
      - 0
-     - Number of the last word written.
+     - Number of the last word written. Kept while the crossing is blocked.
 
 A word arriving while ``capturing`` is 1 and no search runs is written to bank ``W mod 8`` at
 address ``(W div 8) mod 512``, so its physical index is ``P = W mod 4096`` with bank ``P[2:0]``
@@ -711,9 +713,10 @@ Reset of one domain
        every main-domain state.
    * - ``fe_rst_n``
      - Sample packing and the word number, which restarts at 0. On the main side the capture
-       state, through the blocked crossing.
-     - Snapshot contents and every other main-domain state. A running search goes on, because no
-       word is written while a search runs.
+       state except ``last_word``, through the blocked crossing.
+     - Snapshot contents, ``last_word`` and every other main-domain state. A running search goes
+       on with the snapshot and base of its FREEZE, because no word is written while a search
+       runs.
 
 The port-visible timing of each release is given in *Bardejov-ACQ Interface*, section Resets.
 
