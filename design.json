@@ -87,7 +87,8 @@
       "+test=ring_busy",
       "+test=commands",
       "+test=weak",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_search"
     ]
   },
   "spec": "doc/spec.rst",

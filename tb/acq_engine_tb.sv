@@ -1188,6 +1188,136 @@ module acq_engine_tb;
     wait_responses();
   endtask
 
+  // reset edges seen low, counted as the design samples them
+  int main_low_edges = 0;
+  int main_low_held = 0;
+  int fe_low_edges = 0;
+  int fe_low_held = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      main_low_edges <= main_low_edges + 1;
+    end else if (main_low_edges != 0) begin
+      main_low_held <= main_low_edges;
+      main_low_edges <= 0;
+    end
+  end
+
+  always @(posedge fe_clk) begin
+    if (!fe_rst_n) begin
+      fe_low_edges <= fe_low_edges + 1;
+    end else if (fe_low_edges != 0) begin
+      fe_low_held <= fe_low_edges;
+      fe_low_edges <= 0;
+    end
+  end
+
+  // rst_n low for two rising edges, the least length allowed, while a search runs with nothing else
+  // in flight, so the command port and its checks stay on; the search's results are dropped
+  task automatic main_reset_in_search(input longint after_cycles);
+    while (command_queue.size() > 0) @(posedge clk);
+    while (cycle - accept_cycle < after_cycles) @(posedge clk);
+    $display("%0t rst_n low for two edges, %0d cycles after the last SEARCH beat", $realtime,
+             cycle - accept_cycle);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    if (main_low_held != 2) fail($sformatf("rst_n held low for %0d edges, not 2", main_low_held));
+    expected_results.delete();
+    exp_searching = 1'b0;
+    exp_frozen = 1'b0;
+    exp_full = 1'b0;
+    exp_main_dropped = 0;
+    exp_malformed = 0;
+    seen_known = 1'b0;
+    status();
+    wait_responses();
+
+    // settings return to their defaults and capture restarts, while the memories keep the tables
+    load_settings(FRAME_THRESHOLD_WEAK, FRAME_SECONDARY_NH20);
+    ring_wait_idle();
+    ring_transfer_seen();
+    status();
+    recapture();
+  endtask
+
+  // a new snapshot from word 0, after a sample-clock reset
+  task automatic recapture();
+    fe_reset();
+    repeat (6) @(posedge fe_clk);
+    fe_release();
+    capture_snapshot();
+    wait_responses();
+  endtask
+
+  // search `index` with its hypothesis count raised and no increments; each hypothesis repeats the
+  // same steps, so the model gives each the result of that search's only hypothesis, with its own
+  // number and last flag
+  task automatic search_repeated(input int index, input int count);
+    int base;
+    logic [63:0] result;
+    base = index * SEARCH_LINES;
+    if (searches[base][7:0] != 8'd1 || searches[base + 1][53:46] != '0 || searches[base + 2][57:40] != '0
+        || searches[base + 3][55:32] != '0)
+      fail($sformatf("search %0d has more than one hypothesis or an increment", index));
+    command(searches[base + 1] | (64'(count - 1) << 46), EXPECT_NONE, '0);
+    command(searches[base + 2], EXPECT_NONE, '0);
+    command(searches[base + 3], EXPECT_NONE, '0);
+    while (command_queue.size() > 0) @(posedge clk);
+    result = searches[base + 4];
+    for (int h = 0; h < count; h++)
+      expected_results.push_back({result[63:60], h == count - 1, result[58], 8'(h), result[49:0]});
+  endtask
+
+  // fe_clk at 8 ns keeps the three captures short; a word still crosses in well under its 16 edges
+  task automatic run_reset_search();
+    start(8.0, 6.0e6);
+    fe_release();
+    load_tables(FRAME_CODE);
+    load_settings(FRAME_THRESHOLD_WEAK, FRAME_SECONDARY_NH20);
+    ring_wait_idle();
+    ring_transfer_seen();
+    capture_snapshot();
+    wait_responses();
+
+    // main reset in the transform passes, then a whole search
+    search(SEARCH_WEAK_ONE);
+    main_reset_in_search(12000);
+    search(SEARCH_WEAK_ONE);
+    wait_responses();
+
+    // main reset while the aligner reads the correlogram bins, then a whole search
+    search(SEARCH_WEAK_ONE);
+    main_reset_in_search(27300);
+    search(SEARCH_WEAK_ONE);
+    wait_responses();
+
+    // sample-clock reset after the first hypothesis has read the snapshot and before the second
+    search_repeated(SEARCH_WEAK_ONE, 2);
+    while (cycle - accept_cycle < 12000) @(posedge clk);
+    $display("%0t fe_rst_n low, %0d cycles after the last SEARCH beat", $realtime, cycle - accept_cycle);
+    fe_reset();
+    repeat (3) @(posedge fe_clk);
+    fe_release();
+    repeat (20) @(posedge clk);
+    if (fe_low_held < 2 || fe_low_held > 5) fail($sformatf("fe_rst_n held low for %0d edges", fe_low_held));
+    exp_searching = 1'b1;
+    exp_frozen = 1'b0;
+    exp_full = 1'b0;
+    status();
+    wait_responses();
+    exp_searching = 1'b0;
+    repeat (10) @(posedge clk);
+    status();
+    wait_responses();
+
+    // words are counted again only from the end of the search, so the count is short of full
+    wait_after_word(4096);
+    status();
+    wait_responses();
+  endtask
+
   task automatic run_weak();
     start(16.0, 14.0e6);
     stream_select = 2;
@@ -1286,6 +1416,7 @@ module acq_engine_tb;
       "reset_fe": run_reset_fe();
       "reset_ring": run_reset_ring();
       "reset_load": run_reset_load();
+      "reset_search": run_reset_search();
       "backpressure": run_backpressure();
       "fullscale": run_fullscale();
       "ring_busy": run_ring_busy();
