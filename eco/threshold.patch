@@ -367,7 +367,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
      ring_wait_idle();
      ring_transfer_seen();
      status();
-@@ -1214,6 +1221,40 @@
+@@ -1344,6 +1351,40 @@
      expect_detection(2, UPPER_BIN, 1'b1);
    endtask
  
@@ -408,7 +408,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
    // bit 20 of the word number is first 1 at word 2^20, about 268 ms of samples at 16 ns
    localparam int LONG_WORD = 1 << 20;
  
-@@ -1254,6 +1295,14 @@
+@@ -1384,6 +1425,14 @@
  
    localparam logic [103:0] UNREAD = {13{8'ha5}};
  
@@ -423,7 +423,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
    initial begin
      // a file that is missing or short leaves the last entry at its fill pattern
      stream_weak[STREAM_WORDS - 1] = UNREAD[63:0];
-@@ -1263,13 +1312,13 @@
+@@ -1393,13 +1442,13 @@
      frames[FRAME_COUNT - 1] = UNREAD;
      searches[SEARCH_LINES * SEARCH_COUNT - 1] = UNREAD[63:0];
      commands[2 * COMMAND_COUNT - 1] = UNREAD[63:0];
@@ -444,7 +444,7 @@ diff -ruN a/rtl/acq_detector.sv b/rtl/acq_detector.sv
      if (frames[FRAME_COUNT - 1] === UNREAD || stream_weak[STREAM_WORDS - 1] === UNREAD[63:0]
          || stream_strong[STREAM_WORDS - 1] === UNREAD[63:0] || stream_weak2[STREAM_WORDS - 1] === UNREAD[63:0]
          || stream_weak3[STREAM_WORDS - 1] === UNREAD[63:0]
-@@ -1292,6 +1341,7 @@
+@@ -1423,6 +1472,7 @@
        "commands": run_commands();
        "weak": run_weak();
        "test_mode": run_test_mode();
