@@ -1287,7 +1287,7 @@ module acq_engine_tb;
     search(SEARCH_WEAK_ONE);
     wait_responses();
 
-    // main reset while the aligner reads the correlogram bins, then a whole search
+    // main reset in the aligner's bin reads, about 26,800 to 27,830 cycles into a one-period search
     search(SEARCH_WEAK_ONE);
     main_reset_in_search(27300);
     search(SEARCH_WEAK_ONE);
