@@ -60,7 +60,7 @@ PIN_SOURCE :=
 $(FLOW_BUILD)/pins.odb: $(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETTINGS) $(PIN_SOURCE)
 	export PIN_SOURCE=$(PIN_SOURCE) && $(call layout_stage,pins)
 
-$(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/pins.odb flow/power.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/pins.odb flow/power.tcl flow/supplies.tcl $(FLOW_SETTINGS)
 	$(call layout_stage,power)
 
 $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/power.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
@@ -216,7 +216,25 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb flow/detail_route
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb flow/eco.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,eco,$(ROUTING))
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(ROUTE_SETTINGS)
+# the nets that the threshold change taps, routed again on Metal1 to Metal3 where the router took
+# them higher, in a scratch layout with every other wire held, as the change itself is routed
+TAP_BUILD = $(FLOW_BUILD)/tap
+$(FLOW_BUILD)/tap.def: $(FLOW_BUILD)/eco.odb flow/tap_nets.tcl eco/threshold_route.tcl eco/threshold_splice.py $(ROUTE_SETTINGS)
+	rm -rf $(TAP_BUILD)
+	$(call layout_stage,tap_nets)
+	grep '^tap nets' $(FLOW_BUILD)/logs/tap_nets.log
+	if [ -s $(TAP_BUILD)/fix_nets.txt ]; then \
+		FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FIX_BUILD=$(TAP_BUILD) $(ROUTING) eco/threshold_route.tcl \
+			> $(FLOW_BUILD)/logs/tap_route.log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/tap_route.log; exit 1; }; \
+		test -f $(TAP_BUILD)/route_drc.rpt && ! grep -q 'violation type' $(TAP_BUILD)/route_drc.rpt || \
+			{ echo "the router left violations on the tap nets: $(TAP_BUILD)/route_drc.rpt"; exit 1; }; \
+		python3 eco/threshold_splice.py $(TAP_BUILD)/patched.def $(TAP_BUILD)/routed_scratch.def \
+			$(TAP_BUILD)/fix_nets.txt $@; \
+	else \
+		cp $(TAP_BUILD)/patched.def $@; \
+	fi
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/tap.def flow/finish.tcl flow/supplies.tcl $(ROUTE_SETTINGS)
 	$(call layout_stage,finish)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py flow/settings.tcl

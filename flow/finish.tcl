@@ -1,7 +1,16 @@
 source flow/settings.tcl
 source flow/stage_settings.tcl
 source flow/corners.tcl
-read_db $build_dir/eco.odb
+
+# the routed layout with the threshold change's tap nets kept to Metal3 and below; its supply
+# connections go back in, since a DEF does not hold them
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $build_dir/tap.def
+source flow/supplies.tcl
 source $wire_rc
 source flow/timing_after_tree.tcl
 

@@ -2,12 +2,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 read_db $build_dir/pins.odb
 
-# supplies of cells and memories
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+source flow/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
