@@ -1280,9 +1280,8 @@ cells are routed again. The 0.3 ns cover the 0.19 ns by which the kit's installe
 reads. Hold is repaired only where a hold check misses. The repair takes only the plain fill out
 and leaves the decoupling cells and spare clusters fixed, and afterwards the base's fill goes
 back wherever no changed cell stands, new fill taking the rest. The count is 132 moved port
-buffers and the few buffers that the repair adds, resizes or moves on the ``cm_rsp_ready``
-fan-out, well under 2,000. In release 1.4 the change met its margins without a repair: 132 moved,
-0 added and 0 resized.
+buffers and whatever the repair adds, resizes or moves, well under 2,000. On the release 1.8
+layout the change meets its margins without a repair: 132 moved, 0 added and 0 resized.
 
 Threshold-change revisions
 ==========================
@@ -1299,11 +1298,13 @@ Logic
 The released comparator and the detector's enable logic stay. A qualifier of 12 spare gates
 takes the comparator's result to the enable logic only while both sign bits, ``threshold_q[21]``
 and ``ratio_q[21]``, are low and one of ``threshold_q[20:0]`` is high. A ratio with its sign bit
-set is below every threshold of zero or more, so its result may be dropped as well. A bit whose
-released net climbs above Metal3 is read from the comparator's inverter of it, whose net keeps to
-Metal3 and below, and the others are read directly; the script takes at most four inverted bits
-and stops with an error if a net with wiring above Metal3 would gain a pin. On the release 1.6
-layouts (``make release``) bits 4, 14, 19 and 20 are read inverted, on both revisions.
+set is below every threshold of zero or more, so its result may be dropped as well. Four bits
+are read through the comparator's inverters of them into a ``nand4`` and the other seventeen
+directly into ``nor`` gates. A bit whose net climbs above Metal3 is taken inverted where it has
+such an inverter, and the four are filled up with the highest bits that have one. The script
+stops with an error if a net with wiring above Metal3 would gain a pin, which the base's tap
+stage (section Metal and vias) prevents. On the release 1.8 layouts bits 17 to 20 are read
+inverted, on both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -1312,32 +1313,40 @@ layouts (``make release``) bits 4, 14, 19 and 20 are read inverted, on both revi
    * - Cluster
      - Gates
      - Function
-   * - Upper, cluster 173
+   * - Upper, cluster 164
      - nand4 of the inverted bits, nor4, nor3, nor2, nand3
-     - One of bits 0 to 8, 14, 19 and 20 is high
-   * - Lower, cluster 161
+     - One of bits 0 to 7 and 17 to 20 is high
+   * - Lower, cluster 163
      - nor4, nor3, a22oi, nand3
-     - One of bits 9 to 13 and 15 to 18 is high
-   * - Lower, cluster 161
+     - One of bits 8 to 16 is high
+   * - Result, cluster 165
      - nor2, o21ai, mux2
      - Both sign bits low and one of bits 0 to 20 high, and then the comparator's result
 
 Each group takes the nearest cluster with a free spare of every kind it needs, and no spare
-flip-flop is used. The qualifier adds gates and about 300 um of wire to the path into
-``detected_q``: its slow-corner setup slack in the flow's timer falls from 4.105 to 3.831 ns on
-both revisions (release 1.6 ``make release`` run).
+flip-flop is used. The qualifier adds gates and wire to the path into ``detected_q``: its
+slow-corner setup slack in the flow's timer falls from 3.722 to 3.536 ns on the base fix and from
+3.659 to 3.536 ns on the late change's (``make fix`` on the release 1.8 layouts).
 
 Metal and vias
 --------------
 
 The changed nets are routed again on Metal1 to Metal3 with every other wire held. A wire on
 Metal1 or Metal2 over a rewired spare pin leaves that pin no access, so its net is routed again
-too, unless it carries a clock. Since the qualifier reads every bit whose released route climbs
-above Metal3 from an inverter, no changed net needs Via3 or Metal4. On the release 1.6 layouts 49
-nets are routed again on each revision, and only Metal1, Via1, Metal2, Via2 and Metal3 change
-(``make fix-layers``); Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and
-every base layer stay as released. In release 1.5, ``threshold_q[2]`` was read directly and its
-route climbed to Metal4, so Via3 and Metal4 changed on that net alone.
+too, unless it carries a clock. A net with wiring above Metal3 that gained a pin would be routed
+again whole and change Via3 and the layers above, so every net that the qualifier may tap is kept
+on Metal3 and below in the base itself. These are the 22 bits of ``threshold_q``, ``ratio_q[21]``,
+the outputs of the gates that read ``threshold_q[21]`` or ``ratio_q[21]`` and of the inverters
+that read a threshold bit, and the three inputs of the enable logic's ``nand3``. After the last
+routing round the base flow routes each of them that the router took above Metal3 again on Metal1
+to Metal3, in a scratch layout with every other wire held, as the change itself is routed (stage
+``tap_nets``, before fill). On the release 1.8 base 17 of these 49 nets are routed again there,
+with no timing change in the flow's timer. The late change and the 130 MHz grade inherit or
+repeat the stage.
+
+On the release 1.8 layouts 50 nets are routed again on each revision, and only Metal1, Via1,
+Metal2, Via2 and Metal3 change (``make fix-layers``); Via3, Metal4, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2, TopMetal2 and every base layer stay as released.
 
 130 MHz grade
 =============
