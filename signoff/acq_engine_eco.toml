@@ -34,7 +34,7 @@ output_pct = [0.0, 54.0]
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "outline"]
-reason = "the late change moves the channel-manager pins to the north edge, and the 132 port buffers beside them follow; the repair of the north port's paths moves two buffers of the cm_rsp_ready fan-out and adds and resizes buffers and hold cells, as the logic rule allows; it removes no spare and no decoupling cell (the moved instances are listed by name in signoff/acq_engine_eco.frozen.toml, which the change script writes); the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
+reason = "the late change moves the channel-manager pins to the north edge, and the 132 port buffers beside them follow (listed by name in signoff/acq_engine_eco.frozen.toml, which the change script writes); the change script would repair the north port's paths where they miss its margins, as the logic rule allows, and on this layout none does, so it adds and resizes nothing; it removes no spare and no decoupling cell; the RTL, the clock tree, the SRAMs and every other cell stay as in the base"
 
 # at most 2,000 instances added or moved
 [[goal]]
