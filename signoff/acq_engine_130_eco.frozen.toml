@@ -1,6 +1,7 @@
 # written by eco/north_pins.tcl: the instances that the late change moves
 [frozen]
 except = [
+    "hold25669",
     "port_0",
     "port_1",
     "port_2",
@@ -133,4 +134,7 @@ except = [
     "port_129",
     "port_130",
     "port_131",
+    "rebuffer4300",
+    "rebuffer20878",
+    "rebuffer20880",
 ]
