@@ -1325,8 +1325,8 @@ inverted, on both revisions.
 
 Each group takes the nearest cluster with a free spare of every kind it needs, and no spare
 flip-flop is used. The qualifier adds gates and wire to the path into ``detected_q``: its
-slow-corner setup slack in the flow's timer falls from 3.722 to 3.536 ns on the base fix and from
-3.659 to 3.536 ns on the late change's (``make fix`` on the release 1.8 layouts).
+slow-corner setup slack in the flow's timer falls from 3.659 to 3.536 ns on both revisions
+(``make fix`` on the release 1.8 layouts).
 
 Metal and vias
 --------------

@@ -481,3 +481,91 @@ revisions. The slow setup slack falls by 0.274 ns.
 The fixed revisions' sign-off in the release run passed (30 items each, with the release bars),
 and the project's equivalence jobs of both fixed routed netlists against the changed RTL ran
 among the release run's own checks (README).
+
+Release 1.8 layouts
+-------------------
+
+The capture unit's mend changed the netlist, and the base was laid out again. On that base the
+change stopped before any edit::
+
+  Error: threshold_fix.tcl, 161 threshold_q[0] climbs above Metal3 and has no inverter
+
+Fourteen of the 21 threshold bits, ``threshold_q[21]``, ``ratio_q[21]`` and the comparator's result
+now climbed to Metal4 or Metal5, where release 1.6 had four bits. ``threshold_q[0]`` runs to the
+scan input of ``u_resampler.step_q[37]``, about 240 um east, on Metal4 and Metal5, and the
+comparator reads it through ``a22oi`` gates only. No qualifier of four inverted bits could avoid a
+pin on such a net, and a net that gains a pin is routed again whole, which changes Via3 and the
+layers above.
+
+Two ways of adding only a branch to a net and keeping its wiring were tried in the scratch layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Try
+     - Result
+   * - Wiring held as the net's own fixed wiring, the net joining only its nearest reader and the
+       new pins
+     - 104 router markers: 56 shorts with the net's own pins taken off it, 38 minimum-area
+       markers on held pieces, and 10 spacing markers
+   * - The new pins joined in an incremental routing session, with the layers up to Metal5 open
+     - No marker, but the router routed the twelve nets again whole: of their Metal4, Metal5 and
+       Via3, Via4 shapes, 3 to 12 a net were gone and new ones drawn
+
+The base now keeps these nets on Metal3 and below itself. A stage after the last routing round
+(``flow/tap_nets.tcl``, ``make`` target ``build/flow/tap.def``) lists the threshold bits,
+``ratio_q[21]``, the outputs of the gates that read either sign bit and of the inverters that read
+a threshold bit, and the three inputs of the enable logic's ``nand3``, and routes each of them that
+climbs again on Metal1 to Metal3, with ``eco/threshold_route.tcl`` and ``eco/threshold_splice.py``
+as the change uses them. Fill then follows on the spliced layout::
+
+  tap nets: 49, above Metal3 and routed again: 17
+  held nets: 50829, routed again: 17
+  spliced 17 nets routed again into build/flow/tap.def
+
+The router left no marker, the flow's timing of the finished base was the same as before the
+stage (slow setup +0.522 ns, fast hold +0.079 ns), and ``drt::check_drc`` found none. The path
+into ``detected_q`` lost 0.063 ns at the slow corner (3.722 to 3.659 ns). The grade's
+base lists 39 such nets and routes 14 again.
+
+The change then ran as written on both revisions, with the same gates, spares and nets on each::
+
+  enable logic: _49758_ and _49757_, comparator _25265_ on pin A
+  threshold sign from u_detector.threshold_q\[21\], the output of u_detector.threshold_q\[21\]$_DFFE_PP_ (sg13g2_sdfrbpq_2)
+  threshold bits from their inverters: 17 18 19 20; read directly: 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+  nets over rewired spare pins, routed again: 3
+  fix gates: 12, nets routed again: 50, none with wiring above Metal3
+
+The gates stand in clusters 164 (upper group), 163 (lower) and 165 (result), 47 to 141 um from the
+cells they join. ``make fix-layers`` gives the same changes on both revisions, in um2, and passes
+with Metal1 to Metal3 and Via1, Via2 as the only layers that may change::
+
+  Metal1 8/0           363400.137     363396.864       11.065
+  Metal2 10/0          147889.073     147961.886      206.588
+  Via1 19/0             10076.485      10077.676        3.917
+  Via2 29/0              9242.827       9246.654       13.872
+  Metal3 30/0          216025.346     216266.010      954.182
+  Via3 49/0              5424.603       5424.603        0.000
+  LAYERS PASS
+
+The paths into ``detected_q`` in the flow's timer, the same on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Before
+     - After
+   * - slow, setup
+     - 3.659 ns
+     - 3.536 ns
+   * - slow, hold
+     - 0.847 ns
+     - 0.847 ns
+   * - fast, setup
+     - 6.408 ns
+     - 6.354 ns
+   * - fast, hold
+     - 0.298 ns
+     - 0.298 ns
