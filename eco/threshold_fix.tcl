@@ -187,16 +187,20 @@ set top_inputs {}
 foreach {pins bit} [list {A1 A2} [lindex $direct_bits 15] {B1 B2} [lindex $direct_bits 16]] {
     if {$bit ne ""} { foreach pin $pins { lappend top_inputs $pin bit:$bit } }
 }
+# each group's result leaves its cluster through the cluster's buf_4: a nand3_1 driving the next
+# cluster's o21ai across about 290 um broke the 0.75 ns transition limit
 set fix_gates [list \
     upper  set_inverted  sg13g2_nand4_1  Y $nand_inputs \
     upper  zero_upper    sg13g2_nor4_2   Y [bit_inputs {A B C D} 0 4] \
     upper  zero_middle   sg13g2_nor3_2   Y [bit_inputs {A B C} 4 3] \
     upper  zero_inverted sg13g2_nor2_2   Y [concat {A fix:set_inverted} [bit_inputs {B} 7 1]] \
     upper  set_upper     sg13g2_nand3_1  Y {A fix:zero_upper B fix:zero_middle C fix:zero_inverted} \
+    upper  drive_upper   sg13g2_buf_4    X {A fix:set_upper} \
     lower  zero_lower    sg13g2_nor4_2   Y [bit_inputs {A B C D} 8 4] \
     lower  zero_high     sg13g2_nor3_2   Y [bit_inputs {A B C} 12 3] \
     lower  zero_top      sg13g2_a22oi_1  Y $top_inputs \
     lower  set_lower     sg13g2_nand3_1  Y {A fix:zero_lower B fix:zero_high C fix:zero_top} \
+    lower  drive_lower   sg13g2_buf_4    X {A fix:set_lower} \
 ]
 if {$sign_net eq [lindex $threshold_net 21]} {
     lappend fix_gates result positive sg13g2_nor2_2 Y {A ratio_sign B sign}
@@ -204,7 +208,7 @@ if {$sign_net eq [lindex $threshold_net 21]} {
     lappend fix_gates result sign_set sg13g2_inv_2 Y {A sign} result positive sg13g2_nor2_2 Y {A ratio_sign B fix:sign_set}
 }
 lappend fix_gates \
-    result blocked   sg13g2_o21ai_1 Y {A1 fix:set_upper A2 fix:set_lower B1 fix:positive} \
+    result blocked   sg13g2_o21ai_1 Y {A1 fix:drive_upper A2 fix:drive_lower B1 fix:positive} \
     result qualified sg13g2_mux2_2  X {A0 compare S fix:blocked}
 foreach {group gate master output inputs} $fix_gates { puts "fix gate $group $gate $master $inputs" }
 
