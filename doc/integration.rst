@@ -298,7 +298,7 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The rows of all four revisions hold 62,130 ``sg13g2_decap_8`` and 5,281 ``sg13g2_decap_4`` cells,
+The rows of all four revisions hold 62,240 ``sg13g2_decap_8`` and 5,059 ``sg13g2_decap_4`` cells,
 2,300 pF at the typical corner, placed before detailed routing. With the block's own capacitance,
 525 pF measured on the routed base at the search window's activity
 (``make intrinsic-capacitance-search``), they make up more than the 2,288 pF that *Bardejov-ACQ

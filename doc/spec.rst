@@ -48,8 +48,8 @@ the threshold patch applied (``make fix-sources``).
 
 The threshold change is made on the routed layout of each released revision with spare gates of
 the clusters (see Threshold-change revisions). It adds, removes, moves or resizes no cell.
-The 130 MHz grade is built from the released RTL, and the threshold change stays a metal change
-of the 120 MHz revisions.
+The 130 MHz grade is built from the same RTL as the 120 MHz revisions, and the threshold change
+stays a metal change of the 120 MHz revisions.
 
 Units
 =====
@@ -953,9 +953,9 @@ the grid generator cannot join the two. Signals use Metal1 to Metal5. TopMetal2 
 chip. Static IR drop is at most 3% on each rail, VDD and VSS separately. The analysis uses
 the workload's activity and feeds the grid at the crossings with the chip's TopMetal2 straps, at
 the pitch given in *Bardejov-ACQ Integration Notes*, section Power. Strap widths and pitches are
-set in the power grid script. The release 1.6 run measured 0.087% (1.04 mV) on the worse rail,
-VDD, of every revision at the workload's 20.5 to 20.6 mW, with 741 VDD and 702 VSS feed points
-(release 1.4: 0.073% at 27.4 mW).
+set in the power grid script. The release 1.8 run measured 0.096% (1.15 mV) on the worse rail,
+VDD, of the base and the late change at the workload's 20.3 to 20.5 mW, with 741 VDD and 702 VSS
+feed points (release 1.4: 0.073% at 27.4 mW).
 
 Decoupling cells
 ----------------
@@ -1028,11 +1028,11 @@ both revisions, section Release 1.6).
    * - Figure
      - Base and late change
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4``
-     - 62,130 and 5,281
+     - 62,240 and 5,059
    * - Capacitance
      - 2,300 pF
    * - Area
-     - 827,428.09 um2
+     - 827,213.99 um2
    * - Share of each free span
      - 42.5%, and 39.4% of all free sites
 
@@ -1074,8 +1074,8 @@ Sizes and margins
 Cells
 -----
 
-The plan estimated about 31,000 cells. The design has 29,115 logic cells and 6,035 registers at
-``TAPS`` = 8 (sign-off's size figure in the release 1.6 run; 27,320 before the clock gates), 6%
+The plan estimated about 31,000 cells. The design has 29,067 logic cells and 6,035 registers at
+``TAPS`` = 8 (sign-off's size figure in the release 1.8 run; 27,320 before the clock gates), 6%
 under that estimate, and 52,165 placed cells in all with the tie, buffer, clock, spare and 2,937
 hold cells, decoupling and fill cells aside (release 1.6 run; the hold cells counted in the
 routed DEF). The specification's
@@ -1116,8 +1116,8 @@ two-port banks being the slowest. With 5% derating that is 6.94 ns, against 7.75
 derating of the clock paths. About 0.8 ns remains for the wire from the data pin to its
 register, which is why that register stands in the pin channel with no logic before it and why
 the SRAM clocks are balanced with the registers. On the routed layout the worst setup slack of
-the design at the slow corner is +0.580 ns (release 1.6 ``make release`` run, all four
-revisions), on a read of a snapshot memory, whose clock pin the flow brings about 0.25 ns before
+the design at the slow corner is +0.478 ns (release 1.8 ``make release`` run, all four
+revisions), on a read of an FFT bank memory, whose clock pin the flow brings about 0.25 ns before
 the registers' (section Clock tree).
 
 Port budgets
@@ -1295,7 +1295,7 @@ unchanged.
 Logic
 -----
 
-The released comparator and the detector's enable logic stay. A qualifier of 12 spare gates
+The released comparator and the detector's enable logic stay. A qualifier of 14 spare gates
 takes the comparator's result to the enable logic only while both sign bits, ``threshold_q[21]``
 and ``ratio_q[21]``, are low and one of ``threshold_q[20:0]`` is high. A ratio with its sign bit
 set is below every threshold of zero or more, so its result may be dropped as well. Four bits
@@ -1314,17 +1314,19 @@ inverted, on both revisions.
      - Gates
      - Function
    * - Upper, cluster 164
-     - nand4 of the inverted bits, nor4, nor3, nor2, nand3
+     - nand4 of the inverted bits, nor4, nor3, nor2, nand3, buf_4
      - One of bits 0 to 7 and 17 to 20 is high
    * - Lower, cluster 163
-     - nor4, nor3, a22oi, nand3
+     - nor4, nor3, a22oi, nand3, buf_4
      - One of bits 8 to 16 is high
    * - Result, cluster 165
      - nor2, o21ai, mux2
      - Both sign bits low and one of bits 0 to 20 high, and then the comparator's result
 
 Each group takes the nearest cluster with a free spare of every kind it needs, and no spare
-flip-flop is used. The qualifier adds gates and wire to the path into ``detected_q``: its
+flip-flop is used. The upper and lower groups send their result to the result group through
+their cluster's ``buf_4``, since a ``nand3_1`` cannot drive the next cluster's input within the
+0.75 ns transition limit at the distance between clusters. The qualifier adds gates and wire to the path into ``detected_q``: its
 slow-corner setup slack in the flow's timer falls from 3.659 to 3.536 ns on both revisions
 (``make fix`` on the release 1.8 layouts).
 
@@ -1344,7 +1346,7 @@ to Metal3, in a scratch layout with every other wire held, as the change itself 
 with no timing change in the flow's timer. The late change and the 130 MHz grade inherit or
 repeat the stage.
 
-On the release 1.8 layouts 50 nets are routed again on each revision, and only Metal1, Via1,
+On the release 1.8 layouts 52 nets are routed again on each revision, and only Metal1, Via1,
 Metal2, Via2 and Metal3 change (``make fix-layers``); Via3, Metal4, Via4, Metal5, TopVia1,
 TopMetal1, TopVia2, TopMetal2 and every base layer stay as released.
 
@@ -1353,7 +1355,7 @@ TopMetal1, TopVia2, TopMetal2 and every base layer stay as released.
 
 The grade runs ``clk`` at 7.692 ns and keeps every other limit of the block, its outline, its
 pins and its function. ``acq_engine_130`` is synthesized and laid out at that period from the
-released RTL with the flow's scripts, and ``acq_engine_130_eco`` is the late change made on it
+block's RTL with the flow's scripts, and ``acq_engine_130_eco`` is the late change made on it
 by the late-change script. A hypothesis of 418,529 cycles then takes 3.22 ms instead of 3.49 ms.
 
 Pins and outline
@@ -1389,8 +1391,8 @@ is less.
 Figures
 -------
 
-The release 1.7 run (``make release``) gives both grade revisions SIGNOFF PASS with the release
-bars.
+The release 1.8 run (``make release``) gives both grade revisions SIGNOFF PASS with the release
+bars. The kit's installed Liberty misses setup on one endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -1400,26 +1402,18 @@ bars.
      - ``acq_engine_130``
      - ``acq_engine_130_eco``
    * - Setup, slow corner, platform's Liberty (sign-off)
-     - +0.111 ns
-     - +0.111 ns
+     - +0.004 ns
+     - +0.004 ns
    * - Setup, slow corner, kit's Liberty 0.1.4
-     - +0.064 ns
-     - +0.064 ns
+     - -0.015 ns (missed)
+     - -0.015 ns (missed)
    * - Hold, fast corner (sign-off)
-     - +0.098 ns
-     - +0.098 ns
-   * - Fastest ``clk``, platform's and kit's Liberty
-     - 7.581 and 7.628 ns
-     - 7.581 and 7.628 ns
+     - +0.105 ns
+     - +0.105 ns
    * - Power of the workload at 7.692 ns
-     - 22.42 mW
-     - 22.53 mW
-   * - ``clk`` skew over all sinks, slow corner
-     - 0.514 ns
-     - the base's tree
-   * - Search-window droop with 2,300 pF
-     - 5.82% (1,793 pF would do)
-     - not measured
+     - 22.05 mW
+     - 22.17 mW
 
-The worst setup path with the platform's Liberty is a read of ``u_fft.g_bank[3]``, and with the
-kit's the butterfly's partial product. Their figures are in the run record Speed grade.
+The worst setup path with both Liberty copies is the read of ``u_fft.g_bank[2]`` into
+``rdata_q[30]``. The fastest ``clk`` and the search-window droop were measured on the release 1.7
+layouts only (run record Speed grade).
