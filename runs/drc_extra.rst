@@ -544,3 +544,27 @@ all four, in 34, 34, 45 and 45 minutes from start to end::
 
 The parts took about 40% of release 1.5's times with more decoupling cells; the machine was less
 loaded than in release 1.5's runs, and the times compare only roughly.
+
+Release 1.8
+-----------
+
+The four 120 MHz layouts of the working tree, whose ``final.def`` are byte for byte the release
+1.8 run's for the base and the late change, ran with the extra-rule configurations (``patience =
+5``, three parts at a time) from 18:22, beside two sign-off runs::
+
+  signoff run signoff/acq_engine.extra_rules.toml --only drc -j 3 --out build/drcx18/acq_engine
+
+The machine's 47 GB did not hold four such runs beside two sign-off runs. The kernel killed a
+part of the base's run and one of the first threshold-change layout's (``klayout exited with
+-9``), so those two ended in an error. The late change's run passed, 862 rules and no marker, in
+85 minutes (``PASS  drc          3 of 3 items passed, 5115 s``). The late-change fix's run also
+passed, on a fixed layout that commit 6e6de7c then replaced.
+
+The base and the first fixed layout were started again from 20:17 and the grade's base from
+19:34, and a watch on the free memory stopped all three at 20:48, when the release run's sign-off
+runs needed it. The grade's two layouts started again at 22:44 with two parts at a time; they
+had not finished when this release was written up.
+
+So the kit's extra rules are checked on the late change's release 1.8 layout only. They are not
+checked on the base, the two threshold-change revisions or the grade's two revisions of release
+1.8.

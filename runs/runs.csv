@@ -99,3 +99,11 @@ grade130_b,flow final,0.248,0.000,,,,,speed_grade.rst
 grade130_c,sign-off,0.207,0.000,0.062,,0,816335,speed_grade.rst
 grade130_d,flow final,0.216,0.000,0.129,,,,speed_grade.rst
 grade130_f_trial,sign-off slack,0.111,0.000,0.098,,,,speed_grade.rst
+signoff_release_1p8,sign-off,0.478,0.000,0.090,,0,812243,signoff_release.rst
+signoff_release_1p8_eco,sign-off,0.478,0.000,0.090,,0,812243,signoff_release.rst
+signoff_release_1p8_fix_first,sign-off (electrical failed),0.478,0.000,0.090,,0,812243,signoff_release.rst
+signoff_release_1p8_fix,sign-off,0.478,0.000,0.090,,0,812243,signoff_release.rst
+signoff_release_1p8_eco_fix,sign-off,0.478,0.000,0.090,,0,812243,signoff_release.rst
+signoff_release_1p8_130,sign-off,0.004,0.000,0.105,,0,818775,signoff_release.rst
+signoff_release_1p8_130_eco,sign-off,0.004,0.000,0.105,,0,818784,signoff_release.rst
+fix_tap_branch_held,threshold change scratch route,,,,,104,,threshold_fix.rst

@@ -626,3 +626,60 @@ netlists. After the two late-change runs: ``make handoff`` (SIGNOFF PARASITICS P
 (HANDOFF SIGNOFF PASS), ``check-views-driven`` (VIEWS COMPARE PASS), ``kit-liberty-timing``
 (KIT LIBERTY PASS, 36 sessions; the grade's setup +0.064 ns and hold +0.064 ns with 0.1.4) and
 ``export-wiring-all`` (EXPORT WIRING PASS on all six). ``signoff lock`` passed.
+
+Release 1.8 run
+---------------
+
+Commit e589dbf, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits,
+with an empty build folder (20:15 to {{END}}, {{EXIT}}). The capture mend changed the netlist, so the
+make laid out all six revisions again, at most four sign-off runs side by side. Its base, late
+change and grade layouts are byte for byte those of the working tree (``final.def``), from which
+``runs/signoff.csv`` had been recorded::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL acq_engine_fix (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL acq_engine_eco_fix (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both threshold-change revisions failed on one net of the qualifier::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_165_9/A2 0.8795 ns (at most 0.75), spare_163_4/Y 0.8794 ns (at most 0.75)
+
+Commit 6e6de7c drives each group's result through its cluster's ``buf_4`` (run record Threshold
+fix, section Release 1.8 layouts). Both revisions were laid out again in the working tree, on
+the same base and late-change layouts, and signed off there with the release bars::
+
+  {{FIXLINES}}
+
+The release run's own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``check-layout``; ``check-layout-final``, ``-eco`` (both grades)
+     - ``check-layout`` passed. The final checks failed on the decoupling counts of the earlier
+       layouts (``FAIL 62240 sg13g2_decap_8, 62130 expected``; the grade 62,197 against 62,209),
+       the only failures; with the targets set to the new counts (2,300.1 and 2,300.7 pF) they
+       pass on the same layouts in the working tree
+   * - ``check-clock-tree``, ``-eco``, ``compare-clock-trees``, ``compare-pins``
+     - passed; ``clk`` insertion 2.32, 1.45, 0.96 ns and skew 0.532, 0.352, 0.246 ns over 5,616
+       sinks (base), 2.23, 1.38, 0.92 ns and 0.480, 0.298, 0.215 ns (grade); memory clock pins at
+       most 0.310 and 0.276 ns early; ``CLOCK TREE COMPARE PASS`` twice; ``PINS PASS`` twice
+   * - ``fix-layers``
+     - ``LAYERS PASS`` on the first fixed layouts; on the final ones in the working tree
+   * - ``equivalence-final``, ``-eco``, ``-fix``, ``-eco-fix``, grade ``-final``, ``-eco``
+     - ``EQUIVALENT (exit 0)`` on all six; on the final fixed netlists in the working tree too
+   * - ``equivalence-gates``, ``-gates-fix``
+     - failed: ``GATES FAIL base/paired: exit 1: NOT-EQUIVALENT``, ``base/rtl`` the same,
+       ``base/released_rtl`` passed. The reference is the RTL of commit 79a0333; all 34
+       differences found are ``u_capture.last_word_q`` bits and two ``cm_rsp_data`` bits, which
+       carry ``first_sample``
+   * - scan and reset simulations, all six netlists
+     - {{SIMS}}
+   * - hand-off chain
+     - {{HANDOFF}}

@@ -569,3 +569,17 @@ The paths into ``detected_q`` in the flow's timer, the same on both revisions:
    * - fast, hold
      - 0.298 ns
      - 0.298 ns
+
+The release run's sign-off then failed the ``electrical`` check on both fixed revisions::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_165_9/A2 0.8795 ns (at most 0.75), spare_163_4/Y 0.8794 ns (at most 0.75)
+
+The lower group's ``nand3_1`` in cluster 163 drove the result group's ``o21ai`` in cluster 165,
+about 290 um east. In release 1.6 the lower and result groups shared a cluster. Each of the upper
+and lower groups now sends its ``nand3`` output through its own cluster's ``buf_4``
+(``drive_upper`` in ``spare_164_1``, ``drive_lower`` in ``spare_163_1``), 14 gates in all, and 52
+nets are routed again. ``make fix-layers`` passes as before, with Metal1 11.310, Via1 4.043,
+Metal2 224.459, Via2 15.388 and Metal3 964.855 um2 changed and nothing else. The path into
+``detected_q`` keeps 3.536 ns at the slow corner, since its worst path runs from the comparator
+through the ``mux2``. The sign-off runs of both fixed revisions on this layout are in the run
+record Release runs of both revisions, section Release 1.8 run.

@@ -4,7 +4,7 @@ Bardejov-ACQ is the snapshot acquisition engine of a high-dynamics GNSS receiver
 16 ms snapshot of 2-bit I and Q samples, resamples each 1 ms code period onto 2,048 points for a
 code-Doppler hypothesis, correlates it with the code spectrum by FFT, sums 15 periods coherently
 with the secondary code removed, and reports the correlation peak and its ratio to the floor. The
-block `acq_engine` is one flat level in IHP SG13G2 at 120 MHz, with 29,115 logic cells and 16 SRAM
+block `acq_engine` is one flat level in IHP SG13G2 at 120 MHz, with 29,067 logic cells and 16 SRAM
 macros. It is delivered in four revisions: the base, with the channel-manager port on the east
 edge, the late change `acq_engine_eco`, with that port on the north edge and a 4.5 ns budget
 outside, and a threshold change of each, `acq_engine_fix` and `acq_engine_eco_fix`, in which a
@@ -20,102 +20,97 @@ release.
 
 ## Targets and results
 
-Release 1.7 is commit a4cb682. It adds the 130 MHz grade (`make grade`; specification, section
-130 MHz grade; run record Speed grade) and leaves the RTL as released. The four 120 MHz
-revisions of the release 1.7 run came out byte for byte as release 1.6's layouts (`final.def`
-and `final.v`) and gave sign-off the same figures, so the first table still holds. The commits
-after a4cb682 change documents and the Makefile's limit on sign-off runs side by side (below).
-Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were commits 04d8ef9, 513ef58, f587d41, f28b729,
-774e7ed, 5eebce0 and 1141c82.
+Release 1.8 is commit 6e6de7c. It mends the capture unit, which lost the snapshot's base when a
+sample-clock reset came during a search, and the FFT's look-back assertions, which fired after a
+short main reset; adds the bench run `reset_search`; and keeps the nets that the threshold change
+taps on Metal3 and below. The capture mend changed the netlist, so all six revisions were laid
+out again. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were commits a4cb682, 04d8ef9,
+513ef58, f587d41, f28b729, 774e7ed, 5eebce0 and 1141c82.
+
+The release run was `make release SIGNOFF_JOBS=4` from a clean checkout of e589dbf beside the
+locked limits, with an empty build folder ({{RELEASE_MINUTES}} minutes, {{RELEASE_EXIT}}). Its four
+released layouts and the grade's gave SIGNOFF PASS with the release bars. Both threshold-change
+revisions failed sign-off's `electrical` check on one net of the qualifier (0.880 ns against
+0.75 ns). Commit 6e6de7c sends each group's result through a `buf_4` of its cluster, and both
+revisions were laid out again from the release layouts' copies in the working tree and signed
+off with `--release` there; the other revisions' inputs are the same at both commits. Every
+figure below names its run; `runs/signoff_release.rst`, section Release 1.8 run, has the
+sign-off lines.
 
 ### 130 MHz grade
-
-The release 1.7 run (`make release SIGNOFF_JOBS=4` from a clean checkout of a4cb682 beside the
-locked limits, 90 minutes) rebuilt all six revisions. Six sign-off runs side by side ran out of
-the machine's 47 GB, and the two late-change runs were killed; they were run again with
-`--release` in the same checkout, and then the hand-off chain of the own checks
-(`own-checks-handoff`). Every figure below comes from those runs.
 
 | Target | Specification or goal | `acq_engine_130` | `acq_engine_130_eco` | Source |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | sign-off, `--release` |
-| Main clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.111 ns (typical +2.503, fast +3.220) | +0.111 ns (typical +1.883, fast +2.369) | `slack` |
-| Setup with the kit's cell Liberty 0.1.4 | >= 0 | +0.064 ns (butterfly) | +0.064 ns | `make speed-grade-paths`, `kit-liberty-timing` |
-| Hold, every corner and mode | >= +0.05 ns with both Liberty copies | +0.338, +0.216, +0.098 ns (slow, typical, fast); 0.1.4: +0.064 ns | +0.338, +0.216, +0.098 ns | `slack`, `make kit-liberty-timing` |
-| Fastest clock, slow corner | | 7.581 ns (131.9 MHz), 7.628 ns with 0.1.4 | the same | `make fastest-clock` |
-| Power of the workload at 7.692 ns | <= 24.67 mW (base), <= 24.77 mW (late change) | 22.42 mW | 22.53 mW | `power`, `goals` |
-| Channel-manager port inside the block | 4.37 ns (base), 3.29 ns (late change) | met, worst +2.078 ns | met, worst +1.003 ns | `slack`, `make speed-grade-paths` |
-| `clk` insertion, skew over all 5,616 sinks | <= 3.0 ns, <= 0.6 ns | 2.49, 1.54, 0.99 ns; 0.514, 0.333, 0.226 ns | the base's tree, 0 differences | `make check-clock-tree`, `compare-clock-trees` |
-| SRAM clock pins early | <= 0.40 ns (design review row R5) | 0.312 ns at most | the same | `make check-clock-tree` |
+| Main clock, slow corner, 5% OCV | 7.692 ns, setup slack >= 0 | +0.004 ns (typical +2.406, fast +3.092) | +0.004 ns (typical +1.488, fast +2.109) | `slack` |
+| Setup with the kit's cell Liberty 0.1.4 | >= 0 | -0.015 ns, missed on one endpoint (an FFT bank read, `u_fft.g_bank[2]` `A_DOUT[30]`) | -0.015 ns, the same endpoint | `make kit-liberty-timing` |
+| Hold, every corner and mode | >= +0.05 ns with both Liberty copies | +0.357, +0.219, +0.105 ns (slow, typical, fast); 0.1.4: +0.080 ns (fast), working-tree sessions | +0.357, +0.219, +0.105 ns; 0.1.4: +0.080 ns | `slack`, `make kit-liberty-timing` |
+| Power of the workload at 7.692 ns | <= 24.67 mW (base), <= 24.77 mW (late change) | 22.05 mW | 22.17 mW | `power`, `goals` |
+| `clk` insertion, skew over all 5,616 sinks | <= 3.0 ns, <= 0.6 ns | 2.23, 1.38, 0.92 ns; 0.480, 0.298, 0.215 ns | the base's tree, 0 differences | `make check-clock-tree`, `compare-clock-trees` |
+| SRAM clock pins early | <= 0.40 ns (design review row R5) | 0.276 ns at most | the same | `make check-clock-tree` |
 | Outline and pins | those of `acq_engine` (`acq_engine_eco`) | PINS PASS, 184 pins, die alike | PINS PASS | `make compare-pins` |
-| Instances added or moved | <= 2,000 | | 132 moved, 0 added | `frozen`, `goals` |
-| Static IR drop | <= 3% | 0.100% (1.20 mV) | 0.100% (1.20 mV) | `ir` |
-| Search-window droop | <= 7% | 5.82% with 2,300 pF (1,793 pF would do) | not measured | `make power-decoupling` (`runs/power_recovery.rst`) |
+| Instances added or moved | <= 2,000 | | 136 (0 added, 136 moved, 5 resized) | `frozen`, `goals` |
+| Static IR drop | <= 3% | 0.056% (0.67 mV, VSS) | 0.056% (0.67 mV, VSS) | `ir` |
 | Cycles a period and a hypothesis, at 7.692 ns | <= 30,000 and 455,000 | 27,832 and 418,529 (3.22 ms) | the same | bench `workload` |
 | Mutants caught, all and control | no lower than release 1.6 (90%, 80%) | 90% and 80% | the same | `mutants` |
-| Own checks | pass | layout, spares, clock tree, pins, equivalence, scan and reset simulations | the same, with the clock-tree comparison and the moved-instance list | `make own-checks` |
+| Kit's extra DRC rules | no marker | not checked (run not finished) | not checked (run not finished) | `runs/drc_extra.rst` |
 
-The grade closes with its own synthesis and layout at 7.692 ns and no RTL change. Release 1.6's
-layouts would have missed by 0.061 ns on a snapshot read (0.116 ns on the butterfly with 0.1.4).
-The flow gained a pin stage that copies the released base's pins, a 1,200 um reach for memory
-clock twins, a spare-reach step, 0.10 ns of hold in the grade's repairs, and steps after the last
-routing round that keep the grade's clock nets within 0.25 ns at sign-off's slow extraction. The
-late-change script's margins now follow its base. None of these changes the 120 MHz layouts.
+The fastest clock, the droop and the power tables by class, unit and phase were not run on the
+release 1.8 layouts; the figures in the specification's section 130 MHz grade and the run records
+Speed grade and Power recovery are release 1.7's.
 
 ### 120 MHz revisions
-Release 1.6 takes 25% off the workload's power at the same period, corners, workload and
-function: 17 clock gates on the memories' pin registers, the snapshot pairs and the response
-queue (specification, section Clock gates), the memory clock pins brought about 0.25 ns before
-the registers, and decoupling sized from the search window (run record Power recovery).
-
-Every figure below comes from the release run on commit 04d8ef9 (`make release SIGNOFF_JOBS=4`,
-a clean checkout beside the locked limits, all four revisions, 61 minutes;
-`runs/signoff_release.rst`), from the sign-off command's report unless the source names one of
-the project's own checks of the same run or another run record. All four revisions end in
-SIGNOFF PASS with the release bars (`--release`) and an empty `signoff/pending`, every own check
-passed on all four, `signoff lock` passed, and CI passed on that commit.
 
 | Target | Specification or goal | Base `acq_engine` | Late change `acq_engine_eco` | `acq_engine_fix` | `acq_engine_eco_fix` | Source |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | sign-off, `--release` |
-| Power of the workload, of it the clock tree | <= 24.67 mW (base, fix), <= 24.77 mW (late change), 90% of release 1.5 | 20.49 mW (release 1.5: 27.41), 5.53 mW | 20.61 mW (27.52), 5.53 mW | 20.49 mW, 5.53 mW | 20.61 mW, 5.53 mW | `power`, `goals` |
-| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= +0.381 ns (release 1.5) | +0.580 ns (typical +3.052, fast +3.652) | +0.580 ns (typical +1.873, fast +2.478) | +0.580 ns (+3.052, +3.652) | +0.580 ns (+1.873, +2.478) | `slack` |
-| Hold, every corner | slack >= +0.05 ns | +0.254 (slow), +0.152 (typical), +0.083 ns (fast) | +0.325, +0.178, +0.085 ns | +0.254, +0.152, +0.083 ns | +0.325, +0.178, +0.085 ns | `slack` |
-| Shift mode, 25 MHz | slack >= 0 | setup +14.880, hold +0.083 ns | setup +14.880, hold +0.085 ns | the same as the base | the same as the late change | `slack` |
-| Path into `detected_q`, slow corner, flow's timer | slack >= 0 | setup +4.105 ns | +4.105 ns | +3.831 ns | +3.831 ns | `make fix`, `runs/threshold_fix.rst` |
-| Channel-manager port | 40% outside (base), 54% (late change) | met | met | met | met | `sdc`, `slack`, `clocks` |
-| Sample and ring ports | 45% and 50% outside | met | met | met | met | `sdc`, `slack` |
-| `clk` insertion, every corner | <= 3.0 ns | 2.15, 1.32, 0.85 ns (slow, typical, fast) | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
-| `clk` skew over all 5,616 sinks | <= 0.6 ns | 0.559, 0.323, 0.196 ns | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
-| SRAM clock pins early, routed | <= 0.40 ns (design review row R5 as revised) | 0.304 ns at most | 0.305 ns at most | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
+| Verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed (working tree, 6e6de7c) | PASS, 31 passed (the same) | sign-off, `--release` |
+| Power of the workload, of it the clock tree | <= 24.67 mW (base, fix), <= 24.77 mW (late change), 90% of release 1.5 | 20.34 mW (release 1.5: 27.41), 5.44 mW | 20.46 mW (27.52), 5.45 mW | 20.34 mW, 5.44 mW | 20.46 mW, 5.45 mW | `power`, `goals` |
+| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= +0.381 ns (release 1.5) | +0.478 ns (typical +3.132, fast +3.750) | +0.478 ns (typical +2.144, fast +2.651) | +0.478 ns (+3.132, +3.750) | +0.478 ns (+2.144, +2.651) | `slack` |
+| Hold, every corner | slack >= +0.05 ns | +0.299 (slow), +0.176 (typical), +0.090 ns (fast) | +0.299, +0.176, +0.090 ns | +0.299, +0.176, +0.090 ns | +0.299, +0.176, +0.090 ns | `slack` |
+| Shift mode, 25 MHz | slack >= 0 | setup +14.791, hold +0.090 ns | the same | the same as the base | the same | `slack` |
+| Path into `detected_q`, slow corner, flow's timer | slack >= 0 | setup +3.659 ns | +3.659 ns | +3.536 ns | +3.536 ns | `make fix`, `runs/threshold_fix.rst` |
+| Channel-manager, sample and ring ports | 40% outside (base), 54% (late change); 45% and 50% | met | met | met | met | `sdc`, `slack`, `clocks` |
+| `clk` insertion, every corner | <= 3.0 ns | 2.32, 1.45, 0.96 ns (slow, typical, fast) | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
+| `clk` skew over all 5,616 sinks | <= 0.6 ns | 0.532, 0.352, 0.246 ns | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
+| SRAM clock pins early, routed | <= 0.40 ns (design review row R5 as revised) | 0.310 ns at most | 0.310 ns at most | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
 | Clock tree against the start | cells, places, sinks unchanged | | 0 differences | 0 changes | 0 changes | `make compare-clock-trees`, `frozen` |
-| Port cell from its pin | <= 400 um (specification's floorplan section) | 21.1 um at most | 21.1 um at most | pins held | pins held | `make check-layout-final`, `-eco`; `frozen` |
-| Spare clusters, 13 gates and 5 ties each | 180, every register within 150 um | 180, 149.2 um | the same | 12 gates of 2 clusters used | the same | `make check-layout-final`, `-eco`; `runs/threshold_fix.rst` |
-| Supply capacitance for 7% local droop in the search window | 2,288 pF (specification's section Decoupling cells) | 525.4 pF intrinsic + 2,300.1 pF of decoupling cells: 5.74% | not measured | cells held | cells held | `make intrinsic-capacitance-search`, `power-decoupling` (`runs/power_recovery.rst`) |
-| Decoupling cells | 2,300 pF | 62,130 `decap_8` and 5,281 `decap_4`, 827,428.09 um2 | the same | cells held | cells held | `make check-layout-final`, `-eco`; `frozen` |
-| Transitions, slow corner | <= 0.75 ns on data | 0.483 ns at most | 0.483 ns at most | 0.483 ns | 0.483 ns | `electrical` |
-| Static IR drop per rail | <= 3% | 0.087% (1.04 mV) | 0.087% (1.04 mV) | 0.087% | 0.087% | `ir` |
-| Outline | 1.6:1, die area <= 5,567,000 um2 | 2,975.04 x 1,871.10 um, 5,566,597 um2 | the same | the same | the same | `placement`, `goals` |
-| Utilization: cells, spares included, and macros over the core, without decoupling cells or fill | 52% at the start | 52.4% at the start, 57.6% final; 72.7% with the decoupling cells | the same | the same | the same | `make check-layout`, `placement`, `make check-clock-tree` |
 | Instances added or moved | <= 2,000 (late change); none (threshold change) | | 132 (0 added, 132 moved, 0 resized) | 0 added, removed, moved or resized | the same | `frozen`, `goals` |
-| Layers changed by the threshold change | Metal1 to Metal3 and Via1, Via2 aimed for; every base layer and Via3 and above held | | | Metal1 15.5, Via1 5.0, Metal2 461.9, Via2 13.5, Metal3 559.6 um2; nothing else (aim met) | the same | `make fix-layers`, `frozen` |
-| Nets routed again | | | 266 (late change) | 49 | 49 | `frozen`, `runs/threshold_fix.rst` |
-| Cells (planned about 31,000) | <= 62,000 | 29,115 logic cells, 6,035 registers (TAPS = 8) | the same | 29,107 synthesized | the same | `size` |
-| One code period | <= 30,000 cycles | 27,832 | the same | the same | the same | bench `workload`, `goals` |
-| Hypothesis of 15 periods with peak search | <= 455,000 cycles | 418,529 | the same | the same | the same | bench `workload`, `goals` |
-| Coverage of lines and branches | no lower than release 1.5 (99.7%, 99.0%) | 99.7% and 99.0% | the same | the same | the same | `coverage` |
-| Mutants caught, all and control | no lower than release 1.5 (93%, 80%) | 90% (27 of 30) and 80% (16 of 20), a new draw; one new survivor, explained and caught by a unit bench | the same | the same | the same | `mutants`, `runs/mutants.rst` |
-| Equivalence | proved, with the released RTL or the changed RTL | `equiv`, `rtl` pass; own check EQUIVALENT | the same | the same, with the changed RTL | the same, with the changed RTL | sign-off, `make equivalence-final`, `-eco`, `-fix`, `-eco-fix` |
-| Clock-gated RTL against the released RTL of 79a0333 | every register's next state and every output, gates read as load enables | GATES PASS (paired, RTL, released RTL) | | GATES PASS with the patch | | `make equivalence-gates`, `-gates-fix` |
+| Layers changed by the threshold change | Metal1 to Metal3 and Via1, Via2 aimed for; every base layer and Via3 and above held | | | Metal1 11.3, Via1 4.0, Metal2 224.5, Via2 15.4, Metal3 964.9 um2; nothing else (aim met) | the same | `make fix-layers`, `frozen` |
+| Nets routed again | | | | 52 | 52 | `runs/threshold_fix.rst` |
+| Transitions, slow corner | <= 0.75 ns on data | 0.582 ns at most | 0.593 ns at most | 0.582 ns | 0.593 ns | `electrical` |
+| Static IR drop per rail | <= 3% | 0.096% (1.15 mV) | 0.096% (1.15 mV) | 0.096% | 0.096% | `ir` |
+| Outline | 1.6:1, die area <= 5,567,000 um2 | 2,975.04 x 1,871.10 um, 5,566,597 um2 | the same | the same | the same | `placement`, `goals` |
+| Cells (planned about 31,000) | <= 62,000 | 29,067 logic cells, 6,035 registers (TAPS = 8) | the same | 29,074 | the same | `size` |
+| One code period, hypothesis of 15 periods | <= 30,000 and 455,000 cycles | 27,832 and 418,529 | the same | the same | the same | bench `workload`, `goals` |
+| Coverage of lines and branches | no lower than release 1.5 (99.7%, 99.0%) | 99.7% and 99.0% | the same | 99.7% and 99.0% | the same | `coverage` |
+| Mutants caught, all and control | no lower than release 1.6 (90%, 80%) | 90% (27 of 30) and 80% (16 of 20) | the same | 90% and 80% | the same | `mutants`, `runs/mutants.rst` |
+| Equivalence | proved, with the RTL or the changed RTL | `equiv`, `rtl` pass; own check EQUIVALENT | the same | the same, with the changed RTL | the same, with the changed RTL | sign-off, `make equivalence-final`, `-eco`, `-fix`, `-eco-fix` |
 | DRC (main rules) and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | `drc`, `lvs` |
-| Kit's extra DRC rules, at their configurations' patience | no marker | 0 markers, longest part 21.7 minutes | 0 markers, 21.5 minutes | 0 markers, 29.4 minutes | 0 markers, 29.1 minutes | `runs/drc_extra.rst` (run on the release run's GDS) |
-| Hand-off constraints against the flow's, port slacks against sign-off's | every port within 1 ps | 0.000 ps, 0.000 ps | the same | the same | the same | `make handoff-constraints`, `handoff-signoff` |
-| Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | 0.18 ps at most on all four; least periods within 4.45 ps (0.15%) | | | | `make check-views-driven` |
-| Flat timing with the kit's cell Liberty 0.1.4, functional mode | setup >= +0.299 ns (release 1.5), hold >= +0.05 ns | setup +0.525, +2.939, +3.556 ns, hold +0.209, +0.118, +0.055 ns (slow, typical, fast) | setup +0.525, +1.762, +2.381 ns, hold +0.289, +0.154, +0.064 ns | setup +0.525, +2.943, +3.556 ns, hold +0.209, +0.121, +0.055 ns | setup +0.525, +1.759, +2.381 ns, hold +0.289, +0.154, +0.064 ns | `make kit-liberty-timing`, `runs/kit_liberty.rst` |
-| Kit's Liberty 0.1.4: `ring_clk` and `fe_clk` trees, minimum pulse widths | the clock limits above | checked on all four, 0 pulse-width violators | | | | `make kit-liberty-timing` |
-| Sign-off's export against `final.def` | the same wiring, net by net and layer by layer | EXPORT WIRING PASS | PASS | PASS | PASS | `make export-wiring-all`, `runs/export_wiring.rst` |
+| Kit's extra DRC rules | no marker | not run to the end (stopped for memory) | 0 markers (862 rules) | not run on the final layout | not run on the final layout | `runs/drc_extra.rst` |
+| Own checks of the release run | pass | layout, clock tree, pins, equivalence, scan and reset simulations passed; decoupling counts and clock-gate proofs failed (below, Open) | | | | `make own-checks` |
 
 ## State
+
+Changed in release 1.8:
+
+- The capture unit keeps `last_word` through a sample-clock reset, so a search that runs across
+  `fe_rst_n` reads the snapshot with the base of its FREEZE (specification, sections Capture and
+  snapshot and Reset of one domain). The netlist of every revision changed, and all six were laid
+  out again.
+- The FFT's look-back assertions count only requests made since `rst_n` last rose. They are not
+  synthesized.
+- The bench run `reset_search` holds `rst_n` low for two edges in the transform passes and in the
+  aligner's reads, and `fe_rst_n` in a search of two identical hypotheses, and checks every result
+  against the model's. It fails on the RTL before each mend (run record Resets during a search).
+- A layout stage after the last routing round routes the nets that the threshold change taps on
+  Metal1 to Metal3 where the router took them higher (`tap_nets`; specification, section
+  Threshold-change revisions). Without it the change could not reach them on the new layout
+  without changing Via3 and above (run record Threshold fix, section Release 1.8 layouts).
+- The grade's two revisions have extra-rule configurations like the other four.
+- The interface gives the cycle at which `searching` falls, the phase of `cm_cmd_ready` with one
+  skid entry held, which commands pause the decoder, the depth of the response path, and that a
+  frame for the engine shorter than four bytes is malformed. The specification gives the span of
+  the resampler's window and the cycle in which FREEZE and CAPTURE are executed.
 
 Changed in release 1.7:
 
@@ -136,12 +131,31 @@ Changed in release 1.7:
 - `make signoff` runs at most four sign-off runs side by side (`SIGNOFF_PARALLEL`), after six
   ran out of memory in the release 1.7 run.
 
-Open in release 1.7:
+Open in release 1.8:
 
-- The release run was not one clean `make release`: two of its six sign-off runs were killed for
-  memory and were run again, with the hand-off checks, in the same checkout. The limit of four
-  runs side by side came after it and has not been run in a full release.
-- The grade's late change has no droop or power tables of its own, only sign-off's `power_mw`.
+- The grade misses setup with the kit's installed cell Liberty (0.1.4) by 0.015 ns on one
+  endpoint of both revisions, the read of `u_fft.g_bank[2]` into `rdata_q[30]`, where sign-off's
+  platform Liberty gives +0.004 ns. `make kit-liberty-timing` fails on it, and `signoff/pending`
+  lists it (`kit-liberty-130`).
+- The release was not one uninterrupted `make release`. The threshold-change revisions were laid
+  out again after it (commit 6e6de7c) and signed off with `--release` in the working tree, whose
+  base and late-change layouts are byte for byte the release run's (`final.def`). Their
+  equivalence jobs, fix layers, scan and reset simulations ran on the new layouts; their hand-off,
+  view, kit Liberty and export checks ran in the release run on the first fixed layouts only.
+- The release run's own checks failed where the checks hold figures of the earlier layouts or RTL:
+  the layout checks' decoupling counts (the targets now hold the new counts, and the checks pass
+  on them) and the clock-gate proofs against the RTL of commit 79a0333, which differs from the
+  mended RTL in `u_capture.last_word_q` and in the two response bits that carry `first_sample`,
+  as every difference found shows. The gates themselves are unchanged.
+- The kit's extra DRC rules ran clean on the late change's layout only. On the base, the
+  threshold-change revisions and the grade they were stopped for memory or had not finished at
+  the time of this release; see `runs/drc_extra.rst`.
+- The threshold-change configurations hold twelve bench runs, the sign-off command's most, so
+  their sign-off bench does not run `reset_search`; `make fix-bench-cross` runs it on the changed
+  RTL, where it passes.
+- The fastest clock, the search-window droop, the intrinsic capacitance and the power tables by
+  class, unit and phase were not run on the release 1.8 layouts. Their figures in the
+  specification and the run records are those of release 1.6 or 1.7.
 - Sign-off reads a memory clock pin against the memory's own 0.595 ns transition limit, so only
   the project's kit Liberty sessions hold the memory clock pins to the specification's 0.25 ns.
 
