@@ -631,7 +631,8 @@ Release 1.8 run
 ---------------
 
 Commit e589dbf, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits,
-with an empty build folder (20:15 to {{END}}, {{EXIT}}). The capture mend changed the netlist, so the
+with an empty build folder, from 20:15. At 23:31, when this record was written, the make was
+still in the hand-off chain of its own checks, so it has no end time or exit code here. The capture mend changed the netlist, so the
 make laid out all six revisions again, at most four sign-off runs side by side. Its base, late
 change and grade layouts are byte for byte those of the working tree (``final.def``), from which
 ``runs/signoff.csv`` had been recorded::
@@ -651,7 +652,12 @@ Commit 6e6de7c drives each group's result through its cluster's ``buf_4`` (run r
 fix, section Release 1.8 layouts). Both revisions were laid out again in the working tree, on
 the same base and late-change layouts, and signed off there with the release bars::
 
-  {{FIXLINES}}
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal the first fixed layouts' but for the wiring (power 20.344 and 20.458 mW,
+setup +0.478 ns, hold +0.090 ns), and the worst slow-corner transition is 0.582 and 0.593 ns,
+elsewhere in the block.
 
 The release run's own checks:
 
@@ -680,6 +686,13 @@ The release run's own checks:
        differences found are ``u_capture.last_word_q`` bits and two ``cm_rsp_data`` bits, which
        carry ``first_sample``
    * - scan and reset simulations, all six netlists
-     - {{SIMS}}
+     - ``SCAN PASS: 10 chains, 1424 shift edges`` and ``XPROP PASS`` on all six (the first fixed
+       netlists); ``make scan-sim`` and ``xprop-sim`` passed on the final fixed netlists in the
+       working tree
    * - hand-off chain
-     - {{HANDOFF}}
+     - ``handoff`` wrote all six revisions' views (``SIGNOFF PARASITICS PASS`` six times) and
+       ``HANDOFF CONSTRAINTS PASS``. ``handoff-signoff`` was running at 23:31;
+       ``check-views-driven``, ``kit-liberty-timing`` and ``export-wiring-all`` had not started.
+       With the kit's Liberty 0.1.4 the grade's slow corner misses setup by 0.015 ns on one
+       endpoint of both revisions (working-tree sessions on the same layouts), so
+       ``kit-liberty-timing`` will fail

@@ -28,7 +28,8 @@ out again. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were commits a4cb6
 513ef58, f587d41, f28b729, 774e7ed, 5eebce0 and 1141c82.
 
 The release run was `make release SIGNOFF_JOBS=4` from a clean checkout of e589dbf beside the
-locked limits, with an empty build folder ({{RELEASE_MINUTES}} minutes, {{RELEASE_EXIT}}). Its four
+locked limits, with an empty build folder, from 20:15; its last own checks, the hand-off chain,
+were still running when this release was written up (below). Its four
 released layouts and the grade's gave SIGNOFF PASS with the release bars. Both threshold-change
 revisions failed sign-off's `electrical` check on one net of the qualifier (0.880 ns against
 0.75 ns). Commit 6e6de7c sends each group's result through a `buf_4` of its cluster, and both
