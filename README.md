@@ -29,13 +29,15 @@ out again. Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were commits a4cb6
 
 The release run was `make release SIGNOFF_JOBS=4` from a clean checkout of e589dbf beside the
 locked limits, with an empty build folder, from 20:15; its last own checks, the hand-off chain,
-were still running when this release was written up (below). Its four
-released layouts and the grade's gave SIGNOFF PASS with the release bars. Both threshold-change
+were still running when this release was written up (below). The base, the late change and
+the grade's two revisions gave SIGNOFF PASS with the release bars. Both threshold-change
 revisions failed sign-off's `electrical` check on one net of the qualifier (0.880 ns against
 0.75 ns). Commit 6e6de7c sends each group's result through a `buf_4` of its cluster, and both
 revisions were laid out again from the release layouts' copies in the working tree and signed
-off with `--release` there; the other revisions' inputs are the same at both commits. Every
-figure below names its run; `runs/signoff_release.rst`, section Release 1.8 run, has the
+off with `--release` there (SIGNOFF PASS, 31 passed each); the other revisions' inputs are the
+same at both commits. Later commits change documents, the layout checks' decoupling targets and
+`signoff/pending`. CI passed from a clean clone of 09c311d with an empty HOME. Every figure
+below names its run; `runs/signoff_release.rst`, section Release 1.8 run, has the
 sign-off lines.
 
 ### 130 MHz grade
