@@ -1,5 +1,5 @@
-# clock-gated RTL against the released RTL, with every clock gate read as the load enable of its
-# registers and scan_en held at 0
+# clock-gated RTL against the released RTL with the later mends of its function, with every clock
+# gate read as the load enable of its registers and scan_en held at 0
 GATES_BUILD := build/gates
 GATES_RELEASE := 79a0333
 GATES_MUTANTS := cm_output_entry_without_result sram_512x64_without_wdata
@@ -8,16 +8,32 @@ GATES_INPUTS := tools/gates.yaml tools/gates_rtl.yaml tools/gates_report.py tool
 
 .PHONY: equivalence-gates equivalence-gates-fix equivalence-gates-bad
 
-# released RTL from git: $(call gates_released,FOLDER)
-gates_released = rm -rf $(1) && mkdir -p $(1) && git archive $(GATES_RELEASE) rtl | tar -x -C $(1)
+# a patch that must apply without fuzz or offset: $(call gates_apply_patch,FOLDER,PATCH,LOG)
+gates_apply_patch = patch -p1 -d $(1) --dry-run --fuzz=0 --no-backup-if-mismatch < $(2) > $(3) 2>&1 && \
+	! grep -qiE 'fuzz|offset|fail|reversed|garbage|malformed' $(3) && \
+	patch -p1 -d $(1) --fuzz=0 --no-backup-if-mismatch < $(2) >> $(3) 2>&1 && \
+	test -z "$$(find $(1) -name '*.orig' -o -name '*.rej')"
+
+# mends of the RTL's function made after the released RTL: each commit's own RTL diff is carried
+# onto the released RTL, so that the proofs compare the clock gates alone. f638a21 keeps the
+# capture unit's last_word_q through a sample-clock reset.
+GATES_MENDS := f638a21
+GATES_MEND_PATCHES := $(foreach m,$(GATES_MENDS),$(GATES_BUILD)/mend_$(m).patch)
+$(GATES_BUILD)/mend_%.patch:
+	mkdir -p $(@D)
+	git diff $*^ $* -- rtl > $@
+	test -s $@ || { echo "commit $* changes no RTL"; rm -f $@; exit 1; }
+
+# released RTL from git with the mends: $(call gates_released,FOLDER)
+gates_released = rm -rf $(1) && mkdir -p $(1) && git archive $(GATES_RELEASE) rtl | tar -x -C $(1) && \
+	$(foreach m,$(GATES_MENDS),{ $(call gates_apply_patch,$(1),$(GATES_BUILD)/mend_$(m).patch,$(1)/mend_$(m).log) || \
+		{ cat $(1)/mend_$(m).log; echo "the mend of commit $(m) does not apply exactly to $(GATES_RELEASE)"; exit 1; }; } && \
+		grep '^patching file' $(1)/mend_$(m).log &&) true
 
 # the threshold patch's RTL part alone, since its bench and model parts are written against the
 # later bench; it must apply without fuzz or offset: $(call gates_apply,FOLDER,LOG)
 GATES_FIX_PATCH := $(GATES_BUILD)/threshold_rtl.patch
-gates_apply = patch -p1 -d $(1) --dry-run --fuzz=0 --no-backup-if-mismatch < $(GATES_FIX_PATCH) > $(2) 2>&1 && \
-	! grep -qiE 'fuzz|offset|fail|reversed|garbage|malformed' $(2) && \
-	patch -p1 -d $(1) --fuzz=0 --no-backup-if-mismatch < $(GATES_FIX_PATCH) >> $(2) 2>&1 && \
-	test -z "$$(find $(1) -name '*.orig' -o -name '*.rej')"
+gates_apply = $(call gates_apply_patch,$(1),$(GATES_FIX_PATCH),$(2))
 
 $(GATES_FIX_PATCH): $(FIX_PATCH)
 	mkdir -p $(@D)
@@ -84,12 +100,12 @@ define gates_proof
 endef
 
 # clock-gated RTL of this tree
-equivalence-gates: $(GATES_INPUTS) $(RTL_FILES)
+equivalence-gates: $(GATES_INPUTS) $(GATES_MEND_PATCHES) $(RTL_FILES)
 	$(call gates_released,$(GATES_BUILD)/base/released)
 	$(call gates_proof,$(GATES_BUILD)/base,rtl)
 
 # both sides with the threshold patch, the gated side as fix-sources applies it to this tree
-equivalence-gates-fix: $(GATES_INPUTS) $(GATES_FIX_PATCH) $(FIX_SRC)/applied
+equivalence-gates-fix: $(GATES_INPUTS) $(GATES_MEND_PATCHES) $(GATES_FIX_PATCH) $(FIX_SRC)/applied
 	$(call gates_released,$(GATES_BUILD)/fix/released)
 	$(call gates_apply,$(GATES_BUILD)/fix/released,$(GATES_BUILD)/fix/released.log) || \
 		{ cat $(GATES_BUILD)/fix/released.log; echo "the threshold patch does not apply exactly to $(GATES_RELEASE)"; exit 1; }
@@ -108,7 +124,7 @@ endef
 
 # the queue entries' gate without the result's write and the wrappers' gate without the write
 # data must each fail the paired job, with exit 1; exit 2 is no failure seen
-equivalence-gates-bad: $(GATES_INPUTS) $(foreach m,$(GATES_MUTANTS),tests/mutants/$(m).patch) $(RTL_FILES)
+equivalence-gates-bad: $(GATES_INPUTS) $(GATES_MEND_PATCHES) $(foreach m,$(GATES_MUTANTS),tests/mutants/$(m).patch) $(RTL_FILES)
 	$(call gates_released,$(GATES_BUILD)/bad/released)
 	$(fix_script_check)
 	$(call gates_synthesis,$(GATES_BUILD)/bad/released/rtl,$(GATES_BUILD)/bad/released_synth)
