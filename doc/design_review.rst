@@ -765,6 +765,18 @@ The rows below are the risks of that change.
        12% margin, and by four times that margin on a largest driver whose loads lie beyond a
        macro.
      - ``make kit-liberty-timing`` on the grade (run record Speed grade)
+   * - G12
+     - A memory clock repeater (row G10) that follows a delay buffer added in an earlier round
+       adds its own delay to the buffer's. On the grade's release 1.8 layout ``u_fft.g_bank[2]``'s
+       ``A_CLK`` came 0.08 ns early and its ``B_CLK`` 0.01 ns late, and the bank's read into
+       ``rdata_q[30]`` kept +0.004 ns of setup at sign-off and missed by 0.015 ns with the kit's
+       Liberty 0.1.4.
+     - serious
+     - After the repeaters, a memory clock pin that reads less than 0.15 ns early loses the delay
+       buffers ahead of its repeater, nearest first, while its estimate stays within 0.32 ns early
+       (design review row R5 allows 0.40 ns). The released base has no repeater and is unchanged.
+     - The flow's report ``eco_memory_late``; ``make kit-liberty-timing`` and sign-off's slack on
+       both grade revisions (run record Speed grade, section Release 1.9)
    * - G11
      - The decoupling was sized at 120 MHz. At 130 MHz the search window's power rises 9%, and
        the droop could pass 7% if the charge a cycle rose with it.

@@ -1380,8 +1380,11 @@ up to 0.1 ns above the flow's. After the last routing round a memory clock net r
 twice its ends' distance therefore gets an ``sg13g2_buf_16`` repeater at the side of the macros
 between them. A clock driver whose loads read over 0.25/1.12 ns takes the next size, and a
 largest driver whose loads lie beyond a macro hands them to a repeater once they read over
-0.25/1.48 ns. Hold is repaired again after these steps, and a memory clock pin that then reads
-more than 0.32 ns early takes one more buffer. The released base passes none of these
+0.25/1.48 ns. A repeater adds its own delay to that of a delay buffer that an earlier round put
+ahead of the same pin, so a memory clock pin that reads less than 0.15 ns early behind its
+repeater loses those delay buffers, nearest first, as long as its estimate (its offset plus each
+removed buffer's delay) stays within 0.32 ns. Hold is repaired again after these steps, and a
+memory clock pin that then reads more than 0.32 ns early takes one more buffer. The released base passes none of these
 thresholds, so its layout is unchanged.
 
 The late-change script times its base before the change and repairs the change's own paths to
