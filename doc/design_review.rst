@@ -617,7 +617,8 @@ The rows below are the risks of that change.
      - A wrapper's and a snapshot pair's gate opens whenever any input bit differs from its
        register, the queue's on every write to it. The gated synthesis is proved equal to the
        released one register by register, each gate read as a load enable, and the proof fails on
-       both mutants.
+       both mutants. The released RTL carries the later mends of its function (commit f638a21's
+       capture mend), so that the proofs compare the gates alone.
      - ``make equivalence-gates``, ``equivalence-gates-fix``, ``equivalence-gates-bad`` (run
        record Clock gates against the released RTL)
    * - P2

@@ -174,6 +174,46 @@ the one queue gate, and both paired jobs failed as they must (25 s in all)::
   GATES DIFFERS cm_output_entry_without_result/paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; ...
   GATES DIFFERS sram_512x64_without_wdata/paired: exit 1, mode strict, 704 points differ, first at u_aligner.g_bank[0].u_bank.wdata_q[2]$_DFF_P_:data; ...
 
+Mends of the released RTL
+-------------------------
+
+Commit f638a21 changed the function of ``acq_capture``: ``last_word_q`` is no longer cleared while
+the capture crossing is blocked by a sample-clock reset. The reference of the proofs, the RTL of
+79a0333, still cleared it, so in the release 1.8 run the paired and RTL jobs of both targets
+ended NOT EQUIVALENT, and every point that differed was a bit of ``u_capture.last_word_q`` or one
+of the two ``cm_rsp_data`` bits that carry ``first_sample``. The proofs compared the mend, not the
+gates.
+
+Since commit af31067 the reference carries each commit listed in ``GATES_MENDS`` (now f638a21
+alone): its own diff of ``rtl/`` (``git diff f638a21^ f638a21 -- rtl``, written to
+``build/gates/mend_f638a21.patch``) is applied to the extracted RTL of 79a0333 with no fuzz and no
+offset, before the threshold patch where that applies. The step stops on a commit with no RTL
+change and on a diff that does not apply exactly. Both were seen to fail, in folders of their
+own, on the working tree at af31067::
+
+  make equivalence-gates GATES_RELEASE=HEAD GATES_BUILD=build/gates_badmend
+    1 out of 1 hunk ignored
+    the mend of commit f638a21 does not apply exactly to HEAD
+  make equivalence-gates GATES_MENDS=b08f788 GATES_BUILD=build/gates_badmend2
+    commit b08f788 changes no RTL
+
+With the mend, in the working tree at af31067 (``make equivalence-gates``, ``-gates-fix`` and
+``-gates-bad`` one after another, beside two layout runs)::
+
+  GATES PASS base/paired: mode strict; 22730 compare points compared, 22730 and 22781 collected, 6039 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 6.1 s
+  GATES PASS base/rtl: mode replace; 4625 compare points compared, 4625 and 22781 collected, 6057 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 66.0 s
+  GATES PASS base/released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 15.4 s
+  GATES PASS fix/paired: mode strict; 22730 compare points compared, 22730 and 22781 collected, 6039 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 7.3 s
+  GATES PASS fix/rtl: mode replace; 4625 compare points compared, 4625 and 22781 collected, 6057 and 6056 registers, latches included, 85 outputs, 4528 memory pins, 73.1 s
+  GATES PASS fix/released_rtl: mode replace; 4625 compare points compared, 4625 and 22730 collected, 6057 and 6039 registers, latches included, 85 outputs, 4528 memory pins, 16.8 s
+
+and both mutants of the bad run still differ at their own registers alone::
+
+  GATES DIFFERS cm_output_entry_without_result/paired: exit 1, mode strict, 256 points differ, first at u_cm_port.u_output.entry_q[0][0]$_DFFE_PP_:data; ...
+  GATES DIFFERS sram_512x64_without_wdata/paired: exit 1, mode strict, 704 points differ, first at u_aligner.g_bank[0].u_bank.wdata_q[2]$_DFF_P_:data; ...
+
+The proofs that the release run made are in run record Release runs of both revisions.
+
 What failed or went unchecked
 -----------------------------
 
