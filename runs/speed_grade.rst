@@ -362,3 +362,58 @@ What was not run
 
 The path classes were not taken on the grade's late change with 0.1.4 at candidate periods
 other than in the fastest-clock search. Runs A to E were not signed off in full, except run C.
+
+Release 1.9: the bank read behind a repeater
+--------------------------------------------
+
+The release 1.8 layouts of both grade revisions kept +0.004 ns of setup at sign-off's slow
+corner and missed by 0.015 ns with the kit's Liberty 0.1.4 (``make kit-liberty-timing``), both on
+the read of ``u_fft.g_bank[2]`` from ``A_DOUT[30]`` into ``rdata_q[30]``. The memory's clock pin
+came at 2.044 ns, 0.07 ns before the registers' mean of 2.113 ns, and 0.236 ns after the
+capturing register's 1.808 ns. Its clock path held ``clkbuf_memory_delay_7``, which the second
+routing round had added when the pin read 0.340 ns early, and behind it ``clkbuf_repeater_2``,
+which the memory-repeater step had added for a net routed round ``u_fft.g_bank[1]``: the
+repeater's 0.195 ns came on top of the delay buffer's 0.147 ns. The flow's report showed the
+step: setup +0.077 ns after the third round, +0.005 ns after the repeaters (``eco_memory_repeaters``).
+``u_fft.g_bank[2]``'s ``B_CLK``, behind two delay buffers and a repeater, came 0.014 ns after
+the mean.
+
+The flow's timer on the release 1.8 grade base, memory clock pins before the registers' mean at
+the slow corner (``clknet_repeater_*`` nets follow a repeater)::
+
+  u_aligner.g_bank[0] A_CLK      0.080   u_fft.g_bank[2] A_CLK  0.077 (repeater)
+  u_fft.g_bank[2] B_CLK         -0.015 (repeater)
+  u_snapshot.pair[2].bank[0]     0.189 (repeater)
+  u_snapshot.pair[2].bank[1]     0.147 (repeater)
+  every other pin               0.164 to 0.274
+
+Attempt 1, memory clock offsets (commit 78bc22a). After the repeaters, a memory clock pin that
+reads less than 0.15 ns early (``memory_clock_early`` less its tolerance) loses the delay buffers
+ahead of its repeater, nearest first, while its offset plus each removed buffer's delay stays
+within 0.32 ns (``memory_clock_latest_early``); hold is repaired and the nets routed again
+(report ``eco_memory_late``). Expected: the bank read gains the removed buffer's 0.15 ns, the
+pin stays within design review row R5's 0.40 ns, and the 120 MHz base, which has no repeater,
+is unchanged. Measured:
+
+- The step removed ``clkbuf_memory_delay_7`` (0.151 ns) before ``g_bank[2]``'s ``A_CLK``,
+  ``clkbuf_memory_delay_8`` (0.258 ns) before its ``B_CLK`` and ``clkbuf_memory_delay_6``
+  (0.156 ns) before ``u_snapshot.pair[2].bank[1]``. The pins now read 0.221, 0.238 and 0.262 ns
+  early in the flow, and every memory clock pin 0.080 to 0.275 ns (``make check-clock-tree`` on
+  the grade: 0.275 ns at most at the slow corner, skew 0.480, 0.298 and 0.216 ns).
+- The flow's slow-corner setup went from +0.005 to +0.153 ns after the step, hold unchanged
+  (+0.353, +0.218 and +0.134 ns at the slow, typical and fast corners).
+- ``make speed-grade-paths`` on the flow's own parasitics, before and after: the bank read
+  +0.011 to +0.160 ns with the platform's Liberty and -0.007 to +0.143 ns with 0.1.4; the
+  butterfly unchanged (+0.266 and -0.088 ns on the flow's parasitics, against +0.024 ns with
+  0.1.4 on sign-off's parasitics of release 1.8).
+- Sign-off (``--record --only placement,routing,parasitics,slack,power`` on the working tree's
+  grade base): setup +0.140 ns at the slow corner. The kit's Liberty 0.1.4 on that run's export
+  (one session of ``kit-liberty-timing``, function mode, slow corner): setup +0.024 ns on the
+  butterfly (``weight_re_q[9]`` to ``partial_re_high_q[24]``), 0 failing endpoints; the memory
+  clock pins 0.087 to 0.285 ns before the mean.
+- The 120 MHz base's ``final.def`` came out byte for byte as before, and with it the late
+  change's; the grade's late change moves the same 136 instances.
+
+The first attempt met both Liberty copies, so no second was made. The butterfly with 0.1.4 now
+binds the grade, at +0.024 ns, as release 1.7's did at +0.064 ns; it is unchanged by this step.
+The release run's figures are in the README and run record Release runs of both revisions.
