@@ -16,7 +16,7 @@ acq_engine,timed_endpoints,27350
 acq_engine,wire_length_um,2.79955e+06
 acq_engine_130,bench_hypothesis_cycles,418529
 acq_engine_130,bench_period_cycles,27832
-acq_engine_130,cell_area_um2,818775
+acq_engine_130,cell_area_um2,818721
 acq_engine_130,core_area_um2,5.46186e+06
 acq_engine_130,die_area_um2,5.5666e+06
 acq_engine_130,excepted_endpoints,1836
@@ -24,14 +24,14 @@ acq_engine_130,exceptions,32
 acq_engine_130,hold_slack_ns,0.104578
 acq_engine_130,max_delays_ns,292.071
 acq_engine_130,period_ns,7.692
-acq_engine_130,power_mw,22.0467
-acq_engine_130,setup_slack_ns,0.003948
+acq_engine_130,power_mw,22.0149
+acq_engine_130,setup_slack_ns,0.140376
 acq_engine_130,synth_cells,30574
 acq_engine_130,timed_endpoints,27350
-acq_engine_130,wire_length_um,2.88729e+06
+acq_engine_130,wire_length_um,2.8871e+06
 acq_engine_130_eco,bench_hypothesis_cycles,418529
 acq_engine_130_eco,bench_period_cycles,27832
-acq_engine_130_eco,cell_area_um2,818784
+acq_engine_130_eco,cell_area_um2,818730
 acq_engine_130_eco,core_area_um2,5.46186e+06
 acq_engine_130_eco,die_area_um2,5.5666e+06
 acq_engine_130_eco,eco_instances,136
@@ -40,11 +40,11 @@ acq_engine_130_eco,exceptions,32
 acq_engine_130_eco,hold_slack_ns,0.104578
 acq_engine_130_eco,max_delays_ns,292.071
 acq_engine_130_eco,period_ns,7.692
-acq_engine_130_eco,power_mw,22.174
-acq_engine_130_eco,setup_slack_ns,0.003948
+acq_engine_130_eco,power_mw,22.142
+acq_engine_130_eco,setup_slack_ns,0.140376
 acq_engine_130_eco,synth_cells,30574
 acq_engine_130_eco,timed_endpoints,27350
-acq_engine_130_eco,wire_length_um,2.93766e+06
+acq_engine_130_eco,wire_length_um,2.93747e+06
 acq_engine_eco,bench_hypothesis_cycles,418529
 acq_engine_eco,bench_period_cycles,27832
 acq_engine_eco,cell_area_um2,812243
