@@ -107,3 +107,5 @@ signoff_release_1p8_eco_fix,sign-off,0.478,0.000,0.090,,0,812243,signoff_release
 signoff_release_1p8_130,sign-off,0.004,0.000,0.105,,0,818775,signoff_release.rst
 signoff_release_1p8_130_eco,sign-off,0.004,0.000,0.105,,0,818784,signoff_release.rst
 fix_tap_branch_held,threshold change scratch route,,,,,104,,threshold_fix.rst
+grade_memory_late,routed after memory clock step,0.153,0.000,0.134,,0,,speed_grade.rst
+grade_memory_late_record,sign-off record (placement to power),0.140,0.000,0.105,,,818721,speed_grade.rst
