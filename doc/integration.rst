@@ -8,10 +8,14 @@ it on the north edge with a tighter budget, for a top level that places the chan
 north of the engine. Each has a threshold-change revision, ``acq_engine_fix`` and
 ``acq_engine_eco_fix``, in which a THRESHOLD of zero or below turns detection off (HYPOTHESIS bit
 [58], *Bardejov-ACQ Interface*). The threshold change differs from its released layout only on
-Metal1 to Metal4 and Via1 to Via3, so a chip that takes a released revision can change to the
+Metal1 to Metal3 and Via1 and Via2, so a chip that takes a released revision can change to the
 fixed one on those masks alone. All four have the same outline, supply pins, clock tree and top
-module name, ``acq_engine``. ``make handoff`` writes the views of each revision to
-``build/handoff/REVISION``.
+module name, ``acq_engine``. A 130 MHz grade of the base and the late change, ``acq_engine_130``
+and ``acq_engine_130_eco``, has the same outline, pins, supply pins, modes and corners with a
+``clk`` period of 7.692 ns; where its figures differ they are given beside the others. ``make
+handoff`` writes the views of each of the six revisions to ``build/handoff/REVISION``. Every
+figure in these notes is from the release 1.9 run (``make release`` on commit e643b87) unless it
+names another.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +81,13 @@ timer will see the outputs up to that much lower.
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
 Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of all four revisions
-with it (release 1.6's ``make kit-liberty-timing``, run record Kit Liberty 0.1.4 timing) shows no
-negative slack, no port group over its budget, no transition, capacitance or fanout violator and
-the ``clk`` tree within its limits. The worst setup slack at the slow corner is +0.525 ns in all
-four revisions, 55 ps below the slack that sign-off gives with revision 0.1.3. The worst ``cm_*``
-input has +0.659 ns in the late change and its fix. The least hold slack is +55 ps at the fast
-corner, 28 ps below sign-off's. The worst clock transition is 0.245 ns at the slow corner, against
-the specification's limit of 0.25 ns. The views hold only with revision 0.1.3.
+with it (``make kit-liberty-timing`` in the release 1.9 run) shows no negative slack, no port
+group over its budget and no capacitance or fanout violator. The worst setup slack at the slow
+corner is +0.297 ns in the four 120 MHz revisions, 181 ps below sign-off's with revision 0.1.3,
+and +0.024 ns in the grade. The least hold slack is +70 ps at the fast corner (grade +80 ps). One
+clock transition breaks the specification's 0.25 ns in the four 120 MHz revisions: 0.2514 ns at
+``u_snapshot.pair[1].bank[1].u_sram.u_macro/A_CLK`` at the slow corner, a listed miss; the
+memory's own limit is 0.595 ns. The views hold only with revision 0.1.3.
 
 Timing views
 ============
@@ -94,16 +98,15 @@ not derated, and the chip derates them as any cell arc. The tables are read at t
 the block's pin and at the total capacitance on the output net, the pin's own included. Each
 input pin's capacitance includes the wire behind it.
 
-``make check-views`` compares every arc of the four revisions' views, 1,060 for each corner, with
+``make check-views`` compares every arc of the six revisions' views, 1,060 for each corner, with
 flat timing of the hand-off netlist, parasitics and ``view_CORNER.sdc`` in the same timer (run
 record Timing views against flat timing). An arc agrees when it is within 3 ps or 0.5% of the flat
 figure, whichever is larger. That covers the interpolation between table points and lies two
 orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views-driven``
 compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
-agrees there too, since every pin meets one cell within 23 um of wire (run record Cells beside the
-pins). The figures below are from ``make check-views-driven`` on the release 1.6 layouts of all four
-revisions, in the release run (``make release`` on commit 04d8ef9); the least periods, which are
-compared with a report rounded to 10 ps, agree within 4.45 ps (0.15%). The views that the flow's own timer wrote for release 1.3 differ from flat
+agrees there too, since every pin meets one cell within 29.7 um (``make check-layout-final``). The figures below are from ``make check-views-driven`` on the six revisions of the
+release 1.9 run; the least periods, which are compared with a report rounded to 10 ps, agree
+within 4.73 ps (0.06%). The views that the flow's own timer wrote for release 1.3 differ from flat
 timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk`` at the slow
 corner by 12.5 ps (run record Timing views against flat timing).
 
@@ -112,17 +115,17 @@ corner by 12.5 ps (run record Timing views against flat timing).
    :widths: 20 40 40
 
    * - Corner
-     - Largest difference, all four revisions
+     - Largest difference, all six revisions
      - Arc
    * - slow
-     - +0.18 ps (0.04%)
-     - ``scan_in[3]`` setup, fall, at the driver's transition (``acq_engine_fix``)
+     - -0.21 ps (0.02%)
+     - ``cm_cmd_data[61]`` setup, rise, at the driver's transition (``acq_engine_eco_fix``)
    * - typ
-     - -0.08 ps (0.02%)
-     - ``cm_cmd_data[10]`` setup, rise, at the driver's transition (``acq_engine_eco_fix``)
+     - -0.11 ps (0.00%)
+     - ``fe_rst_n`` setup, rise, at the constraints' transition (``acq_engine``)
    * - fast
-     - -0.10 ps (0.08%)
-     - ``scan_in[5]`` setup, fall, at the driver's transition (``acq_engine_fix``)
+     - +0.08 ps (0.01%)
+     - ``fe_rst_n`` setup, rise, at the constraints' transition (``acq_engine``)
 
 Two limits of the views must be kept in mind:
 
@@ -178,9 +181,9 @@ Outline and pins
        Metal2 near the middle
 
 Each data pin meets exactly one cell, an ``sg13g2_buf_2`` that buffers the input or drives the
-output, placed 9.7 to 14.5 um from the pin, and each clock pin meets the root buffer of its tree,
-10.1 to 13.4 um away. No pin has more than 21.1 um of wire before its cell in release 1.6 (``make check-layout-final``
-of the release run), so the chip's driver
+output, and each clock pin meets the root buffer of its tree. No port cell stands more than
+29.7 um from its pin in any of the six revisions (``make check-layout-final``, ``-eco``), so the
+chip's driver
 sees little more than the pin's capacitance, and the chip's antenna and crosstalk exposure ends at
 the block's edge.
 
@@ -268,9 +271,13 @@ views carry.
      - Figures at the block pin
    * - ``clk``
      - 8.333 ns
-     - Latest arrival at the 5,616 sinks 2.15, 1.32 and 0.85 ns, and skew 0.559, 0.323 and
-       0.196 ns, at the slow, typical and fast corners (release 1.6; the memory clock pins come
-       up to 0.30 ns before the registers). The limits are 3.0 and 0.6 ns.
+     - Latest arrival at the 5,616 sinks 2.32, 1.45 and 0.96 ns, and skew 0.532, 0.352 and
+       0.246 ns, at the slow, typical and fast corners (the memory clock pins come up to 0.31 ns
+       before the registers' mean). The limits are 3.0 and 0.6 ns.
+   * - ``clk``, grade
+     - 7.692 ns
+     - Latest arrival 2.23, 1.38 and 0.92 ns, skew 0.480, 0.298 and 0.216 ns; memory clock pins
+       up to 0.28 ns before the registers' mean
    * - ``ring_clk``
      - 40 ns
      - Small tree to 241 flops
@@ -298,19 +305,22 @@ rail, VDD and VSS separately, measured from the crossing points. The chip grid m
 crossing points within the chip's own share of the total budget. A chip that feeds the block
 more sparsely than assumed must rerun the block's analysis with its own pitch.
 
-The rows of all four revisions hold 62,240 ``sg13g2_decap_8`` and 5,059 ``sg13g2_decap_4`` cells,
-2,300 pF at the typical corner, placed before detailed routing. With the block's own capacitance,
-525 pF measured on the routed base at the search window's activity
-(``make intrinsic-capacitance-search``), they make up more than the 2,288 pF that *Bardejov-ACQ
+The rows of the four 120 MHz revisions hold 62,240 ``sg13g2_decap_8`` and 5,059
+``sg13g2_decap_4`` cells, 2,300 pF at the typical corner, placed before detailed routing; the
+grade's hold 62,197 and 5,179, 2,300.7 pF. With the block's own capacitance, 528.6 pF measured on
+the routed base at the search window's activity (532.7 pF on the grade's base;
+``make intrinsic-capacitance-search``), they make up more than the 2,288 pF that *Bardejov-ACQ
 Specification*, section Decoupling cells, derives for 7% of local droop in the workload's
-busiest window, and the charge-sharing estimate for the block as built is 5.74%. That estimate counts neither the
+busiest window, and the charge-sharing estimate for the block as built is 5.68% (grade: 5.74%,
+at 130 MHz). That estimate counts neither the
 memories nor the chip's grid and decoupling; the chip should not count on more capacitance in the
 block than these figures. The netlists carry the decoupling cells,
 which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
 fill cells, widest first. Metal and active density fill is left to the chip, so the kit's density rules were not run
 on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
-found no marker on any of the four release 1.6 revisions (run record Extra DRC rules on both
-revisions, section Release 1.6). Narrow fill
+found no marker on the base, the late change and the base's threshold change of release 1.9;
+on the other three the runs had not finished at write-up, with no marker in any part that had
+ended (run record Extra DRC rules on both revisions, section Release 1.9). Narrow fill
 cells slow the latch-up rules' set-up, since each adds a notch to the rows' merged substrate-tie
 polygons, so fill that the chip adds in the block's rows should be wide too.
 

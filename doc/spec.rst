@@ -1394,8 +1394,8 @@ is less.
 Figures
 -------
 
-The release 1.8 run (``make release``) gives both grade revisions SIGNOFF PASS with the release
-bars. The kit's installed Liberty misses setup on one endpoint.
+The release 1.9 run (``make release``) gives both grade revisions SIGNOFF PASS with the release
+bars, and both meet setup and hold with the kit's installed Liberty too.
 
 .. list-table::
    :header-rows: 1
@@ -1405,18 +1405,26 @@ bars. The kit's installed Liberty misses setup on one endpoint.
      - ``acq_engine_130``
      - ``acq_engine_130_eco``
    * - Setup, slow corner, platform's Liberty (sign-off)
-     - +0.004 ns
-     - +0.004 ns
+     - +0.140 ns
+     - +0.140 ns
    * - Setup, slow corner, kit's Liberty 0.1.4
-     - -0.015 ns (missed)
-     - -0.015 ns (missed)
+     - +0.024 ns
+     - +0.024 ns
    * - Hold, fast corner (sign-off)
      - +0.105 ns
      - +0.105 ns
+   * - Hold, kit's Liberty 0.1.4
+     - +0.080 ns
+     - +0.080 ns
    * - Power of the workload at 7.692 ns
-     - 22.05 mW
-     - 22.17 mW
+     - 22.01 mW
+     - 22.14 mW
+   * - Search-window droop with 2,300.7 pF of decoupling cells
+     - 5.74%
+     - not measured
 
-The worst setup path with both Liberty copies is the read of ``u_fft.g_bank[2]`` into
-``rdata_q[30]``. The fastest ``clk`` and the search-window droop were measured on the release 1.7
-layouts only (run record Speed grade).
+The worst setup path with the platform's Liberty is the read of ``u_fft.g_bank[2]`` into
+``rdata_q[30]``, whose clock pin now comes 0.222 ns before the registers' mean at the slow corner
+(0.077 ns in release 1.8; flow's extraction); with 0.1.4 it is
+the butterfly's ``weight_re_q[9]`` to ``partial_re_high_q[24]``. The fastest ``clk`` was measured
+on the release 1.7 layouts only (run record Speed grade).

@@ -568,3 +568,34 @@ had not finished when this release was written up.
 So the kit's extra rules are checked on the late change's release 1.8 layout only. They are not
 checked on the base, the two threshold-change revisions or the grade's two revisions of release
 1.8.
+
+Release 1.9
+-----------
+
+The six GDS of the release 1.9 run (``make release`` on commit e643b87, in its own checkout) ran
+with the extra-rule configurations (``patience = 5``) after the run's last sign-off run had ended,
+beside the run's own checks only (hand-off, views, kit Liberty and export sessions, in the flow's
+and OpenROAD's timers)::
+
+  signoff run signoff/REVISION.extra_rules.toml --only drc -j 3 --out build/drcx19/REVISION
+
+The GDS files' MD5 sums were taken when the runs started (``build/drcx19/gds.md5``). The base,
+the late change and the base's threshold change started at 04:05 with three parts each at a
+time. The other three started at 04:15 as well, and with six runs the free memory fell to 16 GB
+within seven minutes, so those three were stopped at 04:22, their folders removed, and started
+again when memory allowed: the grade's base at 04:51 with two parts at a time, the grade's late
+change and the late change's threshold change at 05:21 with three.
+
+At write-up (06:30) three runs had passed, 862 rules and no marker, in 85 to 87 minutes::
+
+  acq_engine          PASS  drc          3 of 3 items passed, 5089 s
+  acq_engine_eco      PASS  drc          3 of 3 items passed, 5009 s
+  acq_engine_fix      PASS  drc          3 of 3 items passed, 5192 s
+
+The late change's threshold change and the grade's late change had ended all six extra parts with
+no marker (items in each part's report database) and were in the main rules, 67 minutes in. The
+grade's base, run first with two parts at a time, had ended its main rules with no marker, but
+the sign-off command had put the extra rules into one KLayout process (``sg13g2_maximal.drc``,
+44 minutes of processor time and 6 GB); it was stopped at 05:48 (folder kept as
+``build/drcx19/acq_engine_130_j2_stopped``) and started again with three parts at a time. So the
+kit's extra rules are checked to the end on three of the six release 1.9 layouts.

@@ -109,3 +109,5 @@ signoff_release_1p8_130_eco,sign-off,0.004,0.000,0.105,,0,818784,signoff_release
 fix_tap_branch_held,threshold change scratch route,,,,,104,,threshold_fix.rst
 grade_memory_late,routed after memory clock step,0.153,0.000,0.134,,0,,speed_grade.rst
 grade_memory_late_record,sign-off record (placement to power),0.140,0.000,0.105,,,818721,speed_grade.rst
+signoff_release_1p9_130,sign-off,0.140,0.000,0.105,,0,818721,signoff_release.rst
+signoff_release_1p9_130_eco,sign-off,0.140,0.000,0.105,,0,818730,signoff_release.rst

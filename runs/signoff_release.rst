@@ -696,3 +696,67 @@ The release run's own checks:
        With the kit's Liberty 0.1.4 the grade's slow corner misses setup by 0.015 ns on one
        endpoint of both revisions (working-tree sessions on the same layouts), so
        ``kit-liberty-timing`` will fail
+
+Release 1.9 run
+---------------
+
+Commit e643b87, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits,
+with an empty build folder, from 01:39: 4 hours 24 minutes, until 06:03, exit 2, from ``kit-liberty-timing`` alone. The make laid out all six
+revisions; every ``final.def`` is byte for byte the working tree's, from which the grade's record
+had been taken (``runs/signoff.csv``), and the four 120 MHz ones are release 1.8's. At most four
+sign-off runs stood side by side, and the power tables of both bases and the grade's path tables
+ran beside the make in the same checkout (their figures are in the README)::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade's figures against release 1.8's: setup +0.140 ns at the slow corner (was +0.004), hold
++0.105 ns, power 22.015 and 22.142 mW (22.047 and 22.174), worst slow-corner transition 0.633
+and 0.640 ns. The 120 MHz figures are release 1.8's to the last digit.
+
+The release run's own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``check-layout``; ``check-layout-final``, ``-eco`` (base and grade)
+     - ``check_layout: PASS`` on all; port cells at most 29.7 um from their pins, 180 spare
+       clusters with every register within 147.4 um (grade 148.3 um), decoupling cells 62,240
+       and 5,059 (grade 62,197 and 5,179)
+   * - ``check-clock-tree``, ``-eco``, ``compare-clock-trees``, ``compare-pins``
+     - passed; ``clk`` latest arrival 2.320, 1.452, 0.959 ns and skew 0.532, 0.352, 0.246 ns
+       over 5,616 sinks (base), 2.225, 1.379, 0.918 ns and 0.480, 0.298, 0.216 ns (grade);
+       memory clock pins at most 0.310 and 0.276 ns early; ``CLOCK TREE COMPARE PASS`` twice;
+       ``PINS PASS: 184 pins`` twice; utilization 52.4% at the start, 72.7% and 72.9% final with
+       the decoupling cells
+   * - ``fix-layers``
+     - ``LAYERS PASS`` on both fixed revisions: Metal1 11.3, Via1 4.0, Metal2 224.5, Via2 15.4,
+       Metal3 964.9 um2 changed, nothing else
+   * - ``equivalence-final``, ``-eco``, ``-fix``, ``-eco-fix``, grade ``-final``, ``-eco``
+     - ``EQUIVALENT (exit 0)`` with a checked certificate on all six
+   * - ``equivalence-gates``, ``-gates-fix``
+     - ``GATES PASS`` for the paired, RTL and released-RTL jobs of both, with the capture mend
+       carried onto the RTL of 79a0333
+   * - scan and reset simulations, all six netlists
+     - ``SCAN PASS: 10 chains, 1424 shift edges`` and ``XPROP PASS`` on all six
+   * - ``handoff``, ``handoff-constraints``, ``handoff-signoff``
+     - ``SIGNOFF PARASITICS PASS`` six times, ``HANDOFF CONSTRAINTS PASS``, ``HANDOFF SIGNOFF
+       PASS``: every port figure (351 for each revision, mode and corner) 0.000 ps from
+       sign-off's
+   * - ``check-views-driven``
+     - ``VIEWS COMPARE PASS``: 1,060 arcs a corner at the constraints' transition and 1,054 at an ``sg13g2_buf_4`` driver's, in all six revisions; the largest difference 0.21 ps (0.02%, ``acq_engine_eco_fix``, ``cm_cmd_data[61]`` setup, slow corner), the least periods within 4.73 ps (0.06%)
+   * - ``kit-liberty-timing``
+     - failed, ``KIT LIBERTY FAIL: 24 problems``: on the four 120 MHz revisions, in both modes at the
+       slow corner, ``slew clock 0.2514 ns at u_snapshot.pair[1].bank[1].u_sram.u_macro/A_CLK
+       over 0.2500`` (and the same pin in the tree checks). Setup +0.297 ns and hold +0.070 ns at
+       worst; the grade +0.024 and +0.080 ns with no problem; 0 pulse-width violators in 36
+       sessions. Listed in ``signoff/pending`` (``kit-liberty-clock-120``)
+   * - ``export-wiring-all``
+     - ``EXPORT WIRING PASS`` on all six

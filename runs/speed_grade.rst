@@ -416,4 +416,20 @@ is unchanged. Measured:
 
 The first attempt met both Liberty copies, so no second was made. The butterfly with 0.1.4 now
 binds the grade, at +0.024 ns, as release 1.7's did at +0.064 ns; it is unchanged by this step.
-The release run's figures are in the README and run record Release runs of both revisions.
+The release 1.9 run (``make release`` on commit e643b87) built the same grade layouts, byte for
+byte, and its sign-off gave setup +0.140 ns and hold +0.105 ns on both revisions. ``make
+speed-grade-paths`` on that run's layouts and sign-off parasitics (reference pins at the mean
+arrival), worst slack by class in ns:
+
+==================== ========== ========== ========== ==========
+Class                base 0.1.3 base 0.1.4 eco 0.1.3  eco 0.1.4
+==================== ========== ========== ========== ==========
+SRAM read, 2P 512x32 +0.140     +0.122     +0.140     +0.122
+SRAM read, 1P 512x64 +0.289     +0.272     +0.289     +0.272
+Butterfly            +0.383     +0.024     +0.383     +0.024
+``cm_*`` port        +1.219     +1.059     +0.389     +0.247
+All of ``clk``       +0.140     +0.024     +0.140     +0.024
+==================== ========== ========== ========== ==========
+
+No endpoint is below zero; with 0.1.4 five butterfly endpoints keep less than +0.1 ns. The
+README and run record Release runs of both revisions give the run's other figures.
