@@ -17,7 +17,7 @@ GRADE_VARS := FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=flow/acq_engine_130.func.sdc PI
 	ECO_BUILD=$(GRADE_ECO_BUILD) ECO_SDC=flow/acq_engine_130_eco.func.sdc ECO_FROZEN=signoff/acq_engine_130_eco.frozen.toml \
 	SIGNOFF_CONFIG=signoff/acq_engine_130.toml ECO_CONFIG=signoff/acq_engine_130_eco.toml \
 	LAYOUT_TARGETS=flow/layout_targets_130.tcl ECO_LAYOUT_TARGETS=flow/layout_targets_130.tcl COMPARE_BUILD=build/compare_clock130 \
-	FLOW_HOLD_MARGIN=0.10 FLOW_CLOCK_MARGIN=0.12
+	FLOW_HOLD_MARGIN=0.10
 TAPS ?=
 
 include tools/flow.mk

@@ -25,11 +25,12 @@ set memory_clock_latest_early 0.32
 # at placement and 0.72 ns early once routed, and the buffers added after routing then drove the
 # whole wire at a 0.50 ns transition; the released base's farthest twin stands 1,148 um away
 set memory_clock_reach 1200.0
-# after the last routing round the grade's clock nets keep 12% of the clock transition limit in
-# hand (FLOW_CLOCK_MARGIN), as sign-off extracts the slow corner with 12% more capacitance, and its
-# memory clock nets that the router took round a macro get a repeater; the released base read at
-# most 0.245 ns at sign-off's slow corner without either
-set clock_slew_margin [expr {[info exists ::env(FLOW_CLOCK_MARGIN)] && $::env(FLOW_CLOCK_MARGIN) ne "" ? $::env(FLOW_CLOCK_MARGIN) : 0.0}]
+# after the last routing round the clock nets keep 12% of the clock transition limit in hand
+# (FLOW_CLOCK_MARGIN), as sign-off extracts the slow corner with 12% more capacitance, and memory
+# clock nets that the router took round a macro get a repeater; without either, the 120 MHz base
+# of release 1.9 read 0.234 ns here at a memory clock pin that the kit's cell Liberty 0.1.4 read at
+# 0.2514 ns, over the 0.25 ns limit
+set clock_slew_margin [expr {[info exists ::env(FLOW_CLOCK_MARGIN)] && $::env(FLOW_CLOCK_MARGIN) ne "" ? $::env(FLOW_CLOCK_MARGIN) : 0.12}]
 # memory pins closer than this share a tie cell
 set tie_share_reach 0.6
 # the memories ask for the most hold at the slow corner, so their inputs keep more in hand
