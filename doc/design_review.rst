@@ -217,6 +217,20 @@ base. Each is fixed at its cause, and the run that covers it is named.
      - Before the ties are placed beside their loads, every buffer and inverter that carries a
        constant is removed and its loads join the tie net of that constant.
      - Sign-off's electrical check on the rebuilt base and revision
+   * - L7
+     - The 120 MHz flow kept no clock transition margin after its last routing round. On the
+       release 1.8 and 1.9 base the memory clock net to ``u_snapshot.pair[1].bank[1]``'s
+       ``A_CLK`` ran round a macro behind an ``sg13g2_buf_8``; the flow read 0.234 ns at the pin
+       and the kit's cell Liberty 0.1.4 0.2514 ns at the slow corner, over the 0.25 ns clock
+       limit, in all four 120 MHz revisions. Sign-off read the pin against the memory's own
+       0.595 ns limit and passed.
+     - serious
+     - Since release 1.10 the 120 MHz flow takes the grade's steps after the last routing round
+       (rows G10, G12): 12% of the clock limit in hand, and a repeater on a memory clock net that
+       the router took round a macro. On the base the net gets a repeater, four tree drivers take
+       the next size, and the flow reads the pin at 0.084 ns.
+     - ``make kit-liberty-timing`` on the four 120 MHz revisions (run record Kit Liberty 0.1.4
+       timing, section Release 1.10)
 
 Late-change revision
 --------------------
@@ -775,7 +789,8 @@ The rows below are the risks of that change.
      - serious
      - After the repeaters, a memory clock pin that reads less than 0.15 ns early loses the delay
        buffers ahead of its repeater, nearest first, while its estimate stays within 0.32 ns early
-       (design review row R5 allows 0.40 ns). The released base has no repeater and is unchanged.
+       (design review row R5 allows 0.40 ns). On the 120 MHz base, which has repeaters since release
+       1.10 (row L7), no pin passes this threshold.
      - The flow's report ``eco_memory_late``; ``make kit-liberty-timing`` and sign-off's slack on
        both grade revisions (run record Speed grade, section Release 1.9)
    * - G11

@@ -14,7 +14,7 @@ module name, ``acq_engine``. A 130 MHz grade of the base and the late change, ``
 and ``acq_engine_130_eco``, has the same outline, pins, supply pins, modes and corners with a
 ``clk`` period of 7.692 ns; where its figures differ they are given beside the others. ``make
 handoff`` writes the views of each of the six revisions to ``build/handoff/REVISION``. Every
-figure in these notes is from the release 1.9 run (``make release`` on commit e643b87) unless it
+figure in these notes is from the release 1.10 run (``make release`` on commit 60b82bf) unless it
 names another.
 
 .. list-table::
@@ -81,13 +81,12 @@ timer will see the outputs up to that much lower.
 Every timing figure of the block, the views and the constraint check read the flow platform's
 copy of the kit's standard-cell Liberty (revision 0.1.3), as sign-off does, and the kit's memory
 Liberty. The kit's own standard-cell Liberty is revision 0.1.4. Flat timing of all four revisions
-with it (``make kit-liberty-timing`` in the release 1.9 run) shows no negative slack, no port
+with it (``make kit-liberty-timing`` in the release 1.10 run) shows no negative slack, no port
 group over its budget and no capacitance or fanout violator. The worst setup slack at the slow
 corner is +0.297 ns in the four 120 MHz revisions, 181 ps below sign-off's with revision 0.1.3,
-and +0.024 ns in the grade. The least hold slack is +70 ps at the fast corner (grade +80 ps). One
-clock transition breaks the specification's 0.25 ns in the four 120 MHz revisions: 0.2514 ns at
-``u_snapshot.pair[1].bank[1].u_sram.u_macro/A_CLK`` at the slow corner, a listed miss; the
-memory's own limit is 0.595 ns. The views hold only with revision 0.1.3.
+and +0.024 ns in the grade. The least hold slack is +70 ps at the fast corner (grade +80 ps). Every
+clock transition keeps the specification's 0.25 ns: at most 0.2401 ns at the slow corner in the
+four 120 MHz revisions. The views hold only with revision 0.1.3.
 
 Timing views
 ============
@@ -106,7 +105,8 @@ orders below the 0.25 ns setup uncertainty. Every arc agrees. ``make check-views
 compares the same arcs at the transition of an ``sg13g2_buf_4`` driver as well, and every arc
 agrees there too, since every pin meets one cell within 29.7 um (``make check-layout-final``). The figures below are from ``make check-views-driven`` on the six revisions of the
 release 1.9 run; the least periods, which are compared with a report rounded to 10 ps, agree
-within 4.73 ps (0.06%). The views that the flow's own timer wrote for release 1.3 differ from flat
+within 4.73 ps (0.06%). The release 1.10 run gave ``VIEWS COMPARE PASS`` on all six revisions;
+its largest differences were not read into this table. The views that the flow's own timer wrote for release 1.3 differ from flat
 timing in OpenROAD's timer by up to 2.24 ps, and in the least period of ``clk`` at the slow
 corner by 12.5 ps (run record Timing views against flat timing).
 
@@ -307,7 +307,7 @@ more sparsely than assumed must rerun the block's analysis with its own pitch.
 
 The rows of the four 120 MHz revisions hold 62,240 ``sg13g2_decap_8`` and 5,059
 ``sg13g2_decap_4`` cells, 2,300 pF at the typical corner, placed before detailed routing; the
-grade's hold 62,197 and 5,179, 2,300.7 pF. With the block's own capacitance, 528.6 pF measured on
+grade's hold 62,197 and 5,179, 2,300.7 pF. With the block's own capacitance, 529.0 pF measured on
 the routed base at the search window's activity (532.7 pF on the grade's base;
 ``make intrinsic-capacitance-search``), they make up more than the 2,288 pF that *Bardejov-ACQ
 Specification*, section Decoupling cells, derives for 7% of local droop in the workload's
@@ -318,9 +318,8 @@ block than these figures. The netlists carry the decoupling cells,
 which LVS needs, and leave out the fill. The rest of the rows is filled with the kit's plain
 fill cells, widest first. Metal and active density fill is left to the chip, so the kit's density rules were not run
 on the block. The kit's main and extra DRC rules, the latch-up rules LU.c and LU.c1 among them,
-found no marker on the base, the late change and the base's threshold change of release 1.9;
-on the other three the runs had not finished at write-up, with no marker in any part that had
-ended (run record Extra DRC rules on both revisions, section Release 1.9). Narrow fill
+found no marker on any of the six layouts of release 1.10 (run record Extra DRC rules on both
+revisions, section Release 1.10). Narrow fill
 cells slow the latch-up rules' set-up, since each adds a notch to the rows' merged substrate-tie
 polygons, so fill that the chip adds in the block's rows should be wide too.
 

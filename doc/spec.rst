@@ -922,7 +922,14 @@ at most 0.30 ns before the registers' mean at the slow corner (``make check-cloc
 layouts of the release 1.6 ``make signoff`` run). The code and twiddle memories' pins took the
 extra buffer. The 17 clock gates of release 1.6 made the tree about 0.3 ns longer than release
 1.5's (1.86, 1.15 and 0.77 ns, skew 0.27 ns with the pins balanced). Weak clock drivers whose
-loads read over 0.25 ns once routed are sized up after routing (four on the base).
+loads read over 0.25 ns in a routing round are sized up. After the last round the clock nets keep
+12% of their limit in hand, since sign-off extracts the slow corner with 12% more capacitance and
+the kit's cell Liberty 0.1.4 read a memory clock pin 7% above the flow: a driver whose loads read
+over 0.25/1.12 ns takes the next size, and a memory clock net that the router took round a macro,
+more than twice its ends' distance, gets an ``sg13g2_buf_16`` repeater beside the macros (section
+130 MHz grade, Margins of the flow). On the base of release 1.10 the net to
+``u_snapshot.pair[1].bank[1]``'s ``A_CLK`` gets a repeater and four tree drivers take the next
+size, and the flow's worst clock transition at the slow corner falls from 0.243 to 0.221 ns.
 
 The tree builder takes the whole buffer family by name, ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``
 and ``_16``, and no inverters. At the slow corner the 5% OCV derate grows with the latency that
@@ -1327,8 +1334,8 @@ Each group takes the nearest cluster with a free spare of every kind it needs, a
 flip-flop is used. The upper and lower groups send their result to the result group through
 their cluster's ``buf_4``, since a ``nand3_1`` cannot drive the next cluster's input within the
 0.75 ns transition limit at the distance between clusters. The qualifier adds gates and wire to the path into ``detected_q``: its
-slow-corner setup slack in the flow's timer falls from 3.659 to 3.536 ns on both revisions
-(``make fix`` on the release 1.8 layouts).
+slow-corner setup slack in the flow's timer falls from 3.664 to 3.540 ns on both revisions
+(``make fix`` on the release 1.10 layouts).
 
 Metal and vias
 --------------
@@ -1384,8 +1391,9 @@ largest driver whose loads lie beyond a macro hands them to a repeater once they
 ahead of the same pin, so a memory clock pin that reads less than 0.15 ns early behind its
 repeater loses those delay buffers, nearest first, as long as its estimate (its offset plus each
 removed buffer's delay) stays within 0.32 ns. Hold is repaired again after these steps, and a
-memory clock pin that then reads more than 0.32 ns early takes one more buffer. The released base passes none of these
-thresholds, so its layout is unchanged.
+memory clock pin that then reads more than 0.32 ns early takes one more buffer. Since release 1.10
+the 120 MHz layouts take the same steps (section Clock tree); on their base no delay buffer is
+removed.
 
 The late-change script times its base before the change and repairs the change's own paths to
 0.3 ns of setup. Every other endpoint must end no lower than its base slack or 0.3 ns, whichever

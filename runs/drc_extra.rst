@@ -599,3 +599,36 @@ the sign-off command had put the extra rules into one KLayout process (``sg13g2_
 44 minutes of processor time and 6 GB); it was stopped at 05:48 (folder kept as
 ``build/drcx19/acq_engine_130_j2_stopped``) and started again with three parts at a time. So the
 kit's extra rules are checked to the end on three of the six release 1.9 layouts.
+
+Release 1.10
+------------
+
+The release 1.10 layouts were built in the working tree from commit 60b82bf; the release run's
+checkout built the same six ``final.def`` files byte for byte (MD5 sums compared at 08:46). The
+grade's two layouts are release 1.9's, byte for byte. The GDS files' MD5 sums were taken when the
+first runs started (``build/drcx20/gds.md5``).
+
+A first attempt ran too many runs at once and lost them all. The grade's two runs started at
+07:31, the base and the late change at 07:42 and the two threshold changes at 07:42 too, with
+three parts each at a time, beside the layout steps of the working tree and of the release run
+(no sign-off run). Six runs with three KLayout parts of 2.4 to 3.3 GB each, and the sign-off
+command's own process of 2.1 GB for each run, brought the available memory down to 1 GB by 08:07.
+The two threshold-change runs were stopped at 08:10, too late: between 08:02 and 08:06 the kernel
+had killed four KLayout parts (part 0 of the base, the late change, the grade's base and the
+grade's late change; ``klayout exited with -9``), and the release run's detailed routing of the
+grade. None of the six runs gave a result; their folders are kept as ``build/drcx20/*_killed``
+and ``*_stopped``. At most three runs stood side by side from then on, with no sign-off run beside them.
+
+The release run's sign-off runs were held back until the grade's layout was done, and the
+extra-rule runs started again after the release run's last sign-off run had ended (10:44), three
+at a time, each only with 12 GB of memory available, beside the release run's own checks and the
+power chains. All six passed, 862 rules and no marker::
+
+  acq_engine          PASS  drc          3 of 3 items passed, 4785 s
+  acq_engine_eco      PASS  drc          3 of 3 items passed, 4680 s
+  acq_engine_fix      PASS  drc          3 of 3 items passed, 4608 s
+  acq_engine_eco_fix  PASS  drc          3 of 3 items passed, 3818 s
+  acq_engine_130      PASS  drc          3 of 3 items passed, 3812 s
+  acq_engine_130_eco  PASS  drc          3 of 3 items passed, 3734 s
+
+So the kit's extra rules are checked to the end on all six release 1.10 layouts.

@@ -111,3 +111,10 @@ grade_memory_late,routed after memory clock step,0.153,0.000,0.134,,0,,speed_gra
 grade_memory_late_record,sign-off record (placement to power),0.140,0.000,0.105,,,818721,speed_grade.rst
 signoff_release_1p9_130,sign-off,0.140,0.000,0.105,,0,818721,signoff_release.rst
 signoff_release_1p9_130_eco,sign-off,0.140,0.000,0.105,,0,818730,signoff_release.rst
+base_clock_margin,routed after the clock margin step (120 MHz),0.521,0.000,0.079,,0,,kit_liberty.rst
+signoff_release_1p10,sign-off,0.478,0.000,0.090,,0,812793,signoff_release.rst
+signoff_release_1p10_eco,sign-off,0.478,0.000,0.090,,0,812793,signoff_release.rst
+signoff_release_1p10_fix,sign-off,0.478,0.000,0.090,,0,812793,signoff_release.rst
+signoff_release_1p10_eco_fix,sign-off,0.478,0.000,0.090,,0,812793,signoff_release.rst
+signoff_release_1p10_130,sign-off,0.140,0.000,0.105,,0,818721,signoff_release.rst
+signoff_release_1p10_130_eco,sign-off,0.140,0.000,0.105,,0,818730,signoff_release.rst

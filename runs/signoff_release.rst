@@ -760,3 +760,49 @@ The release run's own checks:
        sessions. Listed in ``signoff/pending`` (``kit-liberty-clock-120``)
    * - ``export-wiring-all``
      - ``EXPORT WIRING PASS`` on all six
+
+Release 1.10 run
+----------------
+
+Commit 60b82bf, ``make release SIGNOFF_JOBS=4`` in a clean checkout beside the locked limits,
+with an empty build folder. A first start at 07:38 lost the grade's detailed routing to the
+kernel's memory killer at 08:05, when six extra-rule DRC runs stood beside it (run record Extra DRC
+rules on both revisions, section Release 1.10); the build folder was emptied and the make started
+again at 08:10. Its ``make signoff`` was held (stopped) from 08:30, when the grade's layout began,
+to 08:46, so that no sign-off run stood beside the DRC runs then running; those were lost too and
+stopped. The make ran to its end with exit 0. All six ``final.def`` files are byte for byte the
+working tree's; the grade's are release 1.9's::
+
+  SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_eco_fix: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS acq_engine_130_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+120 MHz figures against release 1.9's: setup +0.478 ns (typical +3.133, fast +3.751; late change
++2.145, +2.652), hold +0.297, +0.176, +0.090 ns (was +0.299 at the slow corner), power 20.374 and
+20.488 mW (20.344, 20.458), clock tree 5.47 and 5.48 mW, worst slow-corner transition 0.582 and
+0.593 ns, IR 0.096%. The grade's figures are release 1.9's.
+
+Own checks, all passed: ``check_layout: PASS`` on every layout check (decoupling 62,240 and 5,059
+as before); clock trees (``clk`` latest 2.320, 1.452 ns, skew 0.532, 0.352 ns at the slow and
+typical corners, memory clock pins at most 0.307 ns early; grade unchanged), ``CLOCK TREE COMPARE
+PASS`` and ``PINS PASS`` twice, ``LAYERS PASS`` twice; six equivalence jobs; ``GATES PASS`` for
+both clock-gate proofs; ``SCAN PASS`` and ``XPROP PASS`` on all six; ``HANDOFF CONSTRAINTS PASS``,
+``HANDOFF SIGNOFF PASS``, ``VIEWS COMPARE PASS``, ``KIT LIBERTY PASS: 36 sessions`` and ``EXPORT
+WIRING PASS`` on all six. With the kit's Liberty 0.1.4 the base keeps setup +0.2968 ns and hold
++0.0702 ns, and its worst clock transition is 0.2401 ns at ``clkbuf_7_3_0_clk/A`` (0.2514 ns at
+``u_snapshot.pair[1].bank[1].u_sram.u_macro/A_CLK`` in release 1.9).
+
+Power chains in the release checkout after its sign-off runs (``make power-phases
+intrinsic-capacitance-search power-decoupling``, and the same with ``POWER_NAME=grade130
+POWER_LAYOUT=build/flow130 POWER_SIGNOFF=build/signoff/acq_engine_130
+POWER_NETLIST=build/flow130/synth.v POWER_PERIOD=7.692``)::
+
+  base:  droop 170.5 / (170.5 + 529.0 + 2300.1) = 5.68%, 1736 pF of decoupling cells would do
+  grade: droop 172.5 / (172.5 + 532.7 + 2300.7) = 5.74%, 1759 pF of decoupling cells would do
+
+Not run on these layouts: ``make speed-grade-paths`` (the grade's layouts are release 1.9's, so
+the README's ``cm_*`` figures are that run's), the fastest clock and the power tables by class,
+unit and phase. CI was not run from a clean clone of 60b82bf.

@@ -20,45 +20,43 @@ release.
 
 ## Targets and results
 
-Release 1.9 is commit e643b87. It closes the 130 MHz grade's setup with the kit's cell Liberty:
-after the memory-clock repeaters, a memory clock pin that reads late loses the delay buffers ahead
-of its repeater (design review row G12; run record Speed grade, section Release 1.9). The
-clock-gate proofs' reference, the RTL of commit 79a0333, carries the capture mend of commit
-f638a21, so the proofs compare the clock gates alone. The RTL is release 1.8's, and the four
-120 MHz layouts are byte for byte release 1.8's (`final.def`). Releases 1.8, 1.7, 1.6, 1.5, 1.4,
-1.3, 1.2, 1.1 and 1.0 were commits 6e6de7c, a4cb682, 04d8ef9, 513ef58, f587d41, f28b729, 774e7ed,
-5eebce0 and 1141c82.
+Release 1.10 is commit 60b82bf. Its flow keeps 12% of the clock transition limit in hand after
+the last routing round on every layout, as the grade's did, so the 120 MHz base's memory clock net
+to `u_snapshot.pair[1].bank[1]`, which the router took round a macro, gets a repeater and four tree
+drivers take the next size (design review row L7). With the kit's cell Liberty 0.1.4 that pin had
+read 0.2514 ns, over the specification's 0.25 ns; the worst clock transition is now 0.2401 ns. The
+four 120 MHz revisions were laid out again; the grade's layouts are byte for byte release 1.9's.
+The RTL is release 1.8's. Releases 1.9, 1.8, 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 were
+commits e643b87, 6e6de7c, a4cb682, 04d8ef9, 513ef58, f587d41, f28b729, 774e7ed, 5eebce0 and 1141c82.
 
-The release run was `make release SIGNOFF_JOBS=4` from a clean checkout of e643b87 beside the
-locked limits, with an empty build folder: 4 hours 24 minutes, exit 2. All six revisions gave
-SIGNOFF PASS with the release bars. Every own check passed on the layouts that this run built,
-the hand-off chain included, except `make kit-liberty-timing`, which fails on the four 120 MHz
-revisions by 1.4 ps of clock transition at one memory clock pin (Open, below; `signoff/pending`). The kit's extra DRC rules ran on the
-six GDS of that run after its last sign-off run, with no sign-off run beside them; three of
-the six had finished at write-up (Open). Every figure below comes from
-that run, from the sign-off command's report unless the source names one of the project's own
-checks; `runs/signoff_release.rst`, section Release 1.9 run, has the lines. CI passed from a
-clean clone with an empty HOME (7c3e540, 13 min 54 s; the commits after it change the record, `signoff/pending` and documents).
+The release run was `make release SIGNOFF_JOBS=4` from a clean checkout of 60b82bf beside the
+locked limits, with an empty build folder, to its end with exit 0. All six revisions gave SIGNOFF
+PASS with the release bars, and every own check passed on the layouts that this run built, the
+hand-off chain and `make kit-liberty-timing` included; `signoff/pending` is empty. The kit's extra
+DRC rules passed on all six layouts (862 rules, 0 markers), run with no sign-off run beside them
+on the working tree's layouts, whose `final.def` files are byte for byte the release run's. Every
+figure below comes from that run, from the sign-off command's report unless the source names one of
+the project's own checks; `runs/signoff_release.rst`, section Release 1.10 run, has the lines.
 
 ### 120 MHz revisions
 
 | Target | Specification or goal | Base `acq_engine` | Late change `acq_engine_eco` | `acq_engine_fix` | `acq_engine_eco_fix` | Source |
 |---|---|---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed | PASS, 31 passed | sign-off, `--release` |
-| Power of the workload, of it the clock tree | <= 24.67 mW (base, fix), <= 24.77 mW (late change), 90% of release 1.5 | 20.34 mW (release 1.5: 27.41), 5.44 mW | 20.46 mW (27.52), 5.45 mW | 20.34 mW, 5.44 mW | 20.46 mW, 5.45 mW | `power`, `goals` |
-| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= +0.381 ns (release 1.5) | +0.478 ns (typical +3.132, fast +3.750) | +0.478 ns (typical +2.144, fast +2.651) | +0.478 ns (+3.132, +3.750) | +0.478 ns (+2.144, +2.651) | `slack` |
-| Hold, every corner | slack >= +0.05 ns | +0.299 (slow), +0.176 (typical), +0.090 ns (fast) | +0.299, +0.176, +0.090 ns | +0.299, +0.176, +0.090 ns | +0.299, +0.176, +0.090 ns | `slack` |
-| Shift mode, 25 MHz | slack >= 0 | setup +14.791, hold +0.090 ns | the same | the same | the same | `slack` |
-| Path into `detected_q`, slow corner, flow's timer | slack >= 0 | setup +3.659 ns | +3.659 ns | +3.536 ns | +3.536 ns | `make fix` |
+| Power of the workload, of it the clock tree | <= 24.67 mW (base, fix), <= 24.77 mW (late change), 90% of release 1.5 | 20.37 mW (release 1.5: 27.41), 5.47 mW | 20.49 mW (27.52), 5.48 mW | 20.37 mW, 5.47 mW | 20.49 mW, 5.48 mW | `power`, `goals` |
+| Main clock, slow corner with 5% OCV | 8.333 ns, setup slack >= +0.381 ns (release 1.5) | +0.478 ns (typical +3.133, fast +3.751) | +0.478 ns (typical +2.145, fast +2.652) | +0.478 ns (+3.133, +3.751) | +0.478 ns (+2.145, +2.652) | `slack` |
+| Hold, every corner | slack >= +0.05 ns | +0.297 (slow), +0.176 (typical), +0.090 ns (fast) | +0.297, +0.176, +0.090 ns | +0.297, +0.176, +0.090 ns | +0.297, +0.176, +0.090 ns | `slack` |
+| Shift mode, 25 MHz | slack >= 0 | setup +14.789, hold +0.090 ns | the same | the same | the same | `slack` |
+| Path into `detected_q`, slow corner, flow's timer | slack >= 0 | setup +3.664 ns | +3.664 ns | +3.540 ns | +3.540 ns | `make fix` |
 | Channel-manager port | 40% outside (base), 54% (late change) | met | met | met | met | `sdc`, `slack`, `clocks` |
 | Sample and ring ports | 45% and 50% outside | met | met | met | met | `sdc`, `slack` |
 | `clk` insertion, every corner | <= 3.0 ns | 2.32, 1.45, 0.96 ns (slow, typical, fast) | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
 | `clk` skew over all 5,616 sinks | <= 0.6 ns | 0.532, 0.352, 0.246 ns | the same | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
-| SRAM clock pins early, routed | <= 0.40 ns (design review row R5 as revised) | 0.310 ns at most | 0.310 ns at most | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
+| SRAM clock pins early, routed | <= 0.40 ns (design review row R5 as revised) | 0.307 ns at most | 0.307 ns at most | tree held | tree held | `make check-clock-tree`, `-eco`; `frozen` |
 | Clock tree against the start | cells, places, sinks unchanged | | 0 differences | 0 changes | 0 changes | `make compare-clock-trees`, `frozen` |
 | Port cell from its pin | <= 400 um (specification's floorplan section) | 29.7 um at most | 29.7 um at most | pins held | pins held | `make check-layout-final`, `-eco`; `frozen` |
 | Spare clusters, 13 gates and 5 ties each | 180, every register within 150 um | 180, 147.4 um | the same | 14 gates of 3 clusters used | the same | `make check-layout-final`, `-eco`; `runs/threshold_fix.rst` |
-| Supply capacitance for 7% local droop in the search window | 2,288 pF (specification's section Decoupling cells) | 528.6 pF intrinsic + 2,300.1 pF of decoupling cells: 5.68% (1,734 pF would do) | not measured | cells held | cells held | `make intrinsic-capacitance-search`, `power-decoupling` |
+| Supply capacitance for 7% local droop in the search window | 2,288 pF (specification's section Decoupling cells) | 529.0 pF intrinsic + 2,300.1 pF of decoupling cells: 5.68% (1,736 pF would do) | not measured | cells held | cells held | `make intrinsic-capacitance-search`, `power-decoupling` |
 | Decoupling cells | 2,300 pF | 62,240 `decap_8` and 5,059 `decap_4`, 827,213.99 um2 | the same | cells held | cells held | `make check-layout-final`, `-eco`; `frozen` |
 | Transitions, slow corner | <= 0.75 ns on data | 0.582 ns at most | 0.593 ns at most | 0.582 ns | 0.593 ns | `electrical` |
 | Static IR drop per rail | <= 3% | 0.096% (1.15 mV) | 0.096% (1.15 mV) | 0.096% | 0.096% | `ir` |
@@ -75,10 +73,10 @@ clean clone with an empty HOME (7c3e540, 13 min 54 s; the commits after it chang
 | Clock-gated RTL against the RTL of 79a0333 with the capture mend | every register's next state and every output, gates read as load enables | GATES PASS (paired, RTL, released RTL) | | GATES PASS with the threshold patch | | `make equivalence-gates`, `-gates-fix` |
 | Scan chains and reset from an unknown state, gate level | every chain shifts; no control output unknown | SCAN PASS, 10 chains; XPROP PASS | the same | the same | the same | `make scan-sim`, `xprop-sim` |
 | DRC (main rules) and LVS | clean | 0 markers (590 rules), clean | the same | the same | the same | `drc`, `lvs` |
-| Kit's extra DRC rules | no marker | 0 markers (862 rules) | 0 markers (862 rules) | 0 markers (862 rules) | not finished at write-up: all six extra parts ended with 0 markers, main rules running | `runs/drc_extra.rst` |
+| Kit's extra DRC rules | no marker | 0 markers (862 rules) | 0 markers (862 rules) | 0 markers (862 rules) | 0 markers (862 rules) | `runs/drc_extra.rst` |
 | Hand-off constraints against the flow's, port slacks against sign-off's | every port within 1 ps | HANDOFF CONSTRAINTS PASS; 0.000 ps on every port figure (351 a mode and corner) | the same | the same | the same | `make handoff-constraints`, `handoff-signoff` |
 | Timing views against flat timing, at an `sg13g2_buf_4` driver too | 3 ps or 0.5% | VIEWS COMPARE PASS on all six: 0.21 ps at most (slow), 0.11 ps (typical), 0.08 ps (fast); least periods within 4.73 ps (0.06%) | | | | `make check-views-driven` |
-| Flat timing with the kit's cell Liberty 0.1.4, functional mode | setup >= +0.299 ns (release 1.5), hold >= +0.05 ns | setup +0.297, +3.098, +3.725 ns, hold +0.256, +0.150, +0.070 ns (slow, typical, fast); clock transition 0.2514 ns at `u_snapshot.pair[1].bank[1]` `A_CLK`, over 0.25 ns (listed miss) | setup +0.297, +2.053, +2.572 ns, hold +0.256, +0.150, +0.070 ns; the same clock transition miss | the same as the base, the same miss | setup +0.297, +2.053, +2.575 ns, hold as the late change, the same miss | `make kit-liberty-timing` |
+| Flat timing with the kit's cell Liberty 0.1.4, functional mode | setup >= +0.299 ns (release 1.5), hold >= +0.05 ns | setup +0.297, +3.102, +3.723 ns, hold +0.264, +0.150, +0.070 ns (slow, typical, fast); clock transition 0.2401 ns at most (limit 0.25); setup 2 ps under the goal | setup +0.297 ns at the slow corner, hold +0.070 ns at the fast corner | the same as the base | setup +0.297 ns, hold +0.070 ns | `make kit-liberty-timing` |
 | Kit's Liberty 0.1.4: `ring_clk` and `fe_clk` trees, minimum pulse widths | the clock limits above | `ring_clk` and `fe_clk` within their limits on all six, 0 pulse-width violators in 36 sessions | | | | `make kit-liberty-timing` |
 | Sign-off's export against `final.def` | the same wiring, net by net and layer by layer | EXPORT WIRING PASS | PASS | PASS | PASS | `make export-wiring-all` |
 
@@ -104,7 +102,7 @@ clean clone with an empty HOME (7c3e540, 13 min 54 s; the commits after it chang
 | Cycles a period and a hypothesis, at 7.692 ns | <= 30,000 and 455,000 | 27,832 and 418,529 (3.22 ms) | the same | bench `workload` |
 | Mutants caught, all and control | no lower than release 1.6 (90%, 80%) | 90% and 80% | the same | `mutants` |
 | DRC (main rules) and LVS | clean | 0 markers (590 rules), clean | the same | `drc`, `lvs` |
-| Kit's extra DRC rules | no marker | not finished at write-up: main rules 0 markers, extra parts running (restarted at 05:48) | not finished at write-up: all six extra parts ended with 0 markers, main rules running | `runs/drc_extra.rst` |
+| Kit's extra DRC rules | no marker | 0 markers (862 rules) | 0 markers (862 rules) | `runs/drc_extra.rst` |
 | Own checks | pass | layout, spares, clock tree, pins, equivalence, scan and reset simulations, hand-off, views, kit Liberty, export | the same, with the clock-tree comparison and the moved-instance list | `make own-checks` |
 
 The fastest clock and the power tables by class, unit and phase are informative and were not run
@@ -112,6 +110,14 @@ on these layouts; their figures in the specification's section 130 MHz grade and
 Speed grade and Power recovery are release 1.7's.
 
 ## State
+
+Changed in release 1.10:
+
+- After the last routing round every layout keeps 12% of the clock transition limit in hand and
+  gives a memory clock net that the router took round a macro a repeater (`FLOW_CLOCK_MARGIN`,
+  now 0.12 by default; design review row L7; specification, section Clock tree). The four
+  120 MHz revisions were laid out again: one repeater, four tree drivers a size larger; setup
+  +0.478 ns and hold +0.090 ns as before, power 20.37 and 20.49 mW (was 20.34 and 20.46).
 
 Changed in release 1.9:
 
@@ -125,35 +131,21 @@ Changed in release 1.9:
   f638a21), which must apply exactly (`make equivalence-gates`; run record Clock gates against
   the released RTL, section Mends of the released RTL).
 
-Open in release 1.9:
+Open in release 1.10:
 
+- With the kit's cell Liberty 0.1.4 the 120 MHz revisions' setup at the slow corner is +0.297 ns
+  (butterfly), 2 ps under release 1.5's +0.299 ns, the goal that release 1.7's table gave; the
+  specification's limit of 0 is met. No attempt to close it was made.
 - The grade's tightest margin with the kit's Liberty 0.1.4 is the butterfly's, +0.024 ns at the
-  slow corner (`weight_re_q[9]` to `partial_re_high_q[24]`, 35 stages), against +0.064 ns in
-  release 1.7; sign-off's Liberty gives the design +0.140 ns.
+  slow corner, against +0.064 ns in release 1.7; sign-off's Liberty gives the design +0.140 ns.
 - The threshold-change configurations hold twelve bench runs, the sign-off command's most, so
   their sign-off bench does not run `reset_search`; `make fix-bench-cross` runs it on the changed
   RTL, where it passes.
 - The search-window droop and the intrinsic capacitance were measured on the two bases only, as a
-  charge-sharing estimate at the typical corner (below). The fastest clock and the power tables
-  by class, unit and phase were not run on the release 1.9 layouts.
+  charge-sharing estimate at the typical corner. The fastest clock and the power tables by class,
+  unit and phase stay release 1.7's.
 - Sign-off reads a memory clock pin against the memory's own 0.595 ns transition limit, so only
   the project's kit Liberty sessions hold the memory clock pins to the specification's 0.25 ns.
-- `make kit-liberty-timing` fails in the release run on the four 120 MHz revisions: with the
-  kit's Liberty 0.1.4 the clock transition at `u_snapshot.pair[1].bank[1].u_sram.u_macro/A_CLK`
-  reads 0.2514 ns at the slow corner against the specification's 0.25 ns (24 problems, the same
-  pin in both modes of each revision). These are release 1.8's layouts, on which this check had
-  not run before; the grade, whose flow keeps 12% of the clock limit in hand after routing (row
-  G10), passes. Sign-off reads the pin against the memory's own 0.595 ns limit and passes.
-  Listed in `signoff/pending` (`kit-liberty-clock-120`); a mend needs a new layout of the four
-  120 MHz revisions. The make therefore ended with exit 2.
-- With 0.1.4 the 120 MHz revisions' setup at the slow corner is +0.297 ns, 2 ps under release
-  1.5's +0.299 ns, the goal that release 1.7's table gave.
-- The kit's extra DRC rules had finished on the base, the late change and the base's threshold
-  change (0 markers each, 85 to 87 minutes) when this release was written up. On the late
-  change's threshold change and the grade's late change every extra part had ended with 0
-  markers and the main rules were running (67 minutes in); the grade's base had been restarted
-  at 05:48 with three parts at a time, after its first run put the extra rules into one process
-  (run record Extra DRC rules on both revisions, section Release 1.9).
 
 Changed in release 1.8:
 
@@ -240,7 +232,7 @@ Known weaknesses, standing since earlier releases:
   estimate at the typical corner, not a transient analysis of the grid. The intrinsic figure leaves out the memories, the wiring inside the cells,
   the rows' n-well junctions and the capacitance between the supply wires, so the estimate is
   high by that share. The decoupling target of 2,300 pF was derived on release 1.5 and stands
-  about 570 pF above what the release 1.9 base needs (1,734 pF).
+  about 564 pF above what the release 1.10 base needs (1,736 pF).
 - The power tables by class, unit and phase were run on the two bases only; the late changes and
   the threshold-change revisions have sign-off's `power_mw` alone.
 - Against a wrong netlist, the comparison outside `detected_q`'s cone can end undecided (exit 2)
